@@ -1,0 +1,62 @@
+# SIMULATION
+# The bench in Verilator, built as the sign-off command builds it, run once for each entry of SIM_RUNS
+# (plusargs joined by commas); and the four-state run of the same bench, whose simulator command SIM4 is
+# defined in tools/.
+SIM_DIR := build/tb
+SIM_TOP := revelry_sce_tb
+SIM_BENCH := tb/sce_tb_model_pkg.sv tb/revelry_sce_tb.sv
+SIM_DESIGN = $(sort $(wildcard models/*.sv)) $(filter-out rtl/revelry_sce.sv,$(sort $(wildcard rtl/*.sv))) rtl/revelry_sce.sv
+SIM_PERIOD := 1.25
+SIM_THREADS ?= 2
+SIM_RUNS := test=workload \
+            test=random,seed=1 \
+            test=random,seed=2 \
+            test=break \
+            test=count \
+            test=reset_core,seed=3,verilator+rand+reset+2 \
+            test=reset_cfg,seed=4,verilator+rand+reset+2 \
+            test=reset_both,seed=5,verilator+rand+reset+2 \
+            test=registers
+SIM_BINARY := $(SIM_DIR)/obj/V$(SIM_TOP)
+
+# A run passes when its last line before the simulator's own report is BENCH PASS and nothing failed.
+define sim_verdict
+verdict=$$(grep -v -e '^- ' -e '^FIGURE ' -e '^[[:space:]]*$$' $(1) | tail -n 1); \
+if [ "$$verdict" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e '%Fatal' $(1); then \
+  echo "PASS $(2) ($$(grep -o 'cpu [0-9.]* s' $(1) | head -n 1))"; \
+else \
+  echo "FAIL $(2): $$verdict"; grep -m 3 'BENCH ERROR' $(1); fail=1; \
+fi
+endef
+
+.PHONY: sim sim-build sim-poppy
+
+$(SIM_BINARY): $(SIM_BENCH) $(SIM_DESIGN)
+	@mkdir -p $(SIM_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j $(SIM_THREADS) \
+	  --top-module $(SIM_TOP) --Mdir $(SIM_DIR)/obj $(SIM_DESIGN) $(SIM_BENCH) > $(SIM_DIR)/build.log 2>&1 \
+	  || { grep -m 5 '%Error' $(SIM_DIR)/build.log; exit 1; }
+
+sim-build: $(SIM_BINARY)
+
+sim: $(SIM_BINARY)
+	@fail=0; \
+	for run in $(SIM_RUNS); do \
+	  log=$(SIM_DIR)/$$run.log; \
+	  $(SIM_BINARY) +verilator+seed+1 $$(echo "+$$run" | sed 's/,/ +/g') +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	  $(call sim_verdict,$$log,$$run); \
+	done; \
+	grep -h '^FIGURE' $(SIM_DIR)/test=workload.log; \
+	exit $$fail
+
+# Four-state run: no valid or ready output is unknown from the fourth cycle of reset on
+sim-poppy: $(SIM_BENCH) $(SIM_DESIGN)
+	@test -n "$(SIM4)" || { echo "SIM4 (the four-state simulator command) is not defined in tools/"; exit 1; }
+	@mkdir -p $(SIM_DIR)/four_state
+	@printf '%s\n' $(SIM_DESIGN) $(SIM_BENCH) > $(SIM_DIR)/four_state/files.f
+	@fail=0; \
+	log=$(SIM_DIR)/four_state/xcheck.log; \
+	$(SIM4) -f $(SIM_DIR)/four_state/files.f --top $(SIM_TOP) --seed 1 +test=xcheck +period_ns=$(SIM_PERIOD) > $$log 2>&1 || fail=1; \
+	$(call sim_verdict,$$log,xcheck); \
+	exit $$fail

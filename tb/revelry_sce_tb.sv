@@ -1,0 +1,2194 @@
+`timescale 1ns/1ps
+
+module revelry_sce_tb;
+
+  import sce_tb_model_pkg::*;
+
+  // PORTS OF THE BLOCK
+  logic         core_clk = 1'b0;
+  logic         cfg_clk = 1'b0;
+  logic         core_rst_n = 1'b0;
+  logic         cfg_rst_n = 1'b0;
+
+  logic         host_req_valid = 1'b0;
+  logic         host_req_ready;
+  logic         host_req_op = 1'b0;
+  logic [27:0]  host_req_page = '0;
+  logic [5:0]   host_req_line = '0;
+  logic [11:0]  host_req_tag = '0;
+  logic [23:0]  host_req_map = '0;
+
+  logic         fwd_valid;
+  logic         fwd_ready = 1'b0;
+  logic         fwd_op;
+  logic [27:0]  fwd_page;
+  logic [5:0]   fwd_line;
+  logic [11:0]  fwd_tag;
+
+  logic         copy_req_valid;
+  logic         copy_req_ready = 1'b0;
+  logic [27:0]  copy_req_src_page;
+  logic [27:0]  copy_req_dst_page;
+  logic [5:0]   copy_req_line;
+  logic [4:0]   copy_req_id;
+  logic         copy_done_valid = 1'b0;
+  logic [4:0]   copy_done_id = '0;
+
+  logic         upd_req_valid = 1'b0;
+  logic         upd_req_ready;
+  logic         upd_req_op = 1'b0;
+  logic [27:0]  upd_req_page = '0;
+  logic [23:0]  upd_req_map = '0;
+  logic         upd_rsp_valid;
+  logic         upd_rsp_ready = 1'b0;
+  logic         upd_rsp_release;
+  logic [27:0]  upd_rsp_page;
+  logic [13:0]  upd_rsp_count;
+  logic [1:0]   upd_rsp_status;
+
+  logic         meta_req_valid;
+  logic         meta_req_ready = 1'b0;
+  logic         meta_req_write;
+  logic [24:0]  meta_req_addr;
+  logic [127:0] meta_req_wdata;
+  logic         meta_rsp_valid = 1'b0;
+  logic [127:0] meta_rsp_rdata = '0;
+
+  logic         remap_valid;
+  logic         remap_ready = 1'b0;
+  logic [23:0]  remap_map;
+  logic [27:0]  remap_old_page;
+  logic [27:0]  remap_new_page;
+  logic         remap_ack_valid = 1'b0;
+  logic [23:0]  remap_ack_map = '0;
+
+  logic         s_axi_awvalid = 1'b0;
+  logic         s_axi_awready;
+  logic [11:0]  s_axi_awaddr = '0;
+  logic         s_axi_wvalid = 1'b0;
+  logic         s_axi_wready;
+  logic [31:0]  s_axi_wdata = '0;
+  logic [3:0]   s_axi_wstrb = '0;
+  logic         s_axi_bvalid;
+  logic         s_axi_bready = 1'b0;
+  logic [1:0]   s_axi_bresp;
+  logic         s_axi_arvalid = 1'b0;
+  logic         s_axi_arready;
+  logic [11:0]  s_axi_araddr = '0;
+  logic         s_axi_rvalid;
+  logic         s_axi_rready = 1'b0;
+  logic [31:0]  s_axi_rdata;
+  logic [1:0]   s_axi_rresp;
+
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  revelry_sce dut (.*);
+
+  // REGISTER MAP
+  localparam logic [11:0] REG_ID         = 12'h000;
+  localparam logic [11:0] REG_CONFIG     = 12'h004;
+  localparam logic [11:0] REG_STATUS     = 12'h008;
+  localparam logic [11:0] REG_FREE_PUSH  = 12'h00C;
+  localparam logic [11:0] REG_CONTROL    = 12'h010;
+  localparam logic [11:0] REG_ERROR      = 12'h014;
+  localparam logic [11:0] REG_ERROR_PAGE = 12'h018;
+  localparam logic [11:0] REG_COUNTERS   = 12'h020;
+
+  localparam int COUNTER_HOST_OPS    = 0;
+  localparam int COUNTER_UPD_OPS     = 1;
+  localparam int COUNTER_BREAKS      = 2;
+  localparam int COUNTER_COPIES_DONE = 3;
+  localparam int COUNTER_COPY_LINES  = 4;
+  localparam int COUNTER_RELEASES    = 5;
+  localparam int COUNTER_HOST_STALLS = 6;
+
+  localparam logic [31:0] ID_VALUE      = 32'h5CE0_0100;
+  localparam int          COPIERS       = 16;
+  localparam int          REMAP_ENTRIES = 16;
+  localparam int          FREE_DEPTH    = 256;
+  localparam int          SWEEP_CYCLES  = 256;
+  localparam int          RESET_CYCLES  = 8;
+  localparam int          MU_WINDOW     = 8;
+
+  // Output ports with a ready driven by the bench
+  localparam int PORT_FWD    = 0;
+  localparam int PORT_COPY   = 1;
+  localparam int PORT_UPDRSP = 2;
+  localparam int PORT_META   = 3;
+  localparam int PORT_REMAP  = 4;
+  localparam int PORT_BRESP  = 5;
+  localparam int PORT_RRESP  = 6;
+  localparam int PORTS       = 7;
+
+  // RUN SETTINGS
+  string       test_name = "workload";
+  int unsigned seed = 1;
+  real         period_ns = 1.25;
+  longint      cycle_limit = 200000;
+
+  sce_reference model = new();
+
+  // PSEUDO-RANDOM NUMBERS
+  // A generator of the bench's own keeps runs equal across simulators.
+  int unsigned random_state = 32'h1234_5678;
+
+  function automatic int unsigned random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    if (high <= low) begin
+      return low;
+    end
+    return low + int'(random_word() % (high - low + 1));
+  endfunction
+
+  function automatic bit random_percent(int percent);
+    return int'(random_word() % 100) < percent;
+  endfunction
+
+  // CLOCKS
+  // cfg_clk toggles on every core_clk rising edge, so their rising edges align.
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = 1'b1;
+      cfg_clk = ~cfg_clk;
+      #(period_ns / 2.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  // BENCH STATE
+  longint cycle = 0;
+  longint cfg_cycle = 0;
+  bit     core_in_reset = 1'b1;
+  bit     cfg_in_reset = 1'b1;
+  longint core_release_cycle = 0;
+  bit     core_sweep_check = 1'b0;
+  bit     xcheck_armed = 1'b0;
+  bit     finished = 1'b0;
+
+  int     backpressure[PORTS];
+  bit     hold_low[PORTS];
+  int     copy_delay_low = 1;
+  int     copy_delay_high = 8;
+  int     meta_delay_low = 2;
+  int     meta_delay_high = 12;
+  int     ack_delay_low = 0;
+  int     ack_delay_high = 6;
+  int     release_push_delay = 20;
+  bit     push_back_released = 1'b1;
+
+  // Mapping unit queues: intents wait for translation; at most MU_WINDOW translated requests wait for acceptance
+  typedef struct {
+    bit          write;
+    int          map;
+    int          line;
+    int          gap;
+    int unsigned page;
+    int          tag;
+  } host_item_t;
+
+  typedef struct {
+    bit          decrement;
+    int          map;
+    int          new_map;
+    int          gap;
+    int unsigned page;
+  } update_item_t;
+
+  typedef struct {
+    int          map;
+    int unsigned old_page;
+    longint      due;
+  } ack_item_t;
+
+  typedef struct {
+    int          id;
+    longint      due;
+  } done_item_t;
+
+  typedef struct {
+    logic [127:0] data;
+    longint       due;
+  } meta_item_t;
+
+  typedef struct {
+    int unsigned page;
+    longint      due;
+  } push_item_t;
+
+  host_item_t   host_intents[$];
+  host_item_t   host_window[$];
+  update_item_t update_intents[$];
+  update_item_t update_window[$];
+  ack_item_t    acks[$];
+  done_item_t   copies_out[$];
+  meta_item_t   meta_out[$];
+  push_item_t   push_later[$];
+  int unsigned  push_now[$];
+  int           host_gap_left = 0;
+  int           update_gap_left = 0;
+  int           next_tag = 0;
+  int           remaps_unacked = 0;
+  int           remaps_unacked_peak = 0;
+  longint       last_copy_request_cycle = -10;
+
+  logic [127:0] meta_store[int unsigned];
+
+  // traffic generation
+  int     generate_mode = 0;
+  int     write_percent = 30;
+  int     update_percent = 100;
+  int     host_percent = 100;
+  int     live_low = 16;
+  int     live_high = 48;
+  int     host_maps[$];
+  int     update_maps[$];
+  int     break_interval = 0;
+  longint last_break_clone = 0;
+
+  // measurement
+  longint last_disturb_cycle = 0;
+  int     forward_latency_max = 0;
+  int     forward_latency_samples = 0;
+  longint pending_latency_accept[$];
+  longint pending_latency_forward[$];
+  longint window_start = 0;
+  int     window_host = 0;
+  int     window_update = 0;
+  int     window_copy_lines = 0;
+  bit     window_open = 1'b0;
+  longint last_progress_cycle = 0;
+
+  // AXI master
+  bit     axi_lock = 1'b0;
+  bit     axi_abort = 1'b0;
+
+  // ERRORS AND END
+  function automatic void fail(string message);
+    model.fail(message);
+  endfunction
+
+  task automatic finish_run();
+    finished = 1'b1;
+    $display("%s: %0d core cycles, %0d errors", test_name, cycle, model.errors);
+    if (model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // METADATA STORE HELPERS
+  function automatic int store_count(int unsigned page);
+    logic [127:0] line;
+    line = meta_store.exists(page >> 3) ? meta_store[page >> 3] : '0;
+    return int'(line[14 * (page & 7) +: 14]);
+  endfunction
+
+  function automatic void store_set_count(int unsigned page, int count);
+    logic [127:0] line;
+    line = meta_store.exists(page >> 3) ? meta_store[page >> 3] : '0;
+    line[14 * (page & 7) +: 14] = count[13:0];
+    meta_store[page >> 3] = line;
+  endfunction
+
+  // WORLD SET-UP
+  function automatic void world_page(int unsigned page, int count);
+    model.add_page(page, count);
+    store_set_count(page, count);
+  endfunction
+
+  function automatic int world_map(int unsigned page);
+    return model.add_map(page);
+  endfunction
+
+  int unsigned free_pages[$];
+
+  // Pages of the epoch live above a base that no earlier epoch used
+  function automatic int unsigned epoch_base();
+    return (model.epoch * 32'h0002_0000) & 32'h0FFF_FFFF;
+  endfunction
+
+  function automatic void reset_bench_state();
+    host_intents.delete();
+    host_window.delete();
+    update_intents.delete();
+    update_window.delete();
+    acks.delete();
+    copies_out.delete();
+    meta_out.delete();
+    push_later.delete();
+    push_now.delete();
+    host_maps.delete();
+    update_maps.delete();
+    free_pages.delete();
+    meta_store.delete();
+    remaps_unacked = 0;
+    host_gap_left = 0;
+    update_gap_left = 0;
+  endfunction
+
+  // Random world: count lines that collide in the direct-mapped count cache, pages shared by up to three maps
+  function automatic void world_random(int maps, int shared_percent);
+    int unsigned base;
+    int unsigned page;
+    int made;
+    base = epoch_base();
+    made = 0;
+    while (made < maps) begin
+      int tag;
+      int index;
+      int sharers;
+      tag = random_range(0, 3);
+      index = random_range(0, 1);
+      page = base + (tag << 14) + (index << 6) + (random_range(0, 7) << 3) + random_range(0, 7);
+      if (model.get_state(page) != PAGE_UNUSED) begin
+        continue;
+      end
+      sharers = random_percent(shared_percent) ? random_range(2, 3) : 1;
+      world_page(page, sharers);
+      for (int i = 0; i < sharers; i++) begin
+        host_maps.push_back(world_map(page));
+      end
+      made += sharers;
+    end
+    for (int i = 0; i < 240; i++) begin
+      page = base + 32'h0001_0000 + (random_range(0, 3) << 14) + (i << 3) + random_range(0, 7);
+      if (model.get_state(page) != PAGE_UNUSED) begin
+        continue;
+      end
+      model.page_state[page] = PAGE_UNUSED;
+      free_pages.push_back(page);
+    end
+  endfunction
+
+  // Workload world: 64 count lines of one tag spread over the eight banks; page 0 of each line for the host,
+  // page 1 for clone and delete traffic, pages 2 to 7 free
+  function automatic void world_workload();
+    int unsigned base;
+    base = epoch_base();
+    for (int line = 0; line < 64; line++) begin
+      world_page(base + line * 8, 1);
+      host_maps.push_back(world_map(base + line * 8));
+      world_page(base + line * 8 + 1, 1);
+      update_maps.push_back(world_map(base + line * 8 + 1));
+    end
+    for (int slot = 2; slot < 8; slot++) begin
+      for (int line = 0; line < 64; line++) begin
+        free_pages.push_back(base + line * 8 + slot);
+      end
+    end
+  endfunction
+
+  // MAPPING UNIT: INTENTS
+  bit clone_flag[int];
+
+  function automatic bit is_clone(int map);
+    return clone_flag.exists(map);
+  endfunction
+
+  function automatic void host_op(bit write, int map, int line, int gap = 0);
+    host_item_t item;
+    item.write = write;
+    item.map = map;
+    item.line = line;
+    item.gap = gap;
+    item.page = 0;
+    item.tag = 0;
+    model.host_translated(write, map);
+    host_intents.push_back(item);
+  endfunction
+
+  function automatic int clone_op(int map, int gap = 0);
+    update_item_t item;
+    int new_map;
+    new_map = model.new_map_id();
+    model.map_state[new_map] = MAP_CREATING;
+    model.map_clones[map]++;
+    clone_flag[new_map] = 1'b1;
+    item.decrement = 1'b0;
+    item.map = map;
+    item.new_map = new_map;
+    item.gap = gap;
+    item.page = 0;
+    update_intents.push_back(item);
+    return new_map;
+  endfunction
+
+  function automatic void delete_op(int map, int gap = 0);
+    update_item_t item;
+    model.map_state[map] = MAP_DELETING;
+    item.decrement = 1'b1;
+    item.map = map;
+    item.new_map = 0;
+    item.gap = gap;
+    item.page = 0;
+    update_intents.push_back(item);
+  endfunction
+
+  function automatic bit map_can_read(int map);
+    return model.get_map_state(map) == MAP_LIVE;
+  endfunction
+
+  function automatic bit map_can_write(int map);
+    return model.get_map_state(map) == MAP_LIVE && model.map_clones[map] == 0;
+  endfunction
+
+  function automatic bit map_can_clone(int map);
+    return model.get_map_state(map) == MAP_LIVE && model.map_pending_writes[map] == 0;
+  endfunction
+
+  function automatic bit map_can_delete(int map);
+    return model.get_map_state(map) == MAP_LIVE && model.map_pending_ops[map] == 0 && model.map_clones[map] == 0;
+  endfunction
+
+  function automatic int live_map_count();
+    int live;
+    live = 0;
+    foreach (model.map_state[map]) begin
+      if (model.map_state[map] == MAP_LIVE || model.map_state[map] == MAP_CREATING) begin
+        live++;
+      end
+    end
+    return live;
+  endfunction
+
+  // Translation into the mapping unit's window of requests not yet accepted
+  function automatic void translate();
+    while (host_window.size() + update_window.size() < MU_WINDOW
+           && (host_intents.size() > 0 || update_intents.size() > 0)) begin
+      bit take_host;
+      take_host = host_intents.size() > 0
+                  && (update_intents.size() == 0 || host_window.size() <= update_window.size());
+      if (take_host) begin
+        host_item_t item;
+        item = host_intents.pop_front();
+        item.page = model.map_page[item.map];
+        item.tag = next_tag;
+        next_tag = (next_tag + 1) % 4096;
+        host_window.push_back(item);
+      end else begin
+        update_item_t item;
+        item = update_intents.pop_front();
+        item.page = model.map_page[item.map];
+        update_window.push_back(item);
+      end
+    end
+  endfunction
+
+  function automatic bit window_holds(int map, int unsigned page);
+    foreach (host_window[i]) begin
+      if (host_window[i].map == map && host_window[i].page == page) begin
+        return 1'b1;
+      end
+    end
+    foreach (update_window[i]) begin
+      if (update_window[i].map == map && update_window[i].page == page) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // MAPPING UNIT: UPDATE RESPONSES
+  function automatic void mapping_update_done(update_record_t record, bit [1:0] status, int unsigned page);
+    if (!record.decrement) begin
+      model.map_clones[record.map]--;
+      if (status == STATUS_SATURATED) begin
+        model.map_state[record.new_map] = MAP_DEAD;
+      end else begin
+        model.map_state[record.new_map] = MAP_LIVE;
+        model.map_page[record.new_map] = page;
+        for (int line = 0; line < LINES; line++) begin
+          model.logical[line_key(record.new_map, line)] = model.logical[line_key(record.map, line)];
+        end
+      end
+    end else begin
+      model.map_state[record.map] = MAP_DEAD;
+    end
+  endfunction
+
+  // PORT PROCESS
+  // Every port of the data path is sampled and driven here, in a fixed order, at each rising edge of core_clk.
+  bit           drive_host_valid;
+  bit           drive_update_valid;
+  longint       core_reset_edge_cycle = -1;
+
+  always @(posedge core_clk) begin
+    cycle = cycle + 1;
+    model.cycle = cycle;
+    if (!finished) begin
+      port_step();
+    end
+  end
+
+  task automatic port_step();
+    bit progress;
+    progress = 1'b0;
+
+    // reset rules on the request ports
+    if (core_in_reset) begin
+      if (host_req_ready === 1'b1 || upd_req_ready === 1'b1) begin
+        fail($sformatf("request ready high while core_rst_n is asserted (host %b, update %b)", host_req_ready, upd_req_ready));
+      end
+    end
+    if (core_sweep_check && !core_in_reset && cycle - core_release_cycle <= SWEEP_CYCLES) begin
+      if (host_req_ready === 1'b1 || upd_req_ready === 1'b1) begin
+        fail($sformatf("request ready high %0d cycles after core reset release, inside the %0d-cycle sweep",
+                       cycle - core_release_cycle, SWEEP_CYCLES));
+      end
+    end
+
+    // disturbances seen at the ports, for the latency figure
+    if ((host_req_valid && !host_req_ready) || (fwd_valid && !fwd_ready) || meta_req_valid) begin
+      last_disturb_cycle = cycle;
+    end
+    while (pending_latency_forward.size() > 0 && pending_latency_forward[0] < cycle - 1) begin
+      longint accept_cycle;
+      longint forward_cycle;
+      accept_cycle = pending_latency_accept.pop_front();
+      forward_cycle = pending_latency_forward.pop_front();
+      if (last_disturb_cycle < accept_cycle && window_open) begin
+        forward_latency_samples++;
+        if (forward_cycle - accept_cycle > forward_latency_max) begin
+          forward_latency_max = int'(forward_cycle - accept_cycle);
+        end
+      end
+    end
+
+    // FORWARD PORT
+    if (fwd_valid && fwd_ready) begin
+      host_record_t record;
+      bit broke;
+      broke = model.forward(fwd_op, fwd_page, fwd_line, fwd_tag, record);
+      progress = 1'b1;
+      if (!broke && !(record.write && fwd_page != record.page)) begin
+        pending_latency_accept.push_back(record.accept_cycle);
+        pending_latency_forward.push_back(cycle);
+      end else begin
+        last_disturb_cycle = cycle;
+      end
+    end
+
+    // COPY PORT
+    if (copy_req_valid && copy_req_ready) begin
+      done_item_t item;
+      model.copy_request(copy_req_src_page, copy_req_dst_page, copy_req_line, copy_req_id);
+      if (copy_req_id >= COPIERS) begin
+        fail($sformatf("copy request id %0d with %0d copiers", copy_req_id, COPIERS));
+      end
+      item.id = copy_req_id;
+      item.due = cycle + random_range(copy_delay_low, copy_delay_high);
+      copies_out.push_back(item);
+      last_copy_request_cycle = cycle;
+      progress = 1'b1;
+    end
+
+    // UPDATE RESPONSES AND RELEASE MESSAGES
+    if (upd_rsp_valid && upd_rsp_ready) begin
+      progress = 1'b1;
+      if (upd_rsp_release) begin
+        model.release_message(upd_rsp_page, upd_rsp_count, upd_rsp_status);
+        if (push_back_released) begin
+          push_item_t item;
+          item.page = upd_rsp_page;
+          item.due = cycle + random_range(1, release_push_delay);
+          push_later.push_back(item);
+        end
+      end else begin
+        update_record_t record;
+        if (model.update_response(upd_rsp_page, upd_rsp_count, upd_rsp_status, record)) begin
+          mapping_update_done(record, upd_rsp_status, upd_rsp_page);
+        end
+      end
+    end
+
+    // REMAP PORT
+    if (remap_valid && remap_ready) begin
+      ack_item_t item;
+      model.remap(remap_map, remap_old_page, remap_new_page);
+      item.map = remap_map;
+      item.old_page = remap_old_page;
+      item.due = cycle + random_range(ack_delay_low, ack_delay_high);
+      acks.push_back(item);
+      remaps_unacked++;
+      if (remaps_unacked > remaps_unacked_peak) begin
+        remaps_unacked_peak = remaps_unacked;
+      end
+      if (remaps_unacked > REMAP_ENTRIES) begin
+        fail($sformatf("%0d remaps outstanding without acknowledgement, the pending-remap table holds %0d",
+                       remaps_unacked, REMAP_ENTRIES));
+      end
+      progress = 1'b1;
+    end
+
+    // METADATA PORT
+    if (meta_req_valid && meta_req_ready) begin
+      progress = 1'b1;
+      if (meta_req_write) begin
+        if (meta_req_wdata[127:112] != '0) begin
+          fail($sformatf("metadata write to line 0x%07h with bits 127:112 = 0x%04h", meta_req_addr, meta_req_wdata[127:112]));
+        end
+        meta_store[meta_req_addr] = meta_req_wdata;
+      end else begin
+        meta_item_t item;
+        longint earliest;
+        item.data = meta_store.exists(meta_req_addr) ? meta_store[meta_req_addr] : '0;
+        earliest = meta_out.size() > 0 ? meta_out[$].due + 1 : 0;
+        item.due = cycle + random_range(meta_delay_low, meta_delay_high);
+        if (item.due < earliest) begin
+          item.due = earliest;
+        end
+        meta_out.push_back(item);
+      end
+    end
+
+    // REQUEST PORTS: acceptance
+    if (host_req_valid && host_req_ready) begin
+      host_item_t item;
+      progress = 1'b1;
+      if (core_in_reset) begin
+        fail("host request accepted while core_rst_n is asserted");
+      end
+      item = host_window.pop_front();
+      model.host_accept(item.write, item.map, item.line, item.page, item.tag, model.map_page[item.map] != item.page);
+      if (window_open) begin
+        window_host++;
+      end
+    end
+    if (upd_req_valid && upd_req_ready) begin
+      update_item_t item;
+      progress = 1'b1;
+      if (core_in_reset) begin
+        fail("count update accepted while core_rst_n is asserted");
+      end
+      item = update_window.pop_front();
+      model.update_accept(item.decrement, item.map, item.new_map, item.page);
+      if (window_open) begin
+        window_update++;
+      end
+    end
+
+    if (progress) begin
+      last_progress_cycle = cycle;
+    end
+
+    // TRAFFIC
+    generate_traffic();
+    translate();
+
+    // DRIVE: request ports hold a request until it is accepted
+    if (host_req_valid && !host_req_ready && host_window.size() > 0) begin
+      drive_host_valid = 1'b1;
+    end else if (host_window.size() > 0 && host_gap_left == 0 && host_window[0].gap > 0) begin
+      host_gap_left = host_window[0].gap;
+      host_window[0].gap = 0;
+      drive_host_valid = 1'b0;
+    end else if (host_gap_left > 0) begin
+      host_gap_left--;
+      drive_host_valid = 1'b0;
+    end else begin
+      drive_host_valid = host_window.size() > 0;
+    end
+    host_req_valid <= drive_host_valid;
+    if (drive_host_valid) begin
+      host_req_op <= host_window[0].write;
+      host_req_page <= host_window[0].page[27:0];
+      host_req_line <= host_window[0].line[5:0];
+      host_req_tag <= host_window[0].tag[11:0];
+      host_req_map <= host_window[0].map[23:0];
+    end else begin
+      host_req_op <= random_word() % 2;
+      host_req_page <= random_word();
+      host_req_line <= random_word();
+      host_req_tag <= random_word();
+      host_req_map <= random_word();
+    end
+
+    if (upd_req_valid && !upd_req_ready && update_window.size() > 0) begin
+      drive_update_valid = 1'b1;
+    end else if (update_window.size() > 0 && update_gap_left == 0 && update_window[0].gap > 0) begin
+      update_gap_left = update_window[0].gap;
+      update_window[0].gap = 0;
+      drive_update_valid = 1'b0;
+    end else if (update_gap_left > 0) begin
+      update_gap_left--;
+      drive_update_valid = 1'b0;
+    end else begin
+      drive_update_valid = update_window.size() > 0;
+    end
+    upd_req_valid <= drive_update_valid;
+    if (drive_update_valid) begin
+      upd_req_op <= update_window[0].decrement;
+      upd_req_page <= update_window[0].page[27:0];
+      upd_req_map <= update_window[0].map[23:0];
+    end else begin
+      upd_req_op <= random_word() % 2;
+      upd_req_page <= random_word();
+      upd_req_map <= random_word();
+    end
+
+    // remap acknowledgements: only when no request of the window still carries the old page
+    remap_ack_valid <= 1'b0;
+    foreach (acks[i]) begin
+      if (acks[i].due <= cycle && !window_holds(acks[i].map, acks[i].old_page)) begin
+        remap_ack_valid <= 1'b1;
+        remap_ack_map <= acks[i].map[23:0];
+        acks.delete(i);
+        remaps_unacked--;
+        break;
+      end
+    end
+
+    // copy completions, one per cycle
+    copy_done_valid <= 1'b0;
+    begin
+      int best;
+      best = -1;
+      foreach (copies_out[i]) begin
+        if (copies_out[i].due <= cycle && (best < 0 || copies_out[i].due < copies_out[best].due)) begin
+          best = i;
+        end
+      end
+      if (best >= 0) begin
+        copy_done_valid <= 1'b1;
+        copy_done_id <= copies_out[best].id[4:0];
+        model.copy_done(copies_out[best].id);
+        if (window_open) begin
+          window_copy_lines++;
+        end
+        copies_out.delete(best);
+      end
+    end
+
+    // metadata read data in request order
+    meta_rsp_valid <= 1'b0;
+    meta_rsp_rdata <= {4{random_word()}};
+    if (meta_out.size() > 0 && meta_out[0].due <= cycle) begin
+      meta_item_t item;
+      item = meta_out.pop_front();
+      meta_rsp_valid <= 1'b1;
+      meta_rsp_rdata <= item.data;
+    end
+
+    // released pages go back to the free list
+    while (push_later.size() > 0 && push_later[0].due <= cycle) begin
+      push_item_t item;
+      item = push_later.pop_front();
+      push_now.push_back(item.page);
+    end
+
+    // back-pressure
+    fwd_ready <= !hold_low[PORT_FWD] && !random_percent(backpressure[PORT_FWD]);
+    copy_req_ready <= !hold_low[PORT_COPY] && !random_percent(backpressure[PORT_COPY]);
+    upd_rsp_ready <= !hold_low[PORT_UPDRSP] && !random_percent(backpressure[PORT_UPDRSP]);
+    meta_req_ready <= !hold_low[PORT_META] && !random_percent(backpressure[PORT_META]);
+    remap_ready <= !hold_low[PORT_REMAP] && !random_percent(backpressure[PORT_REMAP]);
+  endtask
+
+  // TRAFFIC GENERATORS
+  // Dead maps found on the way are dropped from the list
+  function automatic int pick_map(ref int maps[$], input int kind);
+    for (int attempt = 0; attempt < 8 && maps.size() > 0; attempt++) begin
+      int map;
+      int slot;
+      slot = random_range(0, maps.size() - 1);
+      map = maps[slot];
+      if (model.get_map_state(map) == MAP_DEAD) begin
+        maps[slot] = maps[maps.size() - 1];
+        void'(maps.pop_back());
+        continue;
+      end
+      if ((kind == 0 && map_can_read(map)) || (kind == 1 && map_can_write(map))
+          || (kind == 2 && map_can_clone(map)) || (kind == 3 && map_can_delete(map))) begin
+        return map;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void generate_traffic();
+    if (generate_mode == 0) begin
+      return;
+    end
+    if (host_intents.size() < 2 && random_percent(host_percent)) begin
+      bit write;
+      int map;
+      write = random_percent(write_percent);
+      map = pick_map(host_maps, write ? 1 : 0);
+      if (map < 0 && write) begin
+        write = 1'b0;
+        map = pick_map(host_maps, 0);
+      end
+      if (map >= 0) begin
+        host_op(write, map, random_range(0, 63));
+      end
+    end
+    if (update_intents.size() < 2 && random_percent(update_percent)) begin
+      if (generate_mode == 2) begin
+        int map;
+        // clone and delete pairs on maps the host only reads
+        map = pick_map(update_maps, 3);
+        if (map >= 0 && is_clone(map)) begin
+          delete_op(map);
+        end else begin
+          map = pick_map(update_maps, 2);
+          if (map >= 0 && !is_clone(map)) begin
+            update_maps.push_back(clone_op(map));
+          end
+        end
+        if (break_interval > 0 && cycle - last_break_clone >= break_interval) begin
+          map = pick_map(host_maps, 2);
+          if (map >= 0) begin
+            last_break_clone = cycle;
+            update_maps.push_back(clone_op(map));
+          end
+        end
+      end else begin
+        int live;
+        int map;
+        live = live_map_count();
+        if ((live > live_low && random_percent(45)) || live >= live_high) begin
+          map = pick_map(host_maps, 3);
+          if (map >= 0) begin
+            delete_op(map);
+          end
+        end else begin
+          map = pick_map(host_maps, 2);
+          if (map >= 0) begin
+            host_maps.push_back(clone_op(map));
+          end
+        end
+      end
+    end
+  endfunction
+
+
+  // AXI4-LITE MASTER
+  task automatic axi_acquire();
+    while (axi_lock) begin
+      @(posedge cfg_clk);
+    end
+    axi_lock = 1'b1;
+  endtask
+
+  // The master samples at the rising edge of cfg_clk and drives in the middle of the following core_clk cycle.
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, output logic [1:0] response,
+                           output bit completed);
+    bit address_done;
+    bit data_done;
+    bit address_now;
+    bit data_now;
+    int waited;
+    axi_acquire();
+    completed = 1'b0;
+    response = 2'b11;
+    @(negedge core_clk);
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = address;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    waited = 0;
+    while (!(address_done && data_done)) begin
+      @(posedge cfg_clk);
+      address_now = s_axi_awvalid && s_axi_awready;
+      data_now = s_axi_wvalid && s_axi_wready;
+      if ((address_now || data_now) && cfg_in_reset) begin
+        fail($sformatf("AXI write to 0x%03h accepted while cfg_rst_n is asserted", address));
+      end
+      @(negedge core_clk);
+      if (address_now) begin
+        address_done = 1'b1;
+        s_axi_awvalid = 1'b0;
+      end
+      if (data_now) begin
+        data_done = 1'b1;
+        s_axi_wvalid = 1'b0;
+      end
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("AXI write to 0x%03h not accepted in 4000 cfg_clk cycles", address));
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        axi_lock = 1'b0;
+        return;
+      end
+    end
+    s_axi_bready = !random_percent(backpressure[PORT_BRESP]);
+    waited = 0;
+    forever begin
+      @(posedge cfg_clk);
+      if (s_axi_bvalid && s_axi_bready) begin
+        response = s_axi_bresp;
+        completed = 1'b1;
+        break;
+      end
+      if (axi_abort) begin
+        break;
+      end
+      @(negedge core_clk);
+      s_axi_bready = !random_percent(backpressure[PORT_BRESP]);
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("AXI write to 0x%03h got no response", address));
+        break;
+      end
+    end
+    @(negedge core_clk);
+    s_axi_bready = 1'b0;
+    axi_lock = 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
+                          output bit completed);
+    int waited;
+    axi_acquire();
+    completed = 1'b0;
+    data = '0;
+    response = 2'b11;
+    @(negedge core_clk);
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = address;
+    waited = 0;
+    forever begin
+      @(posedge cfg_clk);
+      if (s_axi_arvalid && s_axi_arready) begin
+        if (cfg_in_reset) begin
+          fail($sformatf("AXI read of 0x%03h accepted while cfg_rst_n is asserted", address));
+        end
+        break;
+      end
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("AXI read of 0x%03h not accepted", address));
+        @(negedge core_clk);
+        s_axi_arvalid = 1'b0;
+        axi_lock = 1'b0;
+        return;
+      end
+    end
+    @(negedge core_clk);
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = !random_percent(backpressure[PORT_RRESP]);
+    waited = 0;
+    forever begin
+      @(posedge cfg_clk);
+      if (s_axi_rvalid && s_axi_rready) begin
+        data = s_axi_rdata;
+        response = s_axi_rresp;
+        completed = 1'b1;
+        break;
+      end
+      if (axi_abort) begin
+        break;
+      end
+      @(negedge core_clk);
+      s_axi_rready = !random_percent(backpressure[PORT_RRESP]);
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("AXI read of 0x%03h got no response", address));
+        break;
+      end
+    end
+    @(negedge core_clk);
+    s_axi_rready = 1'b0;
+    axi_lock = 1'b0;
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data, input logic [1:0] expected = 2'b00);
+    logic [1:0] response;
+    bit completed;
+    axi_write(address, data, response, completed);
+    if (completed && response != expected) begin
+      fail($sformatf("AXI write to 0x%03h: response %0d, expected %0d", address, response, expected));
+    end
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data, input logic [1:0] expected = 2'b00);
+    logic [1:0] response;
+    bit completed;
+    axi_read(address, data, response, completed);
+    if (completed && response != expected) begin
+      fail($sformatf("AXI read of 0x%03h: response %0d, expected %0d", address, response, expected));
+    end
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected,
+                            input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) != (expected & mask)) begin
+      fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h under mask 0x%08h",
+                     what, address, data, expected, mask));
+    end
+  endtask
+
+  task automatic free_list_entries(output int entries);
+    logic [31:0] data;
+    reg_read(REG_STATUS, data);
+    entries = int'(data[16:8]);
+  endtask
+
+  // FREE_PUSH: the page joins the model's pool before it can reach the core
+  task automatic push_page(int unsigned page);
+    model.pool_add(page);
+    reg_write(REG_FREE_PUSH, {4'h0, page[27:0]});
+  endtask
+
+  task automatic push_pages(int count);
+    for (int i = 0; i < count && free_pages.size() > 0; i++) begin
+      push_page(free_pages.pop_front());
+    end
+  endtask
+
+  // Released pages are pushed back by firmware in the background
+  bit pusher_enabled = 1'b1;
+
+  initial begin
+    forever begin
+      @(negedge cfg_clk);
+      if (pusher_enabled && push_now.size() > 0 && !axi_lock && !cfg_in_reset) begin
+        push_page(push_now.pop_front());
+      end
+    end
+  end
+
+  // WAITING
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  function automatic bit traffic_idle();
+    return host_intents.size() == 0 && host_window.size() == 0 && update_intents.size() == 0
+           && update_window.size() == 0 && model.host_accepted.size() == 0 && model.update_accepted.size() == 0;
+  endfunction
+
+  task automatic wait_traffic(int limit);
+    int waited;
+    waited = 0;
+    while (!traffic_idle()) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("traffic not finished after %0d cycles: %0d host and %0d update intents, %0d and %0d in the window, %0d forwards and %0d responses outstanding",
+                       limit, host_intents.size(), update_intents.size(), host_window.size(), update_window.size(),
+                       model.host_accepted.size(), model.update_accepted.size()));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_map_page(int map, int unsigned page, int limit);
+    int waited;
+    waited = 0;
+    while (model.map_page[map] != page) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("map %0d did not move to page 0x%07h", map, page));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_remap_of(int map, int limit);
+    int unsigned start_page;
+    int waited;
+    start_page = model.map_page[map];
+    waited = 0;
+    while (model.map_page[map] == start_page) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("no remap of map %0d from page 0x%07h within %0d cycles", map, start_page, limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_map_live(int map, int limit);
+    int waited;
+    waited = 0;
+    while (model.get_map_state(map) == MAP_CREATING) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("clone into map %0d not answered", map));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Everything outstanding ends: forwards, responses, copies, acknowledgements, releases and pushes
+  task automatic drain(int limit);
+    int waited;
+    generate_mode = 0;
+    waited = 0;
+    while (!(traffic_idle() && model.active_copies() == 0 && copies_out.size() == 0 && acks.size() == 0
+             && push_later.size() == 0 && push_now.size() == 0 && model.missing_releases(1'b0) == 0
+             && !axi_lock)) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("drain not finished after %0d cycles: %0d forwards, %0d responses, %0d active copies, %0d copy lines out, %0d remaps unacknowledged, %0d releases missing",
+                       limit, model.host_accepted.size(), model.update_accepted.size(), model.active_copies(),
+                       copies_out.size(), acks.size(), model.missing_releases(1'b0)));
+        void'(model.missing_releases(1'b1));
+        finish_run();
+      end
+    end
+    wait_cycles(20);
+    void'(model.missing_releases(1'b1));
+  endtask
+
+  // Read every line of every live map and compare with its logical content
+  task automatic read_back(int maps_limit);
+    int done;
+    done = 0;
+    foreach (model.map_state[map]) begin
+      if (model.map_state[map] == MAP_LIVE && done < maps_limit) begin
+        for (int line = 0; line < LINES; line++) begin
+          host_op(1'b0, map, line);
+        end
+        done++;
+        wait_traffic(4000);
+      end
+    end
+  endtask
+
+  task automatic check_counters(string where);
+    logic [31:0] value;
+    reg_read(REG_COUNTERS + 4 * COUNTER_HOST_OPS, value);
+    if (value != model.host_ops) fail($sformatf("%s: HOST_OPS %0d, %0d host requests accepted", where, value, model.host_ops));
+    reg_read(REG_COUNTERS + 4 * COUNTER_UPD_OPS, value);
+    if (value != model.update_ops) fail($sformatf("%s: UPD_OPS %0d, %0d updates accepted", where, value, model.update_ops));
+    reg_read(REG_COUNTERS + 4 * COUNTER_BREAKS, value);
+    if (value != model.breaks) fail($sformatf("%s: BREAKS %0d, %0d breaks seen", where, value, model.breaks));
+    reg_read(REG_COUNTERS + 4 * COUNTER_COPIES_DONE, value);
+    if (value != model.copies_finished) fail($sformatf("%s: COPIES_DONE %0d, %0d copies finished or cancelled", where, value, model.copies_finished));
+    reg_read(REG_COUNTERS + 4 * COUNTER_COPY_LINES, value);
+    if (value != model.copy_lines) fail($sformatf("%s: COPY_LINES %0d, %0d copy completions", where, value, model.copy_lines));
+    reg_read(REG_COUNTERS + 4 * COUNTER_RELEASES, value);
+    if (value != model.releases) fail($sformatf("%s: RELEASES %0d, %0d release messages", where, value, model.releases));
+  endtask
+
+  // RESETS
+  // Each reset asserts at a random point inside a cycle, lasts the minimum eight cycles of its clock and is
+  // released at a random point too.
+  task automatic assert_core_reset();
+    #(period_ns * random_range(5, 95) / 100.0);
+    core_rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    core_reset_edge_cycle = cycle;
+  endtask
+
+  task automatic assert_cfg_reset();
+    #(period_ns * random_range(5, 95) / 100.0);
+    cfg_rst_n = 1'b0;
+    cfg_in_reset = 1'b1;
+    axi_abort = 1'b1;
+  endtask
+
+  // The world restarts after a core reset: the mapping unit, the DRAM cache and firmware begin again
+  task automatic core_reset_world();
+    model.core_reset();
+    reset_bench_state();
+    core_sweep_check = 1'b1;
+  endtask
+
+  task automatic release_core_reset();
+    @(negedge core_clk);
+    if (fwd_valid || copy_req_valid || upd_rsp_valid || meta_req_valid || remap_valid) begin
+      fail($sformatf("output valid still high at the end of core reset (fwd %b copy %b upd_rsp %b meta %b remap %b)",
+                     fwd_valid, copy_req_valid, upd_rsp_valid, meta_req_valid, remap_valid));
+    end
+    #(period_ns * random_range(5, 45) / 100.0);
+    core_rst_n = 1'b1;
+    core_in_reset = 1'b0;
+    core_release_cycle = cycle;
+  endtask
+
+  task automatic release_cfg_reset();
+    @(negedge cfg_clk);
+    if (s_axi_bvalid || s_axi_rvalid) begin
+      fail("AXI response valid still high at the end of cfg reset");
+    end
+    #(period_ns * random_range(5, 45) / 100.0);
+    cfg_rst_n = 1'b1;
+    cfg_in_reset = 1'b0;
+    axi_abort = 1'b0;
+  endtask
+
+  task automatic wait_ready(int limit);
+    int waited;
+    waited = 0;
+    while (host_req_ready !== 1'b1 || upd_req_ready !== 1'b1) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("request ports not ready %0d cycles after core reset release (host %b, update %b)",
+                       limit, host_req_ready, upd_req_ready));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic power_on_reset();
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    cfg_in_reset = 1'b1;
+    repeat (2 * RESET_CYCLES + 4) @(negedge core_clk);
+    core_reset_world();
+    release_cfg_reset();
+    release_core_reset();
+    wait_ready(SWEEP_CYCLES + 600);
+  endtask
+
+  // TEST SEQUENCES
+  function automatic void set_backpressure(int percent);
+    for (int i = 0; i < PORTS; i++) begin
+      backpressure[i] = percent;
+      hold_low[i] = 1'b0;
+    end
+  endfunction
+
+  // SHARED STEPS OF THE CASES
+  int spare_maps[$];
+
+  // Exclusive maps on pages spread over banks and count lines, for the directed cases
+  function automatic void world_directed(int maps);
+    int unsigned base;
+    base = epoch_base();
+    for (int i = 0; i < maps; i++) begin
+      int unsigned page;
+      page = base + i * 8 + (i % 8);
+      world_page(page, 1);
+      spare_maps.push_back(world_map(page));
+    end
+    for (int i = 0; i < 300; i++) begin
+      free_pages.push_back(base + 32'h0001_0000 + i * 8 + (i % 8));
+    end
+  endfunction
+
+  function automatic int fresh_map();
+    if (spare_maps.size() == 0) begin
+      fail("bench ran out of spare maps");
+      return 1;
+    end
+    return spare_maps.pop_front();
+  endfunction
+
+  function automatic int fresh_map_in_bank(int bank);
+    foreach (spare_maps[i]) begin
+      int map;
+      map = spare_maps[i];
+      if (((model.map_page[map] >> 3) & 7) == bank) begin
+        spare_maps.delete(i);
+        return map;
+      end
+    end
+    fail($sformatf("bench has no spare map in count bank %0d", bank));
+    return fresh_map();
+  endfunction
+
+  // Two maps sharing one page (count 2)
+  task automatic make_pair(output int first, output int second);
+    first = fresh_map();
+    second = clone_op(first);
+    wait_map_live(second, 3000);
+  endtask
+
+  task automatic read_map(int map);
+    for (int line = 0; line < LINES; line++) begin
+      host_op(1'b0, map, line);
+    end
+  endtask
+
+  function automatic void set_copy_delay(int low, int high);
+    copy_delay_low = low;
+    copy_delay_high = high;
+  endfunction
+
+  task automatic wait_released(int unsigned page, int limit);
+    int waited;
+    waited = 0;
+    while (model.get_state(page) == PAGE_USED) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("page 0x%07h not released within %0d cycles", page, limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_pool(int unsigned page, int limit);
+    int waited;
+    waited = 0;
+    while (model.get_state(page) != PAGE_POOL || axi_lock) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("page 0x%07h not pushed back within %0d cycles", page, limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  function automatic void report_figure(string name, int value);
+    $display("FIGURE %s %0d", name, value);
+  endfunction
+
+  // WORKLOAD
+  // Both request ports are offered one operation in every cycle on pages spread over the banks, after every
+  // count line in use has been made resident; a clone of a host map every 150 cycles keeps copies running.
+  // The forward latency counts, from the acceptance edge to the forward transfer edge, only requests during
+  // whose life the ports showed no stall: no cycle with host_req_valid high and host_req_ready low, no metadata
+  // request (a miss), no forward back-pressure, and no break forwarded between their acceptance and one cycle
+  // after their own forward.
+  task automatic test_workload();
+    int cycles;
+    world_workload();
+    set_backpressure(0);
+    set_copy_delay(4, 12);
+    meta_delay_low = 4;
+    meta_delay_high = 8;
+    ack_delay_low = 2;
+    ack_delay_high = 10;
+    push_pages(250);
+
+    // warm every count line: a clone and a delete of each update map
+    foreach (update_maps[i]) begin
+      void'(clone_op(update_maps[i]));
+    end
+    wait_traffic(4000);
+    foreach (model.map_state[map]) begin
+      if (model.map_state[map] == MAP_LIVE && is_clone(map)) begin
+        delete_op(map);
+      end
+    end
+    wait_traffic(4000);
+
+    write_percent = 25;
+    break_interval = 150;
+    last_break_clone = cycle;
+    generate_mode = 2;
+    wait_cycles(300);
+    window_start = cycle;
+    window_host = 0;
+    window_update = 0;
+    window_copy_lines = 0;
+    forward_latency_max = 0;
+    forward_latency_samples = 0;
+    window_open = 1'b1;
+    wait_cycles(4000);
+    window_open = 1'b0;
+    cycles = int'(cycle - window_start);
+    generate_mode = 0;
+    drain(30000);
+
+    report_figure("host_ops_per_100_cycles", window_host * 100 / cycles);
+    report_figure("update_ops_per_100_cycles", window_update * 100 / cycles);
+    report_figure("forward_latency_cycles", forward_latency_max);
+    report_figure("copy_lines_per_100_cycles", window_copy_lines * 100 / cycles);
+    $display("workload: %0d cycles, %0d host requests, %0d updates, %0d copy lines, %0d breaks, %0d latency samples, %0d copiers",
+             cycles, window_host, window_update, window_copy_lines, model.breaks, forward_latency_samples, COPIERS);
+    if (forward_latency_samples < 100) begin
+      fail($sformatf("forward latency measured on only %0d requests", forward_latency_samples));
+    end
+    if (window_host * 100 < 75 * cycles) fail("host throughput below 75 per 100 cycles");
+    if (window_update * 100 < 75 * cycles) fail("update throughput below 75 per 100 cycles");
+    if (forward_latency_max > 6) fail($sformatf("forward latency %0d cycles exceeds 6", forward_latency_max));
+    check_counters("workload");
+  endtask
+
+  // RANDOM TRAFFIC
+  // Misses and write-backs (four tags on two indexes per bank), breaks, copies, clones, deletes and releases,
+  // with random back-pressure on every output and stretches where one output is held off.
+  task automatic test_random();
+    world_random(36, 45);
+    set_backpressure(25);
+    set_copy_delay(1, 24);
+    meta_delay_low = 2;
+    meta_delay_high = 30;
+    ack_delay_low = 0;
+    ack_delay_high = 40;
+    release_push_delay = 60;
+    fork
+      push_pages(160);
+    join_none
+    write_percent = 35;
+    live_low = 24;
+    live_high = 60;
+    generate_mode = 1;
+    for (int phase = 0; phase < 14; phase++) begin
+      int port;
+      set_backpressure(random_range(0, 60));
+      port = random_range(0, PORTS - 1);
+      if (random_percent(50)) begin
+        hold_low[port] = 1'b1;
+      end
+      wait_cycles(random_range(40, 120));
+      hold_low[port] = 1'b0;
+      if (phase == 6) begin
+        reg_write(REG_CONTROL, 32'h2);
+        wait_cycles(200);
+        reg_write(REG_CONTROL, 32'h0);
+      end
+      wait_cycles(random_range(200, 400));
+    end
+    set_backpressure(20);
+    drain(40000);
+    read_back(40);
+    drain(20000);
+    check_counters("random");
+    $display("random: %0d host requests, %0d updates, %0d breaks, %0d copy lines, %0d releases, remap peak %0d",
+             model.host_ops, model.update_ops, model.breaks, model.copy_lines, model.releases, remaps_unacked_peak);
+  endtask
+
+  // DIRECTED CASES: BREAKS AND COPIES
+  task automatic test_break();
+    int a;
+    int b;
+    int unsigned page;
+    world_directed(120);
+    set_backpressure(10);
+    set_copy_delay(2, 10);
+
+    // R6: delete of a destination during its copy, then reuse of that page only after its release
+    push_pages(1);
+    page = epoch_base() + 32'h0001_0000;
+    make_pair(a, b);
+    set_copy_delay(30, 50);
+    host_op(1'b1, a, 2);
+    wait_remap_of(a, 3000);
+    if (model.map_page[a] != page) fail($sformatf("R6: break took page 0x%07h, the only free page is 0x%07h", model.map_page[a], page));
+    wait_cycles(100);
+    delete_op(a);
+    wait_released(page, 5000);
+    wait_pool(page, 3000);
+    make_pair(a, b);
+    host_op(1'b1, a, 4);
+    wait_remap_of(a, 3000);
+    if (model.map_page[a] != page) fail($sformatf("R6: released page 0x%07h not reused (took 0x%07h)", page, model.map_page[a]));
+    read_map(a);
+    read_map(b);
+    wait_traffic(5000);
+    reg_expect(REG_ERROR, 32'h1, 32'h0, "R6: no error after reuse of a released destination");
+    set_copy_delay(2, 10);
+    drain(20000);
+
+    // R12: a free list crafted so that the head pages map to a copy-table set that is full
+    test_full_set();
+
+    push_pages(120);
+
+    // R1 and S3: write-break, then reads and writes of the same map in each of the next cycles, before remap_ack
+    for (int offset = 0; offset <= 6; offset++) begin
+      make_pair(a, b);
+      ack_delay_low = 20;
+      ack_delay_high = 40;
+      hold_low[PORT_REMAP] = offset % 2 == 0;
+      host_op(1'b1, a, 5);
+      host_op(1'b0, a, 5, offset);
+      host_op(1'b1, a, 9);
+      host_op(1'b0, a, 9);
+      host_op(1'b1, a, 5);
+      host_op(1'b0, a, 5);
+      host_op(1'b0, b, 5);
+      host_op(1'b0, b, 9);
+      wait_cycles(40);
+      hold_low[PORT_REMAP] = 1'b0;
+      wait_traffic(5000);
+    end
+    ack_delay_low = 0;
+    ack_delay_high = 6;
+
+    // R3: host writes to every line of an active copy, at every phase of the copier
+    for (int round = 0; round < 3; round++) begin
+      int order[64];
+      make_pair(a, b);
+      set_copy_delay(1, 4 + 8 * round);
+      backpressure[PORT_COPY] = 30 * round;
+      for (int line = 0; line < LINES; line++) begin
+        order[line] = line;
+      end
+      for (int line = LINES - 1; line > 0; line--) begin
+        int other;
+        int swap;
+        other = random_range(0, line);
+        swap = order[line];
+        order[line] = order[other];
+        order[other] = swap;
+      end
+      host_op(1'b1, a, order[0]);
+      for (int line = 1; line < LINES; line++) begin
+        host_op(1'b1, a, order[line], random_range(0, 2 + 3 * round));
+      end
+      wait_traffic(8000);
+      read_map(a);
+      read_map(b);
+      wait_traffic(8000);
+    end
+    set_backpressure(10);
+    set_copy_delay(2, 10);
+
+    // R5: two breaks of one source end in exactly one release of it
+    make_pair(a, b);
+    page = model.map_page[a];
+    set_copy_delay(10, 20);
+    host_op(1'b1, a, 3);
+    host_op(1'b1, b, 7);
+    wait_traffic(5000);
+    wait_released(page, 20000);
+
+    // R5: a delete during a copy, then the copy's retirement takes the source to zero
+    make_pair(a, b);
+    page = model.map_page[a];
+    host_op(1'b1, a, 1);
+    wait_remap_of(a, 3000);
+    delete_op(b);
+    wait_released(page, 20000);
+    set_copy_delay(2, 10);
+
+    // S1: a break, a clone of the new page, then a write must break again
+    make_pair(a, b);
+    host_op(1'b1, a, 0);
+    wait_remap_of(a, 3000);
+    b = clone_op(a);
+    wait_map_live(b, 3000);
+    host_op(1'b1, a, 1);
+    wait_remap_of(a, 3000);
+    read_map(a);
+    read_map(b);
+    wait_traffic(5000);
+
+    // S5: the breaking write is held on the forward port; its copy must not start before it transfers
+    make_pair(a, b);
+    backpressure[PORT_COPY] = 0;
+    hold_low[PORT_FWD] = 1'b1;
+    host_op(1'b1, a, 10);
+    host_op(1'b0, b, 10);
+    wait_cycles(120);
+    hold_low[PORT_FWD] = 1'b0;
+    wait_traffic(5000);
+    read_map(a);
+    wait_traffic(5000);
+
+    // R17: a write to the active destination of a copy whose count is above one waits for the copy, while the
+    // count bank of the copy's source is flooded with updates behind metadata back-pressure
+    begin
+      int source_bank;
+      int clone;
+      int flood[$];
+      int flood_clones[$];
+      make_pair(a, b);
+      page = model.map_page[a];
+      source_bank = (page >> 3) & 7;
+      set_copy_delay(20, 30);
+      host_op(1'b1, a, 0);
+      wait_remap_of(a, 3000);
+      clone = clone_op(a);
+      wait_map_live(clone, 3000);
+      for (int i = 0; i < 6; i++) begin
+        flood.push_back(fresh_map_in_bank(source_bank));
+      end
+      hold_low[PORT_META] = 1'b1;
+      host_op(1'b1, a, 5);
+      host_op(1'b0, clone, 5);
+      foreach (flood[i]) begin
+        flood_clones.push_back(clone_op(flood[i]));
+        flood_clones.push_back(clone_op(flood[i]));
+      end
+      wait_cycles(150);
+      hold_low[PORT_META] = 1'b0;
+      wait_traffic(30000);
+      foreach (flood_clones[i]) begin
+        delete_op(flood_clones[i]);
+      end
+      wait_traffic(10000);
+      read_map(a);
+      read_map(clone);
+      read_map(b);
+      wait_traffic(10000);
+      set_copy_delay(2, 10);
+    end
+
+    drain(40000);
+    read_back(60);
+    drain(20000);
+    check_counters("break");
+  endtask
+
+  // R12: four active copies fill one copy-table set (copies paused); heads of the free list in that set go to
+  // the tail, a good page behind them is used, and with only such pages left the write waits for a retirement
+  task automatic test_full_set();
+    int unsigned full_pages[$];
+    int unsigned good_page;
+    int unsigned probe;
+    int bank;
+    int set;
+    int maps[$];
+    int partners[$];
+    longint wait_start;
+    int a;
+    int b;
+    probe = epoch_base() + 32'h0000_8000;
+    bank = copy_bank(probe);
+    set = copy_set(probe);
+    while (full_pages.size() < 6) begin
+      if (copy_bank(probe) == bank && copy_set(probe) == set && model.get_state(probe) == PAGE_UNUSED) begin
+        full_pages.push_back(probe);
+      end
+      probe++;
+    end
+    good_page = full_pages[5] + 1;
+    while (copy_bank(good_page) == bank && copy_set(good_page) == set) begin
+      good_page++;
+    end
+    reg_write(REG_CONTROL, 32'h2);
+    for (int i = 0; i < 4; i++) begin
+      push_page(full_pages[i]);
+    end
+    for (int i = 0; i < 4; i++) begin
+      make_pair(a, b);
+      maps.push_back(a);
+      partners.push_back(b);
+      host_op(1'b1, a, i);
+      wait_remap_of(a, 3000);
+    end
+    push_page(full_pages[4]);
+    push_page(full_pages[5]);
+    push_page(good_page);
+    make_pair(a, b);
+    host_op(1'b1, a, 7);
+    wait_remap_of(a, 3000);
+    if (model.map_page[a] != good_page) begin
+      fail($sformatf("R12: break took page 0x%07h, expected 0x%07h behind two heads of a full set",
+                     model.map_page[a], good_page));
+    end
+    make_pair(a, b);
+    wait_start = cycle;
+    host_op(1'b1, a, 8);
+    host_op(1'b0, b, 8);
+    wait_cycles(400);
+    if (model.map_page[a] != model.map_page[b]) begin
+      fail("R12: break went ahead while every free page maps to a full copy-table set");
+    end
+    reg_write(REG_CONTROL, 32'h0);
+    wait_remap_of(a, 20000);
+    $display("R12: breaking write waited %0d cycles for a copy-table way", cycle - wait_start);
+    wait_traffic(10000);
+    drain(30000);
+  endtask
+
+  // DIRECTED CASES: COUNTS AND UPDATES
+  task automatic test_count();
+    int a;
+    int b;
+    int p_map;
+    int q_map;
+    int near_map;
+    int unsigned page;
+    world_directed(120);
+    set_backpressure(10);
+    push_pages(100);
+
+    // R2 and R11: update runs L, M, L on one bank with a host write to line L at every offset
+    p_map = fresh_map();
+    page = model.map_page[p_map];
+    world_page(page ^ 1, 1);
+    near_map = world_map(page ^ 1);
+    q_map = fresh_map_in_bank((page >> 3) & 7);
+    for (int offset = 0; offset <= 5; offset++) begin
+      int clones[$];
+      clones.push_back(clone_op(p_map));
+      clones.push_back(clone_op(q_map));
+      clones.push_back(clone_op(p_map));
+      host_op(1'b1, near_map, offset, offset);
+      wait_traffic(5000);
+      host_op(1'b1, clones[0], offset);
+      wait_remap_of(clones[0], 3000);
+      delete_op(clones[0]);
+      delete_op(clones[1]);
+      delete_op(clones[2]);
+      host_op(1'b1, near_map, offset + 8, offset);
+      wait_traffic(5000);
+    end
+    read_map(near_map);
+    wait_traffic(5000);
+
+    // R14: runs of eight consecutive pages at full rate, four rounds of clones, then the deletes
+    begin
+      int run_maps[$];
+      int clones[$];
+      longint first;
+      int accepted;
+      page = epoch_base() + 32'h0000_F000;
+      for (int i = 0; i < 8; i++) begin
+        world_page(page + i, 1);
+        run_maps.push_back(world_map(page + i));
+      end
+      set_backpressure(0);
+      wait_cycles(10);
+      first = cycle;
+      accepted = model.update_ops;
+      for (int round = 0; round < 4; round++) begin
+        foreach (run_maps[i]) begin
+          clones.push_back(clone_op(run_maps[i]));
+        end
+      end
+      wait_traffic(5000);
+      foreach (clones[i]) begin
+        delete_op(clones[i]);
+      end
+      wait_traffic(5000);
+      report_figure("same_line_update_ops_per_100_cycles", (model.update_ops - accepted) * 100 / int'(cycle - first));
+      set_backpressure(10);
+    end
+
+    // S2: a delete and a clone that cross a remap apply to the new page
+    make_pair(a, b);
+    hold_low[PORT_REMAP] = 1'b1;
+    host_op(1'b1, a, 0);
+    while (!model.has_pending_page(a)) begin
+      wait_cycles(1);
+    end
+    b = clone_op(a);
+    wait_map_live(b, 3000);
+    host_op(1'b1, a, 1);
+    wait_traffic(5000);
+    delete_op(b);
+    wait_cycles(60);
+    hold_low[PORT_REMAP] = 1'b0;
+    wait_traffic(5000);
+    read_map(a);
+    wait_traffic(5000);
+
+    make_pair(a, b);
+    page = model.map_page[a];
+    hold_low[PORT_REMAP] = 1'b1;
+    host_op(1'b1, a, 3);
+    while (!model.has_pending_page(a)) begin
+      wait_cycles(1);
+    end
+    delete_op(a);
+    wait_traffic(5000);
+    wait_cycles(60);
+    hold_low[PORT_REMAP] = 1'b0;
+    read_map(b);
+    wait_traffic(5000);
+
+    // S3: a delete of a map right behind its own breaking write waits for the break's decision
+    for (int offset = 0; offset <= 4; offset++) begin
+      make_pair(a, b);
+      host_op(1'b1, a, 6);
+      wait_cycles(offset);
+      model.map_state[a] = MAP_DELETING;
+      begin
+        update_item_t item;
+        item.decrement = 1'b1;
+        item.map = a;
+        item.new_map = 0;
+        item.gap = 0;
+        item.page = 0;
+        update_intents.push_back(item);
+      end
+      wait_traffic(5000);
+      host_op(1'b0, b, 6);
+      wait_traffic(5000);
+    end
+
+    // S4: the pending-remap table fills while acknowledgements are slow
+    begin
+      int writers[$];
+      for (int i = 0; i < 20; i++) begin
+        make_pair(a, b);
+        writers.push_back(a);
+      end
+      ack_delay_low = 300;
+      ack_delay_high = 400;
+      remaps_unacked_peak = 0;
+      foreach (writers[i]) begin
+        host_op(1'b1, writers[i], i);
+      end
+      wait_traffic(20000);
+      if (remaps_unacked_peak != REMAP_ENTRIES) begin
+        fail($sformatf("S4: %0d remaps waited for acknowledgement at most, expected the table's %0d",
+                       remaps_unacked_peak, REMAP_ENTRIES));
+      end
+      ack_delay_low = 0;
+      ack_delay_high = 6;
+    end
+
+    drain(40000);
+    read_back(60);
+    drain(20000);
+    check_counters("count");
+  endtask
+
+  // RESETS
+  // Each step runs random traffic, then starts a FREE_PUSH and asserts the reset or resets at an offset of
+  // 0 to 7 core_clk cycles after the push's address transfer, while both request ports are offered a request in
+  // every cycle; the push is then either in the free list or lost, never duplicated.
+  longint push_address_cycle = -1;
+
+  always @(posedge cfg_clk) begin
+    if (s_axi_awvalid && s_axi_awready && s_axi_awaddr == REG_FREE_PUSH) begin
+      push_address_cycle = cycle;
+    end
+  end
+
+  task automatic start_reset_traffic();
+    world_random(30, 40);
+    set_backpressure(20);
+    set_copy_delay(1, 16);
+    ack_delay_low = 0;
+    ack_delay_high = 20;
+    push_pages(100);
+    write_percent = 35;
+    live_low = 20;
+    live_high = 50;
+    generate_mode = 1;
+  endtask
+
+  task automatic test_reset(bit core, bit config_side);
+    int unsigned probe_page;
+    probe_page = 32'h0FF0_0000;
+    start_reset_traffic();
+    for (int offset = -1; offset <= 7; offset++) begin
+      int entries_before;
+      int entries_after;
+      logic [31:0] id_data;
+      logic [1:0] id_response;
+      bit id_completed;
+      logic [1:0] push_response;
+      bit push_completed;
+      int unsigned page;
+      wait_cycles(random_range(250, 450));
+
+      // quiet breaks so that the free-list size is known
+      write_percent = 0;
+      pusher_enabled = 1'b0;
+      wait_cycles(150);
+      while (axi_lock) begin
+        wait_cycles(1);
+      end
+      free_list_entries(entries_before);
+      if (entries_before != model.pool_count) begin
+        fail($sformatf("STATUS free-list entries %0d, the model's free list holds %0d", entries_before, model.pool_count));
+      end
+      page = probe_page + offset + 1;
+      probe_page += 16;
+      if (config_side) begin
+        reg_write(REG_CONTROL, 32'h2);
+      end
+      push_address_cycle = -1;
+      fork
+        axi_write(REG_FREE_PUSH, {4'h0, page[27:0]}, push_response, push_completed);
+      join_none
+      if (offset < 0) begin
+        wait_cycles(1);
+      end else begin
+        while (push_address_cycle < 0) begin
+          wait_cycles(1);
+        end
+        wait_cycles(offset);
+      end
+      fork
+        if (core) assert_core_reset();
+        if (config_side) assert_cfg_reset();
+      join
+      repeat (RESET_CYCLES * (config_side ? 2 : 1)) @(negedge core_clk);
+      if (core) begin
+        core_reset_world();
+        world_random(30, 40);
+      end
+      fork
+        axi_read(REG_ID, id_data, id_response, id_completed);
+      join_none
+      if (config_side && core) begin
+        if (random_percent(50)) begin
+          release_cfg_reset();
+          release_core_reset();
+        end else begin
+          release_core_reset();
+          release_cfg_reset();
+        end
+      end else if (config_side) begin
+        release_cfg_reset();
+      end else begin
+        release_core_reset();
+      end
+      wait_cycles(40);
+      while (axi_lock) begin
+        wait_cycles(1);
+      end
+      if (id_completed && (id_data != ID_VALUE || id_response != 2'b00)) begin
+        fail($sformatf("ID read offered across the reset returned 0x%08h response %0d", id_data, id_response));
+      end
+      if (core) begin
+        wait_ready(SWEEP_CYCLES + 600);
+        wait_cycles(40);
+      end
+      free_list_entries(entries_after);
+      if (core) begin
+        if (entries_after != 0 && entries_after != 1) fail($sformatf("free list holds %0d pages entries_after a core reset with one push in flight", entries_after));
+      end else begin
+        if (entries_after != entries_before && entries_after != entries_before + 1) fail($sformatf("free list holds %0d pages entries_after a cfg reset, %0d entries_before and one push in flight", entries_after, entries_before));
+      end
+      if (entries_after != (core ? 0 : entries_before)) begin
+        model.pool_add(page);
+      end
+      if (config_side) begin
+        reg_expect(REG_ERROR, 32'hF, 32'h0, "ERROR entries_after cfg reset");
+        reg_expect(REG_CONTROL, 32'h3, 32'h0, "CONTROL entries_after cfg reset");
+      end
+      if (core) begin
+        push_pages(100);
+      end
+      pusher_enabled = 1'b1;
+      write_percent = 35;
+    end
+    wait_cycles(400);
+    drain(40000);
+    read_back(30);
+    drain(20000);
+    check_counters("reset");
+  endtask
+
+  // REGISTERS
+  task automatic test_registers();
+    logic [31:0] data;
+    int unsigned saturated_page;
+    int unsigned empty_page;
+    int saturated_map;
+    int empty_maps[2];
+    int entries;
+    world_directed(40);
+    set_backpressure(15);
+
+    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    reg_expect(REG_CONFIG, 32'h01FF_FF1F, 32'h0100_1000 | COPIERS, "CONFIG");
+    reg_expect(REG_STATUS, 32'h0001_FF07, 32'h0, "STATUS after reset");
+    reg_expect(REG_ERROR, 32'hF, 32'h0, "ERROR after reset");
+    reg_expect(REG_CONTROL, 32'h3, 32'h0, "CONTROL after reset");
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write to it");
+
+    // unmapped addresses answer SLVERR
+    begin
+      logic [11:0] unmapped[6];
+      unmapped = '{12'h01C, 12'h03C, 12'h040, 12'h0FC, 12'h800, 12'hFFC};
+      foreach (unmapped[i]) begin
+        reg_read(unmapped[i], data, 2'b10);
+        reg_write(unmapped[i], 32'hFFFF_FFFF, 2'b10);
+      end
+    end
+
+    // CONTROL: copy pause reads back, counters clear is self-clearing
+    reg_write(REG_CONTROL, 32'h2);
+    reg_expect(REG_CONTROL, 32'h3, 32'h2, "CONTROL copy pause");
+    reg_write(REG_CONTROL, 32'h0);
+    reg_expect(REG_CONTROL, 32'h3, 32'h0, "CONTROL cleared");
+
+    // saturation captured
+    saturated_page = epoch_base() + 32'h0000_C000;
+    world_page(saturated_page, MAX_COUNT);
+    saturated_map = world_map(saturated_page);
+    void'(clone_op(saturated_map));
+    wait_traffic(5000);
+    reg_expect(REG_ERROR, 32'hF, 32'h3, "ERROR after a saturated increment");
+    reg_expect(REG_ERROR_PAGE, 32'h0FFF_FFFF, saturated_page, "ERROR_PAGE after a saturated increment");
+
+    // underflow while an error is held: the first error stays
+    empty_page = epoch_base() + 32'h0000_C008;
+    model.add_page(empty_page, 0);
+    model.unchecked_release[empty_page] = 1'b1;
+    empty_maps[0] = world_map(empty_page);
+    empty_maps[1] = world_map(empty_page);
+    delete_op(empty_maps[0]);
+    wait_traffic(5000);
+    reg_expect(REG_ERROR, 32'hF, 32'h3, "ERROR keeps the first error");
+    reg_expect(REG_ERROR_PAGE, 32'h0FFF_FFFF, saturated_page, "ERROR_PAGE keeps the first error");
+    reg_write(REG_ERROR, 32'h1);
+    reg_expect(REG_ERROR, 32'hF, 32'h0, "ERROR after write-one-to-clear");
+    delete_op(empty_maps[1]);
+    wait_traffic(5000);
+    reg_expect(REG_ERROR, 32'hF, 32'h5, "ERROR after an underflow");
+    reg_expect(REG_ERROR_PAGE, 32'h0FFF_FFFF, empty_page, "ERROR_PAGE after an underflow");
+    reg_write(REG_ERROR, 32'h1);
+
+    // traffic, then every counter against the ports
+    push_pages(40);
+    free_list_entries(entries);
+    if (entries != model.pool_count) fail($sformatf("STATUS free-list entries %0d after %0d pushes", entries, model.pool_count));
+    host_maps = spare_maps;
+    write_percent = 40;
+    live_low = 30;
+    live_high = 50;
+    generate_mode = 1;
+    wait_cycles(1500);
+    drain(30000);
+    check_counters("registers");
+    reg_write(REG_CONTROL, 32'h1);
+    reg_expect(REG_CONTROL, 32'h1, 32'h0, "CONTROL counters clear is self-clearing");
+    model.clear_counters();
+    for (int i = 0; i <= COUNTER_HOST_STALLS; i++) begin
+      reg_expect(REG_COUNTERS + 4 * i, 32'hFFFF_FFFF, 32'h0, $sformatf("counter %0d after clear", i));
+    end
+
+    // free-list overflow: a push to a full list is dropped and captured
+    free_list_entries(entries);
+    push_pages(FREE_DEPTH - entries);
+    free_list_entries(entries);
+    if (entries != FREE_DEPTH) fail($sformatf("STATUS free-list entries %0d, expected a full list of %0d", entries, FREE_DEPTH));
+    begin
+      int unsigned extra;
+      extra = epoch_base() + 32'h0001_F000;
+      reg_write(REG_FREE_PUSH, extra);
+      reg_expect(REG_ERROR, 32'hF, 32'h9, "ERROR after a push to a full free list");
+      reg_expect(REG_ERROR_PAGE, 32'h0FFF_FFFF, extra, "ERROR_PAGE after a push to a full free list");
+      free_list_entries(entries);
+      if (entries != FREE_DEPTH) fail($sformatf("STATUS free-list entries %0d after an overflow", entries));
+    end
+    reg_write(REG_ERROR, 32'h1);
+
+    // STATUS during and after a core reset, which also empties the free list
+    fork
+      begin
+        assert_core_reset();
+        repeat (40) @(negedge core_clk);
+        core_reset_world();
+        release_core_reset();
+      end
+      begin
+        wait_cycles(12);
+        reg_expect(REG_STATUS, 32'h4, 32'h4, "STATUS core in reset");
+      end
+    join
+    reg_expect(REG_STATUS, 32'h1, 32'h1, "STATUS sweep busy after core reset");
+    wait_ready(SWEEP_CYCLES + 600);
+    reg_expect(REG_STATUS, 32'h0001_FF07, 32'h0, "STATUS after the sweep, free list lost");
+    check_counters("after core reset");
+
+    // a popped page that already has a copy entry is refused and captured
+    world_directed(20);
+    begin
+      int a;
+      int b;
+      int unsigned taken;
+      reg_write(REG_CONTROL, 32'h2);
+      push_pages(1);
+      make_pair(a, b);
+      host_op(1'b1, a, 0);
+      wait_remap_of(a, 3000);
+      taken = model.map_page[a];
+      reg_write(REG_FREE_PUSH, taken);
+      make_pair(a, b);
+      host_op(1'b1, a, 1);
+      wait_cycles(200);
+      reg_expect(REG_ERROR, 32'hF, 32'h7, "ERROR after a popped page with an entry");
+      reg_expect(REG_ERROR_PAGE, 32'h0FFF_FFFF, taken, "ERROR_PAGE after a popped page with an entry");
+      push_pages(1);
+      wait_remap_of(a, 3000);
+      if (model.map_page[a] == taken) fail("break used a page that already has a copy entry");
+    end
+  endtask
+
+  // FOUR-STATE CHECK
+  // Control outputs are checked for unknown values from the fourth cycle of the power-on reset on, through the
+  // sweep and a short stretch of traffic.
+  task automatic test_xcheck();
+    int a;
+    int b;
+    world_directed(8);
+    set_backpressure(20);
+    push_pages(4);
+    make_pair(a, b);
+    host_op(1'b1, a, 0);
+    read_map(b);
+    wait_traffic(5000);
+    wait_cycles(100);
+  endtask
+
+  task automatic run_test();
+    cycle_limit = 400000;
+    if (test_name == "xcheck") begin
+      core_rst_n = 1'b0;
+      cfg_rst_n = 1'b0;
+      repeat (4) @(negedge core_clk);
+      xcheck_armed = 1'b1;
+    end
+    power_on_reset();
+    case (test_name)
+      "workload":   test_workload();
+      "random":     test_random();
+      "break":      test_break();
+      "count":      test_count();
+      "reset_core": test_reset(1'b1, 1'b0);
+      "reset_cfg":  test_reset(1'b0, 1'b1);
+      "reset_both": test_reset(1'b1, 1'b1);
+      "registers":  test_registers();
+      "xcheck":     test_xcheck();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  // WATCHDOG
+  always @(posedge core_clk) begin
+    if (!finished) begin
+      if (cycle > cycle_limit) begin
+        fail($sformatf("watchdog: run exceeded %0d core cycles", cycle_limit));
+        finish_run();
+      end
+      if (model.errors >= 40) begin
+        $display("stopped after %0d errors", model.errors);
+        finish_run();
+      end
+      if (cycle - last_progress_cycle > 5000 && !traffic_idle()) begin
+        fail("watchdog: no transfer on any data port for 5000 cycles with requests outstanding");
+        finish_run();
+      end
+    end
+  end
+
+  // FOUR-STATE CHECK OF CONTROL OUTPUTS
+  always @(posedge core_clk) begin
+    if (xcheck_armed) begin
+      if ($isunknown({host_req_ready, fwd_valid, copy_req_valid, upd_req_ready, upd_rsp_valid, meta_req_valid,
+                      remap_valid, s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid})) begin
+        fail($sformatf("control output unknown after reset: host_req_ready %b fwd_valid %b copy_req_valid %b upd_req_ready %b upd_rsp_valid %b meta_req_valid %b remap_valid %b awready %b wready %b bvalid %b arready %b rvalid %b",
+                       host_req_ready, fwd_valid, copy_req_valid, upd_req_ready, upd_rsp_valid, meta_req_valid,
+                       remap_valid, s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid));
+      end
+    end
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
+    set_backpressure(0);
+    run_test();
+    finish_run();
+  end
+
+endmodule
