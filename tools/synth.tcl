@@ -1,0 +1,40 @@
+# gatesyn script: gatesyn tools/synth.tcl, with the settings in the environment (tools/tools.mk)
+set kit      $::env(KIT)
+set out      $::env(SYNTH_DIR)
+set top      $::env(TOP)
+set sdc      $::env(FLOW_SDC)
+set rtl      $::env(RTL_FILES)
+set threads  $::env(THREADS)
+
+set_thread_count $threads
+
+# LIBRARIES
+# Slow corner, LVT first so that flops and buffers are LVT; memories last, since the first file sets the units.
+set lib_dir $kit/lib/NLDM
+foreach group {INVBUF_LVT_SS_nldm_220122.lib.gz SIMPLE_LVT_SS_nldm_211120.lib.gz AO_LVT_SS_nldm_211120.lib.gz
+               OA_LVT_SS_nldm_211120.lib.gz SEQ_LVT_SS_nldm_220123.lib} {
+    read_liberty $lib_dir/asap7sc7p5t_$group
+}
+foreach memory $::env(MACROS) {
+    read_liberty $lib_dir/$memory.lib
+}
+
+# Weak cells, scan flops and gates are barred from mapping. DFFHQx4 and DFFLQx4 drive Q, which no scan
+# flop has, and falling-edge flops have no place in the design.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* ICG*}
+
+# REGISTERS
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_rtl -top $top {*}$rtl
+link_design $top
+read_sdc -read_dir /opt/signoff $sdc
+
+synthesize -stages $out/stages
+write_netlist $out/$top.v
+report_cell_usage > $out/cell_usage.rpt
+report_design_area > $out/area.rpt
+report_checks -path_count 5 > $out/timing.rpt
+write_cell_counts -netlist $out/$top.v -top $top $out/cell_counts.rpt
