@@ -1,0 +1,34 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 and M2 along the rows; upright straps on M9, joined to the rails by via stacks. The cut pitch
+# keeps the stacked V6 to V8 cuts at the deck's spacing.
+set strap_width 1.6
+set strap_pitch 10.8
+set strap_spacing [expr {$strap_pitch / 2 - $strap_width}]
+set stack_cut_pitch 0.114
+
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch -spacing $strap_spacing -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch
+
+# MACRO GRIDS
+# Upright macros have horizontal M4 supply pins, which the M9 straps cross. The free-list macro lies on its
+# side, so its pins run upright: M8 straps across it join them to the M9 straps.
+define_pdn_grid -name memories_upright -voltage_domains CORE -macro -orient {R0 MY MX R180} -halo $halo -default
+add_pdn_connect -grid memories_upright -layers {M4 M9} -cut_pitch $stack_cut_pitch
+
+define_pdn_grid -name memories_turned -voltage_domains CORE -macro -orient {R90 R270 MXR90 MYR90} -halo $halo -default
+add_pdn_stripe -grid memories_turned -layer M8 -width $strap_width -pitch [expr {$strap_pitch / 2}] \
+    -spacing [expr {$strap_pitch / 4 - $strap_width}] -offset 0.5
+add_pdn_connect -grid memories_turned -layers {M4 M8} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid memories_turned -layers {M8 M9} -cut_pitch $stack_cut_pitch
+
+pdngen

@@ -1,0 +1,64 @@
+# PORT GROUPS BY EDGE
+# West: host requests. East: forward port below the copy table, copy port above it. North: metadata, count
+# updates and remaps. South: AXI4-Lite and test. Clocks and resets at the southwest corner, where they enter.
+set edge_of_group {
+    host_req_*  west
+    fwd_*       east_low
+    copy_*      east_high
+    meta_*      north
+    upd_*       north
+    remap_*     north
+    s_axi_*     south
+    scan_*      south
+    test_mode   south
+    core_clk    corner
+    cfg_clk     corner
+    core_rst_n  corner
+    cfg_rst_n   corner
+}
+
+set ports_of_edge {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set edge ""
+    foreach {pattern group_edge} $edge_of_group {
+        if {[string match $pattern $name]} {
+            set edge $group_edge
+            break
+        }
+    }
+    if {$edge eq ""} {
+        error "pins: port $name belongs to no group"
+    }
+    dict lappend ports_of_edge $edge $name
+}
+
+# EDGES CLOSED BY MACROS
+set excluded {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x0 [expr {max(0, [um [$box xMin]] - $halo)}]
+    set x1 [expr {min($core_width, [um [$box xMax]] + $halo)}]
+    set y0 [expr {max(0, [um [$box yMin]] - $halo)}]
+    set y1 [expr {min($core_height, [um [$box yMax]] + $halo)}]
+    if {$y1 >= $core_height} { lappend excluded -exclude [format "top:%.3f-%.3f" $x0 $x1] }
+    if {$y0 <= 0} { lappend excluded -exclude [format "bottom:%.3f-%.3f" $x0 $x1] }
+    if {$x1 >= $core_width} { lappend excluded -exclude [format "right:%.3f-%.3f" $y0 $y1] }
+    if {$x0 <= 0} { lappend excluded -exclude [format "left:%.3f-%.3f" $y0 $y1] }
+}
+
+# REGIONS
+set table_top [um [[[$block findInst [lindex $table end]] getBBox] yMax]]
+set region_of_edge [list \
+    west      left:* \
+    east_low  [format "right:0-%.3f" [expr {$table_south - $halo}]] \
+    east_high [format "right:%.3f-%.3f" [expr {$table_top + $halo}] $core_height] \
+    north     top:* \
+    south     bottom:* \
+    corner    [format "bottom:0-%.3f" $clock_corner]]
+dict for {edge names} $ports_of_edge {
+    set_io_pin_constraint -pin_names $names -region [dict get $region_of_edge $edge]
+}
+
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 0 {*}$excluded

@@ -1,0 +1,35 @@
+source flow/setup.tcl
+source flow/settings.tcl
+load_design 3_scan
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { expr {$value / double($::dbu)} }
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# FIRST PLACEMENT
+global_placement -density $place_density -random_seed $place_seed
+
+# SCAN CHAINS
+source flow/scan_stitch.tcl
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -density $place_density -random_seed $place_seed -timing_driven -incremental
+estimate_parasitics -placement
+
+# Buffer trees for high-fanout nets, scan_en among them, and slew and load limits
+repair_design
+detailed_placement
+improve_placement
+
+# Setup repair; hold waits for the clock tree
+repair_timing -setup -skip_pin_swap
+detailed_placement
+check_placement
+
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(REPORT_DIR)/4_place_setup.rpt
+report_worst_slack -max > $::env(REPORT_DIR)/4_place_wns.rpt
+report_tns >> $::env(REPORT_DIR)/4_place_wns.rpt
+report_design_area > $::env(REPORT_DIR)/4_place_area.rpt
+
+save_stage 4_place

@@ -1,0 +1,33 @@
+# FLOORPLAN
+set utilization 0.53           ;# cells after scan and macros over the core
+set aspect_ratio 1.5           ;# width over height
+set halo 2.0                   ;# around every macro
+set bank_channel 10.0          ;# between the two macros of a count bank
+set table_channel 20.0         ;# between the two copy-table columns
+set east_channel 0.0           ;# between the count banks and the copy table, beyond the halos
+set banks_per_row 3
+set min_west_strip 20.0        ;# room for the intake beside the host port
+set tap_distance 25
+
+# PINS
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set clock_corner 6.0           ;# clock and reset pins within this distance of the southwest corner
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M5-M7
+
+# PLACEMENT
+set place_density 0.62
+set place_seed 1
+
+# CLOCK TREE
+set trunk_root_buffer BUFx16f_ASAP7_75t_L
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set trunk_step 60.0            ;# um between trunk buffers
+set trunk_inset 3.0            ;# um from the corner to the root buffer
+set hold_margin 10             ;# ps kept over hold at the fast corner
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_skew_target 60       ;# ps, under the specification's 80
