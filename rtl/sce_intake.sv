@@ -18,6 +18,8 @@ module sce_intake (
   output logic [27:0] match_page,
   input  logic        match_hit,
   input  logic [27:0] match_new_page,
+  output logic [1:0]  match_backlog,       // requests in the input register after this edge
+  output logic        match_pop,
   input  logic        break_busy,
   input  logic [23:0] break_busy_map,
 
@@ -114,6 +116,10 @@ module sce_intake (
   assign host_stall     = in_valid & ~in_ready;
 
   assign {e0_op, e0_page, e0_line, e0_tag, e0_map} = e0_data;
+
+  // Requests held in the input register have not been matched yet.
+  assign match_pop     = e0_valid & e0_ready;
+  assign match_backlog = 2'(e0_valid) + 2'(~in_ready) + 2'(host_accept) - 2'(match_pop);
 
   // PENDING-REMAP MATCH
   // A request held at E1 re-matches only while a break of its map is in progress, because the table

@@ -1,0 +1,163 @@
+// Pending-remap table: 16 entries (map, old page, new page) held from a break until its remap is acknowledged.
+module sce_remap_table (
+  input  logic        clk,
+  input  logic        rst,
+
+  // ALLOCATION AT A BREAK DECISION
+  input  logic        alloc_valid,
+  input  logic [23:0] alloc_map,
+  input  logic [27:0] alloc_old,
+  input  logic [27:0] alloc_new,
+  output logic        full,
+
+  // HOST MATCH PORT
+  input  logic [23:0] host_map,
+  input  logic [27:0] host_page,
+  output logic        host_hit,
+  output logic [27:0] host_new_page,
+
+  // UPDATE MATCH PORT
+  input  logic [23:0] update_map,
+  input  logic [27:0] update_page,
+  output logic        update_hit,
+  output logic [27:0] update_new_page,
+
+  // REMAP ACKNOWLEDGE
+  input  logic        ack_valid,
+  input  logic [23:0] ack_map,
+
+  // REQUESTS AND UPDATES ARRIVED BUT NOT YET MATCHED (COUNT AFTER THIS EDGE, AND ONE MATCHED)
+  input  logic [1:0]  host_backlog,
+  input  logic        host_pop,
+  input  logic [1:0]  update_backlog,
+  input  logic        update_pop
+);
+
+  localparam int ENTRIES = 16;
+
+  logic        valid    [ENTRIES];
+  logic [23:0] map      [ENTRIES];
+  logic [27:0] old_page [ENTRIES];
+  logic [27:0] new_page [ENTRIES];
+  logic [3:0]  ahead    [ENTRIES];      // older entries of the same map still valid
+  logic        draining [ENTRIES];      // acknowledged, kept for requests that arrived before the acknowledge
+  logic [1:0]  drain_host   [ENTRIES];
+  logic [1:0]  drain_update [ENTRIES];
+
+  logic [ENTRIES-1:0] ack_match;
+  logic [ENTRIES-1:0] ack_free;
+  logic [ENTRIES-1:0] same_map;
+  logic [ENTRIES-1:0] chain;
+  logic [ENTRIES-1:0] free_slot;
+  logic [3:0]         alloc_slot;
+  logic [3:0]         alloc_ahead;
+  logic               ack_same;
+
+  // ACKNOWLEDGE
+  // A map can have several entries when its new page breaks again before the first remap is
+  // acknowledged; acknowledges arrive in remap order, so each frees the oldest entry of its map.
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      ack_match[i] = ack_valid & valid[i] & (map[i] == ack_map);
+      ack_free[i]  = ack_match[i] & (ahead[i] == 4'd0) & ~draining[i];
+      same_map[i]  = valid[i] & ~draining[i] & (map[i] == alloc_map);
+      chain[i]     = same_map[i] & (new_page[i] == alloc_old);
+      free_slot[i] = ~valid[i];
+    end
+  end
+
+  // ALLOCATION
+  always_comb begin
+    alloc_slot = 4'd0;
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (free_slot[i]) begin
+        alloc_slot = 4'(i);
+      end
+    end
+  end
+
+  assign ack_same = ack_valid & (ack_map == alloc_map) & (|ack_free);
+  assign full     = ~(|free_slot);
+
+  always_comb begin
+    alloc_ahead = 4'd0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      alloc_ahead = alloc_ahead + 4'(same_map[i]);
+    end
+    alloc_ahead = alloc_ahead - 4'(ack_same);
+  end
+
+  // An acknowledge frees an entry only after the requests and updates that had already arrived
+  // have passed their match, because they may still carry the old page.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (rst) begin
+        valid[i]    <= 1'b0;
+        draining[i] <= 1'b0;
+      end else if (alloc_valid & (alloc_slot == 4'(i))) begin
+        valid[i]    <= 1'b1;
+        draining[i] <= 1'b0;
+      end else if (ack_free[i]) begin
+        draining[i] <= 1'b1;
+      end else if (draining[i] & (drain_host[i] == 2'd0) & (drain_update[i] == 2'd0)) begin
+        valid[i]    <= 1'b0;
+        draining[i] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (ack_free[i]) begin
+        drain_host[i]   <= host_backlog;
+        drain_update[i] <= update_backlog;
+      end else begin
+        if (host_pop & (drain_host[i] != 2'd0)) begin
+          drain_host[i] <= drain_host[i] - 2'd1;
+        end
+        if (update_pop & (drain_update[i] != 2'd0)) begin
+          drain_update[i] <= drain_update[i] - 2'd1;
+        end
+      end
+    end
+  end
+
+  // An older entry whose new page is the page now broken follows the new remap, so one match
+  // level always gives the newest page of the map.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (alloc_valid & (alloc_slot == 4'(i))) begin
+        map[i]      <= alloc_map;
+        old_page[i] <= alloc_old;
+        new_page[i] <= alloc_new;
+        ahead[i]    <= alloc_ahead;
+      end else begin
+        if (alloc_valid & chain[i]) begin
+          new_page[i] <= alloc_new;
+        end
+        if (ack_match[i] & (ahead[i] != 4'd0)) begin
+          ahead[i] <= ahead[i] - 4'd1;
+        end
+      end
+    end
+  end
+
+  // MATCH PORTS
+  always_comb begin
+    host_hit        = 1'b0;
+    host_new_page   = '0;
+    update_hit      = 1'b0;
+    update_new_page = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (valid[i] & (map[i] == host_map) & (old_page[i] == host_page)) begin
+        host_hit      = 1'b1;
+        host_new_page = host_new_page | new_page[i];
+      end
+      if (valid[i] & (map[i] == update_map) & (old_page[i] == update_page)) begin
+        update_hit      = 1'b1;
+        update_new_page = update_new_page | new_page[i];
+      end
+    end
+  end
+
+endmodule
