@@ -75,3 +75,55 @@ floorplan: $(FLOW_DIR)/2_floorplan.odb
 scan: $(FLOW_DIR)/3_scan.odb
 place: $(FLOW_DIR)/4_place.odb
 cts: $(FLOW_DIR)/5_cts.odb
+
+# REPORTS
+# Timing in each mode at both corners, from the placed and the clock-tree stages, and the clock tree's own figures
+TIMING_MODES := func shift
+define timing_report
+$(REPORT_DIR)/$(1)_$(2).summary: $(FLOW_DIR)/$(1).odb flow/report.tcl scripts/clock_tree_report.tcl
+	REPORT_STAGE=$(1) REPORT_MODE=$(2) $(PNR) flow/report.tcl > $(LOG_DIR)/report_$(1)_$(2).log 2>&1 \
+	  || (tail -20 $(LOG_DIR)/report_$(1)_$(2).log; exit 1)
+endef
+$(foreach stage,4_place 5_cts,$(foreach mode,$(TIMING_MODES),$(eval $(call timing_report,$(stage),$(mode)))))
+
+timing: $(foreach stage,4_place 5_cts,$(foreach mode,$(TIMING_MODES),$(REPORT_DIR)/$(stage)_$(mode).summary))
+	@cat $^
+
+clock-report: $(REPORT_DIR)/5_cts_func.summary
+	@cat $(REPORT_DIR)/5_cts_func_clock_tree.rpt
+	@! grep -q OVER $(REPORT_DIR)/5_cts_func_clock_tree.rpt
+
+picture: $(FLOW_DIR)/5_cts.odb
+	KIT=$(KIT) PICTURE_DEF=$(FLOW_DIR)/5_cts.def PICTURE_PNG=$(REPORT_DIR)/layout.png \
+	  $(PICTURE) flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
+
+# CHECKS
+# Constraints that match nothing, unconstrained endpoints, illegal macros and floating supplies, in each mode
+CHECK_MODES := flow func shift
+checks: $(FLOW_DIR)/4_place.odb
+	@for mode in $(CHECK_MODES); do \
+	  CHECK_STAGE=4_place CHECK_MODE=$$mode $(PNR) flow/checks.tcl > $(LOG_DIR)/checks_$$mode.log 2>&1; \
+	  status=$$?; grep -h '^CHECK FAIL\|^checks:' $(LOG_DIR)/checks_$$mode.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+check-floorplan: $(FLOW_DIR)/4_place.odb
+	KIT=$(KIT) CHECK_DEF=$(FLOW_DIR)/4_place.def $(PICTURE) scripts/check_floorplan.tcl > $(LOG_DIR)/check_floorplan.log 2>&1 \
+	  || (grep check_floorplan $(LOG_DIR)/check_floorplan.log | head -20; exit 1)
+	@grep '^check_floorplan:' $(LOG_DIR)/check_floorplan.log
+
+# Equivalence of the flow's last netlist (placed, chains stitched) with the RTL
+eqcheck: $(FLOW_DIR)/4_place.odb
+	sh tools/eqcheck.sh $(FLOW_DIR)/4_place.v $(FLOW_DIR)/eqcheck
+
+# Early sign-off on the placed layout
+early: $(FLOW_DIR)/4_place.odb
+	signoff run signoff/revelry_sce.toml --early $(FLOW_DIR)/4_place.def
+
+# FLOW
+flow: cts timing picture
+
+ci-flow: synth check-memory-release place checks check-floorplan eqcheck
+
+clean-flow:
+	rm -rf $(FLOW_DIR) $(KIT) $(KIT)/.done

@@ -43,8 +43,9 @@ foreach inst [$block getInsts] {
 }
 
 # CORE_CLK TRUNK
-# From the port at the southwest corner, strong LVT buffers run north up the west strip and then east to the
-# centre of the count banks; every core_clk sink hangs below the trunk's last buffer.
+# The tree builder's root buffer sits at the port in the southwest corner; from there strong LVT buffers run
+# north up the west strip and then east to the centre of the count banks, and every core_clk sink hangs below
+# the trunk's last buffer.
 set port_net [[$block findBTerm core_clk] getNet]
 lassign [center [[$block findBTerm core_clk] getBBox]] port_x port_y
 set bank_boxes [lmap inst [$block getInsts] {
@@ -52,48 +53,42 @@ set bank_boxes [lmap inst [$block getInsts] {
 set centre_x [expr {([tcl::mathfunc::min {*}[lmap b $bank_boxes {$b xMin}]] + [tcl::mathfunc::max {*}[lmap b $bank_boxes {$b xMax}]]) / 2}]
 set centre_y [expr {([tcl::mathfunc::min {*}[lmap b $bank_boxes {$b yMin}]] + [tcl::mathfunc::max {*}[lmap b $bank_boxes {$b yMax}]]) / 2}]
 set west_x [expr {$port_x + [dbu $trunk_inset]}]
-
-set trunk_points [list [list $west_x [expr {$port_y + [dbu $trunk_inset]}]]]
-set length [expr {abs($centre_y - $port_y) + abs($centre_x - $west_x)}]
+set rise_total [expr {$centre_y - $port_y}]
+set length [expr {$rise_total + abs($centre_x - $west_x)}]
 set count [expr {max(1, int(ceil($length / double([dbu $trunk_step]))))}]
-for {set i 1} {$i <= $count} {incr i} {
-    set travelled [expr {$i * $length / double($count)}]
-    set rise [expr {min($travelled, $centre_y - $port_y)}]
-    set run [expr {$travelled - $rise}]
-    lappend trunk_points [list [expr {round($west_x + $run)}] [expr {round($port_y + $rise)}]]
-}
 
 set sinks [lmap iterm [$port_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
 set input $port_net
-set index 0
-foreach point $trunk_points {
-    set master [[ord::get_db] findMaster [expr {$index == 0 ? $trunk_root_buffer : $trunk_buffer}]]
+set master [[ord::get_db] findMaster $trunk_buffer]
+for {set index 1} {$index <= $count} {incr index} {
+    set travelled [expr {$index * $length / double($count)}]
+    set rise [expr {min($travelled, $rise_total)}]
     set buffer [odb::dbInst_create $block $master clock_trunk_$index]
-    $buffer setLocation {*}$point
+    $buffer setLocation [expr {round($west_x + $travelled - $rise)}] [expr {round($port_y + $rise)}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $input
     set output [odb::dbNet_create $block clock_trunk_net_$index]
     $output setSigType CLOCK
     [$buffer findITerm Y] connect $output
     set input $output
-    incr index
 }
 foreach iterm $sinks {
     $iterm disconnect
     $iterm connect $input
 }
-set core_tap $input
 global_connect
 puts [format "clock tree: core_clk trunk of %d buffers over %.0f um to (%.1f, %.1f)" \
-    [llength $trunk_points] [um $length] [um $centre_x] [um $centre_y]]
+    $count [um $length] [um $centre_x] [um $centre_y]]
 
 # TREES
 # The tree builder takes the trunk as the design's own buffers and balances every branch below it, gated ones
 # included, counting the time through the trunk and the clock gates.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew_target
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew_target \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 
 # SRAM CLOCK PINS ON THE REGISTER TREE
-# Each memory takes the leaf net of core_clk whose driver is nearest to its clock pin.
+# Each memory gets a leaf buffer of its own beside the nearest core_clk leaf, driven from that leaf's parent
+# net, so that it is clocked at the same depth as the registers around it.
 set leaves {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -102,8 +97,9 @@ foreach net [$block getNets] {
     set flops [llength [lmap iterm [$net getITerms] {
         expr {[string match SDFH* [[[$iterm getInst] getMaster] getName]] ? 1 : [continue]}}]]
     if {$flops == 0 || [clock_source [[$driver getInst] findITerm A]] ne {core_clk 0}} continue
-    lappend leaves $net [center [[$driver getInst] getBBox]]
+    lappend leaves [$driver getInst] [center [[$driver getInst] getBBox]]
 }
+set index 0
 foreach {pin original} $memory_clock_pins {
     if {$original ne [$port_net getName]} {
         error "clock tree: [[$pin getInst] getName] was clocked by $original, not by core_clk"
@@ -111,20 +107,65 @@ foreach {pin original} $memory_clock_pins {
     lassign [center [$pin getBBox]] px py
     set best ""
     set best_distance 1e18
-    foreach {net position} $leaves {
+    foreach {leaf position} $leaves {
         lassign $position lx ly
         set distance [expr {abs($lx - $px) + abs($ly - $py)}]
         if {$distance < $best_distance} {
-            set best $net
+            set best $leaf
             set best_distance $distance
         }
     }
-    $pin connect $best
+    set buffer [odb::dbInst_create $block [$best getMaster] clock_memory_$index]
+    $buffer setLocation $px $py
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    set net [odb::dbNet_create $block clock_memory_net_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    incr index
 }
+global_connect
+detailed_placement
+
+# CFG_CLK ROOT DELAY
+# Both clocks enter aligned, so cfg_clk's tree is delayed at its root until its mean arrival is within the
+# target of core_clk's at the slow corner, which keeps the crossings between the domains short of hold buffers.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set core_mean [mean_clock_arrival core_clk slow]
+set cfg_port_net [[$block findBTerm cfg_clk] getNet]
+lassign [center [[$block findBTerm cfg_clk] getBBox]] cfg_x cfg_y
+set delay_master [[ord::get_db] findMaster $cfg_delay_buffer]
+set added 0
+while {[mean_clock_arrival cfg_clk slow] < $core_mean - $clock_match} {
+    set sinks [lmap iterm [$cfg_port_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    set buffer [odb::dbInst_create $block $delay_master clock_cfg_delay_$added]
+    $buffer setLocation [expr {$cfg_x + [dbu $trunk_inset]}] [expr {$cfg_y + [dbu $trunk_inset]}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clock_cfg_delay_net_$added]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$buffer findITerm A] connect $cfg_port_net
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    incr added
+    if {$added > 40} {
+        error "clock tree: cfg_clk still early after $added delay buffers"
+    }
+}
+puts [format "clock tree: mean arrival at slow, core_clk %.1f ps, cfg_clk %.1f ps after %d delay buffers" \
+    $core_mean [mean_clock_arrival cfg_clk slow] $added]
 
 # TIMING REPAIR WITH THE TREE
 # Port budgets follow the tree's mean arrival, so the constraints are read again with the tree built.
-set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

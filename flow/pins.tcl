@@ -1,22 +1,3 @@
-# PORT GROUPS BY EDGE
-# West: host requests. East: forward port below the copy table, copy port above it. North: metadata, count
-# updates and remaps. South: AXI4-Lite and test. Clocks and resets at the southwest corner, where they enter.
-set edge_of_group {
-    host_req_*  west
-    fwd_*       east_low
-    copy_*      east_high
-    meta_*      north
-    upd_*       north
-    remap_*     north
-    s_axi_*     south
-    scan_*      south
-    test_mode   south
-    core_clk    corner
-    cfg_clk     corner
-    core_rst_n  corner
-    cfg_rst_n   corner
-}
-
 set ports_of_edge {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]

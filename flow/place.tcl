@@ -13,6 +13,9 @@ global_placement -density $place_density -random_seed $place_seed
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 
+# A buffer at every port that switches
+buffer_ports
+
 # TIMING-DRIVEN PLACEMENT
 global_placement -density $place_density -random_seed $place_seed -timing_driven -incremental
 estimate_parasitics -placement

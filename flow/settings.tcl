@@ -10,6 +10,23 @@ set min_west_strip 20.0        ;# room for the intake beside the host port
 set tap_distance 25
 
 # PINS
+# West: host requests. East: forward port below the copy table, copy port above it. North: metadata, count
+# updates and remaps. South: AXI4-Lite and test. Clocks and resets at the southwest corner, where they enter.
+set edge_of_group {
+    host_req_*  west
+    fwd_*       east_low
+    copy_*      east_high
+    meta_*      north
+    upd_*       north
+    remap_*     north
+    s_axi_*     south
+    scan_*      south
+    test_mode   south
+    core_clk    corner
+    cfg_clk     corner
+    core_rst_n  corner
+    cfg_rst_n   corner
+}
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 set clock_corner 6.0           ;# clock and reset pins within this distance of the southwest corner
@@ -23,11 +40,14 @@ set place_density 0.62
 set place_seed 1
 
 # CLOCK TREE
-set trunk_root_buffer BUFx16f_ASAP7_75t_L
-set trunk_buffer BUFx12f_ASAP7_75t_L
-set trunk_step 60.0            ;# um between trunk buffers
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_step 80.0            ;# um between trunk buffers
 set trunk_inset 3.0            ;# um from the corner to the root buffer
 set hold_margin 10             ;# ps kept over hold at the fast corner
-set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set cfg_delay_buffer BUFx4f_ASAP7_75t_L
+set clock_match 30             ;# ps, cfg_clk's mean arrival under core_clk's at most
+set clock_buffers {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_skew_target 60       ;# ps, under the specification's 80
+set clock_cluster_size 32       ;# registers under one leaf buffer
+set clock_cluster_diameter 60   ;# um across one leaf cluster

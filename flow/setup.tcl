@@ -61,6 +61,7 @@ proc save_stage {stage} {
     global build
     write_db $build/$stage.odb
     write_def $build/$stage.def
+    write_verilog -remove_cells {TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL} $build/$stage.v
 }
 
 # Scan twin of a plain flop of the kit: DFFHQNxN becomes SDFHxN, with the same QN

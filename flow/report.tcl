@@ -1,0 +1,40 @@
+# Timing of one stage in one mode at both corners: REPORT_STAGE and REPORT_MODE in the environment
+source flow/setup.tcl
+set stage $::env(REPORT_STAGE)
+set mode $::env(REPORT_MODE)
+set out $::env(REPORT_DIR)/${stage}_$mode
+
+read_db $build/$stage.odb
+set_dont_use $dont_use_cells
+source_parasitics
+if {$stage ne "4_place"} {
+    # Port budgets follow the built tree
+    set ::clock_tree_built 1
+}
+read_sdc constraints/$mode.sdc
+if {$stage ne "4_place"} {
+    set_propagated_clock [all_clocks]
+}
+estimate_parasitics -placement
+
+set summary [open $out.summary w]
+foreach corner {slow fast} {
+    report_checks -corner $corner -path_delay max -group_path_count 3 -endpoint_path_count 1 \
+        -format full_clock_expanded -fields {slew cap fanout} -digits 1 > ${out}_${corner}_setup.rpt
+    report_checks -corner $corner -path_delay min -group_path_count 3 -endpoint_path_count 1 \
+        -format full_clock_expanded -digits 1 > ${out}_${corner}_hold.rpt
+    set scene [sta::find_scene $corner]
+    puts $summary [format "%s %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f" $mode $corner \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+}
+close $summary
+report_check_types -max_slew -max_capacitance -max_fanout -violators > ${out}_electrical.rpt
+if {$stage ne "4_place" && $mode eq "func"} {
+    set channel [open ${out}_clock_tree.rpt w]
+    sta::with_output_to_variable text { source scripts/clock_tree_report.tcl }
+    puts $channel $text
+    close $channel
+}
