@@ -48,12 +48,15 @@ sed -e 's/^\(\s*\)output \(\[15:0\] \)\?scan_out;/\1wire \2scan_out;/' \
     echo "clock: ['core_clk', 'cfg_clk']"
     echo "control_rule: off"
     echo "constants: {scan_en: 0}"
+    echo "reset: {core_rst_n: 0, cfg_rst_n: 0}"
+    echo "reset_cycles: 8"
     echo "hints: ['in/stages']"
     echo "budget_wall_s: 1800"
     echo "report_json: 'report.json'"
 } > "$work/job.yaml"
 
 cd "$work"
-eqcheck --config job.yaml > eqcheck.log 2>&1 && status=0 || status=$?
+# Held to the flow's thread count
+taskset -c 0-$((THREADS - 1)) eqcheck --config job.yaml > eqcheck.log 2>&1 && status=0 || status=$?
 tail -5 eqcheck.log
 exit $status
