@@ -114,11 +114,15 @@ module sce_count_bank #(
   logic [27:0]  s_page;
   logic [3:0]   s_seq;
   logic         s_read;
+  logic         s_replay;
 
   logic         r_valid;
   logic [1:0]   r_op;
   logic [27:0]  r_page;
   logic [3:0]   r_seq;
+  logic         r_replay;
+  logic         r_in_c;                           // line held by the modify register
+  logic         r_in_w;                           // line held by the write buffer
   count_line_t  r_data;                           // SRAM output registered before the modify stage
 
   logic         c_valid;                          // modify-stage register
@@ -180,8 +184,6 @@ module sce_count_bank #(
   logic         squash;
   logic         r_fire;
   logic [7:0]   r_index;
-  logic         r_in_c;
-  logic         r_in_w;
   count_line_t  mod_source;
   logic [7:0][13:0] mod_counts;
   logic [7:0][13:0] mod_new_counts;
@@ -200,8 +202,6 @@ module sce_count_bank #(
   assign squash  = (miss_state == MISS_SQUASH);
   assign r_fire  = r_valid & ~squash;
   assign r_index = r_page[13:6];
-  assign r_in_c  = c_valid & (r_index == c_index);
-  assign r_in_w  = w_valid & (r_index == w_index);
 
   always_comb begin
     if (r_in_c) begin
@@ -263,48 +263,56 @@ module sce_count_bank #(
     mod_line.dirty                 = mod_source.dirty | mod_changed;
   end
 
-  // CHECK EVALUATION
+  // LINE LOOKUP
   // A check reads the SRAM in its grant cycle and is answered from the SRAM output of the next cycle, after the
-  // operation in the modify stage of that cycle, so it sees every operation issued before it.
+  // operation in the modify stage of that cycle, so it sees every operation issued before it. During a miss the
+  // same multiplexer selects the victim line.
   logic         s_check_eval;
   logic [7:0]   s_index;
-  logic         check_valid;
-  logic [13:0]  check_tag;
-  logic [7:0][13:0] check_counts;
+  logic [7:0]   lookup_index;
+  logic         lookup_valid;
+  logic         lookup_dirty;
+  logic [13:0]  lookup_tag;
+  logic [7:0][13:0] lookup_counts;
   logic         check_hit;
   logic [13:0]  check_count;
   logic         check_miss;
 
   assign s_check_eval = s_valid & s_check;
   assign s_index      = s_page[13:6];
+  assign lookup_index = (miss_state == MISS_IDLE) ? s_index : miss_page[13:6];
 
   always_comb begin
-    if (r_fire & (r_index == s_index)) begin
-      check_valid  = mod_source.valid;
-      check_tag    = {mod_source.tag_high, mod_source.tag_low};
-      check_counts = mod_counts;
-    end else if (c_valid & (c_index == s_index)) begin
-      check_valid  = c_line.valid;
-      check_tag    = {c_line.tag_high, c_line.tag_low};
-      check_counts = {c_line.counts_high, c_line.counts_low};
-    end else if (w_valid & (w_index == s_index)) begin
-      check_valid  = w_line.valid;
-      check_tag    = {w_line.tag_high, w_line.tag_low};
-      check_counts = {w_line.counts_high, w_line.counts_low};
+    if (r_fire & (r_index == lookup_index)) begin
+      lookup_valid  = mod_source.valid;
+      lookup_dirty  = mod_source.dirty;
+      lookup_tag    = {mod_source.tag_high, mod_source.tag_low};
+      lookup_counts = mod_counts;
+    end else if (c_valid & (c_index == lookup_index)) begin
+      lookup_valid  = c_line.valid;
+      lookup_dirty  = c_line.dirty;
+      lookup_tag    = {c_line.tag_high, c_line.tag_low};
+      lookup_counts = {c_line.counts_high, c_line.counts_low};
+    end else if (w_valid & (w_index == lookup_index)) begin
+      lookup_valid  = w_line.valid;
+      lookup_dirty  = w_line.dirty;
+      lookup_tag    = {w_line.tag_high, w_line.tag_low};
+      lookup_counts = {w_line.counts_high, w_line.counts_low};
     end else begin
-      check_valid  = sram_rdata.valid;
-      check_tag    = {sram_rdata.tag_high, sram_rdata.tag_low};
-      check_counts = {sram_rdata.counts_high, sram_rdata.counts_low};
+      lookup_valid  = sram_rdata.valid;
+      lookup_dirty  = sram_rdata.dirty;
+      lookup_tag    = {sram_rdata.tag_high, sram_rdata.tag_low};
+      lookup_counts = {sram_rdata.counts_high, sram_rdata.counts_low};
     end
   end
 
-  assign check_hit = check_valid & (check_tag == s_page[27:14]);
+  assign check_hit = lookup_valid & (lookup_tag == s_page[27:14]);
 
   always_comb begin
     if (mod_apply & (r_page == s_page)) begin
       check_count = mod_new_count;
     end else begin
-      check_count = check_counts[s_page[2:0]];
+      check_count = lookup_counts[s_page[2:0]];
     end
   end
 
@@ -318,6 +326,8 @@ module sce_count_bank #(
   logic [7:0]   after_r_c_index;
   logic         after_r_w_valid;
   logic [7:0]   after_r_w_index;
+  logic         s_in_c;
+  logic         s_in_w;
   logic         s_moves_buffer;
   logic         s_evicts;
   logic         after_s_c_valid;
@@ -341,8 +351,12 @@ module sce_count_bank #(
     end
   end
 
-  assign s_moves_buffer = s_op_valid & ~(after_r_c_valid & (s_index == after_r_c_index));
-  assign s_evicts       = s_moves_buffer & ~(after_r_w_valid & (s_index == after_r_w_index)) & after_r_w_valid;
+  // The buffer selects of the modify stage are registered from this prediction to keep the index compare out of
+  // the count update loop.
+  assign s_in_c         = after_r_c_valid & (s_index == after_r_c_index);
+  assign s_in_w         = ~s_in_c & after_r_w_valid & (s_index == after_r_w_index);
+  assign s_moves_buffer = s_op_valid & ~s_in_c;
+  assign s_evicts       = s_moves_buffer & ~s_in_w & after_r_w_valid;
 
   always_comb begin
     after_s_c_valid = after_r_c_valid;
@@ -364,6 +378,7 @@ module sce_count_bank #(
   // Order: replayed operations, internal operation, host check, update.
   logic         blocked;
   logic         replay_any;
+  logic         replay_busy;
   logic [1:0]   replay_select;
   logic         deci_busy;
   logic         int_issuable;
@@ -382,7 +397,8 @@ module sce_count_bank #(
   logic         idle_write;
 
   assign blocked    = sweep_busy | (miss_state != MISS_IDLE);
-  assign replay_any = |replay_valid;
+  assign replay_any  = |replay_valid;
+  assign replay_busy = (s_valid & s_replay) | (r_valid & r_replay);
 
   always_comb begin
     if (replay_valid[0]) begin
@@ -408,7 +424,7 @@ module sce_count_bank #(
     cand_page   = head_data[27:0];
     cand_seq    = head_data[31:28];
     if (replay_any) begin
-      cand_valid  = 1'b1;
+      cand_valid  = ~replay_busy;
       cand_replay = 1'b1;
       cand_op     = replay_op[replay_select];
       cand_page   = replay_page[replay_select];
@@ -518,7 +534,8 @@ module sce_count_bank #(
     s_op    <= cand_op;
     s_page  <= chk_take ? chk_page : cand_page;
     s_seq   <= cand_seq;
-    s_read  <= chk_take | op_read;
+    s_read   <= chk_take | op_read;
+    s_replay <= cand_replay;
   end
 
   // MODIFY STAGE REGISTER
@@ -532,9 +549,12 @@ module sce_count_bank #(
 
   always_ff @(posedge clk) begin
     if (s_op_valid) begin
-      r_op   <= s_op;
-      r_page <= s_page;
-      r_seq  <= s_seq;
+      r_op     <= s_op;
+      r_page   <= s_page;
+      r_seq    <= s_seq;
+      r_replay <= s_replay;
+      r_in_c   <= s_in_c;
+      r_in_w   <= s_in_w;
     end
     if (s_op_valid & s_read) begin
       r_data <= sram_rdata;
@@ -590,86 +610,40 @@ module sce_count_bank #(
   end
 
   // REPLAY
-  // A miss squashes the operations behind it; they are replayed in their issue order after the fill.
-  logic [5:0]   squash_valid;
-  logic [1:0]   squash_op [6];
-  logic [27:0]  squash_page [6];
-  logic [3:0]   squash_seq [6];
-  logic [2:0]   replay_next_valid;
-  logic [1:0]   replay_next_op [3];
-  logic [27:0]  replay_next_page [3];
-  logic [3:0]   replay_next_seq [3];
-
-  always_comb begin
-    squash_valid   = {replay_valid, s_valid & ~s_check, r_valid, miss_has_op};
-    squash_op[0]   = miss_op;
-    squash_page[0] = miss_page;
-    squash_seq[0]  = miss_seq;
-    squash_op[1]   = r_op;
-    squash_page[1] = r_page;
-    squash_seq[1]  = r_seq;
-    squash_op[2]   = s_op;
-    squash_page[2] = s_page;
-    squash_seq[2]  = s_seq;
-    for (int k = 0; k < 3; k++) begin
-      squash_op[3 + k]   = replay_op[k];
-      squash_page[3 + k] = replay_page[k];
-      squash_seq[3 + k]  = replay_seq[k];
-    end
-  end
-
-  always_comb begin
-    int slot;
-    slot = 0;
-    replay_next_valid = 3'b000;
-    for (int k = 0; k < 3; k++) begin
-      replay_next_op[k]   = squash_op[k];
-      replay_next_page[k] = squash_page[k];
-      replay_next_seq[k]  = squash_seq[k];
-    end
-    for (int k = 0; k < 6; k++) begin
-      if (squash_valid[k] & (slot < 3)) begin
-        replay_next_valid[slot] = 1'b1;
-        replay_next_op[slot]    = squash_op[k];
-        replay_next_page[slot]  = squash_page[k];
-        replay_next_seq[slot]   = squash_seq[k];
-        slot = slot + 1;
-      end
-    end
-  end
-
+  // A miss squashes the operations behind it. They are kept in issue order, the missing one first, and replayed
+  // one at a time after the fill; a slot is freed when its operation commits, so a replayed operation that misses
+  // again keeps its place.
   always_ff @(posedge clk) begin
     if (rst) begin
       replay_valid <= 3'b000;
-    end else if (squash) begin
-      replay_valid <= replay_next_valid;
-    end else if (op_issue & cand_replay) begin
+    end else if (squash & ~replay_any) begin
+      replay_valid <= {s_valid & ~s_check, r_valid, miss_has_op};
+    end else if (mod_apply & r_replay) begin
       replay_valid[replay_select] <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (squash) begin
-      for (int k = 0; k < 3; k++) begin
-        replay_op[k]   <= replay_next_op[k];
-        replay_page[k] <= replay_next_page[k];
-        replay_seq[k]  <= replay_next_seq[k];
-      end
+    if (squash & ~replay_any) begin
+      replay_op[0]   <= miss_op;
+      replay_page[0] <= miss_page;
+      replay_seq[0]  <= miss_seq;
+      replay_op[1]   <= r_op;
+      replay_page[1] <= r_page;
+      replay_seq[1]  <= r_seq;
+      replay_op[2]   <= s_op;
+      replay_page[2] <= s_page;
+      replay_seq[2]  <= s_seq;
     end
   end
 
   // MISS HANDLING
-  count_line_t  victim;
+  // The victim is the lookup result for the miss index: the modify register, the write buffer, or the SRAM word
+  // read in the squash cycle, which no later read replaces before the write-back is taken.
+  logic victim_dirty;
 
-  always_comb begin
-    if (c_valid & (c_index == miss_page[13:6])) begin
-      victim = c_line;
-    end else if (w_valid & (w_index == miss_page[13:6])) begin
-      victim = w_line;
-    end else begin
-      victim = sram_rdata;
-    end
-  end
+  assign victim_dirty = lookup_valid & lookup_dirty;
+  assign meta_wdata   = lookup_counts;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -687,7 +661,7 @@ module sce_count_bank #(
         end
         MISS_VICTIM: begin
           meta_valid <= 1'b1;
-          if (victim.valid & victim.dirty) begin
+          if (victim_dirty) begin
             miss_state <= MISS_WRITEBACK;
           end else begin
             miss_state <= MISS_FILL_REQUEST;
@@ -731,10 +705,9 @@ module sce_count_bank #(
 
   always_ff @(posedge clk) begin
     if (miss_state == MISS_VICTIM) begin
-      if (victim.valid & victim.dirty) begin
+      if (victim_dirty) begin
         meta_write <= 1'b1;
-        meta_addr  <= {victim.tag_high, victim.tag_low, miss_page[13:6], BANK};
-        meta_wdata <= {victim.counts_high, victim.counts_low};
+        meta_addr  <= {lookup_tag, miss_page[13:6], BANK};
       end else begin
         meta_write <= 1'b0;
         meta_addr  <= {miss_page[27:6], BANK};

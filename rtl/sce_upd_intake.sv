@@ -67,7 +67,7 @@ module sce_upd_intake (
   logic        in_op;
   logic [27:0] in_page;
   logic [2:0]  in_bank;
-  logic [2:0]  queue_count [8];
+  logic [1:0]  queue_count [8];
   logic [4:0]  order_count;
   logic [3:0]  order_head;
   logic [3:0]  order_tail;
@@ -77,28 +77,29 @@ module sce_upd_intake (
   assign in_page = um_hit ? um_new_page : in_data[27:0];
   assign in_bank = in_page[5:3];
 
-  assign accept   = in_valid & ~um_wait & ~queue_count[in_bank][2] & ~order_count[4];
+  assign accept   = in_valid & ~um_wait & ~queue_count[in_bank][1] & ~order_count[4];
   assign in_ready = accept;
 
   // BANK QUEUES
-  logic [1:0]  queue_head [8];
-  logic [1:0]  queue_tail [8];
-  logic [32:0] queue_entry [8][4];
+  // Two entries here and the two-entry input register of each bank make the four-deep bank queue.
+  logic        queue_head [8];
+  logic        queue_tail [8];
+  logic [32:0] queue_entry [8][2];
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 8; b++) begin
       if (rst) begin
-        queue_head[b]  <= 2'd0;
-        queue_tail[b]  <= 2'd0;
-        queue_count[b] <= 3'd0;
+        queue_head[b]  <= 1'b0;
+        queue_tail[b]  <= 1'b0;
+        queue_count[b] <= 2'd0;
       end else begin
         if (accept & (in_bank == 3'(b))) begin
-          queue_tail[b] <= queue_tail[b] + 2'd1;
+          queue_tail[b] <= ~queue_tail[b];
         end
         if (bank_valid[b] & bank_ready[b]) begin
-          queue_head[b] <= queue_head[b] + 2'd1;
+          queue_head[b] <= ~queue_head[b];
         end
-        queue_count[b] <= queue_count[b] + 3'(accept & (in_bank == 3'(b))) - 3'(bank_valid[b] & bank_ready[b]);
+        queue_count[b] <= queue_count[b] + 2'(accept & (in_bank == 3'(b))) - 2'(bank_valid[b] & bank_ready[b]);
       end
     end
   end
@@ -111,7 +112,7 @@ module sce_upd_intake (
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      bank_valid[b] = (queue_count[b] != 3'd0);
+      bank_valid[b] = (queue_count[b] != 2'd0);
       bank_op[b]    = queue_entry[b][queue_head[b]][32];
       bank_seq[b]   = queue_entry[b][queue_head[b]][31:28];
       bank_page[b]  = queue_entry[b][queue_head[b]][27:0];
