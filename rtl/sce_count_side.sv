@@ -51,11 +51,14 @@ module sce_count_side (
   input  logic [27:0]  rel_page,
 
   // UPDATE REMAP MATCH
+  output logic         um_valid,
   output logic [23:0]  um_map,
   output logic [27:0]  um_page,
   input  logic         um_hit,
   input  logic [27:0]  um_new_page,
   input  logic         um_wait,
+  output logic         um_spare_valid,
+  output logic [23:0]  um_spare_map,
 
   // SWEEP
   output logic         count_sweep_done,
@@ -119,11 +122,14 @@ module sce_count_side (
     .upd_req_op     (upd_req_op),
     .upd_req_page   (upd_req_page),
     .upd_req_map    (upd_req_map),
+    .um_valid       (um_valid),
     .um_map         (um_map),
     .um_page        (um_page),
     .um_hit         (um_hit),
     .um_new_page    (um_new_page),
     .um_wait        (um_wait),
+    .um_spare_valid (um_spare_valid),
+    .um_spare_map   (um_spare_map),
     .bank_valid     (queue_valid),
     .bank_ready     (queue_ready),
     .bank_op        (queue_op),

@@ -11,11 +11,14 @@ module sce_upd_intake (
   input  logic [23:0]     upd_req_map,
 
   // PENDING-REMAP MATCH
+  output logic            um_valid,
   output logic [23:0]     um_map,
   output logic [27:0]     um_page,
   input  logic            um_hit,
   input  logic [27:0]     um_new_page,
   input  logic            um_wait,
+  output logic            um_spare_valid,
+  output logic [23:0]     um_spare_map,
 
   // BANK QUEUES
   output logic [7:0]      bank_valid,
@@ -60,8 +63,28 @@ module sce_upd_intake (
     .out_data  (in_data)
   );
 
-  assign um_map  = in_data[51:28];
-  assign um_page = in_data[27:0];
+  assign um_valid = in_valid;
+  assign um_map   = in_data[51:28];
+  assign um_page  = in_data[27:0];
+
+  // SECOND INPUT ENTRY
+  // The host side frees an acknowledged pending remap only while no update inside holds that map, so the map of
+  // the input register's second entry is mirrored here.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      um_spare_valid <= 1'b0;
+    end else if (in_valid & in_ready) begin
+      um_spare_valid <= 1'b0;
+    end else if (upd_req_valid & upd_req_ready & in_valid) begin
+      um_spare_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (upd_req_valid & upd_req_ready & in_valid & ~(in_valid & in_ready)) begin
+      um_spare_map <= upd_req_map;
+    end
+  end
 
   // REMAP AND BANK SELECT
   logic        in_op;
