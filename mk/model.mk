@@ -7,8 +7,9 @@ MODEL_TIMEOUT := 300
 MODEL_RUMUR_FLAGS := --threads $(MODEL_THREADS) --deadlock-detection stuck
 MODEL_CFLAGS := -O2 -mcx16
 
-MODEL_NAMES := sce_protocol
-MODEL_VARIANTS := sce_protocol.DROP_INTERLOCK sce_protocol.DROP_ACK_HOLD
+MODEL_NAMES := sce_protocol sce_count_bank
+MODEL_VARIANTS := sce_protocol.DROP_INTERLOCK sce_protocol.DROP_ACK_HOLD \
+                  sce_count_bank.DROP_BUFFER_COMPARE sce_count_bank.DROP_BUFFER_CAPTURE
 
 .PHONY: model model-tool
 
