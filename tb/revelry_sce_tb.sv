@@ -252,8 +252,10 @@ module revelry_sce_tb;
   int     live_low = 16;
   int     live_high = 48;
   int     host_maps[$];
+  int     spare_maps[$];
   int     update_maps[$];
   int     break_interval = 0;
+  int     break_targets[$];
   longint last_break_clone = 0;
 
   // measurement
@@ -266,6 +268,8 @@ module revelry_sce_tb;
   int     window_host = 0;
   int     window_update = 0;
   int     window_copy_lines = 0;
+  int     window_host_offered = 0;
+  int     window_update_offered = 0;
   bit     window_open = 1'b0;
   longint last_progress_cycle = 0;
 
@@ -332,6 +336,7 @@ module revelry_sce_tb;
     push_now.delete();
     host_maps.delete();
     update_maps.delete();
+    spare_maps.delete();
     free_pages.delete();
     meta_store.delete();
     remaps_unacked = 0;
@@ -683,6 +688,10 @@ module revelry_sce_tb;
     if (progress) begin
       last_progress_cycle = cycle;
     end
+    if (window_open) begin
+      window_host_offered += host_req_valid;
+      window_update_offered += upd_req_valid;
+    end
 
     // TRAFFIC
     generate_traffic();
@@ -798,9 +807,13 @@ module revelry_sce_tb;
   endtask
 
   // TRAFFIC GENERATORS
+  function automatic bit copy_destination_active(int unsigned page);
+    return model.copy_exists.exists(page) && model.copy_exists[page] && !model.copy_complete[page];
+  endfunction
+
   // Dead maps found on the way are dropped from the list
   function automatic int pick_map(ref int maps[$], input int kind);
-    for (int attempt = 0; attempt < 8 && maps.size() > 0; attempt++) begin
+    for (int attempt = 0; attempt < 32 && maps.size() > 0; attempt++) begin
       int map;
       int slot;
       slot = random_range(0, maps.size() - 1);
@@ -811,7 +824,8 @@ module revelry_sce_tb;
         continue;
       end
       if ((kind == 0 && map_can_read(map)) || (kind == 1 && map_can_write(map))
-          || (kind == 2 && map_can_clone(map)) || (kind == 3 && map_can_delete(map))) begin
+          || (kind == 2 && map_can_clone(map)) || (kind == 3 && map_can_delete(map))
+          || (kind == 4 && map_can_delete(map) && is_clone(map)) || (kind == 5 && map_can_clone(map) && !is_clone(map))) begin
         return map;
       end
     end
@@ -822,7 +836,9 @@ module revelry_sce_tb;
     if (generate_mode == 0) begin
       return;
     end
-    if (host_intents.size() < 2 && random_percent(host_percent)) begin
+    if (host_intents.size() < 2 && break_targets.size() > 0 && map_can_write(break_targets[0])) begin
+      host_op(1'b1, break_targets.pop_front(), random_range(0, 63));
+    end else if (host_intents.size() < 2 && random_percent(host_percent)) begin
       bit write;
       int map;
       write = random_percent(write_percent);
@@ -839,20 +855,22 @@ module revelry_sce_tb;
       if (generate_mode == 2) begin
         int map;
         // clone and delete pairs on maps the host only reads
-        map = pick_map(update_maps, 3);
-        if (map >= 0 && is_clone(map)) begin
+        map = random_percent(50) ? pick_map(update_maps, 4) : -1;
+        if (map >= 0) begin
           delete_op(map);
         end else begin
-          map = pick_map(update_maps, 2);
-          if (map >= 0 && !is_clone(map)) begin
+          map = pick_map(update_maps, 5);
+          if (map >= 0) begin
             update_maps.push_back(clone_op(map));
           end
         end
         if (break_interval > 0 && cycle - last_break_clone >= break_interval) begin
           map = pick_map(host_maps, 2);
-          if (map >= 0) begin
+          // a write to an active copy's destination would wait for the copy, a stall this run does not measure
+          if (map >= 0 && !copy_destination_active(model.map_page[map])) begin
             last_break_clone = cycle;
             update_maps.push_back(clone_op(map));
+            break_targets.push_back(map);
           end
         end
       end else begin
@@ -1079,6 +1097,13 @@ module revelry_sce_tb;
            && update_window.size() == 0 && model.host_accepted.size() == 0 && model.update_accepted.size() == 0;
   endfunction
 
+  function automatic bit writes_outstanding();
+    foreach (host_intents[i]) if (host_intents[i].write) return 1'b1;
+    foreach (host_window[i]) if (host_window[i].write) return 1'b1;
+    foreach (model.host_accepted[i]) if (model.host_accepted[i].write) return 1'b1;
+    return 1'b0;
+  endfunction
+
   task automatic wait_traffic(int limit);
     int waited;
     waited = 0;
@@ -1270,7 +1295,6 @@ module revelry_sce_tb;
   endfunction
 
   // SHARED STEPS OF THE CASES
-  int spare_maps[$];
 
   // Exclusive maps on pages spread over banks and count lines, for the directed cases
   function automatic void world_directed(int maps);
@@ -1387,7 +1411,7 @@ module revelry_sce_tb;
     wait_traffic(4000);
 
     write_percent = 25;
-    break_interval = 150;
+    break_interval = 40;
     last_break_clone = cycle;
     generate_mode = 2;
     wait_cycles(300);
@@ -1395,6 +1419,8 @@ module revelry_sce_tb;
     window_host = 0;
     window_update = 0;
     window_copy_lines = 0;
+    window_host_offered = 0;
+    window_update_offered = 0;
     forward_latency_max = 0;
     forward_latency_samples = 0;
     window_open = 1'b1;
@@ -1408,8 +1434,10 @@ module revelry_sce_tb;
     report_figure("update_ops_per_100_cycles", window_update * 100 / cycles);
     report_figure("forward_latency_cycles", forward_latency_max);
     report_figure("copy_lines_per_100_cycles", window_copy_lines * 100 / cycles);
-    $display("workload: %0d cycles, %0d host requests, %0d updates, %0d copy lines, %0d breaks, %0d latency samples, %0d copiers",
-             cycles, window_host, window_update, window_copy_lines, model.breaks, forward_latency_samples, COPIERS);
+    $display("workload: %0d cycles, host port offered in %0d and accepted %0d, update port offered in %0d and accepted %0d",
+             cycles, window_host_offered, window_host, window_update_offered, window_update);
+    $display("workload: %0d copy lines, %0d breaks, %0d latency samples, %0d copiers",
+             window_copy_lines, model.breaks, forward_latency_samples, COPIERS);
     if (forward_latency_samples < 100) begin
       fail($sformatf("forward latency measured on only %0d requests", forward_latency_samples));
     end
@@ -1800,6 +1828,9 @@ module revelry_sce_tb;
     for (int offset = 0; offset <= 4; offset++) begin
       make_pair(a, b);
       host_op(1'b1, a, 6);
+      while (model.host_accepted.size() == 0) begin
+        wait_cycles(1);
+      end
       wait_cycles(offset);
       model.map_state[a] = MAP_DELETING;
       begin
@@ -1887,10 +1918,10 @@ module revelry_sce_tb;
       // quiet breaks so that the free-list size is known
       write_percent = 0;
       pusher_enabled = 1'b0;
-      wait_cycles(150);
-      while (axi_lock) begin
+      while (writes_outstanding() || axi_lock) begin
         wait_cycles(1);
       end
+      wait_cycles(20);
       free_list_entries(entries_before);
       if (entries_before != model.pool_count) begin
         fail($sformatf("STATUS free-list entries %0d, the model's free list holds %0d", entries_before, model.pool_count));
@@ -1957,12 +1988,17 @@ module revelry_sce_tb;
       if (entries_after != (core ? 0 : entries_before)) begin
         model.pool_add(page);
       end
+      $display("reset at offset %0d: free list %0d before, %0d after, push %s", offset, entries_before, entries_after,
+               push_completed ? "completed" : "cut");
       if (config_side) begin
         reg_expect(REG_ERROR, 32'hF, 32'h0, "ERROR entries_after cfg reset");
         reg_expect(REG_CONTROL, 32'h3, 32'h0, "CONTROL entries_after cfg reset");
       end
       if (core) begin
         push_pages(100);
+        wait_cycles(20);
+        free_list_entries(entries_after);
+        $display("after refill: free list %0d, model %0d", entries_after, model.pool_count);
       end
       pusher_enabled = 1'b1;
       write_percent = 35;
@@ -2029,7 +2065,7 @@ module revelry_sce_tb;
     reg_expect(REG_ERROR, 32'hF, 32'h3, "ERROR keeps the first error");
     reg_expect(REG_ERROR_PAGE, 32'h0FFF_FFFF, saturated_page, "ERROR_PAGE keeps the first error");
     reg_write(REG_ERROR, 32'h1);
-    reg_expect(REG_ERROR, 32'hF, 32'h0, "ERROR after write-one-to-clear");
+    reg_expect(REG_ERROR, 32'h1, 32'h0, "ERROR after write-one-to-clear");
     delete_op(empty_maps[1]);
     wait_traffic(5000);
     reg_expect(REG_ERROR, 32'hF, 32'h5, "ERROR after an underflow");

@@ -97,6 +97,7 @@ package sce_tb_model_pkg;
     int          updates_in_flight[int unsigned];
     bit          zero_expected[int unsigned];
     bit          unchecked_release[int unsigned];
+    bit          from_break[int unsigned];
     bit [63:0]   host_written[int unsigned];
     int          owner[int unsigned];
     int          pool_count;
@@ -156,6 +157,7 @@ package sce_tb_model_pkg;
       updates_in_flight.delete();
       zero_expected.delete();
       unchecked_release.delete();
+      from_break.delete();
       host_written.delete();
       owner.delete();
       pool_count = 0;
@@ -284,6 +286,7 @@ package sce_tb_model_pkg;
       page_stamp[page] = page_stamp.exists(page) ? page_stamp[page] + 1 : 1;
       updates_in_flight[page] = 0;
       owner[page] = map;
+      from_break[page] = 1'b1;
       breaks++;
       return 1'b1;
     endfunction
@@ -305,7 +308,7 @@ package sce_tb_model_pkg;
     endfunction
 
     function int count_low(int unsigned page);
-      return nominal[page] - deferred_high[page];
+      return nominal[page] - deferred_high[page] - copies_may_be_finished_from(page);
     endfunction
 
     function int count_high(int unsigned page);
@@ -483,6 +486,46 @@ package sce_tb_model_pkg;
       return 1'b0;
     endfunction
 
+    // A copy may have retired inside the block before the forward of a host write that completed it, because
+    // the write marks its line when it is decided; such writes are accepted and not yet forwarded.
+    function bit copy_may_be_finished(int unsigned destination);
+      bit [63:0] missing;
+      // a destination that reached zero cancels its copy, and its release follows the source's decrement
+      if ((zero_expected.exists(destination) && zero_expected[destination])
+          || (nominal.exists(destination) && nominal[destination] - deferred_high[destination] <= 0)) begin
+        return 1'b1;
+      end
+      missing = ~(copy_done_lines[destination] | host_written[destination]);
+      foreach (host_accepted[i]) begin
+        if (host_accepted[i].write) begin
+          missing[host_accepted[i].line] = 1'b0;
+        end
+      end
+      return missing == '0;
+    endfunction
+
+    function int copies_may_be_finished_from(int unsigned source);
+      int found;
+      found = 0;
+      foreach (copy_exists[destination]) begin
+        if (copy_exists[destination] && !copy_complete[destination] && copy_source[destination] == source
+            && copy_may_be_finished(destination)) begin
+          found++;
+        end
+      end
+      return found;
+    endfunction
+
+    function bit copy_unfinished_from(int unsigned source);
+      foreach (copy_exists[destination]) begin
+        if (copy_exists[destination] && !copy_complete[destination] && copy_source[destination] == source
+            && !copy_may_be_finished(destination)) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
     function void copy_request(int unsigned source, int unsigned destination, int line, int id);
       if (id >= COPIER_IDS) begin
         fail($sformatf("copy request with id %0d", id));
@@ -563,7 +606,7 @@ package sce_tb_model_pkg;
     function void infer_deferred(int unsigned page, int count);
       int done;
       done = nominal[page] - count;
-      if (done < deferred_low[page] || done > deferred_high[page]) begin
+      if (done < deferred_low[page] || done > deferred_high[page] + copies_may_be_finished_from(page)) begin
         fail($sformatf("page 0x%07h count %0d: sharing gives %0d less between %0d and %0d finished copies from it",
                        page, count, nominal[page], deferred_low[page], deferred_high[page]));
       end else begin
@@ -643,7 +686,7 @@ package sce_tb_model_pkg;
                        page, get_state(page)));
         return;
       end
-      if (nominal[page] > deferred_high[page] || nominal[page] < deferred_low[page]) begin
+      if (nominal[page] > deferred_high[page] + copies_may_be_finished_from(page) || nominal[page] < deferred_low[page]) begin
         fail($sformatf("release of page 0x%07h whose count cannot be zero: sharing %0d, finished copies from it %0d..%0d",
                        page, nominal[page], deferred_low[page], deferred_high[page]));
       end
@@ -652,7 +695,7 @@ package sce_tb_model_pkg;
           fail($sformatf("release of page 0x%07h still used by map %0d", page, map));
         end
       end
-      if (copy_active_from(page)) begin
+      if (copy_unfinished_from(page)) begin
         fail($sformatf("release of page 0x%07h while a copy from it is not finished", page));
       end
       if (copy_exists.exists(page) && copy_exists[page]) begin
@@ -663,7 +706,11 @@ package sce_tb_model_pkg;
           finish_copy(page);
         end
         copy_exists[page] = 1'b0;
+      end else if (from_break.exists(page)) begin
+        // cancelled before its remap or any copy line was seen
+        copies_finished++;
       end
+      from_break.delete(page);
       page_state[page] = PAGE_RELEASED;
       zero_expected[page] = 1'b0;
       owner.delete(page);
