@@ -149,7 +149,7 @@ var
   forward_count: 0..FWD_DEPTH;
   copy: copy_t;
 
--- HELPERS
+-- FUNCTIONS
 
 function is_source(p: page_t): boolean;
 begin

@@ -1,0 +1,484 @@
+Revelry-SCE interface
+=====================
+
+Revelry-SCE sits between the CXL.mem transaction layer and the DRAM cache. It keeps reference counts of
+shared 4 KB pages, breaks a shared page on its first write, copies the page in the background and
+redirects reads of lines that are not yet copied. This document gives what is seen at the ports and
+registers, with the outcome wherever two requests can meet on one address or resource. A testbench can
+be written from it alone.
+
+All transfers are valid/ready unless a port is marked otherwise. A transfer takes place on a rising
+edge of the port's clock when both valid and ready are high. Every valid/ready output comes from a
+two-entry skid buffer, so ready may fall in any cycle and the word on the port is held until it is
+taken. Every input is registered at the first stage inside.
+
+Ports
+-----
+
+The parameter ``NUM_COPIERS`` (8 to 24, 16 by default) sets the number of copiers. Copy identifiers are
+always 5 bits wide and run from 0 to ``NUM_COPIERS`` - 1.
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     - 800 MHz core clock
+   * - ``cfg_clk``
+     - in
+     - 1
+     - 400 MHz, ``core_clk`` divided by two, rising edges on every second ``core_clk`` rising edge
+   * - ``core_rst_n``
+     - in
+     - 1
+     - active low, asserted asynchronously, released synchronously inside
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - active low, asserted asynchronously, released synchronously inside
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - bypasses the reset synchronizers for the tester
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     - scan chains 0 to 14 on ``core_clk``, chain 15 on ``cfg_clk``; ``scan_out`` is tied low in the RTL
+
+Host request port (core_clk, west)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``host_req_valid``, ``host_req_ready``
+     - in, out
+     - 1
+     - handshake
+   * - ``host_req_op``
+     - in
+     - 1
+     - 0 read, 1 write of a full 64-byte line
+   * - ``host_req_page``
+     - in
+     - 28
+     - physical page as translated by the mapping unit
+   * - ``host_req_line``
+     - in
+     - 6
+     - line within the page
+   * - ``host_req_tag``
+     - in
+     - 12
+     - returned on ``fwd_tag``
+   * - ``host_req_map``
+     - in
+     - 24
+     - handle of the mapping entry that translated the request
+
+Forward port (core_clk, east)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``fwd_valid``, ``fwd_ready``
+     - out, in
+     - 1
+     - handshake
+   * - ``fwd_op``
+     - out
+     - 1
+     - as ``host_req_op``
+   * - ``fwd_page``
+     - out
+     - 28
+     - page after redirection (new page of a break, or source page of an uncopied line)
+   * - ``fwd_line``, ``fwd_tag``
+     - out
+     - 6, 12
+     - as accepted
+
+Every accepted host request leaves on the forward port exactly once, in acceptance order.
+
+Copy port (core_clk, east)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``copy_req_valid``, ``copy_req_ready``
+     - out, in
+     - 1
+     - handshake
+   * - ``copy_req_src_page``, ``copy_req_dst_page``
+     - out
+     - 28
+     - source and destination page of one line copy
+   * - ``copy_req_line``
+     - out
+     - 6
+     - line to copy
+   * - ``copy_req_id``
+     - out
+     - 5
+     - copier number
+   * - ``copy_done_valid``, ``copy_done_id``
+     - in
+     - 1, 5
+     - no ready, always taken: the DRAM cache has written the destination line of that copier's request
+
+Each copier has at most one line outstanding, and over all copiers at most one ``copy_req`` transfer
+takes place every two cycles. The DRAM cache must send exactly one ``copy_done`` per transferred copy
+request. A ``copy_done`` for a copier with no outstanding line is outside the protocol and its effect
+is not specified.
+
+Count-update port (core_clk, north)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``upd_req_valid``, ``upd_req_ready``
+     - in, out
+     - 1
+     - handshake
+   * - ``upd_req_op``
+     - in
+     - 1
+     - 0 increment (clone create), 1 decrement (delete)
+   * - ``upd_req_page``
+     - in
+     - 28
+     - page as translated
+   * - ``upd_req_map``
+     - in
+     - 24
+     - mapping entry whose page is counted
+   * - ``upd_rsp_valid``, ``upd_rsp_ready``
+     - out, in
+     - 1
+     - handshake
+   * - ``upd_rsp_release``
+     - out
+     - 1
+     - 0 response to an update, 1 release message
+   * - ``upd_rsp_page``
+     - out
+     - 28
+     - page the update was applied to (after the remap match), or the released page
+   * - ``upd_rsp_count``
+     - out
+     - 14
+     - new count; 0 in a release
+   * - ``upd_rsp_status``
+     - out
+     - 2
+     - 0 ok, 1 zero (a release follows later), 2 saturated, 3 underflow; 0 in a release
+
+Responses return one per update, in update order. Release messages are interleaved with them. A count
+saturates at 16383: an increment there returns status 2 with the count unchanged. A decrement at 0
+returns status 3 with the count unchanged. Both errors are also captured in ``ERROR``.
+
+Metadata port (core_clk, north)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``meta_req_valid``, ``meta_req_ready``
+     - out, in
+     - 1
+     - handshake
+   * - ``meta_req_write``
+     - out
+     - 1
+     - 0 fill read, 1 write-back
+   * - ``meta_req_addr``
+     - out
+     - 25
+     - count-line number, ``page[27:3]``
+   * - ``meta_req_wdata``
+     - out
+     - 128
+     - count of page ``{addr, i}`` at bits ``14*i+13 : 14*i``; bits 127:112 zero
+   * - ``meta_rsp_valid``, ``meta_rsp_rdata``
+     - in
+     - 1, 128
+     - no ready: read data, in read-request order, same layout as ``wdata``
+
+The metadata store must start with every count at zero for pages that are free. Bits 127:112 of read
+data are ignored.
+
+Remap port (core_clk, north)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``remap_valid``, ``remap_ready``
+     - out, in
+     - 1
+     - handshake
+   * - ``remap_map``, ``remap_old_page``, ``remap_new_page``
+     - out
+     - 24, 28, 28
+     - the mapping entry now points to the new page
+   * - ``remap_ack_valid``, ``remap_ack_map``
+     - in
+     - 1, 24
+     - no ready: no request translated with the old page for that map can still arrive
+
+The mapping unit must send exactly one ``remap_ack`` per transferred remap. An ack for a map with no
+remap waiting is outside the protocol and its effect is not specified.
+
+AXI4-Lite (cfg_clk, south)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*`` and ``s_axi_r*`` form a standard AXI4-Lite
+slave with a 12-bit address and 32-bit data, without ``prot``. Every mapped access answers OKAY and
+every unmapped one SLVERR (reads of an unmapped address return 0).
+
+Registers
+---------
+
+Addresses are byte offsets. Bits not listed read as 0 and ignore writes. Writes to ``CONTROL`` and
+``ERROR`` take effect only with ``s_axi_wstrb[0]`` set. A write to ``FREE_PUSH`` takes bits 27:0
+whatever the strobes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 66
+
+   * - offset
+     - name
+     - access
+     - fields (reset value)
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5CE0_0100
+   * - 0x004
+     - ``CONFIG``
+     - RO
+     - [4:0] ``NUM_COPIERS``, [15:8] pending-remap entries (16), [24:16] free-list depth (256)
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - [0] sweep busy, [1] push busy, [2] core in reset, [16:8] free-list entries (0 to 256)
+   * - 0x00C
+     - ``FREE_PUSH``
+     - WO
+     - [27:0] page appended to the free-page list; ``s_axi_wready`` stays low while a push is busy
+   * - 0x010
+     - ``CONTROL``
+     - RW
+     - [0] counters clear, reads 0 (0), [1] copy pause: copiers issue no new line (0)
+   * - 0x014
+     - ``ERROR``
+     - RW1C
+     - [0] valid (0), [3:1] code (0); the first error is kept until a 1 is written to bit 0
+   * - 0x018
+     - ``ERROR_PAGE``
+     - RO
+     - [27:0] page of the captured error (0)
+   * - 0x020
+     - ``HOST_OPS``
+     - RO
+     - host requests accepted (0, 32-bit, wraps)
+   * - 0x024
+     - ``UPD_OPS``
+     - RO
+     - updates accepted (0)
+   * - 0x028
+     - ``BREAKS``
+     - RO
+     - breaks (0)
+   * - 0x02C
+     - ``COPIES_DONE``
+     - RO
+     - copies retired, cancelled ones included (0)
+   * - 0x030
+     - ``COPY_LINES``
+     - RO
+     - ``copy_done`` messages taken (0)
+   * - 0x034
+     - ``RELEASES``
+     - RO
+     - release messages transferred (0)
+   * - 0x038
+     - ``HOST_STALLS``
+     - RO
+     - cycles with ``host_req_valid`` high and ``host_req_ready`` low (0)
+
+The counters live in the core domain and are read through the bridge. A cfg reset does not clear them.
+
+.. list-table:: Error codes
+   :header-rows: 1
+   :widths: 10 90
+
+   * - code
+     - error
+   * - 1
+     - count saturation (increment at 16383)
+   * - 2
+     - count underflow (decrement at 0)
+   * - 3
+     - a free page popped for a break already has a copy entry; the page goes to the tail and is not used
+   * - 4
+     - free-list overflow: a push to a full list (256 entries) is dropped
+
+Normal operation
+----------------
+
+A host read goes to the page that it names, unless that page is the destination of a copy in flight and
+its line is not yet copied, in which case it goes to the source page. A host write first checks the
+count of its page. At a count of one it goes to the page. Above one it breaks the page. The break takes
+a page N from the free-page list, installs a copy entry from the old page S to N with the written line
+already marked, sets the count of N to 1, forwards the write to N and sends ``remap`` (map, S, N). The
+count of S is not decremented at the break. It is decremented when the copy of S into N retires, so no
+source is reused while it is being copied, and a zero that this decrement reaches gives a release.
+
+Until ``remap_ack`` arrives for that map, every host request and every update with that map and the old
+page S is redirected to N as if it had named N, with no second break. A write to a line of N that is not
+yet copied marks the line and goes to N. The copier never copies a line that a host write has marked.
+
+A copy retires when all 64 lines are copied. Copies in flight always finish, because their
+decrements and table writes take bank slots ahead of host requests and updates.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - case
+     - outcome
+   * - two host requests
+     - In acceptance order on the forward port. A request whose map and page equal those of an
+       older write whose break is not yet decided waits at E1, then takes the older write's result.
+   * - host write and an update on one page
+     - A write accepted in an earlier cycle is decided first: its count check sees the count before
+       the update. Pages are compared before and after the pending-remap match of both. For a write
+       and an update accepted in the same cycle the order is free.
+   * - host request and an update of one map
+     - The update waits until every host request of that map (read or write, any page) accepted in an
+       earlier cycle has been decided. Same cycle: order free.
+   * - host read and an update of other maps and pages
+     - Order free. A read is never changed by an update, because a page stays mapped until its map's
+       delete.
+   * - update and a remap
+     - An update whose map and page match a pending remap is applied to the new page, and
+       ``upd_rsp_page`` gives that page. Its response transfers only after the remap has transferred on
+       ``remap_*``. It waits while the break is in progress (count of N not yet set).
+   * - increment of a just-broken page
+     - The new page's count is set to 1 before the remap is sent, so a clone of it gives 2 and the next
+       write breaks again.
+   * - ``remap_ack`` and a request of that map
+     - A request accepted in the same cycle as the ack, or earlier, is still redirected. The entry is
+       freed once no request of that map waits in the host or update input register.
+   * - a second break of one map before its ack
+     - Never produced by a mapping unit that keeps its obligations (integration notes). The block makes
+       the write wait until the ack.
+   * - read and the copy of one line
+     - Before ``copy_done`` for that line (issued or not) the read goes to the source page; from the
+       cycle after ``copy_done`` it goes to the destination. Both hold the same data.
+   * - write and the copy of one line
+     - Line not issued: the write marks it and goes to the destination, and the line is never copied.
+       Line issued and not done: the write waits for ``copy_done`` and then goes to the destination.
+   * - write that would break an active destination
+     - A write to a destination whose count is above one waits until that copy retires. The sequencer
+       takes that entry next.
+   * - two breaks of one source
+     - Each gets its own destination and copy. The source keeps its count until both retire, and the
+       decrement that reaches zero gives exactly one release.
+   * - delete of a destination during its copy
+     - The count reaching zero cancels the copy: no new line is issued, the outstanding one completes,
+       the entry retires, the source is decremented, and only then is the destination released (after
+       the zero response of the delete).
+   * - delete of a map with requests in flight
+     - Reads of that map accepted before the delete leave on the forward port ahead of any reuse of its
+       page. They may target a page that is released afterwards.
+   * - push and pop of the free-page list
+     - A push appends at the tail and a break pops the head. Every pushed page is popped at most once.
+       A push and a pop in one cycle both complete. A page pushed into an empty list is available to a
+       waiting break no later than 4 ``core_clk`` cycles after ``s_axi_bvalid``.
+   * - free list empty, or four heads in a row unusable
+     - The breaking write waits and every later host request waits behind it. Updates and copies go on.
+   * - fill and write-back of one count line
+     - The metadata store must return, for a fill, the data of the latest write-back of that line.
+   * - two updates of one page
+     - In update order; each response gives the count after its own update.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - reset
+     - behaviour
+   * - ``core_rst_n``
+     - Minimum assertion 8 ``core_clk`` cycles. From the cycle it falls, ``host_req_ready`` and
+       ``upd_req_ready`` are low. Lost: the count cache (dirty counts not written back), copy entries and
+       copies in flight, the free-page list, pending remaps, queued forward, copy, remap and update
+       responses, counters. ``copy_done``, ``meta_rsp`` and ``remap_ack`` that arrive during the reset or
+       the sweep are ignored. After release the count banks (256 cycles) and the copy table (64 cycles,
+       in parallel) are swept clear with both readies low.
+   * - ``cfg_rst_n``
+     - Minimum assertion 8 ``cfg_clk`` cycles. The AXI4-Lite readies are low from the cycle it falls.
+       Lost: ``CONTROL``, the captured error and a ``FREE_PUSH`` not yet taken by the core. The core goes
+       on with its traffic, keeps the free-page list and the counters, and treats copy pause as off.
+   * - both
+     - Each behaves as above; the order of release is free.
+
+After ``core_rst_n`` rises, ``host_req_ready`` and ``upd_req_ready`` rise in the same cycle, no earlier
+than 260 and no later than 264 ``core_clk`` rising edges later, and ``STATUS[0]`` reads 0 from then on.
+The first request may be offered in that cycle. Every count then reads 0 until the metadata store
+returns a fill. After ``cfg_rst_n`` rises, the AXI4-Lite readies rise within 4 ``cfg_clk`` edges. With
+``test_mode`` high both resets act directly on the logic, without the synchronizer delay.
