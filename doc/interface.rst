@@ -445,8 +445,9 @@ Where requests meet
        page. They may target a page that is released afterwards.
    * - push and pop of the free-page list
      - A push appends at the tail and a break pops the head. Every pushed page is popped at most once.
-       A push and a pop in one cycle both complete. A page pushed into an empty list is available to a
-       waiting break no later than 4 ``core_clk`` cycles after ``s_axi_bvalid``.
+       A push and a pop in one cycle both complete. A page pushed into an empty list becomes usable
+       after its pre-check against the copy table; that delay is not specified, and a testbench waits for
+       the break.
    * - free list empty, or four heads in a row unusable
      - The breaking write waits and every later host request waits behind it. Updates and copies go on.
    * - fill and write-back of one count line
