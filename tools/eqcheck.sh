@@ -31,6 +31,13 @@ done
 gatesyn ref --top "$TOP" $lib_args --remove-port scan_out --threads "$THREADS" \
     -o "$work/in/ref.v" --findings "$work/in/findings.txt" $RTL_FILES > "$work/ref.log" 2>&1
 
+# An x, an undriven net or a full or parallel case in the RTL lets the netlist take any value there
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt"; then
+    golden_x=dont_care
+    grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt" | head -5
+fi
+
 # The netlist without its scan outputs, which stay as wires
 sed -e 's/^\(\s*\)output \(\[15:0\] \)\?scan_out;/\1wire \2scan_out;/' \
     -e '/^module /,/);/{ /^\s*scan_out,\s*$/d; s/,\s*scan_out\b//; s/\bscan_out,\s*//; }' "$netlist" > "$work/in/net.v"
@@ -43,13 +50,14 @@ sed -e 's/^\(\s*\)output \(\[15:0\] \)\?scan_out;/\1wire \2scan_out;/' \
     echo "verilog_design2_top: '$TOP'"
     echo "liberty_files: [$(echo $libs $macro_libs | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")]"
     echo "mode: replace"
-    echo "golden_x: free"
+    echo "golden_x: $golden_x"
     echo "coarse_cells: true"
     echo "clock: ['core_clk', 'cfg_clk']"
     echo "control_rule: off"
     echo "constants: {scan_en: 0}"
     echo "reset: {core_rst_n: 0, cfg_rst_n: 0}"
     echo "reset_cycles: 8"
+    echo "unset_registers: chosen_after_reset"
     echo "hints: ['in/stages']"
     echo "budget_wall_s: 1800"
     echo "report_json: 'report.json'"
