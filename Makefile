@@ -94,8 +94,9 @@ clock-report: $(REPORT_DIR)/5_cts_func.summary
 	@! grep -q OVER $(REPORT_DIR)/5_cts_func_clock_tree.rpt
 
 picture: $(FLOW_DIR)/5_cts.odb
-	KIT=$(KIT) PICTURE_DEF=$(FLOW_DIR)/5_cts.def PICTURE_PNG=$(REPORT_DIR)/layout.png \
+	KIT=$(KIT) PICTURE_DEF=$(FLOW_DIR)/5_cts.def PICTURE_PNG=$(REPORT_DIR)/layout_full.png \
 	  $(PICTURE) flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
+	magick $(REPORT_DIR)/layout_full.png -resize 800x -colors 32 $(REPORT_DIR)/layout.png
 
 # CHECKS
 # Constraints that match nothing, unconstrained endpoints, illegal macros and floating supplies, in each mode

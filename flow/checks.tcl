@@ -85,6 +85,20 @@ foreach net {VDD VSS} {
     }
 }
 
+# VT MIX
+# SLVT comes only from timing repair, at most the specification's quarter of the cells
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master]} continue
+    incr cells
+    if {[string match *_SL $master]} { incr slvt }
+}
+if {$slvt > 0.25 * $cells} {
+    lappend failures [format "SLVT on %.1f%% of %d cells" [expr {100.0 * $slvt / $cells}] $cells]
+}
+
 # VERDICT
 foreach failure [lrange $failures 0 49] {
     puts "CHECK FAIL $stage $mode: $failure"

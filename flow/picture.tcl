@@ -8,11 +8,5 @@ foreach macro {fakeram_256x64 fakeram7_64x256 fakeram7_256x32} {
 }
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "Layers/*" visible false
-foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-    gui::set_display_controls "Layers/$layer" visible true
-}
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -resolution 0.25 $::env(PICTURE_PNG)
+# Supply straps would hide the cells
+save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
