@@ -20,7 +20,6 @@ module sce_copy_table (
   output logic         s2_write,
   output logic [23:0]  s2_map,
   output logic [27:0]  s2_page,
-  output logic [5:0]   s2_line,
   output logic         s3_write,
   output logic [23:0]  s3_map,
   output logic [27:0]  s3_page,
@@ -172,6 +171,7 @@ module sce_copy_table (
 
   // OPERATION SELECT
   // Marks go first so that a copier load always sees every mark decided before its entry was taken.
+  // Retirements go ahead of installs, since only a retirement frees a way.
   logic       op_start;
   op_kind_t   start_kind;
   logic       start_bank;
@@ -188,15 +188,15 @@ module sce_copy_table (
     start_page = markq_page[0];
     if (markq_count != 2'd0) begin
       start_kind = OP_MARK;
-    end else if (install_req) begin
-      start_kind = OP_INSTALL;
-      {start_bank, start_set} = hash_index(install_dst[24:0]);
-      start_page = install_dst;
     end else if (retire_req) begin
       start_kind = OP_RETIRE;
       start_bank = retire_index[8];
       start_set  = retire_index[7:2];
       start_way  = retire_index[1:0];
+    end else if (install_req) begin
+      start_kind = OP_INSTALL;
+      {start_bank, start_set} = hash_index(install_dst[24:0]);
+      start_page = install_dst;
     end else if (load_req) begin
       start_kind = OP_LOAD;
       start_bank = load_index[8];
@@ -415,6 +415,7 @@ module sce_copy_table (
   // E2 STAGE
   logic        s2_valid;
   logic        s2_op;
+  logic [5:0]  s2_line;
   logic [11:0] s2_tag;
   logic        s2_bank;
   logic        s2_fresh;             // first cycle: compare from the memory data

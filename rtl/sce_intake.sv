@@ -82,6 +82,7 @@ module sce_intake (
   logic [11:0]      e0_tag;
   logic [23:0]      e0_map;
 
+  logic             spare_full;
   logic             s1_valid;
   logic [27:0]      s1_orig_page;
   logic             rematch;
@@ -119,7 +120,8 @@ module sce_intake (
 
   // Requests held in the input register have not been matched yet.
   assign match_pop     = e0_valid & e0_ready;
-  assign match_backlog = 2'(e0_valid) + 2'(~in_ready) + 2'(host_accept) - 2'(match_pop);
+  assign spare_full    = ~in_ready;
+  assign match_backlog = 2'(e0_valid) + 2'(spare_full) + 2'(host_accept) - 2'(match_pop);
 
   // PENDING-REMAP MATCH
   // A request held at E1 re-matches only while a break of its map is in progress, because the table
