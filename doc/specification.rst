@@ -406,6 +406,12 @@ remap before a redirected update's response, ack after remap) and deadlock (with
 run must end idle). The count-bank model checks that every operation reads the newest copy of its line
 and the reference count, that no update is lost after any cycle, and that every operation completes.
 
+To show that the protocol model's checks are not vacuous, we also ran it with added invariants that
+claim a state is never reached, and each was reached: a copy waiting behind an earlier forward write
+(9 steps), two copies of one source at once (15), a cancelled copy owned by the copier (14) and one not
+owned (12), an acknowledged entry held for an unmatched request (14), a cloned map held for its ack
+(19), the shared source released and pushed again (25) and reused as a destination (41).
+
 .. list-table:: Self-test variants
    :header-rows: 1
    :widths: 30 40 30
