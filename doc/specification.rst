@@ -539,6 +539,10 @@ The self-checking testbench is written from the interface document. Each case be
    * - ``fill_port_conflict``
      - fill response arriving in the cycle of a buffer write
      - M5
+   * - ``release_with_read_queued``
+     - delete of the last map of a page while its read is held in the DRAM cache model, then release,
+       push and reuse of the page by a break; the read returns the old content (model counterexample)
+     - rule 11
    * - ``count_limits``
      - increment at 16383 and decrement at 0; status and ``ERROR``
      - rule 6
