@@ -17,6 +17,7 @@ module sce_break (
   input  logic [1:0]  um_backlog,
   input  logic        um_pop,
   output logic        break_busy,
+  output logic        break_remap_pending,
   output logic [23:0] break_busy_map,
 
   // BREAK DECISION
@@ -94,6 +95,8 @@ module sce_break (
   logic        set1_done;
   logic        transferred;
   logic        remap_sent;
+  logic        remap_left;
+  logic        remap_leave;
   logic        pending_sent;
 
   logic        set1_want;
@@ -150,10 +153,14 @@ module sce_break (
     .err_page         (err_page)
   );
 
-  // One break at a time, so at most one SET1 is outstanding.
-  assign break_ready    = ~active & head_ready & ~table_full;
-  assign break_busy     = active & ~(installed & set1_done);
-  assign break_busy_map = active_map;
+  // One break at a time, so at most one SET1 is outstanding. A break ends only when its remap has
+  // left the port, so the port register then holds this break's remap alone, and an update of the
+  // map waits until the mapping unit has seen the remap.
+  assign break_ready         = ~active & head_ready & ~table_full;
+  assign break_busy          = active & ~(installed & set1_done);
+  assign break_remap_pending = active & ~remap_left;
+  assign break_busy_map      = active_map;
+  assign remap_leave         = remap_sent & remap_valid & remap_ready;
 
   // BREAK STEPS
   assign install_req  = active & ~installed;
@@ -172,7 +179,7 @@ module sce_break (
       active <= 1'b0;
     end else if (break_fire) begin
       active <= 1'b1;
-    end else if ((remap_sent | remap_take) & (pending_sent | pending_set_valid)) begin
+    end else if ((remap_left | remap_leave) & (pending_sent | pending_set_valid)) begin
       active <= 1'b0;
     end
   end
@@ -199,6 +206,7 @@ module sce_break (
       set1_done    <= 1'b0;
       transferred  <= 1'b0;
       remap_sent   <= 1'b0;
+      remap_left   <= 1'b0;
       pending_sent <= 1'b0;
     end else begin
       if (install_done) begin
@@ -215,6 +223,9 @@ module sce_break (
       end
       if (remap_take) begin
         remap_sent <= 1'b1;
+      end
+      if (remap_leave) begin
+        remap_left <= 1'b1;
       end
       if (pending_set_valid) begin
         pending_sent <= 1'b1;

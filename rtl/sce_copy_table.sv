@@ -8,6 +8,7 @@ module sce_copy_table (
   input  logic         s1_advance,
   input  logic         s1_op,
   input  logic [27:0]  s1_page,
+  input  logic [27:0]  s1_orig_page,
   input  logic [5:0]   s1_line,
   input  logic [11:0]  s1_tag,
   input  logic [23:0]  s1_map,
@@ -16,13 +17,17 @@ module sce_copy_table (
   output logic [1:0]   bank_busy,
   output logic         s2_free,
 
-  // UNDECIDED WRITES (INTERLOCK AND COPY EXCLUSION)
+  // UNDECIDED REQUESTS (INTERLOCKS AND COPY EXCLUSION)
+  output logic         s2_valid,
   output logic         s2_write,
   output logic [23:0]  s2_map,
   output logic [27:0]  s2_page,
+  output logic [27:0]  s2_orig_page,
+  output logic         s3_valid,
   output logic         s3_write,
   output logic [23:0]  s3_map,
   output logic [27:0]  s3_page,
+  output logic [27:0]  s3_orig_page,
   output logic [5:0]   s3_line,
 
   // COUNT CHECK (CHANNEL A)
@@ -413,7 +418,6 @@ module sce_copy_table (
   end
 
   // E2 STAGE
-  logic        s2_valid;
   logic        s2_op;
   logic [5:0]  s2_line;
   logic [11:0] s2_tag;
@@ -474,7 +478,6 @@ module sce_copy_table (
   end
 
   // E3 STAGE
-  logic        s3_valid;
   logic        s3_op;
   logic [11:0] s3_tag;
   logic        s3_hit;
@@ -617,6 +620,7 @@ module sce_copy_table (
     if (s2_free) begin
       s2_op               <= s1_op;
       s2_page             <= s1_page;
+      s2_orig_page        <= s1_orig_page;
       s2_line             <= s1_line;
       s2_tag              <= s1_tag;
       s2_map              <= s1_map;
@@ -664,6 +668,7 @@ module sce_copy_table (
     if (s3_free) begin
       s3_op    <= s2_op;
       s3_page  <= s2_page;
+      s3_orig_page <= s2_orig_page;
       s3_line  <= s2_line;
       s3_tag   <= s2_tag;
       s3_map   <= s2_map;

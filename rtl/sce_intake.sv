@@ -21,6 +21,7 @@ module sce_intake (
   output logic [1:0]  match_backlog,       // requests in the input register after this edge
   output logic        match_pop,
   input  logic        break_busy,
+  input  logic        break_remap_pending,
   input  logic [23:0] break_busy_map,
 
   // UPDATE REMAP MATCH (CHANNEL E)
@@ -34,13 +35,17 @@ module sce_intake (
   input  logic        um_match_hit,
   input  logic [27:0] um_match_new_page,
 
-  // UNDECIDED WRITES IN E2 AND E3
+  // UNDECIDED REQUESTS IN E2 AND E3
+  input  logic        s2_valid,
   input  logic        s2_write,
   input  logic [23:0] s2_map,
   input  logic [27:0] s2_page,
+  input  logic [27:0] s2_orig_page,
+  input  logic        s3_valid,
   input  logic        s3_write,
   input  logic [23:0] s3_map,
   input  logic [27:0] s3_page,
+  input  logic [27:0] s3_orig_page,
 
   // E1 REGISTER TOWARD THE COPY TABLE
   input  logic [1:0]  bank_busy,           // copy-table bank taken by an internal operation at the next edge
@@ -48,6 +53,7 @@ module sce_intake (
   output logic        s1_advance,
   output logic        s1_op,
   output logic [27:0] s1_page,
+  output logic [27:0] s1_orig_page,
   output logic [5:0]  s1_line,
   output logic [11:0] s1_tag,
   output logic [23:0] s1_map,
@@ -84,15 +90,16 @@ module sce_intake (
 
   logic             spare_full;
   logic             s1_valid;
-  logic [27:0]      s1_orig_page;
   logic             rematch;
   logic [27:0]      match_result;
   logic             stall;
   logic             lookup_ready;
   logic             s1_free;
-  logic             um_s1;
-  logic             um_s2;
-  logic             um_s3;
+  logic             spare_op;
+  logic [27:0]      spare_page;
+  logic [23:0]      spare_map;
+  logic             um_same_map;
+  logic             um_same_page;
   logic [27:0]      um_result;
 
   // E0 INPUT REGISTER
@@ -117,6 +124,15 @@ module sce_intake (
   assign host_stall     = in_valid & ~in_ready;
 
   assign {e0_op, e0_page, e0_line, e0_tag, e0_map} = e0_data;
+
+  // Copy of the skid's second entry, which the update interlock must see.
+  always_ff @(posedge clk) begin
+    if (host_accept & e0_valid & ~match_pop) begin
+      spare_op   <= host_req_op;
+      spare_page <= host_req_page;
+      spare_map  <= host_req_map;
+    end
+  end
 
   // Requests held in the input register have not been matched yet.
   assign match_pop     = e0_valid & e0_ready;
@@ -189,9 +205,26 @@ module sce_intake (
   assign um_new_page   = um_match_new_page;
   assign um_result     = um_match_hit ? um_match_new_page : um_page;
 
-  assign um_s1   = s1_valid & s1_op & (s1_map == um_map) & (s1_page == um_result);
-  assign um_s2   = s2_write & (s2_map == um_map) & (s2_page == um_result);
-  assign um_s3   = s3_write & (s3_map == um_map) & (s3_page == um_result);
-  assign um_wait = (break_busy & (break_busy_map == um_map)) | um_s1 | um_s2 | um_s3;
+  // An update waits while any undecided host request of its map, or any undecided host write of its
+  // page from any map, is in the input register or E1 to E3. Pages are compared before and after
+  // both remap matches. It also waits until a break of its map has sent its remap.
+  function automatic logic same_page(input logic [27:0] page);
+    return (page == um_page) | (page == um_result);
+  endfunction
+
+  always_comb begin
+    um_same_map = (e0_valid & (e0_map == um_map)) |
+                  (spare_full & (spare_map == um_map)) |
+                  (s1_valid & (s1_map == um_map)) |
+                  (s2_valid & (s2_map == um_map)) |
+                  (s3_valid & (s3_map == um_map));
+    um_same_page = (e0_valid & e0_op & same_page(e0_page)) |
+                   (spare_full & spare_op & same_page(spare_page)) |
+                   (s1_valid & s1_op & (same_page(s1_page) | same_page(s1_orig_page))) |
+                   (s2_write & (same_page(s2_page) | same_page(s2_orig_page))) |
+                   (s3_write & (same_page(s3_page) | same_page(s3_orig_page)));
+  end
+
+  assign um_wait = (break_remap_pending & (break_busy_map == um_map)) | um_same_map | um_same_page;
 
 endmodule
