@@ -1,4 +1,4 @@
-// Break unit: copy-on-write of a shared page with free-list head, entry install, SET1, remap and source hold.
+// Copy-on-write break of a shared page on a host write.
 module sce_break (
   input  logic        clk,
   input  logic        rst,

@@ -1,4 +1,4 @@
-// Copy sequencer: copiers that take pending entries, copy their uncopied lines, retire them and release sources.
+// Copy sequencer that copies, retires and cancels the copy-table entries.
 module sce_copy_seq #(
   parameter int NUM_COPIERS = 16
 ) (

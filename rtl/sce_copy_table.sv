@@ -1,4 +1,4 @@
-// Copy table: two banks of 64 sets by 4 ways, host lookup and redirect decision, internal read-modify-writes.
+// Two-bank copy table with the host lookup, the redirect decision and internal read-modify-writes.
 module sce_copy_table (
   input  logic         clk,
   input  logic         rst,

@@ -1,4 +1,4 @@
-// Free-page list: 256-entry FIFO in one memory with a prefetched head checked against the copy table.
+// Free-page FIFO of 256 entries with a prefetched head checked against the copy table.
 module sce_free_list (
   input  logic        clk,
   input  logic        rst,

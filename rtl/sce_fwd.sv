@@ -1,4 +1,4 @@
-// Forward output: decision register, redirect multiplexer and the fwd port register.
+// Forward output stage with the redirect multiplexer and the port register.
 module sce_fwd (
   input  logic        clk,
   input  logic        rst,

@@ -1,4 +1,4 @@
-// Host-side event counters for the register file: 32 bits each, wrapping, cleared together.
+// Host-side event counters read by the register file.
 module sce_host_counters (
   input  logic        clk,
   input  logic        rst,

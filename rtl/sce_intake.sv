@@ -1,4 +1,4 @@
-// Host request intake: input register, pending-remap match, E1 interlock, bank select and count-check issue.
+// Host request input register with the remap match, the E1 interlock and the count-check issue.
 module sce_intake (
   input  logic        clk,
   input  logic        rst,

@@ -1,4 +1,4 @@
-// Pending-remap table: 16 entries (map, old page, new page) held from a break until its remap is acknowledged.
+// Table of 16 pending remaps, each held from its break until the mapping unit acknowledges it.
 module sce_remap_table (
   input  logic        clk,
   input  logic        rst,
