@@ -12,10 +12,8 @@ module sce_break (
   input  logic [27:0] um_match_page,
   output logic        um_match_hit,
   output logic [27:0] um_match_new_page,
-  input  logic [1:0]  match_backlog,
-  input  logic        match_pop,
-  input  logic [1:0]  um_backlog,
-  input  logic        um_pop,
+  input  logic [3:0]        hold_valid,
+  input  logic [3:0][23:0]  hold_map,
   output logic        break_busy,
   output logic        break_remap_pending,
   output logic [23:0] break_busy_map,
@@ -125,10 +123,8 @@ module sce_break (
     .update_new_page (um_match_new_page),
     .ack_valid       (remap_ack_valid),
     .ack_map         (remap_ack_map),
-    .host_backlog    (match_backlog),
-    .host_pop        (match_pop),
-    .update_backlog  (um_backlog),
-    .update_pop      (um_pop)
+    .hold_valid      (hold_valid),
+    .hold_map        (hold_map)
   );
 
   // FREE-PAGE LIST

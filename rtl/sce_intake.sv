@@ -18,13 +18,16 @@ module sce_intake (
   output logic [27:0] match_page,
   input  logic        match_hit,
   input  logic [27:0] match_new_page,
-  output logic [1:0]  match_backlog,       // requests in the input register after this edge
-  output logic        match_pop,
+  output logic [3:0]        hold_valid,  // input registers holding a request or update not yet matched
+  output logic [3:0][23:0]  hold_map,
   input  logic        break_busy,
   input  logic        break_remap_pending,
   input  logic [23:0] break_busy_map,
 
   // UPDATE REMAP MATCH (CHANNEL E)
+  input  logic        um_valid,
+  input  logic        um_spare_valid,
+  input  logic [23:0] um_spare_map,
   input  logic [23:0] um_map,
   input  logic [27:0] um_page,
   output logic        um_hit,
@@ -89,6 +92,7 @@ module sce_intake (
   logic [23:0]      e0_map;
 
   logic             spare_full;
+  logic             match_pop;
   logic             s1_valid;
   logic             rematch;
   logic [27:0]      match_result;
@@ -125,7 +129,10 @@ module sce_intake (
 
   assign {e0_op, e0_page, e0_line, e0_tag, e0_map} = e0_data;
 
-  // Copy of the skid's second entry, which the update interlock must see.
+  // Copy of the skid's second entry, which the update interlock and the acknowledge must see.
+  assign spare_full = ~in_ready;
+  assign match_pop  = e0_valid & e0_ready;
+
   always_ff @(posedge clk) begin
     if (host_accept & e0_valid & ~match_pop) begin
       spare_op   <= host_req_op;
@@ -134,17 +141,17 @@ module sce_intake (
     end
   end
 
-  // Requests held in the input register have not been matched yet.
-  assign match_pop     = e0_valid & e0_ready;
-  assign spare_full    = ~in_ready;
-  assign match_backlog = 2'(e0_valid) + 2'(spare_full) + 2'(host_accept) - 2'(match_pop);
+  // HELD MAPS FOR THE ACKNOWLEDGE
+  assign hold_valid = {um_spare_valid, um_valid, spare_full, e0_valid};
+  assign hold_map   = {um_spare_map, um_map, spare_map, e0_map};
 
   // PENDING-REMAP MATCH
   // A request held at E1 re-matches only while a break of its map is in progress, because the table
-  // gains entries only at a break decision, and that decision raises break_busy for the same map.
+  // gains entries only at a break decision, and that decision raises break_busy for the same map. It
+  // re-matches its translated page, which the new entry names as the old page.
   assign rematch      = s1_valid & break_busy & (s1_map == break_busy_map);
   assign match_map    = rematch ? s1_map : e0_map;
-  assign match_page   = rematch ? s1_orig_page : e0_page;
+  assign match_page   = rematch ? s1_page : e0_page;
   assign match_result = match_hit ? match_new_page : match_page;
 
   // E1 INTERLOCK

@@ -26,11 +26,9 @@ module sce_remap_table (
   input  logic        ack_valid,
   input  logic [23:0] ack_map,
 
-  // REQUESTS AND UPDATES ARRIVED BUT NOT YET MATCHED (COUNT AFTER THIS EDGE, AND ONE MATCHED)
-  input  logic [1:0]  host_backlog,
-  input  logic        host_pop,
-  input  logic [1:0]  update_backlog,
-  input  logic        update_pop
+  // MAPS OF REQUESTS AND UPDATES IN THE INPUT REGISTERS, NOT YET MATCHED
+  input  logic [3:0]        hold_valid,
+  input  logic [3:0][23:0]  hold_map
 );
 
   localparam int ENTRIES = 16;
@@ -40,15 +38,14 @@ module sce_remap_table (
   logic [27:0] old_page [ENTRIES];
   logic [27:0] new_page [ENTRIES];
   logic [3:0]  ahead    [ENTRIES];      // older entries of the same map still valid
-  logic        draining [ENTRIES];      // acknowledged, kept for requests that arrived before the acknowledge
-  logic [1:0]  drain_host   [ENTRIES];
-  logic [1:0]  drain_update [ENTRIES];
+  logic        acked    [ENTRIES];      // acknowledged, kept while an input register holds its map
 
   logic [ENTRIES-1:0] ack_match;
   logic [ENTRIES-1:0] ack_free;
   logic [ENTRIES-1:0] same_map;
   logic [ENTRIES-1:0] chain;
   logic [ENTRIES-1:0] free_slot;
+  logic [ENTRIES-1:0] held;
   logic [3:0]         alloc_slot;
   logic [3:0]         alloc_ahead;
   logic               ack_same;
@@ -59,8 +56,12 @@ module sce_remap_table (
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       ack_match[i] = ack_valid & valid[i] & (map[i] == ack_map);
-      ack_free[i]  = ack_match[i] & (ahead[i] == 4'd0) & ~draining[i];
-      same_map[i]  = valid[i] & ~draining[i] & (map[i] == alloc_map);
+      ack_free[i]  = ack_match[i] & (ahead[i] == 4'd0) & ~acked[i];
+      same_map[i]  = valid[i] & ~acked[i] & (map[i] == alloc_map);
+      held[i]      = 1'b0;
+      for (int h = 0; h < 4; h++) begin
+        held[i] = held[i] | (hold_valid[h] & (hold_map[h] == map[i]));
+      end
       chain[i]     = same_map[i] & (new_page[i] == alloc_old);
       free_slot[i] = ~valid[i];
     end
@@ -87,37 +88,21 @@ module sce_remap_table (
     alloc_ahead = alloc_ahead - 4'(ack_same);
   end
 
-  // An acknowledge frees an entry only after the requests and updates that had already arrived
-  // have passed their match, because they may still carry the old page.
+  // An acknowledged entry is freed only in a cycle in which no input register holds a request or
+  // update of its map, because one accepted before the acknowledge may still carry the old page.
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
       if (rst) begin
-        valid[i]    <= 1'b0;
-        draining[i] <= 1'b0;
+        valid[i] <= 1'b0;
+        acked[i] <= 1'b0;
       end else if (alloc_valid & (alloc_slot == 4'(i))) begin
-        valid[i]    <= 1'b1;
-        draining[i] <= 1'b0;
+        valid[i] <= 1'b1;
+        acked[i] <= 1'b0;
+      end else if ((ack_free[i] | acked[i]) & ~held[i]) begin
+        valid[i] <= 1'b0;
+        acked[i] <= 1'b0;
       end else if (ack_free[i]) begin
-        draining[i] <= 1'b1;
-      end else if (draining[i] & (drain_host[i] == 2'd0) & (drain_update[i] == 2'd0)) begin
-        valid[i]    <= 1'b0;
-        draining[i] <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (ack_free[i]) begin
-        drain_host[i]   <= host_backlog;
-        drain_update[i] <= update_backlog;
-      end else begin
-        if (host_pop & (drain_host[i] != 2'd0)) begin
-          drain_host[i] <= drain_host[i] - 2'd1;
-        end
-        if (update_pop & (drain_update[i] != 2'd0)) begin
-          drain_update[i] <= drain_update[i] - 2'd1;
-        end
+        acked[i] <= 1'b1;
       end
     end
   end
