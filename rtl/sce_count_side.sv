@@ -64,9 +64,6 @@ module sce_count_side (
   output logic         count_sweep_done,
 
   // REGISTER SIDE
-  input  logic         counters_clear,
-  output logic [31:0]  upd_ops,
-  output logic [31:0]  releases,
   output logic         err_valid,
   output logic [2:0]   err_code,
   output logic [27:0]  err_page
@@ -143,9 +140,7 @@ module sce_count_side (
     .rsp_ready      (rsp_ready),
     .rsp_page       (rsp_page),
     .rsp_count      (rsp_count),
-    .rsp_status     (rsp_status),
-    .counters_clear (counters_clear),
-    .upd_ops        (upd_ops)
+    .rsp_status     (rsp_status)
   );
 
   // COUNT BANKS
@@ -278,9 +273,7 @@ module sce_count_side (
     .upd_rsp_status  (upd_rsp_status),
     .zero_valid      (update_zero_valid),
     .zero_ready      (update_zero_ready),
-    .zero_page       (update_zero_page),
-    .counters_clear  (counters_clear),
-    .releases        (releases)
+    .zero_page       (update_zero_page)
   );
 
   sce_zero_merge u_zero_merge (

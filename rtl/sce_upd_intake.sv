@@ -38,11 +38,7 @@ module sce_upd_intake (
   input  logic            rsp_ready,
   output logic [27:0]     rsp_page,
   output logic [13:0]     rsp_count,
-  output logic [1:0]      rsp_status,
-
-  // COUNTER
-  input  logic            counters_clear,
-  output logic [31:0]     upd_ops
+  output logic [1:0]      rsp_status
 );
 
   // INPUT REGISTER
@@ -207,14 +203,5 @@ module sce_upd_intake (
   assign rsp_page   = order_page[order_head];
   assign rsp_count  = order_count_value[order_head];
   assign rsp_status = order_status[order_head];
-
-  // COUNTER
-  always_ff @(posedge clk) begin
-    if (rst | counters_clear) begin
-      upd_ops <= 32'd0;
-    end else if (upd_req_valid & upd_req_ready) begin
-      upd_ops <= upd_ops + 32'd1;
-    end
-  end
 
 endmodule

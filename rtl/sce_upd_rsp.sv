@@ -26,11 +26,7 @@ module sce_upd_rsp (
   // ZERO EVENTS OF UPDATES
   output logic        zero_valid,
   input  logic        zero_ready,
-  output logic [27:0] zero_page,
-
-  // COUNTER
-  input  logic        counters_clear,
-  output logic [31:0] releases
+  output logic [27:0] zero_page
 );
 
   localparam logic [1:0] STATUS_ZERO = 2'd1;
@@ -119,14 +115,5 @@ module sce_upd_rsp (
 
   assign zero_valid = (zero_count != 3'd0);
   assign zero_page  = zero_entry[zero_head];
-
-  // COUNTER
-  always_ff @(posedge clk) begin
-    if (rst | counters_clear) begin
-      releases <= 32'd0;
-    end else if (upd_rsp_valid & upd_rsp_ready & upd_rsp_release) begin
-      releases <= releases + 32'd1;
-    end
-  end
 
 endmodule
