@@ -7,8 +7,8 @@ module revelry_sce_tb;
   // PORTS OF THE BLOCK
   logic         core_clk = 1'b0;
   logic         cfg_clk = 1'b0;
-  logic         core_rst_n = 1'b0;
-  logic         cfg_rst_n = 1'b0;
+  logic         core_rst_n = 1'b1;
+  logic         cfg_rst_n = 1'b1;
 
   logic         host_req_valid = 1'b0;
   logic         host_req_ready;
@@ -173,6 +173,10 @@ module revelry_sce_tb;
   bit     cfg_in_reset = 1'b1;
   longint core_release_cycle = 0;
   bit     core_sweep_check = 1'b0;
+  bit     power_on = 1'b1;
+  bit     host_stalls_counting = 1'b0;
+  int     host_stalls = 0;
+  int     host_stalls_sweep = 0;
   bit     xcheck_armed = 1'b0;
   bit     finished = 1'b0;
 
@@ -276,6 +280,7 @@ module revelry_sce_tb;
   // AXI master
   bit     axi_lock = 1'b0;
   bit     axi_abort = 1'b0;
+  logic [3:0] write_strobe = 4'hF;
 
   // ERRORS AND END
   function automatic void fail(string message);
@@ -337,6 +342,9 @@ module revelry_sce_tb;
     host_maps.delete();
     update_maps.delete();
     spare_maps.delete();
+    remaps_received.delete();
+    acks_sent.delete();
+    host_hold_until.delete();
     free_pages.delete();
     meta_store.delete();
     remaps_unacked = 0;
@@ -442,16 +450,34 @@ module revelry_sce_tb;
     update_intents.push_back(item);
   endfunction
 
+  // Mapping unit rules of the integration notes: a clone through m waits until every host request of m is
+  // accepted, and m sends no host request until the clone's response and then the ack of every remap of m
+  // received before it.
+  int remaps_received[int];
+  int acks_sent[int];
+  int host_hold_until[int];
+
+  function automatic bit map_host_allowed(int map);
+    return model.get_map_state(map) == MAP_LIVE && model.map_clones[map] == 0
+           && (!host_hold_until.exists(map) || acks_sent[map] >= host_hold_until[map]);
+  endfunction
+
   function automatic bit map_can_read(int map);
-    return model.get_map_state(map) == MAP_LIVE;
+    return map_host_allowed(map);
   endfunction
 
   function automatic bit map_can_write(int map);
-    return model.get_map_state(map) == MAP_LIVE && model.map_clones[map] == 0;
+    return map_host_allowed(map);
+  endfunction
+
+  function automatic bit host_waiting(int map);
+    foreach (host_intents[i]) if (host_intents[i].map == map) return 1'b1;
+    foreach (host_window[i]) if (host_window[i].map == map) return 1'b1;
+    return 1'b0;
   endfunction
 
   function automatic bit map_can_clone(int map);
-    return model.get_map_state(map) == MAP_LIVE && model.map_pending_writes[map] == 0;
+    return model.get_map_state(map) == MAP_LIVE && model.map_pending_writes[map] == 0 && !host_waiting(map);
   endfunction
 
   function automatic bit map_can_delete(int map);
@@ -510,6 +536,10 @@ module revelry_sce_tb;
   function automatic void mapping_update_done(update_record_t record, bit [1:0] status, int unsigned page);
     if (!record.decrement) begin
       model.map_clones[record.map]--;
+      host_hold_until[record.map] = remaps_received.exists(record.map) ? remaps_received[record.map] : 0;
+      if (!acks_sent.exists(record.map)) begin
+        acks_sent[record.map] = 0;
+      end
       if (status == STATUS_SATURATED) begin
         model.map_state[record.new_map] = MAP_DEAD;
       end else begin
@@ -548,11 +578,30 @@ module revelry_sce_tb;
         fail($sformatf("request ready high while core_rst_n is asserted (host %b, update %b)", host_req_ready, upd_req_ready));
       end
     end
-    if (core_sweep_check && !core_in_reset && cycle - core_release_cycle <= SWEEP_CYCLES) begin
-      if (host_req_ready === 1'b1 || upd_req_ready === 1'b1) begin
-        fail($sformatf("request ready high %0d cycles after core reset release, inside the %0d-cycle sweep",
-                       cycle - core_release_cycle, SWEEP_CYCLES));
+    // both readies rise together, 260 to 264 edges after the release of core_rst_n
+    if (core_sweep_check && !core_in_reset) begin
+      if (host_req_ready !== upd_req_ready) begin
+        fail($sformatf("host_req_ready %b and upd_req_ready %b differ %0d edges after core reset release",
+                       host_req_ready, upd_req_ready, cycle - core_release_cycle));
       end
+      if (host_req_ready === 1'b1) begin
+        // sampled high first at the edge after the one behind which they rose
+        if (cycle - core_release_cycle - 1 < 260 || cycle - core_release_cycle - 1 > 264) begin
+          fail($sformatf("request readies rose %0d edges after core reset release, expected 260 to 264",
+                         cycle - core_release_cycle - 1));
+        end
+        core_sweep_check = 1'b0;
+        host_stalls_counting = 1'b1;
+      end else if (cycle - core_release_cycle - 1 > 264) begin
+        fail($sformatf("request readies still low %0d edges after core reset release", cycle - core_release_cycle));
+        core_sweep_check = 1'b0;
+      end
+    end
+    if (host_stalls_counting && host_req_valid && !host_req_ready) begin
+      host_stalls++;
+    end
+    if (core_sweep_check && !core_in_reset && host_req_valid && !host_req_ready) begin
+      host_stalls_sweep++;
     end
 
     // disturbances seen at the ports, for the latency figure
@@ -573,7 +622,10 @@ module revelry_sce_tb;
     end
 
     // FORWARD PORT
-    if (fwd_valid && fwd_ready) begin
+    // Outputs are judged only once the power-on reset has acted; the bench holds every ready low until then.
+    if (power_on) begin
+      // nothing is taken from the block
+    end else if (fwd_valid && fwd_ready) begin
       host_record_t record;
       bit broke;
       broke = model.forward(fwd_op, fwd_page, fwd_line, fwd_tag, record);
@@ -587,9 +639,12 @@ module revelry_sce_tb;
     end
 
     // COPY PORT
-    if (copy_req_valid && copy_req_ready) begin
+    if (!power_on && copy_req_valid && copy_req_ready) begin
       done_item_t item;
       model.copy_request(copy_req_src_page, copy_req_dst_page, copy_req_line, copy_req_id);
+      if (cycle - last_copy_request_cycle < 2) begin
+        fail($sformatf("copy requests transferred in consecutive cycles (%0d and %0d)", last_copy_request_cycle, cycle));
+      end
       if (copy_req_id >= COPIERS) begin
         fail($sformatf("copy request id %0d with %0d copiers", copy_req_id, COPIERS));
       end
@@ -601,7 +656,7 @@ module revelry_sce_tb;
     end
 
     // UPDATE RESPONSES AND RELEASE MESSAGES
-    if (upd_rsp_valid && upd_rsp_ready) begin
+    if (!power_on && upd_rsp_valid && upd_rsp_ready) begin
       progress = 1'b1;
       if (upd_rsp_release) begin
         model.release_message(upd_rsp_page, upd_rsp_count, upd_rsp_status);
@@ -620,7 +675,7 @@ module revelry_sce_tb;
     end
 
     // REMAP PORT
-    if (remap_valid && remap_ready) begin
+    if (!power_on && remap_valid && remap_ready) begin
       ack_item_t item;
       model.remap(remap_map, remap_old_page, remap_new_page);
       item.map = remap_map;
@@ -628,6 +683,7 @@ module revelry_sce_tb;
       item.due = cycle + random_range(ack_delay_low, ack_delay_high);
       acks.push_back(item);
       remaps_unacked++;
+      remaps_received[remap_map] = remaps_received.exists(remap_map) ? remaps_received[remap_map] + 1 : 1;
       if (remaps_unacked > remaps_unacked_peak) begin
         remaps_unacked_peak = remaps_unacked;
       end
@@ -639,7 +695,7 @@ module revelry_sce_tb;
     end
 
     // METADATA PORT
-    if (meta_req_valid && meta_req_ready) begin
+    if (!power_on && meta_req_valid && meta_req_ready) begin
       progress = 1'b1;
       if (meta_req_write) begin
         if (meta_req_wdata[127:112] != '0) begin
@@ -754,6 +810,7 @@ module revelry_sce_tb;
       if (acks[i].due <= cycle && !window_holds(acks[i].map, acks[i].old_page)) begin
         remap_ack_valid <= 1'b1;
         remap_ack_map <= acks[i].map[23:0];
+        acks_sent[acks[i].map] = acks_sent.exists(acks[i].map) ? acks_sent[acks[i].map] + 1 : 1;
         acks.delete(i);
         remaps_unacked--;
         break;
@@ -917,7 +974,7 @@ module revelry_sce_tb;
     s_axi_awaddr = address;
     s_axi_wvalid = 1'b1;
     s_axi_wdata = data;
-    s_axi_wstrb = 4'hF;
+    s_axi_wstrb = write_strobe;
     address_done = 1'b0;
     data_done = 1'b0;
     waited = 0;
@@ -1147,6 +1204,19 @@ module revelry_sce_tb;
     end
   endtask
 
+  task automatic wait_acks(int map, int limit);
+    int waited;
+    waited = 0;
+    while (!map_host_allowed(map)) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("remaps of map %0d not acknowledged", map));
+        finish_run();
+      end
+    end
+  endtask
+
   task automatic wait_map_live(int map, int limit);
     int waited;
     waited = 0;
@@ -1211,6 +1281,12 @@ module revelry_sce_tb;
     if (value != model.copy_lines) fail($sformatf("%s: COPY_LINES %0d, %0d copy completions", where, value, model.copy_lines));
     reg_read(REG_COUNTERS + 4 * COUNTER_RELEASES, value);
     if (value != model.releases) fail($sformatf("%s: RELEASES %0d, %0d release messages", where, value, model.releases));
+    // Cycles offered during the sweep count too, from the point where the counters leave reset
+    reg_read(REG_COUNTERS + 4 * COUNTER_HOST_STALLS, value);
+    if (value < host_stalls || value > host_stalls + host_stalls_sweep) begin
+      fail($sformatf("%s: HOST_STALLS %0d, %0d cycles with host_req_valid high and host_req_ready low after the sweep and %0d during it",
+                     where, value, host_stalls, host_stalls_sweep));
+    end
   endtask
 
   // RESETS
@@ -1235,6 +1311,9 @@ module revelry_sce_tb;
     model.core_reset();
     reset_bench_state();
     core_sweep_check = 1'b1;
+    host_stalls_counting = 1'b0;
+    host_stalls = 0;
+    host_stalls_sweep = 0;
   endtask
 
   task automatic release_core_reset();
@@ -1274,15 +1353,26 @@ module revelry_sce_tb;
     end
   endtask
 
+  // The resets start high and fall before the first clock edge, so that the asynchronous clears see an edge
   task automatic power_on_reset();
+    if (core_rst_n) begin
+      #(period_ns / 5.0);
+    end
     core_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     core_in_reset = 1'b1;
     cfg_in_reset = 1'b1;
+    for (int i = 0; i < PORTS; i++) begin
+      hold_low[i] = 1'b1;
+    end
     repeat (2 * RESET_CYCLES + 4) @(negedge core_clk);
     core_reset_world();
     release_cfg_reset();
     release_core_reset();
+    power_on = 1'b0;
+    for (int i = 0; i < PORTS; i++) begin
+      hold_low[i] = 1'b0;
+    end
     wait_ready(SWEEP_CYCLES + 600);
   endtask
 
@@ -1602,6 +1692,7 @@ module revelry_sce_tb;
     wait_remap_of(a, 3000);
     b = clone_op(a);
     wait_map_live(b, 3000);
+    wait_acks(a, 3000);
     host_op(1'b1, a, 1);
     wait_remap_of(a, 3000);
     read_map(a);
@@ -1635,6 +1726,7 @@ module revelry_sce_tb;
       wait_remap_of(a, 3000);
       clone = clone_op(a);
       wait_map_live(clone, 3000);
+      wait_acks(a, 3000);
       for (int i = 0; i < 6; i++) begin
         flood.push_back(fresh_map_in_bank(source_bank));
       end
@@ -1800,12 +1892,19 @@ module revelry_sce_tb;
       wait_cycles(1);
     end
     b = clone_op(a);
+    wait_cycles(60);
+    if (model.get_map_state(b) != MAP_CREATING) begin
+      fail("S2: clone crossing a pending remap answered before the remap transferred");
+    end
+    hold_low[PORT_REMAP] = 1'b0;
     wait_map_live(b, 3000);
+    if (model.map_page[b] != model.map_page[a]) begin
+      fail($sformatf("S2: clone of map %0d got page 0x%07h, the map is on 0x%07h", a, model.map_page[b], model.map_page[a]));
+    end
+    wait_acks(a, 3000);
     host_op(1'b1, a, 1);
     wait_traffic(5000);
     delete_op(b);
-    wait_cycles(60);
-    hold_low[PORT_REMAP] = 1'b0;
     wait_traffic(5000);
     read_map(a);
     wait_traffic(5000);
@@ -1818,9 +1917,9 @@ module revelry_sce_tb;
       wait_cycles(1);
     end
     delete_op(a);
-    wait_traffic(5000);
     wait_cycles(60);
     hold_low[PORT_REMAP] = 1'b0;
+    wait_traffic(5000);
     read_map(b);
     wait_traffic(5000);
 
@@ -2035,6 +2134,7 @@ module revelry_sce_tb;
       unmapped = '{12'h01C, 12'h03C, 12'h040, 12'h0FC, 12'h800, 12'hFFC};
       foreach (unmapped[i]) begin
         reg_read(unmapped[i], data, 2'b10);
+        if (data != '0) fail($sformatf("read of unmapped 0x%03h returned 0x%08h", unmapped[i], data));
         reg_write(unmapped[i], 32'hFFFF_FFFF, 2'b10);
       end
     end
@@ -2044,6 +2144,10 @@ module revelry_sce_tb;
     reg_expect(REG_CONTROL, 32'h3, 32'h2, "CONTROL copy pause");
     reg_write(REG_CONTROL, 32'h0);
     reg_expect(REG_CONTROL, 32'h3, 32'h0, "CONTROL cleared");
+    write_strobe = 4'hE;
+    reg_write(REG_CONTROL, 32'h2);
+    write_strobe = 4'hF;
+    reg_expect(REG_CONTROL, 32'h3, 32'h0, "CONTROL written without strobe 0");
 
     // saturation captured
     saturated_page = epoch_base() + 32'h0000_C000;
@@ -2087,6 +2191,8 @@ module revelry_sce_tb;
     reg_write(REG_CONTROL, 32'h1);
     reg_expect(REG_CONTROL, 32'h1, 32'h0, "CONTROL counters clear is self-clearing");
     model.clear_counters();
+    host_stalls = 0;
+    host_stalls_sweep = 0;
     for (int i = 0; i <= COUNTER_HOST_STALLS; i++) begin
       reg_expect(REG_COUNTERS + 4 * i, 32'hFFFF_FFFF, 32'h0, $sformatf("counter %0d after clear", i));
     end
@@ -2168,6 +2274,7 @@ module revelry_sce_tb;
   task automatic run_test();
     cycle_limit = 400000;
     if (test_name == "xcheck") begin
+      #(period_ns / 5.0);
       core_rst_n = 1'b0;
       cfg_rst_n = 1'b0;
       repeat (4) @(negedge core_clk);
