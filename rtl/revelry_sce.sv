@@ -192,7 +192,6 @@ module revelry_sce #(
   logic              check_fire;
   logic              retry_fire;
   logic              host_accept;
-  logic              host_stall;
   logic [8:0]        owner_index;
   logic [5:0]        owner_line;
   logic              owner_hit;
@@ -360,7 +359,7 @@ module revelry_sce #(
     .event_copy_done  (copy_finished),
     .event_copy_line  (copy_line_done),
     .event_release    (upd_rsp_valid & upd_rsp_ready & upd_rsp_release),
-    .event_host_stall (host_stall),
+    .event_host_stall (host_req_valid & ~host_req_ready),
     .list_err_valid   (1'b0),
     .list_err_code    (3'd0),
     .list_err_page    (28'd0),

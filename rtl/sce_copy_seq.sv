@@ -297,7 +297,6 @@ module sce_copy_seq #(
   // DEFERRED SOURCE DECREMENT
   logic            decrement_pick;
   logic [ID_W-1:0] decrement_id;
-  logic            decrement_cancel;
   logic [8:0]      decrement_entry;
   logic [27:0]     decrement_dst;
 
@@ -305,7 +304,6 @@ module sce_copy_seq #(
     decrement_pick   = 1'b0;
     decrement_id     = '0;
     deci_page        = '0;
-    decrement_cancel = 1'b0;
     decrement_entry  = '0;
     decrement_dst    = '0;
     for (int c = NUM_COPIERS - 1; c >= 0; c--) begin
@@ -313,7 +311,6 @@ module sce_copy_seq #(
         decrement_pick   = 1'b1;
         decrement_id     = ID_W'(c);
         deci_page        = src[c];
-        decrement_cancel = cancel[c];
         decrement_entry  = entry[c];
         decrement_dst    = dst[c];
       end
@@ -321,7 +318,7 @@ module sce_copy_seq #(
   end
 
   assign deci_req      = decrement_pick;
-  assign copy_finished = deci_taken & ~decrement_cancel;
+  assign copy_finished = deci_taken;
 
   // LINE ISSUE
   // A candidate is picked in one cycle and checked again in the next against the copier and the

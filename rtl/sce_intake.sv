@@ -73,8 +73,7 @@ module sce_intake (
   output logic        retry_fire,
 
   // COUNTER EVENTS
-  output logic        host_accept,
-  output logic        host_stall
+  output logic        host_accept
 );
 
   localparam int REQ_W = 1 + 28 + 6 + 12 + 24;
@@ -125,7 +124,6 @@ module sce_intake (
 
   assign host_req_ready = in_ready;
   assign host_accept    = in_valid & in_ready;
-  assign host_stall     = in_valid & ~in_ready;
 
   assign {e0_op, e0_page, e0_line, e0_tag, e0_map} = e0_data;
 
