@@ -12,6 +12,7 @@ SIM_RUNS := test=workload \
             test=random,seed=1 \
             test=random,seed=2 \
             test=break \
+            test=full_set \
             test=count \
             test=reset_core,seed=3,verilator+rand+reset+2 \
             test=reset_cfg,seed=4,verilator+rand+reset+2 \
@@ -50,7 +51,7 @@ sim: $(SIM_BINARY)
 	grep -h '^FIGURE' $(SIM_DIR)/test=workload.log; \
 	exit $$fail
 
-# Four-state run: no valid or ready output is unknown from the fourth cycle of reset on
+# Four-state run: no valid or ready output is unknown from the fourth cfg_clk cycle of reset on
 sim-poppy: $(SIM_BENCH) $(SIM_DESIGN)
 	@test -n "$(SIM4)" || { echo "SIM4 (the four-state simulator command) is not defined in tools/"; exit 1; }
 	@mkdir -p $(SIM_DIR)/four_state

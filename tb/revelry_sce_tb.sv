@@ -257,6 +257,9 @@ module revelry_sce_tb;
   int     live_high = 48;
   int     host_maps[$];
   int     spare_maps[$];
+  int     remaps_received[int];
+  int     acks_sent[int];
+  int     host_hold_until[int];
   int     update_maps[$];
   int     break_interval = 0;
   int     break_targets[$];
@@ -453,10 +456,6 @@ module revelry_sce_tb;
   // Mapping unit rules of the integration notes: a clone through m waits until every host request of m is
   // accepted, and m sends no host request until the clone's response and then the ack of every remap of m
   // received before it.
-  int remaps_received[int];
-  int acks_sent[int];
-  int host_hold_until[int];
-
   function automatic bit map_host_allowed(int map);
     return model.get_map_state(map) == MAP_LIVE && model.map_clones[map] == 0
            && (!host_hold_until.exists(map) || acks_sent[map] >= host_hold_until[map]);
@@ -986,6 +985,13 @@ module revelry_sce_tb;
         fail($sformatf("AXI write to 0x%03h accepted while cfg_rst_n is asserted", address));
       end
       @(negedge core_clk);
+      // a cfg reset after one half of the write was taken ends the transaction: the slave has lost that half
+      if (axi_abort && (address_done || data_done || address_now || data_now)) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        axi_lock = 1'b0;
+        return;
+      end
       if (address_now) begin
         address_done = 1'b1;
         s_axi_awvalid = 1'b0;
@@ -995,8 +1001,8 @@ module revelry_sce_tb;
         s_axi_wvalid = 1'b0;
       end
       waited++;
-      if (waited > 4000) begin
-        fail($sformatf("AXI write to 0x%03h not accepted in 4000 cfg_clk cycles", address));
+      if (waited > 1000) begin
+        fail($sformatf("AXI write to 0x%03h not accepted in 1000 cfg_clk cycles", address));
         s_axi_awvalid = 1'b0;
         s_axi_wvalid = 1'b0;
         axi_lock = 1'b0;
@@ -1591,6 +1597,7 @@ module revelry_sce_tb;
     set_copy_delay(2, 10);
 
     // R6: delete of a destination during its copy, then reuse of that page only after its release
+    $display("case R6 at cycle %0d", cycle);
     push_pages(1);
     page = epoch_base() + 32'h0001_0000;
     make_pair(a, b);
@@ -1613,12 +1620,10 @@ module revelry_sce_tb;
     set_copy_delay(2, 10);
     drain(20000);
 
-    // R12: a free list crafted so that the head pages map to a copy-table set that is full
-    test_full_set();
-
     push_pages(120);
 
     // R1 and S3: write-break, then reads and writes of the same map in each of the next cycles, before remap_ack
+    $display("case R1 and S3 at cycle %0d", cycle);
     for (int offset = 0; offset <= 6; offset++) begin
       make_pair(a, b);
       ack_delay_low = 20;
@@ -1640,6 +1645,7 @@ module revelry_sce_tb;
     ack_delay_high = 6;
 
     // R3: host writes to every line of an active copy, at every phase of the copier
+    $display("case R3 at cycle %0d", cycle);
     for (int round = 0; round < 3; round++) begin
       int order[64];
       make_pair(a, b);
@@ -1669,6 +1675,7 @@ module revelry_sce_tb;
     set_copy_delay(2, 10);
 
     // R5: two breaks of one source end in exactly one release of it
+    $display("case R5 at cycle %0d", cycle);
     make_pair(a, b);
     page = model.map_page[a];
     set_copy_delay(10, 20);
@@ -1678,6 +1685,7 @@ module revelry_sce_tb;
     wait_released(page, 20000);
 
     // R5: a delete during a copy, then the copy's retirement takes the source to zero
+    $display("case R5 at cycle %0d", cycle);
     make_pair(a, b);
     page = model.map_page[a];
     host_op(1'b1, a, 1);
@@ -1687,6 +1695,7 @@ module revelry_sce_tb;
     set_copy_delay(2, 10);
 
     // S1: a break, a clone of the new page, then a write must break again
+    $display("case S1 at cycle %0d", cycle);
     make_pair(a, b);
     host_op(1'b1, a, 0);
     wait_remap_of(a, 3000);
@@ -1700,6 +1709,7 @@ module revelry_sce_tb;
     wait_traffic(5000);
 
     // S5: the breaking write is held on the forward port; its copy must not start before it transfers
+    $display("case S5 at cycle %0d", cycle);
     make_pair(a, b);
     backpressure[PORT_COPY] = 0;
     hold_low[PORT_FWD] = 1'b1;
@@ -1712,6 +1722,7 @@ module revelry_sce_tb;
     wait_traffic(5000);
 
     // R17: a write to the active destination of a copy whose count is above one waits for the copy, while the
+    $display("case R17 at cycle %0d", cycle);
     // count bank of the copy's source is flooded with updates behind metadata back-pressure
     begin
       int source_bank;
@@ -1819,6 +1830,17 @@ module revelry_sce_tb;
     drain(30000);
   endtask
 
+  task automatic test_full_set_run();
+    world_directed(40);
+    set_backpressure(10);
+    set_copy_delay(2, 10);
+    $display("case R12 at cycle %0d", cycle);
+    test_full_set();
+    read_back(40);
+    drain(20000);
+    check_counters("full_set");
+  endtask
+
   // DIRECTED CASES: COUNTS AND UPDATES
   task automatic test_count();
     int a;
@@ -1832,6 +1854,7 @@ module revelry_sce_tb;
     push_pages(100);
 
     // R2 and R11: update runs L, M, L on one bank with a host write to line L at every offset
+    $display("case R2 and R11 at cycle %0d", cycle);
     p_map = fresh_map();
     page = model.map_page[p_map];
     world_page(page ^ 1, 1);
@@ -1856,6 +1879,7 @@ module revelry_sce_tb;
     wait_traffic(5000);
 
     // R14: runs of eight consecutive pages at full rate, four rounds of clones, then the deletes
+    $display("case R14 at cycle %0d", cycle);
     begin
       int run_maps[$];
       int clones[$];
@@ -1885,6 +1909,7 @@ module revelry_sce_tb;
     end
 
     // S2: a delete and a clone that cross a remap apply to the new page
+    $display("case S2 at cycle %0d", cycle);
     make_pair(a, b);
     hold_low[PORT_REMAP] = 1'b1;
     host_op(1'b1, a, 0);
@@ -1924,6 +1949,7 @@ module revelry_sce_tb;
     wait_traffic(5000);
 
     // S3: a delete of a map right behind its own breaking write waits for the break's decision
+    $display("case S3 at cycle %0d", cycle);
     for (int offset = 0; offset <= 4; offset++) begin
       make_pair(a, b);
       host_op(1'b1, a, 6);
@@ -1947,6 +1973,7 @@ module revelry_sce_tb;
     end
 
     // S4: the pending-remap table fills while acknowledgements are slow
+    $display("case S4 at cycle %0d", cycle);
     begin
       int writers[$];
       for (int i = 0; i < 20; i++) begin
@@ -2256,7 +2283,7 @@ module revelry_sce_tb;
   endtask
 
   // FOUR-STATE CHECK
-  // Control outputs are checked for unknown values from the fourth cycle of the power-on reset on, through the
+  // Control outputs are checked for unknown values from the fourth cfg_clk cycle of the power-on reset on, through the
   // sweep and a short stretch of traffic.
   task automatic test_xcheck();
     int a;
@@ -2277,7 +2304,7 @@ module revelry_sce_tb;
       #(period_ns / 5.0);
       core_rst_n = 1'b0;
       cfg_rst_n = 1'b0;
-      repeat (4) @(negedge core_clk);
+      repeat (8) @(negedge core_clk);
       xcheck_armed = 1'b1;
     end
     power_on_reset();
@@ -2285,6 +2312,7 @@ module revelry_sce_tb;
       "workload":   test_workload();
       "random":     test_random();
       "break":      test_break();
+      "full_set":   test_full_set_run();
       "count":      test_count();
       "reset_core": test_reset(1'b1, 1'b0);
       "reset_cfg":  test_reset(1'b0, 1'b1);
