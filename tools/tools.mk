@@ -15,3 +15,6 @@ EQUIVALENCE = eqcheck --config
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
 
 TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version; poppy --version; openroad -version
+
+# Four-state simulation: poppy
+SIM4 = poppy sim
