@@ -11,6 +11,8 @@ MACROS := fakeram_256x64 fakeram7_64x256 fakeram7_256x32
 RTL_FILES ?= $(filter-out rtl/$(TOP).sv,$(sort $(wildcard rtl/*.sv))) rtl/$(TOP).sv
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 FLOW_SDC := constraints/flow.sdc
+# The flow's own constraints and the parts they source; the mode files serve reports, checks and sign-off
+FLOW_SDC_FILES := $(FLOW_SDC) constraints/clocks.sdc constraints/ports.sdc constraints/resets.sdc
 SETUP := flow/setup.tcl flow/settings.tcl
 
 SYNTH_DIR := $(FLOW_DIR)/1_synth
@@ -47,7 +49,7 @@ $(KIT)/.done: $(call sum,scripts/make_kit.sh)
 kit: $(KIT)/.done
 
 # SYNTHESIS
-$(NETLIST): $(call sum,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl) $(KIT)/.done
+$(NETLIST): $(call sum,$(RTL_FILES) $(FLOW_SDC_FILES) tools/synth.tcl) $(KIT)/.done
 	@mkdir -p $(SYNTH_DIR) $(LOG_DIR)
 	rm -rf $(SYNTH_DIR)/stages
 	$(SYNTHESIZE) > $(LOG_DIR)/1_synth.log 2>&1 || (tail -20 $(LOG_DIR)/1_synth.log; exit 1)
@@ -61,7 +63,7 @@ check-memory-release: $(NETLIST)
 # LAYOUT STAGES
 # Each stage reads the previous database and writes its own, with a DEF beside it.
 define stage
-$(FLOW_DIR)/$(1).odb: $(call sum,$(2) $(SETUP) $(SDC_FILES))
+$(FLOW_DIR)/$(1).odb: $(call sum,$(2) $(SETUP) $(FLOW_SDC_FILES))
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
 	$(PNR) $(3) > $(LOG_DIR)/$(1).log 2>&1 || (tail -30 $(LOG_DIR)/$(1).log; exit 1)
 endef
@@ -80,7 +82,7 @@ cts: $(FLOW_DIR)/5_cts.odb
 # Timing in each mode at both corners, from the placed and the clock-tree stages, and the clock tree's own figures
 TIMING_MODES := func shift
 define timing_report
-$(REPORT_DIR)/$(1)_$(2).summary: $(FLOW_DIR)/$(1).odb flow/report.tcl scripts/clock_tree_report.tcl
+$(REPORT_DIR)/$(1)_$(2).summary: $(FLOW_DIR)/$(1).odb flow/report.tcl scripts/clock_tree_report.tcl $(SDC_FILES)
 	REPORT_STAGE=$(1) REPORT_MODE=$(2) $(PNR) flow/report.tcl > $(LOG_DIR)/report_$(1)_$(2).log 2>&1 \
 	  || (tail -20 $(LOG_DIR)/report_$(1)_$(2).log; exit 1)
 endef

@@ -11,4 +11,9 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 source constraints/ports.sdc
-source constraints/resets.sdc
+
+# RESETS IN TEST
+# The synchronizers are bypassed, and the tester drives each reset port on its domain's shift clock like any
+# other input, so the reset ports are timed as inputs here.
+set_port_budget $core $test_budget {core_rst_n}
+set_port_budget $cfg $test_budget {cfg_rst_n}

@@ -41,7 +41,7 @@ set place_seed 1
 
 # CLOCK TREE
 set trunk_buffer BUFx16f_ASAP7_75t_L
-set trunk_step 80.0            ;# um between trunk buffers
+set trunk_step 160.0           ;# um between trunk buffers
 set trunk_inset 3.0            ;# um from the corner to the root buffer
 set hold_margin 10             ;# ps kept over hold at the fast corner
 set cfg_delay_buffer BUFx4f_ASAP7_75t_L
@@ -49,5 +49,5 @@ set clock_match 30             ;# ps, cfg_clk's mean arrival under core_clk's at
 set clock_buffers {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_skew_target 60       ;# ps, under the specification's 80
-set clock_cluster_size 32       ;# registers under one leaf buffer
-set clock_cluster_diameter 60   ;# um across one leaf cluster
+set clock_cluster_size 40       ;# registers under one leaf buffer
+set clock_cluster_diameter 80   ;# um across one leaf cluster

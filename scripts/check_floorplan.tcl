@@ -177,7 +177,7 @@ proc scan_successor {net} {
             set master [[$inst getMaster] getName]
             if {[[$iterm getMTerm] getName] eq "SI" && !$inverted} { return [list flop $inst] }
             if {[regexp {^(BUF|HB)} $master]} { lappend nets [list [[$inst findITerm Y] getNet] $inverted] }
-            if {[regexp {^INV} $master]} { lappend nets [list [[$inst findITerm Y] getNet] [expr {!$inverted}]] }
+            if {[regexp {^(INV|CKINV)} $master]} { lappend nets [list [[$inst findITerm Y] getNet] [expr {!$inverted}]] }
         }
         if {!$inverted} {
             foreach bterm [$net getBTerms] {
