@@ -1,0 +1,4 @@
+run,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+first_flow,4_place,func,66.9,0.0,-2.2,0.099,not routed,31396,94578,ideal clocks; hold waits for the tree
+first_flow,5_cts,func,49.8,0.0,10.0,,not routed,31654,99113,trial tree; core_clk 311 to 340 ps at SS
+first_flow,5_cts,shift,4731.5,0.0,10.0,,not routed,31654,99113,both clocks 10 ns
