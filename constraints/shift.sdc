@@ -13,7 +13,11 @@ set_case_analysis 1 [get_ports test_mode]
 source constraints/ports.sdc
 
 # RESETS IN TEST
-# The synchronizers are bypassed, and the tester drives each reset port on its domain's shift clock like any
-# other input, so the reset ports are timed as inputs here.
-set_port_budget $core $test_budget {core_rst_n}
-set_port_budget $cfg $test_budget {cfg_rst_n}
+# The synchronizers are bypassed, and the tester drives each reset port on its domain's shift clock, so the
+# reset ports are timed as inputs here. The tester changes them in the middle of a shift cycle, never at an
+# edge, which sets the earliest arrival.
+set reset_earliest [expr {$core_period / 5}]
+foreach {clock port} [list $core core_rst_n $cfg cfg_rst_n] {
+    set_input_delay {*}$clock -max $test_budget [get_ports $port]
+    set_input_delay {*}$clock -min $reset_earliest [get_ports $port]
+}
