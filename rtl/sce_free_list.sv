@@ -130,11 +130,11 @@ module sce_free_list (
     end
   end
 
-  // A retirement frees a way somewhere, so the heads are tried again.
+  // A retirement frees a way somewhere and a push adds a page, so the heads are tried again.
   always_ff @(posedge clk) begin
     if (rst) begin
       tries <= 3'd0;
-    end else if (retire_done | head_take) begin
+    end else if (retire_done | head_take | push_write) begin
       tries <= 3'd0;
     end else if (precheck_done & ~precheck_present & ~precheck_free) begin
       tries <= tries + 3'd1;
