@@ -110,6 +110,7 @@ module sce_count_side (
   logic [27:0] rsp_page;
   logic [13:0] rsp_count;
   logic [1:0]  rsp_status;
+  logic [4:0]  rsp_waiting;
 
   sce_upd_intake u_intake (
     .clk            (clk),
@@ -140,7 +141,8 @@ module sce_count_side (
     .rsp_ready      (rsp_ready),
     .rsp_page       (rsp_page),
     .rsp_count      (rsp_count),
-    .rsp_status     (rsp_status)
+    .rsp_status     (rsp_status),
+    .rsp_waiting    (rsp_waiting)
   );
 
   // COUNT BANKS
@@ -285,6 +287,8 @@ module sce_count_side (
     .bank_valid   (bank_zero_valid),
     .bank_ready   (bank_zero_ready),
     .bank_page    (bank_zero_page),
+    .rsp_waiting  (rsp_waiting),
+    .rsp_leave    (rsp_valid & rsp_ready),
     .zero_valid   (zero_valid),
     .zero_ready   (zero_ready),
     .zero_page    (zero_page)

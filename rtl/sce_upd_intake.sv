@@ -38,7 +38,8 @@ module sce_upd_intake (
   input  logic            rsp_ready,
   output logic [27:0]     rsp_page,
   output logic [13:0]     rsp_count,
-  output logic [1:0]      rsp_status
+  output logic [1:0]      rsp_status,
+  output logic [4:0]      rsp_waiting
 );
 
   // INPUT REGISTER
@@ -203,5 +204,6 @@ module sce_upd_intake (
   assign rsp_page   = order_page[order_head];
   assign rsp_count  = order_count_value[order_head];
   assign rsp_status = order_status[order_head];
+  assign rsp_waiting = order_count;
 
 endmodule
