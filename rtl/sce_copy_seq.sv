@@ -347,6 +347,30 @@ module sce_copy_seq #(
     end
   end
 
+  // The copier of an entry that a waiting host write needs issues ahead of the round robin, so the write's
+  // wait lasts one line round trip per line instead of a share of the copy port. The hint is registered.
+  logic                   urgent_held;
+  logic [8:0]             urgent_held_index;
+  logic [NUM_COPIERS-1:0] urgent_owner;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      urgent_held <= 1'b0;
+    end else begin
+      urgent_held <= urgent_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    urgent_held_index <= urgent_index;
+  end
+
+  always_comb begin
+    for (int c = 0; c < NUM_COPIERS; c++) begin
+      urgent_owner[c] = urgent_held & owns[c] & (entry[c] == urgent_held_index);
+    end
+  end
+
   always_comb begin
     pick_any = 1'b0;
     pick_id  = '0;
@@ -358,6 +382,11 @@ module sce_copy_seq #(
     end
     for (int c = NUM_COPIERS - 1; c >= 0; c--) begin
       if (can_issue[c] & (ID_W'(c) >= rr_next)) begin
+        pick_id = ID_W'(c);
+      end
+    end
+    for (int c = NUM_COPIERS - 1; c >= 0; c--) begin
+      if (can_issue[c] & urgent_owner[c]) begin
         pick_id = ID_W'(c);
       end
     end
