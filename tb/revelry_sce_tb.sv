@@ -188,6 +188,7 @@ module revelry_sce_tb;
   int     meta_delay_high = 12;
   int     ack_delay_low = 0;
   int     ack_delay_high = 6;
+  int     acks_allowed = -1;
   int     release_push_delay = 20;
   bit     push_back_released = 1'b1;
 
@@ -244,6 +245,7 @@ module revelry_sce_tb;
   int           next_tag = 0;
   int           remaps_unacked = 0;
   int           remaps_unacked_peak = 0;
+  int           remaps_total = 0;
   longint       last_copy_request_cycle = -10;
 
   logic [127:0] meta_store[int unsigned];
@@ -682,6 +684,7 @@ module revelry_sce_tb;
       item.due = cycle + random_range(ack_delay_low, ack_delay_high);
       acks.push_back(item);
       remaps_unacked++;
+      remaps_total++;
       remaps_received[remap_map] = remaps_received.exists(remap_map) ? remaps_received[remap_map] + 1 : 1;
       if (remaps_unacked > remaps_unacked_peak) begin
         remaps_unacked_peak = remaps_unacked;
@@ -803,10 +806,14 @@ module revelry_sce_tb;
       upd_req_map <= random_word();
     end
 
-    // remap acknowledgements: only when no request of the window still carries the old page
+    // remap acknowledgements: only when no request of the window still carries the old page, and while
+    // acks_allowed (acknowledgements still to send, or -1 for no limit) permits
     remap_ack_valid <= 1'b0;
     foreach (acks[i]) begin
-      if (acks[i].due <= cycle && !window_holds(acks[i].map, acks[i].old_page)) begin
+      if (acks_allowed != 0 && acks[i].due <= cycle && !window_holds(acks[i].map, acks[i].old_page)) begin
+        if (acks_allowed > 0) begin
+          acks_allowed--;
+        end
         remap_ack_valid <= 1'b1;
         remap_ack_map <= acks[i].map[23:0];
         acks_sent[acks[i].map] = acks_sent.exists(acks[i].map) ? acks_sent[acks[i].map] + 1 : 1;
@@ -1972,27 +1979,56 @@ module revelry_sce_tb;
       wait_traffic(5000);
     end
 
-    // S4: the pending-remap table fills while acknowledgements are slow
+    // S4: with acknowledgements held, 16 breaks fill the pending-remap table and the 17th breaking write waits;
+    // each acknowledgement then lets exactly one more break through
     $display("case S4 at cycle %0d", cycle);
     begin
       int writers[$];
+      int breaks_before;
+      int remaps_before;
+      int waited;
       for (int i = 0; i < 20; i++) begin
         make_pair(a, b);
         writers.push_back(a);
       end
-      ack_delay_low = 300;
-      ack_delay_high = 400;
+      acks_allowed = 0;
       remaps_unacked_peak = 0;
+      breaks_before = model.breaks;
+      remaps_before = remaps_total;
       foreach (writers[i]) begin
         host_op(1'b1, writers[i], i);
       end
-      wait_traffic(20000);
+      waited = 0;
+      while (remaps_total - remaps_before < REMAP_ENTRIES && waited < 3000) begin
+        wait_cycles(1);
+        waited++;
+      end
+      wait_cycles(300);
       if (remaps_unacked_peak != REMAP_ENTRIES) begin
         fail($sformatf("S4: %0d remaps waited for acknowledgement at most, expected the table's %0d",
                        remaps_unacked_peak, REMAP_ENTRIES));
       end
-      ack_delay_low = 0;
-      ack_delay_high = 6;
+      if (model.breaks - breaks_before != REMAP_ENTRIES || model.map_pending_writes[writers[REMAP_ENTRIES]] == 0) begin
+        fail($sformatf("S4: %0d breaks forwarded with the pending-remap table full and no acknowledgement sent, expected %0d and the next breaking write waiting",
+                       model.breaks - breaks_before, REMAP_ENTRIES));
+      end
+      // progress resumes one break per acknowledgement
+      for (int released = 1; released <= writers.size() - REMAP_ENTRIES; released++) begin
+        acks_allowed = 1;
+        waited = 0;
+        while (remaps_total - remaps_before < REMAP_ENTRIES + released && waited < 1000) begin
+          wait_cycles(1);
+          waited++;
+        end
+        wait_cycles(100);
+        if (remaps_total - remaps_before != REMAP_ENTRIES + released
+            || model.breaks - breaks_before != REMAP_ENTRIES + released) begin
+          fail($sformatf("S4: after %0d acknowledgements %0d remaps and %0d breaks, expected %0d of each",
+                         released, remaps_total - remaps_before, model.breaks - breaks_before, REMAP_ENTRIES + released));
+        end
+      end
+      acks_allowed = -1;
+      wait_traffic(20000);
     end
 
     drain(40000);
