@@ -204,6 +204,7 @@ module revelry_sce_tb;
 
   typedef struct {
     bit          decrement;
+    bit          break_clone;
     int          map;
     int          new_map;
     int          gap;
@@ -280,6 +281,9 @@ module revelry_sce_tb;
   int     window_host_offered = 0;
   int     window_update_offered = 0;
   bit     window_open = 1'b0;
+  int     window_meta_fills = 0;
+  int     window_copy_idle = 0;
+  bit     destination_waits_forbidden = 1'b0;
   longint last_progress_cycle = 0;
 
   // AXI master
@@ -428,7 +432,7 @@ module revelry_sce_tb;
     host_intents.push_back(item);
   endfunction
 
-  function automatic int clone_op(int map, int gap = 0);
+  function automatic int clone_op(int map, int gap = 0, bit break_clone = 1'b0);
     update_item_t item;
     int new_map;
     new_map = model.new_map_id();
@@ -436,6 +440,7 @@ module revelry_sce_tb;
     model.map_clones[map]++;
     clone_flag[new_map] = 1'b1;
     item.decrement = 1'b0;
+    item.break_clone = break_clone;
     item.map = map;
     item.new_map = new_map;
     item.gap = gap;
@@ -448,6 +453,7 @@ module revelry_sce_tb;
     update_item_t item;
     model.map_state[map] = MAP_DELETING;
     item.decrement = 1'b1;
+    item.break_clone = 1'b0;
     item.map = map;
     item.new_map = 0;
     item.gap = gap;
@@ -496,6 +502,26 @@ module revelry_sce_tb;
     return live;
   endfunction
 
+  // A clone made for a break must not raise the count of an active copy's destination: the breaking write after it
+  // would wait for that copy to retire (ordering rule 4). The clone applies to the page it is translated with, or to
+  // the new page of a break of the map whose remap has not arrived yet.
+  function automatic bit break_clone_page_ready(int map);
+    return !model.has_pending_page(map) && !copy_destination_active(model.map_page[map]);
+  endfunction
+
+  // A break clone withdrawn at translation; the next one is chosen in the following cycle
+  function automatic void withdraw_break_clone(update_item_t item);
+    model.map_clones[item.map]--;
+    model.map_state[item.new_map] = MAP_DEAD;
+    foreach (break_targets[i]) begin
+      if (break_targets[i] == item.map) begin
+        break_targets.delete(i);
+        break;
+      end
+    end
+    last_break_clone = cycle - break_interval;
+  endfunction
+
   // Translation into the mapping unit's window of requests not yet accepted
   function automatic void translate();
     while (host_window.size() + update_window.size() < MU_WINDOW
@@ -513,6 +539,10 @@ module revelry_sce_tb;
       end else begin
         update_item_t item;
         item = update_intents.pop_front();
+        if (item.break_clone && !break_clone_page_ready(item.map)) begin
+          withdraw_break_clone(item);
+          continue;
+        end
         item.page = model.map_page[item.map];
         update_window.push_back(item);
       end
@@ -707,6 +737,9 @@ module revelry_sce_tb;
       end else begin
         meta_item_t item;
         longint earliest;
+        if (window_open) begin
+          window_meta_fills++;
+        end
         item.data = meta_store.exists(meta_req_addr) ? meta_store[meta_req_addr] : '0;
         earliest = meta_out.size() > 0 ? meta_out[$].due + 1 : 0;
         item.due = cycle + random_range(meta_delay_low, meta_delay_high);
@@ -725,6 +758,11 @@ module revelry_sce_tb;
         fail("host request accepted while core_rst_n is asserted");
       end
       item = host_window.pop_front();
+      if (destination_waits_forbidden && item.write && copy_destination_active(item.page)
+          && model.count_low(item.page) >= 2) begin
+        fail($sformatf("write of map %0d to page 0x%07h, an active copy's destination with count %0d: it waits for the copy (ordering rule 4), outside the workload's conditions",
+                       item.map, item.page, model.count_low(item.page)));
+      end
       model.host_accept(item.write, item.map, item.line, item.page, item.tag, model.map_page[item.map] != item.page);
       if (window_open) begin
         window_host++;
@@ -749,6 +787,7 @@ module revelry_sce_tb;
     if (window_open) begin
       window_host_offered += host_req_valid;
       window_update_offered += upd_req_valid;
+      window_copy_idle += copies_out.size() == 0 && !copy_req_valid;
     end
 
     // TRAFFIC
@@ -929,10 +968,9 @@ module revelry_sce_tb;
         end
         if (break_interval > 0 && cycle - last_break_clone >= break_interval) begin
           map = pick_map(host_maps, 2);
-          // a write to an active copy's destination would wait for the copy, a stall this run does not measure
-          if (map >= 0 && !copy_destination_active(model.map_page[map])) begin
+          if (map >= 0) begin
             last_break_clone = cycle;
-            update_maps.push_back(clone_op(map));
+            update_maps.push_back(clone_op(map, 0, 1'b1));
             break_targets.push_back(map);
           end
         end
@@ -1485,7 +1523,9 @@ module revelry_sce_tb;
 
   // WORKLOAD
   // Both request ports are offered one operation in every cycle on pages spread over the banks, after every
-  // count line in use has been made resident; a clone of a host map every 150 cycles keeps copies running.
+  // count line in use has been made resident; a clone of a host map every 40 cycles, followed by a write that
+  // breaks it, keeps copies running. The run fails if the measured window sees a count-line fill, a cycle share
+  // above 1% with no copy line in flight, or a write that must wait for an active copy (ordering rule 4).
   // The forward latency counts, from the acceptance edge to the forward transfer edge, only requests during
   // whose life the ports showed no stall: no cycle with host_req_valid high and host_req_ready low, no metadata
   // request (a miss), no forward back-pressure, and no break forwarded between their acceptance and one cycle
@@ -1516,12 +1556,15 @@ module revelry_sce_tb;
     write_percent = 25;
     break_interval = 40;
     last_break_clone = cycle;
+    destination_waits_forbidden = 1'b1;
     generate_mode = 2;
     wait_cycles(300);
     window_start = cycle;
     window_host = 0;
     window_update = 0;
     window_copy_lines = 0;
+    window_meta_fills = 0;
+    window_copy_idle = 0;
     window_host_offered = 0;
     window_update_offered = 0;
     forward_latency_max = 0;
@@ -1532,6 +1575,7 @@ module revelry_sce_tb;
     cycles = int'(cycle - window_start);
     generate_mode = 0;
     drain(30000);
+    destination_waits_forbidden = 1'b0;
 
     report_figure("host_ops_per_100_cycles", window_host * 100 / cycles);
     report_figure("update_ops_per_100_cycles", window_update * 100 / cycles);
@@ -1541,6 +1585,10 @@ module revelry_sce_tb;
              cycles, window_host_offered, window_host, window_update_offered, window_update);
     $display("workload: %0d copy lines, %0d breaks, %0d latency samples, %0d copiers",
              window_copy_lines, model.breaks, forward_latency_samples, COPIERS);
+    $display("workload: %0d count-line fills and %0d cycles without a copy line in flight in the window",
+             window_meta_fills, window_copy_idle);
+    if (window_meta_fills > 0) fail($sformatf("%0d count-line fills in the measured window, whose goal has every count line resident", window_meta_fills));
+    if (window_copy_idle * 100 > cycles) fail($sformatf("no copy line in flight in %0d cycles of the measured window, whose goal has copies running", window_copy_idle));
     if (forward_latency_samples < 100) begin
       fail($sformatf("forward latency measured on only %0d requests", forward_latency_samples));
     end
