@@ -59,7 +59,7 @@ sed -e 's/^\(\s*\)output \(\[15:0\] \)\?scan_out;/\1wire \2scan_out;/' \
     echo "reset_cycles: 8"
     echo "unset_registers: chosen_after_reset"
     echo "hints: ['in/stages']"
-    echo "budget_wall_s: 1800"
+    echo "budget_wall_s: 600"
     echo "report_json: 'report.json'"
 } > "$work/job.yaml"
 
