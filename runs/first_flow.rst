@@ -64,8 +64,31 @@ shift         FF      +4825.6 ps  +10.0 ps
 ============  ======  ==========  =========
 
 The worst core_clk setup path runs inside the copy sequencer (``next_line[7]`` to ``cand_dst[8]``). No path
-misses, so none goes to the RTL's owners as a long path. The excerpts are in ``first_flow_timing.txt``,
-``first_flow_clock_tree.txt`` and ``first_flow_synthesis.txt``; the picture is ``layout_clock_tree.png``.
+misses, so none goes to the RTL's owners as a long path.
+
+Second run
+----------
+
+The same flow on the RTL with the free-list, zero-event and copy-sequencer fixes that followed gave 84,293
+cells (15,327 registers), an outline of 293.22 x 195.48 um and 98,269 cells after the tree, with 3,973 hold
+buffers. The excerpts and the picture are of this run:
+
+============  ======  ==========  =========
+Mode          Corner  Setup WNS   Hold WNS
+============  ======  ==========  =========
+func          SS      +67.5 ps    +22.2 ps
+func          FF      +144.4 ps   +9.0 ps
+shift         SS      +4706.1 ps  +22.2 ps
+shift         FF      +4813.9 ps  +9.0 ps
+============  ======  ==========  =========
+
+.. code-block:: text
+
+   slow  core_clk   15218 pins  insertion  301.0 to  339.1 ps, mean  313.1 (limit 350)  skew  38.1 ps (limit 80)  ok
+   slow  cfg_clk      130 pins  insertion  289.0 to  293.7 ps, mean  292.2 (limit 420)  skew   4.7 ps (limit 80)  ok
+
+The worst core_clk setup path now lies in the count side's update intake (``u_input.out_data[36]`` to
+``out_data[11]``, +67.5 ps).
 
 Not checked
 -----------

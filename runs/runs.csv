@@ -2,3 +2,6 @@ run,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 first_flow,4_place,func,66.9,0.0,-2.2,0.099,not routed,31396,94578,ideal clocks; hold waits for the tree
 first_flow,5_cts,func,49.8,0.0,10.0,,not routed,31654,99113,trial tree; core_clk 311 to 340 ps at SS
 first_flow,5_cts,shift,4731.5,0.0,10.0,,not routed,31654,99113,both clocks 10 ns
+rtl_fixes,4_place,func,73.8,0.0,-2.0,0.099,not routed,31400,94269,ideal clocks; hold waits for the tree
+rtl_fixes,5_cts,func,67.5,0.0,9.0,,not routed,31663,98269,trial tree; core_clk 301 to 339 ps at SS
+rtl_fixes,5_cts,shift,4706.1,0.0,9.0,,not routed,31663,98269,both clocks 10 ns
