@@ -1,7 +1,4 @@
 #!/bin/sh
-# eqcheck of the flow's last netlist against the RTL: gatesyn writes the reference, the scan outputs leave both
-# sides, scan_en is held at 0, and both clocks are named with control_rule off.
-# Usage: tools/eqcheck.sh NETLIST WORK_DIR; RTL_FILES, KIT, TOP, SYNTH_DIR and THREADS in the environment.
 set -eu
 netlist=$1
 work=$(mkdir -p "$2" && readlink -f "$2")

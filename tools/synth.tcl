@@ -1,4 +1,3 @@
-# gatesyn script: gatesyn tools/synth.tcl, with the settings in the environment (tools/tools.mk)
 set kit      $::env(KIT)
 set out      $::env(SYNTH_DIR)
 set top      $::env(TOP)

@@ -1,4 +1,3 @@
-# Tool commands for each step of the flow. The Makefile names steps, never tools.
 THREADS ?= 8
 
 # Synthesis: gatesyn, from a Tcl script with its settings in the environment
@@ -7,9 +6,8 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 # Floorplan, placement, clock tree, timing: laypnr, which runs OpenROAD's Tcl
 PNR = laypnr -exit -no_splash -threads $(THREADS)
 
-# Equivalence: eqcheck with a job file, and gatesyn for the reference it reads
-REFERENCE = gatesyn ref
-EQUIVALENCE = eqcheck --config
+# Equivalence: eqcheck with its job file, on a reference that gatesyn writes from the RTL
+EQUIVALENCE_CHECK = sh tools/eqcheck.sh
 
 # Pictures: OpenROAD itself, headless
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
