@@ -23,7 +23,7 @@ REPORT_DIR := $(FLOW_DIR)/reports
 export KIT TOP THREADS FLOW_DIR FLOW_SDC SYNTH_DIR NETLIST REPORT_DIR MACROS
 export RTL_FILES := $(RTL_FILES)
 
-.PHONY: all kit synth floorplan scan place cts timing clock-report picture early eqcheck \
+.PHONY: all kit synth floorplan scan place cts timing clock-report picture early equivalence \
         check-floorplan check-memory-release ci-flow flow clean-flow FORCE
 all: flow
 
@@ -116,8 +116,8 @@ check-floorplan: $(FLOW_DIR)/4_place.odb
 	@grep '^check_floorplan:' $(LOG_DIR)/check_floorplan.log
 
 # Equivalence of the flow's last netlist (placed, chains stitched) with the RTL
-eqcheck: $(FLOW_DIR)/4_place.odb
-	sh tools/eqcheck.sh $(FLOW_DIR)/4_place.v $(FLOW_DIR)/eqcheck
+equivalence: $(FLOW_DIR)/4_place.odb
+	$(EQUIVALENCE_CHECK) $(FLOW_DIR)/4_place.v $(FLOW_DIR)/equivalence
 
 # Early sign-off on the placed layout
 early: $(FLOW_DIR)/4_place.odb
@@ -126,7 +126,7 @@ early: $(FLOW_DIR)/4_place.odb
 # FLOW
 flow: cts timing picture
 
-ci-flow: synth check-memory-release place checks check-floorplan eqcheck
+ci-flow: synth check-memory-release place checks check-floorplan equivalence
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(KIT) $(KIT)/.done

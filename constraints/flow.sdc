@@ -1,5 +1,3 @@
-# Functional timing with scan_en left free, so that placement and repair also see the shift paths; sign-off
-# holds it per mode in func.sdc and shift.sdc.
 set core_period 1250
 set cfg_divide 2
 source constraints/clocks.sdc

@@ -1,5 +1,3 @@
-# Checks of a placed stage in one mode (CHECK_STAGE, CHECK_MODE): every object that the constraints name
-# exists, every endpoint is constrained, macros are legal and every supply pin is connected.
 source flow/setup.tcl
 set stage $::env(CHECK_STAGE)
 set mode $::env(CHECK_MODE)

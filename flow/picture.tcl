@@ -1,4 +1,3 @@
-# Layout picture from a DEF, drawn headless: openroad picture.tcl with KIT, PICTURE_DEF and PICTURE_PNG set
 set kit $::env(KIT)
 read_lef $kit/lef/asap7_tech_1x_201209.lef
 read_lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef

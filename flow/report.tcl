@@ -1,4 +1,3 @@
-# Timing of one stage in one mode at both corners: REPORT_STAGE and REPORT_MODE in the environment
 source flow/setup.tcl
 set stage $::env(REPORT_STAGE)
 set mode $::env(REPORT_MODE)

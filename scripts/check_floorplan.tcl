@@ -1,6 +1,3 @@
-# Holds a placed DEF and the flow's settings to the floorplan and scan targets: outline, utilization,
-# keep-outs, pin sides, macro orientation, scan chains and layers. Run in openroad with KIT and CHECK_DEF set;
-# exits 1 on any failure.
 source flow/settings.tcl
 set kit $::env(KIT)
 read_lef $kit/lef/asap7_tech_1x_201209.lef

@@ -1,5 +1,4 @@
 #!/bin/sh
-# Fails if a netlist instantiates the withdrawn 256x128 memory, or if there is no netlist to read.
 set -u
 
 if [ $# -eq 0 ]; then

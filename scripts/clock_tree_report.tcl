@@ -1,6 +1,3 @@
-# Insertion delay and skew of each clock at each corner, over every register and memory clock pin, from the
-# layout's propagated clocks. Run inside a timing session that has the design, its constraints and parasitics;
-# clock_tree_failures counts the figures over their limits.
 set insertion_limit {core_clk 350 cfg_clk 420}
 set skew_limit 80
 set clock_tree_failures 0

@@ -1,5 +1,4 @@
 #!/bin/sh
-# Run-time copy of the ASAP7 platform without the withdrawn 256x128 memory.
 set -eu
 
 source_dir=${1:?usage: make_kit.sh PLATFORM_DIR KIT_DIR}
