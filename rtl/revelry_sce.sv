@@ -1,6 +1,6 @@
 // Snapshot clone engine: reference counts, copy-on-write breaks, background page copies and read redirection.
 module revelry_sce #(
-  parameter int NUM_COPIERS = 16
+  parameter int NUM_COPIERS = 8
 ) (
   // CLOCKS AND RESETS
   input  logic         core_clk,

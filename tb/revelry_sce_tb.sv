@@ -106,7 +106,7 @@ module revelry_sce_tb;
   localparam int COUNTER_HOST_STALLS = 6;
 
   localparam logic [31:0] ID_VALUE      = 32'h5CE0_0100;
-  localparam int          COPIERS       = 16;
+  localparam int          COPIERS       = 8;
   localparam int          REMAP_ENTRIES = 16;
   localparam int          FREE_DEPTH    = 256;
   localparam int          SWEEP_CYCLES  = 256;
