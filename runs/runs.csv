@@ -5,3 +5,6 @@ first_flow,5_cts,shift,4731.5,0.0,10.0,,not routed,31654,99113,both clocks 10 ns
 rtl_fixes,4_place,func,73.8,0.0,-2.0,0.099,not routed,31400,94269,ideal clocks; hold waits for the tree
 rtl_fixes,5_cts,func,67.5,0.0,9.0,,not routed,31663,98269,trial tree; core_clk 301 to 339 ps at SS
 rtl_fixes,5_cts,shift,4706.1,0.0,9.0,,not routed,31663,98269,both clocks 10 ns
+fewer_registers,4_place,func,84.6,0.0,-3.8,0.099,not routed,30226,85410,ideal clocks; hold waits for the tree
+fewer_registers,5_cts,func,60.6,0.0,10.0,,not routed,30425,88665,trial tree; core_clk 309 to 336 ps at SS
+fewer_registers,5_cts,shift,4706.7,0.0,10.0,,not routed,30425,88665,both clocks 10 ns
