@@ -6,6 +6,9 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 # Floorplan, placement, clock tree, timing: laypnr, which runs OpenROAD's Tcl
 PNR = laypnr -exit -no_splash -threads $(THREADS)
 
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it
+export CTS_SKEW_OPTION = -max_skew
+
 # Equivalence: eqcheck with its job file, on a reference that gatesyn writes from the RTL
 EQUIVALENCE_CHECK = sh tools/eqcheck.sh
 
