@@ -4,7 +4,7 @@ include tools/tools.mk
 TOP := revelry_sce
 FLOW_DIR ?= build/flow
 KIT := build/kit/asap7
-PLATFORM_SOURCE ?= $(FLOW_HOME)/platforms/asap7
+PLATFORM_SOURCE ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 MACROS := fakeram_256x64 fakeram7_64x256 fakeram7_256x32
 
 # RTL: every module file under rtl/, the top last

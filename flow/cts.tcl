@@ -83,7 +83,9 @@ puts [format "clock tree: core_clk trunk of %d buffers over %.0f um to (%.1f, %.
 # TREES
 # The tree builder takes the trunk as the design's own buffers and balances every branch below it, gated ones
 # included, counting the time through the trunk and the clock gates.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew_target \
+# The place-and-route tool's own bound on skew, where it has one, comes from tools/ (CTS_SKEW_OPTION)
+set skew_bound [expr {[info exists ::env(CTS_SKEW_OPTION)] ? [list $::env(CTS_SKEW_OPTION) $clock_skew_target] : {}}]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$skew_bound \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 
 # SRAM CLOCK PINS ON THE REGISTER TREE

@@ -8,7 +8,7 @@ proc um {value} { expr {$value / double($::dbu)} }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # FIRST PLACEMENT
-global_placement -density $place_density -random_seed $place_seed
+global_placement -density $place_density
 
 # SCAN CHAINS
 source flow/scan_stitch.tcl
@@ -17,7 +17,7 @@ source flow/scan_stitch.tcl
 buffer_ports
 
 # TIMING-DRIVEN PLACEMENT
-global_placement -density $place_density -random_seed $place_seed -timing_driven -incremental
+global_placement -density $place_density -timing_driven -incremental
 estimate_parasitics -placement
 
 # Buffer trees for high-fanout nets, scan_en among them, and slew and load limits

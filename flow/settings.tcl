@@ -37,7 +37,6 @@ set clock_layers M5-M7
 
 # PLACEMENT
 set place_density 0.62
-set place_seed 1
 
 # CLOCK TREE
 set trunk_buffer BUFx16f_ASAP7_75t_L
