@@ -90,7 +90,7 @@ shift         FF      +4813.9 ps  +9.0 ps
 The worst core_clk setup path now lies in the count side's update intake (``u_input.out_data[36]`` to
 ``out_data[11]``, +67.5 ps).
 
-A third run, on RTL with about 1,200 fewer registers (75,990 cells, 14,159 registers), gave an outline of
+A third run, on the RTL with NUM_COPIERS at 8 (75,990 cells, 14,159 registers), gave an outline of
 287.98 x 191.97 um, 88,665 cells after the tree with 3,374 hold buffers, +60.6 ps of setup at SS and +10.0 ps
 of hold at FF in func, and core_clk 309.1 to 335.9 ps at SS (skew 26.8 ps). The outline follows the cells, as
 it will until the outline is frozen with the RTL.
