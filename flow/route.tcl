@@ -17,10 +17,20 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 
-# Pins sit on M1 to M4, so M5 to M7 keep a smaller reserve for pin access. Over the memories these are the
-# only layers, and traffic from the west strip to the count banks crosses the first column of memories on
-# M6 alone; with the stock reserve on every layer that column overflowed by 2,400 tracks on M6.
-set_global_routing_layer_adjustment M5-M7 0.10
+# Over the memories the routes have only M5 to M7, and no pin wants a track there, so the reserve for pin
+# access is given back on those layers. Traffic from the west strip to the count banks crosses the first
+# column of memories on M6 alone.
+set over_memory_layers {M5 M6 M7}
+set over_memory_adjustment 0.05
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set region [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                     [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    foreach layer $over_memory_layers {
+        set_global_routing_region_adjustment $region -layer $layer -adjustment $over_memory_adjustment
+    }
+}
 
 # GLOBAL ROUTE
 global_route -congestion_iterations 100 \
