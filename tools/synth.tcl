@@ -18,9 +18,15 @@ foreach memory $::env(MACROS) {
     read_liberty $lib_dir/$memory.lib
 }
 
-# Weak cells, scan flops and gates are barred from mapping. DFFHQx4 and DFFLQx4 drive Q, which no scan
+# Weak cells, scan flops and other gates are barred from mapping. DFFHQx4 and DFFLQx4 drive Q, which no scan
 # flop has, and falling-edge flops have no place in the design.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* ICG*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* ICGx1_* ICGx3_* ICGx4_* ICGx5_* ICGx6_* ICGx8_*}
+
+# CLOCK GATES
+# Every group of registers that shares a load condition gets an ICGx2 in place of its hold multiplexers; the
+# condition includes the synchronous reset, so a gated register still resets. The scan step ties each gate's
+# test enable to scan_en.
+set_clock_gating -cells ICGx2_ASAP7_75t_L
 
 # REGISTERS
 set_register_policy keep
