@@ -70,6 +70,19 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
     incr swapped
 }
+
+# CLOCK GATES
+# Synthesis ties each gate's test enable low; in shift every gate must pass the clock, so it takes scan_en.
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SE]
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr gates
+}
+puts "scan swap: $gates clock gates take scan_en on their test enable"
+
 global_connect
 puts "scan swap: $swapped flops now scan flops"
 
