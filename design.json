@@ -3,7 +3,6 @@
   "files": [
     "rtl/sce_break.sv",
     "rtl/sce_cfg_bridge.sv",
-    "rtl/sce_clk_gate.sv",
     "rtl/sce_copy_seq.sv",
     "rtl/sce_copy_table.sv",
     "rtl/sce_count_bank.sv",
@@ -82,8 +81,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/shift.sdc"
+      "constraints/flow.sdc"
     ]
   },
   "goal": {
