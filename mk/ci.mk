@@ -1,9 +1,11 @@
 # CONTINUOUS INTEGRATION
-CI_CHECKS ?= lock,design,bench
+# Sign-off's source checks, the flow through placement with its own checks and the equivalence proof, and
+# the early sign-off run on the placed layout.
+CI_CHECKS ?= lock,design,bench,coverage
 
 .PHONY: ci ci-signoff
 
-ci: ci-signoff ci-flow
+ci: ci-signoff ci-flow early
 
 ci-signoff:
-	signoff run signoff/revelry_sce.toml --only $(CI_CHECKS)
+	signoff run signoff/revelry_sce.toml --only $(CI_CHECKS) -j 4
