@@ -89,46 +89,122 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$s
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 
 # SRAM CLOCK PINS ON THE REGISTER TREE
-# Each memory gets a leaf buffer of its own beside the nearest core_clk leaf, driven from that leaf's parent
-# net, so that it is clocked at the same depth as the registers around it.
-set leaves {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [driver_of $net]
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-    set flops [llength [lmap iterm [$net getITerms] {
-        expr {[string match SDFH* [[[$iterm getInst] getMaster] getName]] ? 1 : [continue]}}]]
-    if {$flops == 0 || [clock_source [[$driver getInst] findITerm A]] ne {core_clk 0}} continue
-    lappend leaves [$driver getInst] [center [[$driver getInst] getBBox]]
+# Each memory gets a strong buffer of its own at its clock pin. Its input taps the ungated core_clk net near the
+# pin whose arrival, with that buffer's delay, comes nearest the registers' mean at the slow corner. With most
+# count-bank registers behind clock gates, the nearest ungated leaf can hang far from the bank, and its parent
+# net then brings the memory in late; the nets that feed the clock gates' CLK pins are ungated taps at the
+# right depth close to the banks.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set register_mean [mean_clock_arrival core_clk slow]
+
+# Midway between early and late, as the registers' mean is taken
+proc pin_arrival {pin} {
+    sta::with_output_to_variable text [list report_arrival -scene slow -digits 1 $pin]
+    if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { return [expr {($early + $late) / 2}] }
+    return ""
 }
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Ungated core_clk nets driven by the tree's buffers, with their sink pins' places
+set taps {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+    set driver [driver_of $net]
+    if {$driver eq ""} continue
+    set driver_inst [$driver getInst]
+    if {![string match BUF* [[$driver_inst getMaster] getName]]} continue
+    if {[clock_source [$driver_inst findITerm A]] ne {core_clk 0}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend pins $iterm {*}[center [$iterm getBBox]] }
+    }
+    lappend taps $net $pins
+}
+
+set memory_master [[ord::get_db] findMaster $memory_clock_buffer]
+set lead_master [[ord::get_db] findMaster $memory_lead_buffer]
+set tap_use [dict create]
 set index 0
 foreach {pin original} $memory_clock_pins {
     if {$original ne [$port_net getName]} {
         error "clock tree: [[$pin getInst] getName] was clocked by $original, not by core_clk"
     }
     lassign [center [$pin getBBox]] px py
+    # Candidates within reach: the nearest sink pin of each net, its arrival and its distance
+    set reach [dbu $memory_tap_reach]
+    set candidates {}
+    while {![llength $candidates]} {
+        foreach {net pins} $taps {
+            if {[dict exists $tap_use [$net getName]] && [dict get $tap_use [$net getName]] >= $memory_taps_per_net} continue
+            set nearest ""
+            set nearest_distance 1e18
+            foreach {iterm x y} $pins {
+                set distance [expr {abs($x - $px) + abs($y - $py)}]
+                if {$distance < $nearest_distance} {
+                    set nearest $iterm
+                    set nearest_distance $distance
+                }
+            }
+            if {$nearest_distance <= $reach} { lappend candidates $net $nearest $nearest_distance }
+        }
+        set reach [expr {2 * $reach}]
+    }
     set best ""
-    set best_distance 1e18
-    foreach {leaf position} $leaves {
-        lassign $position lx ly
-        set distance [expr {abs($lx - $px) + abs($ly - $py)}]
-        if {$distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
+    set best_cost 1e18
+    foreach {net nearest distance} $candidates {
+        set arrival [pin_arrival [pin_name $nearest]]
+        if {$arrival eq ""} continue
+        foreach lead {0 1} {
+            set expected [expr {$arrival + $lead * $memory_lead_delay + $memory_buffer_delay +
+                                $memory_wire_delay * [um $distance]}]
+            set cost [expr {abs($expected - $register_mean) + $memory_wire_delay * [um $distance]}]
+            if {$cost < $best_cost} {
+                set best $net
+                set best_cost $cost
+                set best_expected $expected
+                set best_distance $distance
+                set best_lead $lead
+            }
         }
     }
-    set buffer [odb::dbInst_create $block [$best getMaster] clock_memory_$index]
+    dict incr tap_use [$best getName]
+    set buffer [odb::dbInst_create $block $memory_master clock_memory_$index]
     $buffer setLocation $px $py
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    if {$best_lead} {
+        # A tap that is early by more than half a buffer's delay feeds the memory buffer through a lead buffer
+        set lead_buffer [odb::dbInst_create $block $lead_master clock_memory_lead_$index]
+        $lead_buffer setLocation $px $py
+        $lead_buffer setPlacementStatus PLACED
+        [$lead_buffer findITerm A] connect $best
+        set lead_net [odb::dbNet_create $block clock_memory_lead_net_$index]
+        $lead_net setSigType CLOCK
+        [$lead_buffer findITerm Y] connect $lead_net
+        [$buffer findITerm A] connect $lead_net
+    } else {
+        [$buffer findITerm A] connect $best
+    }
     set net [odb::dbNet_create $block clock_memory_net_$index]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     $pin connect $net
+    puts [format "clock tree: %s taps %s at %.0f um through %d lead buffer(s), %.1f ps expected at slow" \
+        [[$pin getInst] getName] [$best getName] [um $best_distance] $best_lead $best_expected]
     incr index
 }
 global_connect
 detailed_placement
+estimate_parasitics -placement
+foreach {pin original} $memory_clock_pins {
+    puts [format "clock tree: %s clocked at %.1f ps at slow, registers' mean %.1f ps" \
+        [[$pin getInst] getName] [pin_arrival [pin_name $pin]] $register_mean]
+}
 
 # CFG_CLK ROOT DELAY
 # Both clocks enter aligned, so cfg_clk's tree is delayed at its root until its mean arrival is within the

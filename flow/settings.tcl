@@ -50,3 +50,10 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_skew_target 60       ;# ps, under the specification's 80
 set clock_cluster_size 40       ;# registers under one leaf buffer
 set clock_cluster_diameter 80   ;# um across one leaf cluster
+set memory_clock_buffer BUFx12f_ASAP7_75t_L  ;# one a memory, at its clock pin (25 fF)
+set memory_buffer_delay 38      ;# ps through that buffer at the slow corner
+set memory_lead_buffer BUFx4f_ASAP7_75t_L  ;# ahead of it, where the tap is early
+set memory_lead_delay 25        ;# ps through the lead buffer at the slow corner
+set memory_wire_delay 0.3       ;# ps a um from the tap to the buffer, as weighed against arrival
+set memory_tap_reach 30.0       ;# um from the clock pin to the tap net, doubled until one is found
+set memory_taps_per_net 2       ;# memory buffers one tap net may take
