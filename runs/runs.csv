@@ -8,3 +8,8 @@ rtl_fixes,5_cts,shift,4706.1,0.0,9.0,,not routed,31663,98269,both clocks 10 ns
 fewer_registers,4_place,func,84.6,0.0,-3.8,0.099,not routed,30226,85410,ideal clocks; hold waits for the tree
 fewer_registers,5_cts,func,60.6,0.0,10.0,,not routed,30425,88665,trial tree; core_clk 309 to 336 ps at SS
 fewer_registers,5_cts,shift,4706.7,0.0,10.0,,not routed,30425,88665,both clocks 10 ns
+clock_gates,4_place,func,94.6,0.0,-12.1,,not routed,28840,68545,ideal clocks; 912 clock gates from synthesis
+clock_gates,5_cts,func,6.9,0.0,9.5,,not routed,30349,82793,memories on the nearest ungated leaf's parent net; core_clk 328 to 443 ps at SS
+clock_gates,5_cts,shift,4695.2,0.0,9.5,,not routed,30349,82793,both clocks 10 ns
+clock_gates_memory_taps,5_cts,func,26.6,0.0,9.3,,not routed,30020,79219,memories tapped by arrival; core_clk 312 to 360 ps at SS
+clock_gates_memory_taps,5_cts,shift,4698.7,0.0,9.3,,not routed,30020,79219,both clocks 10 ns
