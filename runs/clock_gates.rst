@@ -21,8 +21,8 @@ buffer, a copy of that leaf's BUFx4f, then took 70 ps into the 25 fF clock pin:
    clock_memory_7                   BUFx4f  (119,188)                                      arr_in 369.0 arr_out 440.1
 
 The late memories also drew 673 hold buffers onto their data inputs, and the worst setup path of the block ran
-through three of them into a count-bank address pin (+6.9 ps). The registers on the loaded net came in at up to
-396 ps.
+through three of them into a count-bank address pin (+6.9 ps). 27 registers came in at 390 to 396 ps; with the
+memories moved off those nets, none is later than 360.2 ps.
 
 Most hold buffers, though, sit on scan inputs: 5,242 of the 6,786 hold endpoints at FF are SI pins, where a
 chain joins neighbouring registers of different gated branches. The tree builder puts the gates at different
