@@ -315,9 +315,14 @@ module sce_copy_table (
     endcase
   end
 
+  // Constant halves: a variable part-select write becomes a shift by a negative offset in synthesis.
   always_comb begin
     write_word = ram_rdata[op_bank][write_way[1]];
-    write_word[128 * write_way[0] +: 128] = new_slot;
+    if (write_way[0]) begin
+      write_word[255:128] = new_slot;
+    end else begin
+      write_word[127:0] = new_slot;
+    end
   end
 
   logic op_data;
