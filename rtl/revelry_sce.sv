@@ -86,9 +86,12 @@ module revelry_sce #(
   output logic [1:0]   s_axi_rresp,
 
   // TEST (SOUTH)
+  // scan_en and scan_in reach the scan flops and clock gates only once the chains are stitched in the layout.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         scan_en,
   input  logic         test_mode,
   input  logic [15:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [15:0]  scan_out
 );
 
