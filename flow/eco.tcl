@@ -30,10 +30,11 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 # Fillers leave the rows first, so that new and resized cells find room; slew and load, then setup, then
-# hold at both corners.
+# hold at both corners. Repair reads slew on its own wire estimates, which came out up to 13% under the
+# extraction on the nets that it left over the limit, so it aims a fifth under the limit.
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -38,7 +38,7 @@ $(FLOW_DIR)/reports/$(1)_$(2).summary: $(FLOW_DIR)/$(1).odb flow/route_report.tc
 endef
 ROUTE_REPORTS := $(foreach stage,7_finish 8_eco,$(foreach mode,func shift,$(FLOW_DIR)/reports/$(stage)_$(mode).summary))
 $(foreach stage,7_finish 8_eco,$(foreach mode,func shift,$(eval $(call route_report,$(stage),$(mode)))))
-$(ROUTE_REPORTS): private THREADS = $(ROUTE_THREADS)
+$(ROUTE_REPORTS) route-picture: private THREADS = $(ROUTE_THREADS)
 
 route-timing: $(ROUTE_REPORTS)
 	@cat $^
