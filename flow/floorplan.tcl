@@ -135,9 +135,10 @@ foreach {name x y orientation} [list \
     place_memory $name $x $y $orientation
 }
 
-# FREE LIST: on its side at the south edge, below the middle bank of the lowest row, pins facing north
+# FREE LIST: upright at the south edge, below the middle bank of the lowest row. Turned on its side, its pin
+# row falls between two M4 tracks and the router finds no access to it.
 set middle [expr {$banks_west + $bank_pitch + $bank_width / 2.0}]
-place_memory $free_list [expr {$middle - $free_height / 2.0}] 0 R270
+place_memory $free_list [expr {$middle - $free_width / 2.0}] 0 R0
 
 # Every macro inside the core, and no two with their halos overlapping
 set placed {}
@@ -165,10 +166,10 @@ puts [format "floorplan: west strip %.1f um, banks x %.1f-%.1f, copy table x %.1
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x $halo -halo_width_y $halo
 
-# PINS
-source flow/pins.tcl
-
 # POWER GRID
 source flow/grid.tcl
+
+# PINS
+source flow/pins.tcl
 
 save_stage 2_floorplan

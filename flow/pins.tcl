@@ -1,5 +1,6 @@
 set ports_of_edge {}
 foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] isSpecial]} continue
     set name [$bterm getName]
     set edge ""
     foreach {pattern group_edge} $edge_of_group {
@@ -29,6 +30,21 @@ foreach inst [$block getInsts] {
     if {$x0 <= 0} { lappend excluded -exclude [format "left:%.3f-%.3f" $y0 $y1] }
 }
 
+# EDGE RAILS' VIA STACKS
+# The rails of the top and bottom rows lie on the die's edge, and the straps join them by stacks through M5
+# and M7, so no pin may stand over a strap there.
+foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+            set x0 [expr {[um [$box xMin]] - 0.3}]
+            set x1 [expr {[um [$box xMax]] + 0.3}]
+            lappend excluded -exclude [format "top:%.3f-%.3f" $x0 $x1] -exclude [format "bottom:%.3f-%.3f" $x0 $x1]
+        }
+    }
+}
+
 # REGIONS
 set table_top [um [[[$block findInst [lindex $table end]] getBBox] yMax]]
 set region_of_edge [list \
@@ -42,4 +58,4 @@ dict for {edge names} $ports_of_edge {
     set_io_pin_constraint -pin_names $names -region [dict get $region_of_edge $edge]
 }
 
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 0 {*}$excluded
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 0.5 {*}$excluded
