@@ -250,6 +250,7 @@ module revelry_sce_tb;
   longint       last_copy_request_cycle = -10;
 
   logic [127:0] meta_store[int unsigned];
+  bit           meta_filled[int unsigned];
 
   // traffic generation
   int     generate_mode = 0;
@@ -356,6 +357,7 @@ module revelry_sce_tb;
     host_hold_until.delete();
     free_pages.delete();
     meta_store.delete();
+    meta_filled.delete();
     remaps_unacked = 0;
     host_gap_left = 0;
     update_gap_left = 0;
@@ -733,10 +735,15 @@ module revelry_sce_tb;
         if (meta_req_wdata[127:112] != '0) begin
           fail($sformatf("metadata write to line 0x%07h with bits 127:112 = 0x%04h", meta_req_addr, meta_req_wdata[127:112]));
         end
+        // the sweep empties the count cache, so every write-back is of a line filled since the core reset
+        if (!meta_filled.exists(meta_req_addr)) begin
+          fail($sformatf("metadata write-back of line 0x%07h, which was not filled since the core reset", meta_req_addr));
+        end
         meta_store[meta_req_addr] = meta_req_wdata;
       end else begin
         meta_item_t item;
         longint earliest;
+        meta_filled[meta_req_addr] = 1'b1;
         if (window_open) begin
           window_meta_fills++;
         end
@@ -1132,6 +1139,91 @@ module revelry_sce_tb;
     end
     @(negedge core_clk);
     s_axi_rready = 1'b0;
+    axi_lock = 1'b0;
+  endtask
+
+  // Two writes with the second address offered from the cycle after the first address transfer, both data
+  // phases late and each response held off for a few cycles
+  task automatic axi_write_overlapped(input logic [11:0] first_address, input logic [31:0] first_data,
+                                      input logic [11:0] second_address, input logic [31:0] second_data,
+                                      output logic [1:0] first_response, output logic [1:0] second_response);
+    bit address_now;
+    bit data_now;
+    bit response_now;
+    logic [1:0] response;
+    int step;
+    int hold;
+    int waited;
+    axi_acquire();
+    first_response = 2'b11;
+    second_response = 2'b11;
+    @(negedge core_clk);
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = first_address;
+    s_axi_wstrb = 4'hF;
+    waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      address_now = s_axi_awvalid && s_axi_awready;
+      waited++;
+    end while (!address_now && waited < 100);
+    @(negedge core_clk);
+    s_axi_awaddr = second_address;
+    for (int phase = 0; phase < 2; phase++) begin
+      step = 0;
+      hold = 3;
+      waited = 0;
+      while (step < 4 && waited < 200) begin
+        @(posedge cfg_clk);
+        address_now = s_axi_awvalid && s_axi_awready;
+        data_now = s_axi_wvalid && s_axi_wready;
+        response_now = s_axi_bvalid && s_axi_bready;
+        response = s_axi_bresp;
+        waited++;
+        @(negedge core_clk);
+        if (address_now) begin
+          s_axi_awvalid = 1'b0;
+        end
+        case (step)
+          0: begin
+            hold--;
+            if (hold == 0) begin
+              s_axi_wvalid = 1'b1;
+              s_axi_wdata = phase == 0 ? first_data : second_data;
+              step = 1;
+            end
+          end
+          1: begin
+            if (data_now) begin
+              s_axi_wvalid = 1'b0;
+              hold = 4;
+              step = 2;
+            end
+          end
+          2: begin
+            hold--;
+            if (hold == 0) begin
+              s_axi_bready = 1'b1;
+              step = 3;
+            end
+          end
+          default: begin
+            if (response_now) begin
+              s_axi_bready = 1'b0;
+              if (phase == 0) begin
+                first_response = response;
+              end else begin
+                second_response = response;
+              end
+              step = 4;
+            end
+          end
+        endcase
+      end
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
     axi_lock = 1'b0;
   endtask
 
@@ -1651,6 +1743,40 @@ module revelry_sce_tb;
     set_backpressure(10);
     set_copy_delay(2, 10);
 
+    // Free list empty: a break waits with a write of another page P behind it, while a clone of page P ^ 8
+    // (another count line, same bits elsewhere) goes on
+    $display("case free list empty at cycle %0d", cycle);
+    begin
+      int writer;
+      int neighbour;
+      int neighbour_clone;
+      int unsigned neighbour_page;
+      make_pair(a, b);
+      page = epoch_base() + 32'h0000_D000;
+      world_page(page, 1);
+      writer = world_map(page);
+      neighbour_page = page ^ 32'h8;
+      world_page(neighbour_page, 1);
+      neighbour = world_map(neighbour_page);
+      host_op(1'b1, a, 0);
+      host_op(1'b1, writer, 1);
+      wait_cycles(40);
+      if (model.map_page[a] != model.map_page[b]) fail("free list empty: a break went ahead without a free page");
+      neighbour_clone = clone_op(neighbour);
+      wait_cycles(150);
+      if (model.get_map_state(neighbour_clone) != MAP_LIVE) begin
+        fail($sformatf("free list empty: clone of page 0x%07h not answered while a break waits for a free page",
+                       neighbour_page));
+      end
+      push_page(free_pages.pop_back());
+      wait_remap_of(a, 3000);
+      wait_traffic(5000);
+      delete_op(neighbour_clone);
+      read_map(writer);
+      wait_traffic(5000);
+      drain(20000);
+    end
+
     // R6: delete of a destination during its copy, then reuse of that page only after its release
     $display("case R6 at cycle %0d", cycle);
     push_pages(1);
@@ -1776,6 +1902,26 @@ module revelry_sce_tb;
     read_map(a);
     wait_traffic(5000);
 
+    // S5: an older read leaves the forward port alone while the breaking write behind it stays held
+    $display("case S5 with an older request at cycle %0d", cycle);
+    begin
+      int reader;
+      reader = fresh_map();
+      make_pair(a, b);
+      backpressure[PORT_FWD] = 0;
+      hold_low[PORT_FWD] = 1'b1;
+      host_op(1'b0, reader, 3);
+      host_op(1'b1, a, 11);
+      wait_cycles(100);
+      hold_low[PORT_FWD] = 1'b0;
+      wait_cycles(1);
+      hold_low[PORT_FWD] = 1'b1;
+      wait_cycles(120);
+      hold_low[PORT_FWD] = 1'b0;
+      backpressure[PORT_FWD] = 10;
+      wait_traffic(5000);
+    end
+
     // R17: a write to the active destination of a copy whose count is above one waits for the copy, while the
     $display("case R17 at cycle %0d", cycle);
     // count bank of the copy's source is flooded with updates behind metadata back-pressure
@@ -1878,7 +2024,12 @@ module revelry_sce_tb;
     if (model.map_page[a] != model.map_page[b]) begin
       fail("R12: break went ahead while every free page maps to a full copy-table set");
     end
+    // the destinations in the other ways of the set reach zero as their copies start: each copy is cancelled
+    // before its release
     reg_write(REG_CONTROL, 32'h0);
+    for (int i = 1; i < 4; i++) begin
+      delete_op(maps[i]);
+    end
     wait_remap_of(a, 20000);
     $display("R12: breaking write waited %0d cycles for a copy-table way", cycle - wait_start);
     wait_traffic(10000);
@@ -1932,6 +2083,37 @@ module revelry_sce_tb;
     end
     read_map(near_map);
     wait_traffic(5000);
+
+    // Host writes to a resident count line while updates cycle over three other lines of the same bank and tag,
+    // so that the write buffer is evicted in most cycles; every write stays in place at count 1
+    $display("case checks during evictions at cycle %0d", cycle);
+    for (int bank = 0; bank < 8; bank++) begin
+      int lines[4];
+      int clones[$];
+      for (int j = 0; j < 4; j++) begin
+        page = epoch_base() + 32'h0000_E000 + (j << 6) + (bank << 3) + 7;
+        world_page(page, 1);
+        lines[j] = world_map(page);
+      end
+      host_op(1'b1, lines[3], 0);
+      for (int j = 0; j < 3; j++) begin
+        clones.push_back(clone_op(lines[j]));
+      end
+      wait_traffic(5000);
+      for (int round = 0; round < 6; round++) begin
+        for (int j = 0; j < 3; j++) begin
+          clones.push_back(clone_op(lines[j]));
+        end
+      end
+      for (int line = 1; line < 17; line++) begin
+        host_op(1'b1, lines[3], line);
+      end
+      wait_traffic(5000);
+      foreach (clones[i]) begin
+        delete_op(clones[i]);
+      end
+      wait_traffic(5000);
+    end
 
     // R14: runs of eight consecutive pages at full rate, four rounds of clones, then the deletes
     $display("case R14 at cycle %0d", cycle);
@@ -2259,6 +2441,24 @@ module revelry_sce_tb;
     reg_write(REG_CONTROL, 32'h2);
     write_strobe = 4'hF;
     reg_expect(REG_CONTROL, 32'h3, 32'h0, "CONTROL written without strobe 0");
+
+    // overlapped writes: each data phase applies to its own address
+    begin
+      logic [1:0] first_response;
+      logic [1:0] second_response;
+      axi_write_overlapped(REG_CONTROL, 32'h2, 12'h03C, 32'h0, first_response, second_response);
+      if (first_response != 2'b00 || second_response != 2'b10) begin
+        fail($sformatf("overlapped AXI writes to CONTROL and unmapped 0x03C answered %0d and %0d, expected 0 and 2",
+                       first_response, second_response));
+      end
+      reg_expect(REG_CONTROL, 32'h3, 32'h2, "CONTROL after overlapped writes");
+      axi_write_overlapped(12'h040, 32'h0, REG_CONTROL, 32'h0, first_response, second_response);
+      if (first_response != 2'b10 || second_response != 2'b00) begin
+        fail($sformatf("overlapped AXI writes to unmapped 0x040 and CONTROL answered %0d and %0d, expected 2 and 0",
+                       first_response, second_response));
+      end
+      reg_expect(REG_CONTROL, 32'h3, 32'h0, "CONTROL after the second overlapped writes");
+    end
 
     // saturation captured
     saturated_page = epoch_base() + 32'h0000_C000;
