@@ -36,7 +36,11 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 20
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+
+# On extracted wires the flow's hold at FF came within 1.2 ps of sign-off's, so the ECO keeps 5 ps over hold
+# rather than the flow's margin for estimated wires, which padded thousands of ends that already met.
+set eco_hold_margin 5
+repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 check_placement
 
