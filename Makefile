@@ -93,7 +93,7 @@ timing: $(foreach stage,4_place 5_cts,$(foreach mode,$(TIMING_MODES),$(REPORT_DI
 
 clock-report: $(REPORT_DIR)/5_cts_func.summary
 	@cat $(REPORT_DIR)/5_cts_func_clock_tree.rpt
-	@! grep -q OVER $(REPORT_DIR)/5_cts_func_clock_tree.rpt
+	@! grep -q -e OVER -e FAIL $(REPORT_DIR)/5_cts_func_clock_tree.rpt
 
 picture: $(FLOW_DIR)/5_cts.odb
 	KIT=$(KIT) PICTURE_DEF=$(FLOW_DIR)/5_cts.def PICTURE_PNG=$(REPORT_DIR)/layout_full.png \

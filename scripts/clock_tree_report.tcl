@@ -9,12 +9,15 @@ foreach scene [sta::scenes] {
         foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
             sta::with_output_to_variable text [list report_arrival -scene [$scene name] -digits 3 $pin]
             set at [string first $head $text]
-            if {$at < 0} continue
-            if {[scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} continue
+            if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+                puts "[$scene name] $clock: FAIL, no arrival read at [get_full_name $pin]"
+                incr clock_tree_failures
+                continue
+            }
             lappend latencies [list $late [get_full_name $pin]]
         }
         if {![llength $latencies]} {
-            puts "[$scene name] $clock: no clock pin reached"
+            puts "[$scene name] $clock: FAIL, no clock pin reached"
             incr clock_tree_failures
             continue
         }
