@@ -12,8 +12,9 @@ page and a line within it, and does four things:
 - copies the old page into the new one in the background, one 64-byte line at a time;
 - redirects reads of lines that are not yet copied to the old page.
 
-The block is one flat level, ``revelry_sce``, on ASAP7 at 800 MHz, with about 50,000 placed cells and
-21 SRAM macros. Its ports and registers are specified in the interface document and the duties of its
+The block is one flat level, ``revelry_sce``, on ASAP7 at 800 MHz, with 21 SRAM macros. The plan
+allowed about 50,000 placed cells; placement gives 68,545 (commit 32415aa, see Sizing of
+``NUM_COPIERS``). Its ports and registers are specified in the interface document and the duties of its
 neighbours in the integration notes.
 
 Units
@@ -34,8 +35,8 @@ Units
        host request; installs, retirements and host marks as whole-word read-modify-writes
      - 4 x ``fakeram7_64x256``
    * - ``sce_break``
-     - break decision, free-page list with the prefetched and pre-checked head, 16-entry pending-remap
-       table, remap port
+     - break decision, free-page list with the prefetched and pre-checked head (``sce_free_list``),
+       16-entry pending-remap table (``sce_remap_table``), remap port
      - 1 x ``fakeram7_256x32``
    * - ``sce_copy_seq``
      - ``NUM_COPIERS`` copiers with their bitmaps, 512-bit pending vector, copy port, retirement and the
@@ -63,9 +64,12 @@ Units
      - AXI4-Lite register file on ``cfg_clk``, bridge to the core domain
      - flops
    * - wrappers
-     - ``sce_sram_256x64``, ``sce_sram_64x256``, ``sce_sram_256x32``, ``sce_clk_gate``,
-       ``sce_reset_sync``, ``sce_skid``
+     - ``sce_sram_256x64``, ``sce_sram_64x256``, ``sce_sram_256x32``, ``sce_reset_sync``, ``sce_skid``
      -
+
+The RTL instantiates no clock gate. Synthesis infers them (``tools/synth.tcl``, ``set_clock_gating``
+with ``ICGx2_ASAP7_75t_L``): 912 gates, one on every group of registers with a common load condition
+(commit 32415aa). The ``sce_clk_gate`` wrapper was removed in commit 00574c9.
 
 Memories
 --------
@@ -210,22 +214,43 @@ Sizing of ``NUM_COPIERS``
 
 Each copier has one line outstanding, so with a copy round trip of R cycles at the DRAM cache the copiers
 reach the issue limit of one line per 2 cycles when ``NUM_COPIERS`` >= R / 2. The allowed range 8 to 24
-covers round trips of 16 to 48 cycles. We start at 16 and set the value from the first synthesis, taking
-the largest value whose copy sequencer meets timing and area in the floorplan's south band.
+covers round trips of 16 to 48 cycles. We started at 16 and set the value from synthesis.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - item
      - planned
-     - from the first synthesis
+     - first synthesis
+     - as built
    * - ``NUM_COPIERS``
      - 16
-     - recorded in the runs table
-   * - copy sequencer cells
+     - 16
+     - 8 (commit ef3ede9)
+   * - clock gates
+     - at the leaves
+     - none
+     - 912, inferred (commit 32415aa)
+   * - cells after synthesis
      - not estimated
-     - recorded in the runs table
+     - 84,541 (first flow run)
+     - 60,824 (commit 32415aa)
+   * - cells after placement
+     - about 50,000
+     - 94,578 (first flow run)
+     - 68,545 (commit 32415aa, runs table row ``clock_gates``)
+   * - copy lines per 100 cycles, bench ``workload``
+     - 50 at most
+     - 49
+     - 49 (commit ef3ede9)
+
+``NUM_COPIERS`` is 8, the size nearest the planned 50,000 cells. In the bench's workload 8 copiers still
+keep 49 copy lines per 100 cycles against the port's limit of one line per 2 cycles, so the copy round
+trip there is short enough for 8. Clock gates took the place of the hold multiplexers of every enabled
+register. Even so the block is about 37% over the plan after placement, mainly in the eight count banks,
+about 3,200 cells each (3,227 with 857 registers when one bank is synthesized alone by
+``tools/synth.tcl``); see Known limitations.
 
 Ordering rules
 --------------
@@ -241,7 +266,7 @@ These rules are what the models check. The RTL implements each one.
 #. A write that would break an active destination waits until that copy retires, and the sequencer
    takes that entry next.
 #. Free list empty, or four unusable heads in a row: the breaking write waits, and later requests wait
-   behind it.
+   behind it. A retirement or a ``FREE_PUSH`` starts the four tries again (commit 8169aa6).
 #. Counts saturate at 16383 and stop at 0. Either error is reported and captured.
 #. Requests with a map and the old page of a pending remap take the new page at E1, reads and writes
    alike, and then follow rules 2 and 3.
@@ -273,12 +298,20 @@ divided by two, so every crossing is timed as a synchronous path and no data cro
 synchronizer. Uncertainty is 40 ps for setup and 10 ps for hold, with 5% OCV and a 10% derate on the
 memories, which have a typical view only.
 
-The ``core_clk`` tree runs from the corner on an M6/M7 trunk of strong LVT buffers toward the banks,
-with clock gates at the leaves and the SRAM clock pins on the register tree. The kit's tables give about
-335 ps to sinks 440 um from the corner, against the 350 ps limit. The trial tree measures it, and the
-floorplan moves the farthest sinks closer if it exceeds 330 ps. The ``cfg_clk`` tree serves only the
-register file in the south band and is delayed at its root so that its insertion matches ``core_clk``'s
-within 60 ps, under 420 ps. The two clocks must reach the pins aligned as the integration notes state.
+The ``core_clk`` tree runs from the corner on a trunk of BUFx16f at 160 um steps, with leaf clusters of
+40 registers. The clock gates that synthesis infers sit between the trunk and their registers. Each SRAM
+clock pin has a BUFx12f tapped from the ungated net near it whose arrival comes nearest the registers'
+mean (commit 4b3561e). The ``cfg_clk`` tree serves only the register file and is delayed at its root so
+that its insertion matches ``core_clk``'s. The two clocks must reach the pins aligned as the integration
+notes state.
+
+Open item. With the clock gates the tree misses the insertion limit. The run of commit f46b658 gives, at
+SS on placement parasitics, ``core_clk`` 317.7 to 358.2 ps (limit 350, 8 ps over) with 40.5 ps of skew,
+and ``cfg_clk`` 306 to 326 ps. Before the gates the same tree gave 309.1 to 335.9 ps. Each gate adds a
+level (the ICG, then a root and a leaf buffer behind it), and the latest sinks are count-bank registers
+behind a gate. A higher slew aim at the leaves was tried and did not help. Not yet tried: placing each
+gate near its registers, a stronger gate than ICGx2 or sizing the gates in repair (they are kept out of
+it now), and moving the farthest sinks closer in the floorplan.
 
 Resets
 ------
@@ -287,9 +320,13 @@ Each clock has a ``sce_reset_sync``. Its first two flops are cleared asynchronou
 give ``rst_gate_n``, which falls at once and rises on the second clock edge after release. Two ordinary
 flops follow and give ``rst``, active high, asserted and released on clock edges. ``rst_gate_n`` only
 gates the ready outputs of its domain (and the push handshake into the core), so no port accepts a
-transfer from the moment the reset port falls. ``rst`` resets every other flop through D and is ORed into
-every clock-gate enable, so gated registers reset too. In ``test_mode`` both outputs follow the port and
-the four synchronizer flops are not scan flops.
+transfer from the moment the reset port falls. ``rst`` resets every other flop through D. The load
+condition of every inferred clock gate includes the synchronous reset, so gated registers reset too
+(R9). In ``test_mode`` both outputs follow the port.
+
+The eight synchronizer flops, two cleared and two plain in each synchronizer (S6), stay out of the scan
+chains (``flow/scan_swap.tcl``, which stops unless it finds exactly four of each). Their D inputs come
+from the synchronizer chain itself, which ``test_mode`` bypasses, so they have nothing to test.
 
 Minimum reset length is 8 cycles of the domain's clock. ``rst`` asserts at the second edge, the clock
 gates open on the next, and every flop then needs one edge with ``rst`` high, so 4 edges are enough.
@@ -319,60 +356,75 @@ release.
 Scan, power and Vt
 ------------------
 
-Every flop except the four reset-synchronizer flops becomes an ASAP7 ``SDFH*`` scan flop. We use 16
+Every flop except the eight reset-synchronizer flops becomes an ASAP7 ``SDFH*`` scan flop. We use 16
 chains, 0 to 14 on ``core_clk`` and 15 on ``cfg_clk``, stitched by location after the first global
-placement and balanced. Shift runs at 100 MHz with ``scan_en`` high and ``test_mode`` high. Clock gates
-are ``ICGx2_ASAP7_75t_L`` with ``scan_en`` on their test enable.
+placement and balanced. Shift runs at 100 MHz with ``scan_en`` high and ``test_mode`` high. Synthesis
+ties each gate's test enable low, and the scan step ties every gate's ``SE`` to ``scan_en``
+(``flow/scan_swap.tcl``, commit 94a4f46), so every gate passes the clock in shift.
 
-Power comes in on M9 straps, joined by via stacks to the M1/M2 rails and to the macros' M4 supply pins.
-The free-list macro lies on its side, so M8 straps join its upright pins to M9. There are no power straps
-on M2 to M7. Static IR drop must stay at or under 3% of each rail with feed points at the bump positions
+Power comes in on M9 straps, 1.6 um wide at a 10.8 um pitch per net pair, joined by via stacks to the
+M1/M2 rails and to the macros' M4 supply pins (``flow/grid.tcl``). While the free-list macro lay on its
+side, M8 straps over it joined its upright pins to M9 (first flow run). It now stands upright like the
+others (commit f46b658), so only via stacks reach M8. There are no power straps on M2 to M8. Static IR drop must stay at or under 3% of each rail with feed points at the bump positions
 of the integration notes. The block is one level, so it takes the whole 3%.
 
 Cells are LVT first. SLVT is used only by timing repair, at most 25% of the cells.
 
-First floorplan
----------------
+Floorplan
+---------
 
-The core is sized from about 7,500 um2 of standard cells after scan and 17,811 um2 of macros at 53%
-starting utilization, so about 47,700 um2, a 1.5:1 rectangle of about 267 x 178 um, wider east-west. The
-floorplan script computes every position from the LEF sizes, 2 um halos and the channel widths, and stops
-if anything overlaps or leaves the core.
+The outline is computed from the netlist: cells after scan and macros at 53% starting utilization, a
+1.5:1 rectangle, wider east-west (``flow/floorplan.tcl``). It follows the RTL until the RTL is frozen.
+The plan, from about 7,500 um2 of cells, was about 267 x 178 um. The run of commit f46b658 has 10,211 um2
+of cells and 17,811 um2 of macros, so 281.50 x 187.65 um. The script computes every position from the
+LEF sizes, 2 um halos and the channel widths, and stops if anything overlaps or leaves the core.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 48 30
+   :widths: 20 44 36
 
    * - region
      - planned
-     - final
+     - as built (commit f46b658)
    * - core
      - 267 x 178 um
-     - flow records
+     - 281.50 x 187.65 um
    * - count banks
      - x 30 to 172, y 40 to 178; rows of 3, 3 and 2 from the north edge; each bank two macros mirrored
        with pins facing a 10 um channel that holds its pipeline and write buffer
-     - flow records
+     - x 52.7 to 191.0, y 53.6 to the north edge; rows and channels as planned
    * - copy table
      - x 176 to 267, y 40 to 138; two columns of two macros, mirrored, pins facing a 20 um channel with
        the compare and the copiers' bitmap match
-     - flow records
+     - x 195.0 to 281.5, y 53.6 to 151.2, flush with the east edge
    * - forward and copy port registers
      - east edge, below and above the copy-table columns
-     - flow records
+     - as planned
    * - intake
      - west strip, x 0 to 30, beside the host port
-     - flow records
+     - west strip 50.7 um
    * - south band
      - y 0 to 40: break unit with the free-list macro, copy sequencer toward the east, register file;
        clock entry and root buffers at the southwest corner
-     - flow records
+     - 53.6 um; the free-list macro upright at the south edge below the middle bank, x 117.7
    * - north ports
      - above the bank channels, reaching them on M5 to M7
-     - flow records
+     - as planned
 
 Bank pitch is 2 x 16.72 + 10 + 2 x 2 = 47.44 um, so three banks take 142 um. Row pitch is 42 + 4 = 46 um,
-so three rows take 138 um and end at y 40. The copy-table columns take 2 x 33.25 + 20 = 86.5 um plus halos.
+so three rows take 138 um. The copy-table columns take 2 x 33.25 + 20 = 86.5 um.
+
+Three rules come from the first detailed route, which left every marker at a pin row that the floorplan
+sets (run record First routing, commit f46b658):
+
+- The free-list macro stands upright. Turned on its side, its pin row fell between two M4 tracks and
+  the router found no access to it.
+- The power grid is built before the pins, so the pin step can see the straps. No pin stands over an M9
+  strap (0.3 um either side) on the north and south edges, where the straps' via stacks reach the edge
+  rows' rails.
+- No pin stands within 0.5 um of a die corner (``flow/pins.tcl``).
+
+With these the routed layout closes with no marker.
 
 Model checking
 --------------
@@ -449,100 +501,74 @@ models leave out the following, which the bench covers:
 Test plan
 ---------
 
-The self-checking testbench is written from the interface document. Each case below is a bench run;
-``make`` runs them through the sign-off bench. Cases that come from a model counterexample are marked.
+The self-checking testbench (``tb/revelry_sce_tb.sv``) is written from the interface document. Its runs
+are listed in ``design.json`` and run through the sign-off bench, except ``xcheck``, which runs in the
+four-state simulator (``mk/sim.mk``). Every run checks every port against the bench's model and scoreboard,
+the reset rules of the request ports, and ends with a read-back and the counters. The cases of each run
+are the ``case`` lines it prints; figures are its ``FIGURE`` lines.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 52 22
+   :widths: 22 56 22
 
-   * - case
-     - stimulus and check
+   * - run
+     - cases and figures
      - covers
-   * - ``break_window``
-     - write that breaks, then a read and a write with the same map in each of the next 6 cycles and
-       before ``remap_ack``; data and no second break
-     - R1, S3, rule 10
-   * - ``count_lml``
-     - updates L, M, L of one bank at one per cycle, and with a host write to L at every offset; counts
-       equal the reference model after every update
-     - R2
-   * - ``buffer_idle_capture``
-     - two updates of L, 0 to 4 idle cycles, another update of L (model counterexample)
-     - M4
-   * - ``copier_race``
-     - host writes to every line of an active copy at every phase of its copier
-     - R3
-   * - ``workload``
-     - both request ports offered every cycle on spread pages with copies at full rate; prints
-       ``host_ops_per_100_cycles``, ``update_ops_per_100_cycles``, ``forward_latency_cycles`` and copy
-       bandwidth; activity for power
-     - R4, throughput, latency
-   * - ``two_breaks_one_source``
-     - two maps write one shared page; exactly one release of the source after both copies
-     - R5
-   * - ``delete_during_copy``
-     - delete of a destination during its copy, reuse of the page only after its release
-     - R6, rule 14
-   * - ``reset_core``, ``reset_cfg``, ``reset_both``
-     - each reset at its minimum length, alone and together, in mid-traffic and from a random start
-       state, with clock gates closed and in each cycle of a push between the clocks; an access in the
-       first cycle that ready rises
-     - R7, R8, R9, S6
-   * - ``reset_edges``
-     - a transfer offered in every cycle around each reset edge is refused or completed, never lost
-     - R8
-   * - ``backpressure``
-     - random ready on every output port with a scoreboard
-     - R10
-   * - ``sram_models``
-     - unit test of each memory model's read, write and read-during-write
-     - R11
-   * - ``free_list_set_full``
-     - free list crafted to fill one copy-table set; stall cycles reported
-     - R12
-   * - ``clone_run``
-     - runs of 8 consecutive pages at full rate; throughput reported
-     - R14
-   * - ``new_page_clone``
-     - break, clone of the new page, write: must break again
-     - S1
-   * - ``delete_across_remap``
-     - delete translated with the old page before ``remap_ack``; applied to the new page
-     - S2, rule 11
-   * - ``pending_table_full``
-     - fill the 16-entry pending-remap table with 8 requests upstream
-     - S4
-   * - ``copy_after_forward``
-     - write in place, clone, breaking write, copy of the first line while the forward write is held in
-       the DRAM cache model
-     - S5, rule 13
-   * - ``delete_new_translation``
-     - delete sent with the new page while a write of the same map, translated with the old page, waits
-       at E4 (model counterexample)
-     - M1, rule 11
-   * - ``delete_shared_write``
-     - delete of map B while map A's earlier write to the shared page is undecided and B's read follows
-       it; B's read returns the old data (model counterexample)
-     - M2, rule 11
-   * - ``delete_redirected_read``
-     - delete of map A while A's read, redirected to the new page, is undecided (model counterexample)
-     - M3, rule 11
-   * - ``ack_same_cycle``
-     - ``remap_ack`` in the same cycle as a request of that map is accepted, and one cycle before and
-       after
-     - M6, rule 12
-   * - ``clone_response_order``
-     - clone increment matched to a pending remap with ``remap_ready`` held low; response only after the
-       remap
-     - M7
-   * - ``fill_port_conflict``
-     - fill response arriving in the cycle of a buffer write
-     - M5
-   * - ``release_with_read_queued``
-     - delete of the last map of a page while its read is held in the DRAM cache model, then release,
-       push and reuse of the page by a break; the read returns the old content (model counterexample)
-     - rule 11
-   * - ``count_limits``
-     - increment at 16383 and decrement at 0; status and ``ERROR``
-     - rule 6
+   * - ``+test=workload``
+     - both request ports offered every cycle on spread pages with copies running;
+       ``FIGURE host_ops_per_100_cycles``, ``update_ops_per_100_cycles``, ``forward_latency_cycles``,
+       ``copy_lines_per_100_cycles``; activity for power
+     - R4, throughput, latency, copy bandwidth
+   * - ``+test=random +seed=1``, ``+seed=2``
+     - random traffic on every port, random ready and one port held low per phase, random delays of
+       copies, fills and acks, copy pause for 200 cycles mid-run
+     - R10, rules 1 to 14 at random; a release after the responses of earlier updates (seed 1)
+   * - ``+test=break``
+     - free list empty (a break waits while a clone of page P^8 goes on), R6, R1 and S3 (reads and writes
+       of the map in each of the next cycles, ``remap_ready`` held low in alternate offsets), R3, R5 twice,
+       S1, S5, S5 with an older request, R17
+     - R1, R3, R5, R6, R17, S1, S3, S5; rules 2, 4, 5, 10, 13, 14
+   * - ``+test=full_set``
+     - R12: four copies fill one copy-table set with copies paused; heads in that set go to the tail, a
+       good page behind them is used, and a push re-arms the four tries
+     - R12, rule 5
+   * - ``+test=count``
+     - R2 and R11 (updates L, M, L with a host write at every offset), checks during evictions, R14
+       (``FIGURE same_line_update_ops_per_100_cycles``), S2 (a delete and a clone across a held remap),
+       S3 (a delete right behind its map's breaking write), S4 (16 remaps unacknowledged, the 17th break
+       waits)
+     - R2, R11, R14, S2, S3, S4, M1, M4, M7; rules 7, 11
+   * - ``+test=reset_core``, ``reset_cfg``, ``reset_both``
+     - each reset at its minimum length from a random start state, at offsets -1 to 7 cycles around a
+       ``FREE_PUSH``, with both request ports offered every cycle; readies 260 to 264 edges after
+       release; the push is kept or lost, never doubled
+     - R7, R8, S6
+   * - ``+test=registers``
+     - register map, SLVERR, ``CONTROL``, overlapped AXI writes, saturation and underflow with the first
+       error kept, counters against the ports, free-list overflow, ``STATUS`` in a core reset, a popped
+       page with a copy entry
+     - rule 6, error codes 1 to 4
+   * - ``+test=xcheck``
+     - four-state simulator: control outputs free of X from the fourth ``cfg_clk`` cycle of the power-on
+       reset, through the sweep and traffic
+     - R7
+
+Outside the bench: ``tests/unit/run_sram_models.sh`` tests each memory model's read, write and
+read-during-write (R11). R9 needs the netlist, since the clock gates exist only there; the equivalence
+check (``make equivalence``) proves the placed netlist equal to the RTL from a reset. The model rows M2,
+M3, M5, M6 and M8 have no directed case; the protocol and count-bank models cover them, and the random
+runs meet them by chance only.
+
+Known limitations
+-----------------
+
+- Possible deadlock, found by reasoning and not seen in any run. If about four zero events are queued
+  while the copy side cancels a copy, the cancelled copy's source decrement can wait behind a count bank
+  whose own zero event cannot be delivered.
+- Suspected hang under investigation. With copies paused, the maps of the copies in a full copy-table
+  set are deleted and pause is then cleared; a waiting breaking write was left without its remap. No
+  fix is in the RTL: its last change (commit 2658b59) is older than the bench of commit 9e77576, and no
+  RTL commit follows that one.
+- The count side is large: eight banks of about 3,200 cells each, roughly 26,000 of the 60,824 cells
+  after synthesis, keep the block about 37% over the planned 50,000 cells after placement.
+- ``core_clk`` insertion is 8 ps over its 350 ps limit at SS (see Clocks).
