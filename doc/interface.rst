@@ -15,7 +15,7 @@ taken. Every input is registered at the first stage inside.
 Ports
 -----
 
-The parameter ``NUM_COPIERS`` (8 to 24, 16 by default) sets the number of copiers. Copy identifiers are
+The parameter ``NUM_COPIERS`` (8 to 24, 8 by default) sets the number of copiers. Copy identifiers are
 always 5 bits wide and run from 0 to ``NUM_COPIERS`` - 1.
 
 Clocks, resets and test
@@ -450,10 +450,16 @@ Where requests meet
        the break.
    * - free list empty, or four heads in a row unusable
      - The breaking write waits and every later host request waits behind it. Updates and copies go on.
+       A retirement or a ``FREE_PUSH`` starts the four tries again, since the pushed page may be usable.
    * - fill and write-back of one count line
      - The metadata store must return, for a fill, the data of the latest write-back of that line.
    * - two updates of one page
      - In update order; each response gives the count after its own update.
+   * - release and the response of an earlier update
+     - A release never overtakes the response of an update applied to that page before the zero was
+       reached, also when the zero comes from the block's own deferred decrement: the release waits
+       until every response queued before the zero has transferred. A page is named on ``upd_rsp`` no
+       more after its release.
 
 Resets
 ------
