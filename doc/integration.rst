@@ -27,8 +27,8 @@ Power feed points
 
 The block has its own M9 straps, upright, at a 10.8 um pitch per net pair. For the static IR analysis
 the chip's bumps feed VDD and VSS at the points below, each on the nearest M9 strap of its net. The grid
-is 50 um per net in both directions, with VSS offset 25 um east of VDD, over a core of about 267 x 178 um
-(the final outline is in the flow's records). The IR limit is 3% of each rail inside the block. The
+is 50 um per net in both directions, with VSS offset 25 um east of VDD, over a core of 281.50 x 187.65 um
+(commit f46b658). The outline follows the RTL until the RTL is frozen. The IR limit is 3% of each rail inside the block. The
 package and the chip's own grid must fit their drop outside it.
 
 .. list-table::

@@ -458,8 +458,8 @@ Where requests meet
    * - release and the response of an earlier update
      - A release never overtakes the response of an update applied to that page before the zero was
        reached, also when the zero comes from the block's own deferred decrement: the release waits
-       until every response queued before the zero has transferred. A page is named on ``upd_rsp`` no
-       more after its release.
+       until every response queued before the zero has transferred. No response names the page after
+       its release until the page is pushed and used again.
 
 Resets
 ------
