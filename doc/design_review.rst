@@ -2,8 +2,8 @@ Revelry-SCE design review
 =========================
 
 Each row is a fault of the plan, shown by a concrete failing case, with its severity, the fix and the
-test or run that covers it. Every fix is in the specification, and the covering cases are in its test
-plan.
+test or run that covers it. Every fix is in the specification, and the covering runs are in its test
+plan; a bench run is named by its ``+test`` value and the ``case`` line it prints.
 
 .. list-table::
    :header-rows: 1
@@ -20,21 +20,21 @@ plan.
        redirected only at E4 is copied over by the copier.
      - high
      - pending-remap match at E1 for reads and writes, with bypass from breaks in E2 to E4
-     - protocol model; ``break_window``
+     - protocol model; ``break``, case R1 and S3
    * - R2
      - Updates L, M, L of one bank: the third reads L from the SRAM while the new L waits in the write
        buffer, so an increment is lost and a host write's check sees a stale count.
      - high
      - every read takes the newest of modify register, write buffer and SRAM; runs served from the
        buffer; stall when a write and a read need the port
-     - count-bank model; ``count_lml``
+     - count-bank model; ``count``, case R2 and R11
    * - R3
      - A copier loads a bitmap; a later host write marks the table only, so the copier copies the source
        line over the host's data.
      - high
      - an owned entry's bitmap lives in the copier and host marks go there; no issue of a line being
        marked
-     - protocol model; ``copier_race``
+     - protocol model; ``break``, case R3
    * - R4
      - Every bitmap mark is a whole-word read-modify-write, so lookups and marks need 2.0 accesses per
        cycle of 2.0 and the host loses one cycle in three.
@@ -46,46 +46,47 @@ plan.
        page leaks.
      - high
      - a zero reached by an internal decrement is reported as a release
-     - protocol model; ``two_breaks_one_source``
+     - protocol model; ``break``, case R5
    * - R6
      - A destination deleted during its copy is reused by another break while the old copy still writes
        into it.
      - high
      - a zero on a destination cancels its copy before the release; an entry already present on a popped
        page is an error
-     - protocol model; ``delete_during_copy``
+     - protocol model; ``break``, case R6
    * - R7
      - Valid and dirty bits in SRAM are random after power-up, and a core reset leaves copy entries no
        copier will load.
      - high
      - clearing sweep after every core reset, readies low
-     - ``reset_core``
+     - ``reset_core``, ``reset_both``, ``xcheck``
    * - R8
      - Scan flops have no asynchronous clear, so a ready stays high in the cycle reset asserts and a
        transfer is accepted and dropped.
      - medium
      - asynchronously cleared synchronizer gating the readies; minimum reset length
-     - ``reset_edges``
+     - ``reset_core``, ``reset_cfg``, ``reset_both`` (ports offered every cycle across each reset)
    * - R9
      - Registers behind a closed clock gate miss the reset.
      - medium
-     - reset ORed into every gate enable
-     - ``reset_core``, gate-level simulation
+     - clock gates inferred by synthesis, whose load condition includes the synchronous reset
+     - equivalence check of the placed netlist with the RTL from a reset
    * - R10
      - Registered outputs cannot hold their word in the cycle ready falls.
      - medium
      - two-entry skid buffer on every valid/ready output
-     - ``backpressure``
+     - ``random`` seeds 1 and 2 (random ready, one port held low per phase)
    * - R11
      - The kit's memory models OR writes into the old word and read X; one shape has no model.
      - medium
      - own model of each shape that overwrites
-     - ``sram_models``
+     - SRAM model unit test (``tests/unit``); ``count``, case R2 and R11
    * - R12
      - A free-list head whose copy-table set is full blocks the host for a whole page copy.
      - medium
-     - up to four unusable heads move to the tail before the write waits
-     - ``free_list_set_full``
+     - up to four unusable heads move to the tail before the write waits; a retirement or a push
+       starts the four tries again
+     - ``full_set``, case R12
    * - R13
      - The macros did not fit the first floorplan, and the intake sat behind a count macro.
      - high
@@ -97,97 +98,101 @@ plan.
        rate.
      - medium
      - same-line runs served from the write buffer
-     - ``clone_run``
+     - ``count``, case R14
    * - R15
      - Insertion delay to the farthest sinks is about 335 ps against a 300 ps target.
      - medium
-     - trunk of strong LVT buffers, gates at the leaves, trial tree, sinks moved if over 330 ps
+     - trunk of BUFx16f at 160 um steps, 40-register leaf clusters, memory clock pins tapped by arrival;
+       open: with the inferred gates ``core_clk`` reaches 358.2 ps at SS (commit f46b658)
      - trial clock tree; clock-tree report
    * - R16
      - Power straps on M5 and M6 contradict power on M8 and M9 only.
      - low
-     - straps only on M8 and M9
+     - straps only on M9 (M8 only while the free list lay on its side; it is upright since commit
+       f46b658)
      - sign-off routing layer check
    * - R17
      - A host request waiting on a copy blocks the bank queues in front of that copy's own retirement
        decrement.
      - high
      - internal operations take bank slots ahead of host and update queues
-     - protocol model deadlock check
+     - protocol model deadlock check; ``break``, case R17
    * - S1
      - A break never sets the new page's count, so a clone of it counts 1 and the next write goes in place.
      - high
      - SET1 on the new page before the remap
-     - ``new_page_clone``
+     - ``break``, case S1
    * - S2
      - A delete translated with the old page before the ack decrements the old page.
      - high
      - updates carry the map and take the pending-remap match; the ack covers updates
-     - protocol model; ``delete_across_remap``
+     - protocol model; ``count``, case S2
    * - S3
      - The E1 match needs a break decision that is only made at E4.
      - high
      - interlock at E1 against undecided writes and breaks in progress of the same map and page
-     - protocol model (variant without it fails); ``break_window``
+     - protocol model (variant without it fails); ``break``, case R1 and S3; ``count``, case S3
    * - S4
      - A full pending-remap table stalls the host while the acks it needs wait upstream.
      - high
      - mapping unit keeps at most 8 requests upstream; 16 entries
-     - ``pending_table_full``
+     - ``count``, case S4
    * - S5
      - A copy reads its source before an earlier forward write to it is applied.
      - high
      - entry eligible only after its breaking write transfers; DRAM cache orders copies after earlier
        forward writes
-     - protocol model; ``copy_after_forward``
+     - protocol model; ``break``, case S5 and case S5 with an older request
    * - S6
      - The asynchronous reset assertion reaches D inputs of ordinary flops.
      - medium
-     - two more ordinary flops in the synchronizer; only the ready gates use the asynchronous output
-     - ``reset_core``, ``reset_cfg``
+     - two more ordinary flops in the synchronizer; only the ready gates use the asynchronous output;
+       all eight synchronizer flops out of scan
+     - ``reset_core``, ``reset_cfg``, ``reset_both``
    * - M1
      - A write of map A breaks S to D and a second write of A, redirected to D, waits at E4; the mapping
        unit has the remap and sends the delete of A as (A, D); the interlock compared translated pages,
        so the delete goes ahead, D reaches zero, and the write is then decided on a page with no count.
      - high
      - an update waits for every undecided request of its map, whatever the page
-     - protocol model; ``delete_new_translation``
+     - protocol model; ``count``, case S3
    * - M2
      - Map B is deleted while map A's earlier write to their shared page is undecided; the count falls to
        1 first, A writes in place, and B's read that followed returns A's data.
      - high
      - an update waits for undecided writes of its page by any map, before and after both matches
-     - protocol model; ``delete_shared_write``
+     - protocol model; ``random`` runs (no directed case)
    * - M3
      - Map A is deleted while its read, redirected to D, is undecided; the copy is cancelled and the entry
        removed, and the read then reads an uncopied line of D.
      - high
      - as M1, reads included
-     - protocol model; ``delete_redirected_read``
+     - protocol model; ``random`` runs (no directed case)
    * - M4
      - An update served from the write buffer issues in the cycle the buffer makes its idle-slot write and
        is freed, and finds no copy of its line at the modify stage.
      - high
      - the buffer's copy is taken into the read stage at issue
-     - count-bank model (variant without it fails); ``buffer_idle_capture``
+     - count-bank model (variant without it fails); ``count``, case R2 and R11 and case checks during
+       evictions
    * - M5
      - The fill response has no ready, and the buffer's write can hold the SRAM port in the cycle it
        arrives.
      - medium
      - the fill response is held in a register until the port is free
-     - count-bank model; ``fill_port_conflict``
+     - count-bank model; ``random`` runs (no directed case)
    * - M6
      - An ack frees the pending entry while a request of that map accepted just before waits unmatched in
        the input register; it then breaks the old page again.
      - high
      - an acknowledged entry is freed only when neither input register holds that map
-     - protocol model (variant without it fails); ``ack_same_cycle``
+     - protocol model (variant without it fails); ``random`` runs (no directed case)
    * - M7
      - A clone response can leave before the remap that the clone's update matched, so the mapping unit
        gives the clone the wrong page or reuses a handle with a remap still to come.
      - medium
      - a matched update is applied only after its remap has transferred
-     - protocol model; ``clone_response_order``
+     - protocol model; ``count``, case S2 (clone held behind its remap)
    * - M8
      - A clone of map A right after A's break lets A break its new page again before the first ack, and the
        table keyed by map holds one entry per map.
