@@ -1,0 +1,18 @@
+source flow/setup.tcl
+
+# Clock insertion and skew of the final layout, on its extracted parasitics, at both corners
+set stage $::env(REPORT_STAGE)
+read_db $build/$stage.odb
+source_parasitics
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/$stage.spef
+}
+
+source scripts/clock_tree_report.tcl
+if {$clock_tree_failures} {
+    puts "routed clock tree: $clock_tree_failures failures"
+    exit 1
+}
