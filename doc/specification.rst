@@ -234,15 +234,15 @@ covers round trips of 16 to 48 cycles. We started at 16 and set the value from s
      - 912, inferred (commit 32415aa)
    * - cells after synthesis
      - not estimated
-     - 84,541 (first flow run)
+     - 84,541 (commit 79cc03c)
      - 60,824 (commit 32415aa)
    * - cells after placement
      - about 50,000
-     - 94,578 (first flow run)
-     - 68,545 (commit 32415aa, runs table row ``clock_gates``)
+     - 94,578 (commit 79cc03c)
+     - 68,545 (commit 32415aa; runs table row ``clock_gates``, commit 96afc36)
    * - copy lines per 100 cycles, bench ``workload``
      - 50 at most
-     - 49
+     - 49 (commit ef3ede9)
      - 49 (commit ef3ede9)
 
 ``NUM_COPIERS`` is 8, the size nearest the planned 50,000 cells. In the bench's workload 8 copiers still
