@@ -13,3 +13,15 @@ clock_gates,5_cts,func,6.9,0.0,9.5,,not routed,30349,82793,memories on the neare
 clock_gates,5_cts,shift,4695.2,0.0,9.5,,not routed,30349,82793,both clocks 10 ns
 clock_gates_memory_taps,5_cts,func,26.6,0.0,9.3,,not routed,30020,79219,memories tapped by arrival; core_clk 312 to 360 ps at SS
 clock_gates_memory_taps,5_cts,shift,4698.7,0.0,9.3,,not routed,30020,79219,both clocks 10 ns
+first_route,6_1_global,func,23.5,0.0,10.0,279 tracks,not routed,31816,99197,flow floorplan; global-route estimates after repair; over the reserve with free tracks
+first_route,6_route,func,,,,279 tracks,471,31816,99197,flow floorplan with the free list raised 16 nm; markers only at pin rows; shorts stop extraction
+floorplan_fixes,6_1_global,func,-18.6,-21.4,-5.6,1491 tracks,not routed,30245,84576,free list upright and pins off strap stacks (scratch copy); clock-gate netlist
+floorplan_fixes,7_finish,func,36.4,0.0,0.3,1491 tracks,0,30245,84576,extracted; 16 slew misses
+floorplan_fixes,7_finish,shift,4758.8,0.0,0.3,1491 tracks,0,30245,84576,extracted
+floorplan_fixes,8_eco,func,50.9,0.0,9.9,,0,30453,87198,extracted; slew repaired; 2596 hold buffers to the 10 ps margin
+floorplan_fixes,8_eco,shift,4758.7,0.0,9.9,,0,30453,87198,extracted
+first_routed,6_1_global,func,17.6,0.0,10.0,744 tracks,not routed,30099,82559,floorplan with the four changes; global-route estimates after repair; over the reserve with free tracks
+first_routed,7_finish,func,71.6,0.0,5.7,744 tracks,0,30099,82559,extracted; no slew or load violation
+first_routed,7_finish,shift,4733.7,0.0,5.7,744 tracks,0,30099,82559,extracted
+first_routed,8_eco,func,71.6,0.0,9.1,,0,30149,83195,extracted; ECO hold margin 5 ps (634 buffers)
+first_routed,8_eco,shift,4733.7,0.0,9.1,,0,30149,83195,extracted
