@@ -81,8 +81,8 @@ if {[llength $table] == 4} {
 }
 foreach inst [dict get $memories fakeram7_256x32] {
     set box [$inst getBBox]
-    if {[$inst getOrient] ne "R270" || [$box yMin] != [$core yMin]} {
-        fail "free-list macro [$inst getName] is not on its side at the south edge"
+    if {[$inst getOrient] ne "R0" || [$box yMin] != [$core yMin]} {
+        fail "free-list macro [$inst getName] does not stand upright at the south edge"
     }
 }
 
