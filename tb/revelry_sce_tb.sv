@@ -2036,12 +2036,93 @@ module revelry_sce_tb;
     drain(30000);
   endtask
 
+  // R12 with the deletes while copies are paused: the destinations in ways 1 to 3 reach zero, their copies are
+  // cancelled and retired and their pages released while pause is on; once pause is cleared the waiting break
+  // must take a page of the set
+  task automatic test_full_set_paused();
+    int unsigned set_pages[$];
+    int unsigned shared_page;
+    int unsigned probe;
+    int waited;
+    int bank;
+    int set;
+    int maps[$];
+    longint wait_start;
+    int a;
+    int b;
+    int left;
+    // pages released by the earlier case are used up first, so the list holds only the pages pushed here
+    free_list_entries(left);
+    while (left > 0) begin
+      make_pair(a, b);
+      host_op(1'b1, a, 0);
+      wait_remap_of(a, 3000);
+      wait_traffic(3000);
+      free_list_entries(left);
+    end
+    probe = epoch_base() + 32'h0000_9000;
+    bank = copy_bank(probe);
+    set = copy_set(probe);
+    while (set_pages.size() < 6) begin
+      if (copy_bank(probe) == bank && copy_set(probe) == set && model.get_state(probe) == PAGE_UNUSED) begin
+        set_pages.push_back(probe);
+      end
+      probe++;
+    end
+    reg_write(REG_CONTROL, 32'h2);
+    for (int i = 0; i < 4; i++) begin
+      push_page(set_pages[i]);
+    end
+    for (int i = 0; i < 4; i++) begin
+      make_pair(a, b);
+      maps.push_back(a);
+      host_op(1'b1, a, i);
+      wait_remap_of(a, 3000);
+    end
+    push_page(set_pages[4]);
+    push_page(set_pages[5]);
+    make_pair(a, b);
+    wait_start = cycle;
+    host_op(1'b1, a, 9);
+    host_op(1'b0, b, 9);
+    wait_cycles(400);
+    if (model.map_page[a] != model.map_page[b]) begin
+      fail("R12 paused: break went ahead while every free page maps to a full copy-table set");
+    end
+    // released pages are pushed back only after the check, so that only the retirements start the tries again
+    shared_page = model.map_page[a];
+    pusher_enabled = 1'b0;
+    for (int i = 1; i < 4; i++) begin
+      delete_op(maps[i]);
+    end
+    for (int i = 1; i < 4; i++) begin
+      wait_released(set_pages[i], 5000);
+    end
+    waited = 0;
+    while (model.map_page[a] == shared_page && waited < 3000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (model.map_page[a] == shared_page) begin
+      fail("R12 paused: breaking write sent no remap after retirements freed ways of its set");
+    end else if (!(model.map_page[a] inside {set_pages[4], set_pages[5]})) begin
+      fail($sformatf("R12 paused: break took page 0x%07h, expected a page of the full set", model.map_page[a]));
+    end
+    $display("R12 paused: breaking write waited %0d cycles for a copy-table way", cycle - wait_start);
+    reg_write(REG_CONTROL, 32'h0);
+    pusher_enabled = 1'b1;
+    wait_traffic(10000);
+    drain(30000);
+  endtask
+
   task automatic test_full_set_run();
     world_directed(40);
     set_backpressure(10);
     set_copy_delay(2, 10);
     $display("case R12 at cycle %0d", cycle);
     test_full_set();
+    $display("case R12 paused at cycle %0d", cycle);
+    test_full_set_paused();
     read_back(40);
     drain(20000);
     check_counters("full_set");
