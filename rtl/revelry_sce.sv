@@ -120,6 +120,7 @@ module revelry_sce #(
   // CLEARING SWEEPS AND PORT GATES
   logic count_sweep_done;
   logic copy_sweep_done;
+  logic sweeps_done;
   logic core_open;
   logic intake_ready;
   logic upd_intake_ready;
@@ -128,9 +129,12 @@ module revelry_sce #(
   logic wready;
   logic arready;
 
-  assign core_open           = core_gate_n & count_sweep_done & copy_sweep_done;
+  // The asynchronous reset gates only the ready outputs; inside, requests are held off by the sweeps, which
+  // restart with the synchronous reset, so no D input sees the asynchronous assertion.
+  assign sweeps_done         = count_sweep_done & copy_sweep_done;
+  assign core_open           = core_gate_n & sweeps_done;
   assign host_req_ready      = intake_ready & core_open;
-  assign upd_req_gated_valid = upd_req_valid & core_open;
+  assign upd_req_gated_valid = upd_req_valid & sweeps_done;
   assign upd_req_ready       = upd_intake_ready & core_open;
   assign s_axi_awready       = awready & cfg_gate_n;
   assign s_axi_wready        = wready & cfg_gate_n;
@@ -298,7 +302,7 @@ module revelry_sce #(
     .rst             (core_rst),
     .host_req_valid  (host_req_valid),
     .host_req_ready  (intake_ready),
-    .host_req_enable (core_open),
+    .host_req_enable (sweeps_done),
     .*
   );
 
@@ -354,7 +358,7 @@ module revelry_sce #(
   sce_cfg_bridge u_cfg_bridge (
     .clk              (core_clk),
     .rst              (core_rst),
-    .sweep_busy       (~(count_sweep_done & copy_sweep_done)),
+    .sweep_busy       (~sweeps_done),
     .free_entries     (free_count),
     .event_host_op    (host_accept),
     .event_update_op  (upd_req_gated_valid & upd_intake_ready),
@@ -375,11 +379,11 @@ module revelry_sce #(
   ) u_regs (
     .clk           (cfg_clk),
     .rst           (cfg_rst),
-    .s_axi_awvalid (s_axi_awvalid & cfg_gate_n),
+    .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (awready),
-    .s_axi_wvalid  (s_axi_wvalid & cfg_gate_n),
+    .s_axi_wvalid  (s_axi_wvalid),
     .s_axi_wready  (wready),
-    .s_axi_arvalid (s_axi_arvalid & cfg_gate_n),
+    .s_axi_arvalid (s_axi_arvalid),
     .s_axi_arready (arready),
     .*
   );
