@@ -71,6 +71,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
 
+# NETLIST STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["meta_req_wdata[112]", "meta_req_wdata[113]", "meta_req_wdata[114]", "meta_req_wdata[115]", "meta_req_wdata[116]", "meta_req_wdata[117]", "meta_req_wdata[118]", "meta_req_wdata[119]", "meta_req_wdata[120]", "meta_req_wdata[121]", "meta_req_wdata[122]", "meta_req_wdata[123]", "meta_req_wdata[124]", "meta_req_wdata[125]", "meta_req_wdata[126]", "meta_req_wdata[127]"]
+reason = "a count line is eight 14-bit counts in bits 111:0 of the metadata word; bits 127:112 are written as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["meta_rsp_rdata[112]", "meta_rsp_rdata[113]", "meta_rsp_rdata[114]", "meta_rsp_rdata[115]", "meta_rsp_rdata[116]", "meta_rsp_rdata[117]", "meta_rsp_rdata[118]", "meta_rsp_rdata[119]", "meta_rsp_rdata[120]", "meta_rsp_rdata[121]", "meta_rsp_rdata[122]", "meta_rsp_rdata[123]", "meta_rsp_rdata[124]", "meta_rsp_rdata[125]", "meta_rsp_rdata[126]", "meta_rsp_rdata[127]"]
+reason = "bits 127:112 of a metadata word hold no count"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "registers are 32-bit words at word addresses, no register field reaches bits 31:28, and only byte 0 of CONTROL and ERROR is written under its strobe"
+
 # RESETS
 [[crossing]]
 scheme = "reset"
