@@ -152,32 +152,33 @@ shift  FF      +4831.9 ps       +5.7 ps           +4831.9 ps       +9.1 ps
 =====  ======  ===============  ================  ===============  ================
 
 Sign-off's routing, placement, macros, grid, slack, electrical and clocks checks passed on the final layout
-of this flow with the ECO at the flow's 10 ps margin:
+of this flow, first with the ECO at the flow's 10 ps margin and then with the committed ECO at 5 ps:
 
 .. code-block:: text
 
-   PASS  placement    4 of 4 items passed, 50 s
-   PASS  grid         7 of 7 items passed, 100 s
-   PASS  macros       15 of 15 items passed, 288 s
-   PASS  electrical   13 of 13 items passed, 463 s
-   PASS  slack        45 of 45 items passed, 464 s
-   PASS  routing      6 of 6 items passed, 616 s
-   PASS  clocks       16 of 16 items passed, 1237 s
-   figures: die_area_um2=52824 core_area_um2=52824 cell_area_um2=12471 wire_length_um=9.693e+05 period_ns=1.25 setup_slack_ns=0.06973 hold_slack_ns=0.010797
+   PASS  placement    4 of 4 items passed, 52 s
+   PASS  grid         7 of 7 items passed, 116 s
+   PASS  macros       15 of 15 items passed, 311 s
+   PASS  electrical   13 of 13 items passed, 513 s
+   PASS  slack        45 of 45 items passed, 514 s
+   PASS  routing      6 of 6 items passed, 674 s
+   PASS  clocks       16 of 16 items passed, 1265 s
+   figures: die_area_um2=52824 core_area_um2=52824 cell_area_um2=12338 wire_length_um=9.6732e+05 period_ns=1.25 setup_slack_ns=0.069826 hold_slack_ns=0.008713
 
-=====  ======  ==========  =========
-Mode   Corner  Setup       Hold
-=====  ======  ==========  =========
-func   SS      +69.7 ps    +21.4 ps
-func   TT      +144.2 ps   +17.1 ps
-func   FF      +165.8 ps   +10.8 ps
-shift  SS      +4780.0 ps  +21.4 ps
-shift  FF      +4857.1 ps  +10.8 ps
-=====  ======  ==========  =========
+=====  ======  ==============  ==============  ==============  ==============
+Mode   Corner  Setup, 10 ps    Hold, 10 ps     Setup, 5 ps     Hold, 5 ps
+=====  ======  ==============  ==============  ==============  ==============
+func   SS      +69.7 ps        +21.4 ps        +69.8 ps        +21.4 ps
+func   TT      +144.2 ps       +17.1 ps        +144.1 ps       +15.0 ps
+func   FF      +165.8 ps       +10.8 ps        +165.8 ps       +8.7 ps
+shift  SS      +4780.0 ps      +21.4 ps        +4779.9 ps      +21.4 ps
+shift  FF      +4857.1 ps      +10.8 ps        +4857.1 ps      +8.7 ps
+=====  ======  ==============  ==============  ==============  ==============
 
-Clock skew was 53.5 ps, port skew 24.6 ps, the worst clock-pin slew 25.8 ps and core_clk's mean arrival at
-SS 307.5 ps. The layout holds 84,920 cells (12,471 um2) and 17,811 um2 of memories at 57.7% of the core,
-with 969,298 um of signal wire and none on M1, M8 or M9.
+With the 5 ps ECO the layout holds 83,195 cells (12,338 um2; 1,725 cells fewer than with 10 ps) and 17,811
+um2 of memories at 57.5% of the core, with 967,315 um of signal wire and none on M1, M8 or M9. Clock skew was
+53.4 ps, port skew 24.7 ps, the worst clock-pin slew 25.8 ps and core_clk's mean arrival at SS 307.4 ps. The
+flow's extracted hold at FF (+9.1 ps) again came within 0.4 ps of sign-off's (+8.7 ps).
 
 Not checked
 -----------
