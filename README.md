@@ -16,9 +16,37 @@ registers (`interface.rst`), the integration notes (`integration.rst`) and the r
 
 ## Targets and results
 
-FIGURES
+Figures are from the first whole sign-off run, on the layout that `make gds` built at commit 876c580
+(`runs/first_signoff.rst`), unless the row says otherwise. The memories have typical-only views, so their
+timing is an estimate with a 10% derate.
 
-The block is **not signed off**. Open items stand in `signoff/pending` and `tb/pending` with their figures.
+| target | specification | measured | state |
+|---|---|---|---|
+| core_clk / cfg_clk | 800 MHz / 400 MHz | periods 1.25 / 2.5 ns in `func`, 10 ns in `shift` | met |
+| setup, func (SS, 5% OCV, 40 ps) | >= 0 | +69.8 ps (TT +144.1, FF +165.8) | met |
+| hold, func (SS / FF, 10 ps) | >= 0 | +21.4 / +8.7 ps | met |
+| setup / hold, shift | >= 0 | +4779.9 / +8.7 ps | met |
+| clock insertion, core_clk | <= 350 ps | 298.7 to 364.0 ps at SS (routed, own report) | **open** |
+| clock insertion, cfg_clk | <= 420 ps | 298.2 to 318.6 ps at SS | met |
+| clock skew | <= 80 ps | 65.3 ps core_clk, 20.4 ps cfg_clk at SS | met |
+| SLVT share | <= 25% of cells | 1.6% | met |
+| static IR drop | <= 3% per rail | 0.89% (6.2 mV) | met |
+| layers | signals M1-M7, power M8-M9 | signals M2-M7, power straps on M9 | met |
+| outline | 1.5:1, 53% start | 281.50 x 187.65 um core (52,824 um2), 53% at the start, 57.5% final | met |
+| placed cells | about 50,000 | 83,195 placed, 60,803 synthesized (`NUM_COPIERS` = 8) | over plan |
+| memories | 21, no 256x128 | 16 + 4 + 1, no 256x128 instance | met |
+| host requests per 100 cycles | >= 75 | 81 (bench workload) | met |
+| count updates per 100 cycles | >= 75 | 99 | met |
+| forward latency | <= 6 cycles | 6 (acceptance to transfer edge) | met |
+| DRC | no class beyond a stock block's | M7.W.2 (3,655) and M5.W.3 (41) markers | **open** |
+| LVS, routing | clean | LVS 7 of 7, 0 router violations | met |
+| coverage | >= 90% lines and branches | 99.1% / 98.6% | met |
+| mutants | 26 of 30, 14 of 20 | 24 of 30, 15 of 20 | **open** |
+| gate-level simulation | every run | `test=registers` fails on both netlists | **open** |
+
+The block is **not signed off**: the first whole sign-off run ended in SIGNOFF FAIL, and every open item
+stands in `signoff/pending` (or `tb/pending` for the bench) with its figure. The RTL is not frozen yet, so the
+outline still follows the cell area at 53%.
 
 ## Building and testing
 
