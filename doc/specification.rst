@@ -565,10 +565,16 @@ Known limitations
 - Possible deadlock, found by reasoning and not seen in any run. If about four zero events are queued
   while the copy side cancels a copy, the cancelled copy's source decrement can wait behind a count bank
   whose own zero event cannot be delivered.
-- Suspected hang under investigation. With copies paused, the maps of the copies in a full copy-table
-  set are deleted and pause is then cleared; a waiting breaking write was left without its remap. No
-  fix is in the RTL: its last change (commit 2658b59) is older than the bench of commit 9e77576, and no
-  RTL commit follows that one.
+- A paused-copy case of R12 (deletes of the copies that fill a set while copies are paused) first looked
+  like a hang. The trace showed the break going ahead while still paused, as specified, once a
+  retirement re-armed the four tries; the bench case now checks exactly that (commit fcbc0f1), and no
+  RTL change was needed.
+- Two cycles of a phantom transfer, by reasoning, not seen in a run. The asynchronous reset gates only the
+  ready outputs (commit 2a98a9f), so in the two cycles before the synchronous reset reaches the logic a
+  unit can take a request that the port refused. The reset clears it before it reaches an output in the
+  core domain (five cycles at least); whether a ``FREE_PUSH`` taken so by the register file can reach the
+  core before the cfg reset clears it has not been checked.
 - The count side is large: eight banks of about 3,200 cells each, roughly 26,000 of the 60,824 cells
   after synthesis, keep the block about 37% over the planned 50,000 cells after placement.
-- ``core_clk`` insertion is 8 ps over its 350 ps limit at SS (see Clocks).
+- ``core_clk`` insertion is over its 350 ps limit at SS: 358.2 ps after the trial tree and 364.0 ps on the
+  routed layout of commit 876c580 (see Clocks and ``runs/first_signoff.rst``).
