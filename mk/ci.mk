@@ -1,7 +1,7 @@
 # CONTINUOUS INTEGRATION
-# Sign-off's source checks, the flow through placement with its own checks and the equivalence proof, and
+# Sign-off's source checks with mutants, the flow through placement with its own checks and the equivalence proof, and
 # the early sign-off run on the placed layout.
-CI_CHECKS ?= lock,design,bench,coverage
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-signoff
 
