@@ -54,7 +54,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's source checks (lock, design, bench, coverage), the flow through placement with
+It runs the sign-off command's source checks (lock, design, bench, coverage, mutants), the flow through placement with
 its own checks (memory release, unconstrained endpoints, unmatched constraints, macros, supplies, floorplan
 and scan rules), the equivalence proof of the placed netlist against the RTL, and the early sign-off run on
 the placed layout.
