@@ -311,13 +311,19 @@ module revelry_sce_tb;
   // METADATA STORE HELPERS
   function automatic int store_count(int unsigned page);
     logic [127:0] line;
-    line = meta_store.exists(page >> 3) ? meta_store[page >> 3] : '0;
+    line = '0;
+    if (meta_store.exists(page >> 3)) begin
+      line = meta_store[page >> 3];
+    end
     return int'(line[14 * (page & 7) +: 14]);
   endfunction
 
   function automatic void store_set_count(int unsigned page, int count);
     logic [127:0] line;
-    line = meta_store.exists(page >> 3) ? meta_store[page >> 3] : '0;
+    line = '0;
+    if (meta_store.exists(page >> 3)) begin
+      line = meta_store[page >> 3];
+    end
     line[14 * (page & 7) +: 14] = count[13:0];
     meta_store[page >> 3] = line;
   endfunction
@@ -569,7 +575,10 @@ module revelry_sce_tb;
   function automatic void mapping_update_done(update_record_t record, bit [1:0] status, int unsigned page);
     if (!record.decrement) begin
       model.map_clones[record.map]--;
-      host_hold_until[record.map] = remaps_received.exists(record.map) ? remaps_received[record.map] : 0;
+      host_hold_until[record.map] = 0;
+      if (remaps_received.exists(record.map)) begin
+        host_hold_until[record.map] = remaps_received[record.map];
+      end
       if (!acks_sent.exists(record.map)) begin
         acks_sent[record.map] = 0;
       end
@@ -717,7 +726,11 @@ module revelry_sce_tb;
       acks.push_back(item);
       remaps_unacked++;
       remaps_total++;
-      remaps_received[remap_map] = remaps_received.exists(remap_map) ? remaps_received[remap_map] + 1 : 1;
+      if (remaps_received.exists(remap_map)) begin
+        remaps_received[remap_map] = remaps_received[remap_map] + 1;
+      end else begin
+        remaps_received[remap_map] = 1;
+      end
       if (remaps_unacked > remaps_unacked_peak) begin
         remaps_unacked_peak = remaps_unacked;
       end
@@ -747,7 +760,11 @@ module revelry_sce_tb;
         if (window_open) begin
           window_meta_fills++;
         end
-        item.data = meta_store.exists(meta_req_addr) ? meta_store[meta_req_addr] : '0;
+        // A missing key is not read through a conditional: Verilator would add it with a start-state value.
+        item.data = '0;
+        if (meta_store.exists(meta_req_addr)) begin
+          item.data = meta_store[meta_req_addr];
+        end
         earliest = meta_out.size() > 0 ? meta_out[$].due + 1 : 0;
         item.due = cycle + random_range(meta_delay_low, meta_delay_high);
         if (item.due < earliest) begin
@@ -862,7 +879,11 @@ module revelry_sce_tb;
         end
         remap_ack_valid <= 1'b1;
         remap_ack_map <= acks[i].map[23:0];
-        acks_sent[acks[i].map] = acks_sent.exists(acks[i].map) ? acks_sent[acks[i].map] + 1 : 1;
+        if (acks_sent.exists(acks[i].map)) begin
+          acks_sent[acks[i].map] = acks_sent[acks[i].map] + 1;
+        end else begin
+          acks_sent[acks[i].map] = 1;
+        end
         acks.delete(i);
         remaps_unacked--;
         break;

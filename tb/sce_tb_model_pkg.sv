@@ -195,11 +195,17 @@ package sce_tb_model_pkg;
     // WORLD SET-UP
 
     function int unsigned get_state(int unsigned page);
-      return page_state.exists(page) ? page_state[page] : PAGE_UNUSED;
+      if (!page_state.exists(page)) begin
+        return PAGE_UNUSED;
+      end
+      return page_state[page];
     endfunction
 
     function int get_map_state(int map);
-      return map_state.exists(map) ? map_state[map] : MAP_NONE;
+      if (!map_state.exists(map)) begin
+        return MAP_NONE;
+      end
+      return map_state[map];
     endfunction
 
     function int new_map_id();
@@ -283,7 +289,11 @@ package sce_tb_model_pkg;
       deferred_high[page] = 0;
       host_written[page] = '0;
       zero_expected[page] = 1'b0;
-      page_stamp[page] = page_stamp.exists(page) ? page_stamp[page] + 1 : 1;
+      if (page_stamp.exists(page)) begin
+        page_stamp[page] = page_stamp[page] + 1;
+      end else begin
+        page_stamp[page] = 1;
+      end
       updates_in_flight[page] = 0;
       owner[page] = map;
       from_break[page] = 1'b1;
@@ -343,7 +353,10 @@ package sce_tb_model_pkg;
       record.tag = tag;
       record.accept_cycle = cycle;
       record.stale = stale;
-      record.page_stamp = page_stamp.exists(page) ? page_stamp[page] : 0;
+      record.page_stamp = 0;
+      if (page_stamp.exists(page)) begin
+        record.page_stamp = page_stamp[page];
+      end
       record.sole = 1'b0;
       record.expect_redirect = has_pending_page(map) && map_page.exists(map) && map_page[map] == page;
       if (write) begin
