@@ -39,7 +39,10 @@ Failures and what followed
   only the ready outputs.
 - **gatesim**: ``test=registers`` fails on both netlists from every start: ``page 0x004c008 count 2113:
   sharing gives -1 less``, that is, a decrement at count 0 was not refused as an underflow in the netlist.
-  The RTL passes the same run. The cause is under study.
+  The RTL passed the same run only from a zero start: the bench read its metadata store through a
+  conditional, which in Verilator adds a missing key with a start-state value, so a never-written count
+  line read as random data. Reads are guarded by ``exists()`` since commit 982e841, and gatesim then
+  passed (20 of 22 items, the other two being the stale pending rows, now removed).
 - **drc**: two rules that stock blocks do not break, ``M7.W.2`` (3,655 markers, 'Max. horizontal width of
   M7: 640 nm', first at 180.20, 9.99 um) and ``M5.W.3`` (41 markers, even multiple of the minimum width,
   first at 77.09, 138.21 um). The cause is under study.

@@ -42,7 +42,7 @@ timing is an estimate with a 10% derate.
 | LVS, routing | clean | LVS 7 of 7, 0 router violations | met |
 | coverage | >= 90% lines and branches | 99.1% / 98.6% | met |
 | mutants | 26 of 30, 14 of 20 | 24 of 30, 15 of 20 | **open** |
-| gate-level simulation | every run | `test=registers` fails on both netlists | **open** |
+| gate-level simulation | every run, both netlists | all pass from three random starts and all ones (commit 982e841) | met |
 
 The block is **not signed off**: the first whole sign-off run ended in SIGNOFF FAIL, and every open item
 stands in `signoff/pending` (or `tb/pending` for the bench) with its figure. The RTL is not frozen yet, so the
