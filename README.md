@@ -38,7 +38,7 @@ timing is an estimate with a 10% derate.
 | host requests per 100 cycles | >= 75 | 81 (bench workload) | met |
 | count updates per 100 cycles | >= 75 | 99 | met |
 | forward latency | <= 6 cycles | 6 (acceptance to transfer edge) | met |
-| DRC | no class beyond a stock block's | M7.W.2 (3,655) and M5.W.3 (41) markers | **open** |
+| DRC | no class beyond a stock block's | none beyond stock rules after the grid fix of commit 485db9a (was M7.W.2 3,655, M5.W.3 41) | met |
 | LVS, routing | clean | LVS 7 of 7, 0 router violations | met |
 | coverage | >= 90% lines and branches | 99.1% / 98.6% | met |
 | mutants | 26 of 30, 14 of 20 | 24 of 30, 15 of 20 | **open** |
