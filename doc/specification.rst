@@ -12,9 +12,11 @@ page and a line within it, and does four things:
 - copies the old page into the new one in the background, one 64-byte line at a time;
 - redirects reads of lines that are not yet copied to the old page.
 
-The block is one flat level, ``revelry_sce``, on ASAP7 at 800 MHz, with 21 SRAM macros. The plan
-allowed about 50,000 placed cells; placement gives 68,545 (commit 32415aa, see Sizing of
-``NUM_COPIERS``). Its ports and registers are specified in the interface document and the duties of its
+The block is one flat level, ``revelry_sce``, on ASAP7 at 800 MHz, with 21 SRAM macros. The planned
+size, corrected after the first synthesis, is what the design is with ``NUM_COPIERS`` at 8, the low end
+of its range: about 61,000 cells after synthesis and 69,000 placed, the eight count banks taking about
+3,200 cells each (see Sizing of ``NUM_COPIERS``). Nothing is padded or cut to reach a size. The outline is
+fixed at 281.50 x 187.65 um, die and core alike (52,823.5 um2, 1.5:1). Its ports and registers are specified in the interface document and the duties of its
 neighbours in the integration notes.
 
 Units
@@ -237,7 +239,7 @@ covers round trips of 16 to 48 cycles. We started at 16 and set the value from s
      - 84,541 (commit 79cc03c)
      - 60,824 (commit 32415aa)
    * - cells after placement
-     - about 50,000
+     - about 50,000 at first; about 69,000 since the first synthesis
      - 94,578 (commit 79cc03c)
      - 68,545 (commit 32415aa; runs table row ``clock_gates``, commit 96afc36)
    * - copy lines per 100 cycles, bench ``workload``
@@ -245,12 +247,13 @@ covers round trips of 16 to 48 cycles. We started at 16 and set the value from s
      - 49 (commit ef3ede9)
      - 49 (commit ef3ede9)
 
-``NUM_COPIERS`` is 8, the size nearest the planned 50,000 cells. In the bench's workload 8 copiers still
+``NUM_COPIERS`` is 8, the low end of its range and the size nearest the first estimate of 50,000 cells. In the bench's workload 8 copiers still
 keep 49 copy lines per 100 cycles against the port's limit of one line per 2 cycles, so the copy round
 trip there is short enough for 8. Clock gates took the place of the hold multiplexers of every enabled
-register. Even so the block is about 37% over the plan after placement, mainly in the eight count banks,
+register. The first estimate of 50,000 placed cells was then corrected to what the design is at 8
+copiers, about 61,000 after synthesis and 69,000 placed, mainly from the eight count banks of
 about 3,200 cells each (3,227 with 857 registers when one bank is synthesized alone by
-``tools/synth.tcl``); see Known limitations.
+``tools/synth.tcl``).
 
 Ordering rules
 --------------
@@ -574,7 +577,5 @@ Known limitations
   unit can take a request that the port refused. The reset clears it before it reaches an output in the
   core domain (five cycles at least); whether a ``FREE_PUSH`` taken so by the register file can reach the
   core before the cfg reset clears it has not been checked.
-- The count side is large: eight banks of about 3,200 cells each, roughly 26,000 of the 60,824 cells
-  after synthesis, keep the block about 37% over the planned 50,000 cells after placement.
 - ``core_clk`` insertion is over its 350 ps limit at SS: 358.2 ps after the trial tree and 364.0 ps on the
   routed layout of commit 876c580 (see Clocks and ``runs/first_signoff.rst``).

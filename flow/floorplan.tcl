@@ -26,18 +26,21 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# A rectangle at the aspect ratio with cells and macros at the starting utilization, on the site grid.
+# The fixed outline on the site grid. The utilization it gives is reported, and the floorplan check holds it.
 foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite asap7sc7p5t]
     if {$site ne "NULL"} break
 }
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {round($core_height * $aspect_ratio / $site_width) * $site_width}]
-puts [format "floorplan: cells %.0f um2 after scan, macros %.0f um2, core %.3f x %.3f um" \
-    $cell_area $macro_area $core_width $core_height]
+set core_width [expr {round($die_width / $site_width) * $site_width}]
+set core_height [expr {round($die_height / $row_height) * $row_height}]
+if {abs($core_width - $die_width) > 1e-6 || abs($core_height - $die_height) > 1e-6} {
+    error [format "floorplan: outline %.3f x %.3f um is off the site grid" $die_width $die_height]
+}
+puts [format "floorplan: cells %.0f um2 after scan, macros %.0f um2, core %.3f x %.3f um, utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -die_area [list 0 0 $core_width $core_height] \
     -core_area [list 0 0 $core_width $core_height] -site asap7sc7p5t

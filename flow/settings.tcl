@@ -1,6 +1,9 @@
 # FLOORPLAN
-set utilization 0.53           ;# cells after scan and macros over the core
-set aspect_ratio 1.5           ;# width over height
+# The outline is fixed: the 1.5:1 rectangle that 53% starting utilization gave (die and core alike), on the
+# site grid (0.054 um sites, 0.270 um rows): 5,213 sites by 695 rows.
+set die_width 281.502          ;# um
+set die_height 187.650         ;# um
+set utilization 0.53           ;# cells after scan and macros over the core, at the start
 set halo 2.0                   ;# around every macro
 set bank_channel 10.0          ;# between the two macros of a count bank
 set table_channel 20.0         ;# between the two copy-table columns

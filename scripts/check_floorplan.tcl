@@ -19,8 +19,12 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set width [um [$core dx]]
 set height [um [$core dy]]
-if {abs($width / $height - $aspect_ratio) > 0.01} {
-    fail [format "outline %.2f x %.2f um is not %.2f:1" $width $height $aspect_ratio]
+foreach {what box} [list die $die core $core] {
+    if {abs([um [$box dx]] - $die_width) > 1e-6 || abs([um [$box dy]] - $die_height) > 1e-6 ||
+        [$box xMin] != 0 || [$box yMin] != 0} {
+        fail [format "%s outline %.3f x %.3f um is not the fixed %.3f x %.3f um" $what \
+            [um [$box dx]] [um [$box dy]] $die_width $die_height]
+    }
 }
 set cell_area 0.0
 set macro_area 0.0

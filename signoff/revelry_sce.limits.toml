@@ -104,3 +104,16 @@ min = 75
 [[goal]]
 figure = "bench_forward_latency_cycles"
 max = 6
+
+# Outline, fixed at RTL freeze: the 1.5:1 rectangle that 53% starting utilization gave, 281.50 x 187.65 um
+# (die and core alike), 52,823.5 um2.
+[[goal]]
+figure = "die_area_um2"
+min = 52800
+max = 52825
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.49
+max = 1.51
