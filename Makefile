@@ -98,7 +98,7 @@ clock-report: $(REPORT_DIR)/5_cts_func.summary
 picture: $(FLOW_DIR)/5_cts.odb
 	KIT=$(KIT) PICTURE_DEF=$(FLOW_DIR)/5_cts.def PICTURE_PNG=$(REPORT_DIR)/layout_full.png \
 	  $(PICTURE) flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
-	magick $(REPORT_DIR)/layout_full.png -resize 800x -colors 32 $(REPORT_DIR)/layout.png
+	$(IMAGE_SCALE) $(REPORT_DIR)/layout_full.png -resize 800x -colors 32 $(REPORT_DIR)/layout.png
 
 # CHECKS
 # Constraints that match nothing, unconstrained endpoints, illegal macros and floating supplies, in each mode
@@ -121,7 +121,7 @@ equivalence: $(FLOW_DIR)/4_place.odb
 
 # Early sign-off on the placed layout
 early: $(FLOW_DIR)/4_place.odb
-	signoff run signoff/revelry_sce.toml --early $(FLOW_DIR)/4_place.def
+	$(SIGNOFF) run signoff/revelry_sce.toml --early $(FLOW_DIR)/4_place.def
 
 # FLOW
 flow: cts timing picture

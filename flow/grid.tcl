@@ -24,16 +24,10 @@ add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch -spa
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch -max_columns $stack_columns
 
-# MACRO GRIDS
-# Upright macros have horizontal M4 supply pins, which the M9 straps cross. The free-list macro lies on its
-# side, so its pins run upright: M8 straps across it join them to the M9 straps.
-define_pdn_grid -name memories_upright -voltage_domains CORE -macro -orient {R0 MY MX R180} -halo $halo -default
-add_pdn_connect -grid memories_upright -layers {M4 M9} -cut_pitch $stack_cut_pitch -max_columns $stack_columns
-
-define_pdn_grid -name memories_turned -voltage_domains CORE -macro -orient {R90 R270 MXR90 MYR90} -halo $halo -default
-add_pdn_stripe -grid memories_turned -layer M8 -width $strap_width -pitch [expr {$strap_pitch / 2}] \
-    -spacing [expr {$strap_pitch / 4 - $strap_width}] -offset 0.5
-add_pdn_connect -grid memories_turned -layers {M4 M8} -cut_pitch $stack_cut_pitch
-add_pdn_connect -grid memories_turned -layers {M8 M9} -cut_pitch $stack_cut_pitch
+# MACRO GRID
+# Every memory stands upright (R0 or MY), with horizontal M4 supply pins that the M9 straps cross; stacks join
+# them. The floorplan check fails on a memory in any other orientation.
+define_pdn_grid -name memories -voltage_domains CORE -macro -orient {R0 MY} -halo $halo -default
+add_pdn_connect -grid memories -layers {M4 M9} -cut_pitch $stack_cut_pitch -max_columns $stack_columns
 
 pdngen

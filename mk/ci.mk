@@ -8,4 +8,4 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 ci: ci-signoff ci-flow early
 
 ci-signoff:
-	signoff run signoff/revelry_sce.toml --only $(CI_CHECKS) -j 4
+	$(SIGNOFF) run signoff/revelry_sce.toml --only $(CI_CHECKS) -j 4

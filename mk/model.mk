@@ -18,14 +18,14 @@ model: $(foreach name,$(MODEL_NAMES),$(MODEL_DIR)/$(name).pass) \
 	@echo "model: all models pass and every self-test variant fails"
 
 model-tool:
-	@command -v rumur >/dev/null 2>&1 || { apt-get update && apt-get install -y rumur; }
-	@command -v rumur >/dev/null 2>&1 || { echo "model: rumur is not installed" >&2; exit 1; }
+	@command -v $(MODEL_CHECKER) >/dev/null 2>&1 || { apt-get update && apt-get install -y rumur; }
+	@command -v $(MODEL_CHECKER) >/dev/null 2>&1 || { echo "model: $(MODEL_CHECKER) is not installed" >&2; exit 1; }
 
 # Build one verifier from a model source
 define model_build
 	mkdir -p $(MODEL_DIR)
-	rumur $(MODEL_RUMUR_FLAGS) --output $(MODEL_DIR)/$(1).c $(2)
-	cc $(MODEL_CFLAGS) -o $(MODEL_DIR)/$(1) $(MODEL_DIR)/$(1).c -lpthread
+	$(MODEL_CHECKER) $(MODEL_RUMUR_FLAGS) --output $(MODEL_DIR)/$(1).c $(2)
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_DIR)/$(1) $(MODEL_DIR)/$(1).c -lpthread
 endef
 
 $(MODEL_DIR)/%.pass: model/%.m | model-tool

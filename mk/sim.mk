@@ -30,11 +30,11 @@ else \
 fi
 endef
 
-.PHONY: sim sim-build sim-poppy
+.PHONY: sim sim-build four-state
 
 $(SIM_BINARY): $(SIM_BENCH) $(SIM_DESIGN)
 	@mkdir -p $(SIM_DIR)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	$(SIM2) -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j $(SIM_THREADS) \
 	  --top-module $(SIM_TOP) --Mdir $(SIM_DIR)/obj $(SIM_DESIGN) $(SIM_BENCH) > $(SIM_DIR)/build.log 2>&1 \
 	  || { grep -m 5 '%Error' $(SIM_DIR)/build.log; exit 1; }
@@ -52,7 +52,7 @@ sim: $(SIM_BINARY)
 	exit $$fail
 
 # Four-state run: no valid or ready output is unknown from the fourth cfg_clk cycle of reset on
-sim-poppy: $(SIM_BENCH) $(SIM_DESIGN)
+four-state: $(SIM_BENCH) $(SIM_DESIGN)
 	@test -n "$(SIM4)" || { echo "SIM4 (the four-state simulator command) is not defined in tools/"; exit 1; }
 	@mkdir -p $(SIM_DIR)/four_state
 	@printf '%s\n' $(SIM_DESIGN) $(SIM_BENCH) > $(SIM_DIR)/four_state/files.f

@@ -15,7 +15,20 @@ EQUIVALENCE_CHECK = sh tools/eqcheck.sh
 # Pictures: OpenROAD itself, headless
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
 
-TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version; poppy --version; openroad -version
+TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version; poppy --version; openroad -version; verilator --version
+
+# Two-state simulation, as sign-off runs the bench: Verilator, compiled to a binary
+SIM2 = verilator --binary --timing --timescale 1ns/1ps
 
 # Four-state simulation: poppy
 SIM4 = poppy sim
+
+# Sign-off: the machine's signoff command
+SIGNOFF = signoff
+
+# Picture scaling: ImageMagick
+IMAGE_SCALE = magick
+
+# Protocol models: Rumur, whose C output the system compiler builds
+MODEL_CHECKER = rumur
+MODEL_CC = cc

@@ -61,7 +61,7 @@ the placed layout.
 
 | target | what it does |
 |---|---|
-| `make sim` | every bench run in Verilator; `make sim-poppy` the four-state run |
+| `make sim` | every bench run in Verilator; `make four-state` the four-state check (no valid or ready output unknown after reset) |
 | `make model` | the two Murphi models with rumur (outside CI; installs rumur from Debian if missing) |
 | `make flow` | synthesis, floorplan, scan, placement, clock tree, timing reports and picture |
 | `make gds` | routing, fillers, the ECO stage, final DEF, netlist, SPEF and GDS under `build/flow/final` |
