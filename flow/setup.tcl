@@ -10,14 +10,18 @@ set_thread_count $::env(THREADS)
 set lib_dir $kit/lib/NLDM
 set cell_groups {INVBUF_%s_%s_nldm_220122.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz AO_%s_%s_nldm_211120.lib.gz
                  OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib}
-define_corners slow fast
-foreach {corner process} {slow SS fast FF} {
+# A report may load other corners, one session each where latencies must not mix (REPORT_CORNERS).
+set corner_process {slow SS typical TT fast FF}
+set corners [expr {[info exists ::env(REPORT_CORNERS)] ? $::env(REPORT_CORNERS) : {slow fast}}]
+define_corners {*}$corners
+foreach corner $corners {
+    set process [dict get $corner_process $corner]
     foreach vt {L SL} {
         foreach group $cell_groups {
             read_liberty -corner $corner $lib_dir/asap7sc7p5t_[format $group ${vt}VT $process]
         }
     }
-    # The memories have one typical view, which serves both corners.
+    # The memories have one typical view, which serves every corner.
     foreach macro $macros {
         read_liberty -corner $corner $lib_dir/$macro.lib
     }
