@@ -19,3 +19,9 @@ TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version; poppy --v
 
 # Four-state simulation: poppy
 SIM4 = poppy sim
+
+# Scan flush: Verilator for the gate-level shift simulation, Yosys to write the cell models from Liberty, and
+# Python for the chain trace
+SCAN_SIM = verilator
+SCAN_CELL_MODELS = yosys -q
+SCAN_PYTHON = python3
