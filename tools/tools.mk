@@ -32,3 +32,9 @@ IMAGE_SCALE = magick
 # Protocol models: Rumur, whose C output the system compiler builds
 MODEL_CHECKER = rumur
 MODEL_CC = cc
+
+# Scan flush: Verilator for the gate-level shift simulation, Yosys to write the cell models from Liberty, and
+# Python for the chain trace
+SCAN_SIM = verilator
+SCAN_CELL_MODELS = yosys -q
+SCAN_PYTHON = python3
