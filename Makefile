@@ -23,7 +23,7 @@ REPORT_DIR := $(FLOW_DIR)/reports
 export KIT TOP THREADS FLOW_DIR FLOW_SDC SYNTH_DIR NETLIST REPORT_DIR MACROS
 export RTL_FILES := $(RTL_FILES)
 
-.PHONY: all kit synth floorplan scan place cts timing clock-report picture early equivalence \
+.PHONY: all kit synth floorplan scan place cts timing clock-report picture early equivalence unit-picture hold-report \
         check-floorplan check-memory-release ci-flow flow clean-flow FORCE
 all: flow
 
@@ -99,6 +99,22 @@ picture: $(FLOW_DIR)/5_cts.odb
 	KIT=$(KIT) PICTURE_DEF=$(FLOW_DIR)/5_cts.def PICTURE_PNG=$(REPORT_DIR)/layout_full.png \
 	  $(PICTURE) flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
 	$(IMAGE_SCALE) $(REPORT_DIR)/layout_full.png -resize 800x -colors 32 $(REPORT_DIR)/layout.png
+
+# Placement by unit: a picture of the placed cells coloured by unit, and where each unit and bank lies
+unit-picture: $(FLOW_DIR)/4_place.odb
+	KIT=$(KIT) PICTURE_DEF=$(FLOW_DIR)/4_place.def PICTURE_BOXES=$(REPORT_DIR)/4_place_units.boxes \
+	  $(PICTURE) scripts/unit_picture.tcl > $(LOG_DIR)/unit_picture.log 2>&1 \
+	  || (tail -20 $(LOG_DIR)/unit_picture.log; exit 1)
+	$(PYTHON) scripts/draw_units.py $(REPORT_DIR)/4_place_units.boxes $(REPORT_DIR)/layout_units.png 3
+	@grep -e '^unit' -e '^bank' $(LOG_DIR)/unit_picture.log
+
+# Hold buffers by endpoint class after the tree and on the final layout
+hold-report: $(FLOW_DIR)/5_cts.odb $(FLOW_DIR)/8_eco.odb
+	@for stage in 5_cts 8_eco; do \
+	  REPORT_STAGE=$$stage $(PNR) scripts/hold_buffer_report.tcl > $(LOG_DIR)/hold_report_$$stage.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/hold_report_$$stage.log; exit 1; }; \
+	  sed -n '/^hold buffers/,$$p' $(LOG_DIR)/hold_report_$$stage.log; \
+	done
 
 # CHECKS
 # Constraints that match nothing, unconstrained endpoints, illegal macros and floating supplies, in each mode

@@ -80,6 +80,53 @@ global_connect
 puts [format "clock tree: core_clk trunk of %d buffers over %.0f um to (%.1f, %.1f)" \
     $count [um $length] [um $centre_x] [um $centre_y]]
 
+# CLOCK GATES AS LEAVES
+# Each inferred gate (16 registers at most) drives its registers itself: it moves to their centre, takes the
+# smallest size that drives their clock pins and the wire between them within the slew aim, and is marked as a
+# leaf, so that the tree builder adds no buffer level below it. A gate whose registers lie far apart, or that
+# drives anything but register clock pins, keeps a tree of its own.
+set leaf_gates {}
+set leaf_sizes [dict create]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set sinks {}
+    set registers_only 1
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[$iterm getMTerm] getName] ne "CLK" || ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            set registers_only 0
+        }
+        lappend sinks {*}[center [$iterm getBBox]]
+    }
+    set count [expr {[llength $sinks] / 2}]
+    if {!$registers_only || $count == 0} continue
+    set xs [lmap {x y} $sinks {set x}]
+    set ys [lmap {x y} $sinks {set y}]
+    set span [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    if {$span > $leaf_gate_span} continue
+    set load [expr {$count * $clock_pin_cap + $clock_wire_cap * $span * max(1.0, sqrt($count) / 2.0)}]
+    set size ""
+    foreach cell $leaf_gate_cells limit $leaf_gate_loads {
+        if {$load <= $limit} {
+            set size $cell
+            break
+        }
+    }
+    if {$size eq ""} continue
+    set master [[ord::get_db] findMaster $size]
+    $inst swapMaster $master
+    set x [expr {([tcl::mathop::+ {*}$xs] / $count) - [$master getWidth] / 2}]
+    set y [expr {([tcl::mathop::+ {*}$ys] / $count) - [$master getHeight] / 2}]
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    lappend leaf_gates [$inst getName]
+    dict incr leaf_sizes $size
+}
+detailed_placement
+set_cts_config -leaf_gates $leaf_gates
+puts "clock tree: [llength $leaf_gates] clock gates as leaves ($leaf_sizes)"
+
 # TREES
 # The tree builder takes the trunk as the design's own buffers and balances every branch below it, gated ones
 # included, counting the time through the trunk and the clock gates.
@@ -90,7 +137,8 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$s
 
 # SRAM CLOCK PINS ON THE REGISTER TREE
 # Each memory gets a strong buffer of its own at its clock pin. Its input taps the ungated core_clk net near the
-# pin whose arrival, with that buffer's delay, comes nearest the registers' mean at the slow corner. With most
+# pin whose arrival, with that buffer's delay, comes nearest the registers' mean at the slow corner less the
+# memory lead (the memories' inputs ask 50 ps of hold, so an early memory clock spares hold buffers). With most
 # count-bank registers behind clock gates, the nearest ungated leaf can hang far from the bank, and its parent
 # net then brings the memory in late; the nets that feed the clock gates' CLK pins are ungated taps at the
 # right depth close to the banks.
@@ -99,6 +147,7 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set register_mean [mean_clock_arrival core_clk slow]
+set memory_target [expr {$register_mean - $memory_clock_lead}]
 
 # Midway between early and late, as the registers' mean is taken
 proc pin_arrival {pin} {
@@ -163,7 +212,7 @@ foreach {pin original} $memory_clock_pins {
         foreach lead {0 1} {
             set expected [expr {$arrival + $lead * $memory_lead_delay + $memory_buffer_delay +
                                 $memory_wire_delay * [um $distance]}]
-            set cost [expr {abs($expected - $register_mean) + $memory_wire_delay * [um $distance]}]
+            set cost [expr {abs($expected - $memory_target) + $memory_wire_delay * [um $distance]}]
             if {$cost < $best_cost} {
                 set best $net
                 set best_cost $cost
@@ -202,8 +251,8 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 foreach {pin original} $memory_clock_pins {
-    puts [format "clock tree: %s clocked at %.1f ps at slow, registers' mean %.1f ps" \
-        [[$pin getInst] getName] [pin_arrival [pin_name $pin]] $register_mean]
+    puts [format "clock tree: %s clocked at %.1f ps at slow, registers' mean %.1f ps, aim %.1f ps" \
+        [[$pin getInst] getName] [pin_arrival [pin_name $pin]] $register_mean $memory_target]
 }
 
 # CFG_CLK ROOT DELAY
@@ -241,6 +290,10 @@ while {[mean_clock_arrival cfg_clk slow] < $core_mean - $clock_match} {
 }
 puts [format "clock tree: mean arrival at slow, core_clk %.1f ps, cfg_clk %.1f ps after %d delay buffers" \
     $core_mean [mean_clock_arrival cfg_clk slow] $added]
+
+# SCAN CHAINS BY CLOCK BRANCH
+source flow/scan_restitch.tcl
+global_connect
 
 # TIMING REPAIR WITH THE TREE
 # Port budgets follow the tree's mean arrival, so the constraints are read again with the tree built.

@@ -103,7 +103,7 @@ set table_east [expr {$core_width - $table_width}]
 # COUNT BANKS: rows of three from the north edge, each bank two macros facing its channel
 set bank_width [expr {2 * $count_width + $bank_channel}]
 set bank_pitch [expr {$bank_width + 2 * $halo}]
-set row_pitch [expr {$count_height + 2 * $halo}]
+set row_pitch [expr {$count_height + 2 * $halo + $row_channel}]
 set banks_east [expr {$table_west - 2 * $halo - $east_channel}]
 set banks_west [expr {$banks_east - $banks_per_row * $bank_pitch + 2 * $halo}]
 set west_strip [expr {$banks_west - $halo}]
@@ -128,6 +128,15 @@ foreach bank [dict keys $banks] {
 }
 set banks_south [lindex $row_y end]
 
+# Row channels carry the wires that cross the bank field east to west on M2 and M4; the global routes
+# overflowed where they meet the banks' channels, so cells fill at most part of them.
+for {set row 1} {$row < [llength $row_y]} {incr row} {
+    set channel_south [expr {[lindex $row_y $row] + $count_height + $halo}]
+    set channel_north [expr {[lindex $row_y [expr {$row - 1}]] - $halo}]
+    create_blockage -region [list [expr {$banks_west - $halo}] $channel_south [expr {$banks_east + $halo}] $channel_north] \
+        -max_density $row_channel_density
+}
+
 # Copy table columns start at the south edge of the lowest bank row
 set table_south $banks_south
 foreach {name x y orientation} [list \
@@ -138,10 +147,18 @@ foreach {name x y orientation} [list \
     place_memory $name $x $y $orientation
 }
 
-# FREE LIST: upright at the south edge, below the middle bank of the lowest row. Turned on its side, its pin
-# row falls between two M4 tracks and the router finds no access to it.
-set middle [expr {$banks_west + $bank_pitch + $bank_width / 2.0}]
-place_memory $free_list [expr {$middle - $free_width / 2.0}] 0 R0
+# FREE LIST: upright (turned on its side, its pin row falls between two M4 tracks and the router finds no
+# access to it), in the first bank place of the lowest row that no bank takes, next to the copy table and above
+# the break unit in the south band; at the south edge below the middle bank if every place is taken.
+set slots [expr {[llength $row_y] * $banks_per_row}]
+if {[dict size $banks] < $slots} {
+    set column [expr {[dict size $banks] % $banks_per_row}]
+    set middle [expr {$banks_west + $column * $bank_pitch + $bank_width / 2.0}]
+    place_memory $free_list [snap_down [expr {$middle - $free_width / 2.0}]] $banks_south R0
+} else {
+    set middle [expr {$banks_west + $bank_pitch + $bank_width / 2.0}]
+    place_memory $free_list [snap_down [expr {$middle - $free_width / 2.0}]] 0 R0
+}
 
 # Every macro inside the core, and no two with their halos overlapping
 set placed {}

@@ -46,9 +46,11 @@ foreach net [$block getNets] {
 }
 
 # REGIONS
+# The host port enters at the west edge below the bank rows, so that requests run east to the copy table and
+# the forward port through the south band instead of across the memories.
 set table_top [um [[[$block findInst [lindex $table end]] getBBox] yMax]]
 set region_of_edge [list \
-    west      left:* \
+    west_low  [format "left:0-%.3f" [expr {$banks_south - $halo}]] \
     east_low  [format "right:0-%.3f" [expr {$table_south - $halo}]] \
     east_high [format "right:%.3f-%.3f" [expr {$table_top + $halo}] $core_height] \
     north     top:* \

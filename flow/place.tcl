@@ -20,6 +20,12 @@ buffer_ports
 global_placement -density $place_density -timing_driven -incremental
 estimate_parasitics -placement
 
+# The row channels' density limits have shaped the global placement; they go before legalization, which
+# would count the taps under them as misplaced.
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} { odb::dbBlockage_destroy $blockage }
+}
+
 # Buffer trees for high-fanout nets, scan_en among them, and slew and load limits
 repair_design
 detailed_placement

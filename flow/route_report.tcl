@@ -29,16 +29,18 @@ foreach corner {slow fast} {
         [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
 }
 
-# Cells and their area, taps and fillers aside
+# Cells, their SLVT share and their area, taps and fillers aside
 set cells 0
+set slvt 0
 set area 0.0
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} continue
     incr cells
+    if {[string match *_SL [$master getName]]} { incr slvt }
     set area [expr {$area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
 }
-puts $summary [format "%s cells %d cell_area_um2 %.0f" $mode $cells $area]
+puts $summary [format "%s cells %d slvt_pct %.1f cell_area_um2 %.0f" $mode $cells [expr {100.0 * $slvt / $cells}] $area]
 close $summary
 report_check_types -max_slew -max_capacitance -max_fanout -violators > ${out}_electrical.rpt

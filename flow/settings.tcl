@@ -5,7 +5,10 @@ set die_width 281.502          ;# um
 set die_height 187.650         ;# um
 set utilization 0.53           ;# cells after scan and macros over the core, at the start
 set halo 2.0                   ;# around every macro
-set bank_channel 10.0          ;# between the two macros of a count bank
+set bank_channel 14.0          ;# between the two macros of a count bank; holds the bank's pipeline
+set row_channel_density 60    ;# percent of a row channel that cells may fill, the rest kept for wires
+set row_channel 12.0           ;# between bank rows, beyond the halos; the banks' pipelines and the wires
+                               ;# that cross the bank field east to west, on M2 and M4 beside M6
 set table_channel 20.0         ;# between the two copy-table columns
 set east_channel 0.0           ;# between the count banks and the copy table, beyond the halos
 set banks_per_row 3
@@ -13,10 +16,10 @@ set min_west_strip 20.0        ;# room for the intake beside the host port
 set tap_distance 25
 
 # PINS
-# West: host requests. East: forward port below the copy table, copy port above it. North: metadata, count
+# West, below the bank rows: host requests. East: forward port below the copy table, copy port above it. North: metadata, count
 # updates and remaps. South: AXI4-Lite and test. Clocks and resets at the southwest corner, where they enter.
 set edge_of_group {
-    host_req_*  west
+    host_req_*  west_low
     fwd_*       east_low
     copy_*      east_high
     meta_*      north
@@ -46,13 +49,27 @@ set trunk_buffer BUFx16f_ASAP7_75t_L
 set trunk_step 160.0           ;# um between trunk buffers
 set trunk_inset 3.0            ;# um from the corner to the root buffer
 set hold_margin 10             ;# ps kept over hold at the fast corner
+set global_route_overflow_limit 10  ;# tracks over the adjusted capacity from which detailed routing may start;
+                               ;# the aim is none, and what is left stands in signoff/pending
 set cfg_delay_buffer BUFx4f_ASAP7_75t_L
 set clock_match 30             ;# ps, cfg_clk's mean arrival under core_clk's at most
-set clock_buffers {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+# Strong buffers only: the weaker sizes took the leaves to 50 to 60 ps of slew at the gates' clock pins and
+# added a level (runs/clock_closure.rst)
+set clock_buffers {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_skew_target 60       ;# ps, under the specification's 80
-set clock_cluster_size 40       ;# registers under one leaf buffer
+# Clock gates that drive their registers themselves, as leaves of the tree: the sizes in order, with the load
+# each drives at under 50 ps of slew at SS (the kit's tables, 40 ps at CLK). The double-drive ICGx8DC has
+# 5.7 fF at CLK against 2.1 fF, so it serves only the gates whose registers need it.
+set leaf_gate_cells {ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+set leaf_gate_loads {14.0 17.5 28.0}  ;# fF
+set leaf_gate_span 60.0         ;# um, half perimeter of a gate's registers
+set clock_pin_cap 0.46          ;# fF, a scan flop's CLK pin at SS
+set clock_wire_cap 0.17         ;# fF a um of clock wire on M2 to M5
+set clock_cluster_size 64       ;# sinks under one leaf buffer, registers and leaf clock gates
 set clock_cluster_diameter 80   ;# um across one leaf cluster
+set memory_clock_lead 20       ;# ps at SS that a memory is clocked ahead of the registers' mean: its inputs
+                               ;# ask 50 ps of hold at every corner, so an early clock spares hold buffers
 set memory_clock_buffer BUFx12f_ASAP7_75t_L  ;# one a memory, at its clock pin (25 fF)
 set memory_buffer_delay 38      ;# ps through that buffer at the slow corner
 set memory_lead_buffer BUFx4f_ASAP7_75t_L  ;# ahead of it, where the tap is early

@@ -15,14 +15,17 @@ $(FLOW_DIR)/$(1).odb: $$$$(call sum,$(2) $$$$(SETUP) $$$$(SDC_FILES))
 	$$(PNR) $(3) > $$(LOG_DIR)/$(1).log 2>&1 || (tail -30 $$(LOG_DIR)/$(1).log; exit 1)
 endef
 
-$(eval $(call route_stage,6_route,$(FLOW_DIR)/5_cts.odb flow/route.tcl,flow/route.tcl))
+$(eval $(call route_stage,6_1_global,$(FLOW_DIR)/5_cts.odb flow/global_route.tcl,flow/global_route.tcl))
+$(eval $(call route_stage,6_route,$(FLOW_DIR)/6_1_global.odb flow/route.tcl,flow/route.tcl))
 $(eval $(call route_stage,7_finish,$(FLOW_DIR)/6_route.odb flow/finish.tcl $(ROUTE_SCRIPTS),flow/finish.tcl))
 $(eval $(call route_stage,8_eco,$(FLOW_DIR)/7_finish.odb flow/eco.tcl $(ROUTE_SCRIPTS),flow/eco.tcl))
 
 # Routing shares the machine: its stages keep their own thread count, which the stages before them don't take.
-$(FLOW_DIR)/6_route.odb $(FLOW_DIR)/7_finish.odb $(FLOW_DIR)/8_eco.odb: private THREADS = $(ROUTE_THREADS)
+$(FLOW_DIR)/6_1_global.odb $(FLOW_DIR)/6_route.odb $(FLOW_DIR)/7_finish.odb $(FLOW_DIR)/8_eco.odb: private THREADS = $(ROUTE_THREADS)
 
-.PHONY: route finish eco gds route-timing route-picture
+.PHONY: global-route route finish eco gds route-timing route-picture
+global-route: $(FLOW_DIR)/6_1_global.odb
+	@cat $(REPORT_DIR)/6_1_global_overflow.txt
 route: $(FLOW_DIR)/6_route.odb
 finish: $(FLOW_DIR)/7_finish.odb
 eco: $(FLOW_DIR)/8_eco.odb
@@ -47,4 +50,4 @@ route-timing: $(ROUTE_REPORTS)
 route-picture: $(FLOW_DIR)/8_eco.odb
 	KIT=$(KIT) PICTURE_DEF=$(FLOW_DIR)/final/$(TOP).def PICTURE_PNG=$(REPORT_DIR)/layout_routed_full.png \
 	  $(PICTURE) flow/picture.tcl > $(LOG_DIR)/picture_routed.log 2>&1
-	magick $(REPORT_DIR)/layout_routed_full.png -resize 800x -colors 32 $(REPORT_DIR)/layout_routed.png
+	$(IMAGE_SCALE) $(REPORT_DIR)/layout_routed_full.png -resize 800x -colors 32 $(REPORT_DIR)/layout_routed.png

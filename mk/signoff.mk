@@ -4,17 +4,30 @@
 # fails if any did.
 SIGNOFF_CORES ?= 8
 
-.PHONY: signoff
+.PHONY: signoff check-final
 
 signoff:
 	$(MAKE) gds route-timing
 	@status=0; \
 	$(SIGNOFF) run signoff/revelry_sce.toml -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) clock-report || status=1; \
 	$(MAKE) route-clock-report || status=1; \
 	sh scripts/check_memory_release.sh $(NETLIST) $(FLOW_DIR)/final/$(TOP).v || status=1; \
-	grep -h 'slvt_pct' $(REPORT_DIR)/5_cts_func.summary; \
+	$(MAKE) -j 2 -O scan-flush scan-flush-broken || status=1; \
+	$(MAKE) four-state || status=1; \
+	$(MAKE) check-final || status=1; \
 	exit $$status
+
+# The final layout against the floorplan's rules (outline, utilization, memories, pins, chains) and the
+# specification's SLVT share of at most 25% of the cells
+SLVT_LIMIT_PCT := 25
+check-final: $(FLOW_DIR)/8_eco.odb $(REPORT_DIR)/8_eco_func.summary
+	KIT=$(KIT) CHECK_DEF=$(FLOW_DIR)/final/$(TOP).def $(PICTURE) scripts/check_floorplan.tcl \
+	  > $(LOG_DIR)/check_final.log 2>&1 || (grep check_floorplan $(LOG_DIR)/check_final.log | head -20; exit 1)
+	@grep '^check_floorplan:' $(LOG_DIR)/check_final.log
+	@awk '/slvt_pct/ { for (i = 1; i < NF; i++) if ($$i == "slvt_pct") share = $$(i + 1) } \
+	  END { if (share == "") { print "SLVT share: not found"; exit 1 } \
+	        printf "SLVT share %.1f%% of cells (limit $(SLVT_LIMIT_PCT)%%)\n", share; exit (share > $(SLVT_LIMIT_PCT)) }' \
+	  $(REPORT_DIR)/8_eco_func.summary
 
 # Clock insertion and skew per clock and corner on the final layout, one session a corner
 ROUTED_CLOCK_CORNERS := slow typical fast

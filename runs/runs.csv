@@ -25,3 +25,8 @@ first_routed,7_finish,func,71.6,0.0,5.7,744 tracks,0,30099,82559,extracted; no s
 first_routed,7_finish,shift,4733.7,0.0,5.7,744 tracks,0,30099,82559,extracted
 first_routed,8_eco,func,71.6,0.0,9.1,,0,30149,83195,extracted; ECO hold margin 5 ps (634 buffers)
 first_routed,8_eco,shift,4733.7,0.0,9.1,,0,30149,83195,extracted
+closure_base,5_cts,func,30.8,0.0,10.0,,not routed,29813,80046,flow of commit 4575ac0 rebuilt; tree 331.6 to 363.7 ps at SS; 9747 hold buffers
+closure,6_1_global,func,46.6,0.0,10.1,5 tracks,not routed,,,row channels; host port below the banks; 1 track over before repair
+closure,7_finish,func,31.5,0.0,3.4,5 tracks,0,29259,73841,extracted
+closure,8_eco,func,31.5,0.0,9.9,,0,29270,73989,extracted; core_clk 267.0 to 335.5 ps at SS (skew 68.5 with the memories' 20 ps lead)
+closure,8_eco,shift,4738.5,0.0,9.9,,0,29270,73989,extracted

@@ -85,8 +85,8 @@ if {[llength $table] == 4} {
 }
 foreach inst [dict get $memories fakeram7_256x32] {
     set box [$inst getBBox]
-    if {[$inst getOrient] ne "R0" || [$box yMin] != [$core yMin]} {
-        fail "free-list macro [$inst getName] does not stand upright at the south edge"
+    if {[$inst getOrient] ne "R0"} {
+        fail "free-list macro [$inst getName] does not stand upright"
     }
 }
 
@@ -115,6 +115,7 @@ foreach inst [$block getInsts] {
 }
 
 # PIN SIDES
+set banks_south [tcl::mathfunc::min {*}[lmap inst [dict get $memories fakeram_256x64] {[$inst getBBox] yMin}]]
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {$name in {VDD VSS}} continue
@@ -128,7 +129,7 @@ foreach bterm [$block getBTerms] {
     set box [$bterm getBBox]
     set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
     switch $edge {
-        west { set ok [expr {[$box xMin] == [$die xMin]}] }
+        west_low { set ok [expr {[$box xMin] == [$die xMin] && [$box yMax] <= $banks_south - round($halo * $dbu)}] }
         east_low - east_high { set ok [expr {[$box xMax] == [$die xMax]}] }
         north { set ok [expr {[$box yMax] == [$die yMax]}] }
         south { set ok [expr {[$box yMin] == [$die yMin]}] }

@@ -38,3 +38,6 @@ MODEL_CC = cc
 SCAN_SIM = verilator
 SCAN_CELL_MODELS = yosys -q
 SCAN_PYTHON = python3
+
+# Scripts in Python: the system's Python 3 with NumPy
+PYTHON = python3
