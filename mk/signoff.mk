@@ -20,7 +20,7 @@ signoff:
 # The final layout against the floorplan's rules (outline, utilization, memories, pins, chains) and the
 # specification's SLVT share of at most 25% of the cells
 SLVT_LIMIT_PCT := 25
-check-final: $(FLOW_DIR)/8_eco.odb $(REPORT_DIR)/8_eco_func.summary
+check-final: $(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/reports/8_eco_func.summary
 	KIT=$(KIT) CHECK_DEF=$(FLOW_DIR)/final/$(TOP).def $(PICTURE) scripts/check_floorplan.tcl \
 	  > $(LOG_DIR)/check_final.log 2>&1 || (grep check_floorplan $(LOG_DIR)/check_final.log | head -20; exit 1)
 	@grep '^check_floorplan:' $(LOG_DIR)/check_final.log

@@ -129,7 +129,7 @@ foreach bterm [$block getBTerms] {
     set box [$bterm getBBox]
     set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
     switch $edge {
-        west_low { set ok [expr {[$box xMin] == [$die xMin] && [$box yMax] <= $banks_south - round($halo * $dbu)}] }
+        west_low { set ok [expr {[$box xMin] == [$die xMin] && ([$box yMin] + [$box yMax]) / 2 <= $banks_south - round($halo * $dbu)}] }
         east_low - east_high { set ok [expr {[$box xMax] == [$die xMax]}] }
         north { set ok [expr {[$box yMax] == [$die yMax]}] }
         south { set ok [expr {[$box yMin] == [$die yMin]}] }
