@@ -301,20 +301,21 @@ divided by two, so every crossing is timed as a synchronous path and no data cro
 synchronizer. Uncertainty is 40 ps for setup and 10 ps for hold, with 5% OCV and a 10% derate on the
 memories, which have a typical view only.
 
-The ``core_clk`` tree runs from the corner on a trunk of BUFx16f at 160 um steps, with leaf clusters of
-40 registers. The clock gates that synthesis infers sit between the trunk and their registers. Each SRAM
-clock pin has a BUFx12f tapped from the ungated net near it whose arrival comes nearest the registers'
-mean (commit 4b3561e). The ``cfg_clk`` tree serves only the register file and is delayed at its root so
-that its insertion matches ``core_clk``'s. The two clocks must reach the pins aligned as the integration
-notes state.
+The ``core_clk`` tree runs from the corner on a trunk of BUFx16f at 160 um steps to the centre of the
+count banks. Every inferred clock gate whose registers lie within 60 um (half perimeter) moves to their
+centre, takes ICGx4, ICGx5 or ICGx8DC by the load of their clock pins and wire, and drives them itself as a
+leaf of the tree; the few others keep an ICGx2 with a tree below it. The tree uses BUFx24, BUFx16f and
+BUFx12f only, with leaf clusters of 64 sinks, gates counted as sinks. Each SRAM clock pin has a BUFx12f
+tapped from the ungated net near it whose arrival comes nearest the registers' mean less 20 ps at SS: the
+memories' inputs ask 50 ps of hold at every corner, and the early clock spares hold buffers there. The
+``cfg_clk`` tree serves only the register file and is delayed at its root so that its insertion matches
+``core_clk``'s. The two clocks must reach the pins aligned as the integration notes state.
 
-Open item. With the clock gates the tree misses the insertion limit. The run of commit f46b658 gives, at
-SS on placement parasitics, ``core_clk`` 317.7 to 358.2 ps (limit 350, 8 ps over) with 40.5 ps of skew,
-and ``cfg_clk`` 306 to 326 ps. Before the gates the same tree gave 309.1 to 335.9 ps. Each gate adds a
-level (the ICG, then a root and a leaf buffer behind it), and the latest sinks are count-bank registers
-behind a gate. A higher slew aim at the leaves was tried and did not help. Not yet tried: placing each
-gate near its registers, a stronger gate than ICGx2 or sizing the gates in repair (they are kept out of
-it now), and moving the farthest sinks closer in the floorplan.
+Insertion, routed and extracted, late arrival with the 5% derate (``make route-clock-report``, one
+session a corner; run record ``runs/clock_closure.rst``, flow of commit fa0004c): ``core_clk`` 267.0 to
+335.5 ps at SS (skew 68.5 ps, the memories' 20 ps lead included), 207.5 to 256.6 ps at TT, 173.0 to
+212.7 ps at FF; ``cfg_clk`` 294.0 to 299.6 ps at SS. The limits are 350 ps (420 ps on ``cfg_clk``) and
+80 ps of skew at every corner.
 
 Resets
 ------
@@ -376,11 +377,10 @@ Cells are LVT first. SLVT is used only by timing repair, at most 25% of the cell
 Floorplan
 ---------
 
-The outline is computed from the netlist: cells after scan and macros at 53% starting utilization, a
-1.5:1 rectangle, wider east-west (``flow/floorplan.tcl``). It follows the RTL until the RTL is frozen.
-The plan, from about 7,500 um2 of cells, was about 267 x 178 um. The run of commit f46b658 has 10,211 um2
-of cells and 17,811 um2 of macros, so 281.50 x 187.65 um. The script computes every position from the
-LEF sizes, 2 um halos and the channel widths, and stops if anything overlaps or leaves the core.
+The outline is fixed at 281.50 x 187.65 um, die and core alike (52,823.5 um2, 1.5:1): the rectangle
+that 53% starting utilization gave at RTL freeze, 5,213 sites by 695 rows (``flow/settings.tcl``); the
+floorplan check fails on any other outline. The script computes every position from the LEF sizes, 2 um
+halos and the channel widths, and stops if anything overlaps or leaves the core.
 
 .. list-table::
    :header-rows: 1
@@ -388,34 +388,42 @@ LEF sizes, 2 um halos and the channel widths, and stops if anything overlaps or 
 
    * - region
      - planned
-     - as built (commit f46b658)
+     - as built (commit fa0004c)
    * - core
      - 267 x 178 um
-     - 281.50 x 187.65 um
+     - 281.50 x 187.65 um, fixed
    * - count banks
      - x 30 to 172, y 40 to 178; rows of 3, 3 and 2 from the north edge; each bank two macros mirrored
        with pins facing a 10 um channel that holds its pipeline and write buffer
-     - x 52.7 to 191.0, y 53.6 to the north edge; rows and channels as planned
+     - x 40.7 to 191.0, y 29.6 to the north edge; channels of 14 um; a 12 um row channel between bank
+       rows, at most 60% filled by cells during placement, carries wires east to west beside M6
    * - copy table
      - x 176 to 267, y 40 to 138; two columns of two macros, mirrored, pins facing a 20 um channel with
        the compare and the copiers' bitmap match
-     - x 195.0 to 281.5, y 53.6 to 151.2, flush with the east edge
+     - x 195.0 to 281.5, y 29.6 to 127.2, flush with the east edge; channel 20 um
    * - forward and copy port registers
      - east edge, below and above the copy-table columns
      - as planned
-   * - intake
+   * - host port and intake
      - west strip, x 0 to 30, beside the host port
-     - west strip 50.7 um
+     - host port on the west edge below the bank rows (y under 27.6 um), so that requests run east
+       through the south band to the copy table and the forward port; west strip 38.7 um
+   * - free list
+     - south band
+     - upright in the bank place that no bank takes, east of the lowest row, at x 163.1 um
    * - south band
      - y 0 to 40: break unit with the free-list macro, copy sequencer toward the east, register file;
        clock entry and root buffers at the southwest corner
-     - 53.6 um; the free-list macro upright at the south edge below the middle bank, x 117.7
+     - 29.6 um
    * - north ports
      - above the bank channels, reaching them on M5 to M7
      - as planned
 
-Bank pitch is 2 x 16.72 + 10 + 2 x 2 = 47.44 um, so three banks take 142 um. Row pitch is 42 + 4 = 46 um,
-so three rows take 138 um. The copy-table columns take 2 x 33.25 + 20 = 86.5 um.
+Bank pitch is 2 x 16.72 + 14 + 2 x 2 = 51.44 um, so three banks take 154.3 um. Row pitch is 42 + 4 + 12 =
+58 um. The copy-table columns take 2 x 33.25 + 20 = 86.5 um. The row channels and the host port's place
+came from the global routes of the first layouts, which overflowed over the first column of memories
+(run record ``runs/routing_closure.rst``); holding each bank's cells in regions beside its memories made
+the layout unroutable and was dropped.
 
 Three rules come from the first detailed route, which left every marker at a pin row that the floorplan
 sets (run record First routing, commit f46b658):
