@@ -100,12 +100,13 @@ picture: $(FLOW_DIR)/5_cts.odb
 	  $(PICTURE) flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
 	$(IMAGE_SCALE) $(REPORT_DIR)/layout_full.png -resize 800x -colors 32 $(REPORT_DIR)/layout.png
 
-# Placement by unit: a picture of the placed cells coloured by unit, and where each unit and bank lies
-unit-picture: $(FLOW_DIR)/4_place.odb
-	KIT=$(KIT) PICTURE_DEF=$(FLOW_DIR)/4_place.def PICTURE_BOXES=$(REPORT_DIR)/4_place_units.boxes \
+# Placement by unit: a picture of the final layout's cells coloured by unit, with the clock tree's buffers
+# and the clock ports in white, and where each unit and bank lies
+unit-picture: $(FLOW_DIR)/8_eco.odb
+	KIT=$(KIT) PICTURE_DEF=$(FLOW_DIR)/final/$(TOP).def PICTURE_BOXES=$(REPORT_DIR)/final_units.boxes \
 	  $(PICTURE) scripts/unit_picture.tcl > $(LOG_DIR)/unit_picture.log 2>&1 \
 	  || (tail -20 $(LOG_DIR)/unit_picture.log; exit 1)
-	$(PYTHON) scripts/draw_units.py $(REPORT_DIR)/4_place_units.boxes $(REPORT_DIR)/layout_units.png 3
+	$(PYTHON) scripts/draw_units.py $(REPORT_DIR)/final_units.boxes $(REPORT_DIR)/layout_units.png 3
 	@grep -e '^unit' -e '^bank' $(LOG_DIR)/unit_picture.log
 
 # Hold buffers by endpoint class after the tree and on the final layout

@@ -1,4 +1,5 @@
-"""Draw the placement by unit as a PNG: memories grey, standard cells in their unit's colour.
+"""Draw the placement by unit as a PNG: memories grey, standard cells in their unit's colour, the clock
+tree's buffers white and the clock ports as white squares.
 
 Reads the rectangles that scripts/unit_picture.tcl writes (database units) and writes an RGB PNG at the
 given pixels per micron, north up. Usage: draw_units.py BOXES PNG [PIXELS_PER_UM]
@@ -22,6 +23,8 @@ COLOURS = [
 ]
 MEMORY = (170, 170, 170)
 UNKNOWN = (90, 90, 90)
+CLOCK = (255, 255, 255)
+PORT_SQUARE_UM = 3.0
 
 
 def write_png(path, image):
@@ -56,10 +59,16 @@ def main():
             if len(fields) != 5:
                 raise SystemExit(f"draw_units: unreadable line {line!r}")
             cells.append([int(field) for field in fields])
-    # Memories first, cells over them
-    for colour, bx0, by0, bx1, by1 in sorted(cells, key=lambda cell: cell[0] != -1):
-        rgb = MEMORY if colour == -1 else UNKNOWN if colour < 0 else COLOURS[colour]
-        left = int((bx0 - x0) * per_dbu)
+    # Memories first, clock buffers and ports last, so that they stay visible
+    order = {-1: 0, -3: 2, -4: 3}
+    for colour, bx0, by0, bx1, by1 in sorted(cells, key=lambda cell: order.get(cell[0], 1)):
+        if colour == -4:
+            half = PORT_SQUARE_UM * dbu / 2
+            middle_x, middle_y = (bx0 + bx1) / 2, (by0 + by1) / 2
+            bx0, bx1 = middle_x - half, middle_x + half
+            by0, by1 = middle_y - half, middle_y + half
+        rgb = {-1: MEMORY, -3: CLOCK, -4: CLOCK}.get(colour, UNKNOWN if colour < 0 else None) or COLOURS[colour]
+        left = max(0, int((bx0 - x0) * per_dbu))
         right = max(left + 1, int((bx1 - x0) * per_dbu))
         top = height - max(1, int((by1 - y0) * per_dbu))
         bottom = height - int((by0 - y0) * per_dbu)

@@ -124,7 +124,8 @@ dict for {bank boxes} $bank_boxes {
     }
 }
 
-# Rectangles for the picture: die, memories (unit -1), and every standard cell by its unit (-2 if none)
+# Rectangles for the picture: die, memories (unit -1), the clock tree's buffers (-3), the clock ports (-4)
+# and every other standard cell by its unit (-2 if none)
 set out [open $::env(PICTURE_BOXES) w]
 set die [$block getDieArea]
 puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax] $dbu"
@@ -135,11 +136,17 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$master isBlock]} {
         set colour -1
+    } elseif {[string match clkbuf* $name] || [string match clock_* $name]} {
+        set colour -3
     } elseif {[dict exists $unit $name]} {
         set colour [lsearch $groups [dict get $unit $name]]
     } else {
         set colour -2
     }
     puts $out "$colour [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+foreach port {core_clk cfg_clk} {
+    set box [[$block findBTerm $port] getBBox]
+    puts $out "-4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
 close $out
