@@ -130,3 +130,6 @@ ci-flow: synth check-memory-release place checks check-floorplan equivalence
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(KIT) $(KIT)/.done
+
+# HAND-OFF VIEWS (their rules name $(TOP), so they are read here)
+include mk/views.mk

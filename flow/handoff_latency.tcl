@@ -1,0 +1,49 @@
+source flow/handoff.tcl
+
+# CONSTRAINTS AS SIGN-OFF READS THEM, AT ONE CORNER
+# One mode's constraints on the final layout, with the mean clock arrival at the registers that their port
+# budgets count from. The hand-off SDC is composed from these files (flow/handoff_sdc.tcl).
+set corner [handoff_corner]
+set mode $::env(VIEW_MODE)
+load_final_layout $corner
+read_routed_sdc constraints/$mode.sdc
+
+write_sdc -digits 3 $work/${mode}_$corner.sdc
+
+# mean_clock_arrival is the constraints' own measure (sourced with them from the sign-off installation): the
+# mean over the registers of each clock, midway between early and late arrival, in ps.
+set out [open $work/${mode}_${corner}_latency.tcl w]
+puts $out "# Mean clock arrival at the registers, $mode mode, $corner corner, final layout (ps)"
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    set mean [mean_clock_arrival $clock]
+    puts $out [format "dict set latency %s %.1f" $clock $mean]
+    puts [format "handoff latency: %s %s %s %.1f ps" $mode $corner $clock $mean]
+}
+close $out
+
+# CROSSINGS
+# Worst slack of the paths between the two clocks, which the constraints time as synchronous with their edges
+# together at the ports: what an offset between the ports' edges may spend (doc/integration.rst).
+set out [open $work/${mode}_${corner}_crossings.txt w]
+set clocks [lmap clock [all_clocks] {get_name $clock}]
+foreach from $clocks {
+    foreach to $clocks {
+        if {$from eq $to} continue
+        foreach delay {max min} {
+            set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay]
+            if {![llength $paths]} continue
+            set slack [get_property [lindex $paths 0] slack]
+            set line [format "%s -> %s %s slack %.1f ps" $from $to [dict get {max setup min hold} $delay] $slack]
+            puts $out $line
+            puts "handoff crossing: $mode $corner $line"
+        }
+    }
+}
+close $out
+
+# Ports and their directions, for the port lists of the composed file
+set out [open $work/ports.tcl w]
+foreach port [lsort -dictionary [lmap port [get_ports *] {get_full_name $port}]] {
+    puts $out [list dict set port_direction $port [get_property [get_ports $port] direction]]
+}
+close $out

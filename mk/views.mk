@@ -1,0 +1,142 @@
+# HAND-OFF VIEWS
+# The views of the block for the chip, from the final routed database and its extraction (mk/route.mk's ECO
+# stage): GDS, LEF abstract, a Liberty model at SS, TT and FF, the netlist, the SPEF, and one stand-alone SDC
+# per mode. Each timing view comes from a session with one corner loaded. doc/integration.rst says how to use
+# them; 'make check-views' compares the LEF and the models with the layout and its own timing, and
+# 'make check-views-faults' shows both checks failing on damaged views.
+#
+# The Makefile reads every mk/*.mk ahead of its own variables, and this file once more at its end, where its
+# rules are defined: their targets name $(TOP).
+ifdef TOP
+
+VIEWS_DIR ?= build/views
+VIEWS_WORK := $(VIEWS_DIR)/work
+VIEW_CORNERS := ss tt ff
+VIEW_MODES := func shift
+FINAL_DB = $(FLOW_DIR)/8_eco.odb
+FINAL = $(FLOW_DIR)/final/$(TOP)
+HANDOFF := flow/handoff.tcl
+export VIEWS_DIR
+
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v .spef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) \
+             $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
+
+.PHONY: views update-views check-views check-lef check-liberty check-views-faults $(foreach corner,$(VIEW_CORNERS),check-liberty-$(corner))
+
+views: $(VIEW_FILES)
+	@ls -l $(VIEW_FILES)
+
+# The LEF, the models and the constraints are committed under views/ for integration; sign-off's [[rebuilt]]
+# holds them equal to a fresh build. This copies a fresh build there.
+COMMITTED_VIEWS = $(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib) \
+                  $(foreach mode,$(VIEW_MODES),$(TOP)_$(mode).sdc)
+
+update-views: views
+	@mkdir -p views
+	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
+
+# LAYOUT, NETLIST AND PARASITICS
+# The ECO stage writes them (flow/eco.tcl): the GDS merged with the kit's cell layouts by flow/stream.py, the
+# memories black boxes; the netlist without taps and fillers; the one extraction the kit's rules allow.
+$(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).spef: $(VIEWS_DIR)/$(TOP).%: $(FINAL_DB)
+	@mkdir -p $(@D)
+	cp $(FINAL).$* $@
+
+$(VIEWS_DIR)/$(TOP).v: $(FINAL_DB)
+	@mkdir -p $(@D)
+	@if grep -q -E '^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* ' $(FINAL).v; then \
+	  echo "views: $(FINAL).v holds taps, fillers or decaps"; exit 1; fi
+	cp $(FINAL).v $@
+
+# LEF ABSTRACT
+$(VIEWS_DIR)/$(TOP).lef: $(FINAL_DB) $(HANDOFF) flow/handoff_lef.tcl
+	@mkdir -p $(VIEWS_WORK) $(LOG_DIR)
+	$(PNR) flow/handoff_lef.tcl > $(LOG_DIR)/views_lef.log 2>&1 || (tail -20 $(LOG_DIR)/views_lef.log; exit 1)
+
+# CONSTRAINTS
+# Each mode's constraints as read on the final layout at each corner, with the mean clock arrival they count
+# from, then the stand-alone SDC of the mode composed from all three.
+define view_constraints
+$(VIEWS_WORK)/$(1)_$(2).sdc: $(FINAL_DB) $(HANDOFF) flow/handoff_latency.tcl $(SDC_FILES)
+	@mkdir -p $(VIEWS_WORK) $$(LOG_DIR)
+	VIEW_MODE=$(1) VIEW_CORNER=$(2) $$(PNR) flow/handoff_latency.tcl > $$(LOG_DIR)/views_$(1)_$(2).log 2>&1 \
+	  || (tail -20 $$(LOG_DIR)/views_$(1)_$(2).log; exit 1)
+	@grep -e "handoff latency" -e "handoff crossing" $$(LOG_DIR)/views_$(1)_$(2).log
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_constraints,$(mode),$(corner)))))
+
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/%_$(corner).sdc) flow/handoff_sdc.tcl
+	tclsh flow/handoff_sdc.tcl $(VIEWS_DIR) $*
+
+# TIMING MODELS
+# One session a corner, from the func view constraints (the hand-off SDC without set_driving_cell)
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP)_func.sdc $(FINAL_DB) $(HANDOFF) flow/handoff_model.tcl
+	VIEW_CORNER=$* $(PNR) flow/handoff_model.tcl > $(LOG_DIR)/views_model_$*.log 2>&1 \
+	  || (tail -20 $(LOG_DIR)/views_model_$*.log; exit 1)
+	@grep -h 'worst slack' $(LOG_DIR)/views_model_$*.log | sed 's/^/views: $* model session: /'
+
+# CHECKS
+# The LEF read back against the final DEF; each model against $(STA)'s timing of the final netlist and SPEF.
+CHECKS_DIR := $(VIEWS_DIR)/checks
+
+check-views: check-lef check-liberty
+
+check-lef: $(VIEWS_DIR)/$(TOP).lef
+	@mkdir -p $(CHECKS_DIR)
+	CHECK_LEF=$< CHECK_DEF=$(FINAL).def $(PNR) scripts/check_lef.tcl > $(CHECKS_DIR)/lef.log 2>&1; \
+	  status=$$?; grep '^check_lef:' $(CHECKS_DIR)/lef.log || tail -5 $(CHECKS_DIR)/lef.log; exit $$status
+
+check-liberty: $(foreach corner,$(VIEW_CORNERS),check-liberty-$(corner))
+
+# liberty_check DIR CORNER LIB: the flat part, then the model part
+liberty_check = \
+	CHECK_DIR=$(1) CHECK_CORNER=$(2) CHECK_SDC=$(VIEWS_WORK)/view_func.sdc CHECK_NETLIST=$(VIEWS_DIR)/$(TOP).v \
+	  CHECK_SPEF=$(VIEWS_DIR)/$(TOP).spef CHECK_PART=flat $(STA) scripts/check_liberty.tcl > $(1)/flat.log 2>&1 \
+	  || { grep '^check_liberty:' $(1)/flat.log || tail -5 $(1)/flat.log; exit 1; }; \
+	CHECK_DIR=$(1) CHECK_CORNER=$(2) CHECK_SDC=$(VIEWS_WORK)/view_func.sdc CHECK_LIB=$(3) \
+	  CHECK_PART=model $(STA) scripts/check_liberty.tcl > $(1)/model.log 2>&1; \
+	  status=$$?; grep '^check_liberty:' $(1)/model.log || tail -5 $(1)/model.log
+
+define liberty_corner
+check-liberty-$(1): $(VIEWS_DIR)/$(TOP)_$(1).lib $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP)_func.sdc
+	@mkdir -p $(CHECKS_DIR)/liberty_$(1)
+	@$$(call liberty_check,$(CHECKS_DIR)/liberty_$(1),$(1),$$<); exit $$$$status
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call liberty_corner,$(corner))))
+
+# BAD INPUTS
+# Each damaged view must make its check fail with its own FAIL line; this target passes only if every one does.
+FAULTS_DIR := $(VIEWS_DIR)/faults
+LEF_FAULTS := pin_moved pin_layer pin_missing open_m3 outline abstract_as_written
+
+check-views-faults: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/$(TOP)_ff.lib \
+                    $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP)_func.sdc
+	@mkdir -p $(FAULTS_DIR)
+	@lef=$(VIEWS_DIR)/$(TOP).lef; out=$(FAULTS_DIR); \
+	awk '/PIN host_req_valid/{p=1} p&&$$1=="RECT"{$$3=$$3+0.5; $$5=$$5+0.5; p=0} {print}' $$lef > $$out/pin_moved.lef; \
+	awk '/PIN fwd_valid/{p=1} p&&$$1=="LAYER"{sub(/M4|M5|M6|M7/, ($$2=="M4"?"M6":$$2=="M6"?"M4":$$2=="M5"?"M7":"M5")); p=0} {print}' $$lef \
+	  > $$out/pin_layer.lef; \
+	awk '/PIN remap_valid$$/{skip=1} !skip{print} /END remap_valid/{skip=0}' $$lef > $$out/pin_missing.lef; \
+	awk '/^  OBS/{o=1} o&&/LAYER M3 ;/{getline; next} {print}' $$lef > $$out/open_m3.lef; \
+	sed 's/^  SIZE \([0-9.]*\) BY/  SIZE 280.5 BY/' $$lef > $$out/outline.lef; \
+	cp $(VIEWS_WORK)/abstract_blocked.lef $$out/abstract_as_written.lef; \
+	status=0; \
+	for fault in $(LEF_FAULTS); do \
+	  cmp -s $$lef $$out/$$fault.lef && { echo "check-views-faults: $$fault.lef is not damaged"; status=1; continue; }; \
+	  CHECK_LEF=$$out/$$fault.lef CHECK_DEF=$(FINAL).def $(PNR) scripts/check_lef.tcl > $$out/$$fault.log 2>&1; \
+	  if [ $$? -ne 0 ] && grep -q '^check_lef: FAIL' $$out/$$fault.log; then \
+	    echo "check-views-faults: $$fault caught: $$(grep -m1 '^check_lef: ' $$out/$$fault.log)"; \
+	  else echo "check-views-faults: $$fault NOT caught"; status=1; fi; \
+	done; \
+	CHECK_DIR=$$out CHECK_LIB=$(VIEWS_DIR)/$(TOP)_ss.lib $(PNR) scripts/check_liberty_faults.tcl > $$out/liberty_faults.log 2>&1 \
+	  || { tail -5 $$out/liberty_faults.log; exit 1; }; \
+	for fault in ss:ss_scaled ff:ff_mixed; do \
+	  corner=$${fault%%:*}; name=$${fault#*:}; dir=$$out/liberty_$$name; mkdir -p $$dir; \
+	  ( $(call liberty_check,$$dir,$$corner,$$out/$$name.lib); exit $$status ) > /dev/null; result=$$?; \
+	  if [ $$result -ne 0 ] && grep -q '^check_liberty: FAIL' $$dir/model.log; then \
+	    echo "check-views-faults: $$name caught: $$(grep '^check_liberty: FAIL' $$dir/model.log | cut -c1-160)"; \
+	  else echo "check-views-faults: $$name NOT caught"; status=1; fi; \
+	done; \
+	exit $$status
+
+endif
