@@ -14,10 +14,19 @@ write_sdc -digits 3 $work/${mode}_$corner.sdc
 # mean over the registers of each clock, midway between early and late arrival, in ps.
 set out [open $work/${mode}_${corner}_latency.tcl w]
 puts $out "# Mean clock arrival at the registers, $mode mode, $corner corner, final layout (ps)"
+# The constraints count instead from the register nearest that mean (at_mean_arrival), at its own early or late
+# arrival; that register's arrival is written beside the mean for comparison.
 foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     set mean [mean_clock_arrival $clock]
     puts $out [format "dict set latency %s %.1f" $clock $mean]
-    puts [format "handoff latency: %s %s %s %.1f ps" $mode $corner $clock $mean]
+    set reference [lindex [at_mean_arrival $clock] end]
+    sta::with_output_to_variable text { report_arrival -digits 1 $reference }
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "handoff_latency: no rising arrival of $clock at [get_full_name $reference]"
+    }
+    set line [format "%s %.1f ps; reference register %s early %.1f late %.1f" $clock $mean [get_full_name $reference] $early $late]
+    puts $out "# $line"
+    puts "handoff latency: $mode $corner $line"
 }
 close $out
 
