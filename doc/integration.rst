@@ -6,30 +6,424 @@ to the east. The mapping unit and the metadata store are reached through the nor
 through AXI4-Lite on the south edge. These notes give what the chip must provide around the block. The
 ports themselves are specified in the interface document.
 
+Unless a figure says otherwise, it comes from the final layout of commit 73f6729 (``make gds``) and from
+its views as ``make views`` wrote them with the scripts of commit 806df37.
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/views/`` from the final routed database
+(``$(FLOW_DIR)/8_eco.odb``) and the files the ECO stage wrote beside it in ``$(FLOW_DIR)/final/``
+(``mk/views.mk``). Each timing view comes from a session with one corner loaded. The LEF, the three
+Liberty models and the two SDC files are also committed under ``views/`` (``make update-views`` copies a
+fresh build there), and sign-off's ``[[rebuilt]]`` entries hold the committed files equal to a fresh build.
+Netlist, SPEF and GDS are never committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - file
+     - size
+     - contents
+   * - ``revelry_sce.gds``
+     - 170 MB
+     - the final layout merged with the kit's cell layouts; the memories are named black boxes (see
+       Layout and keep-outs)
+   * - ``revelry_sce.lef``
+     - 148 kB
+     - abstract: outline, signal pins, supply pins on M9, obstructions (see Pins and Layout and keep-outs)
+   * - ``revelry_sce_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - 2.2 MB each
+     - timing models, library ``revelry_sce_ss`` (0.63 V, 100 C), ``revelry_sce_tt`` (0.70 V, 25 C) and
+       ``revelry_sce_ff`` (0.77 V, 0 C), cell ``revelry_sce``, func mode
+   * - ``revelry_sce.v``
+     - 10.7 MB
+     - final netlist, without taps and fillers (the flow places no decap cells)
+   * - ``revelry_sce.spef``
+     - 141 MB
+     - extraction of the final layout; the kit's rules (``rcx_patterns.rules``) hold one extraction model,
+       so this one SPEF is the RC corner for SS, TT and FF alike, as it is for sign-off
+   * - ``revelry_sce_func.sdc``, ``revelry_sce_shift.sdc``
+     - 19 kB, 17 kB
+     - stand-alone constraints of each mode (see Constraints)
+
+The GDS is the one the ECO stage streams (``flow/views.tcl``, ``flow/stream.py``); ``make views`` copies
+it and makes no GDS of its own. The netlist and the SPEF are copied in the same way; the copy of the
+netlist stops if it finds a tap, filler or decap instance in it.
+
+Two checks compare the views with the layout, and ``make check-views`` runs both:
+
+- ``make check-lef`` reads the LEF back beside the final DEF (``scripts/check_lef.tcl``): the outline
+  against the die, every signal pin with its direction, layer, rectangle and edge, the supply pins' M9
+  shapes, the obstructions over the whole block on M1 to M7, each of the grid's M8 shapes under an
+  obstruction, and none on M9. It passed: 835 signal pins, 27 VDD and 28 VSS shapes, 47,493 M8 shapes
+  covered.
+- ``make check-liberty`` times, at each corner, the final netlist with its SPEF in the stand-alone timer
+  (``STA`` in ``tools/tools.mk``), and the model as one instance between the same ports, both under the
+  func view constraints, and compares the setup and hold slack, rise and fall, at the first, middle and
+  last timed port by name of each input and output group (``host_req_*``, ``fwd_*``, ``copy_*``,
+  ``meta_*``, ``upd_*``, ``remap_*``, ``s_axi_*``: 38 ports), and the model's ``minimum_period`` of
+  ``core_clk`` against the netlist's least period. The model may be at most 3 ps better than the netlist
+  and at most 20 ps worse (``scripts/check_liberty.tcl`` gives the reason for the 20). All three corners
+  passed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - corner
+     - model better by at most
+     - model worse by at most
+     - least period of ``core_clk``, netlist / model
+   * - SS
+     - 2.1 ps
+     - 15.6 ps (``host_req_ready`` hold)
+     - 1181.8 / 1182.6 ps
+   * - TT
+     - 2.2 ps
+     - 10.9 ps
+     - 899.2 / 902.8 ps
+   * - FF
+     - 1.7 ps
+     - 8.4 ps
+     - 761.0 / 763.7 ps
+
+The models are written by the flow's own timer. At the two ports where the model is furthest below the
+netlist (``host_req_valid`` setup and ``host_req_ready`` hold at SS), that timer gives the netlist the
+model's figures within 0.5 ps (one session of that timer on the final database with the same SPEF and
+constraints, scripts of commit 806df37): there the two timers differ, not the model and the layout.
+
+``make check-views-faults`` shows each check failing on damaged views, and passes only if every one fails
+with the check's own FAIL line (a crash does not count). It passed, with these faults caught:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - damaged view
+     - what the check said
+   * - ``pin_moved.lef``
+     - ``host_req_valid`` moved 0.5 um along the west edge: its rectangle differs from the layout's
+   * - ``pin_layer.lef``
+     - ``fwd_valid`` on M6 instead of M4: its rectangle differs from the layout's
+   * - ``pin_missing.lef``
+     - ``remap_valid`` left out: pin of the layout missing
+   * - ``open_m3.lef``
+     - the M3 obstruction left out: no obstruction covers the whole outline on M3
+   * - ``outline.lef``
+     - size 280.500 um wide: outline against the die's 281.502
+   * - ``abstract_as_written.lef``
+     - the abstract as the abstract writer gives it, before the supply pins are cut down to M9: supply pin
+       VDD has a shape on M2
+   * - ``ss_scaled.lib``
+     - the SS model with the ``fwd_valid`` delays 3% short: setup slack 13.5 ps better than the netlist's
+   * - ``ff_mixed.lib``
+     - the FF model written in one session with SS and FF loaded: its ``minimum_period`` is the SS figure,
+       1182.6 ps against the netlist's 761.0 ps at FF (the port arcs came out right in that session; the
+       least period did not)
+
+Using the models
+~~~~~~~~~~~~~~~~
+
+- The models were written from the func view constraints, which are the hand-off SDC without
+  ``set_driving_cell``. A driving cell on the clock port would otherwise be counted into every arc. The
+  chip's own drivers come on top at the block's pins.
+- A model's delay arcs (clock to output, reset to ready) are written without the block's 5% OCV, which
+  the chip's derate puts on them as on any cell; its setup and hold checks at the inputs, and its
+  ``minimum_period``, already hold the block's derates (the memories' 10% among them, in the period).
+  Give the block's cell the chip's usual cell derate, and no other; ``make check-liberty`` matches the
+  netlist only so.
+- The models' arcs count from their clock pins; the port delays of the view constraints do not enter
+  them (an SS model written once without any port delay came out the same, byte for byte).
+- ``area`` in the models is the area of the block's instances (29,770 um2), not its outline; take the
+  footprint from the LEF.
+- Each model also holds the block's clock insertion, as ``min_clock_tree_path`` and
+  ``max_clock_tree_path`` from each clock pin. At 0 ps input slew:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - corner
+     - ``core_clk``, earliest to latest register
+     - ``cfg_clk``, earliest to latest register
+   * - SS
+     - 257.8 to 312.7 ps
+     - 260.0 to 289.4 ps
+   * - TT
+     - 199.9 to 241.9 ps
+     - 193.1 to 214.9 ps
+   * - FF
+     - 165.9 to 202.5 ps
+     - 154.2 to 172.0 ps
+
+Constraints
+~~~~~~~~~~~
+
+``revelry_sce_func.sdc`` and ``revelry_sce_shift.sdc`` stand alone: they source no file, neither the
+project's constraints nor the sign-off installation's helper. Clocks, uncertainty, case analysis, derates,
+exceptions, drivers and loads are those of ``constraints/func.sdc`` and ``constraints/shift.sdc`` as the
+timer reads them on the final layout (``write_sdc``); the composition is ``flow/handoff_sdc.tcl``. Times
+are in ps. Port delays depend on the corner, so a session sets the corner before reading the file::
+
+    set view_corner ss      ;# or tt, ff
+    read_sdc views/revelry_sce_func.sdc
+
+Derivation of the port delays. Each port budget of ``constraints/ports.sdc`` is the time taken outside the
+block, counted from the mean clock arrival at the block's registers (the specification's port budgets:
+500 ps at ``host_req_*``, 625 ps at ``fwd_*`` and ``copy_*``, 440 ps at ``meta_*``, ``upd_*`` and
+``remap_*``, 1000 ps of ``cfg_clk`` at ``s_axi_*``, 40% of the period at the scan ports, 0 at
+``test_mode``), and an input may change right after the edge (``-min 0``). With A the mean arrival of the
+port's clock at that corner, counted from the clock's edge at its port, the files give:
+
+- an input: ``-max`` budget + A, ``-min`` 0 + A;
+- an output: ``-max`` budget - A, ``-min`` 0 - A;
+- the bound of the reset ports' assertion (``set_max_delay -ignore_clock_latency`` one ``core_clk``
+  period, ``constraints/resets.sdc``) to the outputs: 1250 - A, so that with the output delays above it
+  ends at the output's budget, as in the constraints;
+- in shift, the reset ports' input delays (2000 to 4000 ps of the 10 ns cycle) + A.
+
+A is the constraints' own measure (``mean_clock_arrival``): the mean over the registers of each clock,
+macros and clock gates left out, midway between the early and the late arrival, with the constraints'
+BUFx4 driving the clock ports. It is the same in both modes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - corner
+     - A of ``core_clk``
+     - A of ``cfg_clk``
+     - ``host_req_*`` input ``-max``
+     - ``fwd_*`` output ``-max``
+   * - SS
+     - 308.2 ps
+     - 283.7 ps
+     - 808.2 ps
+     - 316.8 ps
+   * - TT
+     - 234.0 ps
+     - 210.5 ps
+     - 734.0 ps
+     - 391.0 ps
+   * - FF
+     - 192.3 ps
+     - 167.9 ps
+     - 692.3 ps
+     - 432.7 ps
+
+The sign-off constraints count the same budgets from one register, the one nearest the mean
+(``at_mean_arrival``, ``-reference_pin``), at that register's late arrival for an input's latest change
+and its early arrival for its earliest, and credit an output the clock path it shares with that register.
+At SS that register of ``core_clk`` arrives 282.9 ps early and 333.4 ps late, against the mean of 308.2,
+and that of ``cfg_clk`` 261.8 and 305.1 against 283.7. These files count from the mean itself, so an
+input's setup and hold here are about 25 ps easier at SS than under the sign-off constraints; outputs
+differ by what the shared clock path earns there. Sign-off judges the block with its own constraints; the
+hand-off files state the budgets for the chip, which must meet them from the mean arrival.
+
+Pins
+----
+
+835 signal pins stand on the four edges, each a rectangle 0.069 to 0.084 um deep at the outline, on M4 or
+M6 on the west and east edges and on M5 or M7 on the north and south edges (``flow/settings.tcl``,
+``flow/pins.tcl``). Those are the layers chip routing must reach: it meets each pin on the pin's own
+layer from outside the outline, since the block is obstructed on M1 to M7. Positions are along the edge,
+in um from the southwest corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 12 24 34
+
+   * - group
+     - edge
+     - pins (in, out)
+     - layers
+     - along the edge (um)
+   * - ``host_req_*``
+     - west
+     - 73 (72, 1)
+     - M4 45, M6 28
+     - y 56.3 to 175.5
+   * - ``fwd_*``
+     - east
+     - 49 (1, 48)
+     - M4 29, M6 20
+     - y 40.9 to 48.5, below the copy table
+   * - ``copy_*``
+     - east
+     - 75 (7, 68)
+     - M4 43, M6 32
+     - y 153.2 to 157.3, above the copy table
+   * - ``meta_*``
+     - north
+     - 285 (130, 155)
+     - M5 163, M7 122
+     - x 0.5 to 280.9
+   * - ``upd_*``
+     - north
+     - 102 (55, 47)
+     - M5 55, M7 47
+     - x 32.1 to 240.9
+   * - ``remap_*``
+     - north
+     - 107 (26, 81)
+     - M5 66, M7 41
+     - x 193.1 to 242.9
+   * - ``s_axi_*``
+     - south
+     - 106 (65, 41)
+     - M5 67, M7 39
+     - x 0.5 to 279.9
+   * - ``scan_in[15:0]``, ``scan_en``
+     - south
+     - 17 (17, 0)
+     - M5 10, M7 7
+     - x 279.95 to 280.9
+   * - ``scan_out[15:0]``
+     - south
+     - 16 (0, 16)
+     - M5 8, M7 8
+     - x 111.8 to 144.1
+   * - ``test_mode``
+     - south
+     - 1 (1, 0)
+     - M7
+     - x 138.6
+   * - ``core_clk``, ``cfg_clk``
+     - south
+     - 2 (2, 0)
+     - M5
+     - x 5.87 and 5.96, at the southwest corner
+   * - ``core_rst_n``, ``cfg_rst_n``
+     - south
+     - 2 (2, 0)
+     - M7
+     - x 5.78 and 5.90, at the southwest corner
+
+By edge: north 494, south 144, east 124, west 73. By layer: M4 117, M5 371, M6 80, M7 267. The north
+groups interleave along the edge. No pin stands within 0.5 um of a corner, and on the north and south
+edges none stands over an M9 strap or within 0.3 um of one. The supply pins are in Power below.
+
 Clocks
 ------
 
 Both clocks come from the controller's clock generator beside the DDR PHY and enter at the southwest
-corner. ``cfg_clk`` is ``core_clk`` divided by two. Every rising edge of ``cfg_clk`` must coincide with a
-rising edge of ``core_clk`` at the pins, within 20 ps either way.
+corner, on M5 on the south edge: ``core_clk`` (1250 ps) at x 5.87 um and ``cfg_clk`` (2500 ps,
+``core_clk`` divided by two) at x 5.96 um. Inside, ``core_clk`` runs from the corner on a trunk of
+BUFx16f, and the ``cfg_clk`` tree, which serves only the register file, is delayed at its root so that
+its insertion matches ``core_clk``'s (specification, Clocks).
 
-The 20 ps comes from the skew limit. The block's constraints time every crossing between the two clocks
-as a synchronous path, with the two trees matched within 60 ps at the registers, and the skew limit is
-80 ps. An offset between the pins adds directly to that skew, so the remaining 20 ps is all the clock
-generator may use. Jitter is covered by the constraints' uncertainty (40 ps setup, 10 ps hold) and must
-not exceed it.
+Insertion on the final layout, as the project's routed clock report gives it (``make
+route-clock-report``: the late arrival at each register, with the constraints' drivers and derates):
 
-``core_rst_n`` and ``cfg_rst_n`` may be asserted at any time and must stay low for at least 8 cycles of
-their own clock. Their release needs no alignment.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
 
-Power feed points
------------------
+   * - corner
+     - ``core_clk``
+     - ``cfg_clk``
+   * - SS
+     - 311.0 to 353.7 ps, mean 333.0, skew 42.7 ps
+     - 292.2 to 310.5 ps, mean 305.2, skew 18.3 ps
+   * - FF
+     - 191.2 to 222.1 ps, mean 207.1, skew 30.8 ps
+     - 171.0 to 183.8 ps, mean 179.7, skew 12.8 ps
 
-The block has its own M9 straps, upright, at a 10.8 um pitch per net pair. For the static IR analysis
-the chip's bumps feed VDD and VSS at the points below, each on the nearest M9 strap of its net. The grid
-is 50 um per net in both directions, with VSS offset 25 um east of VDD, over a core of 281.50 x 187.65 um
-(commit f46b658). The outline follows the RTL until the RTL is frozen. The IR limit is 3% of each rail inside the block. The
-package and the chip's own grid must fit their drop outside it.
+The latest ``core_clk`` register at SS is 3.7 ps over the specification's 350 ps, which the report marks
+OVER; it is an open item of the specification (Known limitations). The models' clock-tree paths above
+give the same trees from a clock pin at 0 ps slew, without the drivers and the derates.
+
+``cfg_clk`` against ``core_clk`` at the ports. Every rising edge of ``cfg_clk`` must coincide with a
+rising edge of ``core_clk`` at the pins, within 20 ps either way. The constraints define ``cfg_clk`` on
+its own port as ``core_clk`` divided by two with its edges on ``core_clk``'s there, and time every
+crossing between the domains as a synchronous path, so an offset between the pins moves every crossing.
+The 20 ps comes from the skew limit: the two trees are built to match within the 60 ps target at the
+registers, the limit is 80 ps, and an offset between the pins adds directly to that skew. The crossings
+themselves leave more. ``cfg_clk`` late by d takes d from the hold of the paths from ``core_clk`` to
+``cfg_clk`` and from the setup of those from ``cfg_clk`` to ``core_clk``; early by d takes it from the
+other two. Their worst slack on the final layout, uncertainty included (``make views``, func mode):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 15 15 15 15 15
+
+   * - corner
+     - core to cfg, setup
+     - core to cfg, hold
+     - cfg to core, setup
+     - cfg to core, hold
+     - ``cfg_clk`` late by at most
+     - ``cfg_clk`` early by at most
+   * - SS
+     - 828.4 ps
+     - 51.7 ps
+     - 606.9 ps
+     - 109.8 ps
+     - 51.7 ps
+     - 109.8 ps
+   * - TT
+     - 939.1 ps
+     - 39.4 ps
+     - 801.5 ps
+     - 63.0 ps
+     - 39.4 ps
+     - 63.0 ps
+   * - FF
+     - 998.8 ps
+     - 29.4 ps
+     - 909.8 ps
+     - 36.6 ps
+     - 29.4 ps
+     - 36.6 ps
+
+So the 20 ps rule binds, with 9.4 ps to spare at FF. Jitter is covered by the constraints' uncertainty
+(40 ps setup, 10 ps hold) and must not exceed it.
+
+Resets
+------
+
+``core_rst_n`` and ``cfg_rst_n`` enter beside the clocks, on M7 on the south edge at x 5.78 and 5.90 um.
+Each may be asserted at any time and is released through its own domain's two-flop synchronizer, so its
+release needs no alignment. Each must stay low for at least 8 cycles of its own clock: 10 ns for
+``core_rst_n`` and 20 ns for ``cfg_rst_n``. Four edges are enough (``rst`` asserts at the second edge, the
+clock gates open on the next, and every flop then needs one edge with ``rst`` high); the other four are
+margin (specification, Resets).
+
+From the cycle a reset port falls, the ready outputs of its domain are low: ``host_req_ready`` and
+``upd_req_ready`` for ``core_rst_n``, the AXI4-Lite readies for ``cfg_rst_n``. The port reaches them
+through the synchronizer's asynchronous gate, and the constraints bound that path to one ``core_clk``
+period (``constraints/resets.sdc``), which to an output ends at the output's budget; the models hold it as
+an arc from the reset pin to each ready. After ``core_rst_n`` rises, ``host_req_ready`` and
+``upd_req_ready`` rise 260 to 264 ``core_clk`` edges later, once the count banks and the copy table are
+swept. With ``test_mode`` high the reset ports act directly on the logic, and in shift the tester drives
+them between 20% and 40% of the 10 ns cycle (``constraints/shift.sdc``).
+
+Power
+-----
+
+The supply pins VDD and VSS are on M9 only: upright straps 1.6 um wide, one of each net every 10.8 um,
+VDD at x = 6.6 + 10.8 k and VSS 5.4 um west of it at x = 1.2 + 10.8 k (k = 0 to 25), over the block's
+whole height, and three shorter ones (VDD at x 122.68 um from y 51.0, VSS at x 74.04 um from y 52.9, and
+a 0.4 um VSS strap at x 166.88 um from y 97.2): 27 VDD and 28 VSS shapes in the LEF. Below M9 the block
+has no straps; via stacks join the straps to the M1 and M2 rails and to the memories' M4 pins
+(``flow/grid.tcl``), and their M8 landing pads are obstructions in the LEF. The chip's own grid meets the
+block on these straps.
+
+The static IR-drop limit is 3% of each rail (``ir_drop_pct`` in ``signoff/revelry_sce.limits.toml``). The
+block is one level and takes the whole 3% (specification), so the package and the chip's grid must fit
+their drop outside it. The memories' power in that analysis is the limits file's estimate: 1.8, 2.5 and
+1.0 mW for each ``fakeram_256x64``, ``fakeram7_64x256`` and ``fakeram7_256x32``.
+
+Feed points assumed. ``signoff/revelry_sce.toml`` sets no ``power.sources``, so sign-off feeds each net
+over its block pins on their highest layer: every M9 strap of the net, along its whole length. The
+sign-off figures hold for that feed: on the final layout of commit 73f6729, 0.80% on VSS (5.6 mV) and
+0.58% on VDD (4.1 mV), fed over the 28 VSS and 27 VDD shapes (``signoff run signoff/revelry_sce.toml
+--only ir``); 0.89% (6.2 mV) in the first whole run (commit 876c580, ``runs/first_signoff.rst``). The bump positions below were planned for the chip (20 points per net on a 50 um grid, VSS
+25 um east of VDD, each on the nearest M9 strap of its net; a point beyond the core's edge moves onto the
+last strap inside it), and no analysis has fed the block at those points yet. Fed at points, the straps'
+own drop between the points comes on top, so the 3% is not shown for this pattern.
 
 .. list-table::
    :header-rows: 1
@@ -45,8 +439,46 @@ package and the chip's own grid must fit their drop outside it.
      - 50, 100, 150, 200, 250
      - 25, 75, 125, 175
 
-That makes 20 points per net. A point that falls beyond the final core edge moves onto the last strap
-inside it.
+Layout and keep-outs
+--------------------
+
+The outline is 281.502 x 187.650 um, with its origin at the southwest corner (LEF ``SIZE``, the DEF's die
+area; ``CLASS BLOCK``). The whole outline is a keep-out for the chip's cells.
+
+What the GDS draws. Its top cell is ``revelry_sce``, 226 cells in all: the kit's LVT and SLVT cell layouts
+merged as instances of their own cells, the routed wires and vias from the final DEF, and the memories as
+empty cells of their own names, which stay black boxes: ``fakeram_256x64`` (16 instances),
+``fakeram7_64x256`` (4) and ``fakeram7_256x32`` (1). The kit has no layout of the memories, so the chip's
+GDS must bring one for each name; the stream step (``flow/stream.py``) refuses any other empty cell. The
+rows are closed with filler cells; there is no metal fill, since the flow has no fill step.
+
+Extent. The GDS reaches from (0, -0.04) to (281.502, 187.69) um: the M1 and M2 rails of the edge rows
+and the ends of the M9 straps stand up to 0.04 um beyond the south and north edges. The LEF's
+obstructions and supply pins show the same extent. The chip keeps its own shapes on those layers at the
+kit's spacing from them.
+
+Layers. The LEF obstructs M1 to M7 over the whole block (its routing layers; signals and clocks stop at
+M7, ``routing.top_layer``), and the implant layers LVTN, LVTP, SLVTN and SLVTP likewise; on M8 it
+obstructs only the block's own shapes, 185 rectangles over the via stacks' landing pads under the straps;
+on M9 it has only the supply straps. Chip routing therefore does not cross the block on M1 to M7, keeps off
+the pads on M8, and leaves M9 over the block to the straps.
+
+Memories' typical-only models
+-----------------------------
+
+The kit ships one timing view of each memory, at typical (0.7 V, 25 C), and it stands in at SS and FF as
+well (``flow/setup.tcl``, ``flow/handoff.tcl``); the constraints give the memories a 10% derate, early
+and late, in place of the cells' 5% (``constraints/clocks.sdc``). Every figure that rests on the memories'
+timing at SS or FF is therefore an estimate:
+
+- sign-off's setup and hold on paths into and out of the memories, at SS and FF;
+- the models' ``minimum_period`` of ``core_clk``, which covers the paths inside the block, memories
+  included, and the least period that ``make check-liberty`` compares it with;
+- the SRAM clock-to-output in the specification's E3 budget (218 ps typical, 240 ps with the derate).
+
+The models' port arcs do not pass through a memory, since every input is registered at the first stage
+inside and every valid/ready output comes from a skid buffer (interface document). The memories' power in
+the IR analysis is an estimate as well (limits file), and so the IR figure is one too.
 
 Firmware
 --------
@@ -67,6 +499,32 @@ be pushed again only after its release has been received. A decrement with statu
 has been cancelled and retired. Pages also become free through the block's own decrements (a source
 whose last copy retires), and these are reported only as release messages. Every page that reaches zero
 is released exactly once.
+
+After a core reset: restoring the metadata store
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``core_rst_n`` alone loses the count cache, with every dirty count not yet written back, so the metadata
+store then holds stale counts for the lines that were dirty; the block reports no list of them. It loses as
+well the copy entries and the copies in flight, the free-page list, the pending remaps, the queued
+forward, copy, remap and update responses, and the counters. ``copy_done``, ``meta_rsp`` and
+``remap_ack`` that arrive during the reset or the sweep are ignored (specification and interface,
+Resets). The register file keeps answering, with ``STATUS[2]`` = 1 while the core is in reset and
+``STATUS[0]`` = 1 during the sweep.
+
+After release, every count reads 0 until the metadata store returns a fill of its line, and the first
+request may be offered as soon as the readies rise (260 to 264 ``core_clk`` edges after release). So
+firmware must restore the store before traffic resumes, that is before the transaction layer and the
+mapping unit offer the block requests again:
+
+- every count line that may have been dirty holds its pages' true counts again; since the block does not
+  say which lines those were, firmware rewrites every line whose counts it cannot otherwise trust;
+- every free page reads a zero count, as at any time (DRAM cache rules below);
+- the free-page list, empty after the reset (``STATUS[16:8]`` = 0), is filled again by ``FREE_PUSH``
+  under the rules above, once ``STATUS[0]`` reads 0.
+
+The specification gives no procedure for the pages whose copy had not retired at the reset; that belongs
+to the system's recovery around the block. A ``cfg_rst_n`` alone loses only ``CONTROL``, the captured
+error and a ``FREE_PUSH`` not yet taken by the core; the store needs nothing then.
 
 Mapping unit
 ------------
@@ -89,6 +547,9 @@ entry (``map``). It must keep the following rules, which the protocol model assu
 - A map handle is reused only after its delete's response and the ack of every remap naming it. A
   remap matched by an update always transfers before that update's response, so the mapping unit knows
   of every such remap when the response arrives.
+- A core reset forgets the pending remaps. An ack that arrives during the reset or the sweep is
+  ignored, and one that arrives later for a remap transferred before the reset finds no remap waiting,
+  which is outside the protocol: such acks are sent before the sweep ends or not at all.
 
 DRAM cache
 ----------
@@ -96,7 +557,10 @@ DRAM cache
 - Forward requests are executed in the order of the forward port.
 - A copy request reads its source only after every forward write that transferred before the copy
   request has been applied. The block makes a copy eligible only after its breaking write has
-  transferred, so this rule keeps a copy from reading a source line older than an earlier write.
+  transferred, so this rule keeps a copy from reading a source line older than an earlier write. The
+  protocol model checks this order between the ports (copy reads after earlier forward writes;
+  specification, Model checking), and a DRAM cache that reorders a copy's read ahead of such a write
+  breaks it.
 - ``copy_done`` is sent once per copy request, after the destination line has been written.
 - Metadata fills return in request order, and a fill after a write-back of the same count line returns
   the written data.
@@ -107,4 +571,6 @@ Scan and test
 
 ``scan_in[15:0]`` and ``scan_out[15:0]`` carry 16 chains, 0 to 14 on ``core_clk`` and 15 on
 ``cfg_clk``. Shift runs at 100 MHz on both clocks with ``scan_en`` and ``test_mode`` high. With
-``test_mode`` high the reset ports act directly on the logic.
+``test_mode`` high the reset ports act directly on the logic. ``views/revelry_sce_shift.sdc`` holds the
+shift constraints, with the scan and reset ports' delays counted as in func; ``scan_out`` is tied low in the
+RTL, and the chains are stitched after placement.

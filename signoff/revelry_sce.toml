@@ -99,3 +99,18 @@ scheme = "other"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "test_mode takes the reset ports straight to the logic so that scan controls them"
+
+# HAND-OFF VIEWS
+# The LEF, the timing models and the stand-alone constraints committed for integration equal those that
+# 'make views' writes from the final layout ('make update-views' copies them).
+[[rebuilt]]
+committed = "views/revelry_sce.lef"
+built = "build/views/revelry_sce.lef"
+
+[[rebuilt]]
+committed = "views/revelry_sce_*.lib"
+built = "build/views/revelry_sce_*.lib"
+
+[[rebuilt]]
+committed = "views/revelry_sce_*.sdc"
+built = "build/views/revelry_sce_*.sdc"
