@@ -6,8 +6,9 @@
 # 'make check-views-faults' shows both checks failing on damaged views.
 #
 # The Makefile reads every mk/*.mk ahead of its own variables, and this file once more at its end, where its
-# rules are defined: their targets name $(TOP).
-ifdef TOP
+# rules are defined: their targets name $(TOP), which the Makefile sets.
+ifeq ($(origin SDC_FILES)$(VIEWS_MK_READ),file)
+VIEWS_MK_READ := 1
 
 VIEWS_DIR ?= build/views
 VIEWS_WORK := $(VIEWS_DIR)/work
