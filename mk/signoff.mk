@@ -1,16 +1,17 @@
 # SIGN-OFF
-# Every stage from the committed files to the final GDS, ECO included, then the whole sign-off run and the
-# project's own checks on the final layout. Every part runs even when an earlier one fails, and the target
+# Every stage from the committed files to the final GDS, ECO included, and the hand-off views, then the
+# whole sign-off run and the project's own checks on the final layout and the views. Every part runs even when an earlier one fails, and the target
 # fails if any did.
 SIGNOFF_CORES ?= 8
 
 .PHONY: signoff check-final
 
 signoff:
-	$(MAKE) gds route-timing
+	$(MAKE) gds route-timing views
 	@status=0; \
 	$(SIGNOFF) run signoff/revelry_sce.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) route-clock-report || status=1; \
+	$(MAKE) check-views || status=1; \
 	sh scripts/check_memory_release.sh $(NETLIST) $(FLOW_DIR)/final/$(TOP).v || status=1; \
 	$(MAKE) -j 2 -O scan-flush scan-flush-broken || status=1; \
 	$(MAKE) four-state || status=1; \

@@ -51,6 +51,13 @@ modes = ["shift"]
 input_ns = [0.0, 0.44]
 output_ns = [0.0, 0.44]
 
+# POWER FEED
+# The bumps of the integration notes: 20 a net on a 50 um grid, each a 16 um pad that feeds the M9 straps
+# of its net under it at three points along each. Written by scripts/feed_points.py from the final DEF.
+[power]
+sources.VDD = [["M9", 29.000, 17.000], ["M9", 29.000, 25.000], ["M9", 29.000, 33.000], ["M9", 18.200, 17.000], ["M9", 18.200, 25.000], ["M9", 18.200, 33.000], ["M9", 29.000, 67.000], ["M9", 29.000, 75.000], ["M9", 29.000, 83.000], ["M9", 18.200, 67.000], ["M9", 18.200, 75.000], ["M9", 18.200, 83.000], ["M9", 29.000, 117.000], ["M9", 29.000, 125.000], ["M9", 29.000, 133.000], ["M9", 18.200, 117.000], ["M9", 18.200, 125.000], ["M9", 18.200, 133.000], ["M9", 29.000, 167.000], ["M9", 29.000, 175.000], ["M9", 29.000, 183.000], ["M9", 18.200, 167.000], ["M9", 18.200, 175.000], ["M9", 18.200, 183.000], ["M9", 83.000, 17.000], ["M9", 83.000, 25.000], ["M9", 83.000, 33.000], ["M9", 72.200, 17.000], ["M9", 72.200, 25.000], ["M9", 72.200, 33.000], ["M9", 83.000, 67.000], ["M9", 83.000, 75.000], ["M9", 83.000, 83.000], ["M9", 72.200, 67.000], ["M9", 72.200, 75.000], ["M9", 72.200, 83.000], ["M9", 83.000, 117.000], ["M9", 83.000, 125.000], ["M9", 83.000, 133.000], ["M9", 72.200, 117.000], ["M9", 72.200, 125.000], ["M9", 72.200, 133.000], ["M9", 83.000, 167.000], ["M9", 83.000, 175.000], ["M9", 83.000, 183.000], ["M9", 72.200, 167.000], ["M9", 72.200, 175.000], ["M9", 72.200, 183.000], ["M9", 126.200, 17.000], ["M9", 126.200, 25.000], ["M9", 126.200, 33.000], ["M9", 126.200, 67.000], ["M9", 126.200, 75.000], ["M9", 126.200, 83.000], ["M9", 126.200, 117.000], ["M9", 126.200, 125.000], ["M9", 126.200, 133.000], ["M9", 126.200, 167.000], ["M9", 126.200, 175.000], ["M9", 126.200, 183.000], ["M9", 180.200, 17.000], ["M9", 180.200, 25.000], ["M9", 180.200, 33.000], ["M9", 169.400, 17.000], ["M9", 169.400, 25.000], ["M9", 169.400, 33.000], ["M9", 180.200, 67.000], ["M9", 180.200, 75.000], ["M9", 180.200, 83.000], ["M9", 169.400, 67.000], ["M9", 169.400, 75.000], ["M9", 169.400, 83.000], ["M9", 180.200, 117.000], ["M9", 180.200, 125.000], ["M9", 180.200, 133.000], ["M9", 169.400, 117.000], ["M9", 169.400, 125.000], ["M9", 169.400, 133.000], ["M9", 180.200, 167.000], ["M9", 180.200, 175.000], ["M9", 180.200, 183.000], ["M9", 169.400, 167.000], ["M9", 169.400, 175.000], ["M9", 169.400, 183.000], ["M9", 223.400, 17.000], ["M9", 223.400, 25.000], ["M9", 223.400, 33.000], ["M9", 223.400, 67.000], ["M9", 223.400, 75.000], ["M9", 223.400, 83.000], ["M9", 223.400, 117.000], ["M9", 223.400, 125.000], ["M9", 223.400, 133.000], ["M9", 223.400, 167.000], ["M9", 223.400, 175.000], ["M9", 223.400, 183.000]]
+sources.VSS = [["M9", 56.000, 17.000], ["M9", 56.000, 25.000], ["M9", 56.000, 33.000], ["M9", 45.200, 17.000], ["M9", 45.200, 25.000], ["M9", 45.200, 33.000], ["M9", 56.000, 67.000], ["M9", 56.000, 75.000], ["M9", 56.000, 83.000], ["M9", 45.200, 67.000], ["M9", 45.200, 75.000], ["M9", 45.200, 83.000], ["M9", 56.000, 117.000], ["M9", 56.000, 125.000], ["M9", 56.000, 133.000], ["M9", 45.200, 117.000], ["M9", 45.200, 125.000], ["M9", 45.200, 133.000], ["M9", 56.000, 167.000], ["M9", 56.000, 175.000], ["M9", 56.000, 183.000], ["M9", 45.200, 167.000], ["M9", 45.200, 175.000], ["M9", 45.200, 183.000], ["M9", 99.200, 17.000], ["M9", 99.200, 25.000], ["M9", 99.200, 33.000], ["M9", 99.200, 67.000], ["M9", 99.200, 75.000], ["M9", 99.200, 83.000], ["M9", 99.200, 117.000], ["M9", 99.200, 125.000], ["M9", 99.200, 133.000], ["M9", 99.200, 167.000], ["M9", 99.200, 175.000], ["M9", 99.200, 183.000], ["M9", 153.200, 17.000], ["M9", 153.200, 25.000], ["M9", 153.200, 33.000], ["M9", 142.400, 17.000], ["M9", 142.400, 25.000], ["M9", 142.400, 33.000], ["M9", 153.200, 67.000], ["M9", 153.200, 75.000], ["M9", 153.200, 83.000], ["M9", 142.400, 67.000], ["M9", 142.400, 75.000], ["M9", 142.400, 83.000], ["M9", 153.200, 117.000], ["M9", 153.200, 125.000], ["M9", 153.200, 133.000], ["M9", 142.400, 117.000], ["M9", 142.400, 125.000], ["M9", 142.400, 133.000], ["M9", 153.200, 167.000], ["M9", 153.200, 175.000], ["M9", 153.200, 183.000], ["M9", 142.400, 167.000], ["M9", 142.400, 175.000], ["M9", 142.400, 183.000], ["M9", 207.200, 17.000], ["M9", 207.200, 25.000], ["M9", 207.200, 33.000], ["M9", 196.400, 17.000], ["M9", 196.400, 25.000], ["M9", 196.400, 33.000], ["M9", 207.200, 67.000], ["M9", 207.200, 75.000], ["M9", 207.200, 83.000], ["M9", 196.400, 67.000], ["M9", 196.400, 75.000], ["M9", 196.400, 83.000], ["M9", 207.200, 117.000], ["M9", 207.200, 125.000], ["M9", 207.200, 133.000], ["M9", 196.400, 117.000], ["M9", 196.400, 125.000], ["M9", 196.400, 133.000], ["M9", 207.200, 167.000], ["M9", 207.200, 175.000], ["M9", 207.200, 183.000], ["M9", 196.400, 167.000], ["M9", 196.400, 175.000], ["M9", 196.400, 183.000], ["M9", 250.400, 17.000], ["M9", 250.400, 25.000], ["M9", 250.400, 33.000], ["M9", 250.400, 67.000], ["M9", 250.400, 75.000], ["M9", 250.400, 83.000], ["M9", 250.400, 117.000], ["M9", 250.400, 125.000], ["M9", 250.400, 133.000], ["M9", 250.400, 167.000], ["M9", 250.400, 175.000], ["M9", 250.400, 183.000]]
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
