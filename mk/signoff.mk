@@ -1,7 +1,7 @@
 # SIGN-OFF
 # Every stage from the committed files to the final GDS, ECO included, and the hand-off views, then the
-# whole sign-off run and the project's own checks on the final layout and the views. Every part runs even when an earlier one fails, and the target
-# fails if any did.
+# whole sign-off run and the project's own checks on the final layout and the views. Every part runs even
+# when an earlier one fails, and the target fails if any did.
 SIGNOFF_CORES ?= 8
 
 .PHONY: signoff check-final
