@@ -352,7 +352,7 @@ whatever the strobes.
    * - 0x038
      - ``HOST_STALLS``
      - RO
-     - cycles with ``host_req_valid`` high and ``host_req_ready`` low (0)
+     - cycles with ``host_req_valid`` high and ``host_req_ready`` low, outside a core reset (0)
 
 The counters live in the core domain and are read through the bridge. A cfg reset does not clear them.
 

@@ -109,17 +109,19 @@ for {set number 0} {$number < 16} {incr number} {
         set previous_clock $clock
         set previous_net [[$flop findITerm QN] getNet]
     }
-    # The scan output is reached from the old last flop's QN, directly or through a port buffer
+    # The scan output takes the new last QN: the port itself if the old QN net drove it, else the input of
+    # the port's own buffer, which drives the port alone. Buffers between the old QN net and that buffer,
+    # which may drive functional loads too, keep their input; those left with no load go below.
     set port_net [$out_bterm getNet]
     if {$port_net eq $out_net} {
         $out_bterm disconnect
         $out_bterm connect $previous_net
     } else {
-        set buffer [[restitch_driver $port_net] getInst]
-        while {[[[$buffer findITerm A] getNet] getName] ne [$out_net getName]} {
-            set buffer [[restitch_driver [[$buffer findITerm A] getNet]] getInst]
+        set port_buffer [[restitch_driver $port_net] getInst]
+        if {[llength [$port_net getITerms]] != 1 || [$port_buffer findITerm A] eq "NULL"} {
+            error "scan restitch: scan_out\[$number\] is driven by [$port_buffer getName], which is no port buffer"
         }
-        set input [$buffer findITerm A]
+        set input [$port_buffer findITerm A]
         $input disconnect
         $input connect $previous_net
     }

@@ -366,7 +366,7 @@ module revelry_sce #(
     .event_copy_done  (copy_finished),
     .event_copy_line  (copy_line_done),
     .event_release    (upd_rsp_valid & upd_rsp_ready & upd_rsp_release),
-    .event_host_stall (host_req_valid & ~host_req_ready),
+    .event_host_stall (host_req_valid & ~(intake_ready & sweeps_done)),
     .list_err_valid   (1'b0),
     .list_err_code    (3'd0),
     .list_err_page    (28'd0),
