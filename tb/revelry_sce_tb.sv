@@ -2149,6 +2149,484 @@ module revelry_sce_tb;
     check_counters("full_set");
   endtask
 
+  // DIRECTED CASES: RULES AT THE EDGES OF THE PIPELINE
+  // Each case puts one rule of the interface's table 'Where requests meet', or one step of the specification's
+  // cycle-by-cycle description of a count bank, where random traffic seldom puts it: on every copier at once,
+  // at each stage between the decision and the forward port, in the second entry of the host input register,
+  // beside a write of a count bank's write buffer, and with every count bank at the metadata port at once.
+
+  // A count line stays resident until a fill of another tag at its bank and index replaces it, or a core reset
+  // sweeps the cache, so no fill may name a resident line (specification, count bank: a miss).
+  int unsigned resident_tag[int unsigned];
+  longint      resident_since[int unsigned];
+
+  // Metadata transfers in order, while meta_log_on is set
+  typedef struct {
+    bit          write;
+    int unsigned line;
+    longint      cycle;
+  } meta_log_t;
+
+  bit          meta_log_on = 1'b0;
+  meta_log_t   meta_log[$];
+
+  always @(posedge core_clk) begin
+    if (core_in_reset) begin
+      resident_tag.delete();
+      resident_since.delete();
+    end else if (!finished && !power_on && meta_req_valid && meta_req_ready) begin
+      if (!meta_req_write) begin
+        int unsigned slot;
+        slot = int'(meta_req_addr[10:0]);
+        if (resident_tag.exists(slot) && resident_tag[slot] == int'(meta_req_addr[24:11])) begin
+          fail($sformatf("fill of count line 0x%07h, which is resident since its fill at cycle %0d (bank %0d index %0d): a miss on a resident line",
+                         meta_req_addr, resident_since[slot], meta_req_addr[2:0], meta_req_addr[10:3]));
+        end
+        resident_tag[slot] = int'(meta_req_addr[24:11]);
+        resident_since[slot] = cycle;
+      end
+      if (meta_log_on) begin
+        meta_log_t entry;
+        entry.write = meta_req_write;
+        entry.line = int'(meta_req_addr);
+        entry.cycle = cycle;
+        meta_log.push_back(entry);
+      end
+    end
+  end
+
+  task automatic wait_free_list(int entries, int limit);
+    int now;
+    int waited;
+    waited = 0;
+    free_list_entries(now);
+    while (now != entries) begin
+      wait_cycles(10);
+      waited += 10;
+      if (waited > limit) begin
+        fail($sformatf("free list holds %0d pages, expected %0d", now, entries));
+        finish_run();
+      end
+      free_list_entries(now);
+    end
+  endtask
+
+  // Host write and an update on one page, met through the pending-remap match ('host write and an update on one
+  // page'): map a breaks from P to N with its remap held, and a clone of a (giving map b on N) and a delete of a are
+  // translated with P. The delete is offered only after b's write to N has been accepted and waits in the second
+  // entry of the host input register, behind a breaking write of map y that waits for a free page and three reads.
+  // The delete reaches N only through the remap match. The write was accepted first, so its count check sees N
+  // at 2 and it breaks.
+  task automatic corner_update_behind_input();
+    int a;
+    int z;
+    int y;
+    int y2;
+    int b;
+    int readers[3];
+    int unsigned shared_page;
+    int unsigned new_page;
+    int waited;
+    longint write_accept;
+    $display("case update behind a write in the host input register at cycle %0d", cycle);
+    make_pair(a, z);
+    make_pair(y, y2);
+    foreach (readers[i]) begin
+      readers[i] = fresh_map();
+    end
+    wait_free_list(0, 2000);
+    shared_page = model.map_page[a];
+    push_pages(1);
+    hold_low[PORT_REMAP] = 1'b1;
+    host_op(1'b1, a, 0);
+    waited = 0;
+    while (!model.has_pending_page(a)) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > 3000) begin
+        fail("update behind input: the breaking write of map a was not forwarded");
+        finish_run();
+      end
+    end
+    b = clone_op(a);
+    delete_op(a, 400);
+    wait_cycles(40);
+    if (update_window.size() == 0 || !update_window[update_window.size() - 1].decrement
+        || update_window[update_window.size() - 1].map != a || update_window[update_window.size() - 1].page != shared_page) begin
+      fail("update behind input: the delete of map a is not waiting in the mapping unit with the old page");
+    end
+    hold_low[PORT_REMAP] = 1'b0;
+    wait_map_live(b, 3000);
+    new_page = model.map_page[b];
+    if (new_page == shared_page || model.map_page[a] != new_page) begin
+      fail($sformatf("update behind input: clone of map a went to page 0x%07h, map a is on 0x%07h", new_page, model.map_page[a]));
+    end
+    // the free list is empty, so y's breaking write waits at its decision and the reads fill E2, E1 and E0
+    host_op(1'b1, y, 0);
+    foreach (readers[i]) begin
+      host_op(1'b0, readers[i], i);
+    end
+    host_op(1'b1, b, 1);
+    waited = 0;
+    while (host_intents.size() > 0 || host_window.size() > 0) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > 300) begin
+        fail("update behind input: the host requests were not accepted behind the waiting break");
+        finish_run();
+      end
+    end
+    write_accept = cycle;
+    waited = 0;
+    while (update_window.size() > 0) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > 1000) begin
+        fail("update behind input: the delete of map a was not accepted");
+        finish_run();
+      end
+    end
+    if (host_req_ready !== 1'b0 || model.host_accepted.size() != 5) begin
+      fail($sformatf("update behind input: when the delete was accepted the host input register was not full (ready %b, %0d requests outstanding)",
+                     host_req_ready, model.host_accepted.size()));
+    end
+    $display("update behind input: write accepted at cycle %0d, delete at cycle %0d", write_accept, cycle);
+    wait_cycles(100);
+    push_pages(2);
+    wait_traffic(8000);
+    if (model.map_page[b] == new_page) begin
+      fail($sformatf("update behind input: the write of map b, accepted before the delete of map a, stayed on page 0x%07h: its count check saw the delete",
+                     new_page));
+    end
+    read_map(b);
+    read_map(z);
+    wait_traffic(5000);
+  endtask
+
+  // Write and the copy of one line, on every copier ('write and the copy of one line': a line issued and not done
+  // makes the write wait for copy_done). Each copier holds a copy whose line 0 is issued, with a completion delay
+  // that grows by 40 cycles from copy to copy, so that each write, released by the completion before it, still
+  // finds its own line in flight. The breaking writes go to line 4, so line 0 is the first line each copier issues.
+  task automatic corner_copier_lines();
+    int writers[$];
+    int partners[$];
+    int unsigned destinations[$];
+    longint accepted[COPIERS];
+    longint completed[COPIERS];
+    longint forwarded[COPIERS];
+    bit copier_seen[COPIERS];
+    bit open;
+    int a;
+    int b;
+    int waited;
+    $display("case write behind its line's copy on every copier at cycle %0d", cycle);
+    for (int i = 0; i < COPIERS; i++) begin
+      make_pair(a, b);
+      writers.push_back(a);
+      partners.push_back(b);
+    end
+    push_pages(COPIERS);
+    backpressure[PORT_COPY] = 0;
+    foreach (writers[i]) begin
+      int unsigned destination;
+      set_copy_delay(800 + 40 * i, 800 + 40 * i);
+      host_op(1'b1, writers[i], 4);
+      wait_remap_of(writers[i], 3000);
+      destination = model.map_page[writers[i]];
+      waited = 0;
+      while (!(model.copy_issued_lines.exists(destination) && model.copy_issued_lines[destination][0])) begin
+        wait_cycles(1);
+        waited++;
+        if (waited > 3000) begin
+          fail($sformatf("copier case: line 0 of page 0x%07h not issued within 3000 cycles of its break", destination));
+          finish_run();
+        end
+      end
+      destinations.push_back(destination);
+    end
+    set_copy_delay(2, 10);
+    for (int id = 0; id < COPIERS; id++) begin
+      copier_seen[id] = 1'b0;
+      if (model.copier_busy[id] && model.copier_line[id] == 0) begin
+        foreach (destinations[i]) begin
+          if (model.copier_destination[id] == destinations[i]) begin
+            copier_seen[id] = 1'b1;
+          end
+        end
+      end
+      if (!copier_seen[id]) begin
+        fail($sformatf("copier case: copier %0d holds no line 0 of the case's copies", id));
+      end
+    end
+    foreach (writers[i]) begin
+      wait_acks(writers[i], 3000);
+    end
+    foreach (writers[i]) begin
+      host_op(1'b1, writers[i], 0);
+      accepted[i] = -1;
+      completed[i] = -1;
+      forwarded[i] = -1;
+    end
+    foreach (writers[i]) begin
+      host_op(1'b0, writers[i], 0);
+    end
+    waited = 0;
+    open = 1'b1;
+    while (open) begin
+      wait_cycles(1);
+      waited++;
+      open = 1'b0;
+      foreach (writers[k]) begin
+        if (accepted[k] < 0) begin
+          foreach (model.host_accepted[j]) begin
+            if (model.host_accepted[j].write && model.host_accepted[j].map == writers[k] && model.host_accepted[j].line == 0) begin
+              accepted[k] = model.host_accepted[j].accept_cycle;
+            end
+          end
+        end
+        if (completed[k] < 0 && model.copy_done_lines[destinations[k]][0]) begin
+          completed[k] = cycle;
+        end
+        if (forwarded[k] < 0 && model.host_written[destinations[k]][0]) begin
+          forwarded[k] = cycle;
+        end
+        if (forwarded[k] < 0) begin
+          open = 1'b1;
+        end
+      end
+      if (waited > 6000) begin
+        fail("copier case: writes to the lines in flight not forwarded within 6000 cycles");
+        finish_run();
+      end
+    end
+    foreach (writers[k]) begin
+      if (accepted[k] < 0 || completed[k] < 0 || accepted[k] >= completed[k]) begin
+        fail($sformatf("copier case: the write to line 0 of page 0x%07h was accepted at cycle %0d and its line's copy_done seen at cycle %0d (-1: not before the write was forwarded), so it did not wait for its line in flight",
+                       destinations[k], accepted[k], completed[k]));
+      end
+    end
+    wait_traffic(8000);
+    foreach (writers[i]) begin
+      read_map(partners[i]);
+    end
+    wait_traffic(8000);
+    backpressure[PORT_COPY] = 10;
+  endtask
+
+  // A breaking write held on the forward port behind 0 to 3 older reads, so that it waits in the output register,
+  // in the output buffer's second entry, in E4, or in E3 before its decision, while the reads wait in the stages
+  // ahead of it. The port then takes the reads alone and is held again with the write at its head: the write's copy
+  // starts only after the write itself transfers (ordering rule 13), and then must start and finish.
+  task automatic corner_break_held();
+    for (int depth = 0; depth <= 3; depth++) begin
+      int a;
+      int b;
+      int readers[$];
+      int unsigned destination;
+      int unsigned shared;
+      int waited;
+      int forwarded_before;
+      $display("case breaking write held behind %0d reads at cycle %0d", depth, cycle);
+      make_pair(a, b);
+      for (int i = 0; i < depth; i++) begin
+        readers.push_back(fresh_map());
+      end
+      push_pages(1);
+      backpressure[PORT_FWD] = 0;
+      hold_low[PORT_FWD] = 1'b1;
+      foreach (readers[i]) begin
+        host_op(1'b0, readers[i], 20 + i);
+      end
+      host_op(1'b1, a, 12);
+      host_op(1'b0, b, 12);
+      shared = model.map_page[a];
+      wait_cycles(150);
+      if (model.host_accepted.size() != depth + 2) begin
+        fail($sformatf("break held behind %0d reads: %0d requests wait for the forward port, expected %0d",
+                       depth, model.host_accepted.size(), depth + 2));
+      end
+      // one forward transfer per cycle of ready: the reads leave, the breaking write stays at the head
+      forwarded_before = model.host_accepted.size();
+      hold_low[PORT_FWD] = 1'b0;
+      wait_cycles(depth);
+      hold_low[PORT_FWD] = 1'b1;
+      wait_cycles(150);
+      if (forwarded_before - model.host_accepted.size() != depth || model.host_accepted.size() == 0
+          || !model.host_accepted[0].write || model.host_accepted[0].map != a) begin
+        fail($sformatf("break held behind %0d reads: the port did not take the reads alone (%0d transferred)",
+                       depth, forwarded_before - model.host_accepted.size()));
+      end
+      hold_low[PORT_FWD] = 1'b0;
+      waited = 0;
+      while (model.map_page[a] == shared) begin
+        wait_cycles(1);
+        waited++;
+        if (waited > 3000) begin
+          fail($sformatf("break held behind %0d reads: no remap of map %0d within 3000 cycles of the write's release", depth, a));
+          finish_run();
+        end
+      end
+      destination = model.map_page[a];
+      waited = 0;
+      while (!(model.copy_exists.exists(destination)
+               && (model.copy_done_lines[destination] | model.copy_issued_lines[destination]) != '0)) begin
+        wait_cycles(1);
+        waited++;
+        if (waited > 2000) begin
+          fail($sformatf("break held behind %0d reads: the copy to page 0x%07h did not start within 2000 cycles of the write's release",
+                         depth, destination));
+          finish_run();
+        end
+      end
+      wait_traffic(5000);
+      read_map(a);
+      wait_traffic(5000);
+    end
+    backpressure[PORT_FWD] = 10;
+  endtask
+
+  // Count bank, cycle by cycle: a check that wants the SRAM port while the write buffer writes its line waits one
+  // cycle, and a miss leaves the buffer's line dirty until it is written. In each bank the modify register holds a
+  // dirty line and the write buffer a clean one; updates of resident lines B and A follow, and then, at offsets of
+  // 0 to 12 cycles, a host write whose count line X (same tag, count 1, not resident) sits at the count position
+  // where A is at 2 or more. A check answered from another line shows as a wrong break, and a buffered line lost
+  // as a wrong count in a later response.
+  function automatic int unsigned corner_page(int bank, int index, int tag_step);
+    return epoch_base() + 32'h0000_4000 * tag_step + (index << 6) + (bank << 3) + 5;
+  endfunction
+
+  task automatic corner_checks_beside_buffer();
+    set_backpressure(0);
+    for (int bank = 0; bank < 8; bank++) begin
+      int map_q1;
+      int map_q2;
+      int map_b;
+      int map_a;
+      int clones[$];
+      $display("case checks beside the write buffer in bank %0d at cycle %0d", bank, cycle);
+      world_page(corner_page(bank, 1, 1), 1);
+      map_q1 = world_map(corner_page(bank, 1, 1));
+      world_page(corner_page(bank, 2, 1), 1);
+      map_q2 = world_map(corner_page(bank, 2, 1));
+      world_page(corner_page(bank, 3, 1), 1);
+      map_b = world_map(corner_page(bank, 3, 1));
+      world_page(corner_page(bank, 4, 1), 1);
+      map_a = world_map(corner_page(bank, 4, 1));
+      clones.push_back(clone_op(map_b));
+      clones.push_back(clone_op(map_a));
+      wait_traffic(3000);
+      for (int offset = 0; offset <= 12; offset++) begin
+        int map_x;
+        clones.push_back(clone_op(map_q1));
+        clones.push_back(clone_op(map_q2));
+        wait_traffic(3000);
+        wait_cycles(8);
+        world_page(corner_page(bank, 16 + offset, 1), 1);
+        map_x = world_map(corner_page(bank, 16 + offset, 1));
+        clones.push_back(clone_op(map_b));
+        clones.push_back(clone_op(map_a));
+        host_op(1'b1, map_x, 0, offset);
+        wait_traffic(3000);
+      end
+      foreach (clones[i]) begin
+        delete_op(clones[i]);
+      end
+      wait_traffic(5000);
+    end
+    set_backpressure(10);
+  endtask
+
+  // Fills and write-backs of every count bank at the metadata port at once: with the port held, each bank misses on
+  // a line whose index holds a dirty line of another tag; then the port is released. Each bank's write-back goes
+  // before its fill, each fill reaches the bank that asked for it (the counts of the responses), and all sixteen
+  // requests transfer, whatever order the banks take between them. The old lines are then taken back, so each
+  // fill must return the data of the write-back before it.
+  task automatic corner_meta_all_banks();
+    int maps_old[8];
+    int maps_new[8];
+    int clones[$];
+    int writes[8];
+    int fills[8];
+    $display("case every count bank at the metadata port at once at cycle %0d", cycle);
+    set_backpressure(0);
+    for (int bank = 0; bank < 8; bank++) begin
+      world_page(corner_page(bank, 9, 2), 1);
+      maps_old[bank] = world_map(corner_page(bank, 9, 2));
+      world_page(corner_page(bank, 9, 3), 1);
+      maps_new[bank] = world_map(corner_page(bank, 9, 3));
+    end
+    foreach (maps_old[bank]) begin
+      clones.push_back(clone_op(maps_old[bank]));
+    end
+    wait_traffic(3000);
+    hold_low[PORT_META] = 1'b1;
+    meta_log.delete();
+    meta_log_on = 1'b1;
+    foreach (maps_new[bank]) begin
+      clones.push_back(clone_op(maps_new[bank]));
+    end
+    wait_cycles(60);
+    if (meta_log.size() != 0) begin
+      fail($sformatf("metadata case: %0d metadata transfers while meta_req_ready was held low", meta_log.size()));
+    end
+    hold_low[PORT_META] = 1'b0;
+    wait_traffic(3000);
+    meta_log_on = 1'b0;
+    for (int bank = 0; bank < 8; bank++) begin
+      writes[bank] = -1;
+      fills[bank] = -1;
+    end
+    foreach (meta_log[i]) begin
+      int bank;
+      bank = meta_log[i].line & 7;
+      if (meta_log[i].write && meta_log[i].line == (corner_page(bank, 9, 2) >> 3) && writes[bank] < 0) begin
+        writes[bank] = i;
+      end else if (!meta_log[i].write && meta_log[i].line == (corner_page(bank, 9, 3) >> 3) && fills[bank] < 0) begin
+        fills[bank] = i;
+      end else begin
+        fail($sformatf("metadata case: unexpected %s of count line 0x%07h", meta_log[i].write ? "write-back" : "fill", meta_log[i].line));
+      end
+    end
+    for (int bank = 0; bank < 8; bank++) begin
+      if (writes[bank] < 0 || fills[bank] < 0 || writes[bank] > fills[bank]) begin
+        fail($sformatf("metadata case: bank %0d transferred its write-back as number %0d and its fill as number %0d of %0d",
+                       bank, writes[bank], fills[bank], meta_log.size()));
+      end
+    end
+    if (meta_log.size() != 16) begin
+      fail($sformatf("metadata case: %0d metadata transfers, expected a write-back and a fill from each of the 8 banks", meta_log.size()));
+    end
+    meta_log.delete();
+    foreach (maps_old[bank]) begin
+      clones.push_back(clone_op(maps_old[bank]));
+    end
+    wait_traffic(3000);
+    foreach (clones[i]) begin
+      delete_op(clones[i]);
+    end
+    wait_traffic(5000);
+    set_backpressure(10);
+  endtask
+
+  task automatic test_corners();
+    world_directed(80);
+    set_backpressure(10);
+    set_copy_delay(2, 10);
+    corner_update_behind_input();
+    drain(20000);
+    corner_copier_lines();
+    drain(20000);
+    corner_break_held();
+    drain(20000);
+    corner_checks_beside_buffer();
+    drain(20000);
+    corner_meta_all_banks();
+    drain(20000);
+    read_back(40);
+    drain(20000);
+    check_counters("corners");
+  endtask
+
   // DIRECTED CASES: COUNTS AND UPDATES
   task automatic test_count();
     int a;
@@ -2704,6 +3182,7 @@ module revelry_sce_tb;
       "reset_cfg":  test_reset(1'b0, 1'b1);
       "reset_both": test_reset(1'b1, 1'b1);
       "registers":  test_registers();
+      "corners":    test_corners();
       "xcheck":     test_xcheck();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
