@@ -504,7 +504,8 @@ Test plan
 The self-checking testbench (``tb/revelry_sce_tb.sv``) is written from the interface document. Its runs
 are listed in ``design.json`` and run through the sign-off bench, except ``xcheck``, which runs in the
 four-state simulator (``mk/sim.mk``). Every run checks every port against the bench's model and scoreboard,
-the reset rules of the request ports, and ends with a read-back and the counters. The cases of each run
+the reset rules of the request ports and that no fill names a count line still resident (one not replaced by
+a fill of another tag at its bank and index since its own fill), and ends with a read-back and the counters. The cases of each run
 are the ``case`` lines it prints; figures are its ``FIGURE`` lines.
 
 .. list-table::
@@ -548,6 +549,13 @@ are the ``case`` lines it prints; figures are its ``FIGURE`` lines.
        error kept, counters against the ports, free-list overflow, ``STATUS`` in a core reset, a popped
        page with a copy entry
      - rule 6, error codes 1 to 4
+   * - ``+test=corners``
+     - a write behind its line's copy on every copier at once; a breaking write held on the forward port
+       behind 0 to 3 reads, then alone at the port's head; an update that meets an earlier host write of its
+       page, waiting in the second entry of the host input register, only through the pending-remap match;
+       host checks at offsets 0 to 12 beside write-buffer writes and a miss, in every count bank; the
+       write-backs and fills of all eight banks at the metadata port at once
+     - rules 2, 11, 13; the count bank cycle by cycle; see Mutants
    * - ``+test=xcheck``
      - four-state simulator: control outputs free of X from the fourth ``cfg_clk`` cycle of the power-on
        reset, through the sweep and traffic
@@ -558,6 +566,80 @@ read-during-write (R11). R9 needs the netlist, since the clock gates exist only 
 check (``make equivalence``) proves the placed netlist equal to the RTL from a reset. The model rows M2,
 M3, M5, M6 and M8 have no directed case; the protocol and count-bank models cover them, and the random
 runs meet them by chance only.
+
+Mutants
+~~~~~~~
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic, and the bench must catch 26 and
+14 of them (``signoff help function``). At commit 73f6729 it caught 24 and 15. The run ``+test=corners``
+was written for the six survivors of the general draw, each case from the rule that the survivor's place
+serves:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - mutant (at commit 73f6729)
+     - what it changes
+     - case in ``+test=corners``
+   * - ``sce_copy_seq.sv:137``: bit 2 of copier 7's outstanding line stuck at 1 in the owner's busy
+       compare
+     - a host write to the line that copier 7 has in flight does not wait for ``copy_done``
+     - write behind its line's copy on every copier
+   * - ``sce_intake.sv:217``: bit 3 of the update's page after the remap match inverted in its compare
+       with the host input register's second entry
+     - an update that reaches a page through the remap match passes an earlier host write of that page
+     - update behind a write in the host input register
+   * - ``sce_fwd.sv:60``: E4's break flag set in every cycle that E4 waits
+     - a read held in E4 transfers with the break flag, so the waiting break's copy starts before its
+       write has transferred
+     - breaking write held behind three reads
+   * - ``sce_count_bank.sv:416`` (bank 7): the check grant ignores a buffer write
+     - a check granted in a buffer-write cycle is answered from the SRAM's previous output
+     - checks beside the write buffer
+   * - ``sce_count_bank.sv:375`` (bank 0): the eviction term reduced to a dirty buffer
+     - see below
+     - checks beside the write buffer
+   * - ``sce_meta_arb.sv:58``: bit 0 of the pointer's next value inverted
+     - see below
+     - every bank at the metadata port (checks the argument's assumptions)
+
+``sce_count_bank.sv:375`` was first taken as equivalent at the ports: it writes a dirty buffered line in the
+first cycle it can, ahead of checks and reads, which only delays them. It is not. In the squash cycle of a
+miss the port serves the squash read, yet the mutant still counts the buffer as written, so a line that the
+modify stage moved into the buffer in the cycle of the miss is marked clean without being written, and its
+last update is lost once the buffer takes another line. Updates of resident lines with a check that misses
+right behind them reach that state, and the lost count shows in a later response. The case catches it.
+
+``sce_meta_arb.sv:58`` is equivalent at the interface. After a grant to bank g the pointer becomes
+(g + 1) xor 1 instead of g + 1, so it stays on an even bank and skips one bank after an odd one:
+
+- The pointer only selects which requesting bank is taken first. A request carries its own bank's write
+  flag, line number and counts, and only that bank sees ready.
+- Fills are routed by the read-order queue, which records the granted bank when each fill is taken, not
+  the pointer. Fills return in request order (integration notes), so each fill reaches the bank that asked
+  for it, whatever the order of grants.
+- A bank has at most one miss outstanding: it presents its write-back, then its fill, and nothing more
+  until that fill returns. Its own order is set by the bank, not by the arbiter.
+- The arbiter still takes a request in every cycle in which one is presented and its port register has
+  room, and the pointer always names a bank, so no request is dropped or doubled.
+
+What changes is the order in which requests of different banks that wait at the same time leave the port,
+and so how long one bank waits behind the others. Requests of different banks name different count lines,
+so that order changes no count and no data. The interface leaves it free and gives no bound on that wait, so
+no port sequence tells the mutant apart through a property that the interface states. Round robin, as built,
+takes a waiting bank within seven grants to other banks; with the mutant a bank can wait longer while the
+others keep missing. If a bound is specified, this mutant becomes testable. The case 'every bank at the
+metadata port' checks the assumptions above with eight banks waiting at once: each bank's write-back goes
+before its fill, all sixteen requests transfer, each fill's counts reach its own bank (the responses), and
+each later fill returns the data of the write-back before it. With the fill requested before the write-back
+(an RTL change made for this test only, not committed) the case fails on every bank.
+
+At commit d2c591d, the first with ``+test=corners``, the bench catches 29 of the 30 general mutants (bar 26)
+and 15 of the 20 in control logic (bar 14) of the same draw (run record ``runs/mutants.rst``). The general
+survivor is ``sce_meta_arb.sv:58``, above. The control survivors, which no case here was written for, are at
+``sce_upd_rsp.sv:61``, ``sce_copy_table.sv:693``, ``sce_remap_table.sv:114`` and ``:95`` and
+``sce_cfg_bridge.sv:82``.
 
 Known limitations
 -----------------
