@@ -225,85 +225,22 @@ hand-off files state the budgets for the chip, which must meet them from the mea
 Pins
 ----
 
-835 signal pins stand on the four edges, each a rectangle 0.069 to 0.084 um deep at the outline, on M4 or
-M6 on the west and east edges and on M5 or M7 on the north and south edges (``flow/settings.tcl``,
-``flow/pins.tcl``). Those are the layers chip routing must reach: it meets each pin on the pin's own
-layer from outside the outline, since the block is obstructed on M1 to M7. Positions are along the edge,
-in um from the southwest corner.
+The signal pins stand on the four edges, each a rectangle at the outline, on the layers that
+``flow/settings.tcl`` gives each edge (``pin_layers_horizontal`` on the west and east edges,
+``pin_layers_vertical`` on the north and south edges; ``flow/pins.tcl`` places them). Those are the layers
+chip routing must reach: it meets each pin on the pin's own layer from outside the outline, since the
+block is obstructed on M1 to M7. ``flow/pins.tcl`` keeps the pins off the corners and, on the north and
+south edges, clear of the M9 straps, whose via stacks reach the edge rows' rails through M5 and M7.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 10 12 24 34
+The figures below are written from the final DEF by ``scripts/integration_figures.py`` into
+``doc/integration_layout.rst`` (``python3 scripts/integration_figures.py FINAL.def >
+doc/integration_layout.rst``), which is not edited by hand; they come from the final layout of the flow
+of commit fa0004c, not from that of commit 73f6729. They give the pins by group, the totals by edge and by
+layer, the pin rectangles, and the least distance of a pin from a corner and from a strap. The north groups
+interleave along the edge (see the table). The supply pins are in Power below.
 
-   * - group
-     - edge
-     - pins (in, out)
-     - layers
-     - along the edge (um)
-   * - ``host_req_*``
-     - west
-     - 73 (72, 1)
-     - M4 45, M6 28
-     - y 56.3 to 175.5
-   * - ``fwd_*``
-     - east
-     - 49 (1, 48)
-     - M4 29, M6 20
-     - y 40.9 to 48.5, below the copy table
-   * - ``copy_*``
-     - east
-     - 75 (7, 68)
-     - M4 43, M6 32
-     - y 153.2 to 157.3, above the copy table
-   * - ``meta_*``
-     - north
-     - 285 (130, 155)
-     - M5 163, M7 122
-     - x 0.5 to 280.9
-   * - ``upd_*``
-     - north
-     - 102 (55, 47)
-     - M5 55, M7 47
-     - x 32.1 to 240.9
-   * - ``remap_*``
-     - north
-     - 107 (26, 81)
-     - M5 66, M7 41
-     - x 193.1 to 242.9
-   * - ``s_axi_*``
-     - south
-     - 106 (65, 41)
-     - M5 67, M7 39
-     - x 0.5 to 279.9
-   * - ``scan_in[15:0]``, ``scan_en``
-     - south
-     - 17 (17, 0)
-     - M5 10, M7 7
-     - x 279.95 to 280.9
-   * - ``scan_out[15:0]``
-     - south
-     - 16 (0, 16)
-     - M5 8, M7 8
-     - x 111.8 to 144.1
-   * - ``test_mode``
-     - south
-     - 1 (1, 0)
-     - M7
-     - x 138.6
-   * - ``core_clk``, ``cfg_clk``
-     - south
-     - 2 (2, 0)
-     - M5
-     - x 5.87 and 5.96, at the southwest corner
-   * - ``core_rst_n``, ``cfg_rst_n``
-     - south
-     - 2 (2, 0)
-     - M7
-     - x 5.78 and 5.90, at the southwest corner
-
-By edge: north 494, south 144, east 124, west 73. By layer: M4 117, M5 371, M6 80, M7 267. The north
-groups interleave along the edge. No pin stands within 0.5 um of a corner, and on the north and south
-edges none stands over an M9 strap or within 0.3 um of one. The supply pins are in Power below.
+.. include:: integration_layout.rst
+   :end-before: .. supply straps from the final DEF
 
 Clocks
 ------
@@ -403,13 +340,14 @@ them between 20% and 40% of the 10 ns cycle (``constraints/shift.sdc``).
 Power
 -----
 
-The supply pins VDD and VSS are on M9 only: upright straps 1.6 um wide, one of each net every 10.8 um,
-VDD at x = 6.6 + 10.8 k and VSS 5.4 um west of it at x = 1.2 + 10.8 k (k = 0 to 25), over the block's
-whole height, and three shorter ones (VDD at x 122.68 um from y 51.0, VSS at x 74.04 um from y 52.9, and
-a 0.4 um VSS strap at x 166.88 um from y 97.2): 27 VDD and 28 VSS shapes in the LEF. Below M9 the block
-has no straps; via stacks join the straps to the M1 and M2 rails and to the memories' M4 pins
-(``flow/grid.tcl``), and their M8 landing pads are obstructions in the LEF. The chip's own grid meets the
-block on these straps.
+In the LEF the supply pins VDD and VSS are on M9 only: upright straps of both nets over the block's height.
+Their count, width, positions and extent are in the table below, written from the final DEF with the pin
+figures above (same script and layout). Below M9 the block has no straps; via stacks join the straps to the
+M1 and M2 rails and to the memories' M4 pins (``flow/grid.tcl``), and their M8 landing pads are
+obstructions in the LEF. The chip's own grid meets the block on these straps.
+
+.. include:: integration_layout.rst
+   :start-after: .. supply straps from the final DEF
 
 The static IR-drop limit is 3% of each rail (``ir_drop_pct`` in ``signoff/revelry_sce.limits.toml``). The
 block is one level and takes the whole 3% (specification), so the package and the chip's grid must fit
@@ -419,11 +357,12 @@ their drop outside it. The memories' power in that analysis is the limits file's
 Feed points assumed. ``signoff/revelry_sce.toml`` sets no ``power.sources``, so sign-off feeds each net
 over its block pins on their highest layer: every M9 strap of the net, along its whole length. The
 sign-off figures hold for that feed: on the final layout of commit 73f6729, 0.80% on VSS (5.6 mV) and
-0.58% on VDD (4.1 mV), fed over the 28 VSS and 27 VDD shapes (``signoff run signoff/revelry_sce.toml
---only ir``); 0.89% (6.2 mV) in the first whole run (commit 876c580, ``runs/first_signoff.rst``). The bump positions below were planned for the chip (20 points per net on a 50 um grid, VSS
-25 um east of VDD, each on the nearest M9 strap of its net; a point beyond the core's edge moves onto the
-last strap inside it), and no analysis has fed the block at those points yet. Fed at points, the straps'
-own drop between the points comes on top, so the 3% is not shown for this pattern.
+0.58% on VDD (4.1 mV), fed over every M9 strap of each net of that layout (``signoff run
+signoff/revelry_sce.toml --only ir``); 0.89% (6.2 mV) in the first whole run (commit 876c580,
+``runs/first_signoff.rst``). The bump positions below were planned for the chip (20 points per net on a
+50 um grid, VSS 25 um east of VDD, each on the nearest M9 strap of its net; a point beyond the core's edge
+moves onto the last strap inside it), and no analysis has fed the block at those points yet. Fed at points,
+the straps' own drop between the points comes on top, so the 3% is not shown for this pattern.
 
 .. list-table::
    :header-rows: 1
