@@ -406,8 +406,9 @@ halos and the channel widths, and stops if anything overlaps or leaves the core.
      - as planned
    * - host port and intake
      - west strip, x 0 to 30, beside the host port
-     - host port on the west edge below the bank rows (y under 27.6 um), so that requests run east
-       through the south band to the copy table and the forward port; west strip 38.7 um
+     - host port on the west edge no higher than the lowest bank row (y under 71.6 um), so that
+       requests run east through the south band to the copy table and the forward port; west strip
+       38.7 um
    * - free list
      - south band
      - upright in the bank place that no bank takes, east of the lowest row, at x 163.1 um

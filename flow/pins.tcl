@@ -46,11 +46,12 @@ foreach net [$block getNets] {
 }
 
 # REGIONS
-# The host port enters at the west edge below the bank rows, so that requests run east to the copy table and
-# the forward port through the south band instead of across the memories.
+# The host port enters at the west edge no higher than the lowest bank row, beside the west strip, so that
+# requests run east to the copy table and the forward port through the south band instead of across the
+# memories.
 set table_top [um [[[$block findInst [lindex $table end]] getBBox] yMax]]
 set region_of_edge [list \
-    west_low  [format "left:0-%.3f" [expr {$banks_south - $halo}]] \
+    west_low  [format "left:0-%.3f" [expr {$banks_south + $count_height}]] \
     east_low  [format "right:0-%.3f" [expr {$table_south - $halo}]] \
     east_high [format "right:%.3f-%.3f" [expr {$table_top + $halo}] $core_height] \
     north     top:* \

@@ -16,8 +16,9 @@ set min_west_strip 20.0        ;# room for the intake beside the host port
 set tap_distance 25
 
 # PINS
-# West, below the bank rows: host requests. East: forward port below the copy table, copy port above it. North: metadata, count
-# updates and remaps. South: AXI4-Lite and test. Clocks and resets at the southwest corner, where they enter.
+# West, no higher than the lowest bank row: host requests. East: forward port below the copy table, copy
+# port above it. North: metadata, count updates and remaps. South: AXI4-Lite and test. Clocks and resets at
+# the southwest corner, where they enter.
 set edge_of_group {
     host_req_*  west_low
     fwd_*       east_low

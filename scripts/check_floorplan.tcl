@@ -116,6 +116,7 @@ foreach inst [$block getInsts] {
 
 # PIN SIDES
 set banks_south [tcl::mathfunc::min {*}[lmap inst [dict get $memories fakeram_256x64] {[$inst getBBox] yMin}]]
+set count_height [um [[lindex [dict get $memories fakeram_256x64] 0] getBBox] dy]]
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {$name in {VDD VSS}} continue
@@ -129,7 +130,7 @@ foreach bterm [$block getBTerms] {
     set box [$bterm getBBox]
     set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
     switch $edge {
-        west_low { set ok [expr {[$box xMin] == [$die xMin] && ([$box yMin] + [$box yMax]) / 2 <= $banks_south - round($halo * $dbu)}] }
+        west_low { set ok [expr {[$box xMin] == [$die xMin] && ([$box yMin] + [$box yMax]) / 2 <= $banks_south + round($count_height * $dbu)}] }
         east_low - east_high { set ok [expr {[$box xMax] == [$die xMax]}] }
         north { set ok [expr {[$box yMax] == [$die yMax]}] }
         south { set ok [expr {[$box yMin] == [$die yMin]}] }
