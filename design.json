@@ -67,7 +67,8 @@
       "+test=reset_core +seed=3 +verilator+rand+reset+2",
       "+test=reset_cfg +seed=4 +verilator+rand+reset+2",
       "+test=reset_both +seed=5 +verilator+rand+reset+2",
-      "+test=registers"
+      "+test=registers",
+      "+test=reset_window"
     ]
   },
   "spec": "doc/specification.rst",

@@ -64,15 +64,20 @@ module sce_regs #(
   localparam logic [1:0] RESPONSE_OKAY   = 2'b00;
   localparam logic [1:0] RESPONSE_SLVERR = 2'b10;
 
-  typedef enum logic [1:0] {
+  // A transfer taken in the two edges after cfg_rst_n falls, while the port already shows its ready low, must
+  // not act before the synchronous reset reaches this file at the third edge. So a write applies, and a read
+  // answers, no earlier than the second edge after its last transfer: each waits one cycle in a WAIT state.
+  typedef enum logic [2:0] {
     WRITE_ADDRESS,
     WRITE_DATA,
+    WRITE_WAIT,
     WRITE_APPLY,
     WRITE_RESPONSE
   } write_state_t;
 
   typedef enum logic [1:0] {
     READ_ADDRESS,
+    READ_WAIT,
     READ_DATA,
     READ_RESPONSE
   } read_state_t;
@@ -123,10 +128,13 @@ module sce_regs #(
         WRITE_DATA: begin
           if (s_axi_wready & s_axi_wvalid) begin
             s_axi_wready <= 1'b0;
-            write_state  <= WRITE_APPLY;
+            write_state  <= WRITE_WAIT;
           end else if (write_allowed) begin
             s_axi_wready <= 1'b1;
           end
+        end
+        WRITE_WAIT: begin
+          write_state <= WRITE_APPLY;
         end
         WRITE_APPLY: begin
           s_axi_bvalid <= 1'b1;
@@ -242,10 +250,13 @@ module sce_regs #(
         READ_ADDRESS: begin
           if (s_axi_arready & s_axi_arvalid) begin
             s_axi_arready <= 1'b0;
-            read_state    <= READ_DATA;
+            read_state    <= READ_WAIT;
           end else begin
             s_axi_arready <= 1'b1;
           end
+        end
+        READ_WAIT: begin
+          read_state <= READ_DATA;
         end
         READ_DATA: begin
           s_axi_rvalid <= 1'b1;

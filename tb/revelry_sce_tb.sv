@@ -2684,6 +2684,278 @@ module revelry_sce_tb;
     wait_cycles(100);
   endtask
 
+  // RESET WINDOW
+  // A reset port falls at a point between two clock edges; the asynchronous gate holds the readies low from that
+  // instant, and the logic runs two more edges of its clock before the synchronous reset reaches it. Each step
+  // asserts the reset at one phase, stepping by half a core_clk period, in the middle of an interval between
+  // edges of core_clk and cfg_clk, so that every such interval is met once in each cycle of the window; an
+  // assertion exactly on an edge is a simulator race and is not made. The master holds every valid and both response readies across the reset.
+  bit window_aw;
+  bit window_w;
+  bit window_b;
+  bit window_ar;
+  bit window_r;
+  bit window_write_cut;
+  bit window_read_cut;
+  bit window_released;
+
+  task automatic window_write(int unsigned page);
+    bit aw_now;
+    bit w_now;
+    bit b_now;
+    int waited;
+    waited = 0;
+    @(negedge core_clk);
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = REG_FREE_PUSH;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = {4'h0, page[27:0]};
+    s_axi_wstrb = 4'hF;
+    s_axi_bready = 1'b1;
+    forever begin
+      @(posedge cfg_clk);
+      aw_now = s_axi_awvalid && s_axi_awready;
+      w_now = s_axi_wvalid && s_axi_wready;
+      b_now = s_axi_bvalid && s_axi_bready;
+      if ((aw_now || w_now) && cfg_in_reset) begin
+        fail("reset window: FREE_PUSH address or data accepted while cfg_rst_n is asserted");
+      end
+      if (b_now && !window_w) begin
+        fail("reset window: FREE_PUSH response transferred before its data phase");
+      end
+      if (b_now && s_axi_bresp != 2'b00) begin
+        fail($sformatf("reset window: FREE_PUSH answered with response %0d", s_axi_bresp));
+      end
+      window_aw |= aw_now;
+      window_w |= w_now;
+      window_b |= b_now;
+      @(negedge core_clk);
+      if (aw_now) begin
+        s_axi_awvalid = 1'b0;
+      end
+      if (w_now) begin
+        s_axi_wvalid = 1'b0;
+      end
+      // a write of which the slave took a part before its reset is lost; the master gives it up after the release
+      if (window_b || (window_released && window_write_cut)) begin
+        break;
+      end
+      waited++;
+      if (waited > 400) begin
+        fail("reset window: FREE_PUSH not answered in 400 cfg_clk cycles");
+        break;
+      end
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+  endtask
+
+  task automatic window_read();
+    bit ar_now;
+    bit r_now;
+    int waited;
+    waited = 0;
+    @(negedge core_clk);
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = REG_ID;
+    s_axi_rready = 1'b1;
+    forever begin
+      @(posedge cfg_clk);
+      ar_now = s_axi_arvalid && s_axi_arready;
+      r_now = s_axi_rvalid && s_axi_rready;
+      if (ar_now && cfg_in_reset) begin
+        fail("reset window: ID read address accepted while cfg_rst_n is asserted");
+      end
+      if (r_now && !window_ar) begin
+        fail("reset window: read data transferred before its address, for a read the port refused");
+      end
+      if (r_now && (s_axi_rdata != ID_VALUE || s_axi_rresp != 2'b00)) begin
+        fail($sformatf("reset window: ID read returned 0x%08h response %0d", s_axi_rdata, s_axi_rresp));
+      end
+      window_ar |= ar_now;
+      window_r |= r_now;
+      @(negedge core_clk);
+      if (ar_now) begin
+        s_axi_arvalid = 1'b0;
+      end
+      if (window_r || (window_released && window_read_cut)) begin
+        break;
+      end
+      waited++;
+      if (waited > 400) begin
+        fail("reset window: ID read not answered in 400 cfg_clk cycles");
+        break;
+      end
+    end
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+  endtask
+
+  // One FREE_PUSH and one ID read, offered from the core_clk falling edge after a cfg_clk rising edge, with
+  // cfg_rst_n falling assert_ns after that rising edge
+  task automatic window_cfg_step(int unsigned page, real assert_ns);
+    window_aw = 1'b0;
+    window_w = 1'b0;
+    window_b = 1'b0;
+    window_ar = 1'b0;
+    window_r = 1'b0;
+    window_write_cut = 1'b0;
+    window_read_cut = 1'b0;
+    window_released = 1'b0;
+    axi_acquire();
+    @(posedge cfg_clk);
+    fork
+      begin
+        #(assert_ns);
+        cfg_rst_n = 1'b0;
+        cfg_in_reset = 1'b1;
+        axi_abort = 1'b1;
+        window_write_cut = (window_aw || window_w) && !window_b;
+        window_read_cut = window_ar && !window_r;
+        repeat (2 * RESET_CYCLES) @(negedge core_clk);
+        release_cfg_reset();
+        window_released = 1'b1;
+      end
+      window_write(page);
+      window_read();
+    join
+    axi_lock = 1'b0;
+  endtask
+
+  // One step of the core side: both request ports hold a request across core_rst_n, which falls assert_ns after
+  // a cfg_clk rising edge
+  task automatic window_core_step(real assert_ns);
+    bit host_offered;
+    bit update_offered;
+    int waited;
+    world_random(30, 40);
+    push_pages(60);
+    generate_mode = 1;
+    wait_cycles(200);
+    // firmware pushes no released page across the reset, since the reset empties the free list
+    pusher_enabled = 1'b0;
+    while (axi_lock) begin
+      wait_cycles(1);
+    end
+    waited = 0;
+    while (!(host_window.size() > 1 && update_window.size() > 1 && host_req_valid && upd_req_valid)
+           && waited < 2000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    @(posedge cfg_clk);
+    #(assert_ns);
+    host_offered = host_req_valid;
+    update_offered = upd_req_valid;
+    core_rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    core_reset_edge_cycle = cycle;
+    repeat (RESET_CYCLES) @(negedge core_clk);
+    if (host_req_valid !== 1'b1 || upd_req_valid !== 1'b1) begin
+      fail($sformatf("reset window: request ports not offered through the core reset (host %b, update %b)",
+                     host_req_valid, upd_req_valid));
+    end
+    $display("case reset window core at %0.4f ns after a cfg_clk edge: host %0s, update %0s at the assertion",
+             assert_ns, host_offered ? "offered" : "idle", update_offered ? "offered" : "idle");
+    generate_mode = 0;
+    core_reset_world();
+    release_core_reset();
+    wait_ready(SWEEP_CYCLES + 600);
+    pusher_enabled = 1'b1;
+    check_counters("reset window, after the sweep");
+  endtask
+
+  task automatic test_reset_window();
+    world_directed(60);
+    set_backpressure(0);
+    set_copy_delay(1, 3);
+    pusher_enabled = 1'b0;
+
+    // cfg_rst_n: 7 cfg_clk cycles from the first offer of the write, 4 intervals between clock edges in each
+    for (int step = 0; step < 28; step++) begin
+      real assert_ns;
+      int entries_start;
+      int entries_end;
+      int entries_retry;
+      int a;
+      int b;
+      int unsigned page;
+      free_list_entries(entries_start);
+      if (entries_start != model.pool_count) begin
+        fail($sformatf("reset window: STATUS free-list entries %0d, the model holds %0d", entries_start, model.pool_count));
+      end
+      page = free_pages.pop_front();
+      assert_ns = (step + 0.5) * period_ns / 2.0;
+      window_cfg_step(page, assert_ns);
+      wait_cycles(20);
+      free_list_entries(entries_end);
+      if (window_b && entries_end != entries_start + 1) begin
+        fail($sformatf("reset window: FREE_PUSH of 0x%07h answered, free list %0d before and %0d after", page, entries_start, entries_end));
+      end
+      if (!window_w && entries_end != entries_start) begin
+        fail($sformatf("reset window: FREE_PUSH of 0x%07h reached the core though its data phase was refused (free list %0d before, %0d after)",
+                       page, entries_start, entries_end));
+      end
+      if (entries_end != entries_start && entries_end != entries_start + 1) begin
+        fail($sformatf("reset window: free list %0d before and %0d after one FREE_PUSH", entries_start, entries_end));
+      end
+      entries_retry = entries_end;
+      // a write not answered is written again unless STATUS shows its page
+      if (entries_end == entries_start) begin
+        reg_write(REG_FREE_PUSH, {4'h0, page[27:0]});
+        free_list_entries(entries_retry);
+      end
+      $display("case reset window cfg at %0.4f ns after a cfg_clk edge: address %0s, data %0s, response %0s, read %0s; free list %0d before, %0d after, %0d after the retry",
+               assert_ns, window_aw ? "taken" : "refused", window_w ? "taken" : "refused",
+               window_b ? "seen" : "not seen", window_r ? "answered" : (window_ar ? "cut" : "refused"),
+               entries_start, entries_end, entries_retry);
+      if (entries_retry != entries_start + 1) begin
+        fail($sformatf("reset window: free list %0d after the retry of 0x%07h, expected %0d: a page entered twice",
+                       entries_retry, page, entries_start + 1));
+      end
+      model.pool_add(page);
+      // a break takes the page, and the list is then as at the start of the step
+      make_pair(a, b);
+      host_op(1'b1, a, step % LINES);
+      wait_remap_of(a, 3000);
+      if (model.map_page[a] != page) begin
+        fail($sformatf("reset window: break took page 0x%07h, the pushed page is 0x%07h", model.map_page[a], page));
+      end
+      wait_traffic(3000);
+      free_list_entries(entries_end);
+      if (entries_end != entries_start) begin
+        fail($sformatf("reset window: free list %0d after the break took page 0x%07h, expected %0d: the page is in it twice",
+                       entries_end, page, entries_start));
+      end
+    end
+    drain(20000);
+    check_counters("reset window, cfg side");
+
+    // core_rst_n: 8 intervals between clock edges over 2 cfg_clk cycles, each in a world set up after a core reset
+    pusher_enabled = 1'b1;
+    assert_core_reset();
+    repeat (RESET_CYCLES) @(negedge core_clk);
+    core_reset_world();
+    release_core_reset();
+    wait_ready(SWEEP_CYCLES + 600);
+    set_backpressure(20);
+    write_percent = 35;
+    live_low = 20;
+    live_high = 50;
+    for (int step = 0; step < 8; step++) begin
+      window_core_step((step + 0.5) * period_ns / 2.0);
+    end
+    world_random(30, 40);
+    push_pages(60);
+    generate_mode = 1;
+    wait_cycles(400);
+    drain(40000);
+    read_back(30);
+    drain(20000);
+    check_counters("reset window, core side");
+  endtask
+
   task automatic run_test();
     cycle_limit = 400000;
     if (test_name == "xcheck") begin
@@ -2705,6 +2977,7 @@ module revelry_sce_tb;
       "reset_both": test_reset(1'b1, 1'b1);
       "registers":  test_registers();
       "xcheck":     test_xcheck();
+      "reset_window":   test_reset_window();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
