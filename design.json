@@ -68,7 +68,8 @@
       "+test=reset_cfg +seed=4 +verilator+rand+reset+2",
       "+test=reset_both +seed=5 +verilator+rand+reset+2",
       "+test=registers",
-      "+test=reset_window"
+      "+test=reset_window",
+      "+test=cancel_deadlock"
     ]
   },
   "spec": "doc/specification.rst",

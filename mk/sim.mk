@@ -18,7 +18,8 @@ SIM_RUNS := test=workload \
             test=reset_cfg,seed=4,verilator+rand+reset+2 \
             test=reset_both,seed=5,verilator+rand+reset+2 \
             test=registers \
-            test=reset_window
+            test=reset_window \
+            test=cancel_deadlock
 SIM_BINARY := $(SIM_DIR)/obj/V$(SIM_TOP)
 
 # A run passes when its last line before the simulator's own report is BENCH PASS and nothing failed.

@@ -238,6 +238,7 @@ module revelry_sce #(
   logic [27:0]       load_src;
   logic [27:0]       load_dst;
   logic [63:0]       load_bitmap;
+  logic              load_cancel;
   logic              precheck_req;
   logic [27:0]       precheck_page;
   logic              precheck_done;

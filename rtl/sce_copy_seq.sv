@@ -29,6 +29,7 @@ module sce_copy_seq #(
   input  logic [27:0] load_src,
   input  logic [27:0] load_dst,
   input  logic [63:0] load_bitmap,
+  input  logic        load_cancel,
   output logic        retire_req,
   output logic [8:0]  retire_index,
   input  logic        retire_done,
@@ -83,7 +84,8 @@ module sce_copy_seq #(
     COPIER_LOAD,
     COPIER_COPY,
     COPIER_RETIRE,
-    COPIER_DECREMENT
+    COPIER_DECREMENT,
+    COPIER_RELEASE
   } copier_state_t;
 
   typedef enum logic [1:0] {
@@ -158,14 +160,13 @@ module sce_copy_seq #(
   assign copy_line_done = done_valid;
 
   // ASSIGNMENT
-  // A cancelled entry goes first, then the entry a waiting host write needs, then the scan.
+  // The entry a waiting host write needs goes first, then the scan.
   logic [3:0]             scan_group;
   logic [31:0]            group_bits;
   logic                   scan_hit;
   logic [4:0]             scan_bit;
   logic                   cand_ok;
   logic [8:0]             cand_entry;
-  logic                   cand_cancel;
   logic                   free_any;
   logic [ID_W-1:0]        free_id;
   logic                   load_active;
@@ -186,14 +187,9 @@ module sce_copy_seq #(
   end
 
   always_comb begin
-    cand_ok     = 1'b0;
-    cand_entry  = {scan_group, scan_bit};
-    cand_cancel = 1'b0;
-    if (cancel_valid & pending[cancel_index]) begin
-      cand_ok     = 1'b1;
-      cand_entry  = cancel_index;
-      cand_cancel = 1'b1;
-    end else if (urgent_valid & pending[urgent_index]) begin
+    cand_ok    = 1'b0;
+    cand_entry = {scan_group, scan_bit};
+    if (urgent_valid & pending[urgent_index]) begin
       cand_ok    = 1'b1;
       cand_entry = urgent_index;
     end else if (scan_hit) begin
@@ -297,22 +293,16 @@ module sce_copy_seq #(
   // DEFERRED SOURCE DECREMENT
   logic            decrement_pick;
   logic [ID_W-1:0] decrement_id;
-  logic [8:0]      decrement_entry;
-  logic [27:0]     decrement_dst;
 
   always_comb begin
     decrement_pick   = 1'b0;
     decrement_id     = '0;
     deci_page        = '0;
-    decrement_entry  = '0;
-    decrement_dst    = '0;
     for (int c = NUM_COPIERS - 1; c >= 0; c--) begin
       if (wants_decrement[c]) begin
         decrement_pick   = 1'b1;
         decrement_id     = ID_W'(c);
         deci_page        = src[c];
-        decrement_entry  = entry[c];
-        decrement_dst    = dst[c];
       end
     end
   end
@@ -465,15 +455,30 @@ module sce_copy_seq #(
 
   assign {copy_req_src_page, copy_req_dst_page, copy_req_line, copy_req_id} = req_out;
 
+  // RELEASE OF CANCELLED DESTINATIONS
+  // A cancelled copier releases its destination once its source decrement is taken; these releases go ahead of
+  // the zero-event unit's own.
+  logic            copier_release_any;
+  logic [ID_W-1:0] copier_release_id;
+  logic [27:0]     copier_release_page;
+  logic            copier_release_done;
+
+  always_comb begin
+    copier_release_any  = 1'b0;
+    copier_release_id   = '0;
+    copier_release_page = '0;
+    for (int c = NUM_COPIERS - 1; c >= 0; c--) begin
+      if (state[c] == COPIER_RELEASE) begin
+        copier_release_any  = 1'b1;
+        copier_release_id   = ID_W'(c);
+        copier_release_page = dst[c];
+      end
+    end
+  end
+
+  assign copier_release_done = copier_release_any & rel_ready;
+
   // COPIERS
-  logic finished;
-  logic [8:0] finished_entry;
-  logic [27:0] finished_dst;
-
-  assign finished       = deci_taken;
-  assign finished_entry = decrement_entry;
-  assign finished_dst   = decrement_dst;
-
   always_ff @(posedge clk) begin
     for (int c = 0; c < NUM_COPIERS; c++) begin
       if (rst) begin
@@ -500,8 +505,13 @@ module sce_copy_seq #(
               state[c] <= COPIER_DECREMENT;
             end
           end
-          default: begin
+          COPIER_DECREMENT: begin
             if (deci_taken & (decrement_id == ID_W'(c))) begin
+              state[c] <= cancel[c] ? COPIER_RELEASE : COPIER_FREE;
+            end
+          end
+          default: begin
+            if (copier_release_done & (copier_release_id == ID_W'(c))) begin
               state[c] <= COPIER_FREE;
             end
           end
@@ -569,22 +579,25 @@ module sce_copy_seq #(
   always_ff @(posedge clk) begin
     for (int c = 0; c < NUM_COPIERS; c++) begin
       if (assign_now & (free_id == ID_W'(c))) begin
-        cancel[c] <= cand_cancel;
-      end else if (cancel_valid & owns[c] & (entry[c] == cancel_index)) begin
+        cancel[c] <= 1'b0;
+      end else if ((cancel_valid & owns[c] & (entry[c] == cancel_index)) |
+                   (load_done & (load_owner == ID_W'(c)) & load_cancel)) begin
         cancel[c] <= 1'b1;
       end
     end
   end
 
   // ZERO EVENTS
-  // A page that reached zero and is the destination of an entry is released only after that copy
-  // is cancelled, retired and its source decrement taken.
+  // A page that reached zero and is the destination of an entry has that entry marked cancelled by the check
+  // itself, and its copier, if one owns the entry, is told in the next cycle; the copier then releases the page
+  // once the copy is retired and its source decrement taken. The unit goes on with the next event at once, so
+  // the zero events never wait for the internal-operation channel, whose count banks wait for the zero events.
   assign zero_ready   = (zero_state == ZERO_IDLE);
   assign zcheck_req   = (zero_state == ZERO_CHECK);
   assign zcheck_page  = zero_held;
   assign cancel_valid = (zero_state == ZERO_CANCEL);
-  assign rel_valid    = (zero_state == ZERO_RELEASE);
-  assign rel_page     = zero_held;
+  assign rel_valid    = copier_release_any | (zero_state == ZERO_RELEASE);
+  assign rel_page     = copier_release_any ? copier_release_page : zero_held;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -602,12 +615,10 @@ module sce_copy_seq #(
           end
         end
         ZERO_CANCEL: begin
-          if (finished & (finished_entry == cancel_index) & (finished_dst == zero_held)) begin
-            zero_state <= ZERO_RELEASE;
-          end
+          zero_state <= ZERO_IDLE;
         end
         default: begin
-          if (rel_ready) begin
+          if (rel_ready & ~copier_release_any) begin
             zero_state <= ZERO_IDLE;
           end
         end

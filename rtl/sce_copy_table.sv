@@ -86,6 +86,7 @@ module sce_copy_table (
   output logic [27:0]  load_src,
   output logic [27:0]  load_dst,
   output logic [63:0]  load_bitmap,
+  output logic         load_cancel,
   input  logic         precheck_req,
   input  logic [27:0]  precheck_page,
   output logic         precheck_done,
@@ -98,10 +99,11 @@ module sce_copy_table (
   output logic [8:0]   zcheck_index
 );
 
-  // Way slot: [0] valid, [28:1] destination, [56:29] source, [120:57] copied bitmap.
-  localparam int DST_LSB = 1;
-  localparam int SRC_LSB = 29;
-  localparam int MAP_LSB = 57;
+  // Way slot: [0] valid, [28:1] destination, [56:29] source, [120:57] copied bitmap, [121] cancelled.
+  localparam int DST_LSB    = 1;
+  localparam int SRC_LSB    = 29;
+  localparam int MAP_LSB    = 57;
+  localparam int CANCEL_BIT = 121;
 
   typedef enum logic [2:0] {
     OP_MARK,
@@ -243,7 +245,8 @@ module sce_copy_table (
       op_page <= start_page;
       op_src  <= install_src;
       op_line <= (start_kind == OP_MARK) ? markq_line[0] : install_line;
-      op_rmw  <= (start_kind == OP_MARK) | (start_kind == OP_INSTALL) | (start_kind == OP_RETIRE);
+      op_rmw  <= (start_kind == OP_MARK) | (start_kind == OP_INSTALL) | (start_kind == OP_RETIRE) |
+                 (start_kind == OP_ZCHECK);
     end
   end
 
@@ -309,6 +312,13 @@ module sce_copy_table (
         new_slot[MAP_LSB +: 64] = new_slot[MAP_LSB +: 64] | (64'd1 << op_line);
         write_en                = op_match[op_way];
       end
+      // The zero of a destination marks its entry cancelled, for the copier that loads it later.
+      OP_ZCHECK: begin
+        write_way            = match_way;
+        new_slot             = op_slot[match_way];
+        new_slot[CANCEL_BIT] = 1'b1;
+        write_en             = |op_match;
+      end
       default: begin
         write_en = 1'b0;
       end
@@ -339,6 +349,7 @@ module sce_copy_table (
   assign load_src         = op_slot[op_way][SRC_LSB +: 28];
   assign load_dst         = op_slot[op_way][DST_LSB +: 28];
   assign load_bitmap      = op_slot[op_way][MAP_LSB +: 64];
+  assign load_cancel      = op_slot[op_way][CANCEL_BIT];
   assign precheck_done    = op_data & (op_kind == OP_PRECHECK);
   assign precheck_present = |op_match;
   assign precheck_free    = free_any;

@@ -191,6 +191,9 @@ module revelry_sce_tb;
   int     acks_allowed = -1;
   int     release_push_delay = 20;
   bit     push_back_released = 1'b1;
+  // Copy completions held back: all of them, except those of the destinations released one by one
+  bit     copy_hold_all = 1'b0;
+  bit     copy_release[int unsigned];
 
   // Mapping unit queues: intents wait for translation; at most MU_WINDOW translated requests wait for acceptance
   typedef struct {
@@ -896,7 +899,8 @@ module revelry_sce_tb;
       int best;
       best = -1;
       foreach (copies_out[i]) begin
-        if (copies_out[i].due <= cycle && (best < 0 || copies_out[i].due < copies_out[best].due)) begin
+        if (copies_out[i].due <= cycle && (best < 0 || copies_out[i].due < copies_out[best].due)
+            && (!copy_hold_all || copy_release.exists(model.copier_destination[copies_out[i].id]))) begin
           best = i;
         end
       end
@@ -2956,6 +2960,139 @@ module revelry_sce_tb;
     check_counters("reset window, core side");
   endtask
 
+  // CANCELLED COPY WITH FOUR ZERO EVENTS QUEUED
+  // Copy 0 is cancelled by the zero of its destination while its outstanding line is held. Zero events then
+  // queue in front of the zero-event unit, one more waits in the count bank of three of the copies' sources,
+  // and a source decrement for that bank waits in the bank's internal slot and another in the internal-operation
+  // register. Then copy 0's line completes, and its destination must be released. All copy completions are held
+  // and let go one copy at a time.
+  task automatic cancel_wait_copy(int unsigned destination);
+    int waited;
+    copy_release[destination] = 1'b1;
+    waited = 0;
+    while (!model.copy_complete[destination] && waited < 3000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (!model.copy_complete[destination]) begin
+      fail($sformatf("cancelled copy: copy to 0x%07h not finished", destination));
+    end
+    wait_cycles(40);
+  endtask
+
+  // Pairs whose first maps break: copies 0 to count - 1, sources of copies first_bank_b and up in count bank 5
+  task automatic cancel_setup(int count, int first_bank_b, ref int a[8], ref int b[8], ref int unsigned destination[8]);
+    copy_hold_all = 1'b1;
+    copy_release.delete();
+    for (int i = 0; i < count; i++) begin
+      a[i] = fresh_map_in_bank(i >= first_bank_b ? 5 : i);
+      b[i] = clone_op(a[i]);
+    end
+    for (int i = 0; i < count; i++) begin
+      wait_map_live(b[i], 3000);
+    end
+    for (int i = 0; i < count; i++) begin
+      host_op(1'b1, a[i], 1);
+      wait_remap_of(a[i], 3000);
+      destination[i] = model.map_page[a[i]];
+      wait_acks(a[i], 3000);
+    end
+  endtask
+
+  task automatic cancel_finish(int count, ref int a[8], ref int b[8], ref int unsigned destination[8]);
+    wait_released(destination[0], 3000);
+    wait_cycles(100);
+    copy_hold_all = 1'b0;
+    copy_release.delete();
+    if (model.missing_releases(1'b0) != 0) begin
+      fail($sformatf("cancelled copy: %0d pages at zero not released 100 cycles after the release of 0x%07h",
+                     model.missing_releases(1'b0), destination[0]));
+      void'(model.missing_releases(1'b1));
+    end
+    for (int i = 1; i < count; i++) begin
+      if (model.get_map_state(b[i]) == MAP_LIVE) begin
+        read_map(a[i]);
+        read_map(b[i]);
+      end
+    end
+    wait_traffic(8000);
+  endtask
+
+  // The update port gives two zero events (deletes of exclusive maps) while copy 0 waits, then copies 1 and 2
+  // take their sources to zero and copies 3 and 4 decrement theirs to one; copies 2 to 4 read bank 5.
+  task automatic cancel_update_zeros();
+    int a[8];
+    int b[8];
+    int unsigned destination[8];
+    int x[2];
+    cancel_setup(5, 2, a, b, destination);
+    x[0] = fresh_map_in_bank(3);
+    x[1] = fresh_map_in_bank(4);
+    delete_op(b[1]);
+    delete_op(b[2]);
+    wait_traffic(3000);
+    wait_cycles(60);
+    $display("case cancelled copy behind two update and two bank zero events at cycle %0d: copies to 0x%07h, 0x%07h, 0x%07h, 0x%07h, 0x%07h",
+             cycle, destination[0], destination[1], destination[2], destination[3], destination[4]);
+    delete_op(a[0]);
+    wait_traffic(3000);
+    wait_cycles(20);
+    delete_op(x[0]);
+    delete_op(x[1]);
+    wait_traffic(3000);
+    wait_cycles(20);
+    for (int i = 1; i < 5; i++) begin
+      cancel_wait_copy(destination[i]);
+    end
+    copy_release[destination[0]] = 1'b1;
+    cancel_finish(5, a, b, destination);
+  endtask
+
+  // With the update response port held and its register filled by two clone responses, the release of copy 1's
+  // source holds the zero-event unit; copies 2 to 5
+  // take their sources to zero behind it (two events in the merge's output register, one in its hold register,
+  // one in bank 5), copies 6 and 7 decrement bank 5 sources to one, and then copy 0's line completes. The port
+  // opens 200 cycles later.
+  task automatic cancel_bank_zeros();
+    int a[8];
+    int b[8];
+    int unsigned destination[8];
+    cancel_setup(8, 5, a, b, destination);
+    for (int i = 1; i <= 5; i++) begin
+      delete_op(b[i]);
+    end
+    wait_traffic(3000);
+    wait_cycles(60);
+    $display("case cancelled copy behind five bank zero events with the response port held at cycle %0d", cycle);
+    delete_op(a[0]);
+    wait_traffic(3000);
+    wait_cycles(20);
+    hold_low[PORT_UPDRSP] = 1'b1;
+    void'(clone_op(fresh_map_in_bank(6)));
+    void'(clone_op(fresh_map_in_bank(7)));
+    wait_cycles(40);
+    for (int i = 1; i < 8; i++) begin
+      cancel_wait_copy(destination[i]);
+    end
+    copy_release[destination[0]] = 1'b1;
+    wait_cycles(200);
+    hold_low[PORT_UPDRSP] = 1'b0;
+    cancel_finish(8, a, b, destination);
+  endtask
+
+  task automatic test_cancel_deadlock();
+    world_directed(120);
+    set_backpressure(0);
+    set_copy_delay(2, 4);
+    push_pages(40);
+    cancel_update_zeros();
+    cancel_bank_zeros();
+    drain(20000);
+    read_back(40);
+    drain(20000);
+    check_counters("cancelled copy");
+  endtask
+
   task automatic run_test();
     cycle_limit = 400000;
     if (test_name == "xcheck") begin
@@ -2978,6 +3115,7 @@ module revelry_sce_tb;
       "registers":  test_registers();
       "xcheck":     test_xcheck();
       "reset_window":   test_reset_window();
+      "cancel_deadlock": test_cancel_deadlock();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
