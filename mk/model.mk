@@ -7,9 +7,10 @@ MODEL_TIMEOUT := 300
 MODEL_RUMUR_FLAGS := --threads $(MODEL_THREADS) --deadlock-detection stuck
 MODEL_CFLAGS := -O2 -mcx16
 
-MODEL_NAMES := sce_protocol sce_count_bank
+MODEL_NAMES := sce_protocol sce_count_bank sce_zero_path
 MODEL_VARIANTS := sce_protocol.DROP_INTERLOCK sce_protocol.DROP_ACK_HOLD \
-                  sce_count_bank.DROP_BUFFER_COMPARE sce_count_bank.DROP_BUFFER_CAPTURE
+                  sce_count_bank.DROP_BUFFER_COMPARE sce_count_bank.DROP_BUFFER_CAPTURE \
+                  sce_zero_path.DROP_CANCEL_HANDOVER
 
 .PHONY: model model-tool
 
