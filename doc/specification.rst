@@ -319,10 +319,10 @@ Resets
 Each clock has a ``sce_reset_sync``. Its first two flops are cleared asynchronously by the reset port and
 give ``rst_gate_n``, which falls at once and rises on the second clock edge after release. Two ordinary
 flops follow and give ``rst``, active high, asserted and released on clock edges. ``rst_gate_n`` only
-gates the ready outputs of its domain (and the push handshake into the core), so no port accepts a
-transfer from the moment the reset port falls. ``rst`` resets every other flop through D. The load
-condition of every inferred clock gate includes the synchronous reset, so gated registers reset too
-(R9). In ``test_mode`` both outputs follow the port.
+gates the ready outputs of its domain, so no port accepts a transfer from the moment the reset port
+falls; the logic still runs the two edges before ``rst`` reaches it (see Known limitations). ``rst``
+resets every other flop through D. The load condition of every inferred clock gate includes the
+synchronous reset, so gated registers reset too (R9). In ``test_mode`` both outputs follow the port.
 
 The eight synchronizer flops, two cleared and two plain in each synchronizer (S6), stay out of the scan
 chains (``flow/scan_swap.tcl``, which stops unless it finds exactly four of each). Their D inputs come
@@ -429,7 +429,7 @@ With these the routed layout closes with no marker.
 Model checking
 --------------
 
-Two Murphi models, run by ``make model`` with rumur (2 threads, C built with -O2 -mcx16), check the
+Three Murphi models, run by ``make model`` with rumur (2 threads, C built with -O2 -mcx16), check the
 protocol before and beside the RTL. A message that a state does not expect is an error in both. Each
 model also runs with one rule removed, and ``make model`` requires those variants to fail.
 
@@ -449,6 +449,12 @@ model also runs with one rule removed, and ``make model`` requires those variant
      - one bank, 2 indices, lines L and M resident and N conflicting with L, 2 counts per line, 2-entry
        queue, any 4 operations (increment, decrement, check) in any cycles, metadata port timing free
      - 938 k states, about 42 s, no error, liveness proved
+   * - ``model/sce_zero_path.m``
+     - zero-event unit, zero merge (hold and two-entry output register, alternation with the update
+       port), 2 count banks with internal slot and zero register, internal-operation register, 5 copies
+       that retire in any order, each destination reaching zero once at any time, 1 other zero event
+       from the update port, any bank and any zero outcome for each source decrement
+     - 4.43 M states, about 77 s (commit 6e44168), no error
 
 The protocol model checks data (a read returns the last write of its map's line), ownership (no free page
 is in use, no page is reused before its release, one copier per destination, no second entry for a
@@ -483,6 +489,10 @@ owned (12), an acknowledged entry held for an unmatched request (14), a cloned m
    * - ``DROP_BUFFER_CAPTURE``
      - taking the buffer's copy at issue
      - fails at once: no copy of the line
+   * - ``DROP_CANCEL_HANDOVER``
+     - the cancel hand-over (the zero-event unit waits for the cancelled copy's decrement, as before
+       commit 3976a27)
+     - deadlock: the chain of ``+test=cancel_deadlock``
 
 What the models had to decide and what they found is listed in the design review (rows M1 to M8). The
 first protocol model forgot a page's content when the page was released and so failed a read still
@@ -496,7 +506,12 @@ models leave out the following, which the bench covers:
   step; the E2 to E5 issue block and the per-word forwarding provide that);
 - in the count-bank model, the other seven banks, SET1 and the deferred decrement (same datapath, and the
   model draws every order), and the two-macro split (both macros share address and enables);
-- more than 3 host requests per run in the protocol model, because 4 did not finish in five minutes.
+- more than 3 host requests per run in the protocol model, because 4 did not finish in five minutes;
+- in the zero-path model, page identities and counts (each decrement's outcome is drawn), SET1 in the
+  internal-operation register, and the response order: a bank event in the hold register waits for the
+  update responses queued before it, and a response at zero for room in the update port's zero-event
+  queue. These waits depend only on the update response port once the zero-event unit no longer waits
+  for a source decrement; the model takes every release eventually, as that port does.
 
 Test plan
 ---------
@@ -548,6 +563,17 @@ are the ``case`` lines it prints; figures are its ``FIGURE`` lines.
        error kept, counters against the ports, free-list overflow, ``STATUS`` in a core reset, a popped
        page with a copy entry
      - rule 6, error codes 1 to 4
+   * - ``+test=reset_window``
+     - ``cfg_rst_n`` falling in the middle of each interval between clock edges (28 instants half a
+       ``core_clk`` period apart) over the 7 ``cfg_clk`` cycles of a ``FREE_PUSH`` and an ``ID`` read
+       held across it, the refused write retried and its page taken by a break; ``core_rst_n`` falling
+       at 8 such instants with both request ports holding a request
+     - R8, S6
+   * - ``+test=cancel_deadlock``
+     - a copy cancelled while zero events queue in front of the zero-event unit and source decrements
+       of one count bank fill its internal slot and the internal-operation register; once with two of
+       the events from the update port, once with four bank events behind a held response port
+     - R6, rule 14
    * - ``+test=xcheck``
      - four-state simulator: control outputs free of X from the fourth ``cfg_clk`` cycle of the power-on
        reset, through the sweep and traffic
@@ -562,18 +588,46 @@ runs meet them by chance only.
 Known limitations
 -----------------
 
-- Possible deadlock, found by reasoning and not seen in any run. If about four zero events are queued
-  while the copy side cancels a copy, the cancelled copy's source decrement can wait behind a count bank
-  whose own zero event cannot be delivered.
+- Cancelled-copy deadlock, first found by reasoning. ``+test=cancel_deadlock`` holds every copy
+  completion and lets them go one copy at a time: the zero of copy 0's destination cancels it while its
+  line is outstanding, two deletes give zero events from the update port, copies 1 and 2 take their
+  sources to zero, and copies 3 and 4 decrement sources in count bank 5 to one; then copy 0's line
+  completes. On the RTL of commit 91f488d the run failed: copy 0's destination was not released in the
+  3,000 cycles the bench waits, and nothing moved on the zero path. The zero-event unit waited in its cancel state for copy 0's source decrement; that waited in the
+  internal-operation register behind a decrement for bank 5; bank 5's internal slot held another
+  decrement, which may not issue while the bank's zero register is full; and that zero event waited
+  behind the merge's hold register and its two-entry output register, which only the waiting unit
+  drains (four zero events queued; the state was read once with a probe outside the bench). Since
+  commit 3976a27 the check of a zero event that hits an entry marks the entry cancelled in the copy
+  table (slot bit 121) and in the copier that owns it, a copier that loads a marked entry starts
+  cancelled, and the cancelled copier releases its destination once its source decrement is taken. The
+  unit goes on with the next event at once, so zero events wait only for the update response port. The
+  run's second round builds the same chain behind a held response port and checks that it drains once
+  the port opens; both rounds pass (commit 3976a27). ``model/sce_zero_path.m`` (commit 6e44168) checks
+  that no such chain can stop the zero path, and its variant ``DROP_CANCEL_HANDOVER``, the earlier
+  unit, finds it.
 - A paused-copy case of R12 (deletes of the copies that fill a set while copies are paused) first looked
   like a hang. The trace showed the break going ahead while still paused, as specified, once a
   retirement re-armed the four tries; the bench case now checks exactly that (commit fcbc0f1), and no
   RTL change was needed.
-- Two cycles of a phantom transfer, by reasoning, not seen in a run. The asynchronous reset gates only the
-  ready outputs (commit 2a98a9f), so in the two cycles before the synchronous reset reaches the logic a
-  unit can take a request that the port refused. The reset clears it before it reaches an output in the
-  core domain (five cycles at least); whether a ``FREE_PUSH`` taken so by the register file can reach the
-  core before the cfg reset clears it has not been checked.
+- Transfers taken in the two edges after a reset falls. The asynchronous reset gates only the ready
+  outputs (commit 2a98a9f), so in the two edges before the synchronous reset reaches the logic a unit can
+  take a request that its port refused. ``+test=reset_window`` asserts ``cfg_rst_n`` at 28 instants half a
+  ``core_clk`` period apart, one in the middle of each interval between edges of the two clocks in each of
+  the seven ``cfg_clk`` cycles of a ``FREE_PUSH`` write and an ``ID`` read whose valids and response
+  readies are held across the reset (an assertion exactly on an edge is a simulator race and is not made),
+  and ``core_rst_n`` at 8 such instants over two ``cfg_clk`` cycles with both request ports holding a
+  request. On the register file of commit 73f6729 it failed: with ``cfg_rst_n`` falling in the cycle
+  before the write's data phase, the file took the data while the port showed ``wready`` low, raised the
+  push request at the next edge, and the core took the page before the synchronous reset arrived: the page
+  reached the free list though its data phase was refused, so a retry of the write would put it there
+  twice, and the bench saw a write response before the data phase. A read taken so was answered before its
+  address phase. Since commit 91f488d a write applies and a read answers no earlier than the second edge
+  after its last transfer, so what is taken in those two edges is cleared before it acts. In the run every
+  write whose data phase was seen taken before the reset was kept (the core was idle; a push the core has
+  not taken when the register file's reset arrives is lost, as the interface states). On the core side no
+  output transfer appeared that the bench could not match to a request the ports accepted. The run passes
+  (commits 91f488d and 3976a27).
 - The count side is large: eight banks of about 3,200 cells each, roughly 26,000 of the 60,824 cells
   after synthesis, keep the block about 37% over the planned 50,000 cells after placement.
 - ``core_clk`` insertion is over its 350 ps limit at SS: 358.2 ps after the trial tree and 364.0 ps on the
