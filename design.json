@@ -68,7 +68,8 @@
       "+test=reset_cfg +seed=4 +verilator+rand+reset+2",
       "+test=reset_both +seed=5 +verilator+rand+reset+2",
       "+test=registers",
-      "+test=corners"
+      "+test=corners",
+      "+test=reset_window+cancel_deadlock"
     ]
   },
   "spec": "doc/specification.rst",
