@@ -19,6 +19,16 @@ of its range: about 61,000 cells after synthesis and 69,000 placed, the eight co
 fixed at 281.50 x 187.65 um, die and core alike (52,823.5 um2, 1.5:1). Its ports and registers are specified in the interface document and the duties of its
 neighbours in the integration notes.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 8577caa: the files under ``rtl/`` as they stand there, with the outline fixed
+at 281.50 x 187.65 um. From then on an RTL change needs a reason from a report, a review or a failing test,
+named in its commit message. The last changes before the freeze came from tests and sign-off reports: the
+register file's reset window and the cancelled-copy deadlock (bench runs ``+test=reset_window`` and
+``+test=cancel_deadlock``), and the host-stall event taken from the core's own ready (sign-off's crossing
+check).
+
 Units
 -----
 
