@@ -64,8 +64,10 @@ plan; a bench run is named by its ``+test`` value and the ``case`` line it print
      - Scan flops have no asynchronous clear, so a ready stays high in the cycle reset asserts and a
        transfer is accepted and dropped.
      - medium
-     - asynchronously cleared synchronizer gating the readies; minimum reset length
-     - ``reset_core``, ``reset_cfg``, ``reset_both`` (ports offered every cycle across each reset)
+     - asynchronously cleared synchronizer gating the readies; minimum reset length; the register file
+       acts no earlier than the second edge after a transfer (commit 8577caa)
+     - ``reset_core``, ``reset_cfg``, ``reset_both`` (ports offered every cycle across each reset);
+       ``reset_window`` (reset asserted in every interval between clock edges of a ``FREE_PUSH`` and a read)
    * - R9
      - Registers behind a closed clock gate miss the reset.
      - medium
@@ -147,8 +149,8 @@ plan; a bench run is named by its ``+test`` value and the ``case`` line it print
      - The asynchronous reset assertion reaches D inputs of ordinary flops.
      - medium
      - two more ordinary flops in the synchronizer; only the ready gates use the asynchronous output;
-       all eight synchronizer flops out of scan
-     - ``reset_core``, ``reset_cfg``, ``reset_both``
+       all eight synchronizer flops out of scan; the host-stall event takes the core's own ready
+     - ``reset_core``, ``reset_cfg``, ``reset_both``, ``reset_window``; sign-off's crossing check
    * - M1
      - A write of map A breaks S to D and a second write of A, redirected to D, waits at E4; the mapping
        unit has the remap and sends the delete of A as (A, D); the interlock compared translated pages,
