@@ -30,3 +30,7 @@ closure,6_1_global,func,46.6,0.0,10.1,5 tracks,not routed,,,row channels; host p
 closure,7_finish,func,31.5,0.0,3.4,5 tracks,0,29259,73841,extracted
 closure,8_eco,func,31.5,0.0,9.9,,0,29270,73989,extracted; core_clk 267.0 to 335.5 ps at SS (skew 68.5 with the memories' 20 ps lead)
 closure,8_eco,shift,4738.5,0.0,9.9,,0,29270,73989,extracted
+frozen,5_cts,func,,,,,not routed,,72976,RTL of commit 8577caa; flow of commit 34161d3; 3539 hold buffers
+frozen,6_1_global,func,60.0,0.0,10.0,6 tracks,not routed,,,repair on the global routes
+frozen,8_eco,func,69.1,0.0,9.6,,0,29384,74552,extracted; core_clk 268.3 to 333.2 ps at SS (skew 64.9); SLVT 11.4%
+frozen,8_eco,shift,4740.1,0.0,9.6,,0,29384,74552,extracted
