@@ -116,7 +116,7 @@ foreach inst [$block getInsts] {
 
 # PIN SIDES
 set banks_south [tcl::mathfunc::min {*}[lmap inst [dict get $memories fakeram_256x64] {[$inst getBBox] yMin}]]
-set count_height [um [[lindex [dict get $memories fakeram_256x64] 0] getBBox] dy]]
+set count_height [um [[[lindex [dict get $memories fakeram_256x64] 0] getBBox] getDY]]
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {$name in {VDD VSS}} continue
