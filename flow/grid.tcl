@@ -5,8 +5,11 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2 along the rows; upright straps on M9, joined to the rails by via stacks. The cut pitch
-# keeps the stacked V6 to V8 cuts at the deck's spacing.
+# Rails on M1 and M2 along the rows; a mesh of horizontal straps on M8 and upright straps on M9, joined to
+# each other where they cross and to the rails by via stacks under the M9 straps. The cut pitch keeps the
+# stacked V6 to V8 cuts at the deck's spacing. The bumps feed the M9 straps at points 50 um apart; without
+# the M8 straps the current between two bump columns ran through the M2 rails, and the static drop with
+# those feeds was 15% on VDD and 13% on VSS at the northern memories.
 set strap_width 1.6
 set strap_pitch 10.8
 set strap_spacing [expr {$strap_pitch / 2 - $strap_width}]
@@ -23,6 +26,14 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch -spacing $strap_spacing -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch -max_columns $stack_columns
+
+# The M8 straps and their vias to M9 form a grid of their own, over the same M9 straps: in the core grid the
+# rails' next layer up would be M8, which runs parallel to them, and the grid builder then finds every rail
+# between two M8 straps unconnected (PDN-0178, PDN-0179), though the stacks join the rails to M9.
+define_pdn_grid -name mesh -voltage_domains CORE
+add_pdn_stripe -grid mesh -layer M8 -width $strap_width -pitch $strap_pitch -spacing $strap_spacing -offset 2.0
+add_pdn_stripe -grid mesh -layer M9 -width $strap_width -pitch $strap_pitch -spacing $strap_spacing -offset 2.0
+add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch $stack_cut_pitch
 
 # MACRO GRID
 # Every memory stands upright (R0 or MY), with horizontal M4 supply pins that the M9 straps cross; stacks join
