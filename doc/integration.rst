@@ -57,8 +57,7 @@ Two checks compare the views with the layout, and ``make check-views`` runs both
 - ``make check-lef`` reads the LEF back beside the final DEF (``scripts/check_lef.tcl``): the outline
   against the die, every signal pin with its direction, layer, rectangle and edge, the supply pins' M9
   shapes, the obstructions over the whole block on M1 to M7, each of the grid's M8 shapes under an
-  obstruction, and none on M9. It passed: 835 signal pins, 27 VDD and 28 VSS shapes, 47,493 M8 shapes
-  covered.
+  obstruction, and none on M9. Its result on the release layout is in the README.
 - ``make check-liberty`` times, at each corner, the final netlist with its SPEF in the stand-alone timer
   (``STA`` in ``tools/tools.mk``), and the model as one instance between the same ports, both under the
   func view constraints, and compares the setup and hold slack, rise and fall, at the first, middle and
@@ -342,9 +341,10 @@ Power
 
 In the LEF the supply pins VDD and VSS are on M9 only: upright straps of both nets over the block's height.
 Their count, width, positions and extent are in the table below, written from the final DEF with the pin
-figures above (same script and layout). Below M9 the block has no straps; via stacks join the straps to the
-M1 and M2 rails and to the memories' M4 pins (``flow/grid.tcl``), and their M8 landing pads are
-obstructions in the LEF. The chip's own grid meets the block on these straps.
+figures above (same script and layout). Below them a mesh of horizontal M8 straps of both nets, 1.6 um wide
+at the same 10.8 um pitch, joins the M9 straps where they cross, and via stacks join the M9 straps to the M1
+and M2 rails and to the memories' M4 pins (``flow/grid.tcl``); M8 is obstructed in the LEF. The chip's own
+grid meets the block on the M9 straps.
 
 .. include:: integration_layout.rst
    :start-after: .. supply straps from the final DEF
@@ -354,15 +354,14 @@ block is one level and takes the whole 3% (specification), so the package and th
 their drop outside it. The memories' power in that analysis is the limits file's estimate: 1.8, 2.5 and
 1.0 mW for each ``fakeram_256x64``, ``fakeram7_64x256`` and ``fakeram7_256x32``.
 
-Feed points assumed. ``signoff/revelry_sce.toml`` sets no ``power.sources``, so sign-off feeds each net
-over its block pins on their highest layer: every M9 strap of the net, along its whole length. The
-sign-off figures hold for that feed: on the final layout of commit 73f6729, 0.80% on VSS (5.6 mV) and
-0.58% on VDD (4.1 mV), fed over every M9 strap of each net of that layout (``signoff run
-signoff/revelry_sce.toml --only ir``); 0.89% (6.2 mV) in the first whole run (commit 876c580,
-``runs/first_signoff.rst``). The bump positions below were planned for the chip (20 points per net on a
-50 um grid, VSS 25 um east of VDD, each on the nearest M9 strap of its net; a point beyond the core's edge
-moves onto the last strap inside it), and no analysis has fed the block at those points yet. Fed at points,
-the straps' own drop between the points comes on top, so the 3% is not shown for this pattern.
+Feed points assumed. Sign-off feeds each net at the bumps planned for the chip, listed below: 20 points per
+net on a 50 um grid, VSS 25 um east of VDD, each bump a 16 um pad that feeds every M9 strap of its net under
+it at three points along the strap (its centre and 8 um either side), or the nearest strap of its net if
+none lies under it: 96 points a net (``power.sources`` in ``signoff/revelry_sce.toml``, written by
+``scripts/feed_points.py`` from the final DEF). The figures of the release run are in the README and
+``runs/signoff.csv``. Fed over every M9 strap along its length instead, the first layouts dropped under 1%;
+fed at these points with M9 straps alone, 15.0% on VDD and 13.1% on VSS (layout of commit 34161d3), which
+the M8 mesh took away.
 
 .. list-table::
    :header-rows: 1
@@ -398,9 +397,9 @@ kit's spacing from them.
 
 Layers. The LEF obstructs M1 to M7 over the whole block (its routing layers; signals and clocks stop at
 M7, ``routing.top_layer``), and the implant layers LVTN, LVTP, SLVTN and SLVTP likewise; on M8 it
-obstructs only the block's own shapes, 185 rectangles over the via stacks' landing pads under the straps;
-on M9 it has only the supply straps. Chip routing therefore does not cross the block on M1 to M7, keeps off
-the pads on M8, and leaves M9 over the block to the straps.
+obstructs the block's own shapes, the mesh straps and the via stacks' landing pads; on M9 it has only the
+supply straps. Chip routing therefore does not cross the block on M1 to M7, keeps off the mesh on M8, and
+leaves M9 over the block to the straps.
 
 Memories' typical-only models
 -----------------------------

@@ -376,11 +376,15 @@ placement and balanced. Shift runs at 100 MHz with ``scan_en`` high and ``test_m
 ties each gate's test enable low, and the scan step ties every gate's ``SE`` to ``scan_en``
 (``flow/scan_swap.tcl``, commit 94a4f46), so every gate passes the clock in shift.
 
-Power comes in on M9 straps, 1.6 um wide at a 10.8 um pitch per net pair, joined by via stacks to the
-M1/M2 rails and to the macros' M4 supply pins (``flow/grid.tcl``). While the free-list macro lay on its
-side, M8 straps over it joined its upright pins to M9 (first flow run). It now stands upright like the
-others (commit f46b658), so only via stacks reach M8. There are no power straps on M2 to M8. Static IR drop must stay at or under 3% of each rail with feed points at the bump positions
-of the integration notes. The block is one level, so it takes the whole 3%.
+Power comes in on M9 straps, 1.6 um wide at a 10.8 um pitch per net pair, over a mesh of M8 straps of
+the same width and pitch, joined to them where they cross; via stacks under the M9 straps join them to
+the M1/M2 rails and to the macros' M4 supply pins (``flow/grid.tcl``). Where an M8 strap of the other net
+crosses an M9 strap, the stacks there stop below M8. There are no power straps on M2 to M7. Static IR drop
+must stay at or under 3% of each rail with feed points at the bump positions of the integration notes
+(``power.sources`` in ``signoff/revelry_sce.toml``, written by ``scripts/feed_points.py``). The block is one
+level, so it takes the whole 3%. With M9 straps alone the drop fed at the bumps was 15.0% on VDD and 13.1%
+on VSS (sign-off run on the layout of commit 34161d3): the current between two bump columns ran through the
+M2 rails. The M8 mesh carries it.
 
 Cells are LVT first. SLVT is used only by timing repair, at most 25% of the cells.
 

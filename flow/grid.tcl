@@ -42,3 +42,70 @@ define_pdn_grid -name memories -voltage_domains CORE -macro -orient {R0 MY} -hal
 add_pdn_connect -grid memories -layers {M4 M9} -cut_pitch $stack_cut_pitch -max_columns $stack_columns
 
 pdngen
+
+# STACKS THROUGH THE M8 STRAPS
+# The core grid's stacks from the rails and the memory grid's stacks from the memories' pins reach M9 through
+# M8 wherever an M9 strap of their net runs. The M8 straps belong to the mesh grid, which the other grids don't
+# see. Where an M8 strap of the other net crosses, a stack's M8 pads and fill patches would short the nets:
+# the stack stops below M8 (its V7 and V8 cuts and its M8 patches go). Where an M8 strap of its own net crosses, the mesh's own V8 array joins
+# strap to strap, and the stack's V8 cuts would land on it (V8.S.1-2, V8.W.1 in the deck): they go too.
+proc grid_m8_bands {net} {
+    set bands {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M8" || [$box getWireShapeType] ne "STRIPE"} continue
+            lappend bands [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $bands
+}
+proc grid_via_name {box} {
+    set via [$box getTechVia]
+    if {$via eq "NULL"} { set via [$box getBlockVia] }
+    return [$via getName]
+}
+proc grid_overlaps {box bands keep} {
+    foreach band $bands {
+        lassign $band x0 y0 x1 y1
+        if {[$box xMax] + $keep > $x0 && [$box xMin] - $keep < $x1 &&
+            [$box yMax] + $keep > $y0 && [$box yMin] - $keep < $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+set grid_block [ord::get_db_block]
+set grid_keep [expr {round(0.1 * [$grid_block getDbUnitsPerMicron])}]
+set grid_crossed 0
+set grid_doubled 0
+foreach {name other} {VDD VSS VSS VDD} {
+    set own_bands [grid_m8_bands [$grid_block findNet $name]]
+    set other_bands [grid_m8_bands [$grid_block findNet $other]]
+    set doomed {}
+    foreach swire [[$grid_block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                # the stacks' fill patches on M8
+                if {[[$box getTechLayer] getName] eq "M8" && [$box getWireShapeType] eq "DRCFILL" &&
+                    [grid_overlaps $box $other_bands $grid_keep]} {
+                    lappend doomed $box
+                    incr grid_crossed
+                }
+                continue
+            }
+            set via [grid_via_name $box]
+            set lower [string match -nocase *7_8_* $via]
+            set upper [string match -nocase *8_9_* $via]
+            if {!$lower && !$upper} continue
+            if {[grid_overlaps $box $other_bands $grid_keep]} {
+                lappend doomed $box
+                incr grid_crossed
+            } elseif {$upper && ![string match *_14_14_* $via] && [grid_overlaps $box $own_bands 0]} {
+                lappend doomed $box
+                incr grid_doubled
+            }
+        }
+    }
+    foreach box $doomed { odb::dbSBox_destroy $box }
+}
+puts "grid: $grid_crossed stack cuts and patches removed under the other net's M8 straps, $grid_doubled cuts under their own"

@@ -1,0 +1,55 @@
+Revelry-SCE 1.0 release notes
+=============================
+
+Version 1.0 of ``revelry_sce``, the snapshot clone engine of a CXL memory-semantic SSD controller, on
+ASAP7 at 800 MHz. The RTL is the one frozen at commit 8577caa; the layout is the one that ``make signoff``
+builds from the release commit. The sign-off verdict of that build, and what it leaves open, are stated
+below and in the README; the block is signed off only where the verdict reads SIGNOFF PASS.
+
+Contents
+--------
+
+- RTL (``rtl/``, 25 modules): eight count banks (16 x ``fakeram_256x64``), the copy table (4 x
+  ``fakeram7_64x256``), the free-page list (1 x ``fakeram7_256x32``), 512 copy entries, 16 pending remaps,
+  ``NUM_COPIERS`` = 8, the AXI4-Lite register file on ``cfg_clk``, two reset synchronizers. Memory models
+  of the three macros in ``models/``.
+- Specification, interface, integration notes and design review in ``doc/``.
+- Bench (``tb/``, twelve runs and a four-state check), the scan flush test (``tests/scan/``), three Murphi
+  models (``model/``, ``make model``, outside CI).
+- Constraints by mode (``constraints/``), the flow on gatesyn and laypnr driven by make (``Makefile``,
+  ``mk/``, ``flow/``), and the project's own checks (``scripts/``).
+- Hand-off views (``make views``): GDS with the memories as named black boxes, LEF abstract, Liberty
+  models at SS, TT and FF, the netlist without fillers and taps, the SPEF, and one stand-alone SDC per mode.
+  The LEF, the models and the SDC files are committed under ``views/``; sign-off's ``rebuilt`` check holds
+  them equal to a fresh build. Netlist, GDS and SPEF are built, never committed.
+
+Limits met by the release build
+-------------------------------
+
+The figures of the release build stand in the README's table of targets, each with its run and commit,
+and the sign-off run's figures in ``runs/signoff.csv``. In short: timing at 800 MHz and 400 MHz in the
+functional mode and 100 MHz in shift at SS, TT and FF with the specification's uncertainty and derates;
+clock insertion and skew within 350 ps (420 ps on ``cfg_clk``) and 80 ps at every corner; SLVT under 25%
+of the cells; static IR drop under 3% per rail, fed at the planned bumps; routing with no marker, LVS and
+DRC as sign-off judges them; the bench's throughput and latency goals; coverage and mutant bars.
+
+Known limitations
+-----------------
+
+- The memories have typical-only views, so their timing, power and the slack of paths through them are
+  estimates (integration notes, Memories' typical-only models).
+- The global route ends a few tracks over the adjusted capacity (all under the physical capacity), and
+  detailed routing closes with no marker; the figure stands in ``signoff/pending``.
+- One general mutant (``sce_meta_arb.sv:58``) survives, argued equivalent at the ports in the
+  specification (Mutants); the bar is met.
+- The count banks' pipelines lie partly outside their channels; holding them there by regions made the
+  layout unroutable (``runs/routing_closure.rst``).
+- The hand-off SDC counts port budgets from the clock's mean arrival, about 25 ps easier at SS than
+  sign-off's own constraints at a few ports (integration notes, Constraints).
+- There is no metal fill; the chip's fill step covers the block.
+
+Open items
+----------
+
+Every item that the release build leaves open stands in ``signoff/pending`` with its best figure and
+cause; the README repeats them with the verdict of ``signoff run --release``.
