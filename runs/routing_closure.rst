@@ -44,11 +44,17 @@ density limit.
 Result
 ------
 
-The committed flow ends global routing 1 track over before repair and 5 after it (all with free tracks
-beneath the reserve), at x 126 to 131 um in the south band, which the host path now crosses, and in the
-copy-table channel; detailed routing then finishes with 0 violations and 0 antenna faults. The detailed
-route starts only from a global route within ``global_route_overflow_limit`` (10 tracks) of the adjusted
-capacity; the aim is none, and the remainder stands in ``signoff/pending``.
+The flow of commit fa0004c ended global routing 1 track over before repair and 5 after it (all with free
+tracks beneath the reserve), at x 126 to 131 um in the south band, which the host path now crosses, and in
+the copy-table channel; detailed routing then finished with 0 violations and 0 antenna faults.
+
+The frozen RTL moved it: 68 tracks with the host port below the bank rows, where its 73 pins packed into
+4.1 um of the west edge; 5 with the port allowed up to the top of the lowest bank row (commit 3d4c4e3), and
+45 when all pins were spread 0.3 um apart instead, which was dropped. The power grid's M8 mesh (commit
+11fd709), whose stacks' pads stand on M7 below the straps, took it to 20 tracks. Detailed routing then
+finishes with 0 violations and 0 antenna faults, and sign-off's routing check with no marker, open or short.
+The detailed route starts only from a global route within ``global_route_overflow_limit`` (30 tracks) of the
+adjusted capacity; the aim is none, and the remainder stands in ``signoff/pending``.
 
 Placement by unit
 -----------------
