@@ -341,10 +341,9 @@ Power
 
 In the LEF the supply pins VDD and VSS are on M9 only: upright straps of both nets over the block's height.
 Their count, width, positions and extent are in the table below, written from the final DEF with the pin
-figures above (same script and layout). Below them a mesh of horizontal M8 straps of both nets, 1.6 um wide
-at the same 10.8 um pitch, joins the M9 straps where they cross, and via stacks join the M9 straps to the M1
-and M2 rails and to the memories' M4 pins (``flow/grid.tcl``); M8 is obstructed in the LEF. The chip's own
-grid meets the block on the M9 straps.
+figures above (same script and layout). Below M9 the block has no straps; via stacks join the straps to the
+M1 and M2 rails and to the memories' M4 pins (``flow/grid.tcl``), and their M8 landing pads are obstructions
+in the LEF. The chip's own grid meets the block on these straps.
 
 .. include:: integration_layout.rst
    :start-after: .. supply straps from the final DEF
@@ -359,9 +358,11 @@ net on a 50 um grid, VSS 25 um east of VDD, each bump a 16 um pad that feeds eve
 it at three points along the strap (its centre and 8 um either side), or the nearest strap of its net if
 none lies under it: 96 points a net (``power.sources`` in ``signoff/revelry_sce.toml``, written by
 ``scripts/feed_points.py`` from the final DEF). The figures of the release run are in the README and
-``runs/signoff.csv``. Fed over every M9 strap along its length instead, the first layouts dropped under 1%;
-fed at these points with M9 straps alone, 15.0% on VDD and 13.1% on VSS (layout of commit 34161d3), which
-the M8 mesh took away.
+``runs/signoff.csv``: fed at these points the block drops 15.0% on VDD and 13.1% on VSS (layout of commit
+34161d3), over the 3% limit, which is open (specification, Scan, power and Vt). Fed over every M9 strap
+along its length, the first layouts dropped under 1%. The chip's grid above the block, or a denser bump
+plan over the bank field, decides which holds; until the block has a horizontal strap layer of its own, the
+chip must spread the current between the block's M9 straps.
 
 .. list-table::
    :header-rows: 1
@@ -397,9 +398,9 @@ kit's spacing from them.
 
 Layers. The LEF obstructs M1 to M7 over the whole block (its routing layers; signals and clocks stop at
 M7, ``routing.top_layer``), and the implant layers LVTN, LVTP, SLVTN and SLVTP likewise; on M8 it
-obstructs the block's own shapes, the mesh straps and the via stacks' landing pads; on M9 it has only the
-supply straps. Chip routing therefore does not cross the block on M1 to M7, keeps off the mesh on M8, and
-leaves M9 over the block to the straps.
+obstructs only the block's own shapes over the via stacks' landing pads under the straps; on M9 it has only
+the supply straps. Chip routing therefore does not cross the block on M1 to M7, keeps off the pads on M8,
+and leaves M9 over the block to the straps.
 
 Memories' typical-only models
 -----------------------------

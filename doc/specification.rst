@@ -376,15 +376,15 @@ placement and balanced. Shift runs at 100 MHz with ``scan_en`` high and ``test_m
 ties each gate's test enable low, and the scan step ties every gate's ``SE`` to ``scan_en``
 (``flow/scan_swap.tcl``, commit 94a4f46), so every gate passes the clock in shift.
 
-Power comes in on M9 straps, 1.6 um wide at a 10.8 um pitch per net pair, over a mesh of M8 straps of
-the same width and pitch, joined to them where they cross; via stacks under the M9 straps join them to
-the M1/M2 rails and to the macros' M4 supply pins (``flow/grid.tcl``). Where an M8 strap of the other net
-crosses an M9 strap, the stacks there stop below M8. There are no power straps on M2 to M7. Static IR drop
-must stay at or under 3% of each rail with feed points at the bump positions of the integration notes
-(``power.sources`` in ``signoff/revelry_sce.toml``, written by ``scripts/feed_points.py``). The block is one
-level, so it takes the whole 3%. With M9 straps alone the drop fed at the bumps was 15.0% on VDD and 13.1%
-on VSS (sign-off run on the layout of commit 34161d3): the current between two bump columns ran through the
-M2 rails. The M8 mesh carries it.
+Power comes in on M9 straps, 1.6 um wide at a 10.8 um pitch per net pair, joined by via stacks to the
+M1/M2 rails and to the macros' M4 supply pins (``flow/grid.tcl``). There are no power straps on M2 to M8.
+Static IR drop must stay at or under 3% of each rail with feed points at the bump positions of the
+integration notes (``power.sources`` in ``signoff/revelry_sce.toml``, written by ``scripts/feed_points.py``).
+The block is one level, so it takes the whole 3%. Open item: fed at the bumps, the drop is 15.0% on VDD and
+13.1% on VSS (sign-off run on the layout of commit 34161d3), since the M9 straps run north-south only and
+the current between two bump columns crosses through the M2 rails. A mesh of M8 straps took it to 10.2% and
+11.0% in a trial, and was taken out again: its stacks, which had to stop below M8 under the other net's
+straps, left rail segments and endcaps cut off from the grid (run record ``runs/ir_closure.rst``).
 
 Cells are LVT first. SLVT is used only by timing repair, at most 25% of the cells.
 

@@ -31,19 +31,19 @@ Before and after
 ----------------
 
 ========================  =================  =================  =================  =================
-After the clock tree      commit 4575ac0     commit fa0004c     release layout     release, final
+After the clock tree      commit 4575ac0     commit fa0004c     frozen RTL         frozen RTL, final
 ========================  =================  =================  =================  =================
-scan inputs               6,103 (470.7 um2)  673 (52.7 um2)     974 (75.3 um2)     1,424 (113.2 um2)
-memory inputs             1,113 (94.6 um2)   589 (48.1 um2)     651 (54.9 um2)     720 (60.2 um2)
+scan inputs               6,103 (470.7 um2)  673 (52.7 um2)     956 (73.9 um2)     1,411 (112.7 um2)
+memory inputs             1,113 (94.6 um2)   589 (48.1 um2)     259 (21.1 um2)     345 (27.8 um2)
 output ports              0                  0                  0                  0
-other data inputs         2,531 (214.6 um2)  2,029 (170.0 um2)  2,346 (192.7 um2)  3,344 (278.1 um2)
-all hold buffers          9,747              3,291              3,971              5,488
-their power at SS         0.63 mW            0.30 mW            0.31 mW            0.53 mW
-cells (taps and fillers   80,067             72,522             73,389             74,913
+other data inputs         2,531 (214.6 um2)  2,029 (170.0 um2)  2,324 (193.6 um2)  3,372 (285.5 um2)
+all hold buffers          9,747              3,291              3,539              5,128
+their power at SS         0.63 mW            0.30 mW            0.28 mW            0.58 mW
+cells (taps and fillers   80,067             72,522             72,976             74,573
 aside)
 ========================  =================  =================  =================  =================
 
-"Release layout" is the flow of commit 11fd709 on the RTL frozen at commit 8577caa; its final column is
-the ECO'd layout, after repair on the global routes and the ECO's 5 ps margin. On the
+"Frozen RTL" is the flow of commit 34161d3 on the RTL of commit 8577caa, the release layout; its final
+column is the ECO'd layout, after repair on the global routes and the ECO's 5 ps margin. On the
 first whole sign-off layout (commit 876c580) the block ended at 83,195 cells. The clock-tree columns are
 the flow's own reports (``make hold-report``) on each stage's database.

@@ -23,21 +23,29 @@ Both runs put the worst point at a count-bank memory of the north row: ``g_bank[
 125 and 175 um. The limits file gives each ``fakeram_256x64`` 1.8 mW; the block draws 101.8 mW at TT in
 the workload (about 1.9 W/mm2).
 
-Diagnosis so far
-----------------
+Diagnosis and what was tried
+----------------------------
 
-- With M9 alone the current between two bump columns, 50 um apart, had to cross through the M1 and M2
-  rails, since the M9 straps run north-south only. The M8 mesh took a third off the drop, which confirms
-  that path, but not enough.
+- With M9 alone the current between two bump columns, 50 um apart, has to cross through the M1 and M2
+  rails, since the M9 straps run north-south only. A mesh of M8 straps of the same width and pitch took a
+  third off the drop, which confirms that path.
+- The mesh could not be kept. The grid builder needs the M8 straps in a grid of their own (with them in the
+  core grid, every rail between two M8 straps counts as unconnected, PDN-0178 and PDN-0179), and the core
+  and memory grids' stacks then ran through the other net's M8 straps: sign-off found a VDD-VSS short on M8
+  (commit d25e9d2) and 3,462 V8 spacing and width markers where the stacks' V8 cuts met the mesh's. Stopping
+  those stacks below M8 (commit 11fd709) cleared the router's markers but cut rail segments and endcaps off
+  the grid: the flow's supply check failed (PSM-0069), and sign-off's grid check found 2,000 pins of each net
+  cut off and LVS an open on VSS, in a release run that was stopped there. The grid of commit 34161d3, with
+  M9 straps alone, is the release layout again.
 - The rest of the drop sits at the memories, whose supply pins are M4 stripes inside the macro, reached
-  from the M9 straps that cross each macro by the memory grid's stacks; where an M8 strap of the other net
-  crosses, those stacks now stop below M8. How the drop divides between the M9 straps, the stacks and the
-  macros' own pins was not read out of ``ir/VDD.voltage.csv`` in this session.
+  from the M9 straps that cross each macro by the memory grid's stacks. How the drop divides between the
+  M9 straps, the stacks and the macros' own pins was not read out of ``ir/VDD.voltage.csv``.
 
 Not done
 --------
 
-The drop is open in ``signoff/pending``. Next steps, in the order the figures suggest: read the voltage
-map around the north-row memories to split the drop between straps, stacks and pins; denser or wider M9
-straps over the bank field; more stacks per memory pin; and, with the chip's team, a bump plan denser over
-the memories or a pad size that covers more straps.
+The drop is open in ``signoff/pending``. Next steps: a horizontal strap layer whose stacks keep every rail
+segment joined (the stacks of each rail placed clear of the other net's straps, or the M8 straps built
+with the rails' stacks in one grid), checked by the flow's supply check before routing; then the voltage
+map around the north-row memories; and, with the chip's team, a bump plan denser over the memories or a pad
+that covers more straps.

@@ -50,11 +50,12 @@ the copy-table channel; detailed routing then finished with 0 violations and 0 a
 
 The frozen RTL moved it: 68 tracks with the host port below the bank rows, where its 73 pins packed into
 4.1 um of the west edge; 5 with the port allowed up to the top of the lowest bank row (commit 3d4c4e3), and
-45 when all pins were spread 0.3 um apart instead, which was dropped. The power grid's M8 mesh (commit
-11fd709), whose stacks' pads stand on M7 below the straps, took it to 20 tracks. Detailed routing then
-finishes with 0 violations and 0 antenna faults, and sign-off's routing check with no marker, open or short.
-The detailed route starts only from a global route within ``global_route_overflow_limit`` (30 tracks) of the
-adjusted capacity; the aim is none, and the remainder stands in ``signoff/pending``.
+45 when all pins were spread 0.3 um apart instead, which was dropped. On the release layout (grid and
+floorplan of commit 34161d3) it is 6 tracks; detailed routing then finishes with 0 violations and 0 antenna
+faults, and sign-off's routing check found no marker, open or short. A trial power grid with an M8 mesh
+(commit 11fd709, taken out again, ``runs/ir_closure.rst``) reached 20 and 25 tracks. The detailed route
+starts only from a global route within ``global_route_overflow_limit`` (30 tracks) of the adjusted capacity;
+the aim is none, and the remainder stands in ``signoff/pending``.
 
 Placement by unit
 -----------------

@@ -34,7 +34,7 @@ frozen,5_cts,func,,,,,not routed,,72976,RTL of commit 8577caa; flow of commit 34
 frozen,6_1_global,func,60.0,0.0,10.0,6 tracks,not routed,,,repair on the global routes
 frozen,8_eco,func,69.1,0.0,9.6,,0,29384,74552,extracted; core_clk 268.3 to 333.2 ps at SS (skew 64.9); SLVT 11.4%
 frozen,8_eco,shift,4740.1,0.0,9.6,,0,29384,74552,extracted
-release,5_cts,func,,,,,not routed,,73389,RTL of commit 8577caa; flow of commit 11fd709 (M8 mesh); 3971 hold buffers
-release,6_1_global,func,,,,20 tracks,not routed,,,repair on the global routes
-release,8_eco,func,70.5,0.0,9.5,,0,29396,74892,extracted; core_clk 275.5 to 335.3 ps at SS (skew 59.8); SLVT 11.4%
-release,8_eco,shift,4738.7,0.0,9.5,,0,29396,74892,extracted
+mesh_trial,5_cts,func,,,,,not routed,,73389,RTL of commit 8577caa; flow of commit 11fd709 with an M8 mesh (taken out again); 3971 hold buffers
+mesh_trial,6_1_global,func,,,,20 tracks,not routed,,,repair on the global routes
+mesh_trial,8_eco,func,70.5,0.0,9.5,,0,29396,74892,extracted; core_clk 275.5 to 335.3 ps at SS (skew 59.8); grid cut rails off (PSM-0069)
+mesh_trial,8_eco,shift,4738.7,0.0,9.5,,0,29396,74892,extracted
