@@ -26,16 +26,21 @@ Contents
 Limits met by the release build
 -------------------------------
 
-The figures of the release build stand in the README's table of targets, each with its run and commit,
-and the sign-off run's figures in ``runs/signoff.csv``. In short: timing at 800 MHz and 400 MHz in the
-functional mode and 100 MHz in shift at SS, TT and FF with the specification's uncertainty and derates;
-clock insertion and skew within 350 ps (420 ps on ``cfg_clk``) and 80 ps at every corner; SLVT under 25%
-of the cells; static IR drop under 3% per rail, fed at the planned bumps; routing with no marker, LVS and
-DRC as sign-off judges them; the bench's throughput and latency goals; coverage and mutant bars.
+The figures of the release layout stand in the README's table of targets, each with its run and commit,
+and the whole sign-off run's verdicts in ``runs/final_signoff.rst``. Met: timing at 800 MHz and 400 MHz in
+the functional mode and 100 MHz in shift at SS, TT and FF with the specification's uncertainty and
+derates; clock insertion and skew within 350 ps (420 ps on ``cfg_clk``) and 80 ps at every corner; SLVT
+under 25% of the cells; routing with no marker, LVS and DRC as sign-off judges them; equivalence of the
+final netlist with the synthesized one and the RTL; gate-level simulation of every run; the bench's
+throughput and latency goals; coverage and mutant bars. Not met: the static IR drop fed at the planned
+bumps (15.0% on VDD and 13.1% on VSS against 3%).
 
 Known limitations
 -----------------
 
+- The static IR drop fed at the planned bumps is over its limit; the block has no horizontal strap layer, so
+  the chip's grid must spread the current between its M9 straps (specification, Scan, power and Vt;
+  ``runs/ir_closure.rst``). The block is not signed off.
 - The memories have typical-only views, so their timing, power and the slack of paths through them are
   estimates (integration notes, Memories' typical-only models).
 - The global route ends a few tracks over the adjusted capacity (all under the physical capacity), and
@@ -52,4 +57,6 @@ Open items
 ----------
 
 Every item that the release build leaves open stands in ``signoff/pending`` with its best figure and
-cause; the README repeats them with the verdict of ``signoff run --release``.
+cause: the IR drop at the bumps, the global-route overflow (6 tracks) and the hand-off models' check at two
+``remap_ack_map`` ports. ``signoff run --release`` was not made on the release layout (README); it would
+fail on these open items.

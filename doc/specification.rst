@@ -700,6 +700,13 @@ survivor is ``sce_meta_arb.sv:58``, above. The control survivors, which no case 
 Known limitations
 -----------------
 
+- Static IR drop fed at the planned bumps: 15.0% on VDD and 13.1% on VSS on the release layout (sign-off
+  run on commit 34161d3), against 3%. The M9 straps run north-south only, so the current between bump
+  columns crosses the M2 rails; an M8 mesh took the drop to 10.2% and 11.0% but cut rail segments off the
+  grid and was taken out (``runs/ir_closure.rst``). Open in ``signoff/pending``; the block is not signed off.
+- Global route ends 6 tracks over the adjusted capacity on the release layout, all with free tracks;
+  detailed routing closes with no marker (``runs/routing_closure.rst``).
+
 - Cancelled-copy deadlock, first found by reasoning. ``+test=cancel_deadlock`` holds every copy
   completion and lets them go one copy at a time: the zero of copy 0's destination cancels it while its
   line is outstanding, two deletes give zero events from the update port, copies 1 and 2 take their

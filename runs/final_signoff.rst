@@ -1,0 +1,74 @@
+Sign-off of the release layout
+==============================
+
+``signoff run signoff/revelry_sce.toml -j 8 --record`` on the layout of the flow of commit 34161d3, RTL
+frozen at commit 8577caa (run of 2026-12-25, 12:08 to 12:50). Its printed verdicts, times left out; the
+log's first lines (lock, rebuilt, frozen, design) were lost when a second run, refused, wrote to the same
+log file; the summary line counts them.
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  equiv        6 of 6 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  crossings    4 of 4 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        45 of 45 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  power        4 of 4 items passed
+   PASS  macros       15 of 15 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  routing      6 of 6 items passed
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 15.021 % (at most 3), 105 mV at u_count_side.g_bank[0].u_bank.u_sram_high.u_ram (49.
+           042, 166.8)
+           fail drop/VSS: 13.136 % (at most 3), 92 mV at u_count_side.g_bank[1].u_bank.u_sram_low.u_ram (131.2
+           02, 166.416)
+           note: static, with ideal supplies: VDD at the 96 points of power.sources; VSS at the 96 points of p
+           ower.sources
+   PASS  rtl          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  sdc          21 of 21 items passed
+   PASS  mutants      2 of 2 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   FAIL  record       0 of 1 items passed
+           fail pending/*: nothing fails under the pending row revelry_sce:record: remove the row
+   figures: bench_host_ops_per_100_cycles=80 bench_update_ops_per_100_cycles=99 bench_forward_latency_cycles=6
+            bench_copy_lines_per_100_cycles=49 bench_same_line_update_ops_per_100_cycles=60 synth_cells=61076 
+           die_area_um2=52824 core_area_um2=52824 cell_area_um2=11573 wire_length_um=8.9705e+05 power_mw=101.8
+           4 period_ns=1.25 setup_slack_ns=0.073074 hold_slack_ns=0.009604 timed_endpoints=63840 exceptions=6 
+           excepted_endpoints=26 max_delays_ns=1.25 die_aspect_ratio=1.5001
+   SIGNOFF FAIL revelry_sce (not signed off): 28 passed; failed: ir, record; not applicable: frozen, antenna, 
+           levels, faults
+
+Items of the passing checks, by mode and corner:
+
+.. code-block:: text
+
+   setup/func/SS 0.090759 ns, output_setup/func/SS 0.073074 ns (cfg_rst_n to s_axi_wready)
+   setup/func/TT 0.28128 ns, output_setup/func/TT 0.11722 ns; setup/func/FF 0.37919 ns, output_setup/func/FF 0.14049 ns
+   hold/func/SS 0.026583 ns, hold/func/TT 0.014488 ns, hold/func/FF 0.009604 ns
+   output_hold/func: SS 0.06028, TT 0.039743, FF 0.029818 ns
+   setup/shift: SS 4.981, TT 5.2625, FF 5.4173 ns; output_setup/shift/SS 4.7831 ns; hold/shift as func
+   clocks: slew/func/TT 34.086 ps (at most 60); port skew core_clk 15.4 ps SS (at most 62.5), cfg_clk 1.9 ps
+   drc: 258 rules ran; none beyond the classes that stock blocks break
+   lvs: 0 shorts, 0 of 77155 nets open, 0 of 837 ports without their label
+   routing: 0 violations, 0 opens, 0 shorts, nothing above M7 or M9
+   coverage: lines 99.128 % (1478 of 1491), branches 98.626 % (646 of 655)
+   mutants: 29 of 30 caught (96.7 %, at least 85), control 15 of 20 (75 %, at least 70)
+   power: 101.8 mW on the workload, func, TT; 100 % of 322,127 pins annotated
+
+After the run the pending row for ``record`` was removed, and ``ir`` was listed in ``signoff/pending`` with
+its figure. The later runs of that day were on trial layouts with an M8 power mesh (``runs/ir_closure.rst``).
