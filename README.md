@@ -71,7 +71,7 @@ typical-only views, so their timing is an estimate with a 10% derate.
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | sign-off, 34161d3 | met |
 | power | reported | 101.8 mW at TT in the workload | sign-off, 34161d3 | - |
 | scan flush | every chain on the final netlist | 16 of 16 chains pass on both shift clocks; the cut-chain copy fails | `make scan-flush scan-flush-broken` on the flows of fa0004c and 11fd709; not re-run on the release layout | met |
-| hand-off views | LEF and models match the layout | LEF passes; models 3.0-6.8 ps optimistic at `remap_ack_map` setup (trial layout d25e9d2) | `make check-views` | **open** |
+| hand-off views | LEF and models match the layout | LEF passes; models 3.0 to 6.7 ps optimistic at `remap_ack_map` setup, all else within bounds | `make check-views`, release layout | **open** |
 
 ## Building and testing
 
