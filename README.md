@@ -49,7 +49,7 @@ typical-only views, so their timing is an estimate with a 10% derate.
 | setup, func (5% OCV, 40 ps) | >= 0 | +73.1 ps SS, +117.2 TT, +140.5 FF (worst: `cfg_rst_n` to `s_axi_wready`) | sign-off, 34161d3 | met |
 | hold, func (10 ps) | >= 0 | +26.6 ps SS, +14.5 TT, +9.6 FF | sign-off, 34161d3 | met |
 | setup / hold, shift | >= 0 | +4783.1 / +26.6 ps SS, +4850.4 / +9.6 FF | sign-off, 34161d3 | met |
-| clock insertion, core_clk | <= 350 ps at every corner | 268.3-333.2 ps SS, 202.1-254.9 TT, 164.9-212.0 FF | `make route-clock-report`, flow 9e73004 (= 34161d3 layout) | met |
+| clock insertion, core_clk | <= 350 ps at every corner | 268.3-333.2 ps SS, 202.1-254.9 TT, 164.9-212.0 FF | `make route-clock-report`, release layout | met |
 | clock insertion, cfg_clk | <= 420 ps | 289.8-295.3 ps SS, 217.8-220.5 TT, 174.6-176.9 FF | same | met |
 | clock skew | <= 80 ps | core_clk 64.9 ps SS (memories clocked 20 ps ahead on purpose), 52.8 TT, 47.1 FF; cfg_clk 5.5 | same | met |
 | clock-pin slew | <= 60 ps at TT | 34.1 ps | sign-off, 34161d3 | met |
@@ -58,7 +58,7 @@ typical-only views, so their timing is an estimate with a 10% derate.
 | layers | signals M1-M7, power M8-M9 | signals M2-M7, power straps on M9 | sign-off, 34161d3 | met |
 | outline | fixed 281.50 x 187.65 um | 281.502 x 187.650 um, 53% at the start, 56.0% final | `make check-final` | met |
 | cells | about 61,000 synthesized, 69,000 placed | 61,076 synthesized, 68,800 placed, 74,552 final | sign-off; flow 34161d3 | as planned |
-| memories | 21, no 256x128 | 16 + 4 + 1, no 256x128 instance | `check_memory_release.sh` | met |
+| memories | 21, no 256x128 | 16 + 4 + 1, no 256x128 instance in the synthesized or the final netlist | `scripts/check_memory_release.sh`, release layout | met |
 | host requests per 100 cycles | >= 75 | 80 (bench workload) | sign-off, 34161d3 | met |
 | count updates per 100 cycles | >= 75 | 99 | same | met |
 | forward latency | <= 6 cycles | 6 | same | met |
@@ -70,7 +70,7 @@ typical-only views, so their timing is an estimate with a 10% derate.
 | coverage | >= 90% lines and branches | 99.1% / 98.6% | sign-off, 34161d3 | met |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | sign-off, 34161d3 | met |
 | power | reported | 101.8 mW at TT in the workload | sign-off, 34161d3 | - |
-| scan flush | every chain on the final netlist | 16 of 16 chains pass on both shift clocks; the cut-chain copy fails | `make scan-flush scan-flush-broken` on the flows of fa0004c and 11fd709; not re-run on the release layout | met |
+| scan flush | every chain on the final netlist | 16 of 16 chains pass on both shift clocks; the cut-chain copy fails on its chain alone | `make scan-flush scan-flush-broken`, release layout | met |
 | hand-off views | LEF and models match the layout | LEF passes; models 3.0 to 6.7 ps optimistic at `remap_ack_map` setup, all else within bounds | `make check-views`, release layout | **open** |
 
 ## Building and testing
