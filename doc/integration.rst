@@ -6,8 +6,9 @@ to the east. The mapping unit and the metadata store are reached through the nor
 through AXI4-Lite on the south edge. These notes give what the chip must provide around the block. The
 ports themselves are specified in the interface document.
 
-Unless a figure says otherwise, it comes from the final layout of commit 73f6729 (``make gds``) and from
-its views as ``make views`` wrote them with the scripts of commit 806df37.
+Figures name the layout they come from. The release layout is the flow of commit 34161d3 on the RTL frozen
+at commit 8577caa; figures marked with commit 73f6729 come from an earlier layout of the same design, with
+the views that the scripts of commit 806df37 wrote then.
 
 Hand-off views
 --------------
@@ -64,8 +65,12 @@ Two checks compare the views with the layout, and ``make check-views`` runs both
   last timed port by name of each input and output group (``host_req_*``, ``fwd_*``, ``copy_*``,
   ``meta_*``, ``upd_*``, ``remap_*``, ``s_axi_*``: 38 ports), and the model's ``minimum_period`` of
   ``core_clk`` against the netlist's least period. The model may be at most 3 ps better than the netlist
-  and at most 20 ps worse (``scripts/check_liberty.tcl`` gives the reason for the 20). All three corners
-  passed:
+  and at most 20 ps worse (``scripts/check_liberty.tcl`` gives the reason for the 20). On the layout of
+  commit 73f6729 all three corners passed (table below). On the release layout the check fails at two
+  ports: the models read setup at ``remap_ack_map[0]`` and ``[13]`` better than the netlist by 3.8 to 5.3
+  ps at SS, 3.7 to 6.7 ps at TT and 3.0 ps at FF, with 133 to 405 ps of slack there; every other figure is
+  within bounds. The item stands in ``signoff/pending``; the chip should add 7 ps of margin at those inputs.
+  Layout of commit 73f6729:
 
 .. list-table::
    :header-rows: 1
@@ -233,8 +238,8 @@ south edges, clear of the M9 straps, whose via stacks reach the edge rows' rails
 
 The figures below are written from the final DEF by ``scripts/integration_figures.py`` into
 ``doc/integration_layout.rst`` (``python3 scripts/integration_figures.py FINAL.def >
-doc/integration_layout.rst``), which is not edited by hand; they come from the final layout of the flow
-of commit fa0004c, not from that of commit 73f6729. They give the pins by group, the totals by edge and by
+doc/integration_layout.rst``), which is not edited by hand; they come from the release layout (flow of
+commit 34161d3). They give the pins by group, the totals by edge and by
 layer, the pin rectangles, and the least distance of a pin from a corner and from a strap. The north groups
 interleave along the edge (see the table). The supply pins are in Power below.
 
