@@ -26,11 +26,11 @@ registers (`interface.rst`), the integration notes (`integration.rst`), the revi
 
 The block is **not signed off**. Figures below are from the whole sign-off run (`signoff run
 signoff/revelry_sce.toml -j 8 --record`) on the release layout: the flow of commit 34161d3 on the RTL
-frozen at commit 8577caa. The release commit's flow files build that layout; a clean `make signoff` from
-the release commit was not run in this session (its stages repeated exactly at pinned thread counts in every
-rebuild compared here). That run ended **SIGNOFF FAIL, 28 checks passed; failed `ir` and `record`**: the
+frozen at commit 8577caa. The release commit's flow files build that layout: a rebuild from them gave the
+same hand-off views byte for byte. A clean `make signoff` from the release commit has not been run. That
+run ended **SIGNOFF FAIL, 28 checks passed; failed `ir` and `record`**: the
 static drop fed at the planned bumps is 15.0% on VDD and 13.1% on VSS against 3%, and `record` failed only
-on a pending row left from an earlier session, since removed. `ir` now stands in `signoff/pending`, with
+on a pending row that an earlier commit left, since removed. `ir` now stands in `signoff/pending`, with
 the global-route overflow and the hand-off models' check, the project's own items.
 
 `signoff run --release` was not made on the release layout. It was started on a trial layout with an M8 power
