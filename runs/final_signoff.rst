@@ -72,3 +72,19 @@ Items of the passing checks, by mode and corner:
 
 After the run the pending row for ``record`` was removed, and ``ir`` was listed in ``signoff/pending`` with
 its figure. The later runs of that day were on trial layouts with an M8 power mesh (``runs/ir_closure.rst``).
+
+Release run
+-----------
+
+``signoff run signoff/revelry_sce.toml -j 10 --release`` on the layout rebuilt from commit d5e0f16 (the
+same hand-off views byte for byte as the layout of commit 34161d3), 14:23 to 15:00:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 15.021 % (at most 3), 105 mV at u_count_side.g_bank[0].u_bank.u_sram_high.u_ram (49.042, 166.8) [open: ...]
+           fail drop/VSS: 13.136 % (at most 3), 92 mV at u_count_side.g_bank[1].u_bank.u_sram_low.u_ram (131.202, 166.416) [open: ...]
+   PASS  record       21 of 21 items passed
+   SIGNOFF FAIL revelry_sce (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, levels, faults
+
+Every other check passed as in the run above, with the same figures.

@@ -33,10 +33,11 @@ static drop fed at the planned bumps is 15.0% on VDD and 13.1% on VSS against 3%
 on a pending row that an earlier commit left, since removed. `ir` now stands in `signoff/pending`, with
 the global-route overflow and the hand-off models' check, the project's own items.
 
-`signoff run --release` was not made on the release layout. It was started on a trial layout with an M8 power
-mesh (commit 11fd709) and stopped once its grid check (2,000 pins of each net cut off) and LVS (an open on
-VSS) had failed; that mesh was taken out again (`runs/ir_closure.rst`). On the release layout it would fail on
-the open items of `signoff/pending`, which the release bars do not allow.
+`signoff run signoff/revelry_sce.toml -j 10 --release` on the rebuilt release layout (14:23 to 15:00 on
+2026-12-25, at commit d5e0f16, whose flow files are those of 34161d3): **SIGNOFF FAIL, 29 checks passed; failed `ir`**, the
+open item that the release bars do not allow; `record` passed (21 of 21 figures within 2% of
+`runs/signoff.csv`). A first release run, on a trial layout with an M8 power mesh (commit 11fd709), was
+stopped once its grid and LVS checks had failed; that mesh was taken out (`runs/ir_closure.rst`).
 
 `runs/signoff.csv` was written by the `--record` run on the layout of commit d25e9d2, the release layout with
 that mesh before its via changes; its figures equal those of the release layout's run to the digits printed
