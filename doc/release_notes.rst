@@ -58,5 +58,5 @@ Open items
 
 Every item that the release build leaves open stands in ``signoff/pending`` with its best figure and
 cause: the IR drop at the bumps, the global-route overflow (6 tracks) and the hand-off models' check at two
-``remap_ack_map`` ports. ``signoff run --release`` was not made on the release layout (README); it would
-fail on these open items.
+``remap_ack_map`` ports. ``signoff run --release`` on the release layout ended SIGNOFF FAIL, 29 checks
+passed, failed ``ir`` (``runs/final_signoff.rst``).
