@@ -3,7 +3,7 @@
 Each net has 20 bumps on a 50 um grid (VDD at x 25, 75, ..., 225 and VSS 25 um east of it, y 25, 75, 125,
 175 um). A bump's pad is taken as 16 um square; it feeds every M9 strap of its net that the pad covers,
 at three points along the strap (the pad's centre and 8 um either side). A bump with no strap of its net
-under its pad feeds the nearest one. Prints the [power] sources for signoff/revelry_sce.toml.
+under its pad feeds the nearest one. Prints the [power] sources for signoff/revelry_sce.common.toml.
 Usage: feed_points.py FINAL.def          (the [power] sources lines for the sign-off configuration)
        feed_points.py --plain FINAL.def  (one "NET M9 X Y" line a point, for scripts/ir_map.tcl)
 """
