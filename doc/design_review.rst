@@ -353,3 +353,64 @@ plan; a bench run is named by its ``+test`` value and the ``case`` line it print
        column over it); seen failing once on the release placement with the M9 straps at 10.8 um moved to
        an offset of 10.9 um: "memory u_break.u_free_list.u_ram.u_ram is crossed by 0 full VSS stacks,
        needs 1" (``runs/ir_closure.rst``)
+
+Copy interval ECO (release 1.2)
+-------------------------------
+
+The rows below review the copy interval of release 1.2 (``CONTROL[7:4]``; specification, Copy interval;
+``eco/copy_interval.patch``) in the same form: each a fault of the plan with a concrete failing case, its
+severity, the fix and the run that covers it. Rows E1 to E4 are the plan's own findings, answered by the
+design as specified. A covering run named without a result has no result recorded here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Candidates are picked every other cycle (``cand_valid`` is never high two cycles running), and a
+       line issued in cycle c transfers in c + 1. An interval counted naively from the transfer opens in
+       an even cycle with no candidate, so transfers come 2N + 4 cycles apart: 4 at N = 0 (about 25 lines
+       per 100 instead of 49) and 10 at N = 3. Gated where candidates are picked, as copy pause is, they
+       come 2N + 3 apart (11.1 lines per 100 at N = 3).
+     - medium
+     - the interval is counted where the issue happens: with N > 0 an issue needs 2N + 1 cycles since the
+       last transfer, and with N = 0 nothing is gated; the bench asserts the spacing both ways
+       (``sce_copy_seq``, ``eco/copy_interval.patch``)
+     - ``interval``, the spacing assertion on every transfer; the figures of ``workload`` at N = 0 equal to
+       release 1.1's (goals of ``signoff/revelry_sce_eco.toml``)
+   * - E2
+     - A new counter hung on the nearest clock leaf can land on a clock gate: on the candidate registers'
+       gate it counts every other cycle (6 to 7 lines per 100 at N = 3); on a copier's bitmap gate it stops
+       when that copier goes idle, so no ``copy_req`` leaves again and a host write waiting on a copy
+       waits for ever. A ``cfg_clk`` flop stitched into a nearer ``core_clk`` chain does not shift in the
+       flush, which pulses only each chain's own clock.
+     - medium
+     - new flops hang on an ungated net of their own clock, or on a gate whose enable is exactly their load
+       condition, reset included; each goes into a chain of its own clock (``cfg_clk`` flops into chain 15)
+     - ECO sign-off equivalence (``signoff/revelry_sce_eco.toml``); scan flush of the ECO netlist;
+       ``interval``
+   * - E3
+     - The sustained workload fails a run when more than 1% of cycles have no copy line in flight, and
+       drains within 30,000 cycles. At N = 3, with ``copy_done`` 4 to 12 cycles after a transfer, about 8%
+       of cycles are idle; at N = 15 about 70%, and some 3,000 lines left at 32 cycles each need about
+       100,000 cycles.
+     - low
+     - the interval run judges "a line waiting" from the reference model and scales its drain limit by
+       N + 1, or writes N = 0 before the drain; the 1.1 runs stay unchanged
+     - ``interval`` at N = 1, 3 and 15
+   * - E4
+     - The bench prints whole numbers, so a goal of 12 to 12.5 lines per 100 cycles holds one printable
+       value, and a fractional figure that counts ``copy_done`` over a window can read 12.525 on a correct
+       design.
+     - low
+     - the figure counts ``copy_req`` transfers over 1,000 cycles from a transfer, at least 120 and at
+       most 125 (``bench_copy_lines_interval_3_per_1000_cycles``)
+     - the ECO sign-off goal on the figure
+
+Rows from E5 on: to be filled. They come from a separate reading of the amended specification and of
+``eco/copy_interval.patch``.

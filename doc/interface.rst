@@ -157,9 +157,10 @@ Copy port (core_clk, east)
      - no ready, always taken: the DRAM cache has written the destination line of that copier's request
 
 Each copier has at most one line outstanding, and over all copiers at most one ``copy_req`` transfer
-takes place every two cycles. The DRAM cache must send exactly one ``copy_done`` per transferred copy
-request. A ``copy_done`` for a copier with no outstanding line is outside the protocol and its effect
-is not specified.
+takes place every two cycles. With a copy interval N in ``CONTROL[7:4]`` (release 1.2), two transfers are
+at least 2 x (N + 1) cycles apart (section Copy interval). The DRAM cache must send exactly one
+``copy_done`` per transferred copy request. A ``copy_done`` for a copier with no outstanding line is
+outside the protocol and its effect is not specified.
 
 Count-update port (core_clk, north)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -300,7 +301,7 @@ whatever the strobes.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5CE0_0100
+     - 0x5CE0_0100, release 1.2 as release 1.1
    * - 0x004
      - ``CONFIG``
      - RO
@@ -316,7 +317,9 @@ whatever the strobes.
    * - 0x010
      - ``CONTROL``
      - RW
-     - [0] counters clear, reads 0 (0), [1] copy pause: copiers issue no new line (0)
+     - [0] counters clear, reads 0 (0), [1] copy pause: copiers issue no new line (0), [7:4] copy
+       interval N: two ``copy_req`` transfers at least 2 x (N + 1) ``core_clk`` cycles apart, 0 gates
+       nothing (0); see Copy interval
    * - 0x014
      - ``ERROR``
      - RW1C
@@ -370,6 +373,101 @@ The counters live in the core domain and are read through the bridge. A cfg rese
      - a free page popped for a break already has a copy entry; the page goes to the tail and is not used
    * - 4
      - free-list overflow: a push to a full list (256 entries) is dropped
+
+Copy interval
+-------------
+
+``CONTROL[7:4]`` holds the copy interval N, 0 to 15 (release 1.2). It slows the background copies without
+stopping them; copy pause (``CONTROL[1]``) stops them. With N above 0 a copier issues a line, that is puts
+it into the copy port's output register, only once 2N + 1 ``core_clk`` cycles have passed since the last
+``copy_req`` transfer, that transfer's own cycle counting as 0. The copiers offer a line for issue at most
+every other cycle, whatever N is, and a line transfers at the earliest in the cycle after its issue. So:
+
+- Two ``copy_req`` transfers are always at least 2 x (N + 1) ``core_clk`` cycles apart, N being the value
+  the core side holds in the cycle in which the second line issues. Over a long run that is at most
+  50 / (N + 1) lines per 100 cycles; in the 1,000 cycles that start with a transfer (that one counted) at
+  most 125 transfers at N = 3.
+- N = 0 gates nothing, and the block is then release 1.1 exactly: for the same inputs every port shows the
+  same sequence as release 1.1, with transfers 2 cycles apart in steady state and 2 or 3 after
+  back-pressure.
+
+The field is written with the rest of byte 0 of ``CONTROL``, only with ``s_axi_wstrb[0]`` set, and reads
+back. A write of ``CONTROL`` applies in the register file at the second ``cfg_clk`` edge after the write's
+data transfer on the AXI4-Lite port, the edge at which ``s_axi_bvalid`` rises, and ``CONTROL`` reads the new
+value from that edge on. The core side registers the register file's copy pause and copy interval on every
+``core_clk`` edge. The ``cfg_clk`` edge that applies the write is also a ``core_clk`` edge, at which the core
+side still takes the old values; it holds the new ones from the next ``core_clk`` edge, one ``core_clk``
+cycle (1.25 ns) later. The issue decided in the cycle that starts there, whose line enters the port
+register at the edge after, is the first to use them. The write response transfers no earlier than the
+next ``cfg_clk`` edge, so once it has transferred every later issue uses the new N and the new copy pause.
+A copy pause and an N written together act in the same ``core_clk`` cycle. A line already in the port
+register is not held back by a larger N.
+
+``ID`` reads 0x5CE0_0100 in release 1.2 as in release 1.1. Firmware that must know whether the field
+exists writes ``CONTROL`` with a value other than 0 in bits 7:4 and reads it back: release 1.1 reads bits
+7:4 as 0, release 1.2 returns the value written. The same write sets copy pause from bit 1 and clears the
+counters if bit 0 is 1, so the probe carries the copy pause that firmware wants and 0 in bit 0; firmware
+then writes the N it wants, 0 for the rate of release 1.1.
+
+.. list-table:: Where the copy interval meets other events
+   :header-rows: 1
+   :widths: 28 72
+
+   * - case
+     - outcome
+   * - steady state: a line waiting, ``copy_req_ready`` high
+     - Each ``copy_req`` transfers exactly 2 x (N + 1) cycles after the previous one, when the previous
+       one transferred in the cycle after its issue and a copier has a line to offer at each offer: every
+       8 cycles at N = 3, so 125 transfers in the 1,000 cycles from a transfer. A copier with no line to
+       offer, or a host write that marks or excludes the offered line, lengthens a gap; nothing shortens
+       one.
+   * - back-pressure: ``copy_req_ready`` held low across an interval
+     - The interval counts from transfers, not from issues. A line in the port register waits there and
+       no other line issues; it transfers when ``copy_req_ready`` is high. The next line issues no
+       earlier than 2N + 1 cycles after that transfer and, with a line waiting, transfers 2 x (N + 1) or
+       2 x (N + 1) + 1 cycles after it, by the parity of the every-other-cycle offer, as release 1.1
+       gives 2 or 3 at N = 0. A wait at the port longer than the interval gives the next line no credit.
+   * - a write of N while the copiers wait out an interval
+     - From the ``core_clk`` cycle in which the core side holds the new N (above), the cycles since the
+       last transfer are compared with 2N + 1 of the new N: a larger N lengthens the wait in progress, a
+       smaller one shortens it, and if 2N + 1 cycles of the new N have already passed, the line issues at
+       the next offer. Writing 0 ends the wait: the next offer issues. The transfer that started the wait
+       still counts; the write restarts nothing.
+   * - N and copy pause
+     - Copy pause wins: while it is set no line is offered or issued, whatever N is, as in release 1.1.
+       A line that was in the port register when the pause was set still transfers, and the interval
+       counts from that transfer. The count keeps running during the pause. When the pause is cleared the
+       first line issues at the first offer if 2N + 1 cycles have passed since the last transfer, else at
+       the first offer after they have.
+   * - ``core_rst_n`` alone, in mid-copy
+     - The copiers, the port register and the interval count are reset: the line in the port register is
+       lost, and no interval is pending. ``CONTROL`` keeps N and copy pause. The core side holds them
+       again from the first ``core_clk`` edge after the core's synchronous reset ends, long before a copy
+       can start (the sweep takes 256 cycles, and a copy needs a break). The first ``copy_req`` after the
+       reset issues at its first offer without waiting; the later ones are spaced by N.
+   * - ``cfg_rst_n`` alone, in mid-interval
+     - ``CONTROL`` returns to 0 (copy pause off, N = 0) at the third ``cfg_clk`` edge after ``cfg_rst_n``
+       falls, when the register file's synchronous reset reaches it, and the core side holds N = 0 one
+       ``core_clk`` cycle later. From then nothing is gated: a waiting line issues at the next offer,
+       before the interval would have ended. The copiers, the port and the lines in flight are not
+       touched.
+   * - both resets
+     - Everything at its reset value: N = 0, copy pause off, no interval pending. The first ``copy_req``
+       issues at its first offer without waiting.
+   * - first ``copy_req`` after a reset
+     - After ``core_rst_n``, alone or with ``cfg_rst_n``: issued at its first offer without waiting, the
+       next one spaced by the N that ``CONTROL`` holds. After ``cfg_rst_n`` alone: no interval applies,
+       so it may transfer 2 or 3 cycles after the previous transfer, and copies go on at the rate of
+       release 1.1 until firmware writes N again.
+   * - N = 0
+     - Release 1.1 exactly: no issue is gated.
+   * - host writes and the copy of one line
+     - As in release 1.1: an issued line that a write meets is waited for until its ``copy_done``, which
+       N does not delay, and a line not yet issued is marked by the write and never copied. A write that
+       would break an active destination waits until that copy retires, and every later host request with
+       it. That copy's copier issues ahead of the others, but its lines are spaced by the interval, so the
+       wait is at least 2 x (N + 1) x (L - 1) cycles with L lines of the copy still to issue: 2,016 cycles
+       for 64 lines at N = 15.
 
 Normal operation
 ----------------
@@ -474,13 +572,16 @@ Resets
      - Minimum assertion 8 ``core_clk`` cycles. From the cycle it falls, ``host_req_ready`` and
        ``upd_req_ready`` are low. Lost: the count cache (dirty counts not written back), copy entries and
        copies in flight, the free-page list, pending remaps, queued forward, copy, remap and update
-       responses, counters. ``copy_done``, ``meta_rsp`` and ``remap_ack`` that arrive during the reset or
-       the sweep are ignored. After release the count banks (256 cycles) and the copy table (64 cycles,
-       in parallel) are swept clear with both readies low.
+       responses, counters, the copy interval's count (no interval is pending afterwards). Kept:
+       ``CONTROL``, copy pause and copy interval included. ``copy_done``, ``meta_rsp`` and ``remap_ack``
+       that arrive during the reset or the sweep are ignored. After release the count banks (256 cycles)
+       and the copy table (64 cycles, in parallel) are swept clear with both readies low.
    * - ``cfg_rst_n``
      - Minimum assertion 8 ``cfg_clk`` cycles. The AXI4-Lite readies are low from the cycle it falls.
-       Lost: ``CONTROL``, the captured error and a ``FREE_PUSH`` not yet taken by the core. The core goes
-       on with its traffic, keeps the free-page list and the counters, and treats copy pause as off.
+       Lost: ``CONTROL`` (copy pause and copy interval N return to 0), the captured error and a
+       ``FREE_PUSH`` not yet taken by the core. The core goes on with its traffic, keeps the free-page
+       list, the counters, its copies and the interval count, and treats copy pause as off and N as 0 from
+       one ``core_clk`` cycle after the register file's reset takes ``CONTROL``.
    * - both
      - Each behaves as above; the order of release is free.
 

@@ -12,7 +12,9 @@ page and a line within it, and does four things:
 - copies the old page into the new one in the background, one 64-byte line at a time;
 - redirects reads of lines that are not yet copied to the old page.
 
-This is the specification of version 1.1 (release notes in ``release_notes.rst``).
+This is the specification of version 1.2 (release notes in ``release_notes.rst``). Version 1.2 adds the
+copy interval, ``CONTROL[7:4]``, as a functional ECO on the routed database of version 1.1 (section Copy
+interval); all else is as in version 1.1.
 
 The block is one flat level, ``revelry_sce``, on ASAP7 at 800 MHz, with 21 SRAM macros. The planned
 size, corrected after the first synthesis, is what the design is with ``NUM_COPIERS`` at 8, the low end
@@ -30,6 +32,9 @@ named in its commit message. The last changes before the freeze came from tests 
 register file's reset window and the cancelled-copy deadlock (bench runs ``+test=reset_window`` and
 ``+test=cancel_deadlock``), and the host-stall event taken from the core's own ready (sign-off's crossing
 check).
+
+Release 1.2 leaves ``rtl/`` as frozen. Its one functional change, the copy interval, is the patch
+``eco/copy_interval.patch``, applied to a copy of the RTL (section Copy interval).
 
 Units
 -----
@@ -54,7 +59,7 @@ Units
      - 1 x ``fakeram7_256x32``
    * - ``sce_copy_seq``
      - ``NUM_COPIERS`` copiers with their bitmaps, 512-bit pending vector, copy port, retirement and the
-       deferred source decrement, cancellation
+       deferred source decrement, cancellation; the copy interval's count and issue gate (release 1.2)
      - flops
    * - ``sce_fwd``
      - in-order completion, redirect multiplexer, forward port
@@ -219,7 +224,8 @@ Budgets
      - 1.0 lookup per cycle over 2 banks = 50% each, plus 3 accesses per page copy of 64 lines, plus
        read-modify-writes of host marks on unowned entries: about 55% per bank
    * - copy bandwidth
-     - one line every 2 cycles over all copiers = 32 bytes per cycle, 25.6 GB/s at 800 MHz
+     - one line every 2 cycles over all copiers = 32 bytes per cycle, 25.6 GB/s at 800 MHz; with the copy
+       interval N of release 1.2, one line every 2 x (N + 1) cycles at most, 25.6 / (N + 1) GB/s
    * - throughput targets
      - at least 75 host requests and 75 updates per 100 cycles on spread pages
    * - clock tree
@@ -306,6 +312,106 @@ These rules are what the models check. The RTL implements each one.
 Rule 11 is wider than a compare of translated pages, which lets a delete pass a write of its own map
 (design review, row M1).
 
+Copy interval
+-------------
+
+Release 1.2 lets firmware slow the background copies under heavy host traffic without stopping them, which
+copy pause (``CONTROL[1]``) does. ``CONTROL[7:4]`` holds the copy interval N, 0 to 15, reset 0. Two
+``copy_req`` transfers are then at least 2 x (N + 1) ``core_clk`` cycles apart, at most 50 / (N + 1) lines
+per 100 cycles, and with N = 0 the block is release 1.1 exactly. The interface document gives the outcome
+wherever the field meets another event (its section Copy interval). The design review's rows E1 onward
+are the review of this change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 64 18
+
+   * - unit
+     - what it adds
+     - flops
+   * - ``sce_regs``
+     - ``cfg_copy_interval``, ``CONTROL[7:4]``: written with byte 0 of ``CONTROL`` under
+       ``s_axi_wstrb[0]`` at the write's apply edge, the load condition of copy pause; reset by the
+       ``cfg_clk`` reset; read back
+     - 4, ``cfg_clk``
+   * - ``sce_cfg_bridge``
+     - ``copy_interval``: takes ``cfg_copy_interval`` at every ``core_clk`` edge, as ``copy_pause`` takes
+       ``cfg_copy_pause``; reset to 0 by the core reset
+     - 4, ``core_clk``
+   * - ``sce_copy_seq``
+     - ``since_transfer``, the count; the compare; the issue gate
+     - 5, ``core_clk``
+
+The count and the compare. ``since_transfer`` counts ``core_clk`` cycles since the last ``copy_req``
+transfer (``copy_req_valid`` and ``copy_req_ready`` high), the transfer's own cycle counting as 0: it is 1
+in the cycle after the transfer, counts up and saturates at 31, and the core reset sets it to 31, so that
+no interval is pending. The gate is open when N = 0 or ``since_transfer`` >= 2N + 1, a 5-bit compare with
+``{N, 1}``. A line issues, that is enters the copy port's register, only while the gate is open, in
+addition to release 1.1's conditions: a valid candidate, its copier able to issue it, no copy pause, no
+host write in E3 or E4 on the line, the port register empty. Since 2N + 1 is at most 31, the saturated
+count opens the gate for every N: after a core reset, or 31 cycles without a transfer, a line issues
+without waiting. The pick of candidates is not gated; copy pause still stops it, as in release 1.1.
+
+Why the count gates the issue. The sequencer picks a candidate at most every other cycle (``cand_valid``
+is never high two cycles running) and checks it in the next, and a line issued in cycle c transfers in
+c + 1 at the earliest. In steady state a transfer in cycle t comes from an issue in t - 1, so candidates
+stand at t + 1, t + 3 and on, at odd distances from the transfer. With the issue gated at 2N + 1, the
+candidate at t + 2N + 1 issues and transfers at t + 2(N + 1), the interval exactly:
+
+- An interval counted from the transfer to the next transfer, the gate opening 2(N + 1) cycles after the
+  transfer, opens at an even distance with no candidate; the first candidate at t + 2N + 3 transfers at
+  t + 2N + 4: 4 cycles at N = 0 (about 25 lines per 100 instead of 49), 10 at N = 3.
+- The same compare at the pick, where copy pause acts, puts the first pick at t + 2N + 1; its candidate
+  issues at t + 2N + 2 and transfers at t + 2N + 3 (11.1 lines per 100 at N = 3).
+- With N = 0 the gate is open in every cycle, so release 1.1's spacing of 2 cycles, or 3 after
+  back-pressure, stands.
+
+After back-pressure the transfer falls at either parity of the picks, so the next one comes 2(N + 1) or
+2(N + 1) + 1 cycles after it, as release 1.1 gives 2 or 3. At N = 3 the steady state gives one transfer
+every 8 cycles, 125 in the 1,000 cycles from a transfer (that one counted). The bench's interval run
+asserts the spacing on every transfer, both ways: never closer than 2(N + 1), and exactly 2(N + 1) in
+steady state.
+
+The hardware. 13 flops, 4 on ``cfg_clk`` and 9 on ``core_clk``, the compare with the N = 0 term, and the
+count's incrementer and saturation. Every new flop hangs on an ungated net of its own clock, or on a clock
+gate whose enable is exactly its load condition, the synchronous reset included (for ``CONTROL[7:4]`` the
+condition under which copy pause loads). Each is a scan flop in a chain of its own clock: the four
+``cfg_clk`` flops in chain 15, the nine ``core_clk`` flops in chains 0 to 14, since the flush pulses only
+each chain's own clock (design review, E2).
+
+The ECO. Release 1.2 is built as an ECO on the routed database of release 1.1, whose RTL, bench, scripts
+and constraints stay frozen. The change is ``eco/copy_interval.patch`` (``revelry_sce.sv``, ``sce_regs.sv``,
+``sce_cfg_bridge.sv``, ``sce_copy_seq.sv``). ``make eco-src`` applies it to a copy of ``rtl/`` and ``tb/``
+under ``build/eco/src``, and ``make eco-synth`` synthesizes that copy with the release's synthesis script;
+that netlist is what the ECO'd layout is proved equal to. The ECO'd layout stands under ``build/eco``,
+laid out as a flow directory, so release 1.1's report, view and check scripts read it unchanged. Its
+sign-off configuration, ``signoff/revelry_sce_eco.toml`` (design ``eco/design.json``: the patched copy of
+the RTL and bench), includes the same locked limits and shared settings as release 1.1, has a
+``[frozen]`` table that holds the ECO'd layout to release 1.1's routed database, and has its own goals:
+
+- ``bench_copy_lines_interval_3_per_1000_cycles``, 120 to 125: ``copy_req`` transfers in the 1,000 cycles
+  from a transfer, N = 3, in the interval run. 125 is the bound of one transfer every 8 cycles; the lower
+  bound leaves room for host writes that exclude a candidate line. The figure counts whole transfers, not
+  ``copy_done`` over a window (design review, E4).
+- the figures of release 1.1's workload run unchanged at N = 0: 80 host requests, 99 updates, 49 copy
+  lines and 60 same-line updates per 100 cycles, forward latency 6 cycles;
+- a bound on the size of the change, on the ``[frozen]`` check's figures of cells added, removed, resized
+  and moved.
+
+The flow of the ECO and its figures are not part of this specification.
+
+The models. No Murphi model's rules change, and ``model/`` and ``mk/model.mk`` are as in release 1.1. The
+models have no time. In the protocol model a line's copy issue is a rule whose guard (copier loaded, not
+cancelled, no line outstanding, line not marked, port register empty) may hold for any number of steps
+while other rules fire, so an issue delayed by any number of cycles is already one of its orders. The
+interval only delays an issue that stays enabled: while the gate is closed nothing but events the model
+already has (a host mark, a cancel, a transfer) changes that guard, and the gate opens at most 31 cycles
+after the last transfer for every N, so it holds no issue back for ever and adds no deadlock. The
+count-bank model has no copy sequencer, and the zero-path model lets copies retire in any order at any
+time. ``make model`` was not run again for release 1.2; the results below are those of release 1.1's
+models, which the ECO does not change. Like copy pause, the interval is left out of the models and the
+bench covers it (the interval run).
+
 Clocks
 ------
 
@@ -362,14 +468,18 @@ release.
      - what it does
      - what it loses
    * - ``core_rst_n``
-     - stops the core, sweeps the count cache and the copy table; the register file keeps answering and
-       reads ``STATUS[2]`` = 1
+     - stops the core, sweeps the count cache and the copy table; the register file keeps answering,
+       reads ``STATUS[2]`` = 1 and keeps ``CONTROL`` (copy pause and copy interval), which the bridge
+       passes again from the first ``core_clk`` edge after the reset
      - dirty counts not written back, copy entries and copies in flight, the free-page list, pending
-       remaps, queued responses, counters; the metadata store then holds stale counts for dirty lines,
-       so firmware must restore it before traffic resumes
+       remaps, queued responses, counters, the copy interval's count (set to 31: no interval pending);
+       the metadata store then holds stale counts for dirty lines, so firmware must restore it before
+       traffic resumes
    * - ``cfg_rst_n``
-     - resets the register file; the core goes on with its traffic
-     - ``CONTROL`` (copy pause off), the captured error, a ``FREE_PUSH`` not yet taken by the core
+     - resets the register file; the core goes on with its traffic and its copies, with N = 0 and copy
+       pause off one ``core_clk`` cycle after the register file's reset takes ``CONTROL``
+     - ``CONTROL`` (copy pause off, copy interval 0), the captured error, a ``FREE_PUSH`` not yet taken by
+       the core
 
 Scan, power and Vt
 ------------------
@@ -590,7 +700,8 @@ models leave out the following, which the bench covers:
 
 - copy-table sets and the four-head rotation, and the capacity of the pending-remap table (with two maps
   it never fills);
-- saturation and underflow in the protocol model, copy pause, the AXI side, resets and sweeps;
+- saturation and underflow in the protocol model, copy pause, the copy interval (release 1.2), the AXI
+  side, resets and sweeps;
 - the cycle timing of the host path (the lookup, the copier's bitmap take-over and the host mark are one
   step; the E2 to E5 issue block and the per-word forwarding provide that);
 - in the count-bank model, the other seven banks, SET1 and the deferred decrement (same datapath, and the
@@ -675,6 +786,21 @@ are the ``case`` lines it prints; figures are its ``FIGURE`` lines.
      - four-state simulator: control outputs free of X from the fourth ``cfg_clk`` cycle of the power-on
        reset, through the sweep and traffic
      - R7
+   * - ``+test=interval`` (release 1.2, bench of ``eco/design.json``)
+     - the sustained copy workload with ``CONTROL[7:4]`` = 1, 3 and 15 in turn; every ``copy_req`` transfer
+       checked against the one before: never closer than 2 x (N + 1) cycles, exactly 2 x (N + 1) when the
+       reference model has a line waiting and the previous request transferred in the cycle after its
+       issue, 2 x (N + 1) or one more after back-pressure; the idle-cycle check counts only cycles in which
+       the reference model has a line waiting, and the drain limit is scaled by N + 1, or N = 0 is written
+       before the drain; ``FIGURE copy_lines_interval_3_per_1000_cycles`` (transfers in the 1,000 cycles
+       from a transfer at N = 3); the outcomes of the interface's section Copy interval: N written during
+       an interval, N with copy pause, ``copy_req_ready`` held low across an interval, each reset alone and
+       both with the first ``copy_req`` after each, ``CONTROL[7:4]`` read back and written without
+       ``s_axi_wstrb[0]``
+     - ``CONTROL[7:4]``, E1, E3, E4
+
+Release 1.2's bench (``eco/design.json``, the copy under ``build/eco/src``) runs the runs above at N = 0,
+with their workload checks and drain limits unchanged, and adds ``+test=interval``.
 
 The reset-window and cancelled-copy cases run as one sign-off run, ``+test=reset_window+cancel_deadlock``,
 since the bench has twelve runs at most: the cancelled-copy cases, a power-on reset, then the reset-window
