@@ -1,14 +1,23 @@
 # SIGN-OFF
-# Every stage from the committed files to the final GDS, ECO included, and the hand-off views, then the
-# whole sign-off run and the project's own checks on the final layout and the views. Every part runs even
-# when an earlier one fails, and the target fails if any did.
+# Release 1.2 (make signoff): every stage from the committed files to release 1.1's final GDS, the copy interval
+# ECO on it (mk/eco.mk) and the hand-off views of the ECO'd layout, then the whole sign-off run of the ECO's
+# configuration and the project's own checks on the ECO'd layout and its views.
+# Release 1.1 (make signoff-1.1): the same for release 1.1's own layout and configuration.
+# Every part runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_CORES ?= 8
 # Extra flags for the whole run, such as --record (renews runs/signoff.csv) or --release (release bars)
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff check-final
+.PHONY: signoff signoff-1.1 check-final
 
 signoff:
+	$(MAKE) gds eco eco-timing eco-views
+	@status=0; \
+	$(SIGNOFF) run signoff/revelry_sce_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	exit $$status
+
+signoff-1.1:
 	$(MAKE) gds route-timing views
 	@status=0; \
 	$(SIGNOFF) run signoff/revelry_sce.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \

@@ -9,6 +9,18 @@ synth = "build/eco/1_synth/revelry_sce.v"
 def = "build/eco/final/revelry_sce.def"
 gds = "build/eco/final/revelry_sce.gds"
 
+# WHAT STAYS AS RELEASE 1.1 BUILT IT
+# The start is release 1.1's final layout, which make rebuilds from the frozen files (build/flow). The ECO adds
+# cells and wires; ports, pin shapes and order, outline, the placement of every start cell and the clock tree
+# (its cells, their places and its sinks) stay. The one exception: the clock tree gains the 13 new flops as
+# sinks, each on the ungated leaf of the register it sits beside (CONTROL[7:4] beside copy pause on cfg_clk,
+# the bridge's copy_interval beside its copy pause, since_transfer beside the candidate register).
+[frozen]
+start = "build/flow/final/revelry_sce.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_regs.cfg_copy_interval*", "u_cfg_bridge.copy_interval*", "u_copy_seq.since_transfer*"]
+reason = "the 13 flops of the copy interval are new sinks of the clock tree, on existing ungated leaves; no clock cell is added, removed or moved"
+
 # ECO GOALS
 # FIGURE copy_lines_interval_3_per_1000_cycles: copy_req transfers in the 1,000 cycles from a transfer, with
 # CONTROL[7:4] = 3 under the sustained copy workload (the interval run). At most 50 / (N + 1) lines per 100
@@ -43,3 +55,18 @@ max = 49
 figure = "bench_same_line_update_ops_per_100_cycles"
 min = 60
 max = 60
+
+# HAND-OFF VIEWS OF RELEASE 1.2
+# The LEF, the timing models and the stand-alone constraints of the ECO'd layout, committed under views/1.2/,
+# equal those that 'make eco-views' writes ('make update-eco-views' copies them).
+[[rebuilt]]
+committed = "views/1.2/revelry_sce.lef"
+built = "build/eco/views/revelry_sce.lef"
+
+[[rebuilt]]
+committed = "views/1.2/revelry_sce_*.lib"
+built = "build/eco/views/revelry_sce_*.lib"
+
+[[rebuilt]]
+committed = "views/1.2/revelry_sce_*.sdc"
+built = "build/eco/views/revelry_sce_*.sdc"
