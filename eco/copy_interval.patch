@@ -61,27 +61,42 @@ diff -ruN a/rtl/sce_copy_seq.sv b/rtl/sce_copy_seq.sv
  
    // ENTRIES BECOMING ELIGIBLE
    input  logic        pending_set_valid,
-@@ -427,7 +428,31 @@
+@@ -330,6 +331,7 @@
+   logic            issue_ok;
+   logic            issue_now;
+   logic            req_ready;
++  logic            interval_hold;
+ 
+   always_comb begin
+     for (int c = 0; c < NUM_COPIERS; c++) begin
+@@ -399,7 +401,7 @@
+     if (rst) begin
+       cand_valid <= 1'b0;
+     end else begin
+-      cand_valid <= ~cand_valid & pick_any & ~copy_pause;
++      cand_valid <= (~cand_valid | interval_hold) & pick_any & ~copy_pause;
+     end
+   end
+ 
+@@ -427,7 +429,36 @@
      end
    end
  
 -  assign issue_ok  = cand_copier_ok & ~copy_pause & ~excluded & ~copy_req_valid;
 +  // COPY INTERVAL
-+  // Cycles since the last copy_req transfer, that transfer's cycle counting as 0, saturating at 31 (the
-+  // count from reset until the first transfer). With an interval N above 0 a line issues only once 2N + 1
-+  // cycles have passed: it then transfers 2 x (N + 1) cycles after the last one, since a line transfers at
-+  // the earliest in the cycle after its issue. Candidates are picked every other cycle whatever N is, so the
-+  // count gates the issue and not the pick; with N = 0 nothing is gated.
-+  logic       req_transfer;
++  // since_transfer counts the cycles since the last copy_req transfer, that transfer's cycle counting as 0, and
++  // saturates at 31, its value from reset until the first transfer. A request stays in the port register until
++  // it transfers, and no line issues while one is there, so restarting the count at 1 in every cycle in which
++  // copy_req_valid is high gives that count wherever it is read. With an interval N above 0 a line issues only
++  // once 2N + 1 cycles have passed, and so transfers at least 2 x (N + 1) cycles after the last one, since a
++  // line transfers at the earliest in the cycle after its issue. With N = 0 nothing is gated.
 +  logic [4:0] since_transfer;
 +  logic       interval_open;
-+
-+  assign req_transfer = copy_req_valid & copy_req_ready;
 +
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
 +      since_transfer <= 5'd31;
-+    end else if (req_transfer) begin
++    end else if (copy_req_valid) begin
 +      since_transfer <= 5'd1;
 +    end else begin
 +      since_transfer <= (since_transfer == 5'd31) ? 5'd31 : since_transfer + 5'd1;
@@ -89,6 +104,13 @@ diff -ruN a/rtl/sce_copy_seq.sv b/rtl/sce_copy_seq.sv
 +  end
 +
 +  assign interval_open = (copy_interval == 4'd0) | (since_transfer >= {copy_interval, 1'b1});
++
++  // Candidates are picked every other cycle, and the interval may end in either cycle of the two. A candidate
++  // that would issue now but for the interval is held, and checked again in each cycle, so that it issues in
++  // the cycle the interval ends: with a line waiting and the port ready, transfers are then exactly
++  // 2 x (N + 1) cycles apart.
++  assign interval_hold = cand_valid & cand_copier_ok & ~copy_pause & ~excluded & ~copy_req_valid & req_ready &
++                         ~interval_open;
 +
 +  assign issue_ok  = cand_copier_ok & ~copy_pause & interval_open & ~excluded & ~copy_req_valid;
    assign issue_now = cand_valid & issue_ok & req_ready;

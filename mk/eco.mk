@@ -27,6 +27,11 @@ $(ECO_SRC)/.done: $$(call sum,$$(RTL_FILES) $$(SIM_BENCH) $(ECO_PATCH))
 
 eco-src: $(ECO_SRC)/.done
 
+
+# Everything below names the ECO directory as a flow directory of its own, so it is defined only in the
+# top-level make, not in the sub-makes that run release 1.1's report and check targets on the ECO'd layout.
+ifneq ($(FLOW_DIR),$(ECO_DIR))
+
 # SYNTHESIS OF THE PATCHED COPY
 # The release's synthesis script and settings, on the patched RTL; sign-off's equivalence check proves the
 # ECO'd layout against this netlist.
@@ -38,10 +43,6 @@ $(ECO_NETLIST): $(ECO_SRC)/.done $$(call sum,$$(FLOW_SDC_FILES) tools/synth.tcl)
 	sh scripts/check_memory_release.sh $@
 
 eco-synth: $(ECO_NETLIST)
-
-# Everything below names the ECO directory as a flow directory of its own, so it is defined only in the
-# top-level make, not in the sub-makes that run release 1.1's report and check targets on the ECO'd layout.
-ifneq ($(FLOW_DIR),$(ECO_DIR))
 
 ECO_SCRIPT := eco/copy_interval.tcl
 ECO_DB := $(ECO_DIR)/8_eco.odb
@@ -68,7 +69,7 @@ eco: $(ECO_DB)
 
 # REPORTS AND CHECKS OF RELEASE 1.1, ON THE ECO'D LAYOUT
 # A sub-make with the ECO directory as its flow directory, which never remakes the ECO'd database itself.
-ECO_MAKE = $(MAKE) --no-print-directory -o $(ECO_DB) FLOW_DIR=$(ECO_DIR) VIEWS_DIR=$(ECO_DIR)/views \
+ECO_MAKE = $(MAKE) --no-print-directory -o $(ECO_DB) -o $(ECO_NETLIST) FLOW_DIR=$(ECO_DIR) VIEWS_DIR=$(ECO_DIR)/views \
            SCAN_DIR=$(ECO_DIR)/scan THREADS=$(THREADS)
 
 # Timing in each mode at both corners, on the ECO'd layout's extraction

@@ -11,7 +11,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-1.1 check-final
 
 signoff:
-	$(MAKE) gds eco eco-timing eco-views
+	$(MAKE) gds eco-synth eco eco-timing eco-views
 	@status=0; \
 	$(SIGNOFF) run signoff/revelry_sce_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-checks || status=1; \
