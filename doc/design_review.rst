@@ -360,7 +360,8 @@ Copy interval ECO (release 1.2)
 The rows below review the copy interval of release 1.2 (``CONTROL[7:4]``; specification, Copy interval;
 ``eco/copy_interval.patch``) in the same form: each a fault of the plan with a concrete failing case, its
 severity, the fix and the run that covers it. Rows E1 to E4 are the plan's own findings, answered by the
-design as specified. A covering run named without a result has no result recorded here.
+design as specified. Rows from E5 on come from a separate reading of the amended specification and of
+``eco/copy_interval.patch``. A covering run named without a result has no result recorded here.
 
 .. list-table::
    :header-rows: 1
@@ -411,6 +412,90 @@ design as specified. A covering run named without a result has no result recorde
      - the figure counts ``copy_req`` transfers over 1,000 cycles from a transfer, at least 120 and at
        most 125 (``bench_copy_lines_interval_3_per_1000_cycles``)
      - the ECO sign-off goal on the figure
-
-Rows from E5 on: to be filled. They come from a separate reading of the amended specification and of
-``eco/copy_interval.patch``.
+   * - E5
+     - Candidates stood every other cycle, and a candidate that the interval stopped was dropped like any
+       other. After one cycle of ``copy_req_ready`` low the transfer fell at the other parity of the picks,
+       so the gate opened in a cycle with no candidate and the next gap was 2(N + 1) + 1 cycles, 9 at
+       N = 3 and 33 at N = 15, with a line waiting and the port ready through the whole gap; in random
+       runs at N = 3 (seed 1), 213 of 433 gaps were 9 cycles. The specification had narrowed the exact
+       spacing to a previous request that transferred in the cycle after its issue.
+     - medium
+     - a candidate that would issue now but for the interval is held: ``cand_valid`` stays high and the
+       candidate is checked again in every cycle, so that it issues in the cycle the interval ends; with
+       N > 0 transfers are exactly 2 x (N + 1) cycles apart whenever a line is waiting and the port is
+       ready, after back-pressure too; N = 0 is unchanged (``sce_copy_seq``, ``eco/copy_interval.patch``,
+       commit 49573d5; specification, Copy interval)
+     - ``interval``, the spacing assertion on every transfer (exact for N > 0); the figures of release
+       1.1's runs at N = 0 (goals of ``signoff/revelry_sce_eco.toml``)
+   * - E6
+     - At N = 15 a host write that waits for a copy is throttled too: a write that would break an active
+       destination waits until that copy retires, and its copier issues ahead of the others, but its lines
+       are spaced by the interval, so a 64-line copy takes at least 2,016 cycles, and every later host
+       request waits behind the write.
+     - medium
+     - none in the RTL: the bound on ``copy_req`` transfers is stated for all copies, and exempting these
+       lines would break it; the interface (section Copy interval, host writes) states the wait, and that
+       firmware should keep N small when host writes to cloned pages are frequent, or raise it only while
+       host traffic is heavy
+     - the interface's text; no bench case measures the wait
+   * - E7
+     - The ECO's sign-off configuration, ``signoff/revelry_sce_eco.toml``, as read, had no ``[frozen]``
+       table and no bound on the size of the change, both of which the specification names: nothing held
+       the ECO'd layout's ports, pins, placement or clock tree to those of release 1.1.
+     - medium
+     - ``[frozen]`` with ``start`` release 1.1's final DEF (``build/flow/final/revelry_sce.def``),
+       keeping ports, pins, pin order, outline, placement and clock tree, with the 13 new flops excepted
+       as new clock sinks (commit 1610e86); goals on the cells added, removed and resized
+     - the ECO sign-off's ``frozen`` check and its goals
+   * - E8
+     - The new paths from ``cfg_clk`` to ``core_clk``, ``CONTROL[7:4]`` into the bridge's
+       ``copy_interval``, could be closed with the ECO's 5 ps hold margin. The integration notes allow
+       ``cfg_clk`` up to 20 ps early, which these paths pay from their hold; release 1.1 has 42.1 ps of
+       hold at FF on those crossings, and a new path closed at 5 ps takes the allowance below 20 ps.
+     - medium
+     - the ECO repairs those paths with 20 ps added to the hold uncertainty; the crossing table is derived
+       again on the ECO'd layout for the integration notes of release 1.2 (specification, Copy interval)
+     - the crossing slacks that ``make eco-views`` prints (the views of release 1.2);
+       ``make eco-path-report``
+   * - E9
+     - The count restarted at the transfer, ``req_transfer = copy_req_valid & copy_req_ready``, which gave
+       ``copy_req_ready`` a new load and a new path from the port into the sequencer and so changed the
+       hand-off model of that input; and the ECO configuration had no ``[[rebuilt]]`` entries, so nothing
+       held committed views of release 1.2 to the ECO'd layout.
+     - low
+     - the count restarts at 1 in every cycle with ``copy_req_valid`` high: a request stays in the port
+       register until it transfers and no line issues while one is there, so once the register is empty
+       the count equals the cycles since the transfer, that cycle counting 0 (commit 49573d5);
+       ``[[rebuilt]]`` entries for the views of release 1.2, ``views/1.2/`` (commit 1610e86)
+     - ECO sign-off equivalence (``equiv`` and ``rtl``); the ``rebuilt`` check
+   * - E10
+     - The interface of release 1.1 says that unlisted bits of ``CONTROL`` ignore writes. Software written
+       for 1.1 that writes ``CONTROL`` with bits 7:4 other than 0, an all-ones mask for instance, sets an
+       interval on release 1.2 and slows every copy; and the only way to detect the field is a write and
+       a read-back.
+     - low
+     - the interface and the release notes say that software must write 0 to ``CONTROL[7:4]`` unless it
+       means an interval, and that ``ID`` stays 0x5CE0_0100 so that with N = 0 the block is release 1.1
+       exactly (a changed ``ID`` or a new feature bit would make reads differ); the field is detected by a
+       write and a read-back
+     - ``interval``, the register checks: ``CONTROL[7:4]`` read back, written without
+       ``s_axi_wstrb[0]``, and returned to 0 by the ``cfg_clk`` reset
+   * - E11
+     - The release notes have no entry for release 1.2, so nothing there tells an integrator of release 1.1
+       what changes.
+     - low
+     - the release notes gain the section of release 1.2, written with the release
+     - —
+   * - E12
+     - The 13 new flops change the scan chains. Each added scan flop inverts (``QN`` to the next scan
+       input), so a chain that gains an odd number of them changes its inversion parity, and a chain that
+       gains more than the others breaks the balance of the ``core_clk`` chains, 935 flops each in release
+       1.1; a flush or a pattern set that takes release 1.1's lengths and parities fails those chains.
+     - low
+     - the four ``cfg_clk`` flops go into chain 15 beside copy pause (4 longer, parity kept), and each of
+       the nine ``core_clk`` flops into a different ``core_clk`` chain, beside the nearest flop of a chain
+       that no other new flop joins, so the 15 ``core_clk`` chains stay within one flop of each other (nine
+       go from 935 to 936 and change parity); the specification states it (Copy interval)
+     - the scan flush of the ECO netlist (``make eco-scan-flush``), which reads each chain's length and
+       parity from the netlist; the floorplan check's balance check on the ECO'd layout
+       (``make eco-check-final``)

@@ -158,7 +158,8 @@ Copy port (core_clk, east)
 
 Each copier has at most one line outstanding, and over all copiers at most one ``copy_req`` transfer
 takes place every two cycles. With a copy interval N in ``CONTROL[7:4]`` (release 1.2), two transfers are
-at least 2 x (N + 1) cycles apart (section Copy interval). The DRAM cache must send exactly one
+at least 2 x (N + 1) cycles apart, and with N above 0 exactly that far apart while a line is waiting and
+``copy_req_ready`` is high (section Copy interval). The DRAM cache must send exactly one
 ``copy_done`` per transferred copy request. A ``copy_done`` for a copier with no outstanding line is
 outside the protocol and its effect is not specified.
 
@@ -319,7 +320,7 @@ whatever the strobes.
      - RW
      - [0] counters clear, reads 0 (0), [1] copy pause: copiers issue no new line (0), [7:4] copy
        interval N: two ``copy_req`` transfers at least 2 x (N + 1) ``core_clk`` cycles apart, 0 gates
-       nothing (0); see Copy interval
+       nothing (0); write 0 unless an interval is meant; see Copy interval
    * - 0x014
      - ``ERROR``
      - RW1C
@@ -380,16 +381,27 @@ Copy interval
 ``CONTROL[7:4]`` holds the copy interval N, 0 to 15 (release 1.2). It slows the background copies without
 stopping them; copy pause (``CONTROL[1]``) stops them. With N above 0 a copier issues a line, that is puts
 it into the copy port's output register, only once 2N + 1 ``core_clk`` cycles have passed since the last
-``copy_req`` transfer, that transfer's own cycle counting as 0. The copiers offer a line for issue at most
-every other cycle, whatever N is, and a line transfers at the earliest in the cycle after its issue. So:
+``copy_req`` transfer, that transfer's own cycle counting as 0. The copiers offer a line for issue every
+other cycle, whatever N is. With N above 0, an offered line that would issue but for the interval stays
+offered and is checked again in every cycle, so that it issues in the cycle in which the interval ends. A
+line transfers at the earliest in the cycle after its issue. So:
 
 - Two ``copy_req`` transfers are always at least 2 x (N + 1) ``core_clk`` cycles apart, N being the value
   the core side holds in the cycle in which the second line issues. Over a long run that is at most
   50 / (N + 1) lines per 100 cycles; in the 1,000 cycles that start with a transfer (that one counted) at
   most 125 transfers at N = 3.
-- N = 0 gates nothing, and the block is then release 1.1 exactly: for the same inputs every port shows the
-  same sequence as release 1.1, with transfers 2 cycles apart in steady state and 2 or 3 after
+- With N above 0, two transfers are exactly 2 x (N + 1) cycles apart whenever a line is waiting and
+  ``copy_req_ready`` is high through the gap, after back-pressure too. The exception is a cycle in which
+  the line held for the interval stops being issuable: a host write in E3 or E4 to that line excludes it,
+  its copy is cancelled, or copy pause is set. The line is then dropped and the every-other-cycle offer
+  resumes, which adds one cycle to the gap when the drop falls in the last cycle before the interval ends.
+- N = 0 gates and holds nothing, and the block is then release 1.1 exactly: for the same inputs every port
+  shows the same sequence as release 1.1, with transfers 2 cycles apart in steady state and 2 or 3 after
   back-pressure.
+
+Software must write 0 to ``CONTROL[7:4]`` unless it means an interval. Release 1.1 ignored writes to those
+bits, so software written for it that writes ``CONTROL`` with bits 7:4 other than 0, an all-ones mask for
+instance, sets an interval on release 1.2 and slows every copy.
 
 The field is written with the rest of byte 0 of ``CONTROL``, only with ``s_axi_wstrb[0]`` set, and reads
 back. A write of ``CONTROL`` applies in the register file at the second ``cfg_clk`` edge after the write's
@@ -403,9 +415,11 @@ next ``cfg_clk`` edge, so once it has transferred every later issue uses the new
 A copy pause and an N written together act in the same ``core_clk`` cycle. A line already in the port
 register is not held back by a larger N.
 
-``ID`` reads 0x5CE0_0100 in release 1.2 as in release 1.1. Firmware that must know whether the field
-exists writes ``CONTROL`` with a value other than 0 in bits 7:4 and reads it back: release 1.1 reads bits
-7:4 as 0, release 1.2 returns the value written. The same write sets copy pause from bit 1 and clears the
+``ID`` reads 0x5CE0_0100 in release 1.2 as in release 1.1, so that with N = 0 the block is release 1.1
+exactly, reads included: a changed ``ID`` or a new feature bit would make reads differ. The field is
+detected by a write and a read-back. Firmware that must know whether it exists writes ``CONTROL`` with a
+value other than 0 in bits 7:4 and reads it back: release 1.1 reads bits 7:4 as 0, release 1.2 returns the
+value written. The same write sets copy pause from bit 1 and clears the
 counters if bit 0 is 1, so the probe carries the copy pause that firmware wants and 0 in bit 0; firmware
 then writes the N it wants, 0 for the rate of release 1.1.
 
@@ -416,29 +430,31 @@ then writes the N it wants, 0 for the rate of release 1.1.
    * - case
      - outcome
    * - steady state: a line waiting, ``copy_req_ready`` high
-     - Each ``copy_req`` transfers exactly 2 x (N + 1) cycles after the previous one, when the previous
-       one transferred in the cycle after its issue and a copier has a line to offer at each offer: every
-       8 cycles at N = 3, so 125 transfers in the 1,000 cycles from a transfer. A copier with no line to
-       offer, or a host write that marks or excludes the offered line, lengthens a gap; nothing shortens
-       one.
+     - With N above 0, each ``copy_req`` transfers exactly 2 x (N + 1) cycles after the previous one:
+       every 8 cycles at N = 3, so 125 transfers in the 1,000 cycles from a transfer. A gap is lengthened
+       when no copier has a line to offer, when a host write marks or excludes the offered line, or when
+       its copy is cancelled; nothing shortens one. With N = 0, 2 cycles as in release 1.1.
    * - back-pressure: ``copy_req_ready`` held low across an interval
      - The interval counts from transfers, not from issues. A line in the port register waits there and
-       no other line issues; it transfers when ``copy_req_ready`` is high. The next line issues no
-       earlier than 2N + 1 cycles after that transfer and, with a line waiting, transfers 2 x (N + 1) or
-       2 x (N + 1) + 1 cycles after it, by the parity of the every-other-cycle offer, as release 1.1
-       gives 2 or 3 at N = 0. A wait at the port longer than the interval gives the next line no credit.
+       no other line issues; it transfers when ``copy_req_ready`` is high. With N above 0 and a line
+       waiting, the next line issues 2N + 1 cycles after that transfer and, with ``copy_req_ready`` high,
+       transfers exactly 2 x (N + 1) cycles after it, whatever the parity of the every-other-cycle offer:
+       the offered line is held until the interval ends. With N = 0 the next transfer comes 2 or 3 cycles
+       after it, as in release 1.1. A wait at the port longer than the interval gives the next line no
+       credit.
    * - a write of N while the copiers wait out an interval
      - From the ``core_clk`` cycle in which the core side holds the new N (above), the cycles since the
        last transfer are compared with 2N + 1 of the new N: a larger N lengthens the wait in progress, a
-       smaller one shortens it, and if 2N + 1 cycles of the new N have already passed, the line issues at
-       the next offer. Writing 0 ends the wait: the next offer issues. The transfer that started the wait
-       still counts; the write restarts nothing.
+       smaller one shortens it, and if 2N + 1 cycles of the new N have already passed, a line held for the
+       interval issues in that cycle, or else the line of the next offer. Writing 0 ends the wait in the
+       same way. The transfer that started the wait still counts; the write restarts nothing.
    * - N and copy pause
      - Copy pause wins: while it is set no line is offered or issued, whatever N is, as in release 1.1.
        A line that was in the port register when the pause was set still transfers, and the interval
-       counts from that transfer. The count keeps running during the pause. When the pause is cleared the
-       first line issues at the first offer if 2N + 1 cycles have passed since the last transfer, else at
-       the first offer after they have.
+       counts from that transfer. A line held for the interval is dropped when the pause is set. The count
+       keeps running during the pause. When the pause is cleared the first line issues at the first offer
+       if 2N + 1 cycles have passed since the last transfer, else it is held and issues in the cycle in
+       which they have.
    * - ``core_rst_n`` alone, in mid-copy
      - The copiers, the port register and the interval count are reset: the line in the port register is
        lost, and no interval is pending. ``CONTROL`` keeps N and copy pause. The core side holds them
@@ -448,9 +464,9 @@ then writes the N it wants, 0 for the rate of release 1.1.
    * - ``cfg_rst_n`` alone, in mid-interval
      - ``CONTROL`` returns to 0 (copy pause off, N = 0) at the third ``cfg_clk`` edge after ``cfg_rst_n``
        falls, when the register file's synchronous reset reaches it, and the core side holds N = 0 one
-       ``core_clk`` cycle later. From then nothing is gated: a waiting line issues at the next offer,
-       before the interval would have ended. The copiers, the port and the lines in flight are not
-       touched.
+       ``core_clk`` cycle later. From then nothing is gated: a line held for the interval issues in that
+       cycle, or else the line of the next offer, before the interval would have ended. The copiers, the
+       port and the lines in flight are not touched.
    * - both resets
      - Everything at its reset value: N = 0, copy pause off, no interval pending. The first ``copy_req``
        issues at its first offer without waiting.
@@ -467,7 +483,9 @@ then writes the N it wants, 0 for the rate of release 1.1.
        would break an active destination waits until that copy retires, and every later host request with
        it. That copy's copier issues ahead of the others, but its lines are spaced by the interval, so the
        wait is at least 2 x (N + 1) x (L - 1) cycles with L lines of the copy still to issue: 2,016 cycles
-       for 64 lines at N = 15.
+       for 64 lines at N = 15. These lines are not exempt, since the bound on ``copy_req`` transfers holds
+       for all copies. Firmware should keep N small when host writes to cloned pages are frequent, or raise
+       it only while host traffic is heavy.
 
 Normal operation
 ----------------

@@ -318,9 +318,11 @@ Copy interval
 Release 1.2 lets firmware slow the background copies under heavy host traffic without stopping them, which
 copy pause (``CONTROL[1]``) does. ``CONTROL[7:4]`` holds the copy interval N, 0 to 15, reset 0. Two
 ``copy_req`` transfers are then at least 2 x (N + 1) ``core_clk`` cycles apart, at most 50 / (N + 1) lines
-per 100 cycles, and with N = 0 the block is release 1.1 exactly. The interface document gives the outcome
-wherever the field meets another event (its section Copy interval). The design review's rows E1 onward
-are the review of this change.
+per 100 cycles. With N above 0 they are exactly 2 x (N + 1) cycles apart whenever a line is waiting and
+``copy_req_ready`` is high, after back-pressure too, but where a host write, a cancel or copy pause takes the
+waiting line (see The hold, below). With N = 0 the block is release 1.1 exactly. The interface document
+gives the outcome wherever the field meets another event (its section Copy interval). The design review's
+rows E1 onward are the review of this change.
 
 .. list-table::
    :header-rows: 1
@@ -339,24 +341,31 @@ are the review of this change.
        ``cfg_copy_pause``; reset to 0 by the core reset
      - 4, ``core_clk``
    * - ``sce_copy_seq``
-     - ``since_transfer``, the count; the compare; the issue gate
+     - ``since_transfer``, the count; the compare; the issue gate; the hold of a candidate that only the
+       interval stops
      - 5, ``core_clk``
 
-The count and the compare. ``since_transfer`` counts ``core_clk`` cycles since the last ``copy_req``
-transfer (``copy_req_valid`` and ``copy_req_ready`` high), the transfer's own cycle counting as 0: it is 1
-in the cycle after the transfer, counts up and saturates at 31, and the core reset sets it to 31, so that
-no interval is pending. The gate is open when N = 0 or ``since_transfer`` >= 2N + 1, a 5-bit compare with
-``{N, 1}``. A line issues, that is enters the copy port's register, only while the gate is open, in
-addition to release 1.1's conditions: a valid candidate, its copier able to issue it, no copy pause, no
-host write in E3 or E4 on the line, the port register empty. Since 2N + 1 is at most 31, the saturated
-count opens the gate for every N: after a core reset, or 31 cycles without a transfer, a line issues
-without waiting. The pick of candidates is not gated; copy pause still stops it, as in release 1.1.
+The count and the compare. ``since_transfer`` is set to 1 at the end of every cycle in which
+``copy_req_valid`` is high, counts up by one in each other cycle and saturates at 31; the core reset sets
+it to 31, so that no interval is pending. A request stays in the copy port's register until it transfers,
+and no line issues while one is there. So in every cycle in which the register is empty, the only cycles
+in which a line can issue, the count is the number of ``core_clk`` cycles since the last ``copy_req``
+transfer (``copy_req_valid`` and ``copy_req_ready`` high), that transfer's cycle counting as 0, or 31 if
+that is more. The count restarts on ``copy_req_valid`` alone, not on the transfer, so that
+``copy_req_ready`` gains no load and no path into the sequencer (design review, E9). The gate is open when
+N = 0 or ``since_transfer`` >= 2N + 1, a 5-bit compare with ``{N, 1}``. A line issues, that is enters the
+copy port's register, only while the gate is open, in addition to release 1.1's conditions: a valid
+candidate, its copier able to issue it, no copy pause, no host write in E3 or E4 on the line, the port
+register empty. Since 2N + 1 is at most 31, the saturated count opens the gate for every N: after a core
+reset, or 31 cycles after the last transfer, a line issues without waiting. The pick of candidates is not
+gated; copy pause still stops it, as in release 1.1.
 
-Why the count gates the issue. The sequencer picks a candidate at most every other cycle (``cand_valid``
-is never high two cycles running) and checks it in the next, and a line issued in cycle c transfers in
-c + 1 at the earliest. In steady state a transfer in cycle t comes from an issue in t - 1, so candidates
-stand at t + 1, t + 3 and on, at odd distances from the transfer. With the issue gated at 2N + 1, the
-candidate at t + 2N + 1 issues and transfers at t + 2(N + 1), the interval exactly:
+Why the count gates the issue. The sequencer picks a candidate and checks it in the next cycle, and in
+release 1.1 ``cand_valid`` is never high two cycles running, so candidates stand every other cycle. A line
+issued in cycle c transfers in c + 1 at the earliest. In steady state a transfer in cycle t comes from an
+issue in t - 1, so candidates stand at t + 1, t + 3 and on, at odd distances from the transfer. With the
+issue gated at 2N + 1, the candidate at t + 2N + 1 issues and transfers at t + 2(N + 1), the interval
+exactly. The other places for the gate lose rate (design review, E1):
 
 - An interval counted from the transfer to the next transfer, the gate opening 2(N + 1) cycles after the
   transfer, opens at an even distance with no candidate; the first candidate at t + 2N + 3 transfers at
@@ -366,28 +375,70 @@ candidate at t + 2N + 1 issues and transfers at t + 2(N + 1), the interval exact
 - With N = 0 the gate is open in every cycle, so release 1.1's spacing of 2 cycles, or 3 after
   back-pressure, stands.
 
-After back-pressure the transfer falls at either parity of the picks, so the next one comes 2(N + 1) or
-2(N + 1) + 1 cycles after it, as release 1.1 gives 2 or 3. At N = 3 the steady state gives one transfer
-every 8 cycles, 125 in the 1,000 cycles from a transfer (that one counted). The bench's interval run
-asserts the spacing on every transfer, both ways: never closer than 2(N + 1), and exactly 2(N + 1) in
-steady state.
+The hold. After back-pressure the transfer can fall at either parity of the picks. With candidates standing
+only every other cycle, the gate could then open in a cycle with no candidate, and the next transfer came
+2(N + 1) + 1 cycles after the last one with a line waiting and ``copy_req_ready`` high through the whole gap
+(design review, E5). So with N above 0 a candidate that would issue now but for the interval is held:
+``cand_valid`` stays high, and the candidate is checked again in every cycle, so that it issues in the
+cycle in which the gate opens:
 
-The hardware. 13 flops, 4 on ``cfg_clk`` and 9 on ``core_clk``, the compare with the N = 0 term, and the
-count's incrementer and saturation. Every new flop hangs on an ungated net of its own clock, or on a clock
-gate whose enable is exactly its load condition, the synchronous reset included (for ``CONTROL[7:4]`` the
-condition under which copy pause loads). Each is a scan flop in a chain of its own clock: the four
-``cfg_clk`` flops in chain 15, the nine ``core_clk`` flops in chains 0 to 14, since the flush pulses only
-each chain's own clock (design review, E2).
+.. code-block:: text
+
+   interval_hold = cand_valid & cand_copier_ok & ~copy_pause & ~excluded & ~copy_req_valid & req_ready
+                   & ~interval_open
+   cand_valid   <= (~cand_valid | interval_hold) & pick_any & ~copy_pause
+
+After a transfer in cycle t the port register is empty, a candidate stands at t + 1 or t + 2 and is held,
+and it issues at t + 2N + 1 and transfers at t + 2(N + 1), whether or not the request before waited on
+``copy_req_ready``. With N above 0, transfers are therefore exactly 2 x (N + 1) cycles apart whenever a line
+is waiting and the port is ready. The exception is a cycle in which the held candidate stops being
+issuable: a host write in E3 or E4 to its line excludes it, its copier is cancelled, copy pause is set, or
+the port register is occupied. It is then dropped and the every-other-cycle pick resumes: the next candidate
+stands two cycles after the drop, which adds one cycle to the gap when the drop falls in the last cycle
+before the gate opens. A candidate excluded in the cycle in which it would issue lengthens the gap as in
+release 1.1. With N = 0 the gate is always open, nothing is held, and release 1.1's spacing stands: 2
+cycles in steady state, 2 or 3 after back-pressure. At N = 3 a line waiting gives one transfer every 8
+cycles, 125 in the 1,000 cycles from a transfer (that one counted). The bench's interval run asserts the
+spacing on every transfer, both ways: never closer than 2(N + 1), and, with N above 0, exactly 2(N + 1)
+when a line is waiting and ``copy_req_ready`` is high through the gap, after back-pressure too.
+
+The hardware. 13 flops, 4 on ``cfg_clk`` and 9 on ``core_clk``, plus the compare with the N = 0 term, the
+count's incrementer, restart and saturation, and the hold term in the candidate's valid: about 60 gates.
+Every new flop hangs on an ungated net of its own clock, or on a clock gate whose enable is exactly its
+load condition, the synchronous reset included (for ``CONTROL[7:4]`` the condition under which copy pause
+loads). Each is a scan flop in a chain of its own clock, since the flush pulses only each chain's own clock
+(design review, E2):
+
+- the four ``cfg_clk`` flops go into chain 15 beside copy pause, which grows by 4;
+- each of the nine ``core_clk`` flops goes into a different one of the ``core_clk`` chains 0 to 14, beside
+  the nearest flop of a chain that no other new flop joins, so the 15 ``core_clk`` chains stay within one
+  flop of each other: nine of them go from 935 flops to 936, and six stay at 935.
+
+Each scan flop inverts (``QN`` to the next scan input), so the nine ``core_clk`` chains that gain a flop
+change their inversion parity; chain 15, which gains four, keeps its own. The scan flush of the ECO
+netlist reads each chain's length and parity from the netlist, and the floorplan check's balance check
+(``scripts/check_floorplan.tcl``) runs on the ECO'd layout (design review, E12).
 
 The ECO. Release 1.2 is built as an ECO on the routed database of release 1.1, whose RTL, bench, scripts
 and constraints stay frozen. The change is ``eco/copy_interval.patch`` (``revelry_sce.sv``, ``sce_regs.sv``,
 ``sce_cfg_bridge.sv``, ``sce_copy_seq.sv``). ``make eco-src`` applies it to a copy of ``rtl/`` and ``tb/``
 under ``build/eco/src``, and ``make eco-synth`` synthesizes that copy with the release's synthesis script;
 that netlist is what the ECO'd layout is proved equal to. The ECO'd layout stands under ``build/eco``,
-laid out as a flow directory, so release 1.1's report, view and check scripts read it unchanged. Its
-sign-off configuration, ``signoff/revelry_sce_eco.toml`` (design ``eco/design.json``: the patched copy of
-the RTL and bench), includes the same locked limits and shared settings as release 1.1, has a
-``[frozen]`` table that holds the ECO'd layout to release 1.1's routed database, and has its own goals:
+laid out as a flow directory, so release 1.1's report, view and check scripts read it unchanged.
+
+The crossings. The new paths from ``cfg_clk`` to ``core_clk``, ``CONTROL[7:4]`` into the bridge's
+``copy_interval``, are repaired for hold with 20 ps added to the hold uncertainty, not with the ECO's own
+5 ps hold margin alone. The integration notes allow ``cfg_clk`` up to 20 ps early against ``core_clk``,
+which those paths pay from their hold; release 1.1 has 42.1 ps of hold at FF on its ``cfg_clk`` to
+``core_clk`` crossings, and a new path closed at 5 ps would take the allowance below 20 ps (design review,
+E8). The crossing table of the integration notes is derived again on the ECO'd layout for release 1.2.
+
+The sign-off configuration of the ECO, ``signoff/revelry_sce_eco.toml`` (design ``eco/design.json``: the
+patched copy of the RTL and bench), includes the same locked limits and shared settings as release 1.1.
+Its ``[frozen]`` table starts from release 1.1's final DEF and keeps the ports, pins, pin order, outline,
+placement and clock tree, with the 13 new flops excepted as new sinks of the clock tree (design review,
+E7). Its ``[[rebuilt]]`` entries hold the committed views of release 1.2 (``views/1.2/``) equal to those
+built from the ECO'd layout. Its own goals:
 
 - ``bench_copy_lines_interval_3_per_1000_cycles``, 120 to 125: ``copy_req`` transfers in the 1,000 cycles
   from a transfer, N = 3, in the interval run. 125 is the bound of one transfer every 8 cycles; the lower
@@ -395,8 +446,8 @@ the RTL and bench), includes the same locked limits and shared settings as relea
   ``copy_done`` over a window (design review, E4).
 - the figures of release 1.1's workload run unchanged at N = 0: 80 host requests, 99 updates, 49 copy
   lines and 60 same-line updates per 100 cycles, forward latency 6 cycles;
-- a bound on the size of the change, on the ``[frozen]`` check's figures of cells added, removed, resized
-  and moved.
+- a bound on the size of the change, on the ``[frozen]`` check's figures of cells added, removed and
+  resized (the kept placement already moves no start cell).
 
 The flow of the ECO and its figures are not part of this specification.
 
@@ -406,11 +457,11 @@ cancelled, no line outstanding, line not marked, port register empty) may hold f
 while other rules fire, so an issue delayed by any number of cycles is already one of its orders. The
 interval only delays an issue that stays enabled: while the gate is closed nothing but events the model
 already has (a host mark, a cancel, a transfer) changes that guard, and the gate opens at most 31 cycles
-after the last transfer for every N, so it holds no issue back for ever and adds no deadlock. The
-count-bank model has no copy sequencer, and the zero-path model lets copies retire in any order at any
-time. ``make model`` was not run again for release 1.2; the results below are those of release 1.1's
-models, which the ECO does not change. Like copy pause, the interval is left out of the models and the
-bench covers it (the interval run).
+after the last transfer for every N, so it holds no issue back for ever and adds no deadlock. The hold
+keeps a candidate only while it could issue but for the gate. The count-bank model has no copy sequencer,
+and the zero-path model lets copies retire in any order at any time. ``make model`` was not run again for
+release 1.2; the results below are those of release 1.1's models, which the ECO does not change. Like copy
+pause, the interval is left out of the models and the bench covers it (the interval run).
 
 Clocks
 ------
@@ -788,16 +839,17 @@ are the ``case`` lines it prints; figures are its ``FIGURE`` lines.
      - R7
    * - ``+test=interval`` (release 1.2, bench of ``eco/design.json``)
      - the sustained copy workload with ``CONTROL[7:4]`` = 1, 3 and 15 in turn; every ``copy_req`` transfer
-       checked against the one before: never closer than 2 x (N + 1) cycles, exactly 2 x (N + 1) when the
-       reference model has a line waiting and the previous request transferred in the cycle after its
-       issue, 2 x (N + 1) or one more after back-pressure; the idle-cycle check counts only cycles in which
-       the reference model has a line waiting, and the drain limit is scaled by N + 1, or N = 0 is written
-       before the drain; ``FIGURE copy_lines_interval_3_per_1000_cycles`` (transfers in the 1,000 cycles
-       from a transfer at N = 3); the outcomes of the interface's section Copy interval: N written during
-       an interval, N with copy pause, ``copy_req_ready`` held low across an interval, each reset alone and
-       both with the first ``copy_req`` after each, ``CONTROL[7:4]`` read back and written without
-       ``s_axi_wstrb[0]``
-     - ``CONTROL[7:4]``, E1, E3, E4
+       checked against the one before: never closer than 2 x (N + 1) cycles, and exactly 2 x (N + 1)
+       when the reference model has a line waiting and ``copy_req_ready`` is high through the gap, after
+       back-pressure too, unless a host write excludes the held line or its copy is cancelled in the gap;
+       the idle-cycle check counts only cycles in which the reference model has a line waiting, and the
+       drain limit is scaled by N + 1, or N = 0 is written before the drain;
+       ``FIGURE copy_lines_interval_3_per_1000_cycles`` (transfers in the 1,000 cycles from a transfer at
+       N = 3); the outcomes of the interface's section Copy interval: N written during an interval, N with copy
+       pause, ``copy_req_ready`` held low across an interval, each reset alone and both with the first
+       ``copy_req`` after each, ``CONTROL[7:4]`` read back, written without ``s_axi_wstrb[0]`` and
+       returned to 0 by the ``cfg_clk`` reset
+     - ``CONTROL[7:4]``, E1, E3, E4, E5, E10
 
 Release 1.2's bench (``eco/design.json``, the copy under ``build/eco/src``) runs the runs above at N = 0,
 with their workload checks and drain limits unchanged, and adds ``+test=interval``.
