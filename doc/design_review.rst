@@ -420,11 +420,13 @@ design as specified. Rows from E5 on come from a separate reading of the amended
        runs at N = 3 (seed 1), 213 of 433 gaps were 9 cycles. The specification had narrowed the exact
        spacing to a previous request that transferred in the cycle after its issue.
      - medium
-     - a candidate that would issue now but for the interval is held: ``cand_valid`` stays high and the
-       candidate is checked again in every cycle, so that it issues in the cycle the interval ends; with
-       N > 0 transfers are exactly 2 x (N + 1) cycles apart whenever a line is waiting and the port is
-       ready, after back-pressure too; N = 0 is unchanged (``sce_copy_seq``, ``eco/copy_interval.patch``,
-       commit 49573d5; specification, Copy interval)
+     - a candidate picked while the interval is shut is held: ``cand_valid`` stays high and the candidate
+       is checked in every cycle, so that it issues in the cycle the interval ends; with N > 0 transfers are
+       exactly 2 x (N + 1) cycles apart whenever a line is waiting and the port is ready, after
+       back-pressure too; N = 0 is unchanged (``sce_copy_seq``, ``eco/copy_interval.patch``; a first form
+       of the hold that also tested the candidate's copier and exclusions was replaced by
+       ``cand_valid & ~interval_open``, since the layout holds no single net for the copier test, which
+       synthesis spreads over the copiers' own enables; specification, Copy interval)
      - ``interval``, the spacing assertion on every transfer (exact for N > 0); the figures of release
        1.1's runs at N = 0 (goals of ``signoff/revelry_sce_eco.toml``)
    * - E6

@@ -391,10 +391,10 @@ line transfers at the earliest in the cycle after its issue. So:
   50 / (N + 1) lines per 100 cycles; in the 1,000 cycles that start with a transfer (that one counted) at
   most 125 transfers at N = 3.
 - With N above 0, two transfers are exactly 2 x (N + 1) cycles apart whenever a line is waiting and
-  ``copy_req_ready`` is high through the gap, after back-pressure too. The exception is a cycle in which
-  the line held for the interval stops being issuable: a host write in E3 or E4 to that line excludes it,
-  its copy is cancelled, or copy pause is set. The line is then dropped and the every-other-cycle offer
-  resumes, which adds one cycle to the gap when the drop falls in the last cycle before the interval ends.
+  ``copy_req_ready`` is high through the gap, after back-pressure too. The exception is a line held for
+  the interval that can no longer issue when the interval ends: a host write wrote or excludes its line, or
+  its copy is cancelled. It is then dropped, and the next line is offered two cycles later, which adds two
+  cycles to the gap. Copy pause drops a held line at once.
 - N = 0 gates and holds nothing, and the block is then release 1.1 exactly: for the same inputs every port
   shows the same sequence as release 1.1, with transfers 2 cycles apart in steady state and 2 or 3 after
   back-pressure.

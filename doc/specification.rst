@@ -341,8 +341,8 @@ rows E1 onward are the review of this change.
        ``cfg_copy_pause``; reset to 0 by the core reset
      - 4, ``core_clk``
    * - ``sce_copy_seq``
-     - ``since_transfer``, the count; the compare; the issue gate; the hold of a candidate that only the
-       interval stops
+     - ``since_transfer``, the count; the compare; the issue gate; the hold of a candidate picked while the
+       interval is shut
      - 5, ``core_clk``
 
 The count and the compare. ``since_transfer`` is set to 1 at the end of every cycle in which
@@ -378,24 +378,22 @@ exactly. The other places for the gate lose rate (design review, E1):
 The hold. After back-pressure the transfer can fall at either parity of the picks. With candidates standing
 only every other cycle, the gate could then open in a cycle with no candidate, and the next transfer came
 2(N + 1) + 1 cycles after the last one with a line waiting and ``copy_req_ready`` high through the whole gap
-(design review, E5). So with N above 0 a candidate that would issue now but for the interval is held:
-``cand_valid`` stays high, and the candidate is checked again in every cycle, so that it issues in the
+(design review, E5). So with N above 0 a candidate picked while the gate is shut is held: ``cand_valid``
+stays high, and the candidate is checked in every cycle, as every candidate is, so that it issues in the
 cycle in which the gate opens:
 
 .. code-block:: text
 
-   interval_hold = cand_valid & cand_copier_ok & ~copy_pause & ~excluded & ~copy_req_valid & req_ready
-                   & ~interval_open
+   interval_hold = cand_valid & ~interval_open
    cand_valid   <= (~cand_valid | interval_hold) & pick_any & ~copy_pause
 
 After a transfer in cycle t the port register is empty, a candidate stands at t + 1 or t + 2 and is held,
 and it issues at t + 2N + 1 and transfers at t + 2(N + 1), whether or not the request before waited on
 ``copy_req_ready``. With N above 0, transfers are therefore exactly 2 x (N + 1) cycles apart whenever a line
-is waiting and the port is ready. The exception is a cycle in which the held candidate stops being
-issuable: a host write in E3 or E4 to its line excludes it, its copier is cancelled, copy pause is set, or
-the port register is occupied. It is then dropped and the every-other-cycle pick resumes: the next candidate
-stands two cycles after the drop, which adds one cycle to the gap when the drop falls in the last cycle
-before the gate opens. A candidate excluded in the cycle in which it would issue lengthens the gap as in
+is waiting and the port is ready. The exception is a held candidate that can no longer issue when the gate
+opens: its line excluded by a host write in E3 or E4 in that cycle, written by a host write while it was
+held, or its copier cancelled. It is dropped in that cycle, and the next candidate stands two cycles later,
+which adds two cycles to the gap. Copy pause drops a held candidate at once, as it drops any candidate. A candidate excluded in the cycle in which it would issue lengthens the gap as in
 release 1.1. With N = 0 the gate is always open, nothing is held, and release 1.1's spacing stands: 2
 cycles in steady state, 2 or 3 after back-pressure. At N = 3 a line waiting gives one transfer every 8
 cycles, 125 in the 1,000 cycles from a transfer (that one counted). The bench's interval run asserts the

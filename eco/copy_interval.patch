@@ -106,11 +106,11 @@ diff -ruN a/rtl/sce_copy_seq.sv b/rtl/sce_copy_seq.sv
 +  assign interval_open = (copy_interval == 4'd0) | (since_transfer >= {copy_interval, 1'b1});
 +
 +  // Candidates are picked every other cycle, and the interval may end in either cycle of the two. A candidate
-+  // that would issue now but for the interval is held, and checked again in each cycle, so that it issues in
-+  // the cycle the interval ends: with a line waiting and the port ready, transfers are then exactly
-+  // 2 x (N + 1) cycles apart.
-+  assign interval_hold = cand_valid & cand_copier_ok & ~copy_pause & ~excluded & ~copy_req_valid & req_ready &
-+                         ~interval_open;
++  // picked while the interval is shut is kept, and checked in every cycle as every candidate is, so that it
++  // issues in the cycle the interval ends: with a line waiting and the port ready, transfers are then exactly
++  // 2 x (N + 1) cycles apart. A kept candidate that can no longer issue when the interval ends (its copier
++  // cancelled, or its line excluded by a host write) is dropped then, and the next one is picked.
++  assign interval_hold = cand_valid & ~interval_open;
 +
 +  assign issue_ok  = cand_copier_ok & ~copy_pause & interval_open & ~excluded & ~copy_req_valid;
    assign issue_now = cand_valid & issue_ok & req_ready;

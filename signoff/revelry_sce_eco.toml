@@ -21,7 +21,26 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_regs.cfg_copy_interval*", "u_cfg_bridge.copy_interval*", "u_copy_seq.since_transfer*"]
 reason = "the 13 flops of the copy interval are new sinks of the clock tree, on existing ungated leaves; no clock cell is added, removed or moved"
 
-# ECO GOALS
+# SIZE OF THE CHANGE
+# The ECO's own estimate: 72 hand-written cells (13 flops, 59 gates: the register field and its read-back, the
+# bridge, the count, the compare, the issue enable and the hold) and up to 18 repair buffers (slew buffers on
+# the new nets that cross to the copy port and back, hold buffers on the four new cfg_clk-to-core_clk crossings,
+# repaired with the 20 ps that the integration notes allow cfg_clk to lead, and on the new scan links), 90 in
+# all. The bound leaves a third over that for the router's and the repair's variation. No start cell may be
+# removed or resized: the script holds every start cell's size and place.
+[[goal]]
+figure = "cells_added"
+max = 120
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# BENCH GOALS
 # FIGURE copy_lines_interval_3_per_1000_cycles: copy_req transfers in the 1,000 cycles from a transfer, with
 # CONTROL[7:4] = 3 under the sustained copy workload (the interval run). At most 50 / (N + 1) lines per 100
 # cycles gives 125; the lower bound leaves room for host writes that exclude a candidate line.
