@@ -61,8 +61,8 @@ and the whole sign-off run's verdicts in ``runs/final_signoff.rst``. Met: timing
 the functional mode and 100 MHz in shift at SS, TT and FF with the specification's uncertainty and
 derates; clock insertion and skew within 350 ps (420 ps on ``cfg_clk``) and 80 ps at every corner; SLVT
 under 25% of the cells; routing with no marker, LVS and DRC as sign-off judges them; equivalence of the
-final netlist with the synthesized one and the RTL (three register bits against the RTL over random cycles
-only, see Known limitations); gate-level simulation of every run; the bench's
+final netlist with the synthesized one and the RTL, every register proved (in release 1.0 three register
+bits rested on random cycles, see Known limitations); gate-level simulation of every run; the bench's
 throughput and latency goals; coverage and mutant bars; the static IR drop fed at the planned bumps
 (1.99% on VDD and 2.42% on VSS against 3%).
 

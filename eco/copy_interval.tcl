@@ -117,15 +117,21 @@ set new_nets {}
 
 # A net takes the name of the cell that drives it with "_net" added, since a netlist may not give a cell and a
 # net one name.
+# Names from the netlist hold their bus brackets escaped, as the start layout's do, so that the DEF, the
+# netlist and the SPEF write them alike.
+proc db_name {name} {
+    string map {[ \\[ ] \\]} $name
+}
+
 proc new_net {name} {
-    set net [odb::dbNet_create $::block ${name}_net]
+    set net [odb::dbNet_create $::block [db_name ${name}_net]]
     if {$net eq "NULL"} { error "eco: cannot create net $name" }
     lappend ::new_nets $net
     return $net
 }
 
 proc new_cell {master name connections} {
-    set cell [odb::dbInst_create $::block [$::db findMaster $master] $name]
+    set cell [odb::dbInst_create $::block [$::db findMaster $master] [db_name $name]]
     if {$cell eq "NULL"} { error "eco: cannot create $master $name" }
     foreach {pin net} $connections {
         set iterm [$cell findITerm $pin]
@@ -142,7 +148,8 @@ proc new_flop {name d beside} {
     set clock [pin_net [$beside getName] CLK]
     set enable [pin_net [$beside getName] SE]
     set link [scan_next $beside]
-    set qn [new_net [string map {{$_DFFE_PP_} {} {$_DFF_P_} {}} $name]_qn]
+    set qn [odb::dbNet_create $::block [db_name [string map {{$_DFFE_PP_} {} {$_DFF_P_} {}} $name]_qn]]
+    lappend ::new_nets $qn
     set flop [new_cell SDFHx1_ASAP7_75t_L $name [list CLK $clock D $d SE $enable SI [$link getNet] QN $qn]]
     $link disconnect
     $link connect $qn

@@ -123,6 +123,13 @@ eco-four-state: $(ECO_SRC)/.done
 eco-check-final: $(ECO_DB)
 	@$(ECO_MAKE) check-final
 
+# Picture of the change on the layout: each added cell as a 2.5 um square in its unit's colour (register file and
+# bridge magenta, copy sequencer purple, repair buffers yellow) over the memories and the start cells in grey,
+# from the rectangles that the ECO stage writes; and the list of the added cells with their places
+eco-picture: $(ECO_DB)
+	$(PYTHON) scripts/draw_units.py $(ECO_DIR)/reports/8_eco_cells.boxes $(ECO_DIR)/reports/eco_cells.png 3
+	@wc -l < $(ECO_DIR)/reports/8_eco_cells.txt | sed 's/^/eco-picture: cells added: /'
+
 # Every project check on the ECO'd layout and the patched design; each runs even when an earlier one fails
 eco-checks: $(ECO_DB)
 	@status=0; \
