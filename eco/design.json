@@ -62,15 +62,14 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=break",
-      "+test=full_set",
+      "+test=full_set+interval",
       "+test=count",
       "+test=reset_core +seed=3 +verilator+rand+reset+2",
       "+test=reset_cfg +seed=4 +verilator+rand+reset+2",
       "+test=reset_both +seed=5 +verilator+rand+reset+2",
       "+test=registers",
       "+test=corners",
-      "+test=reset_window+cancel_deadlock",
-      "+test=interval"
+      "+test=reset_window+cancel_deadlock"
     ]
   },
   "spec": "doc/specification.rst",
