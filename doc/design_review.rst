@@ -400,7 +400,7 @@ design as specified. Rows from E5 on come from a separate reading of the amended
        drains within 30,000 cycles. At N = 3, with ``copy_done`` 4 to 12 cycles after a transfer, about 8%
        of cycles are idle; at N = 15 about 70%, and some 3,000 lines left at 32 cycles each need about
        100,000 cycles.
-     - low
+     - medium
      - the interval run judges "a line waiting" from the reference model and scales its drain limit by
        N + 1, or writes N = 0 before the drain; the 1.1 runs stay unchanged
      - ``interval`` at N = 1, 3 and 15

@@ -11,6 +11,64 @@ caaf88b on the RTL frozen at commit 8577caa, and unmarked figures come from it a
 with commit 73f6729 or 34161d3 come from earlier layouts of the same design: that of commit 73f6729, with the
 views that the scripts of commit 806df37 wrote then, and the release 1.0 layout, the flow of commit 34161d3.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's layout with the copy interval ECO (``eco/copy_interval.tcl``): 85 cells added
+in free sites, no cell moved, removed or resized, and sign-off's ``[frozen]`` check holds the ports, pin shapes
+and order, the outline, the placement of every release 1.1 cell and the clock tree (its cells and places; the
+13 new flops are new sinks on existing leaves). So everything below stands for release 1.2 too, except where
+this section says otherwise. Its views are written by ``make eco-views`` into ``build/eco/views/`` (the same
+rules as ``make views``, on the ECO'd database ``build/eco/8_eco.odb``), and the LEF, models and SDC files
+are committed under ``views/1.2/``, held equal to a fresh build by the ECO configuration's ``[[rebuilt]]``
+entries. ``copy_req_ready`` gains no load: the interval count restarts on the block's own ``copy_req_valid``.
+
+The crossings between ``cfg_clk`` and ``core_clk`` on the ECO'd layout (``make eco-views``, func mode,
+uncertainty included). The ECO repaired its four new ``cfg_clk``-to-``core_clk`` paths with the 20 ps that
+these notes let ``cfg_clk`` lead added to their hold uncertainty, so that allowance stands:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 15 15 15 15 15
+
+   * - corner
+     - core to cfg, setup
+     - core to cfg, hold
+     - cfg to core, setup
+     - cfg to core, hold
+     - ``cfg_clk`` late by at most
+     - ``cfg_clk`` early by at most
+   * - SS
+     - 847.8 ps
+     - 51.0 ps
+     - 621.9 ps
+     - 110.9 ps
+     - 51.0 ps
+     - 110.9 ps
+   * - TT
+     - 953.7 ps
+     - 31.1 ps
+     - 799.8 ps
+     - 67.5 ps
+     - 31.1 ps
+     - 67.5 ps
+   * - FF
+     - 1009.4 ps
+     - 22.7 ps
+     - 900.2 ps
+     - 42.0 ps
+     - 22.7 ps
+     - 42.0 ps
+
+Against release 1.1 (the table under Clocks below) the ``cfg_clk``-to-``core_clk`` hold at FF is 42.0 ps
+against 42.1, and the ``core_clk``-to-``cfg_clk`` hold at FF 22.7 ps against 23.3, both above the 20 ps
+allowance.
+
+Clock insertion and skew of the ECO'd layout (``make eco-clock-report``): ``core_clk`` as in release 1.1
+(273.2-338.8 ps at SS, 205.6-258.4 at TT, 167.5-214.9 at FF; skew 65.7, 52.8 and 47.5 ps); ``cfg_clk``
+302.8-307.2 ps at SS, 226.2-230.5 at TT and 181.0-186.2 at FF (skew 4.4, 4.3 and 5.3 ps), 0.2 to 0.3 ps later
+than release 1.1 with its four new sinks. Figures from the clean-checkout build of the release commit.
+
 Hand-off views
 --------------
 

@@ -1,6 +1,71 @@
 Revelry-SCE release notes
 =========================
 
+Release 1.2
+-----------
+
+Version 1.2 of ``revelry_sce`` is a functional ECO on release 1.1's signed-off layout. The RTL and bench change is the patch
+``eco/copy_interval.patch`` on the frozen RTL of commit 8577caa, and the layout is release 1.1's with the ECO
+stage ``eco/copy_interval.tcl`` applied, as ``make signoff`` builds them from commit 5dd55aa. From a clean
+checkout that build ended SIGNOFF PASS with the ECO's configuration (30 checks passed, in the run that wrote
+its rows of ``runs/signoff.csv``) and every project check passed, and ``signoff run --release`` on it ended
+SIGNOFF PASS, 31 checks passed (``runs/eco_1_2.rst``). The block is signed off.
+
+Changes since 1.1
+~~~~~~~~~~~~~~~~~
+
+- ``CONTROL[7:4]``, the copy interval N (0 to 15, reset 0, cleared by ``cfg_rst_n`` alone, written under
+  ``s_axi_wstrb[0]`` with the rest of ``CONTROL``, read back): two ``copy_req`` transfers are at least
+  2 x (N + 1) ``core_clk`` cycles apart, so at most 50 / (N + 1) lines go out per 100 cycles; with N above 0
+  and a line waiting they are exactly that far apart, after back-pressure too. N = 0 is release 1.1 exactly
+  (interface, Copy interval, which states the outcome against copy pause, back-pressure, a write of N in a
+  wait, each reset alone and the first access after each reset).
+- Hardware (``eco/copy_interval.patch``): 4 ``cfg_clk`` flops in the register file, 4 ``core_clk`` flops in
+  the bridge, and in the copy sequencer a 5-bit count of the cycles since the last transfer, the compare that
+  gates the issue, and the hold of a candidate picked while the interval is shut (specification, Copy
+  interval).
+- Built as an ECO: the frozen RTL, bench, scripts and constraints are not edited and still build release
+  1.1's database; the patch goes to a copy under ``build/eco``, and ``eco/copy_interval.tcl`` adds 70
+  hand-written cells to release 1.1's final routed database, places them beside the logic they join, repairs
+  the change alone (15 buffers; the new ``cfg_clk``-to-``core_clk`` crossings with the 20 ps that the
+  integration notes allow ``cfg_clk`` to lead), and reroutes 159 nets. No start cell is moved, removed or
+  resized; the new flops are scan flops on existing ungated clock leaves, the ``cfg_clk`` ones in chain 15
+  and each ``core_clk`` one in a chain of its own, so the ``core_clk`` chains stay within one flop.
+- Sign-off: ``signoff/revelry_sce_eco.toml`` (the same locked limits; ``[frozen]`` from release 1.1's final
+  layout; goals on the size of the change, on ``bench_copy_lines_interval_3_per_1000_cycles`` between 120
+  and 125, and on every release 1.1 bench figure unchanged at N = 0). ``make signoff`` now signs off release
+  1.2; ``make signoff-1.1`` runs release 1.1's own sign-off.
+- Bench (in the patch): the interval run, after ``full_set`` in one entry so that the bench keeps twelve
+  runs, with a spacing check on every ``copy_req`` (never closer than 2 x (N + 1); exactly that while a
+  line waits and the port is ready, judged from the reference model).
+- Hand-off views of release 1.2 under ``views/1.2/``; the integration notes give its crossing slacks.
+- Design review: the plan's own review rows E1 to E4 and a separate reading of the amended specification and
+  the patch, E5 to E12; two design changes came from it (the held candidate, and the count restarting on
+  ``copy_req_valid`` rather than on the transfer).
+- Murphi models: no rule changes (specification, Copy interval); ``make model`` was not re-run for 1.2.
+
+Known limitations of 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Those of release 1.1 below stand, the layout being release 1.1's with 85 cells added.
+- The power grid is release 1.1's, with its weaknesses unchanged (the ECO does not touch the grid): 92 VDD
+  via stacks at x 228.078 um end on M5 and join nothing; 78 stacks at memory halo crossings were removed
+  whole where removing their V8 alone would have served; and the memory supply pins under an M8 strap of
+  their own net have no stack (``runs/ir_closure.rst``).
+- At N = 15 a host write that waits for a copy waits for that copy at the interval's pace (at least 2,016
+  cycles for 64 lines), and later host requests wait behind it; urgent copies are not exempt, since the bound
+  on ``copy_req`` transfers holds for every copy (design review, E6).
+- Software written for release 1.1 must write 0 to ``CONTROL[7:4]`` unless it means an interval; the ID is
+  unchanged (design review, E10).
+- A held candidate that can no longer issue when the interval ends is dropped and the next one is offered two
+  cycles later, which lengthens that gap by two cycles (specification, Copy interval).
+- Four mutants of the new logic, made by hand outside sign-off's own draw, survive every run, each argued
+  unobservable at the ports: the count's reset
+  value, the bridge register's reset value and its hold during a core reset (a copy cannot issue within the
+  256 cycles of the sweep after a core reset, by when both have settled), and the ``N == 0`` term of the
+  compare (the count is never 0 in operation; the term keeps N = 0 identical to release 1.1 in every state a
+  scan load can leave).
+
 Release 1.1
 -----------
 

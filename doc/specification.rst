@@ -836,12 +836,13 @@ are the ``case`` lines it prints; figures are its ``FIGURE`` lines.
        reset, through the sweep and traffic
      - R7
    * - ``+test=interval`` (release 1.2, bench of ``eco/design.json``)
-     - the sustained copy workload with ``CONTROL[7:4]`` = 1, 3 and 15 in turn; every ``copy_req`` transfer
+     - the sustained copy workload with ``CONTROL[7:4]`` = 0, 1, 3 and 15 in turn; every ``copy_req`` transfer
        checked against the one before: never closer than 2 x (N + 1) cycles, and exactly 2 x (N + 1)
        when the reference model has a line waiting and ``copy_req_ready`` is high through the gap, after
        back-pressure too, unless a host write excludes the held line or its copy is cancelled in the gap;
-       the idle-cycle check counts only cycles in which the reference model has a line waiting, and the
-       drain limit is scaled by N + 1, or N = 0 is written before the drain;
+       the workload run's idle-cycle check (a copy line in flight in 99% of cycles) is not applied, the
+       spacing checks above judging the rate instead, and N = 0 is written before the drain, whose
+       30,000-cycle limit stands;
        ``FIGURE copy_lines_interval_3_per_1000_cycles`` (transfers in the 1,000 cycles from a transfer at
        N = 3); the outcomes of the interface's section Copy interval: N written during an interval, N with copy
        pause, ``copy_req_ready`` held low across an interval, each reset alone and both with the first
@@ -850,7 +851,9 @@ are the ``case`` lines it prints; figures are its ``FIGURE`` lines.
      - ``CONTROL[7:4]``, E1, E3, E4, E5, E10
 
 Release 1.2's bench (``eco/design.json``, the copy under ``build/eco/src``) runs the runs above at N = 0,
-with their workload checks and drain limits unchanged, and adds ``+test=interval``.
+with their workload checks and drain limits unchanged, and adds ``+test=interval``. Since the bench has
+twelve runs at most, the interval run follows the full-set run in one sign-off run,
+``+test=full_set+interval`` (the full-set cases, a power-on reset, then the interval cases).
 
 The reset-window and cancelled-copy cases run as one sign-off run, ``+test=reset_window+cancel_deadlock``,
 since the bench has twelve runs at most: the cancelled-copy cases, a power-on reset, then the reset-window

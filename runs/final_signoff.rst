@@ -1,6 +1,13 @@
 Sign-off of the release layouts
 ===============================
 
+Release 1.2
+-----------
+
+Release 1.2 is the copy interval ECO on the release 1.1 layout, signed off with its own configuration
+(``signoff/revelry_sce_eco.toml``). Its record run, its release run and its figures against release 1.1's
+are in ``runs/eco_1_2.rst``. The sections below are those of releases 1.1 and 1.0.
+
 Release 1.1
 -----------
 

@@ -43,3 +43,5 @@ grid_trial_g2,8_eco,func,72.7,0.0,10.2,,0,29360,74141,extracted; core_clk 289.0 
 release_1_1,6_1_global,func,77.1,0.0,29.6,7 tracks,not routed,,,flow of commit b2af180 (M8/M9 grid; memory taps searched farther; 60 um leaf clusters); repair on the global routes
 release_1_1,8_eco,func,81.2,0.0,10.3,,0,29366,73897,extracted; core_clk 273.2 to 338.8 ps at SS (skew 65.7); 3154 hold buffers inserted by the tree stage
 release_1_1,8_eco,shift,4758.9,0.0,10.3,,0,29366,73897,extracted
+release_1_2,8_eco,func,81.1,0.0,9.5,,0,29377,73982,copy interval ECO (eco/copy_interval.tcl) on release 1.1's final database; commit 5dd55aa; 85 cells added (70 hand-written; 4 slew and 11 hold buffers); extracted
+release_1_2,8_eco,shift,4758.8,0.0,9.5,,0,29377,73982,extracted
