@@ -58,8 +58,9 @@ reset) are listed in the bench. Verilator, patched RTL: 16,937 cycles for ``full
 ``copy_lines_interval_3_per_1000_cycles`` 125 (seeds 1 to 25 gave 125).
 
 Mutants of the new logic, each made by hand in a scratch copy and run with the interval run and the twelve
-runs (sign-off's own draw placed none of its mutants in the new lines, with its default and two other
-seeds):
+runs. Sign-off's own draw placed none of its mutants in the new lines in three trial runs of the bench alone
+(its default seed and two others); in the release run it placed one on a changed line,
+``sce_copy_seq.sv:404`` (``pick_any`` inverted in the candidate's next state), caught by ``test=registers``.
 
 .. code-block:: text
 
