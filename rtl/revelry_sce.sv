@@ -276,6 +276,7 @@ module revelry_sce #(
   logic              push_ready;
   logic [27:0]       push_page;
   logic              copy_pause;
+  logic [3:0]        copy_interval;
   logic [8:0]        free_count;
   logic              count_err_valid;
   logic [2:0]        count_err_code;
@@ -288,6 +289,7 @@ module revelry_sce #(
   logic              cfg_counters_clear;
   logic              cfg_error_clear;
   logic              cfg_copy_pause;
+  logic [3:0]        cfg_copy_interval;
   logic              core_push_ack;
   logic              core_sweep_busy;
   logic              core_in_reset;

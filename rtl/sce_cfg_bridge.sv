@@ -9,6 +9,7 @@ module sce_cfg_bridge (
   input  logic             cfg_counters_clear,
   input  logic             cfg_error_clear,
   input  logic             cfg_copy_pause,
+  input  logic [3:0]       cfg_copy_interval,
 
   // TO CFG_CLK DOMAIN
   output logic             core_push_ack,
@@ -27,6 +28,7 @@ module sce_cfg_bridge (
 
   // CONTROL AND STATUS
   output logic             copy_pause,
+  output logic [3:0]       copy_interval,
   input  logic             sweep_busy,
   input  logic [8:0]       free_entries,
 
@@ -131,11 +133,13 @@ module sce_cfg_bridge (
   always_ff @(posedge clk) begin
     if (rst) begin
       copy_pause        <= 1'b0;
+      copy_interval     <= 4'd0;
       core_sweep_busy   <= 1'b1;
       core_in_reset     <= 1'b1;
       core_free_entries <= 9'd0;
     end else begin
       copy_pause        <= cfg_copy_pause;
+      copy_interval     <= cfg_copy_interval;
       core_sweep_busy   <= sweep_busy;
       core_in_reset     <= 1'b0;
       core_free_entries <= free_entries;

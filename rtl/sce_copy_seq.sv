@@ -5,6 +5,7 @@ module sce_copy_seq #(
   input  logic        clk,
   input  logic        rst,
   input  logic        copy_pause,
+  input  logic [3:0]  copy_interval,
 
   // ENTRIES BECOMING ELIGIBLE
   input  logic        pending_set_valid,
@@ -330,6 +331,7 @@ module sce_copy_seq #(
   logic            issue_ok;
   logic            issue_now;
   logic            req_ready;
+  logic            interval_hold;
 
   always_comb begin
     for (int c = 0; c < NUM_COPIERS; c++) begin
@@ -399,7 +401,7 @@ module sce_copy_seq #(
     if (rst) begin
       cand_valid <= 1'b0;
     end else begin
-      cand_valid <= ~cand_valid & pick_any & ~copy_pause;
+      cand_valid <= (~cand_valid | interval_hold) & pick_any & ~copy_pause;
     end
   end
 
@@ -427,7 +429,36 @@ module sce_copy_seq #(
     end
   end
 
-  assign issue_ok  = cand_copier_ok & ~copy_pause & ~excluded & ~copy_req_valid;
+  // COPY INTERVAL
+  // since_transfer counts the cycles since the last copy_req transfer, that transfer's cycle counting as 0, and
+  // saturates at 31, its value from reset until the first transfer. A request stays in the port register until
+  // it transfers, and no line issues while one is there, so restarting the count at 1 in every cycle in which
+  // copy_req_valid is high gives that count wherever it is read. With an interval N above 0 a line issues only
+  // once 2N + 1 cycles have passed, and so transfers at least 2 x (N + 1) cycles after the last one, since a
+  // line transfers at the earliest in the cycle after its issue. With N = 0 nothing is gated.
+  logic [4:0] since_transfer;
+  logic       interval_open;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      since_transfer <= 5'd31;
+    end else if (copy_req_valid) begin
+      since_transfer <= 5'd1;
+    end else begin
+      since_transfer <= (since_transfer == 5'd31) ? 5'd31 : since_transfer + 5'd1;
+    end
+  end
+
+  assign interval_open = (copy_interval == 4'd0) | (since_transfer >= {copy_interval, 1'b1});
+
+  // Candidates are picked every other cycle, and the interval may end in either cycle of the two. A candidate
+  // picked while the interval is shut is kept, and checked in every cycle as every candidate is, so that it
+  // issues in the cycle the interval ends: with a line waiting and the port ready, transfers are then exactly
+  // 2 x (N + 1) cycles apart. A kept candidate that can no longer issue when the interval ends (its copier
+  // cancelled, or its line excluded by a host write) is dropped then, and the next one is picked.
+  assign interval_hold = cand_valid & ~interval_open;
+
+  assign issue_ok  = cand_copier_ok & ~copy_pause & interval_open & ~excluded & ~copy_req_valid;
   assign issue_now = cand_valid & issue_ok & req_ready;
 
   always_ff @(posedge clk) begin
