@@ -1,14 +1,11 @@
 # CONTINUOUS INTEGRATION
-# Sign-off's source checks with mutants, on release 1.1's design and on the copy interval ECO's patched copy; the flow
-# through placement with its own checks and the equivalence proof, and the early sign-off run on the placed layout.
+# Sign-off's source checks with mutants; the flow through placement with its own checks and the equivalence
+# proof, and the early sign-off run on the placed layout.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-signoff ci-eco
+.PHONY: ci ci-signoff
 
-ci: ci-signoff ci-eco ci-flow early
+ci: ci-signoff ci-flow early
 
 ci-signoff:
 	$(SIGNOFF) run signoff/revelry_sce.toml --only $(CI_CHECKS) -j 4
-
-ci-eco: eco-src
-	$(SIGNOFF) run signoff/revelry_sce_eco.toml --only $(CI_CHECKS) -j 4

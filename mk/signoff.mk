@@ -1,32 +1,31 @@
 # SIGN-OFF
-# Release 1.2 (make signoff): every stage from the committed files to release 1.1's final GDS, the copy interval
-# ECO on it (mk/eco.mk) and the hand-off views of the ECO'd layout, then the whole sign-off run of the ECO's
-# configuration and the project's own checks on the ECO'd layout and its views.
-# Release 1.1 (make signoff-1.1): the same for release 1.1's own layout and configuration.
+# Every stage from the committed files to the final GDS, the timing reports of the routed stages and the
+# hand-off views, then the whole sign-off run and the project's own checks on the final layout and its views.
 # Every part runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_CORES ?= 8
 # Extra flags for the whole run, such as --record (renews runs/signoff.csv) or --release (release bars)
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-1.1 check-final
+.PHONY: signoff own-checks check-final
 
 signoff:
-	$(MAKE) gds eco-synth eco eco-timing eco-views
-	@status=0; \
-	$(SIGNOFF) run signoff/revelry_sce_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) eco-checks || status=1; \
-	exit $$status
-
-signoff-1.1:
 	$(MAKE) gds route-timing views
 	@status=0; \
 	$(SIGNOFF) run signoff/revelry_sce.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# The project's own checks on the final layout, its netlist and its views; each runs even when an earlier
+# one fails
+own-checks:
+	@status=0; \
 	$(MAKE) route-clock-report || status=1; \
 	$(MAKE) check-views || status=1; \
 	sh scripts/check_memory_release.sh $(NETLIST) $(FLOW_DIR)/final/$(TOP).v || status=1; \
 	$(MAKE) -j 2 -O scan-flush scan-flush-broken || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) check-final || status=1; \
+	$(MAKE) hold-report || status=1; \
 	exit $$status
 
 # The final layout against the floorplan's rules (outline, utilization, memories, pins, chains) and the

@@ -1,6 +1,6 @@
-# Revelry-SCE sign-off settings shared by release 1.1 (signoff/revelry_sce.toml) and the copy interval ECO of
-# release 1.2 (signoff/revelry_sce_eco.toml): modes, port drivers and budgets outside the specification's, the
-# bumps that feed the grid, the memories, scan, netlist structure and resets. The ECO changes none of them.
+# Revelry-SCE sign-off settings that follow the implementation, kept apart from the locked limits that
+# signoff/revelry_sce.toml includes beside them: modes, port drivers and budgets outside the specification's,
+# the bumps that feed the grid, the memories, scan, netlist structure and resets.
 
 # MODES
 [[mode]]
