@@ -370,6 +370,18 @@ other two. Their worst slack on the final layout, uncertainty included (``make v
 So the 20 ps rule binds, with 3.3 ps to spare at FF. Jitter is covered by the constraints' uncertainty
 (40 ps setup, 10 ps hold) and must not exceed it.
 
+From release 1.3 the flow holds the crossings to the allowance itself. Its own constraints
+(``constraints/flow.sdc``, which synthesis and every layout stage read) set the hold uncertainty between
+``core_clk`` and ``cfg_clk``, in both directions, to the 10 ps of the mode constraints plus the 20 ps of
+this rule: 30 ps. The timer takes an uncertainty between two clocks in place of the capturing clock's own,
+for those paths only, so hold repair closes every crossing to 20 ps beyond the 10 ps, while setup and
+the paths within one clock keep the uncertainty above. The mode constraints (``func.sdc``, ``shift.sdc``),
+which sign-off and the hand-off views read, keep the 10 ps, so the views and the table above give the true
+slack. ``make check-crossings`` reads the views' crossing figures (the ``handoff crossing`` lines of
+``flow/handoff_latency.tcl`` in ``views_<mode>_ff.log``) at FF in both modes and fails where the hold of
+either direction is under 20 ps, or where a log, a direction or a line cannot be read; ``make signoff``
+runs it. ``make check-crossings-faults`` shows it failing on damaged copies of those logs.
+
 Resets
 ------
 

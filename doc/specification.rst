@@ -468,7 +468,10 @@ Clocks
 DDR PHY and enter at the southwest corner. The SDC defines ``cfg_clk`` on its port as ``core_clk``
 divided by two, so every crossing is timed as a synchronous path and no data crosses through a
 synchronizer. Uncertainty is 40 ps for setup and 10 ps for hold, with 5% OCV and a 10% derate on the
-memories, which have a typical view only.
+memories, which have a typical view only. The flow's constraints (``constraints/flow.sdc``) raise the hold
+uncertainty between ``core_clk`` and ``cfg_clk``, both ways, to 30 ps: the 20 ps by which the integration
+notes let ``cfg_clk`` lead or lag ``core_clk`` at the pins, on top of the 10 ps. Sign-off and the hand-off
+views keep 10 ps, and ``make check-crossings`` fails a crossing with under 20 ps of hold at FF there.
 
 The ``core_clk`` tree runs from the corner on a trunk of BUFx16f at 160 um steps to the centre of the
 count banks. Every inferred clock gate whose registers lie within 60 um (half perimeter) moves to their

@@ -142,4 +142,67 @@ check-views-faults: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_D
 	done; \
 	exit $$status
 
+# CROSSINGS AT THE ALLOWANCE
+# The integration notes let cfg_clk reach its pin up to 20 ps early or late against core_clk, which the
+# crossings between the two clocks pay from their hold, one direction or the other. The figure judged is each
+# view session's "handoff crossing" hold line (flow/handoff_latency.tcl): the worst hold slack from core_clk to
+# cfg_clk and from cfg_clk to core_clk, on the final layout and its extraction, under the mode's own
+# constraints with their 10 ps hold uncertainty, so the 20 ps stand on top of it. It is read at FF, where hold
+# is least (SS and TT leave more on every layout so far), in both modes, since the notes' rule holds whoever
+# drives the clocks. The flow repairs these paths to 30 ps of hold uncertainty (constraints/flow.sdc).
+# CROSSINGS_LOG_DIR points the check at another folder of views_MODE_CORNER.log, which is read as it stands;
+# by default it reads $(LOG_DIR) and the view sessions are remade first where out of date.
+# 'make check-crossings-faults' shows the check failing on damaged copies of those logs.
+CROSSING_HOLD_LIMIT := 20
+CROSSING_CORNERS := ff
+CROSSINGS_LOG_DIR ?= $(LOG_DIR)
+CROSSING_SESSIONS := $(if $(filter $(LOG_DIR),$(CROSSINGS_LOG_DIR)),\
+                       $(foreach mode,$(VIEW_MODES),$(foreach corner,$(CROSSING_CORNERS),$(VIEWS_WORK)/$(mode)_$(corner).sdc)))
+check_crossings = $(PYTHON) scripts/check_crossings.py --logs $(1) --modes "$(VIEW_MODES)" \
+                  --corners "$(CROSSING_CORNERS)" --limit $(CROSSING_HOLD_LIMIT)
+
+.PHONY: check-crossings check-crossings-faults
+
+check-crossings: $(CROSSING_SESSIONS) scripts/check_crossings.py
+	@$(call check_crossings,$(CROSSINGS_LOG_DIR))
+
+# Each fault is a copy of the logs with one damage, and must fail with its own line: a hold slack under the
+# limit (19.9 ps), a direction left out, a log missing, a slack the check cannot read, and a line of another
+# corner. The copy as it stands is checked first, for comparison only.
+CROSSING_FAULTS_DIR := $(VIEWS_DIR)/faults/crossings
+CROSSING_FAULTS := slack_under_limit direction_missing log_missing slack_unparsed corner_mismatch
+
+check-crossings-faults: $(CROSSING_SESSIONS) scripts/check_crossings.py
+	@src=$(CROSSINGS_LOG_DIR); out=$(CROSSING_FAULTS_DIR); rm -rf $$out; status=0; \
+	first=$(firstword $(VIEW_MODES)); last=$(lastword $(VIEW_MODES)); corner=$(firstword $(CROSSING_CORNERS)); \
+	for fault in as_read $(CROSSING_FAULTS); do \
+	  mkdir -p $$out/$$fault; \
+	  for mode in $(VIEW_MODES); do for c in $(CROSSING_CORNERS); do \
+	    [ -f $$src/views_$${mode}_$$c.log ] || { echo "check-crossings-faults: no $$src/views_$${mode}_$$c.log"; exit 1; }; \
+	    cp $$src/views_$${mode}_$$c.log $$out/$$fault/; \
+	  done; done; \
+	  log=$$out/$$fault/views_$${first}_$$corner.log; other=$$out/$$fault/views_$${last}_$$corner.log; \
+	  case $$fault in \
+	    slack_under_limit) sed -i 's/\(core_clk -> cfg_clk hold slack \)[-0-9.]* ps$$/\119.9 ps/' $$log; \
+	      expect="$$first $$corner core_clk -> cfg_clk hold slack 19.9 ps FAIL";; \
+	    direction_missing) sed -i '/cfg_clk -> core_clk hold slack/d' $$other; \
+	      expect="$$last $$corner cfg_clk -> core_clk hold: FAIL, missing";; \
+	    log_missing) rm $$other; expect="$$last $$corner: FAIL, no log";; \
+	    slack_unparsed) sed -i 's/\(cfg_clk -> core_clk hold slack \)[-0-9.]* ps$$/\1INF ps/' $$log; \
+	      expect="$$first $$corner: FAIL, unparsed line";; \
+	    corner_mismatch) sed -i "s/^\(handoff crossing: $$first\) $$corner \(core_clk -> cfg_clk hold\)/\1 tt \2/" $$log; \
+	      expect="$$first $$corner: FAIL, line views_$${first}_$$corner.log:[0-9]* is of $$first tt";; \
+	  esac; \
+	  $(call check_crossings,$$out/$$fault) > $$out/$$fault.log 2>&1; result=$$?; \
+	  if [ $$fault = as_read ]; then \
+	    echo "check-crossings-faults: as read (exit $$result): $$(tail -1 $$out/$$fault.log)"; continue; fi; \
+	  if cmp -s $$src/views_$${first}_$$corner.log $$out/$$fault/views_$${first}_$$corner.log \
+	     && cmp -s $$src/views_$${last}_$$corner.log $$out/$$fault/views_$${last}_$$corner.log; then \
+	    echo "check-crossings-faults: $$fault: the copy is not damaged"; status=1; continue; fi; \
+	  if [ $$result -ne 0 ] && grep -q "^check_crossings: $$expect" $$out/$$fault.log; then \
+	    echo "check-crossings-faults: $$fault caught: $$(grep -m1 "^check_crossings: $$expect" $$out/$$fault.log)"; \
+	  else echo "check-crossings-faults: $$fault NOT caught (exit $$result)"; status=1; fi; \
+	done; \
+	exit $$status
+
 endif
