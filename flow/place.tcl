@@ -10,6 +10,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # FIRST PLACEMENT
 global_placement -density $place_density
 
+# SPARE CELLS, held in place from here on, their flops stitched with the others
+source flow/spares.tcl
+
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 

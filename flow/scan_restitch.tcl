@@ -129,14 +129,15 @@ for {set number 0} {$number < 16} {incr number} {
         $number [llength $order] [dict size $groups] $median]
 }
 
-# Buffers that drove only scan inputs before the reorder now drive nothing
+# Buffers that drove only scan inputs before the reorder now drive nothing. Spare buffers (flow/spares.tcl), which
+# drive nothing by design, are dont_touch and stay.
 set removed 1
 set restitch_removed 0
 while {$removed} {
     set removed 0
     foreach inst [$restitch_block getInsts] {
         set master [[$inst getMaster] getName]
-        if {![string match BUF* $master]} continue
+        if {![string match BUF* $master] || [$inst isDoNotTouch]} continue
         set output [$inst findITerm Y]
         set net [$output getNet]
         if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
