@@ -113,6 +113,9 @@ sign-off run on the placed layout.
 | `make ir-map` | the flow's own static IR analysis of the grid, fed at the bumps (IR_STAGE=4_place, 5_cts or final; IR_POWER names a sign-off run's instance power) |
 | `make grid-picture` | a picture of the M8 and M9 power grid over the northwest bank |
 | `make unit-picture` | the picture above, and where each unit and count bank lies |
+| `make spare-table` | the spare cell table `doc/spare_table.csv` from the placed layout (`SPARE_LAYOUT` names another) |
+| `make check-spares` | the final layout (or `CHECK_SPARES_DEF`) against the spare table: spares present, unmoved, unresized, tied, on ungated clock leaves and in their clock's chains; `check-spares-faults` shows it failing on a cut spare input |
+| `make spare-report` | each unit's farthest cell from a spare group, and a picture of the groups |
 | `make eco-src`, `make eco-synth` | release 1.2: the patched copy of the RTL and bench under `build/eco/src`, and its synthesis (sign-off's `files.synth`) |
 | `make eco` | release 1.2: the copy interval ECO (`eco/copy_interval.tcl`) on release 1.1's final database; the ECO'd database, DEF, netlist, SPEF and GDS under `build/eco` |
 | `make eco-timing`, `eco-clock-report`, `eco-hold-report`, `eco-check-final`, `eco-scan-flush`, `eco-four-state` | release 1.1's reports and checks above, on the ECO'd layout and the patched design |
