@@ -678,7 +678,7 @@ and blockages in the database.
 - Mix. Each group has the same 18 LVT cells: 2 ``SDFHx1`` (the scan flop of the design), 2 ``INVx1``,
   2 ``BUFx2``, 2 ``NAND2x1``, 2 ``NOR2x1``, and one each of ``AOI21x1``, ``OAI21x1``, ``AOI22x1``,
   ``OAI22x1``, ``XOR2x1`` and ``XNOR2x1``, with a ``TIEHIx1`` and a ``TIELOx1``. The size is x1 because the
-  project sets the xp sizes dont_use. A group is 8.42 um of row, placed as two rows of 4.21 um side by side.
+  project sets the xp sizes dont_use; BUFx2 is the kit's smallest buffer. A group is 8.42 um of row, placed as two rows of 4.21 um side by side.
 - Places. There is a regular grid at a 28 um pitch. No point is then farther than 19.8 um from a grid
   point. A grid point is kept where a group fits within 14 um of it. The copy-table channel, found as the
   gap between the two columns of ``fakeram7_64x256``, has three groups on its centre line. There are extra

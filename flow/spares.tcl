@@ -45,8 +45,8 @@ set spare_unit_groups {
     u_intake               1
     u_count_side.u_intake  1
 }
-# The mix of one group: name, LVT master, count, tie of its inputs (x1, the smallest size that the project does
-# not set dont_use; the xp sizes are dont_use in synthesis and repair)
+# The mix of one group: name, LVT master, count, tie of its inputs. x1 is the smallest size that the project does
+# not set dont_use (the xp sizes are dont_use in synthesis and repair); BUFx2 is the kit's smallest buffer.
 set spare_mix {
     sdfh   SDFHx1_ASAP7_75t_L   2 flop
     inv    INVx1_ASAP7_75t_L    2 lo

@@ -3,9 +3,9 @@ Spare cells
 
 The specification's section Spare cells describes the groups, their places, names, ties and checks.
 This record gives the figures of the first layout with spares. The flow is that of commit f7810e7, on
-release 1.3's synthesized, floorplanned and scan-swapped stages. The place and clock-tree stages and the
-global route were run with 4 threads. The detailed route, fillers and ECO stage were not run, so this record
-has no final layout.
+release 1.3's synthesized, floorplanned and scan-swapped stages. All stages from placement on were run with 4 threads
+(``make place``, ``make cts``, ``make global-route``, then ``make gds`` for the detailed route, fillers and
+the ECO stage, which writes the final layout under ``build/flow/final``).
 
 Placement
 ---------
@@ -34,21 +34,21 @@ placed DEF (sha256 653a9a412ed676fd).
 Checks
 ------
 
-- ``make check-spares`` passed with ``CHECK_SPARES_DEF`` set to the placed, clock-tree and global-route
-  DEFs. All 1,296 cells were found unmoved and unresized, and every flop was on an ungated leaf and in a
+- ``make check-spares`` passed on the final DEF. It also passed with ``CHECK_SPARES_DEF`` set to the
+  placed, clock-tree and global-route DEFs. All 1,296 cells were found unmoved and unresized, and every flop was on an ungated leaf and in a
   chain of its clock. The flow's timing repair did not touch the spares. After the clock tree, the spare
   flops hang below the tree builder's leaf buffers of ``core_clk``, and of ``cfg_clk`` beside the register
   file.
-- ``make check-spares-faults`` on the clock-tree DEF printed:
+- ``make check-spares-faults`` on the final DEF printed:
 
   .. code-block:: text
 
-     check-spares-faults: build/flow/5_cts.def copied to build/flow/spares/cut.def with spare_0_nand2_0/A cut from its net
+     check-spares-faults: build/flow/final/revelry_sce.def copied to build/flow/spares/cut.def with spare_0_nand2_0/A cut from its net
      check_spares: FAIL spare_0_nand2_0/A: driven by nothing, not by spare_0_tiehi or spare_0_tielo
      check_spares: FAIL, 1 failures
      check-spares-faults PASS: the check fails on the cut input spare_0_nand2_0/A alone
 
-  A copy of the same DEF was then given three more faults by hand: ``spare_3_inv_0`` resized to INVx2,
+  The same target on the clock-tree DEF gave the same lines. A copy of the clock-tree DEF was then given three more faults by hand: ``spare_3_inv_0`` resized to INVx2,
   ``spare_4_buf_0`` moved 0.54 um, and ``spare_6_sdfh_0``'s CLK moved to a clock gate's output. The check
   exited 1 with four lines: the master, the place, and the gated clock, which was reported twice (from a
   clock gate, and driven by ``clockgate$_1`` instead of a clock buffer).
@@ -56,8 +56,10 @@ Checks
   (utilization 54.9%, 14,309 scan flops in 16 chains).
 - ``make equivalence`` gave EQUIVALENT (exit 0) on the placed netlist against the RTL, with no change to
   the equivalence setup. With registers free and ``scan_en`` at 0, the spare flops cannot reach an output.
-- ``make scan-flush SCAN_NETLIST=build/flow/5_cts.v`` (the clock-tree stage's netlist) gave SCAN FLUSH PASS
-  on all 16 chains. The chain trace found 14,309 of 14,309 scan flops.
+- ``make scan-flush`` on the final netlist gave SCAN FLUSH PASS on all 16 chains. The chain trace found
+  14,309 of 14,309 scan flops. Chains 0 to 8 and 10 to 14 had 945 flops, chain 9 had 946 and chain 15
+  (``cfg_clk``) had 133. The same flush on the clock-tree stage's netlist
+  (``SCAN_NETLIST=build/flow/5_cts.v``) also passed.
 
 Reach
 -----
@@ -94,16 +96,24 @@ the centre of its nearest group:
    spare report: worst 20.3 um, _101938_ from group 35
 
 The copy table's cells (``u_copy_table``, the channel logic among them) are within 19.0 um of a group.
-The worst, 20.3 um, is a cell of the update intake in the row channel north of bank 4. It lies above the
-19.6 um of the placement's own figure because that figure is measured at row sites 2 um apart.
+The worst, 20.3 um, is a cell of the update intake in the channel of count bank 4. It lies above the
+placement's own figure of 19.6 um because that figure is measured at row sites 2 um apart. On the final
+DEF (``SPARE_REPORT_DEF=build/flow/final/revelry_sce.def``, 73,791 cells with the hold buffers) the worst
+was the same cell at 20.3 um, and ``u_copy_table`` was within 19.2 um.
 
-``runs/layout_spares.png`` (``make spare-report``) shows each group as a 4 um square, yellow on
+``runs/layout_spares.png`` (``make spare-report`` on the final DEF) shows each group as a 4 um square, yellow on
 ``core_clk`` and magenta on ``cfg_clk``, over the memories (light grey) and the other cells (dark grey).
 
-Global route
-------------
+Global route and final layout
+-----------------------------
 
-``make global-route`` left 7 tracks over the adjusted capacity, under the flow's limit of 30. The
-same build without spares had 2. Setup slack on the global routes was 34.5 ps at SS (91.3 ps without
-spares) and hold slack 10.0 ps at FF (10.0 ps without spares). The build without spares is release 1.3's
-build of the same stages.
+``make global-route`` left 7 tracks over the adjusted capacity, under the flow's limit of 30. The build
+of commit 6e2df1e, which has no spares, had 2 (figures read from its logs and reports). Setup slack on the
+global routes was 34.5 ps at SS, against 91.3 ps without spares. Hold slack at FF was 10.0 ps in both. The
+setup figure was not traced to a path here. The spares take 1.8% of the cells, and the FIRM groups are
+fixed obstacles to the incremental placement; either may account for the difference.
+
+The detailed route ended with 0 violations, and the ECO stage also ended with 0. The final layout's timing
+(``build/flow/reports/8_eco_func.summary``, extracted) was 37.4 ps of setup slack at SS and 10.1 ps of hold
+slack at FF, with 75,087 cells, 7.5% of them SLVT. The build of commit 6e2df1e had 99.3 ps, 10.4 ps, 73,592
+cells and 14.7% SLVT. Sign-off was not run on this layout.
