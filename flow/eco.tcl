@@ -35,7 +35,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 20
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 
 # On extracted wires the flow's hold at FF came within 1.2 ps of sign-off's, so the ECO keeps 5 ps over hold
 # rather than the flow's margin for estimated wires, which padded thousands of ends that already met.

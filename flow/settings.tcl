@@ -50,6 +50,7 @@ set trunk_buffer BUFx16f_ASAP7_75t_L
 set trunk_step 160.0           ;# um between trunk buffers
 set trunk_inset 3.0            ;# um from the corner to the root buffer
 set hold_margin 10             ;# ps kept over hold at the fast corner
+set setup_margin 100           ;# ps that setup repair aims over setup at the slow corner
 set global_route_overflow_limit 30  ;# tracks over the adjusted capacity from which detailed routing may start;
                                ;# the aim is none, and what is left stands in signoff/pending
 set cfg_delay_buffer BUFx4f_ASAP7_75t_L
