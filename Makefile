@@ -132,6 +132,21 @@ check-floorplan: $(FLOW_DIR)/4_place.odb
 	  || (grep check_floorplan $(LOG_DIR)/check_floorplan.log | head -20; exit 1)
 	@grep '^check_floorplan:' $(LOG_DIR)/check_floorplan.log
 
+# The floorplan check seen to fail: a copy of the placed DEF with the V6 via of one memory stack taken out
+# (the first via6_7 of a memory pin's stack, 96 nm tall; the rails' are 54 nm). It passes only if the check
+# fails on that copy and names the missing V6.
+FAULT_DIR := $(FLOW_DIR)/faults
+.PHONY: check-floorplan-faults
+check-floorplan-faults: $(FLOW_DIR)/4_place.odb
+	@mkdir -p $(FAULT_DIR)
+	awk '!done && / NEW M6 0 \+ SHAPE STRIPE \( [0-9]+ [0-9]+ \) via6_7_[0-9]+_96_/ { done = 1; print > "/dev/stderr"; next } { print }' \
+	  $(FLOW_DIR)/4_place.def > $(FAULT_DIR)/4_place_no_v6.def
+	@if KIT=$(KIT) CHECK_DEF=$(FAULT_DIR)/4_place_no_v6.def $(PICTURE) scripts/check_floorplan.tcl \
+	  > $(LOG_DIR)/check_floorplan_no_v6.log 2>&1; then \
+	  echo "check-floorplan-faults: the check passed a DEF with a V6 via taken out"; exit 1; fi
+	@grep 'check_floorplan FAIL' $(LOG_DIR)/check_floorplan_no_v6.log
+	@grep -q 'check_floorplan FAIL: memory .* lacks V6' $(LOG_DIR)/check_floorplan_no_v6.log
+
 # Picture of the power grid (M8 and M9 only) over the northwest count bank of the final layout
 GRID_AREA ?= 30 140 100 187.65
 .PHONY: grid-picture

@@ -582,7 +582,7 @@ gives the current a horizontal layer and gives every memory two straps of each n
        design review)
    * - M8 mesh over the rows
      - 0.4 um straps centred on a rail of their own net; VSS every 10 rows (2.7 um) from y 1.08 um, VDD 5
-       rows above each; they end at the memories' halos
+       rows above each; they end at the memories' halos, on the last M9 strap they cross in full
      - carries the current between bump columns: per net 0.401 x 2.7 / 0.4 = 2.7 ohm a square across,
        against 0.401 x 7.2 / 1.6 = 1.8 along the M9 straps; 0.4 um is the widest that leaves the other
        net's rails 0.27 um from the centre at half the width plus 0.067 um, the stack pad's half height
@@ -593,15 +593,27 @@ gives the current a horizontal layer and gives every memory two straps of each n
        (1.152 um) above, every 3.072 um
      - joins the M9 straps that cross the memory; 0.5 um keeps 0.134 um to the other net's pin centres (at
        most 0.59 um, G1)
+   * - memory halos
+     - 2 um round each memory; on a side whose 2 um edge falls inside an M9 strap, widened to the first
+       site edge beyond that strap, away from the memory (13 memories, 2.28 to 3.53 um); the rows and the
+       mesh end there
+     - a rail and a mesh strap that end inside an M9 strap's width meet it with V8 vias of two different
+       widths, which break the deck's V8 spacing (G4); ended outside the strap, the rail keeps its stacks
+       at the straps it crosses in full and the mesh strap ends on one; found from the M9 figures and
+       the memories' outlines by query (``flow/grid.tcl``, MEMORY HALOS)
    * - stacks
      - rails to M9 at each crossing of a rail and a strap of its net, four columns at a 0.114 um cut pitch;
-       memory pins to M9 likewise; one V8 array (3 x 14 cuts over the rows, 4 x 14 over memories) at each
-       crossing of M8 and M9 of one net
+       memory pins to M9 likewise, only where the strap overlaps the pins by a four-column stack; a memory
+       pin under its own net's M8 strap gets a stack to that strap at each crossing of its net's M9
+       straps except the one nearest the memory's pin side (kept where it is the net's only strap); one
+       V8 array (3 x 14 cuts over the rows, 4 x 14 over memories) at each crossing of M8 and M9 of one net
      - rails join the mesh only at crossings, never along the overlap with an M8 strap, which would wall
-       off the vertical signal tracks; a stack under its own net's M8 strap ends on it and loses its V8
-       cuts, and a stack at a crossing that the M9 strap covers only in part is removed, so that each
-       crossing has one V8 array (G4); four columns keep the M5 and M7 pads under the deck's maximum
-       widths
+       off the vertical signal tracks; a stack under its own net's M8 strap ends on it (its V8 cuts go, or
+       it has none), so that each crossing has one V8 array (G4); four columns keep the M5 and M7 pads
+       under the deck's maximum widths, and a strap that overlaps the pins by less (0.156 um at the west
+       copy-table memories' pin side) gets no stack; the pin-side strap is left to the wires that reach
+       the memory's pins; no stack ends without joining a shape of its net at both ends, which the
+       floorplan check counts (``scripts/check_floorplan.tcl``)
 
 Floorplan
 ---------

@@ -182,11 +182,9 @@ foreach inst [$block getInsts] {
 puts [format "floorplan: west strip %.1f um, banks x %.1f-%.1f, copy table x %.1f-%.1f, south band %.1f um" \
     $west_strip $banks_west $banks_east $table_west $core_width $banks_south]
 
-# ROWS AND TAPS
-tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-    -halo_width_x $halo -halo_width_y $halo
-
-# POWER GRID
+# ROWS, TAPS AND POWER GRID
+# The rails follow the rows, and the rows end at each memory's halo, which the grid widens where an M9 strap
+# would cover its edge (rule G4); so the grid script sets the halos, cuts the rows and places the taps.
 source flow/grid.tcl
 
 # PINS

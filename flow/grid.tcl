@@ -2,12 +2,12 @@
 # Rails on M1 and M2 along the rows, upright straps on M9 that the bumps feed, and a horizontal M8 mesh that
 # carries the current between the bump columns, over the rows and over every memory. The specification
 # (Power grid) derives each figure below from the drop budget, the bump plan and the deck, and states the
-# rules G1 to G5 of the design review that the grid keeps.
+# rules G1 to G5 of the design review that the grid keeps. The rails follow the rows, so the rows are cut
+# here, at memory halos that the M9 straps decide (MEMORY HALOS).
 
 # SUPPLY NETS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # FIGURES
@@ -45,6 +45,103 @@ set memory_mesh_spacing [expr {3 * $memory_pin_step - $memory_mesh_width}]
 set cut_pitch 0.114
 set stack_columns 4
 
+# MEMORY HALOS
+# The rows, and with them the M1/M2 rails, and the M8 mesh end at each memory's halo, 2 um from its outline.
+# Where that edge falls inside an M9 strap, a rail and an M8 mesh strap end inside the strap's width, and
+# the rail's stack and the strap's V8 array there would be as wide as their different overlaps with M9, which
+# breaks the deck's V8 spacing (G4). On such a side the memory's halo is widened so that the rows end on the
+# site grid short of the strap, on the side away from the memory: the rails there lose that crossing and keep
+# their stacks at the straps before it, and the mesh strap ends on the strap before it. The straps are found
+# from the figures above, since the halos come before the grid; the rows are cut at the widened halos (ROWS
+# AND TAPS) and each memory's grid takes its own (MEMORY GRID). At the pin side of the east copy-table column
+# this puts no stack back: its rows end west of the VSS strap at x 246.0 to 247.6 um and keep no stack in
+# that strap, the column where the global route overflowed.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set core [$block getCoreArea]
+proc m9_strap_over {x0 x1} {
+    # The M9 strap that overlaps x0 to x1 (database units), as {xMin xMax}, or nothing
+    global m9_offset m9_pitch m9_width dbu
+    set step [expr {$m9_pitch / 2}]
+    set middle [expr {($x0 + $x1) / 2.0 / $dbu}]
+    foreach k [list [expr {floor(($middle - $m9_offset) / $step)}] [expr {ceil(($middle - $m9_offset) / $step)}]] {
+        set centre [expr {$m9_offset + $k * $step}]
+        set s0 [expr {round(($centre - $m9_width / 2) * $dbu)}]
+        set s1 [expr {round(($centre + $m9_width / 2) * $dbu)}]
+        if {$s0 < $x1 && $s1 > $x0} { return [list $s0 $s1] }
+    }
+    return {}
+}
+set margin [expr {round($halo * $dbu)}]
+set memory_halo [dict create]    ;# memory name: west and east halo in database units
+set widened {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    # West side: the rows west of the memory end at the last site edge west of the halo
+    set west $margin
+    set edge [expr {[$box xMin] - $margin}]
+    set row_end [expr {[$core xMin] + (($edge - [$core xMin]) / $site_width) * $site_width}]
+    set strap [m9_strap_over $row_end $edge]
+    if {$edge > [$core xMin] && [llength $strap]} {
+        set row_end [expr {[$core xMin] + (([lindex $strap 0] - 1 - [$core xMin]) / $site_width) * $site_width}]
+        set west [expr {[$box xMin] - $row_end}]
+    }
+    # East side: the rows east of the memory start at the first site edge east of the halo
+    set east $margin
+    set edge [expr {[$box xMax] + $margin}]
+    set row_start [expr {[$core xMin] + (($edge - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
+    set strap [m9_strap_over $edge $row_start]
+    if {$edge < [$core xMax] && [llength $strap]} {
+        set row_start [expr {[$core xMin] + (([lindex $strap 1] - [$core xMin]) / $site_width + 1) * $site_width}]
+        set east [expr {$row_start - [$box xMax]}]
+    }
+    dict set memory_halo [$inst getName] [list $west $east]
+    if {$west != $margin || $east != $margin} {
+        lappend widened [format "%s %.3f/%.3f" [$inst getName] [expr {$west / double($dbu)}] [expr {$east / double($dbu)}]]
+    }
+}
+puts "grid: halos widened (west/east um) on [llength $widened] memories: [join $widened {, }]"
+
+# ROWS AND TAPS
+# tapcell cuts the rows at a 2 um halo round every memory; on a widened side the rows are cut first from the
+# widened halo's edge to the memory (tapcell takes one halo for all memories). A row piece keeps its site,
+# orientation and site grid.
+proc cut_rows_between {x0 x1 y0 y1} {
+    set block [ord::get_db_block]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+        set site [$row getSite]
+        set step [$row getSpacing]
+        lassign [$row getOrigin] x y
+        set name [$row getName]
+        set orient [$row getOrient]
+        set west_sites [expr {($x0 - $x) / $step}]
+        set east_start [expr {$x + (($x1 - $x + $step - 1) / $step) * $step}]
+        set east_sites [expr {([$box xMax] - $east_start) / $step}]
+        odb::dbRow_destroy $row
+        if {$west_sites > 0} {
+            odb::dbRow_create $block ${name}_w $site $x $y $orient HORIZONTAL $west_sites $step
+        }
+        if {$east_sites > 0} {
+            odb::dbRow_create $block ${name}_e $site $east_start $y $orient HORIZONTAL $east_sites $step
+        }
+    }
+}
+dict for {name sides} $memory_halo {
+    lassign $sides west east
+    set box [[$block findInst $name] getBBox]
+    set y0 [expr {[$box yMin] - $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    if {$west != $margin} { cut_rows_between [expr {[$box xMin] - $west}] [$box xMin] $y0 $y1 }
+    if {$east != $margin} { cut_rows_between [$box xMax] [expr {[$box xMax] + $east}] $y0 $y1 }
+}
+tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x $halo -halo_width_y $halo
+global_connect    ;# the supply pins of the cells, taps and memories
+
 # CORE GRID
 # Rails join the M9 straps by a stack at each crossing, and nowhere else.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
@@ -70,35 +167,200 @@ add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch $cut_pitch
 # MEMORY GRID
 # Every memory stands upright (R0 or MY) with horizontal M4 supply pins; the M9 straps that cross it join
 # them by stacks, and its M8 straps join those M9 straps. The grid builder puts no stack on a pin that lies
-# under its own net's M8 strap (14 of 55 pins a net on a count-bank memory); the memory's own supply joins
-# those pins to the others. The floorplan check fails on a memory in any other
-# orientation, and on one that is not crossed by a full stack of each net.
-define_pdn_grid -name memories -voltage_domains CORE -macro -orient {R0 MY} -halo $halo -default
-add_pdn_stripe -grid memories -layer M8 -width $memory_mesh_width -pitch $memory_mesh_pitch \
-    -spacing $memory_mesh_spacing -offset $memory_mesh_offset -starts_with GROUND
-add_pdn_connect -grid memories -layers {M4 M9} -cut_pitch $cut_pitch -max_columns $stack_columns
-add_pdn_connect -grid memories -layers {M8 M9} -cut_pitch $cut_pitch
+# under its own net's M8 strap (14 of 55 pins a net on a count-bank memory); those pins get theirs after it
+# (STACKS UNDER THE MEMORY STRAPS). The floorplan check fails on a memory in any other orientation, on one
+# that is not crossed by a full stack of each net, and on a stack that lacks a cut layer.
+# Each memory has a grid of its own, for its own halo (MEMORY HALOS; left, bottom, right, top).
+set index 0
+dict for {name sides} $memory_halo {
+    lassign $sides west east
+    set grid memory_[incr index]
+    define_pdn_grid -name $grid -voltage_domains CORE -macro -orient {R0 MY} \
+        -instances [list "^[regsub -all {[][\\.*+?(){}^$|]} $name {\\&}]\$"] \
+        -halo [list [expr {$west / double($dbu)}] $halo [expr {$east / double($dbu)}] $halo]
+    add_pdn_stripe -grid $grid -layer M8 -width $memory_mesh_width -pitch $memory_mesh_pitch \
+        -spacing $memory_mesh_spacing -offset $memory_mesh_offset -starts_with GROUND
+    add_pdn_connect -grid $grid -layers {M4 M9} -cut_pitch $cut_pitch -max_columns $stack_columns
+    add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch $cut_pitch
+}
 
 pdngen
+
+# STACK PARTS
+# The grid builder writes a stack as one via a cut layer, with fill shapes that join their pads; every part
+# of one stack has the same centre.
+proc stack_parts {net} {
+    set parts [dict create]
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia] || [$sbox getWireShapeType] eq "DRCFILL"} {
+                dict lappend parts [list [expr {([$sbox xMin] + [$sbox xMax]) / 2}] \
+                    [expr {([$sbox yMin] + [$sbox yMax]) / 2}]] $sbox
+            }
+        }
+    }
+    return $parts
+}
+# The stacks that start on M4, on the memories' pins (a rail's stack starts on M1): centre and parts
+proc memory_stacks {net} {
+    dict filter [stack_parts $net] script {centre sboxes} {
+        set layers [lmap sbox $sboxes { bottom_layer $sbox }]
+        expr {"M4" in $layers && "M3" ni $layers}
+    }
+}
+proc via_of {sbox} {
+    set via [$sbox getBlockVia]
+    if {$via eq "NULL"} { set via [$sbox getTechVia] }
+    return $via
+}
+proc bottom_layer {sbox} {
+    if {![$sbox isVia]} { return "" }
+    return [[[via_of $sbox] getBottomLayer] getName]
+}
+proc cut_count {sbox} {
+    set cuts 0
+    foreach box [[via_of $sbox] getBoxes] {
+        if {[[$box getTechLayer] getType] eq "CUT"} { incr cuts }
+    }
+    return $cuts
+}
+proc memories {} {
+    lmap inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set inst
+    }
+}
+proc inside {sbox box} {
+    set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+    set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+    expr {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]}
+}
+
+# FULL STACKS ONLY ON THE MEMORY PINS
+# A memory stack is as wide as its M9 strap's overlap with the memory's pins. Where a strap overlaps them by
+# less than a stack of four columns needs, the grid builder stacks fewer cuts: 92 VDD stacks of one cut on V4
+# to V7 at x 228.078 um, where a strap overlaps the mirrored west copy-table memories' pins by 0.156 um. Such
+# a stack carries little and puts pads at the pin-side edge of the memory; it is removed, so that every
+# memory stack has the four columns that the figures above ask. Those memories keep their other straps of
+# the net.
+proc clear_narrow_memory_stacks {net} {
+    global stack_columns
+    set removed 0
+    dict for {centre sboxes} [memory_stacks $net] {
+        foreach sbox $sboxes {
+            if {[bottom_layer $sbox] ne "M4"} continue
+            if {[cut_count $sbox] < $stack_columns} {
+                foreach part $sboxes { odb::dbSBox_destroy $part }
+                incr removed
+            }
+            break
+        }
+    }
+    puts "grid: [$net getName] $removed memory stacks of fewer than $stack_columns columns removed"
+}
+
+# STACKS UNDER THE MEMORY STRAPS
+# A memory pin under its own net's M8 strap gets a stack at each M9 strap of its net that crosses it, as its
+# neighbours do, but ending on the M8 strap, which the strap's V8 array joins to M9 at the same crossing (as
+# the rails' stacks under the mesh, G4). Each is a copy of a full stack of that column without its V8 via and
+# V8 pad, so it keeps the same four columns at the same cut pitch (V5 one cut). The strap nearest the memory's
+# pin side is left out where the net has another strap over the memory: there the added pads took the
+# vertical tracks that reach the pins, and the global route overflowed over that column.
+proc memory_pins {inst net_name} {
+    set box [$inst getBBox]
+    set pins {}
+    foreach mpin [[[$inst getMaster] findMTerm $net_name] getMPins] {
+        foreach shape [$mpin getGeometry] {
+            if {[[$shape getTechLayer] getName] ne "M4"} continue
+            if {[$inst getOrient] eq "MY"} {
+                set x0 [expr {[$box xMax] - [$shape xMax]}]
+                set x1 [expr {[$box xMax] - [$shape xMin]}]
+            } else {
+                set x0 [expr {[$box xMin] + [$shape xMin]}]
+                set x1 [expr {[$box xMin] + [$shape xMax]}]
+            }
+            lappend pins [list $x0 [expr {[$box yMin] + [$shape yMin]}] $x1 [expr {[$box yMin] + [$shape yMax]}]]
+        }
+    }
+    return $pins
+}
+proc add_stacks_under_memory_straps {net} {
+    set parts [memory_stacks $net]
+    set swire [lindex [$net getSWires] 0]    ;# the new stacks join the net's first special wire
+    set added 0
+    foreach inst [memories] {
+        set box [$inst getBBox]
+        # The memory grid's M8 straps of the net over this memory
+        set straps {}
+        foreach net_swire [$net getSWires] {
+            foreach sbox [$net_swire getWires] {
+                if {[$sbox isVia] || [$sbox getWireShapeType] eq "DRCFILL" || [[$sbox getTechLayer] getName] ne "M8"} continue
+                if {[inside $sbox $box]} { lappend straps [list [$sbox yMin] [$sbox yMax]] }
+            }
+        }
+        # The columns of full stacks over this memory, each with the centre of one stack and its parts below M8
+        set columns [dict create]
+        set stacked [dict create]
+        dict for {centre sboxes} $parts {
+            lassign $centre x y
+            if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+            set layers [lmap sbox $sboxes { bottom_layer $sbox }]
+            dict set stacked $centre 1
+            if {[lsort [lsearch -all -inline -not $layers ""]] ne {M4 M5 M6 M7 M8}} continue
+            if {[dict exists $columns $x]} continue
+            dict set columns $x [list $y [lmap sbox $sboxes {
+                if {[$sbox isVia] ? [bottom_layer $sbox] eq "M8" : [[$sbox getTechLayer] getName] eq "M8"} continue
+                set sbox
+            }]]
+        }
+        # The column nearest the memory's pin side (west at R0, east at MY) is left to the wires that reach its
+        # pins, when the net has another column over the memory.
+        if {[dict size $columns] > 1} {
+            set pin_edge [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+            set nearest [lindex [lsort -command [list apply {{edge a b} {
+                expr {abs($a - $edge) < abs($b - $edge) ? -1 : 1}}} $pin_edge] [dict keys $columns]] 0]
+            dict unset columns $nearest
+        }
+        foreach pin [memory_pins $inst [$net getName]] {
+            lassign $pin px0 py0 px1 py1
+            set under 0
+            foreach strap $straps {
+                if {[lindex $strap 0] <= $py0 && [lindex $strap 1] >= $py1} { set under 1 }
+            }
+            if {!$under} continue
+            set y [expr {($py0 + $py1) / 2}]
+            dict for {x column} $columns {
+                if {$x < $px0 || $x > $px1 || [dict exists $stacked [list $x $y]]} continue
+                lassign $column template_y sboxes
+                set dy [expr {$y - $template_y}]
+                foreach sbox $sboxes {
+                    if {[$sbox isVia]} {
+                        lassign [$sbox getViaXY] vx vy
+                        odb::dbSBox_create $swire [via_of $sbox] $vx [expr {$vy + $dy}] [$sbox getWireShapeType]
+                    } else {
+                        odb::dbSBox_create $swire [$sbox getTechLayer] [$sbox xMin] [expr {[$sbox yMin] + $dy}] \
+                            [$sbox xMax] [expr {[$sbox yMax] + $dy}] DRCFILL
+                    }
+                }
+                incr added
+            }
+        }
+    }
+    puts "grid: [$net getName] $added stacks added on memory pins under their M8 straps"
+}
 
 # ONE V8 ARRAY PER CROSSING
 # Where a rail lies under its own net's M8 strap, its stack and the strap's V8 array meet at the same M9
 # crossing, and cuts of two arrays at different offsets break the deck's V8 spacing (G4). There the stack
-# ends on the strap: its own V8 cuts go. Where the rail and the M8 strap end inside the M9 strap's width, at
-# a memory halo, the two V8 vias are as wide as the rail's and the strap's overlap with M9, which differ, so
-# the stack's via does not lie inside the array's outline; that stack is removed whole (78 of them on the
-# layout of commit 22d6e22; removing its V8 cuts alone would do, and the rail keeps stacks at its other
-# crossings). A V8 array has more than one row of cuts; a stack's V8 via has one.
+# ends on the strap: its own V8 cuts go. A stack's V8 via that is not inside the array's outline would mean
+# a rail and an M8 strap ending inside an M9 strap's width, which the memory halos rule out (MEMORY HALOS):
+# the grid stops there. A V8 array has more than one row of cuts; a stack's V8 via has one.
 proc clear_v8_crossings {net} {
     set arrays [dict create]
     set stacks {}
-    set by_centre [dict create]
     foreach swire [$net getSWires] {
         foreach sbox [$swire getWires] {
             set centre [list [expr {([$sbox xMin] + [$sbox xMax]) / 2}] [expr {([$sbox yMin] + [$sbox yMax]) / 2}]]
-            if {[$sbox isVia] || [$sbox getWireShapeType] eq "DRCFILL"} {
-                dict lappend by_centre $centre $sbox
-            }
             if {![$sbox isVia]} continue
             set via [$sbox getBlockVia]
             if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M8"} continue
@@ -111,28 +373,27 @@ proc clear_v8_crossings {net} {
         }
     }
     set cut 0
-    set removed 0
     foreach entry $stacks {
         lassign $entry sbox row centre
         if {![dict exists $arrays $row]} continue
         foreach span [dict get $arrays $row] {
             lassign $span x0 x1
             if {[$sbox xMax] <= $x0 || [$sbox xMin] >= $x1} continue
-            if {[$sbox xMin] >= $x0 && [$sbox xMax] <= $x1} {
-                odb::dbSBox_destroy $sbox
-                incr cut
-            } else {
-                foreach part [dict get $by_centre $centre] {
-                    odb::dbSBox_destroy $part
-                }
-                incr removed
+            if {[$sbox xMin] < $x0 || [$sbox xMax] > $x1} {
+                puts [format "grid: %s stack at (%.3f, %.3f) um partly under a V8 array: a rail ends inside an M9 strap" \
+                    [$net getName] [expr {[lindex $centre 0] / double($::dbu)}] [expr {[lindex $centre 1] / double($::dbu)}]]
             }
+            odb::dbSBox_destroy $sbox
+            incr cut
             break
         }
     }
-    puts "grid: [$net getName] V8 arrays in [dict size $arrays] rows; $cut stacks end on their M8 strap,\
-        $removed stacks at partly covered crossings removed"
+    puts "grid: [$net getName] V8 arrays in [dict size $arrays] rows; $cut stacks end on their M8 strap"
 }
+
 foreach net_name {VDD VSS} {
-    clear_v8_crossings [[ord::get_db_block] findNet $net_name]
+    set net [$block findNet $net_name]
+    clear_narrow_memory_stacks $net
+    add_stacks_under_memory_straps $net
+    clear_v8_crossings $net
 }

@@ -235,52 +235,221 @@ if {$kept_out != 4} {
 }
 
 # POWER GRID OVER THE MEMORIES
-# Every memory is crossed by a full stack of each net: an M9 strap whose vias reach the memory's M4 pins,
-# with V4, V5, V6, V7 and V8 cuts of that net in one column over the memory (G5 of the design review). A memory flush
-# with the north or south edge of the core (closer than its halo) is fed from one end of its straps only, so it needs two such
+# A stack on a memory's M4 pin is full when it has V4, V5, V6 and V7 cuts of its net at one point and a V8
+# cut there or under it (the V8 array of its own net's M8 strap, on which a stack under that strap ends), with
+# V4 in four columns (flow/grid.tcl). Every stack over a memory must be full, and every memory is crossed by
+# full stacks of each net in at least one column (G5 of the design review); a memory flush with the north or
+# south edge of the core (closer than its halo) is fed from one end of its straps only, so it needs two such
 # columns of each net (G2).
-proc via_columns {net_name} {
-    set columns {}
-    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+proc via_of {sbox} {
+    set via [$sbox getBlockVia]
+    if {$via eq "NULL"} { set via [$sbox getTechVia] }
+    return $via
+}
+proc cut_count {via} {
+    set cuts 0
+    foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getType] eq "CUT"} { incr cuts }
+    }
+    return $cuts
+}
+set memory_stack_columns 4
+set grid_vias [dict create]
+foreach net_name {VDD VSS} {
+    set vias {}
+    foreach swire [[$block findNet $net_name] getSWires] {
         foreach sbox [$swire getWires] {
             if {![$sbox isVia]} continue
-            set via [$sbox getBlockVia]
-            if {$via eq "NULL"} {
-                set bottom [[[$sbox getTechVia] getBottomLayer] getName]
-            } else {
-                set bottom [[$via getBottomLayer] getName]
-            }
-            if {$bottom ni {M4 M5 M6 M7 M8}} continue
-            lappend columns [list $bottom [expr {round(([$sbox xMin] + [$sbox xMax]) / 20.0)}] \
-                [expr {([$sbox yMin] + [$sbox yMax]) / 2}]]
+            set via [via_of $sbox]
+            lappend vias [list [[$via getBottomLayer] getName] [expr {([$sbox xMin] + [$sbox xMax]) / 2}] \
+                [expr {([$sbox yMin] + [$sbox yMax]) / 2}] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] \
+                [cut_count $via]]
         }
     }
-    return $columns
+    dict set grid_vias $net_name $vias
 }
-set grid_columns [dict create VDD [via_columns VDD] VSS [via_columns VSS]]
+set memory_stacks 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
     set edge_gap [expr {round($halo * $dbu)}]
     set flush [expr {[$core yMax] - [$box yMax] < $edge_gap || [$box yMin] - [$core yMin] < $edge_gap}]
     foreach net_name {VDD VSS} {
-        set cuts [dict create]
-        foreach column [dict get $grid_columns $net_name] {
-            lassign $column bottom x y
-            if {10 * $x < [$box xMin] || 10 * $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
-            dict set cuts $x $bottom 1
+        # The cut layers at each point over the memory, and the V8 arrays there
+        set points [dict create]
+        set arrays {}
+        set narrow [dict create]
+        foreach via [dict get $grid_vias $net_name] {
+            lassign $via bottom x y x0 y0 x1 y1 cuts
+            if {$bottom ni {M4 M5 M6 M7 M8}} continue
+            # A V8 array (more cuts than a stack's) may stand partly beyond the memory's edge
+            if {$bottom eq "M8" && $cuts > $memory_stack_columns} {
+                if {$x0 < [$box xMax] && $x1 > [$box xMin] && $y0 < [$box yMax] && $y1 > [$box yMin]} {
+                    lappend arrays [list $x0 $y0 $x1 $y1]
+                }
+                continue
+            }
+            if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+            dict set points [list $x $y] $bottom 1
+            if {$bottom eq "M4" && $cuts < $memory_stack_columns} { dict set narrow [list $x $y] $cuts }
         }
-        set full 0
-        dict for {x layers} $cuts {
-            if {[dict size $layers] == 5} { incr full }
+        set full_columns [dict create]
+        set partial 0
+        dict for {point layers} $points {
+            lassign $point x y
+            if {![dict exists $layers M4]} {
+                if {[dict exists $layers M8] && [dict size $layers] == 1} continue
+                set lacking [lmap layer {M4 M5 M6 M7} { if {[dict exists $layers $layer]} continue; string map {M V} $layer }]
+            } else {
+                set lacking [lmap layer {M5 M6 M7} { if {[dict exists $layers $layer]} continue; string map {M V} $layer }]
+                if {![dict exists $layers M8]} {
+                    set under 0
+                    foreach array $arrays {
+                        lassign $array x0 y0 x1 y1
+                        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set under 1 }
+                    }
+                    if {!$under} { lappend lacking V8 }
+                }
+            }
+            if {[dict exists $narrow $point]} { lappend lacking "[expr {$memory_stack_columns - [dict get $narrow $point]}] V4 columns" }
+            incr memory_stacks
+            if {[llength $lacking]} {
+                incr partial
+                if {$partial <= 3} {
+                    fail [format "memory %s: %s stack at (%.3f, %.3f) um lacks %s" [$inst getName] $net_name \
+                        [um $x] [um $y] [join $lacking {, }]]
+                }
+            } else {
+                dict set full_columns $x 1
+            }
+        }
+        if {$partial > 3} {
+            fail "memory [$inst getName]: $partial $net_name stacks not full in all"
         }
         set needed [expr {$flush ? 2 : 1}]
-        if {$full < $needed} {
+        if {[dict size $full_columns] < $needed} {
             fail [format "memory %s%s is crossed by %d full %s stacks, needs %d" [$inst getName] \
-                [expr {$flush ? " (flush with an edge)" : ""}] $full $net_name $needed]
+                [expr {$flush ? " (flush with an edge)" : ""}] [dict size $full_columns] $net_name $needed]
         }
     }
 }
+
+# SUPPLY VIAS THAT JOIN NOTHING
+# Every supply via joins a shape of its net at both ends: at its bottom a rail, a memory pin or the top of
+# the via below, at its top a strap, a rail or the bottom of the via above. The fill shapes that pad a stack
+# join nothing by themselves and are not counted. A stack with a cut layer missing, or one that stops short of
+# a strap, fails here.
+set bin [expr {round(1.0 * $dbu)}]
+proc index_shape {net_name layer x0 y0 x1 y1 kind} {
+    # Long shapes (rails, straps) by the bins across them, small ones by both coordinates
+    global bin shape_index
+    if {$x1 - $x0 > 4 * $bin} {
+        for {set b [expr {$y0 / $bin}]} {$b <= $y1 / $bin} {incr b} {
+            dict lappend shape_index [list $net_name $layer h $b] [list $x0 $y0 $x1 $y1 $kind]
+        }
+    } elseif {$y1 - $y0 > 4 * $bin} {
+        for {set b [expr {$x0 / $bin}]} {$b <= $x1 / $bin} {incr b} {
+            dict lappend shape_index [list $net_name $layer v $b] [list $x0 $y0 $x1 $y1 $kind]
+        }
+    } else {
+        for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+            for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+                dict lappend shape_index [list $net_name $layer $bx $by] [list $x0 $y0 $x1 $y1 $kind]
+            }
+        }
+    }
+}
+proc joined {net_name layer x0 y0 x1 y1 kinds} {
+    # Whether a shape of one of these kinds overlaps the rectangle
+    global bin shape_index
+    set keys {}
+    for {set b [expr {$y0 / $bin}]} {$b <= $y1 / $bin} {incr b} { lappend keys [list $net_name $layer h $b] }
+    for {set b [expr {$x0 / $bin}]} {$b <= $x1 / $bin} {incr b} { lappend keys [list $net_name $layer v $b] }
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+        for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} { lappend keys [list $net_name $layer $bx $by] }
+    }
+    foreach key $keys {
+        if {![dict exists $shape_index $key]} continue
+        foreach shape [dict get $shape_index $key] {
+            lassign $shape sx0 sy0 sx1 sy1 kind
+            if {$kind in $kinds && $sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} { return 1 }
+        }
+    }
+    return 0
+}
+set shape_index [dict create]
+set via_pads [dict create]
+set pad_list {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} {
+                set via [via_of $sbox]
+                set name [$via getName]
+                if {![dict exists $via_pads $name]} {
+                    set bottom [$via getBottomLayer]
+                    set top [$via getTopLayer]
+                    set pads {}
+                    foreach box [$via getBoxes] {
+                        set layer [$box getTechLayer]
+                        if {$layer eq $bottom || $layer eq $top} {
+                            lappend pads [list [expr {$layer eq $bottom ? "bottom" : "top"}] [$layer getName] \
+                                [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                        }
+                    }
+                    dict set via_pads $name $pads
+                }
+                lassign [$sbox getViaXY] vx vy
+                foreach pad [dict get $via_pads $name] {
+                    lassign $pad end layer x0 y0 x1 y1
+                    set rect [list [expr {$vx + $x0}] [expr {$vy + $y0}] [expr {$vx + $x1}] [expr {$vy + $y1}]]
+                    index_shape $net_name $layer {*}$rect $end
+                    lappend pad_list [list $net_name $end $layer {*}$rect $vx $vy]
+                }
+            } elseif {[$sbox getWireShapeType] ne "DRCFILL"} {
+                index_shape $net_name [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] wire
+            }
+        }
+    }
+}
+# The memories' supply pins, R0 or MY
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach net_name {VDD VSS} {
+        foreach mpin [[[$inst getMaster] findMTerm $net_name] getMPins] {
+            foreach shape [$mpin getGeometry] {
+                if {[$inst getOrient] eq "MY"} {
+                    set x0 [expr {[$box xMax] - [$shape xMax]}]
+                    set x1 [expr {[$box xMax] - [$shape xMin]}]
+                } else {
+                    set x0 [expr {[$box xMin] + [$shape xMin]}]
+                    set x1 [expr {[$box xMin] + [$shape xMax]}]
+                }
+                index_shape $net_name [[$shape getTechLayer] getName] $x0 [expr {[$box yMin] + [$shape yMin]}] \
+                    $x1 [expr {[$box yMin] + [$shape yMax]}] wire
+            }
+        }
+    }
+}
+set open_vias 0
+set checked_vias 0
+foreach pad $pad_list {
+    lassign $pad net_name end layer x0 y0 x1 y1 vx vy
+    # A via's bottom joins the top of the one below, its top the bottom of the one above
+    set kinds [expr {$end eq "bottom" ? {wire top} : {wire bottom}}]
+    incr checked_vias
+    if {![joined $net_name $layer $x0 $y0 $x1 $y1 $kinds]} {
+        incr open_vias
+        if {$open_vias <= 5} {
+            fail [format "%s via at (%.3f, %.3f) um joins nothing at its %s on %s" $net_name [um $vx] [um $vy] $end $layer]
+        }
+    }
+}
+if {$open_vias > 5} {
+    fail "$open_vias supply via ends join nothing in all"
+}
+puts "check_floorplan: $checked_vias supply via ends checked, $open_vias join nothing; $memory_stacks memory stacks"
 
 # LAYERS
 # Signals up to M7; supply shapes only as rails on M1 and M2, straps on M8 and M9, and the via stacks between
