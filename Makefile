@@ -132,6 +132,20 @@ check-floorplan: $(FLOW_DIR)/4_place.odb
 	  || (grep check_floorplan $(LOG_DIR)/check_floorplan.log | head -20; exit 1)
 	@grep '^check_floorplan:' $(LOG_DIR)/check_floorplan.log
 
+# The router's check of the power grid alone on the floorplan database (no marker on VDD or VSS), and the same
+# on a copy with a VDD-VSS short and a V8 cut spacing fault drawn, which must fail
+.PHONY: check-grid-drc
+check-grid-drc: $(FLOW_DIR)/2_floorplan.odb
+	@GRID_DRC_REPORT=$(REPORT_DIR)/2_floorplan_grid_drc.rpt $(PNR) scripts/check_grid_drc.tcl \
+	  > $(LOG_DIR)/check_grid_drc.log 2>&1; status=$$?; \
+	  grep '^check_grid_drc:' $(LOG_DIR)/check_grid_drc.log || tail -20 $(LOG_DIR)/check_grid_drc.log; \
+	  [ $$status -eq 0 ]
+	@GRID_DRC_FAULT=1 GRID_DRC_REPORT=$(REPORT_DIR)/2_floorplan_grid_drc_faults.rpt $(PNR) scripts/check_grid_drc.tcl \
+	  > $(LOG_DIR)/check_grid_drc_faults.log 2>&1; \
+	  grep '^check_grid_drc:' $(LOG_DIR)/check_grid_drc_faults.log; \
+	  grep -q '^check_grid_drc: .* [1-9][0-9]* markers on VDD or VSS' $(LOG_DIR)/check_grid_drc_faults.log \
+	  || { echo "check-grid-drc: the check did not fail on the grid with faults drawn"; exit 1; }
+
 # The floorplan check seen to fail: a copy of the placed DEF with the V6 via of one memory stack taken out
 # (the first via6_7 of a memory pin's stack, 96 nm tall; the rails' are 54 nm). It passes only if the check
 # fails on that copy and names the missing V6.
