@@ -590,7 +590,8 @@ gives the current a horizontal layer and gives every memory two straps of each n
        memory the rails' grid would land the straps on the other net's pins (G1)
    * - M8 over each memory
      - 0.5 um straps centred on the memory's own-net M4 pins: VSS on the second VSS pin, VDD three pin steps
-       (1.152 um) above, every 3.072 um
+       (1.152 um) above, every 3.072 um; on a widened halo side, those of the halo strap's net reach that
+       strap, to 0.2 um inside its far edge
      - joins the M9 straps that cross the memory; 0.5 um keeps 0.134 um to the other net's pin centres (at
        most 0.59 um, G1)
    * - memory halos
@@ -600,7 +601,9 @@ gives the current a horizontal layer and gives every memory two straps of each n
      - a rail and a mesh strap that end inside an M9 strap's width meet it with V8 vias of two different
        widths, which break the deck's V8 spacing (G4); ended outside the strap, the rail keeps its stacks
        at the straps it crosses in full and the mesh strap ends on one; found from the M9 figures and
-       the memories' outlines by query (``flow/grid.tcl``, MEMORY HALOS)
+       the memories' outlines by query (``flow/grid.tcl``, MEMORY HALOS); the strap left inside the halo
+       is joined to the memory's own M8 straps of its net, carried over the halo to it, so that the
+       memory hangs on one more strap (the free-list memory's VSS on two)
    * - stacks
      - rails to M9 at each crossing of a rail and a strap of its net, four columns at a 0.114 um cut pitch;
        memory pins to M9 likewise, only where the strap overlaps the pins by a four-column stack; a memory

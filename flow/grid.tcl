@@ -81,23 +81,27 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     # West side: the rows west of the memory end at the last site edge west of the halo
     set west $margin
+    set west_strap {}
     set edge [expr {[$box xMin] - $margin}]
     set row_end [expr {[$core xMin] + (($edge - [$core xMin]) / $site_width) * $site_width}]
     set strap [m9_strap_over $row_end $edge]
     if {$edge > [$core xMin] && [llength $strap]} {
         set row_end [expr {[$core xMin] + (([lindex $strap 0] - 1 - [$core xMin]) / $site_width) * $site_width}]
         set west [expr {[$box xMin] - $row_end}]
+        set west_strap $strap
     }
     # East side: the rows east of the memory start at the first site edge east of the halo
     set east $margin
+    set east_strap {}
     set edge [expr {[$box xMax] + $margin}]
     set row_start [expr {[$core xMin] + (($edge - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
     set strap [m9_strap_over $edge $row_start]
     if {$edge < [$core xMax] && [llength $strap]} {
         set row_start [expr {[$core xMin] + (([lindex $strap 1] - [$core xMin]) / $site_width + 1) * $site_width}]
         set east [expr {$row_start - [$box xMax]}]
+        set east_strap $strap
     }
-    dict set memory_halo [$inst getName] [list $west $east]
+    dict set memory_halo [$inst getName] [list $west $east $west_strap $east_strap]
     if {$west != $margin || $east != $margin} {
         lappend widened [format "%s %.3f/%.3f" [$inst getName] [expr {$west / double($dbu)}] [expr {$east / double($dbu)}]]
     }
@@ -348,6 +352,107 @@ proc add_stacks_under_memory_straps {net} {
     }
     puts "grid: [$net getName] $added stacks added on memory pins under their M8 straps"
 }
+
+# MEMORY STRAPS TO THE STRAP IN A WIDENED HALO
+# On a widened side the M9 strap that covered the halo's edge lies whole inside the halo, where no rail or
+# mesh strap reaches it any more. The memory's own M8 straps of that strap's net are carried over the halo to
+# it and joined to it by a V8 array of the memory grid's kind (four rows, as many columns as fit); they end
+# 0.2 um inside the strap's far edge, clear of the mesh straps that end on the site edge just beyond it. The
+# memory then hangs on one more strap of that net (the free-list memory's VSS on two instead of one).
+set halo_strap_inset [expr {round(0.2 * $dbu)}]
+proc draw_memory_straps {inst net side template} {
+    global m9_offset m9_pitch m9_width memory_mesh_width memory_mesh_pitch memory_mesh_offset memory_mesh_spacing dbu
+    set box [$inst getBBox]
+    set swire [lindex [$net getSWires] 0]
+    set m8 [[ord::get_db_tech] findLayer M8]
+    # The net's M9 strap over the memory (VSS straps at even steps from the first, VDD at odd)
+    set step [expr {$m9_pitch / 2}]
+    set first [expr {[$net getName] eq "VSS" ? 0 : 1}]
+    set strap {}
+    for {set k $first} {$m9_offset + $k * $step - $m9_width / 2 < [$box xMax] / double($dbu)} {incr k 2} {
+        set centre [expr {round(($m9_offset + $k * $step) * $dbu)}]
+        if {$centre + round($m9_width / 2 * $dbu) > [$box xMin]} { lappend strap $centre }
+    }
+    if {[llength $strap] != 1} { error "grid: [$inst getName] has [llength $strap] [$net getName] straps, expected one" }
+    set half [expr {round($m9_width / 2 * $dbu)}]
+    set x0 [expr {$side eq "west" ? [$box xMin] : $strap - $half}]
+    set x1 [expr {$side eq "west" ? $strap + $half : [$box xMax]}]
+    set half_width [expr {round($memory_mesh_width / 2 * $dbu)}]
+    set centre [expr {$memory_mesh_offset + ([$net getName] eq "VSS" ? 0 : $memory_mesh_spacing + $memory_mesh_width)}]
+    set straps {}
+    for {} {($centre + $memory_mesh_width / 2) * $dbu <= [$box yMax] - [$box yMin]} {set centre [expr {$centre + $memory_mesh_pitch}]} {
+        set y [expr {[$box yMin] + round($centre * $dbu)}]
+        lappend straps [odb::dbSBox_create $swire $m8 $x0 [expr {$y - $half_width}] $x1 [expr {$y + $half_width}] STRIPE]
+        odb::dbSBox_create $swire $template $strap $y STRIPE
+    }
+    return $straps
+}
+proc join_halo_strap {inst side strap} {
+    global m9_offset m9_pitch memory_mesh_width dbu halo_strap_inset
+    set block [ord::get_db_block]
+    lassign $strap s0 s1
+    set k [expr {round((($s0 + $s1) / 2.0 / $dbu - $m9_offset) / ($m9_pitch / 2))}]
+    set net [$block findNet [expr {$k % 2 == 0 ? "VSS" : "VDD"}]]
+    set swire [lindex [$net getSWires] 0]
+    set box [$inst getBBox]
+    set width [expr {round($memory_mesh_width * $dbu)}]
+    # The memory grid's V8 array on its own straps, four rows of cuts, gives the via's rules
+    set template ""
+    set straps {}
+    foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+            set via [$sbox getBlockVia]
+            if {$template eq "" && $via ne "NULL" && [[$via getBottomLayer] getName] eq "M8" &&
+                [[$via getViaParams] getNumCutRows] == 4} {
+                set template $via
+            }
+        } elseif {[$sbox getWireShapeType] ne "DRCFILL" && [[$sbox getTechLayer] getName] eq "M8" &&
+                  [$sbox getDY] == $width && [inside $sbox $box]} {
+            lappend straps $sbox
+        }
+    }
+    if {$template eq ""} { error "grid: no V8 array of four rows on the memories' straps" }
+    if {![llength $straps]} {
+        # A net with one M9 strap over the memory has no M8 strap there: the memory grid's straps of that net
+        # are drawn from the halo's strap to the far edge of that one, with the memory grid's V8 array on it
+        set straps [draw_memory_straps $inst $net $side $template]
+    }
+    set params [$template getViaParams]
+    if {$side eq "west"} {
+        set x0 [expr {$s0 + $halo_strap_inset}]
+        set x1 $s1
+    } else {
+        set x0 $s0
+        set x1 [expr {$s1 - $halo_strap_inset}]
+    }
+    set columns [expr {(($x1 - $x0) - [$params getXCutSize] - 2 * [$params getXTopEnclosure]) /
+        ([$params getXCutSize] + [$params getXCutSpacing]) + 1}]
+    set name [$template getName]_halo_$columns
+    set via [$block findVia $name]
+    if {$via eq "NULL"} {
+        $params setNumCutCols $columns
+        set via [odb::dbVia_create $block $name]
+        $via setViaParams $params
+    }
+    foreach strap_box $straps {
+        set y [expr {([$strap_box yMin] + [$strap_box yMax]) / 2}]
+        if {$side eq "west"} {
+            odb::dbSBox_create $swire [$strap_box getTechLayer] $x0 [$strap_box yMin] [$strap_box xMin] [$strap_box yMax] STRIPE
+        } else {
+            odb::dbSBox_create $swire [$strap_box getTechLayer] [$strap_box xMax] [$strap_box yMin] $x1 [$strap_box yMax] STRIPE
+        }
+        odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 2}] $y STRIPE
+    }
+    return [llength $straps]
+}
+set joined 0
+dict for {name sides} $memory_halo {
+    lassign $sides west east west_strap east_strap
+    set inst [$block findInst $name]
+    if {[llength $west_strap]} { incr joined [join_halo_strap $inst west $west_strap] }
+    if {[llength $east_strap]} { incr joined [join_halo_strap $inst east $east_strap] }
+}
+puts "grid: $joined memory straps carried over a widened halo to its M9 strap"
 
 # ONE V8 ARRAY PER CROSSING
 # Where a rail lies under its own net's M8 strap, its stack and the strap's V8 array meet at the same M9

@@ -129,8 +129,9 @@ than gathered at the north row (compare ``runs/ir_map_VDD.png`` and ``runs/ir_ma
 Release 1.3: the three weaknesses removed at their cause
 ---------------------------------------------------------
 
-The grid of commit d5926e2 (``flow/grid.tcl``; specification, Power grid) on the 1.3 RTL, against the same
-flow with the unchanged grid (commit 6e2df1e). Every figure below is from those two builds at 4 threads.
+The grid of this section's commit (``flow/grid.tcl``; specification, Power grid) on the 1.3 RTL, against the
+same flow with the unchanged grid (commit 6e2df1e). Every figure below is from those two builds at 4 threads;
+the trials named are builds of the same flow with one part of the grid left out.
 
 - Rails and mesh straps at memory halos. A memory's halo is now widened on a side whose 2 um edge falls
   inside an M9 strap, to the first site edge beyond that strap on the side away from the memory; the rows
@@ -140,18 +141,24 @@ flow with the unchanged grid (commit 6e2df1e). Every figure below is from those 
   step that removed 78 is now a stop of the grid script, which it never reaches). The rails lose the
   crossings they had partly under those straps: 14,632 rail stacks against 15,531, and 1,175 M2 rail
   segments with a single stack against 671 (all 9.0 to 9.9 um long, the rows of the count banks' channels).
+- The strap left inside a widened halo is joined to the memory: the memory's own M8 straps of that strap's
+  net are carried over the halo to it (268 straps, each with a V8 array of four rows and twelve columns
+  there). The free-list memory, whose VSS had one strap over it and no M8 strap at all, gets its VSS straps
+  drawn from its one strap to the one in its west halo (x 160.4 um).
 - At the pin side of the east copy-table column the rows now end at x 245.97 um, west of the VSS strap at
   246.0 to 247.6 um: the 76 narrow rail stacks that the channel's rails had in that strap are gone and none
   is added; the VDD strap over those memories' pin side (x 249.6 to 251.2 um) keeps its 252 stacks, since
-  the added memory stacks leave the strap nearest a memory's pin side out (below).
+  the added memory stacks leave the strap nearest a memory's pin side out (below). The VSS memory straps of
+  that column now reach the strap at x 246.8 um on M8, which no signal uses.
 - Memory stacks narrower than four columns are removed: the 92 VDD stacks at x 228.078 um over the west
   copy-table memories. In the databases of release 1.2 and of the unchanged 1.3 flow these stacks have one
   cut on V4 to V7 and two on V8 and reach M9 (the query below finds both their ends joined); they did not
   end on M5, as the review had read them. They are narrow stacks at the memories' pin edge, and the
   floorplan check now fails them.
-- Memory pins under their own net's M8 strap get a stack to that strap: 524 VDD and 574 VSS stacks, V4 to V7
-  copied from the full stack of the same column, ending on the M8 strap whose V8 array serves the crossing.
-  A trial with a stack at every crossing (1,674) ended the global route 58 tracks over, most of it at the
+- Memory pins under their own net's M8 strap get a stack to that strap: 524 VDD and 588 VSS stacks, V4 to V7
+  copied from the full stack of the same column, ending on the M8 strap whose V8 array serves the crossing;
+  every memory pin of either net now has a stack (on the free-list memory 14 VSS pins had none before). A
+  trial with a stack at every crossing (1,674) ended the global route 58 tracks over, most of it at the
   pin-side column of the west count-bank memories; the strap nearest a memory's pin side is since left out
   where the net has another strap over the memory.
 
@@ -160,7 +167,7 @@ Checks:
 - ``make check-floorplan`` (``scripts/check_floorplan.tcl``) now requires V4, V5, V6 and V7 at one point and
   a V8 there or the V8 array of the stack's own M8 strap over it, for every stack over a memory, with four V4
   columns; and it fails any supply via whose end joins no shape of its net (rail, strap, memory pin or the
-  next via). New grid, placed: ``273624 supply via ends checked, 0 join nothing; 6171 memory stacks``, 0
+  next via). New grid, placed: ``274300 supply via ends checked, 0 join nothing; 6185 memory stacks``, 0
   failures. Unchanged grid, placed (and the release 1.2 final layout alike): 0 join nothing, 8 failures,
   the 92 one-cut stacks ("VDD stack at (228.078, 76.080) um lacks 3 V4 columns", 46 on each memory).
 - ``make check-floorplan-faults`` writes ``build/flow/faults/4_place_no_v6.def``, the placed DEF without the
@@ -176,30 +183,33 @@ Checks:
 Static drop at placement (``make ir-map``, IR_STAGE=4_place, IR_POWER the instance power of release 1.2's
 whole sign-off run, ``revelry_sce_eco/power/instances.tsv``; 57.5 mW matched, 120 feed points a net):
 
-==========================================================  ===============================  ===============================
-Grid (flow on the 1.3 RTL, placed)                          VDD                              VSS
-==========================================================  ===============================  ===============================
-unchanged (commit 6e2df1e)                                  1.89% (13.25 mV), count bank 2   2.30% (16.12 mV), free list
-this grid (commit d5926e2)                                  1.83% (12.83 mV), count bank 2   2.41% (16.84 mV), free list
-trial: halos not widened, stacks added at every crossing    1.82% (12.74 mV), copy table     2.31% (16.16 mV), free list
-trial: halos widened, no stacks added                       1.89% (13.26 mV), count bank 2   2.41% (16.89 mV), free list
-==========================================================  ===============================  ===============================
+===========================================================  ===============================  ===============================
+Grid (flow on the 1.3 RTL, placed)                           VDD                              VSS
+===========================================================  ===============================  ===============================
+unchanged (commit 6e2df1e)                                   1.89% (13.25 mV), count bank 2   2.30% (16.12 mV), free list
+this grid                                                    1.82% (12.77 mV), count bank 2   1.86% (12.99 mV), count bank 2
+commit d5926e2: halo straps not joined                       1.83% (12.83 mV), count bank 2   2.41% (16.84 mV), free list
+trial: halo straps not joined, no stacks added               1.89% (13.26 mV), count bank 2   2.41% (16.89 mV), free list
+trial: halos not widened, stacks added at every crossing     1.82% (12.74 mV), copy table     2.31% (16.16 mV), free list
+===========================================================  ===============================  ===============================
 
-Both nets stay under release 1.1's sign-off figures (1.99% and 2.42%), VSS by 0.01 point. Against the trial
-without them, the added memory stacks take 0.2 to 0.6 mV off every count-bank and copy-table memory on VSS
-and 0.43 mV off the worst VDD point (other memories move by 0.1 to 0.4 mV either way on VDD, as the
-placements differ). The widened halos cost the
-free-list memory 0.7 mV on VSS: its one VSS strap (x 167.6 um), which no pad covers, takes its current from
-its ends, and the VSS strap at x 160.4 um now lies inside the memory's widened west halo, where the rows and
-the mesh of the band beside the memory no longer reach it. A way to win it back, not tried: the free-list
-memory's own M8 straps carried west over its halo to that strap.
+Both nets stay under release 1.1's sign-off figures (1.99% and 2.42%); the worst VSS point is no longer the
+free-list memory (8.10 mV now, 16.12 before) but the north-row count memory ``g_bank[2].u_sram_low``. The
+widened halos alone cost the free-list memory 0.7 mV on VSS: its one VSS strap (x 167.6 um), which no pad
+covers, takes its current from its ends, and the rows and mesh beside it no longer reached the strap at x
+160.4 um; joined to that strap, its VSS hangs on two. Against the trial without them, the added memory
+stacks take 0.2 to 0.6 mV off every count-bank and copy-table memory on VSS and 0.43 mV off the worst VDD
+point (other memories move by 0.1 to 0.4 mV either way on VDD, as the placements differ).
 
-Global route (``make global-route``, reports/6_route_congestion_repaired.rpt): 22 tracks over the adjusted
+Global route (``make global-route``, reports/6_route_congestion_repaired.rpt): 16 tracks over the adjusted
 capacity, against 3 with the unchanged grid (copy-table channel at x 232.0 to 236.6 um, y 50.7 to 71.8 um).
-Of the 22, 17 are horizontal: 12 in the south band at x 55.3 to 56.4 um under the pin side of the west
-count-bank column, 3 over ``g_bank[6].u_sram_high`` at that column (capacity 4), one in the lowest row
-channel at x 95.2 um and one in the copy-table channel at x 238.8 um, y 105.5 um; 5 are vertical, in the
-copy-table channel at x 230.3 to 233.7 um, y 79.8 to 82.1 um, beside the pins of the west column between its
-two memories. The west count-bank channel has 0.97 um less row width (the memories' pin-side halos there
-are 3.02 um), a likely cause that was not tried alone. Trials: stacks added at every crossing, 58; halos not widened with those
-stacks, 6; halos widened without added stacks, 17. The sign-off run on a routed layout was not made.
+The report lists 17 gcells. 12 are horizontal: 4 over ``g_bank[6].u_sram_high`` at x 55.3 to 56.4 um (capacity 4),
+next to its pins, 5 in the south band and the halo under that memory's pin side and the channel beside it
+(x 55.9 to 59.9 um), and 3 in the south band at x 84.4 and 105.5 to 106.6 um. 5 are vertical: one in the
+south band at x 59.3 um, 3 in the copy-table channel at x 236.0 to 243.4 um, y 56.4 to 57.6 um (the pin
+sides of its two columns lie at x 228.25 and 248.25 um), and one there at x 239.4 um, y 100.9 um. The west
+count-bank channel has 0.97 um less row width (the memories' pin-side halos there are 3.02 um), a likely
+cause that was not tried alone. The flow of commit d5926e2 gave 22, and joining the halo straps changes no
+row and no signal layer: the figure moves by several tracks from one run to another. Trials: stacks added at every crossing,
+58; halos not widened with those stacks, 6; halos widened without added stacks, 17. The sign-off run on a
+routed layout was not made.
