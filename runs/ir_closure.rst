@@ -209,7 +209,8 @@ next to its pins, 5 in the south band and the halo under that memory's pin side 
 south band at x 59.3 um, 3 in the copy-table channel at x 236.0 to 243.4 um, y 56.4 to 57.6 um (the pin
 sides of its two columns lie at x 228.25 and 248.25 um), and one there at x 239.4 um, y 100.9 um. The west
 count-bank channel has 0.97 um less row width (the memories' pin-side halos there are 3.02 um), a likely
-cause that was not tried alone. The flow of commit d5926e2 gave 22, and joining the halo straps changes no
-row and no signal layer: the figure moves by several tracks from one run to another. Trials: stacks added at every crossing,
+cause that was not tried alone. The flow of commit d5926e2 gave 22; joining the halo straps changes no row
+but adds 14 stacks (the free-list memory's VSS pins) and a new placement, and the global route, which gives
+the same figure when run again on the same placement, moved by 6 tracks with it. Trials: stacks added at every crossing,
 58; halos not widened with those stacks, 6; halos widened without added stacks, 17. The sign-off run on a
 routed layout was not made.
