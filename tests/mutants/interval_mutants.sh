@@ -1,7 +1,7 @@
 #!/bin/bash
 # Hand-made mutants of the copy interval logic, run against the bench.
 #
-#   sh tests/mutants/interval_mutants.sh [NAME ...]      (make interval-mutants)
+#   bash tests/mutants/interval_mutants.sh [NAME ...]    (make interval-mutants)
 #
 # Each mutant of tests/cases/interval_mutants.txt is made in a scratch copy of rtl/ under the output folder
 # (rtl/ itself is never edited): every edit must change its file, or the script stops before any build, since
