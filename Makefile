@@ -204,7 +204,7 @@ early: $(FLOW_DIR)/4_place.odb
 # FLOW
 flow: cts timing picture
 
-ci-flow: synth check-memory-release place checks check-floorplan equivalence
+ci-flow: synth check-memory-release check-grid-drc place checks check-floorplan equivalence
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(KIT) $(KIT)/.done

@@ -37,7 +37,13 @@ repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
-global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/6_route_congestion_repaired.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/6_route_congestion_incremental.rpt
+
+# The repair's buffers in the copy-table channel are routed incrementally, with only the nets around them
+# rerouted: there the first route fitted and the incremental one did not (runs/routing_closure.rst). The
+# design is routed again whole, as the first route was, so that every net may move to make room.
+global_route -congestion_iterations 100 \
+    -congestion_report_file $::env(REPORT_DIR)/6_route_congestion_repaired.rpt
 estimate_parasitics -global_routing
 
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \

@@ -485,7 +485,7 @@ proc clear_v8_crossings {net} {
             lassign $span x0 x1
             if {[$sbox xMax] <= $x0 || [$sbox xMin] >= $x1} continue
             if {[$sbox xMin] < $x0 || [$sbox xMax] > $x1} {
-                puts [format "grid: %s stack at (%.3f, %.3f) um partly under a V8 array: a rail ends inside an M9 strap" \
+                error [format "grid: %s stack at (%.3f, %.3f) um partly under a V8 array: a rail ends inside an M9 strap" \
                     [$net getName] [expr {[lindex $centre 0] / double($::dbu)}] [expr {[lindex $centre 1] / double($::dbu)}]]
             }
             odb::dbSBox_destroy $sbox

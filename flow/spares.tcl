@@ -28,8 +28,9 @@ set spare_pitch 28.0           ;# um between groups of the regular grid: no poin
                                ;# 28 / sqrt(2) = 19.8 um from its nearest grid point
 set spare_reach 20.0           ;# um, the farthest that any row site may lie from a group's centre; the
                                ;# places where macros took grid points get groups of their own until it holds
-set spare_row_width 4.5        ;# um, widest row of a group: the 18 cells (8.42 um) take two rows of 4.21 um,
-                               ;# which fit the 6 um left of a count bank's channel between its pin columns
+set spare_row_width 2.7        ;# um, widest row of a group: the 18 cells (8.42 um) take four rows of at most
+                               ;# 2.7 um (the two flops fill one), which fit between two columns of rail stacks
+set spare_stack_clearance 0.1  ;# um kept between a group and a column of rail stacks
 set spare_pin_column 2.0       ;# um beyond the halo in front of a macro's pin edge, kept for the wires that
                                ;# reach its pins
 set spare_table_groups 3       ;# groups along the copy-table channel's centre line (97.6 um long)
@@ -108,7 +109,6 @@ foreach row [$spare_block getRows] {
 set spare_keepouts {}
 set spare_macros {}
 set halo_dbu [spare_dbu $halo]
-set column_dbu [spare_dbu [expr {$halo + $spare_pin_column}]]
 foreach inst [$spare_block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
@@ -125,14 +125,55 @@ foreach inst [$spare_block getInsts] {
     }
     set sides [list [expr {$px0 - $x0}] west [expr {$x1 - $px1}] east [expr {$py0 - $y0}] south [expr {$y1 - $py1}] north]
     set side [lindex [lsort -real -stride 2 -index 0 $sides] 1]
+    # The halo on the pin side as the floorplan cut the rows there (the grid widens some halos): the nearest
+    # row end or start beside the macro's pin edge, over the edge's length
+    set nearest_end {}
+    foreach row [$spare_block getRows] {
+        set rbox [$row getBBox]
+        if {[$rbox yMax] <= $y0 || [$rbox yMin] >= $y1} continue
+        if {$side eq "west" && [$rbox xMax] <= $x0} { lappend nearest_end [expr {$x0 - [$rbox xMax]}] }
+        if {$side eq "east" && [$rbox xMin] >= $x1} { lappend nearest_end [expr {[$rbox xMin] - $x1}] }
+    }
+    set pin_halo [expr {[llength $nearest_end] ? max($halo_dbu, [tcl::mathfunc::min {*}$nearest_end]) : $halo_dbu}]
+    set reach [expr {$pin_halo + [spare_dbu $spare_pin_column]}]
     switch $side {
-        west  { lappend spare_keepouts [list [expr {$x0 - $column_dbu}] $py0 $x0 $py1] }
-        east  { lappend spare_keepouts [list $x1 $py0 [expr {$x1 + $column_dbu}] $py1] }
-        south { lappend spare_keepouts [list $px0 [expr {$y0 - $column_dbu}] $px1 $y0] }
-        north { lappend spare_keepouts [list $px0 $y1 $px1 [expr {$y1 + $column_dbu}]] }
+        west  { lappend spare_keepouts [list [expr {$x0 - $reach}] [expr {$y0 - $halo_dbu}] $x0 [expr {$y1 + $halo_dbu}]] }
+        east  { lappend spare_keepouts [list $x1 [expr {$y0 - $halo_dbu}] [expr {$x1 + $reach}] [expr {$y1 + $halo_dbu}]] }
+        south { lappend spare_keepouts [list [expr {$x0 - $halo_dbu}] [expr {$y0 - $reach}] [expr {$x1 + $halo_dbu}] $y0] }
+        north { lappend spare_keepouts [list [expr {$x0 - $halo_dbu}] $y1 [expr {$x1 + $halo_dbu}] [expr {$y1 + $reach}]] }
     }
     dict set spare_pin_side [$inst getName] $side
 }
+# The columns of rail stacks under the M9 straps: each takes most of the vertical tracks of its gcell column
+# (a gcell edge there holds 4 to 7 of some 30 tracks), and a group that stands across one adds the access to
+# its pins to the crowded column. Found from the supply nets' vias on M2, merged into columns over the core.
+set stack_columns {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$spare_block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia]} continue
+            set via [$sbox getBlockVia]
+            if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M2"} continue
+            lappend stack_columns [list [$sbox xMin] [$sbox xMax]]
+        }
+    }
+}
+set clearance [spare_dbu $spare_stack_clearance]
+set merged {}
+foreach column [lsort -integer -index 0 $stack_columns] {
+    lassign $column x0 x1
+    if {[llength $merged] && $x0 <= [lindex $merged end 1] + $clearance} {
+        lset merged end 1 [expr {max([lindex $merged end 1], $x1)}]
+    } else {
+        lappend merged [list $x0 $x1]
+    }
+}
+set die [$spare_block getDieArea]
+foreach column $merged {
+    lassign $column x0 x1
+    lappend spare_keepouts [list [expr {$x0 - $clearance}] [$die yMin] [expr {$x1 + $clearance}] [$die yMax]]
+}
+puts "spares: [llength $merged] columns of rail stacks kept clear"
 foreach blockage [$spare_block getBlockages] {
     if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} continue
     set box [$blockage getBBox]
@@ -276,6 +317,12 @@ puts [format "spares: copy-table channel x %.3f-%.3f y %.3f-%.3f, %d groups on i
     [spare_um $channel_x0] [spare_um $channel_x1] [spare_um $channel_y0] [spare_um $channel_y1] \
     $spare_table_groups [spare_um $channel_centre]]
 
+# The rest of the channel takes no group: the grid, the units and the reach find their places outside it
+set channel_box [list $channel_x0 $channel_y0 $channel_x1 $channel_y1]
+dict for {y intervals} $spare_free {
+    dict set spare_free $y [spare_cut $intervals $y $channel_box]
+}
+
 # A place inside the channel, whose groups stand on its centre line
 proc spare_in_channel {fit} {
     lassign $fit distance x y
@@ -291,7 +338,9 @@ set grid_dropped 0
 for {set gy [expr {[$die yMin] + $pitch / 2}]} {$gy < [$die yMax]} {incr gy $pitch} {
     for {set gx [expr {[$die xMin] + $pitch / 2}]} {$gx < [$die xMax]} {incr gx $pitch} {
         set fit [spare_fit $gx $gy]
-        if {$fit eq "" || [lindex $fit 0] > $pitch / 2 || [spare_nearest $gx $gy] < $pitch / 2 ||
+        if {$fit eq "" || [lindex $fit 0] > $pitch / 2 ||
+            [spare_nearest [expr {[lindex $fit 1] + $spare_width / 2.0}] \
+                 [expr {[lindex $fit 2] + $spare_rows * $spare_row_height / 2.0}]] < $pitch / 2 ||
             [spare_in_channel $fit]} {
             incr grid_dropped
             continue

@@ -27,6 +27,10 @@ own-checks:
 	$(MAKE) four-state || status=1; \
 	$(MAKE) check-final || status=1; \
 	$(MAKE) hold-report || status=1; \
+	$(MAKE) check-spares || status=1; \
+	$(MAKE) check-spares-faults || status=1; \
+	$(MAKE) check-grid-drc || status=1; \
+	$(MAKE) check-floorplan-faults || status=1; \
 	exit $$status
 
 # The final layout against the floorplan's rules (outline, utilization, memories, pins, chains) and the
