@@ -81,3 +81,63 @@ The crowded gcell edges lie where they lay before the grid change: at the copy t
 channel and north of the copy table. The release 1.1 layout (flow of commit b2af180) ends global routing 7
 tracks over the adjusted capacity, all with free tracks, and detailed routing with 0 violations; the item
 stays in ``signoff/pending``.
+
+Release 1.3: the new grid with the spares placed
+------------------------------------------------
+
+Release 1.3 changes what the global route sees in three ways: the RTL with the copy interval, the spare
+groups (``flow/spares.tcl``), and the grid whose rows and M8 straps end outside the M9 strap over a widened
+memory halo (``runs/ir_closure.rst``). The overflow was judged only on that grid with the spares placed. Each
+attempt started from the crowded gcell edges of the one before, listed with the nets that cross them by
+``scripts/congestion_nets.tcl`` (each net classed by what it joins, a memory pin, a spare or logic only, and
+whether it passes through or ends near the edge). Runs at 8 threads; "before repair" is the first global
+route, "after" the route that the stage ends with and that the figure counts.
+
+====================================================================  ==========  ==========  ==========
+Flow (release 1.3 RTL, grid and spares)                                before       after      setup at GR
+                                                                       repair       repair     (SS)
+====================================================================  ==========  ==========  ==========
+start: the grid of commit 8fab31f, spares of commit 394f49d            4 edges     7 tracks    +74.6 ps
+1. groups narrower than the gap between rail stack columns             8           8           +74.0
+2. pin columns at the real halos; the channel holds only its three     1           4           +80.4
+   centre-line groups; the grid step judged at the place found
+3. the design routed again whole after repair                          1           1           +80.8
+====================================================================  ==========  ==========  ==========
+
+Start. Seven edges over: three in the copy-table channel at x 236 to 240 um beside the columns of rail stacks
+(vertical, capacity 6 to 7 there against some 30 between columns; the nets mostly the north memories' read
+data running south to the compare, and the write data to all four memories), two horizontal edges in the
+channel at y 52 to 54 um (write-data nets from the channel to both pin columns), one in the bank row channel
+at x 102 um and one in the south band at x 70 um, beside spare group 3 across the stack column at 70.4 um.
+Before repair, two of the four edges (x 239.4 um, y 78.7 and 80.4 um) lay directly north of the channel's
+middle group, which stood across the VSS stack column at 239.6 um where the two memory rows meet.
+
+Attempt 1: every M9 strap has a column of rail stacks at its centre (0.37 um of four cut columns), and a
+group 4.5 um wide stood across one wherever it fell, adding the access to its pins to the crowded column.
+The group became four rows of at most 2.7 um (the two flops fill one), and the columns of rail stacks (found
+from the supply nets' vias on M2) were kept clear by 0.1 um. The channel's edges cleared but for one (x 232
+um), and a new crowded spot appeared in the south band at x 62 um, y 14 to 26 um (seven horizontal edges,
+logic that ends near them: the count banks' zero-event registers and their clock gates, 83% of the gcell
+column filled).
+
+Attempt 2: the reading of the spare script before the routed trial found that the keep-out in front of a
+memory's pin edge used the nominal 2 um halo where the grid had widened it, and covered only the pins' span;
+that a group placed for a unit (beside the copy sequencer) stood in the copy-table channel beside a pin
+column; and that two grid groups stood 1.7 um apart. The keep-out now starts at the rows' real ends beside the
+pin edge and covers the whole edge and its halo, the channel takes no group but its three on the centre line,
+and the grid step is judged at the place found. Before repair one edge was left, in the channel; after repair
+four, all in the channel beside the stack columns at x 232.4, 236.0 and 239.6 um. Three of them came with the
+repair.
+
+Attempt 3: the repair's buffers (write data and hold buffers of the memories' inputs, in the channel) were
+routed incrementally, and the router then reroutes only the repaired nets and those around the congestion
+(GRT-0752: "Rerouting them with the nets around the congestion, in up to 50 passes"). The stage now routes
+the design again whole after repair, with the first route's 100 congestion iterations, so that every net may
+move. The four edges of attempt 2 cleared. One track is left: a vertical edge at x 217.7 um, y 165.3 um, north
+of the copy table, on the VSS stack column at 218.0 um (capacity 3), crossed by three nets that end in it and
+by a north port's net that runs 42 um straight down from its pin, which stands over that column. Pins stay
+as release 1.2 placed them, so that edge stays; detailed routing ends with 0 violations.
+
+After three attempts the pending row stays with 1 track, the best figure. Attempts 1 and 2 were run from the
+working tree; all three changes are in commit 1592d10, whose flow gives the figure above on the final stages
+too (global route 1 track after repair; detailed route and the ECO stage 0 violations).
