@@ -685,6 +685,18 @@ sets (run record First routing, commit f46b658):
 
 With these the routed layout closes with no marker.
 
+Release 1.3 keeps the outline, the macro places, the pins and the channels. What moved, and why:
+
+- Halos. Where a memory's 2 um halo edge falls inside an M9 strap, the halo on that side is widened to the
+  strap's far edge (13 memories), and the rows, their rails and the M8 mesh straps end there, so that no rail
+  ends inside an M9 strap (Power grid, rule G4). The bank channels facing such an edge lose up to 0.97 um of
+  row; the east copy-table column's channel side loses 0.28 um.
+- Spare groups (Spare cells) take 1,224 sites in 68 groups, FIRM from the first global placement on; they
+  keep clear of the columns of rail stacks and, but for the three on its centre line, of the copy-table
+  channel.
+- Global route: the stage routes the design again whole after its repair (``runs/routing_closure.rst``,
+  Release 1.3).
+
 Spare cells
 -----------
 
@@ -1008,15 +1020,15 @@ survivor is ``sce_meta_arb.sv:58``, above. The control survivors, which no case 
 Known limitations
 -----------------
 
-- Static IR drop fed at the planned bumps: 1.99% on VDD and 2.42% on VSS on the release 1.1 layout, 1.0
-  and 0.6 points under the 3% limit; release 1.0, with M9 straps alone, dropped 15.0% and 13.1%
+- Static IR drop fed at the planned bumps: figures of release 1.3 in ``runs/release_1_3.rst``; release 1.1
+  and 1.2 read 1.99% on VDD and 2.42% on VSS; release 1.0, with M9 straps alone, dropped 15.0% and 13.1%
   (``runs/ir_closure.rst``). A bump left out, or a pad that feeds fewer straps, moves the figure.
-- Global route ends 7 tracks over the adjusted capacity on the release 1.1 layout (6 on release 1.0), all
-  with free tracks; detailed routing closes with no marker (``runs/routing_closure.rst``).
-- The grid keeps three weaknesses that a review of its script found: 78 rail stacks at memory halos are
-  removed whole where removing their V8 cuts would do; the grid builder puts no stack on a memory pin under
-  its own net's M8 strap (the memory's own supply joins those pins); 92 VDD stacks at x 228.078 um end on
-  M5 and join nothing (``runs/ir_closure.rst``).
+- Global route ends 1 track over the adjusted capacity on the release 1.3 layout, with free tracks, after
+  three attempts from 7 (``runs/routing_closure.rst``); detailed routing closes with no marker.
+- The three grid weaknesses of releases 1.1 and 1.2 (stacks removed whole at memory halos, memory pins under
+  their own net's M8 strap without a stack, 92 narrow VDD stacks at x 228.078 um) are removed in release 1.3
+  (Power grid; ``runs/ir_closure.rst``). A memory pin under the strap nearest the memory's pin side gets no
+  stack to that strap where its net has another strap over the memory (Power grid).
 
 - Cancelled-copy deadlock, first found by reasoning. ``+test=cancel_deadlock`` holds every copy
   completion and lets them go one copy at a time: the zero of copy 0's destination cancels it while its

@@ -90,6 +90,10 @@ foreach number $chain_numbers flops $chains {
         }
         if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
             odb::dbNet_destroy $old
+        } elseif {[$old getName] eq [$out getName]} {
+            # Synthesis may share the port's tie with other constant inputs (memory write data), under the
+            # port's name; kept under that name, the netlist would drive the port from the tie and the chain
+            $old rename "scan_out_tie_$number"
         }
     }
     puts "scan stitch: chain $number has [llength $flops] flops"
