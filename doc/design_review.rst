@@ -501,3 +501,135 @@ design as specified. Rows from E5 on come from a separate reading of the amended
      - the scan flush of the ECO netlist (``make eco-scan-flush``), which reads each chain's length and
        parity from the netlist; the floorplan check's balance check on the ECO'd layout
        (``make eco-check-final``)
+
+Release 1.3 base
+----------------
+
+The rows below review release 1.3, the next all-layer build with the copy interval in the RTL, spare cells,
+and the grid and global-route weaknesses of release 1.1 removed (specification, Spare cells, Power grid,
+Floorplan). S1 to S4 are the plan's own review, answered in the plan before the work. R1 to R11 come from a
+separate reading of the spare and grid scripts against the plan, by a reader who had no part in them, on the
+flow of commit 8fab31f, before the routed trial. A covering run named without a result has no result recorded
+here; the results are in ``runs/release_1_3.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The plan promised a spare group within about 20 um of every logic cell but kept groups out of the
+       copy-table channel (x 230.25 to 246.25 um, y 29.6 to 127.2 um, walled by the two memory columns): a
+       compare or bitmap-match cell at y 78 um would be about 49 um from a group, and 59% of the channel beyond
+       20 um; a fix there would pay a round trip of about 100 um on the path behind the memory read.
+     - high
+     - three groups on the channel's centre line between the pin columns, counted in the channel's density
+       when congestion is judged
+     - ``make spare-report``: the copy table's farthest cell from a group; the spare table and picture
+   * - S2
+     - Removing only the V8 cuts of the 78 stacks at memory halo crossings leaves the V7 landing on M8 past
+       the strap's end: the first routed trial of the grid had 796 V8 spacing markers, 120 V8 shorts and 36
+       M8 minimum steps there. The plan named rule G2 for G4.
+     - high
+     - where an M9 strap covers a memory halo edge, the halo is widened to the strap's far edge and the rows,
+       rails and M8 straps end there (G4); the grid stops where a rail would still end inside an M9 strap;
+       the router's check on the grid alone before any routed trial
+     - ``make check-grid-drc`` (0 markers on VDD and VSS); sign-off ``drc`` and ``routing``
+   * - S3
+     - Putting the 78 stacks back lands one every 2.7 um at the east copy-table column's pin column, where
+       release 1.1 overflowed by 7 tracks, and groups beside the break unit add cells north of the copy table,
+       the other crowded site; stack variants gave 13 and 39 tracks and channel changes 43 and 30.
+     - medium
+     - no stack at that pin column (the channel's rows end west of the VSS strap at x 246.0 um); the overflow
+       judged on the release 1.3 grid with the spares placed, each attempt from the crowded gcells; after
+       three attempts the pending row stays with its best figure
+     - ``runs/routing_closure.rst``, Release 1.3 (7, 8, 4, 1 tracks); ``signoff/pending``
+   * - S4
+     - The integration notes let ``cfg_clk`` arrive 20 ps early or late at the pins, but the flow repaired
+       crossings only to the 10 ps hold uncertainty: the ``core_clk``-to-``cfg_clk`` hold at FF was 23.3 ps in
+       release 1.1 and 22.7 ps in 1.2, and a build at 12 ps would still sign off and miss hold by 8 ps at the
+       chip.
+     - high
+     - 30 ps of hold uncertainty between the two clocks both ways in ``constraints/flow.sdc`` (the mode SDCs
+       keep 10); ``make check-crossings`` in ``make signoff`` fails a crossing under 20 ps at FF in the views
+     - ``make check-crossings``; ``make check-crossings-faults`` (five damaged copies caught,
+       ``runs/crossings_1_3.rst``)
+   * - R1
+     - ``doc/spare_table.csv`` was written from an earlier layout (72 groups, 1,296 cells); after the grid
+       change the flow placed 71 groups, and ``check_spares.tcl`` with the committed table failed 1,044 items
+       on the new layout; ``runs/spares.rst`` described the earlier layout.
+     - high
+     - the table is regenerated from the release build's layout and committed with it; ``make check-spares``
+       and its fault case are in ``make signoff``'s own checks, so a stale table fails the release
+     - ``make check-spares`` in ``make signoff``
+   * - R2
+     - Every group (4.21 um rows) stood across a column of rail stacks (0.37 um at each M9 strap's centre,
+       3.6 um apart); the channel's middle group stood across the VSS column at x 239.6 um where two
+       overflowing gcell edges lay (vertical capacity 6).
+     - medium
+     - groups of four rows of at most 2.7 um, kept 0.1 um clear of every column of rail stacks, found from
+       the supply nets' M2 vias
+     - global-route attempt 1 (``runs/routing_closure.rst``)
+   * - R3
+     - The keep-out in front of a memory's pin edge used the nominal 2 um halo where the grid had widened it,
+       and covered only the pins' span: four groups stood 1.15 um beyond the widened halo of three
+       ``u_sram_low`` memories, two began 0.02 and 0.04 um past an end pin.
+     - medium
+     - the keep-out starts at the rows' real end beside the pin edge and covers the whole edge and its halo
+     - global-route attempt 2; the spare table of the release build
+   * - R4
+     - A group placed for ``u_copy_seq`` stood in the copy-table channel, off the centre line and 0.21 um
+       above a pin of ``g_bank[0].g_macro[0]``: the channel held four groups, not three.
+     - medium
+     - once its three centre-line groups are placed, the channel takes no other group
+     - global-route attempt 2; the spare table of the release build
+   * - R5
+     - Where a rail ends inside an M9 strap, the grid script printed a line and went on, though its comment and
+       the run record said that it stops; a floorplan change could bring back the S2 fault unnoticed.
+     - medium
+     - the script stops with an error there
+     - every flow run (the floorplan stage)
+   * - R6
+     - ``check-grid-drc``, ``check-spares``, ``check-spares-faults`` and ``check-floorplan-faults`` ran in no
+       pipeline.
+     - medium
+     - all four in ``make signoff``'s own checks; ``check-grid-drc`` also in ``make ci``'s flow part
+     - ``make signoff``; ``make ci``
+   * - R7
+     - The grid step judged a grid point, not the place found for it, against the groups already placed:
+       two grid groups stood 1.7 um apart in a bank channel.
+     - low
+     - the distance is judged at the centre of the place found
+     - the spare table of the release build
+   * - R8
+     - ``check_spares.tcl`` compared each group's mix with group 0 only, accepted either tie on any input,
+       and checked neither the LVT masters nor dont_touch; its fault case cut one gate input only.
+     - low
+     - see the release record: the check compares each group with the mix of ``flow/spares.tcl``, the tie
+       level per gate kind and the LVT masters, dont_touch on the database, and a second fault moves a spare
+       flop's clock behind a clock gate
+     - ``make check-spares``, ``make check-spares-faults``
+   * - R9
+     - Nothing checked that every memory supply pin has a stack, which the grid's record claimed.
+     - low
+     - the floorplan check tests each memory supply pin, with a fault case
+     - ``make check-final``, ``make check-floorplan-faults``
+   * - R10
+     - The grid check's fault case was drawn at fixed coordinates that assume 1000 database units and a VSS
+       strap at y 1.08 um; the grid script fixes the memory pin step and offset (0.384 and 0.048 um)
+       rather than reading them from the masters.
+     - low
+     - the fault is drawn on a VSS M8 strap found by query; the pin step stays a figure of the grid script,
+       which the floorplan check's per-memory stack count would fail if a memory's pins moved
+     - ``make check-grid-drc``
+   * - R11
+     - The specification said "4 x 14" for the V8 arrays on the straps carried over a widened halo (4 x 12 in
+       the database), "side by side" for a group's rows, which are stacked, and "2 um halo" where 13 memories
+       have a widened one.
+     - low
+     - wording corrected
+     - —
