@@ -1,15 +1,20 @@
 # SPARE CHECK
-# Holds a layout (CHECK_DEF, the final DEF by default) to the committed spare table (SPARE_TABLE). For every
-# spare of the table: present, same master (not resized), same place and orientation (not moved). Gates and
-# ties: every input on its group's TIEHI or TIELO, every gate output unloaded, every tie driving only its own
-# group's spare inputs. Flops: D on the group's TIELO, SE from scan_en through buffers, SI from a scan input
-# port or another flop's QN, QN driving only the next scan link, CLK from the table's clock port with no clock
-# gate on the way, and the flop in a scan chain of its clock (0-14 core_clk, 15 cfg_clk). Every spare in the
-# layout is in the table, every group has the mix of the first, and the chains of each clock stay balanced
-# within one flop.
+# Holds a layout to the committed spare table (SPARE_TABLE) and to the mix of flow/spares.tcl. The layout is
+# a DEF (CHECK_DEF, the final DEF by default) or a database (CHECK_DB, read instead of CHECK_DEF when given).
+# For every spare of the table: present, same master (not resized), an LVT master (_ASAP7_75t_L), same place
+# and orientation (not moved). Gates and ties: every input on its group's tie of the level that the gate kind
+# asks (flow/spares.tcl, Ties: NAND and OAI inputs low, NOR and AOI inputs high, every other gate low), every
+# gate output unloaded, every tie driving only its own group's spare inputs. Flops: D on the group's TIELO,
+# SE from scan_en through buffers, SI from a scan input port or another flop's QN, QN driving only the next
+# scan link, CLK from the table's clock port with no clock gate on the way, and the flop in a scan chain of
+# its clock (0-14 core_clk, 15 cfg_clk). Every spare in the layout is in the table, every group of the table
+# has the mix that flow/spares.tcl defines (spare_mix, read from that file, with names and masters), and the
+# chains of each clock stay balanced within one flop. A database also carries the dont_touch flags, which a
+# DEF does not: there every gate, tie and tie net must be dont_touch and no flop may be (flow/spares.tcl).
 # Prints one line per failure and a summary. Exit 0: pass; 1: a failure; 2: a file that cannot be read or
 # parsed, or an error of the script itself (a check that cannot run fails).
-# Usage (make check-spares): KIT=... CHECK_DEF=layout.def SPARE_TABLE=table.csv laypnr -exit scripts/check_spares.tcl
+# Usage (make check-spares): KIT=... CHECK_DEF=layout.def | CHECK_DB=layout.odb SPARE_TABLE=table.csv
+#   laypnr -exit scripts/check_spares.tcl
 source [file join [file dirname [info script]] spare_lib.tcl]
 
 set failures 0
@@ -47,31 +52,95 @@ proc read_table {path} {
     return $rows
 }
 
+# The mix of one group as flow/spares.tcl defines it: the figure spare_mix alone, read from that file and
+# evaluated in a safe interpreter, so that nothing else of the placement script runs here. Returns a dict
+# instance suffix (nand2_0, tiehi) -> {master tie}, where tie is lo, hi, flop or tie.
+proc read_spare_mix {path} {
+    if {![file readable $path]} { error "cannot read $path" }
+    set handle [open $path]
+    set lines [split [read $handle] \n]
+    close $handle
+    set command ""
+    foreach line $lines {
+        if {$command eq "" && ![regexp {^set spare_mix } $line]} continue
+        append command $line \n
+        if {[info complete $command]} break
+    }
+    if {$command eq "" || ![info complete $command]} { error "$path: no complete 'set spare_mix' command" }
+    set safe [interp create -safe]
+    set failed [catch {$safe eval $command} mix]
+    interp delete $safe
+    if {$failed} { error "$path: spare_mix cannot be read: $mix" }
+    if {[llength $mix] == 0 || [llength $mix] % 4} { error "$path: spare_mix is not a list of name, master, count, tie" }
+    set cells [dict create]
+    foreach {tag master count tie} $mix {
+        if {![string is integer -strict $count] || $count < 1 || $tie ni {lo hi flop tie}} {
+            error "$path: unreadable spare_mix entry '$tag $master $count $tie'"
+        }
+        for {set index 0} {$index < $count} {incr index} {
+            dict set cells [expr {$tie eq "tie" ? $tag : "${tag}_$index"}] [list $master $tie]
+        }
+    }
+    return $cells
+}
+
+# The tie level of a gate's inputs by its kind (flow/spares.tcl, Ties): the series stack of a NAND or OAI is
+# the n-channel pull-down, off with its inputs low; that of a NOR or AOI the p-channel pull-up, off with them
+# high; INV, BUF, XOR2 and XNOR2 have none and go low.
+proc tie_level {master} {
+    if {[regexp {^(NAND|OAI)} $master]} { return lo }
+    if {[regexp {^(NOR|AOI)} $master]} { return hi }
+    return lo
+}
+
 proc main {} {
-    set def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/flow/final/revelry_sce.def"}]
+    set database [expr {[info exists ::env(CHECK_DB)] && $::env(CHECK_DB) ne ""}]
+    if {$database} {
+        set layout $::env(CHECK_DB)
+    } else {
+        set layout [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/flow/final/revelry_sce.def"}]
+    }
     set table $::env(SPARE_TABLE)
     set rows [read_table $table]
-    set block [spare_read_layout $def]
+    set mix_file [file join [file dirname [info script]] .. flow spares.tcl]
+    set group_mix [read_spare_mix $mix_file]
+    set block [expr {$database ? [spare_read_database $layout] : [spare_read_layout $layout]}]
     set dbu [$block getDbUnitsPerMicron]
-    puts "check_spares: $def against $table ([llength $rows] cells)"
+    puts "check_spares: $layout against $table ([llength $rows] cells) and the mix of flow/spares.tcl\
+        ([dict size $group_mix] cells a group); dont_touch [expr {$database ? "checked" : "not checked (a DEF has none)"}]"
 
-    # Groups of the table: their cells and the mix of each
+    # The mix itself: every master LVT, and every gate's tie the level that its kind asks
+    dict for {suffix entry} $group_mix {
+        lassign $entry master tie
+        if {![string match *_ASAP7_75t_L $master]} { fail "flow/spares.tcl: $suffix is $master, not an LVT master" }
+        if {$tie in {lo hi} && $tie ne [tie_level $master]} {
+            fail "flow/spares.tcl: $suffix ($master) tied $tie, its kind asks [tie_level $master]"
+        }
+    }
+
+    # Groups of the table: each has the cells of the mix, by name and master, and no other
     set in_table [dict create]
     set mix [dict create]
     foreach row $rows {
         lassign $row group name master x y orient clock
         if {[dict exists $in_table $name]} { fail "$name: twice in the table" }
         dict set in_table $name $row
-        regexp {^spare_[0-9]+_([a-z0-9]+)} $name -> tag
-        dict lappend mix $group "$tag:$master"
+        regexp {^spare_[0-9]+_(.+)$} $name -> suffix
+        dict set mix $group $suffix $master
     }
     set groups [lsort -integer [dict keys $mix]]
-    set first_mix [lsort [dict get $mix [lindex $groups 0]]]
     foreach group $groups {
-        set cells [lsort [dict get $mix $group]]
-        if {$cells ne $first_mix} { fail "group $group: mix {$cells} differs from group [lindex $groups 0]'s" }
-        foreach tie {tiehi tielo} {
-            if {[lsearch -glob $cells "$tie:TIE*"] < 0} { fail "group $group: no $tie in the table" }
+        set cells [dict get $mix $group]
+        dict for {suffix entry} $group_mix {
+            set master [lindex $entry 0]
+            if {![dict exists $cells $suffix]} {
+                fail "group $group: no spare_${group}_$suffix ($master) in the table"
+            } elseif {[dict get $cells $suffix] ne $master} {
+                fail "group $group: spare_${group}_$suffix is [dict get $cells $suffix] in the table, the mix has $master"
+            }
+        }
+        dict for {suffix master} $cells {
+            if {![dict exists $group_mix $suffix]} { fail "group $group: spare_${group}_$suffix ($master) is not in the mix" }
         }
     }
 
@@ -105,6 +174,13 @@ proc main {} {
         incr checked
         set now [[$inst getMaster] getName]
         if {$now ne $master} { fail "$name: master $now, the table has $master" }
+        if {![string match *_ASAP7_75t_L $now]} { fail "$name: master $now is not LVT (_ASAP7_75t_L)" }
+        # dont_touch (a database only): gates and ties keep it, flops must not have it (ODB-0370)
+        if {$database} {
+            set flop [string match SDFH* $now]
+            if {$flop && [$inst isDoNotTouch]} { fail "$name: a flop marked dont_touch" }
+            if {!$flop && ![$inst isDoNotTouch]} { fail "$name: not dont_touch" }
+        }
         lassign [$inst getLocation] ix iy
         if {$ix != round($x * $dbu) || $iy != round($y * $dbu) || [$inst getOrient] ne $orient} {
             fail [format "%s: at (%.3f, %.3f) %s, the table has (%s, %s) %s" $name \
@@ -112,7 +188,7 @@ proc main {} {
         }
         set tiehi "spare_${group}_tiehi"
         set tielo "spare_${group}_tielo"
-        set tie_pins [list "$tiehi/H" "$tielo/L"]
+        set tie_pins [dict create hi "$tiehi/H" lo "$tielo/L"]
         if {[string match TIE* $master]} {
             # A tie drives only its own group's spare inputs
             set output [spare_output $inst]
@@ -123,6 +199,7 @@ proc main {} {
                 if {[spare_group_of $other] ne $group} { fail "$name: drives $other/[[$load getMTerm] getName], not a spare of group $group" }
             }
             if {[llength [[$output getNet] getBTerms]]} { fail "$name: drives a port" }
+            if {$database && ![[$output getNet] isDoNotTouch]} { fail "$name: its net [[$output getNet] getName] is not dont_touch" }
             continue
         }
         if {[string match SDFH* $master]} {
@@ -163,7 +240,9 @@ proc main {} {
             }
             continue
         }
-        # A gate: every input on a tie of its group, the output unloaded
+        # A gate: every input on its group's tie of the level that the gate's kind asks, the output unloaded
+        set level [tie_level $now]
+        set tie_name [expr {$level eq "hi" ? $tiehi : $tielo}]
         foreach iterm [$inst getITerms] {
             if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
             set pin [[$iterm getMTerm] getName]
@@ -171,7 +250,7 @@ proc main {} {
                 set net [$iterm getNet]
                 set driver [expr {$net eq "NULL" ? "" : [spare_driver $net]}]
                 set from [expr {$driver eq "" ? "nothing" : "[[$driver getInst] getName]/[[$driver getMTerm] getName]"}]
-                if {$from ni $tie_pins} { fail "$name/$pin: driven by $from, not by $tiehi or $tielo" }
+                if {$from ne [dict get $tie_pins $level]} { fail "$name/$pin: driven by $from, not by $tie_name (tied $level)" }
             } elseif {[$iterm isOutputSignal]} {
                 set net [$iterm getNet]
                 if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {

@@ -1,5 +1,5 @@
 # Procedures shared by the spare-cell scripts (scripts/spare_table.tcl, scripts/check_spares.tcl,
-# scripts/spare_report.tcl): read a layout from its DEF, and follow nets through repeaters.
+# scripts/spare_report.tcl): read a layout from its DEF or its database, and follow nets through repeaters.
 
 # The kit's technology, cells and memories, then the layout
 proc spare_read_layout {def} {
@@ -14,6 +14,15 @@ proc spare_read_layout {def} {
     read_def $def
     set block [ord::get_db_block]
     if {$block eq "NULL"} { error "no block in $def" }
+    return $block
+}
+
+# A layout from its database, which holds the technology, the cells and the memories itself
+proc spare_read_database {path} {
+    if {![file readable $path]} { error "cannot read $path" }
+    read_db $path
+    set block [ord::get_db_block]
+    if {$block eq "NULL"} { error "no block in $path" }
     return $block
 }
 
