@@ -4,7 +4,8 @@
 # deck's rules without routing (detailed_route -check_only) and writes every marker to GRID_DRC_REPORT. The
 # check fails on any marker that names VDD or VSS; the Open markers of signal nets at the memories' pins
 # (nothing is routed) are counted and left. With GRID_DRC_FAULT set, a VDD patch is drawn across a VSS mesh
-# strap on M8 and a stack's V8 via is copied 60 nm beside itself, so that the check can be seen to fail.
+# strap on M8 (the southernmost, found by query, between two M9 straps) and a stack's V8 via is copied 60 nm
+# beside itself, so that the check can be seen to fail.
 source flow/setup.tcl
 source flow/settings.tcl
 read_db $build/2_floorplan.odb
@@ -17,14 +18,54 @@ foreach inst [$block getInsts] {
     }
 }
 if {[info exists ::env(GRID_DRC_FAULT)]} {
+    # The short: the southernmost VSS mesh strap on M8 (then the westernmost), found by query, and in the first
+    # gap between two M9 straps over it a VDD patch 0.4 um long and half the strap's width, on its centre line
+    set m8 [[ord::get_db_tech] findLayer M8]
+    set m9 [[ord::get_db_tech] findLayer M9]
+    set strap ""
+    foreach vss_swire [[$block findNet VSS] getSWires] {
+        foreach sbox [$vss_swire getWires] {
+            if {[$sbox isVia] || [$sbox getTechLayer] ne $m8 || [$sbox getWireShapeType] ne "STRIPE" || [$sbox getDX] <= [$sbox getDY]} continue
+            if {$strap eq "" || [$sbox yMin] < [$strap yMin] || ([$sbox yMin] == [$strap yMin] && [$sbox xMin] < [$strap xMin])} {
+                set strap $sbox
+            }
+        }
+    }
+    if {$strap eq ""} { error "check_grid_drc: no VSS strap on M8 for the fault" }
+    set m9_spans {}
+    foreach net_name {VDD VSS} {
+        foreach m9_swire [[$block findNet $net_name] getSWires] {
+            foreach sbox [$m9_swire getWires] {
+                if {[$sbox isVia] || [$sbox getTechLayer] ne $m9} continue
+                if {[$sbox xMax] > [$strap xMin] && [$sbox xMin] < [$strap xMax]} { lappend m9_spans [list [$sbox xMin] [$sbox xMax]] }
+            }
+        }
+    }
+    set half [expr {round(0.2 * [$block getDbUnitsPerMicron])}]
+    set patch ""
+    set spans [lsort -integer -index 0 $m9_spans]
+    for {set index 1} {$index < [llength $spans]} {incr index} {
+        set west [lindex $spans [expr {$index - 1}] 1]
+        set east [lindex $spans $index 0]
+        if {$east - $west < 4 * $half} continue    ;# the patch and 0.2 um either side
+        set x [expr {($west + $east) / 2}]
+        set y [expr {([$strap yMin] + [$strap yMax]) / 2}]
+        set height [expr {[$strap getDY] / 4}]
+        set patch [list [expr {$x - $half}] [expr {$y - $height}] [expr {$x + $half}] [expr {$y + $height}]]
+        break
+    }
+    if {$patch eq ""} { error "check_grid_drc: no gap between M9 straps over the VSS strap for the fault" }
     set swire [lindex [[$block findNet VDD] getSWires] 0]
-    odb::dbSBox_create $swire [[ord::get_db_tech] findLayer M8] 10000 1000 10400 1200 STRIPE
+    odb::dbSBox_create $swire $m8 {*}$patch STRIPE
+    set dbu [$block getDbUnitsPerMicron]
+    puts [format "check_grid_drc: VDD patch (%.3f, %.3f) to (%.3f, %.3f) um on the VSS M8 strap at y %.3f to %.3f um" \
+        {*}[lmap value $patch { expr {$value / double($dbu)} }] [expr {[$strap yMin] / double($dbu)}] [expr {[$strap yMax] / double($dbu)}]]
     foreach sbox [$swire getWires] {
         if {![$sbox isVia]} continue
         set via [$sbox getBlockVia]
         if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M8" || [[$via getViaParams] getNumCutRows] > 1} continue
         lassign [$sbox getViaXY] x y
-        odb::dbSBox_create $swire $via [expr {$x + 60}] $y STRIPE
+        odb::dbSBox_create $swire $via [expr {$x + round(0.06 * $dbu)}] $y STRIPE
         break
     }
     puts "check_grid_drc: faults drawn"
