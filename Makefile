@@ -147,8 +147,9 @@ check-grid-drc: $(FLOW_DIR)/2_floorplan.odb
 	  || { echo "check-grid-drc: the check did not fail on the grid with faults drawn"; exit 1; }
 
 # The floorplan check seen to fail: a copy of the placed DEF with the V6 via of one memory stack taken out
-# (the first via6_7 of a memory pin's stack, 96 nm tall; the rails' are 54 nm). It passes only if the check
-# fails on that copy and names the missing V6.
+# (the first via6_7 of a memory pin's stack, 96 nm tall; the rails' are 54 nm), and a copy with every stack
+# of one memory VSS pin taken out (scripts/floorplan_fault_pin.tcl finds the pin). It passes only if the check
+# fails on the first copy naming the missing V6, and on the second naming that pin alone.
 FAULT_DIR := $(FLOW_DIR)/faults
 .PHONY: check-floorplan-faults
 check-floorplan-faults: $(FLOW_DIR)/4_place.odb
@@ -160,6 +161,19 @@ check-floorplan-faults: $(FLOW_DIR)/4_place.odb
 	  echo "check-floorplan-faults: the check passed a DEF with a V6 via taken out"; exit 1; fi
 	@grep 'check_floorplan FAIL' $(LOG_DIR)/check_floorplan_no_v6.log
 	@grep -q 'check_floorplan FAIL: memory .* lacks V6' $(LOG_DIR)/check_floorplan_no_v6.log
+	@KIT=$(KIT) CHECK_DEF=$(FLOW_DIR)/4_place.def FAULT_DEF=$(FAULT_DIR)/4_place_no_pin_stack.def $(PICTURE) \
+	  scripts/floorplan_fault_pin.tcl > $(LOG_DIR)/floorplan_fault_pin.log 2>&1 \
+	  || { tail -5 $(LOG_DIR)/floorplan_fault_pin.log; echo "check-floorplan-faults: the pin fault was not drawn"; exit 1; }
+	@grep '^floorplan_fault_pin: memory' $(LOG_DIR)/floorplan_fault_pin.log
+	@if KIT=$(KIT) CHECK_DEF=$(FAULT_DIR)/4_place_no_pin_stack.def $(PICTURE) scripts/check_floorplan.tcl \
+	  > $(LOG_DIR)/check_floorplan_no_pin_stack.log 2>&1; then \
+	  echo "check-floorplan-faults: the check passed a DEF with one memory pin's stacks taken out"; exit 1; fi
+	@grep 'check_floorplan FAIL' $(LOG_DIR)/check_floorplan_no_pin_stack.log
+	@expect="check_floorplan FAIL: $$(sed -n 's/^floorplan_fault_pin: expect //p' $(LOG_DIR)/floorplan_fault_pin.log) is joined by no V4 of its net"; \
+	others=$$(grep 'check_floorplan FAIL' $(LOG_DIR)/check_floorplan_no_pin_stack.log | grep -v -c -x -F "$$expect"); \
+	if ! grep -q -x -F "$$expect" $(LOG_DIR)/check_floorplan_no_pin_stack.log || [ "$$others" -ne 0 ]; then \
+	  echo "check-floorplan-faults: the check did not fail on that pin alone ($$others other failures)"; exit 1; fi; \
+	echo "check-floorplan-faults: the check fails on the V6 taken out and on the pin without stacks alone"
 
 # Picture of the power grid (M8 and M9 only) over the northwest count bank of the final layout
 GRID_AREA ?= 30 140 100 187.65

@@ -334,6 +334,99 @@ foreach inst [$block getInsts] {
     }
 }
 
+# EVERY MEMORY SUPPLY PIN ON ITS GRID
+# The specification (Power grid, stacks) gives each memory M4 supply pin its stacks as follows. A column is a
+# crossing of one of the net's M9 straps with the memory that overlaps the pins by a four-column stack (a
+# strap that overlaps them by less gets no stack). A pin that is not under its own net's M8 strap has a stack
+# to M9 in every column of its net; a pin under its own net's M8 strap has a stack to that strap in every
+# column of its net but the one nearest the memory's pin side (west at R0, east at MY), which is left to the
+# signal wires only where the net has another column over the memory. So what must hold per pin: its stacks
+# are V4 cuts of its own net over the pin, one in each of those columns, and a pin never has none: every
+# column lacking on a pin is reported, and a pin joined by no V4 of its net at all fails as such. The columns
+# of a memory are the x of its net's four-column V4 vias over it. That a V4 carries on up to M8 or M9 is the
+# test above (full stacks) and below (vias that join nothing).
+set pin_failures 0
+set pins_checked 0
+set pins_bare 0
+proc pin_fail {text} {
+    incr ::pin_failures
+    if {$::pin_failures <= 5} { fail $text }
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set pin_edge [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+    foreach net_name {VDD VSS} {
+        # The net's V4 vias over the memory, and its columns
+        set v4 {}
+        set columns [dict create]
+        foreach via [dict get $grid_vias $net_name] {
+            lassign $via bottom x y x0 y0 x1 y1 cuts
+            if {$bottom ne "M4" || $x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+            lappend v4 [list $x $y]
+            if {$cuts >= $memory_stack_columns} { dict set columns $x 1 }
+        }
+        set columns [lsort -integer [dict keys $columns]]
+        set pin_side ""
+        if {[llength $columns] > 1} {
+            set pin_side [lindex [lsort -real -index 1 [lmap x $columns { list $x [expr {abs($x - $pin_edge)}] }]] 0 0]
+        }
+        # The memory's own M8 straps of the net (the memory grid's, over the memory)
+        set straps {}
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia] || [$sbox getWireShapeType] eq "DRCFILL" || [[$sbox getTechLayer] getName] ne "M8"} continue
+                set cy [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+                if {[$sbox xMax] > [$box xMin] && [$sbox xMin] < [$box xMax] && $cy >= [$box yMin] && $cy <= [$box yMax]} {
+                    lappend straps [list [$sbox yMin] [$sbox yMax]]
+                }
+            }
+        }
+        foreach mpin [[[$inst getMaster] findMTerm $net_name] getMPins] {
+            foreach shape [$mpin getGeometry] {
+                if {[[$shape getTechLayer] getName] ne "M4"} continue
+                if {[$inst getOrient] eq "MY"} {
+                    set px0 [expr {[$box xMax] - [$shape xMax]}]
+                    set px1 [expr {[$box xMax] - [$shape xMin]}]
+                } else {
+                    set px0 [expr {[$box xMin] + [$shape xMin]}]
+                    set px1 [expr {[$box xMin] + [$shape xMax]}]
+                }
+                set py0 [expr {[$box yMin] + [$shape yMin]}]
+                set py1 [expr {[$box yMin] + [$shape yMax]}]
+                incr pins_checked
+                set on_pin [dict create]
+                foreach point $v4 {
+                    lassign $point x y
+                    if {$x >= $px0 && $x <= $px1 && $y >= $py0 && $y <= $py1} { dict set on_pin $x 1 }
+                }
+                set under 0
+                foreach strap $straps {
+                    if {[lindex $strap 0] <= $py0 && [lindex $strap 1] >= $py1} { set under 1 }
+                }
+                set wanted [lmap x $columns {
+                    if {$x < $px0 || $x > $px1 || ($under && $x == $pin_side)} continue
+                    set x
+                }]
+                set where [format "memory %s: %s pin at y %.3f um%s" [$inst getName] $net_name \
+                    [um [expr {($py0 + $py1) / 2}]] [expr {$under ? " (under its M8 strap)" : ""}]]
+                if {[dict size $on_pin] == 0} {
+                    incr pins_bare
+                    pin_fail "$where is joined by no V4 of its net"
+                    continue
+                }
+                set lacking [lmap x $wanted { if {[dict exists $on_pin $x]} continue; format %.3f [um $x] }]
+                if {[llength $lacking]} { pin_fail "$where lacks its stack in the column at x [join $lacking {, }] um" }
+            }
+        }
+    }
+}
+if {$pin_failures > 5} {
+    fail "$pin_failures memory supply pins lack a stack in all ($pins_bare joined by no V4 of their net)"
+}
+puts "check_floorplan: $pins_checked memory supply pins checked, $pins_bare joined by no V4 of their net,\
+    $pin_failures lacking a stack"
+
 # SUPPLY VIAS THAT JOIN NOTHING
 # Every supply via joins a shape of its net at both ends: at its bottom a rail, a memory pin or the top of
 # the via below, at its top a strap, a rail or the bottom of the via above. The fill shapes that pad a stack
