@@ -605,21 +605,25 @@ gives the current a horizontal layer and gives every memory two straps of each n
        widths, which break the deck's V8 spacing (G4); ended outside the strap, the rail keeps its stacks
        at the straps it crosses in full and the mesh strap ends on one; found from the M9 figures and
        the memories' outlines by query (``flow/grid.tcl``, MEMORY HALOS); the strap left inside the halo
-       is joined to the memory's own M8 straps of its net, carried over the halo to it, so that the
-       memory hangs on one more strap (the free-list memory's VSS on two)
+       is joined to the memory's own M8 straps of its net, carried over the halo to it and ending on it in
+       a V8 array of 4 x 12 cuts, so that the memory hangs on one more strap (the free-list memory's VSS
+       on two)
    * - stacks
      - rails to M9 at each crossing of a rail and a strap of its net, four columns at a 0.114 um cut pitch;
        memory pins to M9 likewise, only where the strap overlaps the pins by a four-column stack; a memory
-       pin under its own net's M8 strap gets a stack to that strap at each crossing of its net's M9
-       straps except the one nearest the memory's pin side (kept where it is the net's only strap); one
-       V8 array (3 x 14 cuts over the rows, 4 x 14 over memories) at each crossing of M8 and M9 of one net
+       pin under its own net's M8 strap gets a stack to that strap at each such crossing of its net
+       except the one nearest the memory's pin side (kept where it is the net's only one), so that every
+       memory supply pin has at least one stack of its net; one V8 array (3 x 14 cuts over the rows,
+       4 x 14 over memories, 4 x 12 where a memory's strap is carried over a widened halo) at each
+       crossing of M8 and M9 of one net
      - rails join the mesh only at crossings, never along the overlap with an M8 strap, which would wall
        off the vertical signal tracks; a stack under its own net's M8 strap ends on it (its V8 cuts go, or
        it has none), so that each crossing has one V8 array (G4); four columns keep the M5 and M7 pads
        under the deck's maximum widths, and a strap that overlaps the pins by less (0.156 um at the west
        copy-table memories' pin side) gets no stack; the pin-side strap is left to the wires that reach
        the memory's pins; no stack ends without joining a shape of its net at both ends, which the
-       floorplan check counts (``scripts/check_floorplan.tcl``)
+       floorplan check counts (``scripts/check_floorplan.tcl``); the same check fails on a memory pin that
+       lacks one of its stacks or has none
 
 Floorplan
 ---------
@@ -696,16 +700,21 @@ and blockages in the database.
 - Mix. Each group has the same 18 LVT cells: 2 ``SDFHx1`` (the scan flop of the design), 2 ``INVx1``,
   2 ``BUFx2``, 2 ``NAND2x1``, 2 ``NOR2x1``, and one each of ``AOI21x1``, ``OAI21x1``, ``AOI22x1``,
   ``OAI22x1``, ``XOR2x1`` and ``XNOR2x1``, with a ``TIEHIx1`` and a ``TIELOx1``. The size is x1 because the
-  project sets the xp sizes dont_use; BUFx2 is the kit's smallest buffer. A group is 8.42 um of row, placed as two rows of 4.21 um side by side.
+  project sets the xp sizes dont_use; BUFx2 is the kit's smallest buffer. A group is 8.42 um of row,
+  placed as four rows of at most 2.7 um stacked one above the other (2.70 x 1.08 um; the two flops fill
+  one row), which fit between two columns of rail stacks.
 - Places. There is a regular grid at a 28 um pitch. No point is then farther than 19.8 um from a grid
-  point. A grid point is kept where a group fits within 14 um of it. The copy-table channel, found as the
-  gap between the two columns of ``fakeram7_64x256``, has three groups on its centre line. There are extra
+  point. A grid point is kept where a group fits within 14 um of it, outside the copy-table channel, and no
+  group placed before lies within 14 um of that place. The copy-table channel, found as the gap between the
+  two columns of ``fakeram7_64x256``, has three groups on its centre line and no other group. There are extra
   groups beside the units where changes are expected: ``u_regs`` (1), ``u_cfg_bridge`` (1), ``u_copy_seq``
   (2), ``u_break`` (2), the host intake ``u_intake`` (1) and the update intake ``u_count_side.u_intake``
   (1). Each is placed at the register nearest the centre of the unit's registers, or of an equal share of
   them when the unit has two groups. Where macros took grid points, groups are added until every row site
-  lies within 20 um of a group's centre. No group stands within a macro's 2 um halo or the 2 um beyond it
-  in front of the macro's pin edge, or in a hard placement blockage.
+  lies within 20 um of a group's centre. No group stands within a macro's halo, which is 2 um except where
+  the grid widens it (13 memories, section Power grid), nor within 2 um beyond the halo in front of the
+  macro's pin edge (the halo there measured to where the rows beside that edge end), nor within 0.1 um of a
+  column of rail stacks, nor in a hard placement blockage.
 - Naming. The cells are ``spare_<g>_<cell>_<i>`` (``spare_12_nand2_0``), ``spare_<g>_tiehi`` and
   ``spare_<g>_tielo``. The tie nets are ``spare_<g>_hi`` and ``spare_<g>_lo``. Groups are numbered from 0 in
   10 um bands from the south edge, west to east within a band.
@@ -724,13 +733,19 @@ and blockages in the database.
 The spare table ``doc/spare_table.csv`` lists every spare cell with its group, master, place, orientation
 and, for a flop, its clock. It is generated by ``make spare-table`` (``scripts/spare_table.tcl``) from the
 placed layout. ``make check-spares`` (``scripts/check_spares.tcl``) holds the final layout, or the DEF that
-``CHECK_SPARES_DEF`` names, to the table. Each spare must be present, with the same master, place and
-orientation. Each gate and tie must be tied within its group as above, with gate outputs unloaded. Each flop
-must have D low, SE from ``scan_en``, QN driving only the next scan link, and CLK from its clock with no
-clock gate on the way. Each flop must also be in a chain of its clock. The chains of each clock must be
-balanced within one flop. The check prints one line for each failure and fails on any file that it cannot
-read. ``make check-spares-faults`` cuts one spare input in a copy of the DEF and passes only if the check
-then fails on that input alone. ``make spare-report`` gives each unit's farthest cell from a group and a
+``CHECK_SPARES_DEF`` names, to the table, and then the final database (``CHECK_SPARES_DB``,
+``build/flow/8_eco.odb``) likewise. Each group of the table must have the mix that ``flow/spares.tcl``
+defines (``spare_mix``, which the check reads from that file), by name and master. Each spare must be
+present, with the same master, place and orientation, and its master must be LVT. Each gate input must be
+on its group's tie of the level that the gate's kind asks (as above), each tie must drive only its own
+group's spare inputs, and gate outputs must be unloaded. Each flop must have D on the group's TIELO, SE
+from ``scan_en``, QN driving only the next scan link, and CLK from its clock with no clock gate on the way.
+Each flop must also be in a chain of its clock. The chains of each clock must be balanced within one flop.
+On the database, which alone carries the flags, every gate, tie and tie net must be dont_touch and no flop
+may be. The check prints one line for each failure and fails on any file that it cannot read.
+``make check-spares-faults`` makes two copies of the DEF, one with a spare input cut and one with a spare
+flop's CLK moved onto a net driven by a clock gate's GCLK, and passes only if the check then fails on that
+input alone and on that flop alone. ``make spare-report`` gives each unit's farthest cell from a group and a
 picture of the groups. The run record ``runs/spares.rst`` has the figures.
 
 Model checking
