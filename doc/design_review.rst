@@ -609,9 +609,9 @@ here; the results are in ``runs/release_1_3.rst``.
      - ``check_spares.tcl`` compared each group's mix with group 0 only, accepted either tie on any input,
        and checked neither the LVT masters nor dont_touch; its fault case cut one gate input only.
      - low
-     - see the release record: the check compares each group with the mix of ``flow/spares.tcl``, the tie
-       level per gate kind and the LVT masters, dont_touch on the database, and a second fault moves a spare
-       flop's clock behind a clock gate
+     - the check compares every group with the mix that ``flow/spares.tcl`` defines, the tie level per gate
+       kind, the LVT masters, and on the final database dont_touch on every gate, tie and tie net and on no
+       flop; a second fault moves a spare flop's clock behind a clock gate
      - ``make check-spares``, ``make check-spares-faults``
    * - R9
      - Nothing checked that every memory supply pin has a stack, which the grid's record claimed.
@@ -623,8 +623,9 @@ here; the results are in ``runs/release_1_3.rst``.
        strap at y 1.08 um; the grid script fixes the memory pin step and offset (0.384 and 0.048 um)
        rather than reading them from the masters.
      - low
-     - the fault is drawn on a VSS M8 strap found by query; the pin step stays a figure of the grid script,
-       which the floorplan check's per-memory stack count would fail if a memory's pins moved
+     - the fault is drawn on the southernmost VSS M8 strap, found by query; the memory pin step and offset
+       stay figures of the grid script (not changed), which the floorplan check's per-pin stack test would
+       fail if a memory's pins moved
      - ``make check-grid-drc``
    * - R11
      - The specification said "4 x 14" for the V8 arrays on the straps carried over a widened halo (4 x 12 in
