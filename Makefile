@@ -68,7 +68,7 @@ $(FLOW_DIR)/$(1).odb: $(call sum,$(2) $(SETUP) $(FLOW_SDC_FILES))
 	$(PNR) $(3) > $(LOG_DIR)/$(1).log 2>&1 || (tail -30 $(LOG_DIR)/$(1).log; exit 1)
 endef
 
-$(eval $(call stage,2_floorplan,$(NETLIST) flow/floorplan.tcl flow/pins.tcl flow/grid.tcl,flow/floorplan.tcl))
+$(eval $(call stage,2_floorplan,$(NETLIST) flow/floorplan.tcl flow/pins.tcl flow/pins.csv flow/grid.tcl,flow/floorplan.tcl))
 $(eval $(call stage,3_scan,$(FLOW_DIR)/2_floorplan.odb flow/scan_swap.tcl,flow/scan_swap.tcl))
 $(eval $(call stage,4_place,$(FLOW_DIR)/3_scan.odb flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl,flow/place.tcl))
 $(eval $(call stage,5_cts,$(FLOW_DIR)/4_place.odb flow/cts.tcl flow/scan_restitch.tcl,flow/cts.tcl))

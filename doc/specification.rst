@@ -689,7 +689,10 @@ sets (run record First routing, commit f46b658):
 
 With these the routed layout closes with no marker.
 
-Release 1.3 keeps the outline, the macro places, the pins and the channels. What moved, and why:
+Release 1.3 keeps the outline, the macro places, the pins and the channels. The pins stand where release 1.1
+placed them: ``flow/pins.tcl`` places each from the pin table ``flow/pins.csv``, which ``scripts/pin_table.py``
+wrote from release 1.2's hand-off LEF, and checks it against its group's edge and region; ``make check-pins``
+holds the built LEF to the table. What moved, and why:
 
 - Halos. Where a memory's 2 um halo edge falls inside an M9 strap, the halo on that side is widened to the
   strap's far edge (13 memories), and the rows, their rails and the M8 mesh straps end there, so that no rail
@@ -1038,8 +1041,9 @@ Known limitations
 - Static IR drop fed at the planned bumps: figures of release 1.3 in ``runs/release_1_3.rst``; release 1.1
   and 1.2 read 1.99% on VDD and 2.42% on VSS; release 1.0, with M9 straps alone, dropped 15.0% and 13.1%
   (``runs/ir_closure.rst``). A bump left out, or a pad that feeds fewer straps, moves the figure.
-- Global route ends 1 track over the adjusted capacity on the release 1.3 layout, with free tracks, after
-  three attempts from 7 (``runs/routing_closure.rst``); detailed routing closes with no marker.
+- Global route ends 3 tracks over the adjusted capacity on the release 1.3 layout, with free tracks, in the
+  copy-table channel beside the columns of rail stacks, after three attempts from 7
+  (``runs/routing_closure.rst``); detailed routing closes with no marker.
 - The three grid weaknesses of releases 1.1 and 1.2 (stacks removed whole at memory halos, memory pins under
   their own net's M8 strap without a stack, 92 narrow VDD stacks at x 228.078 um) are removed in release 1.3
   (Power grid; ``runs/ir_closure.rst``). A memory pin under the strap nearest the memory's pin side gets no

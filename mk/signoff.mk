@@ -21,6 +21,7 @@ own-checks:
 	@status=0; \
 	$(MAKE) route-clock-report || status=1; \
 	$(MAKE) check-views || status=1; \
+	$(MAKE) check-pins || status=1; \
 	$(MAKE) check-crossings || status=1; \
 	sh scripts/check_memory_release.sh $(NETLIST) $(FLOW_DIR)/final/$(TOP).v || status=1; \
 	$(MAKE) -j 2 -O scan-flush scan-flush-broken || status=1; \

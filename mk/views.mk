@@ -205,4 +205,24 @@ check-crossings-faults: $(CROSSING_SESSIONS) scripts/check_crossings.py
 	done; \
 	exit $$status
 
+# PINS
+# flow/pins.csv, the pin table that flow/pins.tcl places every signal pin from, is written by
+# scripts/pin_table.py from a hand-off LEF (PIN_LEF, with PIN_SOURCE saying where it came from). check-pins
+# writes the same table from the built views' LEF and fails unless its rows equal the committed table's.
+PIN_LEF ?= $(VIEWS_DIR)/$(TOP).lef
+PIN_SOURCE ?= $(PIN_LEF)
+.PHONY: pin-table check-pins
+pin-table:
+	$(PYTHON) scripts/pin_table.py $(PIN_LEF) "$(PIN_SOURCE)" > flow/pins.csv.new
+	mv flow/pins.csv.new flow/pins.csv
+
+check-pins: $(VIEWS_DIR)/$(TOP).lef
+	@mkdir -p $(LOG_DIR)
+	@$(PYTHON) scripts/pin_table.py $(VIEWS_DIR)/$(TOP).lef built > $(LOG_DIR)/pins_built.csv
+	@grep -v '^#' flow/pins.csv > $(LOG_DIR)/pins_committed_rows.csv
+	@grep -v '^#' $(LOG_DIR)/pins_built.csv > $(LOG_DIR)/pins_built_rows.csv
+	@if diff $(LOG_DIR)/pins_committed_rows.csv $(LOG_DIR)/pins_built_rows.csv > $(LOG_DIR)/pins_diff.txt; then \
+	  echo "check-pins: PASS, $$(grep -v -c -e '^#' -e '^name,' flow/pins.csv) pins of $(VIEWS_DIR)/$(TOP).lef equal flow/pins.csv"; \
+	else echo "check-pins: FAIL, $$(grep -c '^[<>]' $(LOG_DIR)/pins_diff.txt) lines differ ($(LOG_DIR)/pins_diff.txt)"; exit 1; fi
+
 endif

@@ -138,6 +138,19 @@ of the copy table, on the VSS stack column at 218.0 um (capacity 3), crossed by 
 by a north port's net that runs 42 um straight down from its pin, which stands over that column. Pins stay
 as release 1.2 placed them, so that edge stays; detailed routing ends with 0 violations.
 
-After three attempts the pending row stays with 1 track, the best figure. Attempts 1 and 2 were run from the
-working tree; all three changes are in commit 1592d10, whose flow gives the figure above on the final stages
-too (global route 1 track after repair; detailed route and the ECO stage 0 violations).
+Attempts 1 and 2 were run from the working tree; all three changes are in commit 1592d10, whose flow gave
+the figure above on the final stages too (global route 1 track after repair; detailed route and the ECO stage
+0 violations).
+
+Pins restored. The start and the three attempts ran with the pins that ``place_pins`` gave the release 1.3
+netlist: the same groups, edges and regions as release 1.1, but 728 of the 835 pins' rows moved (the east
+edge's order among them), since ``place_pins`` follows the netlist it is given. Release 1.3 keeps release 1.2's
+pins, so ``flow/pins.tcl`` now places every pin from ``flow/pins.csv``, written by ``scripts/pin_table.py`` from
+release 1.2's hand-off LEF (``make check-pins`` holds the built LEF to it). On those pins, with the three
+changes, the first route fits but for one edge and the route after repair ends 3 tracks over (the incremental
+route of the repair's buffers alone: 8): a horizontal edge at x 235.4 um, y 104.3 um (the north memories'
+read data, ten nets passing through) and two vertical edges on the VSS stack column at x 239.6 um, y 60.4 to
+61.6 um (capacity 6). All three lie in the copy-table channel beside the stack columns. Pins stay, so the
+pending row stays with 3 tracks, after three attempts; detailed routing and the ECO stage end with 0
+violations. The spread between runs whose inputs differ little is several tracks (the pins alone moved the
+figure from 1 to 3).

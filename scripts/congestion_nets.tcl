@@ -31,7 +31,12 @@ foreach entry $entries {
     foreach name [regexp -all -inline {net:\S+} $entry] {
         set name [string range $name 4 end]
         set net [$block findNet $name]
-        if {$net eq "NULL"} { error "congestion_nets: no net $name" }
+        if {$net eq "NULL"} {
+            # A report of the first route read on a later database: repair may have removed the net
+            puts [format "  %-12s not in this database" $name]
+            dict incr counts "not found"
+            continue
+        }
         set class logic
         set xs {}
         set ys {}
