@@ -11,6 +11,80 @@ caaf88b on the RTL frozen at commit 8577caa, and unmarked figures come from it a
 with commit 73f6729 or 34161d3 come from earlier layouts of the same design: that of commit 73f6729, with the
 views that the scripts of commit 806df37 wrote then, and the release 1.0 layout, the flow of commit 34161d3.
 
+Release 1.3
+-----------
+
+Release 1.3 is a new all-layer build (flow of commit 855dbd5), not a patch of release 1.1's layout. The pins
+stand where release 1.1 placed them: ``flow/pins.tcl`` places each signal pin from ``flow/pins.csv``, release
+1.2's pin table, and ``make check-pins`` holds the built LEF to it (835 pins equal), so the pin figures and
+tables below (``doc/integration_layout.rst``, from release 1.1's final DEF) stand. The supply straps on M9 are
+those of release 1.1 (same pitch and offset). The views under ``views/`` are release 1.3's, written by
+``make views`` from the final layout; release 1.2's are at commit 5dd55aa under ``views/1.2/`` and release
+1.1's at commit caaf88b under ``views/``. Where this section gives a figure, it replaces the release 1.1
+figure below; other figures below are release 1.1's and were not measured again.
+
+Insertion on the release 1.3 layout (``make route-clock-report`` on the build of commit 855dbd5, one session a
+corner, late arrival at each register and memory clock pin):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - corner
+     - ``core_clk``
+     - ``cfg_clk``
+   * - SS
+     - 275.7 to 338.8 ps, mean 318.7, skew 63.1 ps
+     - 304.5 to 307.9 ps, mean 306.1, skew 3.4 ps
+   * - TT
+     - 206.4 to 257.8 ps, mean 241.1, skew 51.4 ps
+     - 228.2 to 231.1 ps, mean 229.4, skew 2.9 ps
+   * - FF
+     - 166.9 to 213.0 ps, mean 197.3, skew 46.1 ps
+     - 183.0 to 186.2 ps, mean 184.4, skew 3.2 ps
+
+The crossings between ``cfg_clk`` and ``core_clk`` (``make views``, func mode, uncertainty included). The
+flow repairs their hold with the 20 ps that these notes let ``cfg_clk`` arrive early or late added to the
+hold uncertainty both ways (``constraints/flow.sdc``), and ``make check-crossings`` in ``make signoff`` fails
+the build where either direction's hold at FF in the views is under 20 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 15 15 15 15 15
+
+   * - corner
+     - core to cfg, setup
+     - core to cfg, hold
+     - cfg to core, setup
+     - cfg to core, hold
+     - ``cfg_clk`` late by at most
+     - ``cfg_clk`` early by at most
+   * - SS
+     - 789.1 ps
+     - 93.2 ps
+     - 486.3 ps
+     - 136.8 ps
+     - 93.2 ps
+     - 136.8 ps
+   * - TT
+     - 914.3 ps
+     - 61.4 ps
+     - 712.3 ps
+     - 90.3 ps
+     - 61.4 ps
+     - 90.3 ps
+   * - FF
+     - 981.5 ps
+     - 45.6 ps
+     - 837.9 ps
+     - 62.7 ps
+     - 45.6 ps
+     - 62.7 ps
+
+The constraints' mean clock arrival A (``handoff latency`` lines of ``make views``): ``core_clk`` 294.3 ps at
+SS, 222.9 at TT, 182.8 at FF; ``cfg_clk`` 284.2, 213.5 and 171.9 ps. The hand-off SDC files under ``views/``
+state the budgets counted from them.
+
 Release 1.2
 -----------
 
@@ -20,8 +94,8 @@ and order, the outline, the placement of every release 1.1 cell and the clock tr
 13 new flops are new sinks on existing leaves). So everything below stands for release 1.2 too, except where
 this section says otherwise. Its views are written by ``make eco-views`` into ``build/eco/views/`` (the same
 rules as ``make views``, on the ECO'd database ``build/eco/8_eco.odb``), and the LEF, models and SDC files
-are committed under ``views/1.2/``, held equal to a fresh build by the ECO configuration's ``[[rebuilt]]``
-entries. ``copy_req_ready`` gains no load: the interval count restarts on the block's own ``copy_req_valid``.
+were committed under ``views/1.2/`` at commit 5dd55aa, held equal to a fresh build by the ECO configuration's
+``[[rebuilt]]`` entries. ``copy_req_ready`` gains no load: the interval count restarts on the block's own ``copy_req_valid``.
 
 The crossings between ``cfg_clk`` and ``core_clk`` on the ECO'd layout (``make eco-views``, func mode,
 uncertainty included). The ECO repaired its four new ``cfg_clk``-to-``core_clk`` paths with the 20 ps that

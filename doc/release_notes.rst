@@ -1,6 +1,57 @@
 Revelry-SCE release notes
 =========================
 
+Release 1.3
+-----------
+
+Version 1.3 of ``revelry_sce`` is the next all-layer build of the block, from the RTL with the copy interval
+of release 1.2 folded in, with spare cells for later metal-only fixes and the weaknesses of the release 1.1
+grid removed. Function (release 1.2's, with ``CONTROL[7:4]``), ports and pins, memories, clocks, modes, the
+outline and the locked limits are those of release 1.2. The verdicts of the release commit's ``make signoff``
+and ``--release`` run are in ``runs/release_1_3.rst`` and the README.
+
+Changes since 1.2
+~~~~~~~~~~~~~~~~~
+
+- RTL and bench: ``eco/copy_interval.patch`` applied to ``rtl/`` and ``tb/`` (commit 6e2df1e); they equal
+  release 1.2's patched copy line for line. The interval run is one of the bench's entries (after
+  ``full_set``, as release 1.2's configuration ran it, since the bench allows twelve), and
+  ``bench_copy_lines_interval_3_per_1000_cycles`` (120 to 125) is a goal of ``signoff/revelry_sce.toml`` beside
+  the release 1.1 workload figures at N = 0. The 33 hand-made mutants of the new logic were run again on this
+  RTL (``make interval-mutants``, ``runs/rtl_1_3_mutants.rst``): 29 killed, 4 argued unobservable, as in 1.2.
+- The layout is built anew from that RTL, not patched: the ECO's configuration, script and make targets
+  leave the head. Release 1.1 builds from commit caaf88b and release 1.2 from commit 5dd55aa (README).
+- Spare cells (specification, Spare cells; ``runs/spares.rst``): 68 groups of 18 LVT cells (2 scan flops,
+  2 INV, 2 BUF, 2 NAND2, 2 NOR2, AOI21, OAI21, AOI22, OAI22, XOR2, XNOR2, with a TIEHI and a TIELO), 1,224
+  cells, on a 28 um grid, three on the copy-table channel's centre line and eight beside the register file,
+  bridge, copy sequencer, break unit and intakes; every cell within 20.2 um of a group; spare flops on
+  ungated clock leaves, D tied low, in the scan chains (944/945 flops on ``core_clk``, 133 on ``cfg_clk``).
+  ``doc/spare_table.csv`` lists them; ``make check-spares`` and its fault cases are in ``make signoff``.
+- Power grid (specification, Power grid; ``runs/ir_closure.rst``): where an M9 strap covers a memory halo
+  edge, the halo is widened to the strap's far edge and the rows, rails and M8 straps end there (13
+  memories), so no stack is removed; no stack at the east copy-table column's pin column; every memory
+  supply pin has a stack, and a pin under its own net's M8 strap gets one to that strap except at the strap
+  nearest the pin side; the 92 narrow VDD stacks at x 228.078 um are gone. The floorplan check counts V4 to
+  V8 in a full stack and every memory pin's stacks; ``make check-grid-drc`` runs the router's check on the
+  grid alone.
+- Crossings: ``constraints/flow.sdc`` adds the integration notes' 20 ps ``cfg_clk`` allowance to the hold
+  uncertainty between ``core_clk`` and ``cfg_clk`` both ways, so hold repair closes every crossing to it;
+  ``make check-crossings`` in ``make signoff`` fails a crossing under 20 ps at FF in the views.
+- Flow: setup repair aims 100 ps over setup at SS (``setup_margin``); the global-route stage routes the design
+  again whole after its repair; the pins are placed from ``flow/pins.csv``, release 1.2's pins
+  (``make check-pins``); the scan stitch renames a port's old tie net that keeps other loads.
+- Design review rows S1 to S4 and R1 to R11 (``doc/design_review.rst``).
+
+Known limitations of 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Global route ends 3 tracks over the adjusted capacity, with free tracks, in the copy-table channel beside
+  the columns of rail stacks (``signoff/pending``; ``runs/routing_closure.rst``); detailed routing ends with
+  no marker.
+- Those of release 1.2 on the copy interval stand (N = 15 throttles urgent copies; a dropped held candidate
+  costs two cycles; four hand-made mutants argued unobservable).
+- The memories have typical-only views, so their timing is an estimate with a 10% derate.
+
 Release 1.2
 -----------
 
