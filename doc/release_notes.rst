@@ -7,8 +7,10 @@ Release 1.3
 Version 1.3 of ``revelry_sce`` is the next all-layer build of the block, from the RTL with the copy interval
 of release 1.2 folded in, with spare cells for later metal-only fixes and the weaknesses of the release 1.1
 grid removed. Function (release 1.2's, with ``CONTROL[7:4]``), ports and pins, memories, clocks, modes, the
-outline and the locked limits are those of release 1.2. The verdicts of the release commit's ``make signoff``
-and ``--release`` run are in ``runs/release_1_3.rst`` and the README.
+outline and the locked limits are those of release 1.2. The layout is the one that ``make signoff`` builds
+from commit 855dbd5; from a clean checkout that build ended SIGNOFF PASS (28 checks passed, in the run that
+wrote ``runs/signoff.csv``) and every project check passed, and ``signoff run --release`` on it ended SIGNOFF
+PASS, 30 checks passed, with the record 22 of 22 (``runs/release_1_3.rst``). The block is signed off.
 
 Changes since 1.2
 ~~~~~~~~~~~~~~~~~
@@ -44,6 +46,13 @@ Changes since 1.2
 
 Known limitations of 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Static IR drop at the bumps is 2.02% on VDD and 2.46% on VSS, under the 3% limit but above release 1.2's
+  1.99% and 2.42%: the widened halo beside a count-bank memory takes a crossing from the rails of its bank
+  channel (``runs/ir_closure.rst``, At sign-off). A variant that narrows those halos read 1.94% and 2.38% in
+  the flow's analysis but is not in the release.
+- Hold at SS and TT is 1.2 and 0.8 ps below release 1.2's (scan links; ``runs/release_1_3.rst``); the SLVT
+  share rose from 1.5% to 14.6% with the setup repair's 100 ps aim (limit 25%).
 
 - Global route ends 3 tracks over the adjusted capacity, with free tracks, in the copy-table channel beside
   the columns of rail stacks (``signoff/pending``; ``runs/routing_closure.rst``); detailed routing ends with

@@ -1038,9 +1038,11 @@ survivor is ``sce_meta_arb.sv:58``, above. The control survivors, which no case 
 Known limitations
 -----------------
 
-- Static IR drop fed at the planned bumps: figures of release 1.3 in ``runs/release_1_3.rst``; release 1.1
-  and 1.2 read 1.99% on VDD and 2.42% on VSS; release 1.0, with M9 straps alone, dropped 15.0% and 13.1%
-  (``runs/ir_closure.rst``). A bump left out, or a pad that feeds fewer straps, moves the figure.
+- Static IR drop fed at the planned bumps: 2.02% on VDD and 2.46% on VSS on the release 1.3 layout, under the
+  3% limit but above the 1.99% and 2.42% of releases 1.1 and 1.2, which release 1.3 was to keep: the widened
+  halo beside a count-bank memory takes a crossing from the rails of its bank channel (``runs/ir_closure.rst``,
+  At sign-off); release 1.0, with M9 straps alone, dropped 15.0% and 13.1%. A bump left out, or a pad that
+  feeds fewer straps, moves the figure.
 - Global route ends 3 tracks over the adjusted capacity on the release 1.3 layout, with free tracks, in the
   copy-table channel beside the columns of rail stacks, after three attempts from 7
   (``runs/routing_closure.rst``); detailed routing closes with no marker.

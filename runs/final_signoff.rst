@@ -1,6 +1,13 @@
 Sign-off of the release layouts
 ===============================
 
+Release 1.3
+-----------
+
+Release 1.3 is a new all-layer build, signed off with ``signoff/revelry_sce.toml``. Its record run, its release
+run and its figures against release 1.2's are in ``runs/release_1_3.rst``. The sections below are those of
+releases 1.2, 1.1 and 1.0.
+
 Release 1.2
 -----------
 

@@ -214,3 +214,32 @@ but adds 14 stacks (the free-list memory's VSS pins) and a new placement, and th
 the same figure when run again on the same placement, moved by 6 tracks with it. Trials: stacks added at every crossing,
 58; halos not widened with those stacks, 6; halos widened without added stacks, 17. The sign-off run on a
 routed layout was not made.
+
+At sign-off (release 1.3, commit 855dbd5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release run read **2.02% on VDD (14.2 mV at ``clock_memory_8``, x 119.4 um at the north edge) and 2.46% on
+VSS (17.2 mV at ``clkbuf_leaf_14_clock_trunk_net_2``, x 111.6 um, y 155.5 um)** at 63.17 mW, 120 feed points a
+net: under the 3% limit, above release 1.2's 1.99% and 2.42%. The placement-stage figures above left out the
+clock tree and repair buffers, which draw nothing there; ``make ir-map IR_STAGE=final`` with the release run's
+own instance power reads exactly sign-off's figures, and is the analysis to judge a grid by. Against release
+1.2's run, 10 um by 10 um, the drop rose most in the middle bank column's channel (x 110 to 120 um, from 1.6 to
+14.2 mV at the north edge on VDD) and by 4 to 5 mV on VSS in the copy-table channel. In that bank channel the
+halo of ``g_bank[1].u_sram_low`` is widened past the VDD strap at x 120.0 to 121.6 um, so the rails of its
+9 um rows kept one VDD stack where release 1.2's, reaching into that strap, kept two (48 VDD stacks in the
+channel's north 12.65 um in release 1.2, 24 now); the memory clock buffers and leaf buffers at the channel's
+north end draw through them.
+
+A variant narrows the halo beside the count-bank memories instead, to the first site edge past the strap on
+the memory's side (11 sides, halos of 0.97 to 1.86 um; the free list and the copy table keep the widened
+halos, the east copy-table column's pin side among them). Its flow, from the working tree after the release
+build, passed the floorplan check (2,358 memory pins with stacks, 0 failures) and the router's check of the
+grid (0 markers), routed with 0 violations and 1 track over the adjusted capacity, and the flow's analysis
+with the release run's instance power (69,460 of 74,847 instances matched by name) read 1.94% on VDD (at the
+east copy-table memory, as in release 1.2) and 2.38% on VSS (at ``clock_memory_7``, x 111.5 um, the west end of
+the same channel, whose rails start 0.06 um east of the VSS strap at x 109.2 to 110.8 um). ``make views`` then
+stopped on it (the SS model's least period of ``core_clk`` moves by 1.3 ps with the arcs between a full
+adder's outputs, which the model cannot carry). Two earlier forms of the variant were dropped: one that also
+narrowed the free list's and the west copy-table column's halos left 14 to 25 of the free list's supply pins
+without a stack, and placement blockages that kept logic 2 um from the memories stopped the fillers or let the
+legalizer put cells in a soft one. The variant is not in the release.
