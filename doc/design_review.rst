@@ -509,8 +509,8 @@ The rows below review release 1.3, the next all-layer build with the copy interv
 and the grid and global-route weaknesses of release 1.1 removed (specification, Spare cells, Power grid,
 Floorplan). S1 to S4 are the plan's own review, answered in the plan before the work. R1 to R11 come from a
 separate reading of the spare and grid scripts against the plan, by a reader who had no part in them, on the
-flow of commit 8fab31f, before the routed trial. A covering run named without a result has no result recorded
-here; the results are in ``runs/release_1_3.rst``.
+flow of commit 8fab31f, before the first sign-off run on a routed layout with the new grid and the spares. A
+covering run named without a result has no result recorded here; the results are in ``runs/release_1_3.rst``.
 
 .. list-table::
    :header-rows: 1

@@ -120,7 +120,7 @@ um), and a new crowded spot appeared in the south band at x 62 um, y 14 to 26 um
 logic that ends near them: the count banks' zero-event registers and their clock gates, 83% of the gcell
 column filled).
 
-Attempt 2: the reading of the spare script before the routed trial found that the keep-out in front of a
+Attempt 2: the reading of the spare script before the first sign-off run on a routed layout found that the keep-out in front of a
 memory's pin edge used the nominal 2 um halo where the grid had widened it, and covered only the pins' span;
 that a group placed for a unit (beside the copy sequencer) stood in the copy-table channel beside a pin
 column; and that two grid groups stood 1.7 um apart. The keep-out now starts at the rows' real ends beside the

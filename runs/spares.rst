@@ -31,7 +31,7 @@ stitching have 944 or 945 flops (``core_clk``, chains 0 to 14) and 133 (``cfg_cl
 DEF of this flow.
 
 The first layout with spares (commit f7810e7, before the grid of release 1.3) had 72 groups of two rows of
-4.21 um; a reading of the scripts before the routed trial and the global-route attempts changed the group's
+4.21 um; a reading of the scripts before the first sign-off run on a routed layout and the global-route attempts changed the group's
 shape, its keep-outs and the channel's rule (design review R2 to R4, R7; ``runs/routing_closure.rst``).
 
 Reach
