@@ -20,6 +20,9 @@ The release runs
   ``record`` 22 of 22 within bounds; not applicable: ``frozen``, ``antenna``, ``levels``, ``faults``.
 - A working build of the same commit at the same thread counts wrote a final DEF and netlist byte-identical
   to the release build's.
+- CI: ``.ci/run`` with an empty HOME on a clean clone of commit e953a22 (the code of 855dbd5), 06:36 to 07:18:
+  ``make ci`` passed (exit 0; the source checks, the flow through placement with its checks, the router's
+  check of the grid, the equivalence proof and the early run).
 
 RTL
 ---
