@@ -42,4 +42,100 @@ $(ECO_NETLIST): $(ECO_SRC)/.done $$(call sum,$$(FLOW_SDC_FILES) tools/synth.tcl)
 
 eco-synth: $(ECO_NETLIST)
 
+ECO_SCRIPT := eco/urgent_exempt.tcl
+ECO_DB := $(ECO_DIR)/8_eco.odb
+ECO_FINAL := $(ECO_DIR)/final/revelry_sce
+
+.PHONY: eco eco-spare-list
+
+# THE ECO STAGE
+# eco/urgent_exempt.tcl on release 1.3's final database (build/flow/8_eco.odb): the spares wired, the touched
+# nets routed, written as the database $(ECO_DB), its DEF, netlist, SPEF and GDS under $(ECO_DIR)/final. The
+# route stages run at ROUTE_THREADS, which release 1.3 pins at 8. The session loads the fast corner alone: the
+# stage times only the new crossing's hold (cfg_clk is generated from core_clk, and with several corners loaded
+# its latency would mix them); make eco-path-report times the change at every corner.
+# Reports and views of an earlier ECO'd layout are removed with it, since the sub-makes below never remake
+# them on account of the database.
+$(ECO_DB): $$(FLOW_DIR)/8_eco.odb $$(call sum,$(ECO_SCRIPT) $$(SETUP) $$(SDC_FILES) $$(ROUTE_SCRIPTS))
+	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	rm -rf $(ECO_DIR)/reports/* $(ECO_DIR)/views $(ECO_DIR)/scan
+	ECO_START_DIR=$(FLOW_DIR) FLOW_DIR=$(ECO_DIR) REPORT_DIR=$(ECO_DIR)/reports REPORT_CORNERS=fast $(PNR) $(ECO_SCRIPT) \
+	  > $(ECO_DIR)/logs/8_eco.log 2>&1 || (tail -30 $(ECO_DIR)/logs/8_eco.log; exit 1)
+	@grep '^eco:' $(ECO_DIR)/logs/8_eco.log
+
+$(ECO_DB): private THREADS = $(ROUTE_THREADS)
+
+eco: $(ECO_DB)
+
+# The list of used spares and their connections (eco/spares_used.csv), which the ECO's spare check reads; the
+# ECO stage writes it, and this copies it there.
+eco-spare-list: $(ECO_DB)
+	cp $(ECO_DIR)/reports/spares_used.csv eco/spares_used.csv
+
+# REPORTS AND CHECKS OF RELEASE 1.3, ON THE ECO'D LAYOUT
+# A sub-make with the ECO directory as its flow directory, which never remakes the ECO'd database itself.
+ECO_MAKE = $(MAKE) --no-print-directory -o $(ECO_DB) -o $(ECO_NETLIST) FLOW_DIR=$(ECO_DIR) VIEWS_DIR=$(ECO_DIR)/views \
+           SCAN_DIR=$(ECO_DIR)/scan THREADS=$(THREADS)
+
+.PHONY: eco-timing eco-path-report eco-clock-report eco-hold-report eco-views eco-check-views eco-check-views-faults \
+        update-eco-views eco-check-crossings eco-scan-flush eco-four-state eco-check-final eco-picture eco-checks
+
+# Timing in each mode at both corners, on the ECO'd layout's extraction
+eco-timing: $(ECO_DB)
+	@$(ECO_MAKE) $(ECO_DIR)/reports/8_eco_func.summary $(ECO_DIR)/reports/8_eco_shift.summary
+	@cat $(ECO_DIR)/reports/8_eco_func.summary $(ECO_DIR)/reports/8_eco_shift.summary
+
+# The worst path through the used spares in each mode, setup at SS and TT and hold at SS, TT and FF, one
+# session a corner
+ECO_PATH_CORNERS := slow typical fast
+eco-path-report: $(ECO_DB)
+	@status=0; for mode in func shift; do for corner in $(ECO_PATH_CORNERS); do \
+	  REPORT_MODE=$$mode REPORT_CORNERS=$$corner FLOW_DIR=$(ECO_DIR) REPORT_DIR=$(ECO_DIR)/reports $(PNR) \
+	    eco/path_report.tcl > $(ECO_DIR)/logs/change_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -h '^change' $(ECO_DIR)/logs/change_$${mode}_$$corner.log || status=1; \
+	done; done; exit $$status
+
+# Clock insertion and skew per clock at SS, TT and FF, one session a corner
+eco-clock-report: $(ECO_DB)
+	@$(ECO_MAKE) route-clock-report
+
+# Hold buffers by endpoint class on the ECO'd layout
+eco-hold-report: $(ECO_DB)
+	@REPORT_STAGE=8_eco FLOW_DIR=$(ECO_DIR) $(PNR) scripts/hold_buffer_report.tcl > $(ECO_DIR)/logs/hold_report.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/logs/hold_report.log; exit 1; }
+	@sed -n '/^hold buffers/,$$p' $(ECO_DIR)/logs/hold_report.log
+
+# Hand-off views of release 1.4, from the ECO'd layout, and their checks
+eco-views: $(ECO_DB)
+	@$(ECO_MAKE) views
+
+eco-check-views: $(ECO_DB)
+	@$(ECO_MAKE) check-views
+
+eco-check-views-faults: $(ECO_DB)
+	@$(ECO_MAKE) check-views-faults
+
+# The committed views of release 1.4 (views/1.4/), held equal to a fresh build by the ECO's [[rebuilt]]
+update-eco-views: eco-views
+	@mkdir -p views/1.4
+	cp $(addprefix $(ECO_DIR)/views/,$(COMMITTED_VIEWS)) views/1.4/
+
+# Hold of the crossings between core_clk and cfg_clk at FF, read from the ECO'd layout's view sessions, and the
+# check's fault cases on copies of those logs
+eco-check-crossings: $(ECO_DB)
+	@$(ECO_MAKE) check-crossings check-crossings-faults
+
+# Scan flush through all 16 chains of the ECO netlist, with the used flops in their chains, and its cut-chain copy
+eco-scan-flush: $(ECO_DB)
+	@$(ECO_MAKE) -j 2 -O scan-flush scan-flush-broken
+
+# Four-state run of the patched bench on the patched RTL
+eco-four-state: $(ECO_SRC)/.done
+	@$(ECO_MAKE) four-state SIM_DIR=$(ECO_DIR)/tb SIM_BENCH="$(patsubst %,$(ECO_SRC)/%,$(SIM_BENCH))" \
+	  SIM_DESIGN="$(sort $(wildcard models/*.sv)) $(filter-out $(ECO_SRC)/rtl/$(TOP).sv,$(ECO_RTL)) $(ECO_SRC)/rtl/$(TOP).sv"
+
+# The ECO'd layout against the floorplan's rules and the SLVT share
+eco-check-final: $(ECO_DB)
+	@$(ECO_MAKE) check-final
+
 endif
