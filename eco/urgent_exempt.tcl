@@ -350,12 +350,21 @@ wire $core_flop D $core_d
 # sce_copy_seq: window = urgent_exempt & (urgent_held | tries_spent), as AOI21(urgent_held_n, tries_spent_n,
 # urgent_exempt_n); each N line: taken_n = INV(NOR2(n_n, window)), which is n_n | window, so that N reads 0
 # in the window.
-set line_cells {}
 set window [new_net u_copy_seq.eco_exempt_window]
+set compare_cells [lsort -unique [lmap iterm [concat {*}$interval_loads] { $iterm getInst }]]
+set spent_n [new_net u_copy_seq.eco_tries_spent_n]
+set window_gate [take_spare aoi21 [concat [list $urgent_held $tries_spent $core_flop] $compare_cells]]
+set cell [take_spare inv [list $tries_spent $window_gate]]
+wire $cell A $tries_spent
+wire $cell Y $spent_n
+wire $window_gate A1 $urgent_held_n
+wire $window_gate A2 $spent_n
+wire $window_gate B $core_q_n
+wire $window_gate Y $window
 foreach bit {0 1 2 3} net $interval_n loads $interval_loads {
     set taken [new_net "u_copy_seq.eco_interval_taken\[$bit\]"]
     set taken_n [new_net "u_copy_seq.eco_interval_taken_n\[$bit\]"]
-    set gate [take_spare nor2 [concat [list $net] [lmap iterm $loads { $iterm getInst }]]]
+    set gate [take_spare nor2 [concat [list $net $window_gate] [lmap iterm $loads { $iterm getInst }]]]
     set inverter [take_spare inv [concat [list $gate] [lmap iterm $loads { $iterm getInst }]]]
     wire $gate A $net
     wire $gate B $window
@@ -365,17 +374,7 @@ foreach bit {0 1 2 3} net $interval_n loads $interval_loads {
     foreach iterm $loads {
         move_load $iterm $taken_n
     }
-    lappend line_cells $gate
 }
-set spent_n [new_net u_copy_seq.eco_tries_spent_n]
-set window_gate [take_spare aoi21 [concat [list $urgent_held $tries_spent $core_flop] $line_cells]]
-set cell [take_spare inv [list $tries_spent $window_gate]]
-wire $cell A $tries_spent
-wire $cell Y $spent_n
-wire $window_gate A1 $urgent_held_n
-wire $window_gate A2 $spent_n
-wire $window_gate B $core_q_n
-wire $window_gate Y $window
 
 # ROUTING
 # Every net whose pins changed loses its wires, so that the router builds it afresh from the new guides; the
