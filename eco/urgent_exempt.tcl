@@ -18,10 +18,11 @@
 #   sce_copy_seq    the exempt window, urgent_exempt & (urgent_held | tries_spent), with tries_spent the free
 #                   list's decode of tries == 4 that already exists: while it is high, the four N lines into the
 #                   interval compare read 0.
-# Cells, by spare kind: 2 scan flops, 2 NAND2/NOR2 and 1 AOI22 for the register and its copy, 1 OAI21 for the
-# read-back, 1 INV and 1 AOI21 for the window, and a NOR2 and an INV on each N line (the lines arrive
-# inverted, as the bridge flops' QN). Each spare is the free one of its kind nearest to the pins it joins
-# (the centre of their cells), so that the new wires stay short.
+# Cells, by spare kind: 2 scan flops, 1 NAND2, 1 NOR2 and 1 AOI22 for the register and its copy, 1 OAI21 for
+# the read-back, 1 INV and 1 AOI21 for the window, and a NOR2 and an INV on each N line (the lines arrive
+# inverted, as the bridge flops' QN), and spare buffers in front of the core copy as its hold at FF needs.
+# Each spare is the free one of its kind nearest to the cells it joins (the centre of their cells; a line's
+# inverter beside its NOR2), so that the new wires stay short.
 source flow/setup.tcl
 source flow/settings.tcl
 source flow/views.tcl
@@ -272,7 +273,7 @@ proc touch {net why} {
     dict lappend ::rerouted [$net getName] $why
 }
 proc new_net {name} {
-    set net [odb::dbNet_create $::block $name]
+    set net [odb::dbNet_create $::block [db_name $name]]
     if {$net eq "NULL"} { error "eco: cannot create net $name" }
     touch $net "new"
     return $net
@@ -365,7 +366,7 @@ foreach bit {0 1 2 3} net $interval_n loads $interval_loads {
     set taken [new_net "u_copy_seq.eco_interval_taken\[$bit\]"]
     set taken_n [new_net "u_copy_seq.eco_interval_taken_n\[$bit\]"]
     set gate [take_spare nor2 [concat [list $net $window_gate] [lmap iterm $loads { $iterm getInst }]]]
-    set inverter [take_spare inv [concat [list $gate] [lmap iterm $loads { $iterm getInst }]]]
+    set inverter [take_spare inv [list $gate]]
     wire $gate A $net
     wire $gate B $window
     wire $gate Y $taken
