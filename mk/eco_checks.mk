@@ -1,0 +1,129 @@
+# RELEASE 1.4: THE ECO'S OWN CHECKS
+# The ECO starts from a rebuild of release 1.3 (ECO_START_DIR, the flow directory whose final files the ECO
+# reads) and writes its layout under ECO_DIR. Each check has a -faults target that builds a bad input under
+# build/ at run time and passes only if the check fails on it as it should.
+#   eco-start-digest         writes the committed digests ECO_START_DIGEST of release 1.3's final netlist, DEF
+#                            and GDS (dates of the GDS set to zero) from the release build ECO_RELEASE_FINAL
+#   eco-start-check          the start's final netlist, DEF and GDS against those digests
+#   eco-start-check-faults   the same on a copy of the start whose DEF has one cell moved by one site
+#   eco-check-supply         the supply nets (found by signal type) of the ECO's final DEF against the start's:
+#                            ports, special wires and vias on every layer, regular wiring, via definitions and
+#                            every instance's supply pins, equal line for line
+#   eco-check-supply-faults  the start against itself (must pass), against a copy with one VDD V5 via moved
+#                            by one M5 track and against one with a regular wire added to VSS (each must
+#                            fail on that change alone)
+#   eco-check-spares         the used spares of ECO_SPARES_USED against the ECO's final DEF and database, every
+#                            other spare to the release 1.3 rules (scripts/check_spares.tcl, CHECK_SPARES_USED)
+#   eco-check-spares-faults  a test list (tests/cases/eco_spares_used.csv) and a test layout made from the
+#                            start's DEF to match it: passes; a listed pin on another net and an unlisted
+#                            spare's input cut from its tie must fail
+# This file is read ahead of the Makefile's own variables, so prerequisites that name them are expanded a
+# second time.
+.SECONDEXPANSION:
+
+ECO_START_DIR ?= build/flow
+ECO_DIR ?= build/eco
+ECO_CHECKS_DIR ?= build/eco_checks
+ECO_START_DIGEST := eco/start_1_3.sha256
+ECO_RELEASE_FINAL ?= /var/cache/rel13_build/flow/final
+ECO_RELEASE_LABEL ?= the clean-checkout build of release 1.3 (commit 855dbd5, THREADS=8 ROUTE_THREADS=8)
+
+.PHONY: eco-start-digest eco-start-check eco-start-check-faults eco-check-supply eco-check-supply-faults \
+        eco-check-spares eco-check-spares-faults
+
+# START
+eco-start-digest:
+	$(PYTHON) scripts/eco_start_digest.py write $(ECO_START_DIGEST) $(ECO_RELEASE_FINAL) "$(ECO_RELEASE_LABEL)"
+
+eco-start-check:
+	@$(PYTHON) scripts/eco_start_digest.py check $(ECO_START_DIGEST) $(ECO_START_DIR)/final
+
+# The fault: the start's netlist and GDS linked, its DEF copied with the first placed cell (fillers and taps
+# aside) moved one site (the step of the DEF's first ROW) to the east. The check must fail on the DEF alone.
+ECO_START_FAULT = $(ECO_CHECKS_DIR)/start_moved/final
+eco-start-check-faults:
+	@rm -rf $(ECO_START_FAULT) && mkdir -p $(ECO_START_FAULT)
+	@for file in v gds; do ln -s $(abspath $(ECO_START_DIR)/final/$(TOP).$$file) $(ECO_START_FAULT)/$(TOP).$$file; done
+	@awk '/^ROW / && !step { step = $$12 } \
+	  /^COMPONENTS / { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	  inside && !moved && $$3 !~ /^(FILLER|TAPCELL)/ && match($$0, /\+ PLACED \( -?[0-9]+ /) { \
+	    split(substr($$0, RSTART, RLENGTH), field, " "); \
+	    $$0 = substr($$0, 1, RSTART - 1) "+ PLACED ( " field[4] + step " " substr($$0, RSTART + RLENGTH); moved = 1; \
+	    print "eco-start-check-faults: moved " $$2 " (" $$3 ") from x " field[4] " to " field[4] + step > "/dev/stderr" } \
+	  { print } END { if (!moved) exit 1 }' $(ECO_START_DIR)/final/$(TOP).def > $(ECO_START_FAULT)/$(TOP).def \
+	  || { echo "eco-start-check-faults: FAIL, no placed cell in $(ECO_START_DIR)/final/$(TOP).def"; exit 1; }
+	@$(PYTHON) scripts/eco_start_digest.py check $(ECO_START_DIGEST) $(ECO_START_FAULT) \
+	  > $(ECO_CHECKS_DIR)/start_moved.log 2>&1; status=$$?; cat $(ECO_CHECKS_DIR)/start_moved.log; \
+	if [ $$status -ne 1 ]; then echo "eco-start-check-faults: FAIL, the check exited $$status on the moved cell, not 1"; exit 1; fi; \
+	if ! grep -q '^eco_start_digest: FAIL $(TOP).def differs' $(ECO_CHECKS_DIR)/start_moved.log \
+	  || [ $$(grep -c '^eco_start_digest: FAIL $(TOP)\.' $(ECO_CHECKS_DIR)/start_moved.log) -ne 1 ]; then \
+	  echo "eco-start-check-faults: FAIL, the check did not fail on the DEF alone"; exit 1; fi; \
+	echo "eco-start-check-faults: PASS, the check fails on the DEF with one cell moved, and on it alone"
+
+# SUPPLY SHAPES
+# $(call eco_supply,NAME,START_DEF,ECO_DEF): dumps of both layouts (scripts/supply_shapes.tcl) and their
+# comparison; the log is $(ECO_CHECKS_DIR)/supply_NAME.log, the exit status that of scripts/compare_supply.py
+ECO_SUPPLY_START_DEF = $(ECO_START_DIR)/final/$(TOP).def
+ECO_SUPPLY_DEF = $(ECO_DIR)/final/$(TOP).def
+ECO_SUPPLY_SHOWN ?= 200
+define eco_supply
+mkdir -p $(ECO_CHECKS_DIR); \
+for side in start:$(2) eco:$(3); do \
+  KIT=$(KIT) SUPPLY_DEF=$${side#*:} SUPPLY_DUMP=$(ECO_CHECKS_DIR)/supply_$(1)_$${side%%:*}.txt $(PNR) scripts/supply_shapes.tcl \
+    > $(ECO_CHECKS_DIR)/supply_$(1)_$${side%%:*}.log 2>&1; code=$$?; \
+  grep '^supply_shapes:' $(ECO_CHECKS_DIR)/supply_$(1)_$${side%%:*}.log \
+    || tail -5 $(ECO_CHECKS_DIR)/supply_$(1)_$${side%%:*}.log; \
+  [ $$code -eq 0 ] || { echo "eco-check-supply: FAIL, no dump of $${side#*:} (exit $$code)"; exit 2; }; \
+done; \
+$(PYTHON) scripts/compare_supply.py $(ECO_CHECKS_DIR)/supply_$(1)_start.txt $(ECO_CHECKS_DIR)/supply_$(1)_eco.txt \
+  > $(ECO_CHECKS_DIR)/supply_$(1).log 2>&1; code=$$?; \
+awk -v shown=$(ECO_SUPPLY_SHOWN) '/^compare_supply: [-+] / && ++n > shown { next } { print }' $(ECO_CHECKS_DIR)/supply_$(1).log; \
+[ $$code -le 1 ] || code=2
+endef
+
+eco-check-supply:
+	@$(call eco_supply,check,$(ECO_SUPPLY_START_DEF),$(ECO_SUPPLY_DEF)); \
+	[ $$code -eq 0 ] || echo "eco-check-supply: FAIL (every difference in $(ECO_CHECKS_DIR)/supply_check.log)"; exit $$code
+
+# The fault: a copy of the start's DEF with the first VDD via5_6 via (V5) moved by one M5 track (the step of the
+# DEF's vertical M5 tracks) to the east. The start against itself must pass; against the copy, the check must
+# fail with exactly that via missing and the moved one extra. A second copy has a regular wire on M3 with a
+# VIA34 added to the ground net (a NETS entry): the check must fail on that wire and via (and the via's
+# definition, now used) alone.
+ECO_SUPPLY_FAULT = $(ECO_CHECKS_DIR)/supply_moved_via.def
+ECO_SUPPLY_WIRE_FAULT = $(ECO_CHECKS_DIR)/supply_added_wire.def
+eco-check-supply-faults:
+	@mkdir -p $(ECO_CHECKS_DIR)
+	@$(call eco_supply,self,$(ECO_SUPPLY_START_DEF),$(ECO_SUPPLY_START_DEF)); \
+	[ $$code -eq 0 ] || { echo "eco-check-supply-faults: FAIL, the start against itself did not pass (exit $$code)"; exit 1; }
+	@awk '/^TRACKS X .* LAYER M5 ;/ { step = $$7 } \
+	  /^SPECIALNETS / { special = 1 } /^END SPECIALNETS/ { special = 0 } \
+	  special && /^    - / { net = $$2 } \
+	  special && net == "VDD" && !moved && step && match($$0, /\( -?[0-9]+ -?[0-9]+ \) via5_6_[0-9_]+/) { \
+	    split(substr($$0, RSTART, RLENGTH), field, " "); \
+	    $$0 = substr($$0, 1, RSTART - 1) "( " field[2] + step " " field[3] " ) " field[5] substr($$0, RSTART + RLENGTH); moved = 1; \
+	    print "eco-check-supply-faults: VDD " field[5] " at (" field[2] ", " field[3] ") moved " step " to x " field[2] + step > "/dev/stderr" } \
+	  { print } END { if (!moved) exit 1 }' $(ECO_SUPPLY_START_DEF) > $(ECO_SUPPLY_FAULT) \
+	  || { echo "eco-check-supply-faults: FAIL, no VDD via5_6 via or no M5 tracks in $(ECO_SUPPLY_START_DEF)"; exit 1; }
+	@$(call eco_supply,moved,$(ECO_SUPPLY_START_DEF),$(ECO_SUPPLY_FAULT)); \
+	if [ $$code -ne 1 ]; then echo "eco-check-supply-faults: FAIL, the check exited $$code on the moved via, not 1"; exit 1; fi; \
+	log=$(ECO_CHECKS_DIR)/supply_moved.log; \
+	if [ $$(grep -c '^compare_supply: - svia VDD V5 ' $$log) -ne 1 ] || [ $$(grep -c '^compare_supply: + svia VDD V5 ' $$log) -ne 1 ] \
+	  || [ $$(grep -c '^compare_supply: [-+] ' $$log) -ne 2 ]; then \
+	  echo "eco-check-supply-faults: FAIL, the check did not fail on the moved VDD V5 via alone"; exit 1; fi; \
+	echo "eco-check-supply-faults: the check fails on the moved VDD V5 via alone"
+	@awk '/^SPECIALNETS / { special = 1 } /^END SPECIALNETS/ { special = 0 } \
+	  special && /^    - .*\+ USE GROUND/ && !ground { ground = $$2 } \
+	  /^NETS / && ground { print; print "    - " ground " + USE GROUND"; \
+	    print "      + ROUTED M3 ( 10008 10008 ) ( 10008 12000 ) VIA34 ;"; added = 1; \
+	    print "eco-check-supply-faults: a regular wire on M3 and a VIA34 added to " ground > "/dev/stderr"; next } \
+	  { print } END { if (!added) exit 1 }' $(ECO_SUPPLY_START_DEF) > $(ECO_SUPPLY_WIRE_FAULT) \
+	  || { echo "eco-check-supply-faults: FAIL, no ground net or no NETS in $(ECO_SUPPLY_START_DEF)"; exit 1; }
+	@$(call eco_supply,wired,$(ECO_SUPPLY_START_DEF),$(ECO_SUPPLY_WIRE_FAULT)); \
+	if [ $$code -ne 1 ]; then echo "eco-check-supply-faults: FAIL, the check exited $$code on the added wire, not 1"; exit 1; fi; \
+	log=$(ECO_CHECKS_DIR)/supply_wired.log; \
+	if [ $$(grep -c '^compare_supply: + wire VSS M3 ' $$log) -ne 1 ] || [ $$(grep -c '^compare_supply: + via VSS V3 VIA34 ' $$log) -ne 1 ] \
+	  || [ $$(grep -c '^compare_supply: - ' $$log) -ne 0 ] \
+	  || [ $$(grep '^compare_supply: + ' $$log | grep -v -c '^compare_supply: + viadef VIA34 ') -ne 2 ]; then \
+	  echo "eco-check-supply-faults: FAIL, the check did not fail on the added VSS wire and via alone"; exit 1; fi; \
+	echo "eco-check-supply-faults: PASS, the start equals itself; the check fails on the moved VDD V5 via alone and on the added VSS wire alone"
