@@ -15,8 +15,9 @@
 #   eco-check-spares         the used spares of ECO_SPARES_USED against the ECO's final DEF and database, every
 #                            other spare to the release 1.3 rules (scripts/check_spares.tcl, CHECK_SPARES_USED)
 #   eco-check-spares-faults  a test list (tests/cases/eco_spares_used.csv) and a test layout made from the
-#                            start's DEF to match it: passes; a listed pin on another net and an unlisted
-#                            spare's input cut from its tie must fail
+#                            start's DEF to match it: passes; a listed pin on another net, a pin left off
+#                            the list, a used pin left on its tie and an unlisted spare's input cut from its
+#                            tie must each fail
 # This file is read ahead of the Makefile's own variables, so prerequisites that name them are expanded a
 # second time.
 .SECONDEXPANSION:
@@ -127,3 +128,101 @@ eco-check-supply-faults:
 	  || [ $$(grep '^compare_supply: + ' $$log | grep -v -c '^compare_supply: + viadef VIA34 ') -ne 2 ]; then \
 	  echo "eco-check-supply-faults: FAIL, the check did not fail on the added VSS wire and via alone"; exit 1; fi; \
 	echo "eco-check-supply-faults: PASS, the start equals itself; the check fails on the moved VDD V5 via alone and on the added VSS wire alone"
+
+# ECO SPARES
+# The used spares of ECO_SPARES_USED (written by the ECO stage) against the ECO's final DEF and its database
+# (which alone carries dont_touch); every spare not in the list to the release 1.3 rules. Both must pass.
+ECO_SPARES_USED ?= eco/spares_used.csv
+ECO_SPARES_DEF ?= $(ECO_DIR)/final/$(TOP).def
+ECO_SPARES_DB ?= $(ECO_DIR)/9_eco.odb
+# $(call eco_spares,LOG,LAYOUT,USED): scripts/check_spares.tcl with CHECK_SPARES_USED; LAYOUT is
+# CHECK_DEF=file or CHECK_DB=file; the exit status is left in code
+define eco_spares
+mkdir -p $(ECO_CHECKS_DIR); \
+env KIT=$(KIT) $(2) SPARE_TABLE=$(SPARE_TABLE) CHECK_SPARES_USED=$(3) $(PNR) scripts/check_spares.tcl \
+  > $(ECO_CHECKS_DIR)/$(1).log 2>&1; code=$$?; \
+grep '^check_spares:' $(ECO_CHECKS_DIR)/$(1).log || tail -5 $(ECO_CHECKS_DIR)/$(1).log; \
+if [ $$code -eq 0 ] && ! grep -q '^check_spares: PASS$$' $(ECO_CHECKS_DIR)/$(1).log; then \
+  echo "check_spares: FAIL, no PASS line (exit 0)"; code=2; fi
+endef
+
+eco-check-spares:
+	@status=0; \
+	$(call eco_spares,spares_eco_def,CHECK_DEF=$(ECO_SPARES_DEF),$(ECO_SPARES_USED)); [ $$code -eq 0 ] || status=1; \
+	$(call eco_spares,spares_eco_db,CHECK_DB=$(ECO_SPARES_DB),$(ECO_SPARES_USED)); [ $$code -eq 0 ] || status=1; \
+	exit $$status
+
+# The cases: the test list tests/cases/eco_spares_used.csv on a copy of the start's DEF made to agree with it
+# (scripts/eco_spares_test_layout.tcl: spare_0_nand2_1's inputs moved from its tie to two nets beside it, its
+# output on a new net) must pass. Copies of the list with the first pin's net replaced by the second pin's, and
+# with the last row left off, must each fail on that pin alone; a list and layout with the second pin left on
+# the group's TIELO must fail on that tie driving a used spare alone; a copy of the test layout with an unlisted
+# spare's input (ECO_SPARES_CUT) cut from its tie must fail on that input alone. The start with the list of no
+# used spares (tests/cases/eco_spares_none.csv) must pass as its DEF and as its database.
+ECO_SPARES_TEST_USED := tests/cases/eco_spares_used.csv
+ECO_SPARES_NONE_USED := tests/cases/eco_spares_none.csv
+ECO_SPARES_CUT := spare_0_nand2_0 A
+ECO_SPARES_TEST_DEF = $(ECO_CHECKS_DIR)/spares_test.def
+eco-check-spares-faults:
+	@mkdir -p $(ECO_CHECKS_DIR)
+	@$(call eco_spares,spares_none_def,CHECK_DEF=$(ECO_START_DIR)/final/$(TOP).def,$(ECO_SPARES_NONE_USED)); \
+	[ $$code -eq 0 ] || { echo "eco-check-spares-faults: FAIL, the start's DEF with no used spare did not pass"; exit 1; }
+	@$(call eco_spares,spares_none_db,CHECK_DB=$(ECO_START_DIR)/8_eco.odb,$(ECO_SPARES_NONE_USED)); \
+	[ $$code -eq 0 ] || { echo "eco-check-spares-faults: FAIL, the start's database with no used spare did not pass"; exit 1; }
+	@KIT=$(KIT) TEST_DEF=$(ECO_START_DIR)/final/$(TOP).def TEST_USED=$(ECO_SPARES_TEST_USED) TEST_OUT=$(ECO_SPARES_TEST_DEF) \
+	  $(PNR) scripts/eco_spares_test_layout.tcl > $(ECO_CHECKS_DIR)/spares_test_layout.log 2>&1; code=$$?; \
+	grep '^eco_spares_test_layout:' $(ECO_CHECKS_DIR)/spares_test_layout.log || tail -5 $(ECO_CHECKS_DIR)/spares_test_layout.log; \
+	[ $$code -eq 0 ] || { echo "eco-check-spares-faults: FAIL, no test layout"; exit 1; }
+	@$(call eco_spares,spares_test,CHECK_DEF=$(ECO_SPARES_TEST_DEF),$(ECO_SPARES_TEST_USED)); \
+	[ $$code -eq 0 ] || { echo "eco-check-spares-faults: FAIL, the test layout with its own list did not pass"; exit 1; }; \
+	echo "eco-check-spares-faults: the test layout passes with its list"
+	@awk -F, 'BEGIN { OFS = "," } /^#/ || /^instance,/ { print; next } \
+	  { row[++rows] = $$0 } END { if (rows < 2) exit 1; split(row[1], first, ","); split(row[2], second, ","); \
+	    first[4] = second[4]; row[1] = first[1] "," first[2] "," first[3] "," first[4]; \
+	    for (n = 1; n <= rows; n++) print row[n]; \
+	    print "eco-check-spares-faults: " first[1] "/" first[3] " listed on net " second[4] > "/dev/stderr" }' \
+	  $(ECO_SPARES_TEST_USED) > $(ECO_CHECKS_DIR)/spares_wrong_net.csv 2> $(ECO_CHECKS_DIR)/spares_wrong_net.txt \
+	  || { echo "eco-check-spares-faults: FAIL, fewer than two rows in $(ECO_SPARES_TEST_USED)"; exit 1; }; \
+	cat $(ECO_CHECKS_DIR)/spares_wrong_net.txt; \
+	pin=$$(sed -n 's/^eco-check-spares-faults: \([^ ]*\) listed on net .*/\1/p' $(ECO_CHECKS_DIR)/spares_wrong_net.txt); \
+	$(call eco_spares,spares_wrong_net,CHECK_DEF=$(ECO_SPARES_TEST_DEF),$(ECO_CHECKS_DIR)/spares_wrong_net.csv); \
+	log=$(ECO_CHECKS_DIR)/spares_wrong_net.log; \
+	if [ $$code -ne 1 ]; then echo "eco-check-spares-faults: FAIL, the check exited $$code on the wrong net, not 1"; exit 1; fi; \
+	if ! grep -q "^check_spares: FAIL $$pin: on net " $$log || [ $$(grep -c '^check_spares: FAIL [^,]' $$log) -ne 1 ]; then \
+	  echo "eco-check-spares-faults: FAIL, the check did not fail on $$pin alone"; exit 1; fi; \
+	echo "eco-check-spares-faults: the check fails on $$pin, on another net than listed, alone"
+	@last=$$(grep -v -e '^#' -e '^instance,' $(ECO_SPARES_TEST_USED) | tail -1 | cut -d, -f1,3 | tr , /); \
+	sed '$$d' $(ECO_SPARES_TEST_USED) > $(ECO_CHECKS_DIR)/spares_left_off.csv; \
+	echo "eco-check-spares-faults: $$last left off the list in $(ECO_CHECKS_DIR)/spares_left_off.csv"; \
+	$(call eco_spares,spares_left_off,CHECK_DEF=$(ECO_SPARES_TEST_DEF),$(ECO_CHECKS_DIR)/spares_left_off.csv); \
+	log=$(ECO_CHECKS_DIR)/spares_left_off.log; \
+	if [ $$code -ne 1 ]; then echo "eco-check-spares-faults: FAIL, the check exited $$code on the pin left off, not 1"; exit 1; fi; \
+	if ! grep -q "^check_spares: FAIL $$last: on net .*, not in " $$log || [ $$(grep -c '^check_spares: FAIL [^,]' $$log) -ne 1 ]; then \
+	  echo "eco-check-spares-faults: FAIL, the check did not fail on $$last alone"; exit 1; fi; \
+	echo "eco-check-spares-faults: the check fails on $$last, left off the list, alone"
+	@sed 's/^\(spare_0_nand2_1,[^,]*,B,\).*/\1spare_0_lo/' $(ECO_SPARES_TEST_USED) > $(ECO_CHECKS_DIR)/spares_tied.csv; \
+	grep -q '^spare_0_nand2_1,[^,]*,B,spare_0_lo$$' $(ECO_CHECKS_DIR)/spares_tied.csv \
+	  || { echo "eco-check-spares-faults: FAIL, no row spare_0_nand2_1 B in $(ECO_SPARES_TEST_USED)"; exit 1; }; \
+	KIT=$(KIT) TEST_DEF=$(ECO_START_DIR)/final/$(TOP).def TEST_USED=$(ECO_CHECKS_DIR)/spares_tied.csv \
+	  TEST_OUT=$(ECO_CHECKS_DIR)/spares_tied.def $(PNR) scripts/eco_spares_test_layout.tcl \
+	  > $(ECO_CHECKS_DIR)/spares_tied_layout.log 2>&1 || { tail -5 $(ECO_CHECKS_DIR)/spares_tied_layout.log; exit 1; }; \
+	echo "eco-check-spares-faults: a list and a layout with spare_0_nand2_1/B left on its tie spare_0_lo"; \
+	$(call eco_spares,spares_tied,CHECK_DEF=$(ECO_CHECKS_DIR)/spares_tied.def,$(ECO_CHECKS_DIR)/spares_tied.csv); \
+	log=$(ECO_CHECKS_DIR)/spares_tied.log; \
+	if [ $$code -ne 1 ]; then echo "eco-check-spares-faults: FAIL, the check exited $$code on the tied pin, not 1"; exit 1; fi; \
+	if ! grep -q '^check_spares: FAIL spare_0_tielo: drives spare_0_nand2_1/B, a used spare$$' $$log \
+	  || [ $$(grep -c '^check_spares: FAIL [^,]' $$log) -ne 1 ]; then \
+	  echo "eco-check-spares-faults: FAIL, the check did not fail on the tie driving spare_0_nand2_1/B alone"; exit 1; fi; \
+	echo "eco-check-spares-faults: the check fails on the tie driving the used spare_0_nand2_1/B alone"
+	@set -- $(ECO_SPARES_CUT); \
+	if grep -q "^$$1," $(ECO_SPARES_TEST_USED); then echo "eco-check-spares-faults: FAIL, $$1 is in the test list"; exit 1; fi; \
+	grep -q "( $$1 $$2 )" $(ECO_SPARES_TEST_DEF) || { echo "eco-check-spares-faults: FAIL, no pin '$$1 $$2' in $(ECO_SPARES_TEST_DEF)"; exit 1; }; \
+	sed "0,/( $$1 $$2 )/s/( $$1 $$2 ) *//" $(ECO_SPARES_TEST_DEF) > $(ECO_CHECKS_DIR)/spares_cut.def; \
+	if cmp -s $(ECO_SPARES_TEST_DEF) $(ECO_CHECKS_DIR)/spares_cut.def; then echo "eco-check-spares-faults: FAIL, the copy is not cut"; exit 1; fi; \
+	echo "eco-check-spares-faults: $(ECO_SPARES_TEST_DEF) copied to $(ECO_CHECKS_DIR)/spares_cut.def with $$1/$$2 cut from its net"; \
+	$(call eco_spares,spares_cut,CHECK_DEF=$(ECO_CHECKS_DIR)/spares_cut.def,$(ECO_SPARES_TEST_USED)); \
+	log=$(ECO_CHECKS_DIR)/spares_cut.log; \
+	if [ $$code -ne 1 ]; then echo "eco-check-spares-faults: FAIL, the check exited $$code on the cut input, not 1"; exit 1; fi; \
+	if ! grep -q "^check_spares: FAIL $$1/$$2: driven by nothing" $$log || [ $$(grep -c '^check_spares: FAIL [^,]' $$log) -ne 1 ]; then \
+	  echo "eco-check-spares-faults: FAIL, the check did not fail on $$1/$$2 alone"; exit 1; fi; \
+	echo "eco-check-spares-faults: PASS, the start passes with no used spare, the test layout with its list; the check fails on a listed pin on another net alone, on a pin left off the list alone, on a tie driving a used spare alone and on an unlisted spare's input cut from its tie alone"

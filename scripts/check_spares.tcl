@@ -13,8 +13,15 @@
 # DEF does not: there every gate, tie and tie net must be dont_touch and no flop may be (flow/spares.tcl).
 # Prints one line per failure and a summary. Exit 0: pass; 1: a failure; 2: a file that cannot be read or
 # parsed, or an error of the script itself (a check that cannot run fails).
+# Used spares (an ECO's layout, make eco-check-spares): CHECK_SPARES_USED names a list of the spares that an
+# ECO has used, one row per signal pin with the net it connects to (instance,master,pin,net). A listed spare
+# is held to the table (present, same master, place and orientation, LVT) and to the list: its master is the
+# listed one, each of its signal pins is listed and on exactly its listed net (names compared without DEF
+# escapes); the rules of unused spares above and dont_touch are not asked of it. Every other spare keeps all
+# of them, and a tie may drive no pin of a used spare. Without CHECK_SPARES_USED the check is the release 1.3
+# check, unchanged.
 # Usage (make check-spares): KIT=... CHECK_DEF=layout.def | CHECK_DB=layout.odb SPARE_TABLE=table.csv
-#   laypnr -exit scripts/check_spares.tcl
+#   [CHECK_SPARES_USED=used.csv] laypnr -exit scripts/check_spares.tcl
 source [file join [file dirname [info script]] spare_lib.tcl]
 
 set failures 0
@@ -50,6 +57,63 @@ proc read_table {path} {
     }
     if {$header eq "" || [llength $rows] == 0} { error "$path: no spare cells" }
     return $rows
+}
+
+# The list of used spares: comment lines ('#'), the header instance,master,pin,net, one row per signal pin.
+# Returns a dict instance -> {master MASTER pins {PIN NET ...}}; a pin listed twice or an instance with two
+# masters is a failure, an unreadable line an error.
+proc read_used {path} {
+    if {![file readable $path]} { error "cannot read the list of used spares $path" }
+    set handle [open $path]
+    set lines [split [read $handle] \n]
+    close $handle
+    set header ""
+    set used [dict create]
+    set number 0
+    foreach line $lines {
+        incr number
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        if {$header eq ""} {
+            set header $line
+            if {$header ne "instance,master,pin,net"} { error "$path:$number: unexpected header '$line'" }
+            continue
+        }
+        set fields [split $line ,]
+        if {[llength $fields] != 4} { error "$path:$number: [llength $fields] fields, not 4: '$line'" }
+        lassign $fields name master pin net
+        if {$name eq "" || $master eq "" || $pin eq ""} { error "$path:$number: unreadable line '$line'" }
+        if {![dict exists $used $name]} {
+            dict set used $name [dict create master $master pins [dict create]]
+        } elseif {[dict get $used $name master] ne $master} {
+            fail "$name: listed as [dict get $used $name master] and as $master ($path:$number)"
+        }
+        if {[dict exists $used $name pins $pin]} { fail "$name/$pin: listed twice ($path:$number)"; continue }
+        dict set used $name pins $pin $net
+    }
+    if {$header eq ""} { error "$path: no header instance,master,pin,net" }
+    return $used
+}
+
+# A used spare against its rows of the list: the listed master, every signal pin listed, each on its listed net
+proc check_used {inst name master entry list} {
+    if {[dict get $entry master] ne $master} { fail "$name: master [dict get $entry master] in $list, the table has $master" }
+    set pins [dict get $entry pins]
+    set signal {}
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set pin [$mterm getName]
+        lappend signal $pin
+        set net [$iterm getNet]
+        set now [expr {$net eq "NULL" ? "" : [string map {\\ ""} [$net getName]]}]
+        if {![dict exists $pins $pin]} { fail "$name/$pin: on net '$now', not in $list"; continue }
+        set listed [string map {\\ ""} [dict get $pins $pin]]
+        if {$listed eq ""} { fail "$name/$pin: listed with no net"; continue }
+        if {$now ne $listed} { fail "$name/$pin: on net '$now', $list has $listed" }
+    }
+    dict for {pin net} $pins {
+        if {$pin ni $signal} { fail "$name/$pin: in $list, not a signal pin of $master" }
+    }
 }
 
 # The mix of one group as flow/spares.tcl defines it: the figure spare_mix alone, read from that file and
@@ -104,10 +168,17 @@ proc main {} {
     set rows [read_table $table]
     set mix_file [file join [file dirname [info script]] .. flow spares.tcl]
     set group_mix [read_spare_mix $mix_file]
+    set used_list [expr {[info exists ::env(CHECK_SPARES_USED)] ? $::env(CHECK_SPARES_USED) : ""}]
+    set used [expr {$used_list eq "" ? [dict create] : [read_used $used_list]}]
     set block [expr {$database ? [spare_read_database $layout] : [spare_read_layout $layout]}]
     set dbu [$block getDbUnitsPerMicron]
     puts "check_spares: $layout against $table ([llength $rows] cells) and the mix of flow/spares.tcl\
         ([dict size $group_mix] cells a group); dont_touch [expr {$database ? "checked" : "not checked (a DEF has none)"}]"
+    if {$used_list ne ""} {
+        set pins [tcl::mathop::+ 0 {*}[lmap name [dict keys $used] { dict size [dict get $used $name pins] }]]
+        puts "check_spares: used spares from $used_list: [dict size $used] ($pins pins), held to that list;\
+            the other spares to the release 1.3 rules"
+    }
 
     # The mix itself: every master LVT, and every gate's tie the level that its kind asks
     dict for {suffix entry} $group_mix {
@@ -127,6 +198,9 @@ proc main {} {
         dict set in_table $name $row
         regexp {^spare_[0-9]+_(.+)$} $name -> suffix
         dict set mix $group $suffix $master
+    }
+    foreach name [dict keys $used] {
+        if {![dict exists $in_table $name]} { fail "$name: in $used_list, not a spare of the table" }
     }
     set groups [lsort -integer [dict keys $mix]]
     foreach group $groups {
@@ -176,7 +250,7 @@ proc main {} {
         if {$now ne $master} { fail "$name: master $now, the table has $master" }
         if {![string match *_ASAP7_75t_L $now]} { fail "$name: master $now is not LVT (_ASAP7_75t_L)" }
         # dont_touch (a database only): gates and ties keep it, flops must not have it (ODB-0370)
-        if {$database} {
+        if {$database && ![dict exists $used $name]} {
             set flop [string match SDFH* $now]
             if {$flop && [$inst isDoNotTouch]} { fail "$name: a flop marked dont_touch" }
             if {!$flop && ![$inst isDoNotTouch]} { fail "$name: not dont_touch" }
@@ -185,6 +259,10 @@ proc main {} {
         if {$ix != round($x * $dbu) || $iy != round($y * $dbu) || [$inst getOrient] ne $orient} {
             fail [format "%s: at (%.3f, %.3f) %s, the table has (%s, %s) %s" $name \
                 [expr {$ix / double($dbu)}] [expr {$iy / double($dbu)}] [$inst getOrient] $x $y $orient]
+        }
+        if {[dict exists $used $name]} {
+            check_used $inst $name $now [dict get $used $name] $used_list
+            continue
         }
         set tiehi "spare_${group}_tiehi"
         set tielo "spare_${group}_tielo"
@@ -197,6 +275,7 @@ proc main {} {
                 if {$load eq $output} continue
                 set other [[$load getInst] getName]
                 if {[spare_group_of $other] ne $group} { fail "$name: drives $other/[[$load getMTerm] getName], not a spare of group $group" }
+                if {[dict exists $used $other]} { fail "$name: drives $other/[[$load getMTerm] getName], a used spare" }
             }
             if {[llength [[$output getNet] getBTerms]]} { fail "$name: drives a port" }
             if {$database && ![[$output getNet] isDoNotTouch]} { fail "$name: its net [[$output getNet] getName] is not dont_touch" }
@@ -261,6 +340,9 @@ proc main {} {
     }
     set flops [llength [lsearch -all -index 2 -glob $rows SDFH*]]
     set sizes [lmap number [lsort -integer [dict keys $chain_sizes]] { dict get $chain_sizes $number }]
+    if {$used_list ne ""} {
+        puts "check_spares: [dict size $used] used spares held to $used_list, [expr {[llength $rows] - [dict size $used]}] others to the release 1.3 rules"
+    }
     puts "check_spares: [llength $groups] groups, $checked of [llength $rows] cells found, $flops flops; chain lengths $sizes"
     if {$::failures} {
         puts "check_spares: FAIL, $::failures failures"
