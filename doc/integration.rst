@@ -207,7 +207,14 @@ Two checks compare the views with the layout, and ``make check-views`` runs both
   weakness, outside the check, which times the ports at 0 ps of input slew: against the timer the models
   understate how an input's slew adds to its setup time, by up to 2.0, 3.8, 5.1 and 5.5 ps at 20, 40, 80
   and 160 ps of slew (worst at ``host_req_page[8]`` setup, falling, at each corner; measured on the release
-  1.0 layout, commit 34161d3); the chip should keep that margin at inputs driven with slow edges.
+  1.0 layout, commit 34161d3); the chip should keep that margin at inputs driven with slow edges. The
+  model writer does count those arcs in the ``minimum_period``, which is the clock's least period between
+  registers at the worst clock slew of the model's tables (0 to 320 ps). Where the arcs move a least
+  period, the model step measures it with them at each of those slews and holds the ``minimum_period`` at
+  least at the worst; it stops, writing no model, where the arcs move an output's slack or the least
+  period of a clock without a ``minimum_period`` (``cfg_clk``). ``make check-model-period`` runs the step
+  on a small case whose full adder sets its clock's least period (``tests/cases/model_period``,
+  ``scripts/check_model_period.tcl``).
 
 The models are written by the flow's own timer. On the layout of commit 73f6729, at the two ports where
 the model was furthest below the netlist (``host_req_valid`` setup and ``host_req_ready`` hold at SS), that

@@ -20,8 +20,28 @@ write_timing_model -library_name ${top}_$corner -cell_name $top $written
 # (SS), 7.1 to 7.3 ps (TT) and 3.5 to 5.9 ps (FF) more slack than the timer itself, and the timer gave the
 # model's figures, to 0.1 ps, with those arcs disabled, which changed no other port's slack and no least
 # period. What such arcs cost each input's checks is therefore measured here, at every point of each check
-# table, as the input's slack without them less its slack with them, and added to the table. The model's
-# output arcs and its least period are not corrected: the step stops if the arcs change them.
+# table, as the input's slack without them less its slack with them, and added to the table.
+#
+# The least period is another matter. The model gives it as the minimum_period of the clock's pin, one
+# scalar for rise and fall, and the tool counts the arcs in it: it is the clock's least period between
+# registers (report_clock_min_period, ports left out) at the worst of the clock slews that the model's
+# tables are indexed by, 0 to 320 ps. On the case of make check-model-period (tests/cases/model_period),
+# whose adder's carry-to-sum arc sets the least period, the SS model gave 501.509 ps, and 486.769 ps with
+# the arcs disabled before write_timing_model; report_clock_min_period gave 500.74 ps with them at 0 ps of
+# clock slew, 501.51 ps at 20 and 40 ps, and 486.00 ps without them (the FF model's 258.205 ps is the
+# figure at 320 ps). On the release layout the SS model's 1147.453 ps is report_clock_min_period's
+# 1147.45 ps at 80 to 320 ps of clock slew (1147.44 ps at 0 to 40), the FF model's 777.089 ps its 777.09 ps
+# at every slew. Where the arcs move a clock's least period (by more than 0.01 ps at the session's own
+# clock slew), the step measures that period with the arcs at each slew of the clock's check tables and
+# holds the minimum_period at least at the worst of them: a model figure below it is raised to it, one at
+# or above it is kept as written. Where the arcs move no least period, the minimum_period is the tool's.
+#
+# The step still stops, writing no model, where the arcs move what the model cannot carry:
+# - the setup or hold slack of an output (the model's clock-to-output and input-to-output arcs are the
+#   tool's and are not corrected);
+# - the least period of a clock whose pin has no minimum_period in the written model (the tool writes
+#   none for the generated clock cfg_clk), or that no check table gives clock slews for;
+# - an input check that is timed only with the arcs or only without them.
 
 # Library cells of the design, each arc that starts at an output: {cell from to}
 proc arcs_between_outputs {} {
@@ -55,11 +75,13 @@ proc port_slacks {ports} {
 # THE WRITTEN MODEL
 # Templates: name -> {variable_1 index_1 variable_2 index_2}. Check tables of the inputs, one a rise or fall
 # constraint of a setup or hold group: {pin related type edge template first_row_line last_row_line}.
+# Least periods: clock pin -> {value values_line values_line}, the lines of its rise and fall values.
 set in [open $written]
 set lines [split [read $in] \n]
 close $in
 set templates {}
 set tables {}
+set min_periods {}
 set template ""
 set pin ""
 set related ""
@@ -76,6 +98,19 @@ for {set n 0} {$n < [llength $lines]} {incr n} {
     if {[regexp {^\s*timing\(\)} $line]} { set related ""; set type ""; continue }
     regexp {^\s*related_pin : "([^"]+)";} $line -> related
     regexp {^\s*timing_type : (\w+);} $line -> type
+    if {[regexp {^\s*(rise|fall)_constraint\((\w+)\)} $line -> edge name] && $type eq "minimum_period"} {
+        set values_line [expr {$n + 1}]
+        if {$related ne $pin || ![regexp {^\s*values\("([0-9.]+)"\);$} [lindex $lines $values_line] -> value]} {
+            error "handoff_model: minimum_period of $pin: [lindex $lines $values_line]"
+        }
+        if {![dict exists $min_periods $pin]} {
+            dict set min_periods $pin [list $value]
+        } elseif {[lindex [dict get $min_periods $pin] 0] != $value} {
+            error "handoff_model: the rise and fall minimum_period of $pin differ"
+        }
+        dict lappend min_periods $pin $values_line
+        continue
+    }
     if {[regexp {^\s*(rise|fall)_constraint\((\w+)\)} $line -> edge name]
             && [regexp {^(setup|hold)_(rising|falling)$} $type]} {
         set first [expr {$n + 1}]
@@ -127,16 +162,81 @@ proc output_figures {} {
 }
 set outputs [lmap port [all_outputs] {get_full_name $port}]
 set with_arcs [output_figures]
-foreach arc $arcs {
-    lassign $arc cell from to
-    set_disable_timing -from $from -to $to [get_lib_cells $cell]
+proc set_arcs {command} {
+    foreach arc $::arcs {
+        lassign $arc cell from to
+        $command -from $from -to $to [get_lib_cells $cell]
+    }
 }
-dict for {what figure} [output_figures] {
+set_arcs set_disable_timing
+set without_arcs [output_figures]
+if {[lsort [dict keys $with_arcs]] ne [lsort [dict keys $without_arcs]]} {
+    error "handoff_model: the outputs and clocks timed differ with and without the arcs between outputs"
+}
+# Clocks whose least period the arcs move: clock -> {with without}
+set moved_periods {}
+dict for {what figure} $without_arcs {
     set before [dict get $with_arcs $what]
     if {($figure eq "INF") != ($before eq "INF") || ($figure ne "INF" && abs($figure - $before) > 0.01)} {
+        if {[regexp {^(\S+) least period$} $what -> clock]} {
+            dict set moved_periods $clock [list $before $figure]
+            continue
+        }
         error "handoff_model: the arcs between outputs change $what ($before with them, $figure without),\
-            which the model's output arcs or minimum_period would leave out"
+            which the model's output arcs would leave out"
     }
+}
+
+# LEAST PERIOD
+# A clock whose least period the arcs move: that period with the arcs at each slew of the clock's check
+# tables, set at the clock's port, and the model's minimum_period held at least at the worst of them.
+proc least_period {clock} {
+    sta::with_output_to_variable text { report_clock_min_period -clocks [get_clocks $clock] }
+    foreach {all name period} [regexp -all -inline {(\S+) period_min = ([-0-9.]+)} $text] {
+        if {$name eq $clock} { return $period }
+    }
+    error "handoff_model: report_clock_min_period gives no least period of $clock: $text"
+}
+if {[dict size $moved_periods]} {
+    set_arcs unset_disable_timing
+    dict for {clock figures} $moved_periods {
+        lassign $figures period_with period_without
+        set ports [lmap source [get_property [get_clocks $clock] sources] {get_full_name $source}]
+        if {[llength $ports] != 1 || ![dict exists $min_periods [lindex $ports 0]]} {
+            error "handoff_model: the arcs between outputs change the least period of $clock ($period_with with\
+                them, $period_without without), and the model has no minimum_period of $clock to carry it"
+        }
+        set port [lindex $ports 0]
+        if {![dict exists $clock_slews $port]} {
+            error "handoff_model: the arcs between outputs change the least period of $clock, and no check table\
+                gives the slews of $port"
+        }
+        set worst 0.0
+        set worst_slew ""
+        foreach slew [dict get $clock_slews $port] {
+            set_input_transition $slew [get_ports $port]
+            set period [least_period $clock]
+            if {$period eq "INF"} { error "handoff_model: $clock has no least period at $slew ps of slew" }
+            if {$worst_slew eq "" || $period > $worst} {
+                set worst $period
+                set worst_slew $slew
+            }
+        }
+        set_input_transition 0 [get_ports $port]
+        set value [lindex [dict get $min_periods $port] 0]
+        if {$worst > $value + 0.01} {
+            foreach n [lrange [dict get $min_periods $port] 1 end] {
+                lset lines $n [regsub {"[0-9.]+"} [lindex $lines $n] "\"[format %.5f $worst]\""]
+            }
+            set verdict "raised to [format %.2f $worst] ps"
+        } else {
+            set verdict "kept, since it is at least that"
+        }
+        puts [format "handoff_model: the arcs between outputs move the least period of %s: %s ps with them, %s\
+            without; with them at most %.2f ps (clock slew %s ps); the model's minimum_period %s ps %s" \
+            $clock $period_with $period_without $worst $worst_slew $value $verdict]
+    }
+    set_arcs set_disable_timing
 }
 
 # The inputs' slack at every point of the tables, first without the arcs, then with them: at each point the
@@ -158,10 +258,7 @@ proc sweep {} {
 }
 if {[llength $arcs]} {
     set without [sweep]
-    foreach arc $arcs {
-        lassign $arc cell from to
-        unset_disable_timing -from $from -to $to [get_lib_cells $cell]
-    }
+    set_arcs unset_disable_timing
     set with [sweep]
 } else {
     set without {}
