@@ -3,7 +3,8 @@
 # stage): GDS, LEF abstract, a Liberty model at SS, TT and FF, the netlist, the SPEF, and one stand-alone SDC
 # per mode. Each timing view comes from a session with one corner loaded. doc/integration.rst says how to use
 # them; 'make check-views' compares the LEF and the models with the layout and its own timing, and
-# 'make check-views-faults' shows both checks failing on damaged views.
+# 'make check-views-faults' shows both checks failing on damaged views. 'make check-model-period' runs the
+# model step on a small case whose full adder sets its clock's least period.
 #
 # The Makefile reads every mk/*.mk ahead of its own variables, and this file once more at its end, where its
 # rules are defined: their targets name $(TOP), which the Makefile sets.
@@ -140,6 +141,67 @@ check-views-faults: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_D
 	    echo "check-views-faults: $$name caught: $$(grep '^check_liberty: FAIL' $$dir/model.log | cut -c1-160)"; \
 	  else echo "check-views-faults: $$name NOT caught"; status=1; fi; \
 	done; \
+	exit $$status
+
+# LEAST PERIOD OF THE MODELS
+# The model step (MODEL_WRITER, by default flow/handoff_model.tcl) on a small case of its own,
+# tests/cases/model_period: a full adder whose carry-to-sum arc (CON to SN), which write_timing_model's
+# input checks leave out, sets the least period of its clock. At each corner the step must write a model,
+# and scripts/check_model_period.tcl must find its minimum_period equal, within 0.02 ps, to the worst least
+# period with the arcs over the clock slews of the model's tables, the arcs moving it by at least 1 ps, and
+# every other line the tool's own; three damaged copies of each model (its minimum_period 10 ps short, and
+# 10 ps long, and one check table's first figure 999 ps) must fail that check with its FAIL line. The case's database is linked from the netlist on the
+# kit's LEF, unplaced; its parasitics and constraints are the case's own files.
+MODEL_WRITER ?= flow/handoff_model.tcl
+MODEL_PERIOD_CASE := tests/cases/model_period
+MODEL_PERIOD_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))/tests/model_period
+MODEL_PERIOD_TOP := model_period_case
+
+.PHONY: check-model-period
+
+check-model-period: $(KIT)/.done $(HANDOFF) scripts/check_model_period.tcl \
+                    $(wildcard $(MODEL_PERIOD_CASE)/*)
+	@dir=$(MODEL_PERIOD_DIR); case=$(MODEL_PERIOD_CASE); rm -rf $$dir; \
+	mkdir -p $$dir/final $$dir/views/work $$dir/faults; \
+	[ -f $(MODEL_WRITER) ] || { echo "check-model-period: no model writer $(MODEL_WRITER)"; exit 1; }; \
+	cp $$case/$(MODEL_PERIOD_TOP).spef $$dir/final/ && cp $$case/$(MODEL_PERIOD_TOP).sdc $$dir/views/work/view_func.sdc \
+	  || { echo "check-model-period: FAIL, the case's files are missing"; exit 1; }; \
+	CASE_DIR=$$case CASE_DB=$$dir/8_eco.odb $(PNR) $$case/make_db.tcl > $$dir/make_db.log 2>&1 \
+	  || { tail -5 $$dir/make_db.log; echo "check-model-period: FAIL, no database of the case"; exit 1; }; \
+	status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  export TOP=$(MODEL_PERIOD_TOP) FLOW_DIR=$$dir VIEWS_DIR=$$dir/views VIEW_CORNER=$$corner; \
+	  lib=$$dir/views/$(MODEL_PERIOD_TOP)_$$corner.lib; written=$$dir/views/work/$(MODEL_PERIOD_TOP)_$$corner.written.lib; \
+	  $(PNR) $(MODEL_WRITER) > $$dir/model_$$corner.log 2>&1; result=$$?; \
+	  if [ $$result -ne 0 ] || [ ! -f $$lib ]; then \
+	    echo "check-model-period: FAIL $$corner: $(MODEL_WRITER) wrote no model (exit $$result):"; \
+	    grep -m1 '^Error' $$dir/model_$$corner.log || tail -3 $$dir/model_$$corner.log; \
+	    status=1; continue; fi; \
+	  grep -h 'handoff_model: the arcs between outputs move' $$dir/model_$$corner.log; \
+	  CHECK_LIB=$$lib CHECK_WRITTEN=$$written CHECK_SDC=$$dir/views/work/view_func.sdc \
+	    $(PNR) scripts/check_model_period.tcl > $$dir/check_$$corner.log 2>&1 || status=1; \
+	  grep '^check_model_period:' $$dir/check_$$corner.log || { tail -3 $$dir/check_$$corner.log; status=1; }; \
+	  for name in short long table; do \
+	    copy=$$dir/faults/$${name}_$$corner.lib; \
+	    case $$name in \
+	      short) shift_ps=-10;; long) shift_ps=10;; table) shift_ps=0;; \
+	    esac; \
+	    awk -v shift=$$shift_ps -v table=$$( [ $$name = table ] && echo 1 || echo 0 ) \
+	      '/timing_type : minimum_period;/{p=1} \
+	      p&&/values\("/{match($$0, /"[0-9.]+"/); v=substr($$0, RSTART+1, RLENGTH-2); \
+	      $$0=substr($$0, 1, RSTART-1) sprintf("\"%.5f\"", v+shift) substr($$0, RSTART+RLENGTH)} \
+	      /^[ \t]*}[ \t]*$$/&&p&&++closed==2{p=0; closed=0} \
+	      table&&!done&&/^ "[-0-9.]+,/{sub(/^ "[-0-9.]+,/, " \"999,"); done=1} {print}' $$lib > $$copy; \
+	    if cmp -s $$lib $$copy; then echo "check-model-period: $$corner $$name: the copy is not damaged"; status=1; continue; fi; \
+	    CHECK_LIB=$$copy CHECK_WRITTEN=$$written CHECK_SDC=$$dir/views/work/view_func.sdc \
+	      $(PNR) scripts/check_model_period.tcl > $$dir/faults/$${name}_$$corner.log 2>&1; result=$$?; \
+	    if [ $$result -ne 0 ] && grep -q '^check_model_period: FAIL' $$dir/faults/$${name}_$$corner.log; then \
+	      echo "check-model-period: $$corner $$name caught: $$(grep -m1 '^check_model_period: ' $$dir/faults/$${name}_$$corner.log | cut -c1-300)"; \
+	    else echo "check-model-period: $$corner $$name NOT caught"; status=1; fi; \
+	  done; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "check-model-period: PASS, $(MODEL_WRITER) on $(MODEL_PERIOD_CASE) at $(VIEW_CORNERS)"; \
+	else echo "check-model-period: FAIL, $(MODEL_WRITER) on $(MODEL_PERIOD_CASE)"; fi; \
 	exit $$status
 
 # CROSSINGS AT THE ALLOWANCE
