@@ -28,11 +28,11 @@ write_timing_model -library_name ${top}_$corner -cell_name $top $written
 # tables are indexed by, 0 to 320 ps. On the case of make check-model-period (tests/cases/model_period),
 # whose adder's carry-to-sum arc sets the least period, the SS model gave 501.509 ps, and 486.769 ps with
 # the arcs disabled before write_timing_model; report_clock_min_period gave 500.74 ps with them at 0 ps of
-# clock slew, 501.51 ps at 20 and 40 ps, and 486.00 ps without them (the FF model's 258.205 ps is the
+# clock slew, 501.51 ps at 20 and 40 ps, and 486.00 ps without them at 0 ps (the FF model's 258.205 ps is the
 # figure at 320 ps). On the release layout the SS model's 1147.453 ps is report_clock_min_period's
 # 1147.45 ps at 80 to 320 ps of clock slew (1147.44 ps at 0 to 40), the FF model's 777.089 ps its 777.09 ps
-# at every slew. Where the arcs move a clock's least period (by more than 0.01 ps at the session's own
-# clock slew), the step measures that period with the arcs at each slew of the clock's check tables and
+# at every slew. Where the arcs move a clock's least period (by more than 0.01 ps at the clock slew of
+# the constraints), the step measures that period with the arcs at each slew of the clock's check tables and
 # holds the minimum_period at least at the worst of them: a model figure below it is raised to it, one at
 # or above it is kept as written. Where the arcs move no least period, the minimum_period is the tool's.
 #
