@@ -82,24 +82,24 @@ Release 1.3 layout
 ------------------
 
 The build was a copy of the release 1.3 build (``cp -a``), in the worktree with the step of commit
-cd3ed79. ``make views THREADS=4`` redid the LEF, the six constraint runs, both SDC files and the three models,
-and no synthesis or layout stage; the GDS, netlist and SPEF copies were up to date. No model run
-logged a least period moved by the arcs, and each gave the release's figures (50 check tables of 25 inputs
-corrected, at most 3.75 ps at SS, 2.88 ps at TT, 1.51 ps at FF). The three models were written twice more,
-with the step as committed in cd3ed79 (``touch flow/handoff_model.tcl``, ``make views``) and in d4fe4c0.
+cd3ed79. ``make views THREADS=4`` redid the LEF, the six constraint runs, both SDC files and the three
+models, and no synthesis or layout stage; the GDS, netlist and SPEF copies were up to date. No model run
+logged a least period moved by the arcs, and each gave the release's figures (50 check tables of 25
+inputs corrected, at most 3.75 ps at SS, 2.88 ps at TT, 1.51 ps at FF). The three models were written
+twice more, with the step as committed in cd3ed79 (``touch flow/handoff_model.tcl``, ``make views``) and
+in d4fe4c0.
 
 - ``cmp`` of ``build/views`` with the committed ``views/``: ``revelry_sce_ss.lib``, ``revelry_sce_tt.lib``
   and ``revelry_sce_ff.lib`` identical, in all three runs; ``revelry_sce.lef``, ``revelry_sce_func.sdc`` and
   ``revelry_sce_shift.sdc`` identical as well.
 - ``make check-views THREADS=4``, after the first and after the last of those runs: passed, with the same
-  figures. ``check_lef`` PASS (835 signal pins, outline 281.502 x
-  187.650 um, 63421 M8 shapes covered); ``check_liberty`` PASS at each corner, 153 figures, the model at
-  most 0.2 ps (SS), 0.1 ps (TT) and 0.1 ps (FF) better than the netlist and at most 10.9, 7.8 and 6.0 ps
-  worse.
-- ``make check-views-faults THREADS=4``, after the first run: passed, all eight damaged views caught (``pin_moved``,
-  ``pin_layer``, ``pin_missing``, ``open_m3``, ``outline``, ``abstract_as_written``; ``ss_scaled``, 2 figures
-  off, ``fwd_valid`` setup 13.8 ps better; ``ff_mixed``, 1 figure off, its ``minimum_period`` 1147.5 ps
-  against the netlist's 776.9 ps).
+  figures. ``check_lef`` PASS (835 signal pins, outline 281.502 x 187.650 um, 63421 M8 shapes covered);
+  ``check_liberty`` PASS at each corner, 153 figures, the model at most 0.2 ps (SS), 0.1 ps (TT) and
+  0.1 ps (FF) better than the netlist and at most 10.9, 7.8 and 6.0 ps worse.
+- ``make check-views-faults THREADS=4``, after the first run: passed, all eight damaged views caught
+  (``pin_moved``, ``pin_layer``, ``pin_missing``, ``open_m3``, ``outline``, ``abstract_as_written``;
+  ``ss_scaled``, 2 figures off, ``fwd_valid`` setup 13.8 ps better; ``ff_mixed``, 1 figure off, its
+  ``minimum_period`` 1147.5 ps against the netlist's 776.9 ps).
 
 Not done
 --------
