@@ -134,7 +134,7 @@ eco-check-supply-faults:
 # (which alone carries dont_touch); every spare not in the list to the release 1.3 rules. Both must pass.
 ECO_SPARES_USED ?= eco/spares_used.csv
 ECO_SPARES_DEF ?= $(ECO_DIR)/final/$(TOP).def
-ECO_SPARES_DB ?= $(ECO_DIR)/9_eco.odb
+ECO_SPARES_DB ?= $(ECO_DIR)/8_eco.odb
 # $(call eco_spares,LOG,LAYOUT,USED): scripts/check_spares.tcl with CHECK_SPARES_USED; LAYOUT is
 # CHECK_DEF=file or CHECK_DB=file; the exit status is left in code
 define eco_spares

@@ -3,7 +3,7 @@ Release 1.4 ECO checks
 
 Three project checks for the metal-only ECO of release 1.4, in ``mk/eco_checks.mk``. Each reads the start
 (``ECO_START_DIR``, default ``build/flow``: its ``final/revelry_sce.*`` and ``8_eco.odb``) and the ECO's layout
-(``ECO_DIR``, default ``build/eco``: ``final/revelry_sce.*`` and ``9_eco.odb``); logs, dumps and the bad inputs
+(``ECO_DIR``, default ``build/eco``: ``final/revelry_sce.*`` and ``8_eco.odb``); logs, dumps and the bad inputs
 of the ``-faults`` targets go to ``ECO_CHECKS_DIR`` (default ``build/eco_checks``). The ECO's layout does not
 exist yet, so ``make eco-check-supply`` and ``make eco-check-spares`` fail today as checks that cannot run.
 
@@ -36,7 +36,7 @@ Supply shapes (``make eco-check-supply``)
 ECO spares (``make eco-check-spares``)
    ``scripts/check_spares.tcl`` with ``CHECK_SPARES_USED=$(ECO_SPARES_USED)`` (``eco/spares_used.csv``, written
    by the ECO stage) on ``ECO_SPARES_DEF`` (the ECO's final DEF) and on ``ECO_SPARES_DB``
-   (``$(ECO_DIR)/9_eco.odb``, which alone carries dont_touch); both must pass. A listed spare is held to the
+   (``$(ECO_DIR)/8_eco.odb``, which alone carries dont_touch); both must pass. A listed spare is held to the
    spare table (present, same master, place and orientation, LVT) and to the list: the listed master, every
    signal pin listed, each on exactly its listed net (names compared without DEF escapes). Every spare not in
    the list keeps every release 1.3 rule of the check, dont_touch included; a tie may drive only its own
