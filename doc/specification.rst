@@ -461,6 +461,86 @@ and the zero-path model lets copies retire in any order at any time. ``make mode
 release 1.2; the results below are those of release 1.1's models, which the ECO does not change. Like copy
 pause, the interval is left out of the models and the bench covers it (the interval run).
 
+Urgent exempt (release 1.4)
+---------------------------
+
+Releases 1.2 and 1.3 list a limitation of the copy interval: at a large N a host write that waits for a copy
+to retire waits 2 x (N + 1) cycles for each line still to issue (2,016 cycles for 64 lines at N = 15), and
+every later host request waits with it. A host write waits for a retirement in two ways: it would break an
+active destination (the copy sequencer's registered urgent hint, ``urgent_held``), or it breaks a shared page
+while the free list has spent its four tries on heads whose copy-table sets are full, and waits for a
+retirement to free a way. ``CONTROL[2]``, urgent exempt, takes N as 0 while either wait lasts. The bit is
+read and written as the interface document gives it (its section Urgent exempt, with every case where the
+bit meets another event and the bound of both waits). With the bit clear the block is release 1.3 exactly,
+but for bit 2's read-back.
+
+The RTL. The register file holds the bit (``cfg_urgent_exempt``: reset 0, cleared by ``cfg_rst_n`` alone,
+written with byte 0, read back). The bridge copies it into ``core_clk`` every cycle, beside copy pause and N,
+and ``core_rst_n`` clears that copy. The free list gives ``tries_spent`` (``tries == 4``) through the break
+unit. The copy sequencer's exempt window is ``urgent_exempt & (urgent_held | tries_spent)``; both terms are
+registers, so the window opens and closes one cycle after its cause. In the window the interval compare takes
+N as 0. The change is a patch, ``eco/urgent_exempt.patch``, on the release 1.3 RTL and bench, which stay as
+they are; ``make eco-src`` applies it to a copy, which is release 1.4's RTL for equivalence and the bench
+(``eco/design.json``).
+
+The layout. Release 1.4 changes release 1.3's layout in the metal and via layers alone, as a block is changed
+after its base masks are made: no cell is added, removed, moved or resized, and the change uses spare cells
+alone (section Spare cells). ``eco/urgent_exempt.tcl`` runs on release 1.3's routed database, rebuilt by
+make from the release 1.3 files at the release's thread counts, and only after that start is seen to equal
+release 1.3's final netlist, DEF and GDS (``eco/start_1_3.sha256``). It finds the logic that the patch joins
+by query, takes for each new gate the free spare of its kind nearest to the cells that the gate joins, cuts
+that spare's ties and wires its pins. A used spare keeps its place, size, name, clock and scan link. The
+router then builds the nets whose pins changed, on M2 to M7; the supply nets and the M8 and M9 mesh are not
+touched. The spares used and their connections are listed in ``eco/spares_used.csv``, which the ECO stage
+writes (``make eco-spare-list``).
+
+.. list-table:: Spares that release 1.4 uses
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - function
+     - spares
+     - why these
+   * - ``cfg_urgent_exempt``, the register: ``AOI22(en, load_n, en_n, q_n)`` with
+       ``load_n = NAND2(rn, write_data[2])``, which is ``en ? rn & write_data[2] : q``
+     - ``spare_0_sdfh_0``, ``spare_0_nand2_0``, ``spare_0_aoi22_0``
+     - Group 0, beside the register file, is the one group whose flops are on ``cfg_clk``. ``en`` (CONTROL's
+       write enable or the reset), its inverse and ``rn`` are the terms that copy pause's flop takes; the
+       gates are 5 to 6 um from them.
+   * - read-back in ``s_axi_rdata[2]``: ``OAI21(control_n, q_n, read_2_n)``, which is
+       ``(CONTROL & q) | read_2``
+     - ``spare_0_oai21_0``
+     - ``control_n`` is CONTROL's read select of bits 1 and 4 to 7. The OAI21 takes the place of the
+       inverter that drove bit 2's read term (``read_2_n`` is that inverter's input); that inverter
+       stays, with its output open.
+   * - ``urgent_exempt``, the core copy: ``NOR2(q_n, rst)``, behind two buffers
+     - ``spare_6_sdfh_1``, ``spare_5_nor2_1``, ``spare_6_buf_0``, ``spare_6_buf_1``
+     - Groups 5 and 6 lie beside the bridge, west of its copy pause flop, on ungated ``core_clk`` leaves.
+       ``rst`` is the bridge's own reset term. The buffers give the new ``cfg_clk`` to ``core_clk`` crossing
+       its hold at FF with the 20 ps allowance (the ECO adds them one at a time until that hold meets 5 ps in
+       the flow's constraints).
+   * - the window, ``AOI21(urgent_held_n, spent_n, urgent_exempt_n)`` with ``spent_n = INV(spent)``
+     - ``spare_7_aoi21_0``, ``spare_7_inv_0``
+     - Group 7 lies between the interval compare, the free list's decode and the copy sequencer's
+       ``urgent_held``. ``spent`` is the free list's existing decode of ``tries == 4`` (the term that
+       stops the pops), so no new decode is needed.
+   * - the four N lines into the interval compare: ``INV(NOR2(n_n, window))``, which is N forced to 0 in
+       the window
+     - ``spare_0_nor2_0``, ``spare_0_nor2_1``, ``spare_7_nor2_0``, ``spare_7_nor2_1``,
+       ``spare_0_inv_0``, ``spare_0_inv_1``, ``spare_7_inv_1``, ``spare_8_inv_0``
+     - The lines reach the compare as the bridge flops' QN, so each needs two stages. Groups 0 and 7 are
+       the nearest to the compare (12 to 14 um); the fourth line's inverter is the nearest free one, in
+       group 8. The scan links of the bridge flops are not moved.
+
+That is 18 of the 1,224 spares, in five groups: 2 flops and 16 gates. ``make eco-check-spares`` holds the
+used spares to the list and every other spare to the release 1.3 rules, ``make eco-check-supply`` holds the
+supply nets' shapes on every layer to the start's, and sign-off's ``[frozen]`` table holds the cells, fill,
+pins, outline and clock tree to release 1.3's and M8, M9 and V8 unchanged (``signoff/revelry_sce_eco.toml``).
+
+The models. No Murphi model's rules change. The window only takes away the interval's delay, and an issue
+with no delay is already one of the models' orders (section Copy interval, The models). ``make model`` was
+not run again for release 1.4.
+
 Clocks
 ------
 

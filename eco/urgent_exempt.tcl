@@ -22,7 +22,7 @@
 # the read-back, 1 INV and 1 AOI21 for the window, and a NOR2 and an INV on each N line (the lines arrive
 # inverted, as the bridge flops' QN), and spare buffers in front of the core copy as its hold at FF needs.
 # Each spare is the free one of its kind nearest to the cells it joins (the centre of their cells; a line's
-# inverter beside its NOR2), so that the new wires stay short.
+# NOR2 from a group with a free inverter too, and that inverter beside it), so that the new wires stay short.
 source flow/setup.tcl
 source flow/settings.tcl
 source flow/views.tcl
@@ -235,14 +235,27 @@ set used {}
 proc is_tie {net} {
     regexp {^TIE} [master_of [[driver_of $net] getInst]]
 }
-# The free spare of KIND nearest to the cells of OBJECTS; a flop must be clocked by CLOCK on an ungated leaf
-proc take_spare {kind objects {clock ""}} {
+proc group_of {spare} {
+    lindex [split [$spare getName] _] 1
+}
+# Whether the group of SPARE has a free spare of KIND
+proc group_has_free {spare kind} {
+    foreach other [dict get $::spares $kind] {
+        if {$other ni $::used && [group_of $other] == [group_of $spare]} { return 1 }
+    }
+    return 0
+}
+# The free spare of KIND nearest to the cells of OBJECTS; a flop must be clocked by CLOCK on an ungated leaf,
+# and with PARTNER the spare's group must also have a free spare of that kind (a gate and the inverter that
+# follows it, taken from one group)
+proc take_spare {kind objects {clock ""} {partner ""}} {
     lassign [centre_of $objects] x y
     set best ""
     set best_distance 0
     foreach spare [dict get $::spares $kind] {
         if {$spare in $::used} continue
         if {$clock ne "" && [clock_source [$spare findITerm CLK]] ne [list $clock 0]} continue
+        if {$partner ne "" && ![group_has_free $spare $partner]} continue
         lassign [centre $spare] sx sy
         set distance [expr {abs($sx - $x) + abs($sy - $y)}]
         if {$best eq "" || $distance < $best_distance} {
@@ -365,7 +378,7 @@ wire $window_gate Y $window
 foreach bit {0 1 2 3} net $interval_n loads $interval_loads {
     set taken [new_net "u_copy_seq.eco_interval_taken\[$bit\]"]
     set taken_n [new_net "u_copy_seq.eco_interval_taken_n\[$bit\]"]
-    set gate [take_spare nor2 [concat [list $net $window_gate] [lmap iterm $loads { $iterm getInst }]]]
+    set gate [take_spare nor2 [concat [list $net $window_gate] [lmap iterm $loads { $iterm getInst }]] "" inv]
     set inverter [take_spare inv [list $gate]]
     wire $gate A $net
     wire $gate B $window
