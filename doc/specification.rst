@@ -526,13 +526,13 @@ writes (``make eco-spare-list``).
        stops the pops), so no new decode is needed.
    * - the four N lines into the interval compare: ``INV(NOR2(n_n, window))``, which is N forced to 0 in
        the window
-     - ``spare_0_nor2_0``, ``spare_0_nor2_1``, ``spare_7_nor2_0``, ``spare_7_nor2_1``,
-       ``spare_0_inv_0``, ``spare_0_inv_1``, ``spare_7_inv_1``, ``spare_8_inv_0``
-     - The lines reach the compare as the bridge flops' QN, so each needs two stages. Groups 0 and 7 are
-       the nearest to the compare (12 to 14 um); the fourth line's inverter is the nearest free one, in
-       group 8. The scan links of the bridge flops are not moved.
+     - ``spare_0_nor2_0`` with ``spare_0_inv_1``, ``spare_7_nor2_0`` with ``spare_7_inv_1``,
+       ``spare_0_nor2_1`` with ``spare_0_inv_0``, ``spare_6_nor2_1`` with ``spare_6_inv_1``
+     - The lines reach the compare as the bridge flops' QN, so each needs two stages, taken from one group.
+       Groups 0 and 7 are the nearest to the compare (12 to 14 um from it); the fourth line takes group 6,
+       the nearest with a NOR2 and an inverter left. The scan links of the bridge flops are not moved.
 
-That is 18 of the 1,224 spares, in five groups: 2 flops and 16 gates. ``make eco-check-spares`` holds the
+That is 18 of the 1,224 spares, in four groups: 2 flops and 16 gates. ``make eco-check-spares`` holds the
 used spares to the list and every other spare to the release 1.3 rules, ``make eco-check-supply`` holds the
 supply nets' shapes on every layer to the start's, and sign-off's ``[frozen]`` table holds the cells, fill,
 pins, outline and clock tree to release 1.3's and M8, M9 and V8 unchanged (``signoff/revelry_sce_eco.toml``).

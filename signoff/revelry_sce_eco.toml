@@ -41,16 +41,17 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# Nets rerouted: the ECO's own estimate is the nets whose pins change (eco/urgent_exempt.tcl prints them):
-# 21 new nets (the register's next state and load term, the core copy's D and its two hold stages, the window,
-# the spent term's inverse, and two per N line), 14 existing nets that gain or lose a pin (the four N lines,
-# the urgent hint, the spent decode, the write enable and its inverse, the reset terms of both sides,
-# write_data[2], the read select, bit 2's read term and its driver), the two used flops' QN nets, and the ties
-# of the six groups whose spares are used: 39 in all (45 with each tie counted once per group it serves). The
-# detailed router may also move a few neighbours while it connects them; the bound allows a quarter more.
+# Nets rerouted: the ECO's own estimate is the nets whose pins change, which eco/urgent_exempt.tcl lists as it
+# routes them: 15 new nets (the register's load term and next state, the core copy's D and its two hold
+# stages, the window, the spent term's inverse, and two on each N line), 14 existing nets that gain or lose a
+# pin (the four N lines, urgent_held's QN, the spent decode, write_data[2], the write enable and its inverse,
+# the reset terms of both sides, the read select, bit 2's read term and the net that its inverter reads), the
+# two used flops' QN nets, and the 7 tie nets of the four groups whose spares are used: 38 in all. The
+# detailed router may also move a few neighbours while it connects them (none did on the ECO's trial runs);
+# the bound allows a quarter more.
 [[goal]]
 figure = "nets_rerouted"
-max = 50
+max = 48
 
 # BENCH GOALS
 # With CONTROL[2] clear every figure of release 1.3 is unchanged.
