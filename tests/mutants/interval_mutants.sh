@@ -1,15 +1,19 @@
 #!/bin/bash
-# Hand-made mutants of the copy interval logic, run against the bench.
+# Hand-made mutants of the RTL, run against the bench: the copy interval logic of release 1.3 (make
+# interval-mutants, the defaults below) and the urgent exempt patch of release 1.4 (make exempt-mutants, on the
+# patched copy of make eco-src with eco/design.json).
 #
-#   bash tests/mutants/interval_mutants.sh [NAME ...]    (make interval-mutants)
+#   bash tests/mutants/interval_mutants.sh [NAME ...]    (make interval-mutants, make exempt-mutants)
 #
-# Each mutant of tests/cases/interval_mutants.txt is made in a scratch copy of rtl/ under the output folder
-# (rtl/ itself is never edited): every edit must change its file, or the script stops before any build, since
-# a mutant that changes nothing is no kill. The unmutated copy and each mutant are built as the sign-off
+# Each mutant of the list is made in a scratch copy of the RTL folder (MUTANT_RTL) under the output folder (the
+# RTL folder itself is never edited): every edit must change its file, or the script stops before any build,
+# since a mutant that changes nothing is no kill. The unmutated copy and each mutant are built as the sign-off
 # command builds the bench (Verilator, --binary --timing, warnings stopping nothing), with the bench files, the
-# macro models and the design files of design.json, and run from the project's root with +period_ns of the
-# first clock. The unmutated copy runs every run; a mutant runs them in turn until one fails. The runs are
-# +test=interval, the run aimed at this logic, then every plusargs entry of design.json's bench.
+# macro models and the design files of the design description (MUTANT_DESIGN), whose design files must all lie
+# in the RTL folder, and run from the project's root with +period_ns of the first clock. The unmutated copy
+# runs every run; a mutant runs them in turn until one fails. The runs are the run aimed at the logic
+# (MUTANT_FIRST_RUN, +test=interval), then every plusargs entry of the description's bench, or the runs of
+# MUTANT_RUNS instead.
 #
 # A run passes when its last line, the simulator's own report and FIGURE lines aside, is BENCH PASS and no
 # BENCH FAIL, %Error or %Fatal is printed (mk/sim.mk's verdict); a run that crashes or passes its time limit
@@ -20,7 +24,14 @@
 #   MUTANT_LIST        the list (tests/cases/interval_mutants.txt)
 #   MUTANT_DIR         the output folder (build/mutants/interval), emptied at the start
 #   MUTANT_JOBS        mutants built and run at once (4), each compiling with one job
-#   MUTANT_RTL         the RTL folder that is copied (rtl)
+#   MUTANT_RTL         the RTL folder that is copied (rtl); the list's edits name files in it
+#   MUTANT_DESIGN      the design description (design.json): design files, bench files and top, bench runs, clock
+#   MUTANT_FIRST_RUN   the run made first, ahead of the description's entries (+test=interval); empty for none
+#   MUTANT_RUNS        the runs instead of the first run and the description's entries, separated by ';'
+#                      (unset: not used); the table names them
+#   MUTANT_TRACKED     files whose last commit the table names, such as a patch the RTL folder was made from
+#                      (none); uncommitted changes in them are noted as in rtl, tb and the description
+#   MUTANT_LABEL       the name that begins each message (interval-mutants)
 #   MUTANT_RUN_SECONDS the time limit of one run (300)
 #   MUTANT_CXX_OPT     the C++ optimization of the model (-O0). Verilator's own -Os spends about 14 minutes
 #                      compiling this bench, -O0 about 40 s; the unmutated runs print the same lines with both.
@@ -33,6 +44,11 @@ LIST=${MUTANT_LIST:-tests/cases/interval_mutants.txt}
 OUT=${MUTANT_DIR:-build/mutants/interval}
 JOBS=${MUTANT_JOBS:-4}
 RTL_SOURCE=${MUTANT_RTL:-rtl}
+RTL_SOURCE=${RTL_SOURCE%/}
+DESIGN=${MUTANT_DESIGN:-design.json}
+FIRST_RUN=${MUTANT_FIRST_RUN-+test=interval}
+TRACKED=${MUTANT_TRACKED:-}
+LABEL=${MUTANT_LABEL:-interval-mutants}
 RUN_SECONDS=${MUTANT_RUN_SECONDS:-300}
 CXX_OPT=${MUTANT_CXX_OPT:--O0}
 SIM=${SIM2:-verilator --binary --timing --timescale 1ns/1ps}
@@ -51,7 +67,10 @@ one() {
        --top-module "$(cat "$OUT/bench_top")" --Mdir "$dir/obj" \
        $(cat "$OUT/model_files") "${files[@]}" $(cat "$OUT/bench_files") > "$dir/build.log" 2>&1 \
      || [ ! -x "$dir/obj/V$(cat "$OUT/bench_top")" ]; then
-    echo "error build failed: $(grep -m 1 '%Error' "$dir/build.log")" > "$dir/verdict"
+    local first_error
+    first_error=$(grep -m 1 '%Error' "$dir/build.log")
+    [ -n "$first_error" ] || first_error="no %Error line, last line: $(tail -n 1 "$dir/build.log")"
+    echo "error build failed: $first_error" > "$dir/verdict"
     return
   fi
   local binary=$dir/obj/V$(cat "$OUT/bench_top")
@@ -98,31 +117,45 @@ if [ "${1:-}" = "--one" ]; then
   exit 0
 fi
 
-[ -f "$LIST" ] || { echo "interval-mutants: no list $LIST"; exit 2; }
-[ -f design.json ] || { echo "interval-mutants: no design.json"; exit 2; }
-[ -d "$RTL_SOURCE" ] || { echo "interval-mutants: no RTL folder $RTL_SOURCE"; exit 2; }
-command -v timeout > /dev/null || { echo "interval-mutants: timeout is not on PATH"; exit 2; }
+[ -f "$LIST" ] || { echo "$LABEL: no list $LIST"; exit 2; }
+[ -f "$DESIGN" ] || { echo "$LABEL: no design description $DESIGN"; exit 2; }
+[ -d "$RTL_SOURCE" ] || { echo "$LABEL: no RTL folder $RTL_SOURCE"; exit 2; }
+command -v timeout > /dev/null || { echo "$LABEL: timeout is not on PATH"; exit 2; }
 
 rm -rf "$OUT"
 mkdir -p "$OUT"
 
-# THE BENCH FROM DESIGN.JSON
-python3 - "$OUT" <<'PY' || { echo "interval-mutants: design.json could not be read"; exit 2; }
+# THE BENCH FROM THE DESIGN DESCRIPTION
+# Design files are named in the copies as rtl/ and their path below the RTL folder.
+python3 - "$OUT" "$DESIGN" "$RTL_SOURCE" "$FIRST_RUN" "${MUTANT_RUNS-}" "${MUTANT_RUNS+set}" <<'PY' \
+  || { echo "$LABEL: the files and runs could not be taken from $DESIGN (the reason is printed above)"; exit 2; }
 import json, sys, os
-out = sys.argv[1]
-d = json.load(open("design.json"))
+out, design, rtl, first, runs_setting, runs_set = sys.argv[1:7]
+d = json.load(open(design))
 bench = d["bench"]
-runs = ["+test=interval"] + [p for p in bench["plusargs"] if p != "+test=interval"]
+if runs_set:
+    runs = [r.strip() for r in runs_setting.split(";") if r.strip()]
+else:
+    runs = ([first] if first else []) + [p for p in bench["plusargs"] if p != first]
+if not runs:
+    sys.exit("no run")
+files = []
+for f in d["files"]:
+    if not f.startswith(rtl + "/"):
+        sys.exit("design file outside " + rtl + "/: " + f)
+    if not os.path.isfile(f):
+        sys.exit("no design file " + f)
+    files.append("rtl/" + f[len(rtl) + 1:])
+for f in bench["files"]:
+    if not os.path.isfile(f):
+        sys.exit("no bench file " + f)
 open(os.path.join(out, "runs"), "w").write("\n".join(runs) + "\n")
-open(os.path.join(out, "design_files"), "w").write("\n".join(d["files"]) + "\n")
+open(os.path.join(out, "design_files"), "w").write("\n".join(files) + "\n")
 open(os.path.join(out, "bench_files"), "w").write("\n".join(bench["files"]) + "\n")
 open(os.path.join(out, "bench_top"), "w").write(bench["top"] + "\n")
 open(os.path.join(out, "period_ns"), "w").write(str(d["clocks"][0]["period_ns"]) + "\n")
-for f in d["files"]:
-    if not f.startswith("rtl/"):
-        sys.exit("design file outside rtl/: " + f)
 PY
-ls models/*.sv > "$OUT/model_files" 2> /dev/null || { echo "interval-mutants: no macro models in models/"; exit 2; }
+ls models/*.sv > "$OUT/model_files" 2> /dev/null || { echo "$LABEL: no macro models in models/"; exit 2; }
 
 # THE MUTANTS: a scratch copy of the RTL each, every edit seen to change its file
 names=()
@@ -136,13 +169,13 @@ while read -r kind first rest; do
     mutant)
       name=$first
       if [ -n "${expect[$name]+x}" ] || [ "$name" = "unmutated" ]; then
-        echo "interval-mutants: $LIST: mutant $name named twice"; errors=1; continue
+        echo "$LABEL: $LIST: mutant $name named twice"; errors=1; continue
       fi
       expect[$name]=${rest%% *}
       describe[$name]=${rest#* }
       case "${expect[$name]}" in
         killed|survives) ;;
-        *) echo "interval-mutants: $LIST: mutant $name expects '${expect[$name]}', not killed or survives"; errors=1 ;;
+        *) echo "$LABEL: $LIST: mutant $name expects '${expect[$name]}', not killed or survives"; errors=1 ;;
       esac
       names+=("$name")
       mkdir -p "$OUT/$name"
@@ -150,39 +183,39 @@ while read -r kind first rest; do
       ;;
     edit)
       if [ -z "$name" ]; then
-        echo "interval-mutants: $LIST: edit before any mutant"; errors=1; continue
+        echo "$LABEL: $LIST: edit before any mutant"; errors=1; continue
       fi
       file=$OUT/$name/rtl/$first
       if [ ! -f "$file" ]; then
-        echo "interval-mutants: $name: no file rtl/$first"; errors=1; continue
+        echo "$LABEL: $name: no file $RTL_SOURCE/$first"; errors=1; continue
       fi
       cp "$file" "$file.before"
       if ! sed -i -e "$rest" "$file" 2> "$OUT/$name/sed.err"; then
-        echo "interval-mutants: $name: the edit '$rest' is not a sed script: $(cat "$OUT/$name/sed.err")"; errors=1
+        echo "$LABEL: $name: the edit '$rest' is not a sed script: $(cat "$OUT/$name/sed.err")"; errors=1
       elif cmp -s "$file" "$file.before"; then
-        echo "interval-mutants: $name: the edit '$rest' does not apply to rtl/$first"; errors=1
+        echo "$LABEL: $name: the edit '$rest' does not apply to $RTL_SOURCE/$first"; errors=1
       fi
       rm -f "$file.before" "$OUT/$name/sed.err"
       ;;
     *)
-      echo "interval-mutants: $LIST: unknown line '$kind $first $rest'"; errors=1 ;;
+      echo "$LABEL: $LIST: unknown line '$kind $first $rest'"; errors=1 ;;
   esac
 done < "$LIST"
 for name in "${names[@]}"; do
   if diff -r "$RTL_SOURCE" "$OUT/$name/rtl" > /dev/null; then
-    echo "interval-mutants: $name: no edit, or its edits cancel: the copy equals $RTL_SOURCE/"; errors=1
+    echo "$LABEL: $name: no edit, or its edits cancel: the copy equals $RTL_SOURCE/"; errors=1
   fi
   diff -ru "$RTL_SOURCE" "$OUT/$name/rtl" > "$OUT/$name/mutant.diff"
 done
-[ "$errors" -eq 0 ] || { echo "interval-mutants: the list does not apply; nothing was run"; exit 2; }
-[ "${#names[@]}" -gt 0 ] || { echo "interval-mutants: no mutant in $LIST"; exit 2; }
+[ "$errors" -eq 0 ] || { echo "$LABEL: the list does not apply; nothing was run"; exit 2; }
+[ "${#names[@]}" -gt 0 ] || { echo "$LABEL: no mutant in $LIST"; exit 2; }
 
 # A selection by name
 selected=("${names[@]}")
 if [ "$#" -gt 0 ]; then
   selected=()
   for want in "$@"; do
-    [ -n "${expect[$want]+x}" ] || { echo "interval-mutants: no mutant $want in $LIST"; exit 2; }
+    [ -n "${expect[$want]+x}" ] || { echo "$LABEL: no mutant $want in $LIST"; exit 2; }
     selected+=("$want")
   done
 fi
@@ -190,7 +223,7 @@ fi
 mkdir -p "$OUT/unmutated"
 cp -r "$RTL_SOURCE" "$OUT/unmutated/rtl"
 
-echo "interval-mutants: ${#selected[@]} mutants and the unmutated RTL, $JOBS at a time; runs: $(tr '\n' ' ' < "$OUT/runs")"
+echo "$LABEL: ${#selected[@]} mutants and the unmutated RTL, $JOBS at a time; runs: $(tr '\n' ' ' < "$OUT/runs")"
 start=$(date +%s)
 printf '%s\n' unmutated "${selected[@]}" | xargs -P "$JOBS" -n 1 bash "$0" --one
 status=0
@@ -198,7 +231,16 @@ status=0
 # THE TABLE
 table=$OUT/table.txt
 {
-  echo "commit $(git rev-parse --short HEAD)$(git diff --quiet HEAD -- rtl tb design.json || echo ' with uncommitted changes in rtl, tb or design.json')"
+  watched=(rtl tb "$DESIGN" $TRACKED)
+  watched_text="${watched[*]:0:${#watched[@]}-1}"
+  watched_text="${watched_text// /, } or ${watched[-1]}"
+  echo "commit $(git rev-parse --short HEAD)$(git diff --quiet HEAD -- "${watched[@]}" || echo " with uncommitted changes in $watched_text")"
+  for f in $TRACKED; do
+    echo "$f: last commit $(git log -1 --format=%h -- "$f")"
+  done
+  if [ -n "${MUTANT_RUNS+x}" ]; then
+    echo "runs (MUTANT_RUNS): $(tr '\n' ';' < "$OUT/runs" | sed 's/;$//; s/;/; /g')"
+  fi
   verdict=$(cat "$OUT/unmutated/verdict" 2> /dev/null || echo "error no verdict")
   if [ "$verdict" = "pass" ]; then
     echo "unmutated RTL: passes all $(wc -l < "$OUT/unmutated/runs.txt") runs"
@@ -224,9 +266,9 @@ for name in "${selected[@]}"; do
   printf '%2d  %-26s %-9s %s%s\n     %s\n' "$count" "$name" "$got" "${describe[$name]}" "$mark" "$detail" >> "$table"
 done
 cat "$table"
-echo "interval-mutants: $(( $(date +%s) - start )) s; table in $table"
+echo "$LABEL: $(( $(date +%s) - start )) s; table in $table"
 if [ "$status" -ne 0 ]; then
-  echo "interval-mutants: FAIL"
+  echo "$LABEL: FAIL"
   exit 1
 fi
-echo "interval-mutants: PASS"
+echo "$LABEL: PASS"
