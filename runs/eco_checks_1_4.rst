@@ -4,8 +4,8 @@ Release 1.4 ECO checks
 Three project checks for the metal-only ECO of release 1.4, in ``mk/eco_checks.mk``. Each reads the start
 (``ECO_START_DIR``, default ``build/flow``: its ``final/revelry_sce.*`` and ``8_eco.odb``) and the ECO's layout
 (``ECO_DIR``, default ``build/eco``: ``final/revelry_sce.*`` and ``8_eco.odb``); logs, dumps and the bad inputs
-of the ``-faults`` targets go to ``ECO_CHECKS_DIR`` (default ``build/eco_checks``). The ECO's layout does not
-exist yet, so ``make eco-check-supply`` and ``make eco-check-spares`` fail today as checks that cannot run.
+of the ``-faults`` targets go to ``ECO_CHECKS_DIR`` (default ``build/eco_checks``). The first runs, before the
+ECO's layout existed, are in Runs; the runs on the ECO's layout follow them (Runs on the ECO layout).
 
 The checks
 ----------
@@ -102,12 +102,33 @@ start's DEF with ``spare_0_nand2_1``'s A and B moved from ``spare_0_lo`` to ``_0
 ``_077331_``) and ``_031862_`` (output of the OAI22 ``_077894_``), and its Y on a new net ``eco_test_nand2_y``;
 the connections only, not routed.
 
+A start built otherwise
+-----------------------
+
+The digest check runs first in the ECO stage's recipe (``mk/eco.mk``), so the stage itself refuses a start
+that is not release 1.3's. Seen once on a start built from a changed flow input: in a scratch worktree of
+commit 1ab69bd with ``flow/settings.tcl``'s ``setup_margin`` set to 110 ps in place of 100 (the margin that
+the clock-tree, global-route and ECO stages aim setup repair at), the copy of the release build above was
+rebuilt from ``5_cts`` with ``make gds THREADS=4 ROUTE_THREADS=4``. ``make eco-start-check`` then failed on all
+three files (``revelry_sce.v``, ``revelry_sce.def`` and, dates set to zero, ``revelry_sce.gds`` differ from
+``eco/start_1_3.sha256``), and ``make eco`` stopped in its first step with the same three lines (make exit 2),
+before the ECO script ran.
+
+Runs on the ECO layout
+----------------------
+
+On the ECO's layout of eco/urgent_exempt.tcl (commit 9f3eb5a, written to ``build/eco_b``): ``make
+eco-check-spares``: **PASS** on the DEF and on the database, 18 used spares (55 pins) held to
+``eco/spares_used.csv`` and 1,206 others to the release 1.3 rules, 68 groups, chain lengths 944 or 945
+(``core_clk``) and 133 (``cfg_clk``) as in release 1.3. ``make eco-check-supply``: **PASS**, the supply nets
+equal the start's in 1,603,484 shapes, via definitions and connections, with no regular wiring on either.
+The release runs are in ``runs/release_1_4.rst``.
+
 Open
 ----
 
-- ``make eco-check-supply`` and ``make eco-check-spares`` have not run on an ECO layout: there is none yet.
-- A used spare's dont_touch flag is not checked either way (the ECO may clear it to rewire); the used
-  spares' own rules beyond their connections (for example a used flop's clock or scan links) are the ECO's
-  sign-off, not this check. The chain rules stay as in release 1.3: 16 chains ending at their ports, the
-  core_clk chains balanced within one flop; an ECO that takes a spare flop out of a chain must keep that.
+- A used spare's dont_touch flag is not checked either way (the ECO lifts it only while it rewires, and
+  puts it back); the used spares' own rules beyond their connections (a used flop's clock or scan links) are
+  covered by sign-off's ``[frozen]`` clock tree and the ECO's scan flush, not by this check. The chain rules
+  stay as in release 1.3: 16 chains ending at their ports, the core_clk chains balanced within one flop.
 - A listed pin on no net fails; the list has no way to say that a used spare's pin is left open.
