@@ -10,9 +10,9 @@
 #
 # The change, by register of the patch's RTL:
 #   sce_regs        cfg_urgent_exempt, CONTROL[2]: a cfg_clk spare flop beside the register file that takes
-#                   rn & (en ? write_data[2] : q), with rn the cfg side out of reset and en CONTROL's write
-#                   enable or the reset, the terms that copy pause's flop takes; read back in s_axi_rdata[2]
-#                   when the read address is CONTROL's.
+#                   en ? rn & write_data[2] : q, with rn the cfg side out of reset and en CONTROL's write
+#                   enable or the reset (so that the reset loads 0), the terms that copy pause's flop takes;
+#                   read back in s_axi_rdata[2] when the read address is CONTROL's.
 #   sce_cfg_bridge  urgent_exempt: a core_clk spare flop beside the bridge's copy pause that takes the
 #                   register file's bit every core_clk edge, cleared by the core reset.
 #   sce_copy_seq    the exempt window, urgent_exempt & (urgent_held | tries_spent), with tries_spent the free
@@ -28,10 +28,19 @@ source flow/settings.tcl
 source flow/views.tcl
 set start $::env(ECO_START_DIR)
 read_db $start/8_eco.odb
+# The database that the ECO starts from must be the one whose final DEF the stage's digest check held to
+# release 1.3's (eco/start_1_3.sha256): the DEF written from it equals that DEF byte for byte.
+write_def $build/start.def
+if {[exec sha256sum $build/start.def | cut -d " " -f 1] ne [exec sha256sum $start/final/$top.def | cut -d " " -f 1]} {
+    error "eco: $start/8_eco.odb is not the database of $start/final/$top.def, which is release 1.3's"
+}
+file delete $build/start.def
+puts "eco: $start/8_eco.odb writes $start/final/$top.def, release 1.3's final DEF"
 set_dont_use $dont_use_cells
 source_parasitics
 set block [ord::get_db_block]
 set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -139,10 +148,18 @@ proc centre_of {objects} {
     list [expr {$sx / $n}] [expr {$sy / $n}]
 }
 
+# Every register that the change reads is a scan flop with QN alone (SDFH*), which holds the RTL register's
+# own value (synthesis keeps each register's polarity), so its QN is the register's inverse.
+proc register {name} {
+    set flop [inst $name]
+    expect {[string match SDFH* [master_of $flop]]} "$name is a [master_of $flop], not a scan flop with QN alone"
+    return $flop
+}
+
 # EXISTING LOGIC THAT THE CHANGE JOINS
 # Register file: copy pause's flop takes AO32(en, rn, write_data[1], q, en_n), which is en ? rn & data : q, with
 # en CONTROL's write enable or the reset, and rn the cfg side out of reset.
-set cfg_pause [inst {u_regs.cfg_copy_pause$_DFFE_PP_}]
+set cfg_pause [register {u_regs.cfg_copy_pause$_DFFE_PP_}]
 set cfg_pause_gate [[driver_of [behind_buffers [input_net $cfg_pause D]]] getInst]
 expect {[string match AO32* [master_of $cfg_pause_gate]]} "copy pause's D comes from [master_of $cfg_pause_gate]"
 set cfg_en [input_net $cfg_pause_gate A1]
@@ -150,10 +167,10 @@ set cfg_rn [input_net $cfg_pause_gate A2]
 set cfg_en_n [input_net $cfg_pause_gate B2]
 expect {[inverse_of $cfg_en_n] eq $cfg_en} "copy pause's hold term is not the inverted enable"
 expect {[inverse_of [input_net $cfg_pause_gate B1]] eq [input_net $cfg_pause QN]} "copy pause's hold term is not its own value"
-expect {[inverse_of [input_net $cfg_pause_gate A3]] eq [input_net [inst {u_regs.write_data[1]$_DFFE_PP_}] QN]} \
+expect {[inverse_of [input_net $cfg_pause_gate A3]] eq [input_net [register {u_regs.write_data[1]$_DFFE_PP_}] QN]} \
     "copy pause's data term is not write_data[1]"
 # write_data[2], the bit's data, true: the inverter on that flop's QN (FREE_PUSH's page takes it too)
-set write_data_2_n [input_net [inst {u_regs.write_data[2]$_DFFE_PP_}] QN]
+set write_data_2_n [input_net [register {u_regs.write_data[2]$_DFFE_PP_}] QN]
 set write_data_2 [input_net [[load_of_kind $write_data_2_n INV*] getInst] Y]
 # Read data: bit 1's select takes OA332(..., pause_n, control_n), with control_n low when the read address is
 # CONTROL's; the same net selects bits 4 to 7, N's bits, and nothing else.
@@ -168,35 +185,76 @@ set selects [lmap iterm [input_loads $read_control_n] {
 expect {[llength $selects] == 5 && [llength [input_loads $read_control_n]] == 5} \
     "CONTROL's read select drives [llength [input_loads $read_control_n]] pins, not the selects of bits 1 and 4 to 7"
 foreach bit {2 3} {
-    set field_n [input_net [inst "u_regs.cfg_copy_interval\[$bit\]\$_DFFE_PP_"] QN]
+    set field_n [input_net [register "u_regs.cfg_copy_interval\[$bit\]\$_DFFE_PP_"] QN]
     expect {[input_net [[load_of_kind $field_n OA332*] getInst] C2] eq $read_control_n} \
         "N's bit $bit is not read under CONTROL's select"
 }
 # s_axi_rdata[2]'s flop takes, behind hold buffers, INV(read_2_n): read_2 is the select of every other source
 # of bit 2. The new read-back's OAI21 takes the inverter's place as the driver of read_2.
-set read_data_2 [inst {u_regs.s_axi_rdata[2]$_DFFE_PP_}]
+set read_data_2 [register {u_regs.s_axi_rdata[2]$_DFFE_PP_}]
 set read_2 [behind_buffers [input_net $read_data_2 D]]
 set read_2_inverter [driver_of $read_2]
 expect {[is_inverter [$read_2_inverter getInst]]} "s_axi_rdata[2]'s D does not come from an inverter"
 set read_2_n [input_net [$read_2_inverter getInst] A]
+# read_2 reaches s_axi_rdata[2]'s D alone, through its hold buffers, so the new term reaches nothing else
+proc ends_on {net pin} {
+    foreach iterm [input_loads $net] {
+        if {$iterm eq $pin} continue
+        set gate [$iterm getInst]
+        if {![is_buffer $gate] || ![ends_on [input_net $gate Y] $pin]} { return 0 }
+    }
+    return 1
+}
+expect {[ends_on $read_2 [$read_data_2 findITerm D]]} "bit 2's read term [$read_2 getName] reaches more than s_axi_rdata[2]"
 # Bridge: copy pause's core_clk flop takes, behind hold buffers, AND2(pause, rn), with pause the register file's
 # copy pause through an inverter and rn the core side out of reset; rst, its inverse, is the bridge's reset.
-set core_pause [inst {u_cfg_bridge.copy_pause$_DFF_P_}]
+set core_pause [register {u_cfg_bridge.copy_pause$_DFF_P_}]
 set core_pause_gate [[driver_of [behind_buffers [input_net $core_pause D]]] getInst]
 expect {[string match AND2* [master_of $core_pause_gate]]} "the bridge's copy pause D comes from [master_of $core_pause_gate]"
+set pause_pins {}
 set core_rn ""
 foreach pin {A B} {
     set net [input_net $core_pause_gate $pin]
-    if {[inverse_of $net] eq $cfg_pause_n} continue
-    set core_rn $net
+    set gate [[driver_of [behind_buffers $net]] getInst]
+    if {[is_inverter $gate] && [behind_buffers [input_net $gate A]] eq $cfg_pause_n} {
+        lappend pause_pins $pin
+    } else {
+        set core_rn $net
+    }
 }
-expect {$core_rn ne ""} "the bridge's copy pause has no reset input"
+expect {[llength $pause_pins] == 1 && $core_rn ne ""} "the bridge's copy pause AND2 takes copy pause on {$pause_pins}, not on one pin"
 set core_rst [inverse_of $core_rn]
+# rst comes, through repeaters, an odd number of inversions from the gate that gives the core side's out of
+# reset from the core reset synchronizer's last flop (QN, low in reset) with the test-mode bypass
+proc repeater_source {net} {
+    set inversions 0
+    while 1 {
+        set gate [[driver_of $net] getInst]
+        if {[is_buffer $gate]} {
+        } elseif {[is_inverter $gate]} {
+            incr inversions
+        } else {
+            return [list $gate $inversions]
+        }
+        set net [input_net $gate A]
+    }
+}
+lassign [repeater_source $core_rst] reset_gate inversions
+set from_synchronizer 0
+foreach iterm [$reset_gate getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set driver [driver_of [$iterm getNet]]
+    if {[string match u_core_reset.* [[$driver getInst] getName]] && [[$driver getMTerm] getName] eq "QN"} {
+        set from_synchronizer 1
+    }
+}
+expect {$from_synchronizer && $inversions % 2 == 1} \
+    "the bridge's reset is not the core reset synchronizer's out of reset inverted ([$reset_gate getName], $inversions inversions)"
 # Copy sequencer: urgent_held's QN, low while the urgent hint is held
-set urgent_held [inst {u_copy_seq.urgent_held$_DFF_P_}]
+set urgent_held [register {u_copy_seq.urgent_held$_DFF_P_}]
 set urgent_held_n [input_net $urgent_held QN]
 # Free list: tries == 4 is AND3(tries[1]_n, tries[0]_n, tries[2]), the term of pop_now that stops the pops
-set tries_n [lmap bit {0 1 2} { input_net [inst "u_break.u_free_list.tries\[$bit\]\$_DFFE_PP_"] QN }]
+set tries_n [lmap bit {0 1 2} { input_net [register "u_break.u_free_list.tries\[$bit\]\$_DFFE_PP_"] QN }]
 set tries_spent ""
 foreach iterm [input_loads [lindex $tries_n 0]] {
     set gate [$iterm getInst]
@@ -212,7 +270,7 @@ expect {$tries_spent ne ""} "no decode of tries == 4 in the free list"
 set interval_n {}
 set interval_loads {}
 foreach bit {0 1 2 3} {
-    set flop [inst "u_cfg_bridge.copy_interval\[$bit\]\$_DFF_P_"]
+    set flop [register "u_cfg_bridge.copy_interval\[$bit\]\$_DFF_P_"]
     set net [input_net $flop QN]
     set compare {}
     foreach iterm [input_loads $net] {
@@ -246,9 +304,22 @@ proc group_has_free {spare kind} {
     return 0
 }
 # The free spare of KIND nearest to the cells of OBJECTS; a flop must be clocked by CLOCK on an ungated leaf,
-# and with PARTNER the spare's group must also have a free spare of that kind (a gate and the inverter that
-# follows it, taken from one group)
-proc take_spare {kind objects {clock ""} {partner ""}} {
+# with PARTNER the spare's group must also have a free spare of that kind (a gate and the inverter that
+# follows it, taken from one group), and with GROUP the spare must be of that group. A spare is taken only
+# within reach (the spare plan puts a group within about 20 um of every cell), or the stage stops.
+set reach 25.0
+# How far the free spare of KIND nearest to the cells of OBJECTS is, in um (a large figure when none is free)
+proc free_distance {kind objects} {
+    lassign [centre_of $objects] x y
+    set best 1e9
+    foreach spare [dict get $::spares $kind] {
+        if {$spare in $::used} continue
+        lassign [centre $spare] sx sy
+        set best [expr {min($best, (abs($sx - $x) + abs($sy - $y)) / double($::dbu))}]
+    }
+    return $best
+}
+proc take_spare {kind objects {clock ""} {partner ""} {group ""}} {
     lassign [centre_of $objects] x y
     set best ""
     set best_distance 0
@@ -256,6 +327,7 @@ proc take_spare {kind objects {clock ""} {partner ""}} {
         if {$spare in $::used} continue
         if {$clock ne "" && [clock_source [$spare findITerm CLK]] ne [list $clock 0]} continue
         if {$partner ne "" && ![group_has_free $spare $partner]} continue
+        if {$group ne "" && [group_of $spare] != $group} continue
         lassign [centre $spare] sx sy
         set distance [expr {abs($sx - $x) + abs($sy - $y)}]
         if {$best eq "" || $distance < $best_distance} {
@@ -264,6 +336,7 @@ proc take_spare {kind objects {clock ""} {partner ""}} {
         }
     }
     expect {$best ne ""} "no free spare of kind $kind"
+    expect {$best_distance <= $::reach * $::dbu} "the nearest free $kind, [$best getName], is [expr {$best_distance / double($::dbu)}] um from its logic"
     foreach iterm [$best getITerms] {
         if {[$iterm isInputSignal] && !($kind eq "sdfh" && [[$iterm getMTerm] getName] in {CLK SE SI})} {
             expect {[$iterm getNet] ne "NULL" && [is_tie [$iterm getNet]]} "[$best getName]/[[$iterm getMTerm] getName] is not on a tie"
@@ -271,7 +344,8 @@ proc take_spare {kind objects {clock ""} {partner ""}} {
     }
     lappend ::used $best
     puts [format "eco: %-24s %-22s at %.3f %.3f um, %.1f um from its logic" [$best getName] [master_of $best] \
-        [expr {[lindex [centre $best] 0] / 1000.0}] [expr {[lindex [centre $best] 1] / 1000.0}] [expr {$best_distance / 1000.0}]]
+        [expr {[lindex [centre $best] 0] / double($::dbu)}] [expr {[lindex [centre $best] 1] / double($::dbu)}] \
+        [expr {$best_distance / double($::dbu)}]]
     return $best
 }
 
@@ -346,6 +420,9 @@ set cell [take_spare oai21 [list $read_control_n $read_2 $cfg_flop]]
 set inverter_output [$read_2_inverter getNet]
 $read_2_inverter disconnect
 touch $inverter_output "lost [[$read_2_inverter getInst] getName]/Y"
+# That inverter stays in the base layers with its output open; dont_touch keeps later repair from removing it.
+[$read_2_inverter getInst] setDoNotTouch 1
+puts "eco: [[$read_2_inverter getInst] getName] ([master_of [$read_2_inverter getInst]]) left with its output open"
 wire $cell A1 $read_control_n
 wire $cell A2 $cfg_q_n
 wire $cell B $read_2_n
@@ -379,7 +456,7 @@ foreach bit {0 1 2 3} net $interval_n loads $interval_loads {
     set taken [new_net "u_copy_seq.eco_interval_taken\[$bit\]"]
     set taken_n [new_net "u_copy_seq.eco_interval_taken_n\[$bit\]"]
     set gate [take_spare nor2 [concat [list $net $window_gate] [lmap iterm $loads { $iterm getInst }]] "" inv]
-    set inverter [take_spare inv [list $gate]]
+    set inverter [take_spare inv [list $gate] "" "" [group_of $gate]]
     wire $gate A $net
     wire $gate B $window
     wire $gate Y $taken
@@ -418,8 +495,8 @@ route_touched
 # The register file's bit reaches the bridge's copy from cfg_clk to core_clk, where the flow's constraints
 # hold 30 ps of uncertainty (the 10 ps of the mode and the 20 ps that the integration notes let cfg_clk lead).
 # Spare buffers go in front of the copy's D, the free one nearest to it each time, until that hold at FF meets
-# the margin that release 1.3's repair kept on extracted wires (5 ps); then inverter pairs, should the
-# buffers run out.
+# the margin that release 1.3's repair kept on extracted wires (5 ps); an inverter pair where no free buffer
+# is within reach.
 set crossing_margin 5.0
 proc crossing_hold {} {
     set path [find_timing_paths -from [get_cells [$::cfg_flop getName]] -to [get_pins [$::core_flop getName]/D] \
@@ -434,7 +511,8 @@ while {[set slack [crossing_hold]] < $crossing_margin} {
     global_route -start_incremental
     set d [input_net $core_flop D]
     set step [llength $hold_cells]
-    if {[llength [lmap spare [dict get $spares buf] { if {$spare in $used} continue; set spare }]]} {
+    set near [list $core_flop [[driver_of $d] getInst]]
+    if {[free_distance buf $near] <= $reach || [free_distance inv $near] > $reach} {
         set cell [take_spare buf [list $core_flop [[driver_of $d] getInst]]]
         set delayed [new_net "u_cfg_bridge.eco_urgent_exempt_hold_$step"]
         wire $cell A $d
@@ -461,6 +539,9 @@ foreach name [lsort [dict keys $rerouted]] {
     puts "eco: routed [format %-44s $name] [join [lsort -unique [dict get $rerouted $name]] {, }]"
 }
 puts "eco: [llength $used] spares used, [dict size $rerouted] nets routed by the change"
+set list [open $::env(REPORT_DIR)/routed_nets.txt w]
+puts $list [join [lsort [lmap name [dict keys $rerouted] { string map {\\ ""} $name }]] \n]
+close $list
 
 # THE USED SPARES
 # Every signal pin of each used spare and its net, for eco/spares_used.csv (make eco-spare-list), which the

@@ -52,7 +52,7 @@ ECO_FINAL := $(ECO_DIR)/final/revelry_sce
 # eco/urgent_exempt.tcl on release 1.3's final database (build/flow/8_eco.odb), once its final netlist, DEF and
 # GDS are seen to equal release 1.3's (eco/start_1_3.sha256, make eco-start-check): the spares wired, the touched
 # nets routed, written as the database $(ECO_DB), its DEF, netlist, SPEF and GDS under $(ECO_DIR)/final. The
-# route stages run at ROUTE_THREADS, which release 1.3 pins at 8. The session loads the fast corner alone: the
+# stage runs at ECO_THREADS (8, as release 1.3's route stages). The session loads the fast corner alone: the
 # stage times only the new crossing's hold (cfg_clk is generated from core_clk, and with several corners loaded
 # its latency would mix them); make eco-path-report times the change at every corner.
 # Reports and views of an earlier ECO'd layout are removed with it, since the sub-makes below never remake
@@ -61,11 +61,14 @@ $(ECO_DB): $$(FLOW_DIR)/8_eco.odb $$(call sum,$(ECO_SCRIPT) $$(SETUP) $$(SDC_FIL
 	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
 	$(PYTHON) scripts/eco_start_digest.py check $(ECO_START_DIGEST) $(FLOW_DIR)/final
 	rm -rf $(ECO_DIR)/reports/* $(ECO_DIR)/views $(ECO_DIR)/scan
-	ECO_START_DIR=$(FLOW_DIR) FLOW_DIR=$(ECO_DIR) REPORT_DIR=$(ECO_DIR)/reports REPORT_CORNERS=fast $(PNR) $(ECO_SCRIPT) \
+	ECO_START_DIR=$(FLOW_DIR) FLOW_DIR=$(ECO_DIR) REPORT_DIR=$(ECO_DIR)/reports REPORT_CORNERS=fast THREADS=$(ECO_THREADS) \
+	  laypnr -exit -no_splash -threads $(ECO_THREADS) $(ECO_SCRIPT) \
 	  > $(ECO_DIR)/logs/8_eco.log 2>&1 || (tail -30 $(ECO_DIR)/logs/8_eco.log; exit 1)
 	@grep '^eco:' $(ECO_DIR)/logs/8_eco.log
 
-$(ECO_DB): private THREADS = $(ROUTE_THREADS)
+# The stage's thread count is its own, so that a THREADS given to make does not change it: release 1.3's
+# route stages ran at 8.
+ECO_THREADS := 8
 
 eco: $(ECO_DB)
 

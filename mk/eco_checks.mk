@@ -17,7 +17,10 @@
 #   eco-check-spares-faults  a test list (tests/cases/eco_spares_used.csv) and a test layout made from the
 #                            start's DEF to match it: passes; a listed pin on another net, a pin left off
 #                            the list, a used pin left on its tie and an unlisted spare's input cut from its
-#                            tie must each fail
+#                            tie must each fail, and so must a used flop whose scan enable is moved
+#   eco-check-nets           the ECO's final DEF against the start's: only NETS differs, and in it exactly the
+#                            nets that the ECO stage lists as routed
+#   eco-check-nets-faults    a copy of the ECO's DEF with one unrouted net's wire moved must fail on that net
 # This file is read ahead of the Makefile's own variables, so prerequisites that name them are expanded a
 # second time.
 .SECONDEXPANSION:
@@ -135,6 +138,7 @@ eco-check-supply-faults:
 ECO_SPARES_USED ?= eco/spares_used.csv
 ECO_SPARES_DEF ?= $(ECO_DIR)/final/$(TOP).def
 ECO_SPARES_DB ?= $(ECO_DIR)/8_eco.odb
+ECO_SPARES_FLOP_USED := tests/cases/eco_spares_used_flop_se.csv
 # $(call eco_spares,LOG,LAYOUT,USED): scripts/check_spares.tcl with CHECK_SPARES_USED; LAYOUT is
 # CHECK_DEF=file or CHECK_DB=file; the exit status is left in code
 define eco_spares
@@ -225,4 +229,50 @@ eco-check-spares-faults:
 	if [ $$code -ne 1 ]; then echo "eco-check-spares-faults: FAIL, the check exited $$code on the cut input, not 1"; exit 1; fi; \
 	if ! grep -q "^check_spares: FAIL $$1/$$2: driven by nothing" $$log || [ $$(grep -c '^check_spares: FAIL [^,]' $$log) -ne 1 ]; then \
 	  echo "eco-check-spares-faults: FAIL, the check did not fail on $$1/$$2 alone"; exit 1; fi; \
-	echo "eco-check-spares-faults: PASS, the start passes with no used spare, the test layout with its list; the check fails on a listed pin on another net alone, on a pin left off the list alone, on a tie driving a used spare alone and on an unlisted spare's input cut from its tie alone"
+	echo "eco-check-spares-faults: the check fails on $$1/$$2, cut from its tie, alone"
+	@KIT=$(KIT) TEST_DEF=$(ECO_START_DIR)/final/$(TOP).def TEST_USED=$(ECO_SPARES_FLOP_USED) \
+	  TEST_OUT=$(ECO_CHECKS_DIR)/spares_flop_se.def $(PNR) scripts/eco_spares_test_layout.tcl \
+	  > $(ECO_CHECKS_DIR)/spares_flop_se_layout.log 2>&1 || { tail -5 $(ECO_CHECKS_DIR)/spares_flop_se_layout.log; exit 1; }; \
+	echo "eco-check-spares-faults: a list and a layout with the used spare_0_sdfh_1's SE moved off the scan enable"; \
+	$(call eco_spares,spares_flop_se,CHECK_DEF=$(ECO_CHECKS_DIR)/spares_flop_se.def,$(ECO_SPARES_FLOP_USED)); \
+	log=$(ECO_CHECKS_DIR)/spares_flop_se.log; \
+	if [ $$code -ne 1 ]; then echo "eco-check-spares-faults: FAIL, the check exited $$code on the moved SE, not 1"; exit 1; fi; \
+	if ! grep -q '^check_spares: FAIL spare_0_sdfh_1: SE from .*, not from scan_en$$' $$log \
+	  || [ $$(grep -c '^check_spares: FAIL [^,]' $$log) -ne 1 ]; then \
+	  echo "eco-check-spares-faults: FAIL, the check did not fail on spare_0_sdfh_1's SE alone"; exit 1; fi; \
+	echo "eco-check-spares-faults: PASS, the start passes with no used spare, the test layout with its list; the check fails on a listed pin on another net alone, on a pin left off the list alone, on a tie driving a used spare alone, on an unlisted spare's input cut from its tie alone and on a used flop's scan enable moved alone"
+
+# NETS THAT THE ECO ROUTED
+# The ECO's final DEF against the start's (scripts/check_eco_nets.py): every section but NETS equal line for
+# line, and the nets that differ exactly those that the ECO stage lists as routed ($(ECO_DIR)/reports/
+# routed_nets.txt), so that the router moved no other net. The fault: a copy of the ECO's DEF in which the
+# first wire of the first net that the ECO did not route is moved by one database unit; the check must fail
+# on that net alone.
+ECO_NETS_ROUTED = $(ECO_DIR)/reports/routed_nets.txt
+ECO_NETS_FAULT = $(ECO_CHECKS_DIR)/nets_moved.def
+
+.PHONY: eco-check-nets eco-check-nets-faults
+
+eco-check-nets:
+	@$(PYTHON) scripts/check_eco_nets.py $(ECO_START_DIR)/final/$(TOP).def $(ECO_DIR)/final/$(TOP).def $(ECO_NETS_ROUTED)
+
+eco-check-nets-faults:
+	@mkdir -p $(ECO_CHECKS_DIR)
+	@awk 'FNR == NR { routed[$$1] = 1; next } \
+	  /^NETS / { inside = 1 } /^END NETS/ { inside = 0 } \
+	  inside && /^    - / { name = $$2; gsub(/\\/, "", name) } \
+	  inside && !moved && name != "" && !(name in routed) && match($$0, /\+ ROUTED [A-Z0-9]+ \( -?[0-9]+ /) { \
+	    split(substr($$0, RSTART, RLENGTH), field, " "); \
+	    $$0 = substr($$0, 1, RSTART - 1) "+ ROUTED " field[3] " ( " field[5] + 1 " " substr($$0, RSTART + RLENGTH); \
+	    moved = name } \
+	  { print } END { if (moved == "") exit 1; print moved > "$(ECO_NETS_FAULT).net" }' \
+	  $(ECO_NETS_ROUTED) $(ECO_DIR)/final/$(TOP).def > $(ECO_NETS_FAULT) \
+	  || { echo "eco-check-nets-faults: FAIL, no wire of an unrouted net in $(ECO_DIR)/final/$(TOP).def"; exit 1; }
+	@net=$$(cat $(ECO_NETS_FAULT).net); echo "eco-check-nets-faults: a copy of the ECO's DEF with the first wire of $$net moved"; \
+	$(PYTHON) scripts/check_eco_nets.py $(ECO_START_DIR)/final/$(TOP).def $(ECO_NETS_FAULT) $(ECO_NETS_ROUTED) \
+	  > $(ECO_CHECKS_DIR)/nets_moved.log 2>&1; code=$$?; cat $(ECO_CHECKS_DIR)/nets_moved.log; \
+	if [ $$code -ne 1 ]; then echo "eco-check-nets-faults: FAIL, the check exited $$code, not 1"; exit 1; fi; \
+	if ! grep -q "^check_eco_nets: FAIL net $$net differs from the start but the ECO did not route it" $(ECO_CHECKS_DIR)/nets_moved.log \
+	  || [ $$(grep -c '^check_eco_nets: FAIL [^,]' $(ECO_CHECKS_DIR)/nets_moved.log) -ne 1 ]; then \
+	  echo "eco-check-nets-faults: FAIL, the check did not fail on $$net alone"; exit 1; fi; \
+	echo "eco-check-nets-faults: PASS, the check fails on $$net, moved by one unit, alone"

@@ -12,7 +12,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-1.3 own-checks eco-checks check-final
 
 signoff:
-	$(MAKE) gds eco-synth eco eco-timing eco-views
+	$(MAKE) gds eco-start-check eco-synth eco eco-timing eco-views
 	@status=0; \
 	$(SIGNOFF) run signoff/revelry_sce_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-checks || status=1; \
@@ -25,6 +25,7 @@ eco-checks:
 	$(MAKE) --no-print-directory eco-start-check || status=1; \
 	$(MAKE) --no-print-directory eco-check-supply eco-check-supply-faults || status=1; \
 	$(MAKE) --no-print-directory eco-check-spares eco-check-spares-faults || status=1; \
+	$(MAKE) --no-print-directory eco-check-nets eco-check-nets-faults || status=1; \
 	$(MAKE) --no-print-directory eco-path-report || status=1; \
 	$(MAKE) --no-print-directory eco-clock-report || status=1; \
 	$(MAKE) --no-print-directory eco-check-views || status=1; \

@@ -17,9 +17,11 @@
 # ECO has used, one row per signal pin with the net it connects to (instance,master,pin,net). A listed spare
 # is held to the table (present, same master, place and orientation, LVT) and to the list: its master is the
 # listed one, each of its signal pins is listed and on exactly its listed net (names compared without DEF
-# escapes); the rules of unused spares above and dont_touch are not asked of it. Every other spare keeps all
-# of them, and a tie may drive no pin of a used spare. Without CHECK_SPARES_USED the check is the release 1.3
-# check, unchanged.
+# escapes). A used gate is held to nothing else; a used flop also keeps the flop rules above but for D and
+# for QN's other loads (SE from scan_en, SI from a scan link, QN to exactly one next scan link, CLK ungated
+# from its clock through clock buffers, in a chain of its clock), and every used spare keeps its dont_touch
+# flag on a database (gates set, flops clear). Every other spare keeps all the rules, and a tie may drive no
+# pin of a used spare. Without CHECK_SPARES_USED the check is the release 1.3 check, unchanged.
 # Usage (make check-spares): KIT=... CHECK_DEF=layout.def | CHECK_DB=layout.odb SPARE_TABLE=table.csv
 #   [CHECK_SPARES_USED=used.csv] laypnr -exit scripts/check_spares.tcl
 source [file join [file dirname [info script]] spare_lib.tcl]
@@ -250,7 +252,7 @@ proc main {} {
         if {$now ne $master} { fail "$name: master $now, the table has $master" }
         if {![string match *_ASAP7_75t_L $now]} { fail "$name: master $now is not LVT (_ASAP7_75t_L)" }
         # dont_touch (a database only): gates and ties keep it, flops must not have it (ODB-0370)
-        if {$database && ![dict exists $used $name]} {
+        if {$database} {
             set flop [string match SDFH* $now]
             if {$flop && [$inst isDoNotTouch]} { fail "$name: a flop marked dont_touch" }
             if {!$flop && ![$inst isDoNotTouch]} { fail "$name: not dont_touch" }
@@ -260,9 +262,11 @@ proc main {} {
             fail [format "%s: at (%.3f, %.3f) %s, the table has (%s, %s) %s" $name \
                 [expr {$ix / double($dbu)}] [expr {$iy / double($dbu)}] [$inst getOrient] $x $y $orient]
         }
-        if {[dict exists $used $name]} {
+        set is_used [dict exists $used $name]
+        if {$is_used} {
             check_used $inst $name $now [dict get $used $name] $used_list
-            continue
+            # A used gate is held to its list alone; a used flop also keeps its clock and scan link below.
+            if {![string match SDFH* $master]} continue
         }
         set tiehi "spare_${group}_tiehi"
         set tielo "spare_${group}_tielo"
@@ -282,10 +286,11 @@ proc main {} {
             continue
         }
         if {[string match SDFH* $master]} {
-            # D low, SE from scan_en, SI from the chain, QN to the next link only, CLK ungated from its clock
+            # D low, SE from scan_en, SI from the chain, QN to the next link only, CLK ungated from its clock.
+            # A used flop: D and QN's other loads as its list has them, the rest as an unused one.
             set d [$inst findITerm D]
             set source [spare_source $d]
-            if {[lindex $source 0] ne "pin" || [lindex $source 1] ne "$tielo/L" || [lindex $source 2] != 0} {
+            if {!$is_used && ([lindex $source 0] ne "pin" || [lindex $source 1] ne "$tielo/L" || [lindex $source 2] != 0)} {
                 fail "$name: D from {$source}, not from $tielo"
             }
             set source [spare_source [$inst findITerm SE]]
@@ -299,8 +304,13 @@ proc main {} {
                 fail "$name: SI from {$source}, not from a scan link"
             }
             set loads [spare_loads [$inst findITerm QN]]
-            if {[llength $loads] != 1 || !([string match */SI [lindex $loads 0 1]] ||
-                                           [string match scan_out* [lindex $loads 0 1]])} {
+            set links [lmap load $loads {
+                if {!([string match */SI [lindex $load 1]] || [string match scan_out* [lindex $load 1]])} continue
+                set load
+            }]
+            if {$is_used && [llength $links] != 1} {
+                fail "$name: QN reaches [llength $links] scan links, not the next one alone"
+            } elseif {!$is_used && ([llength $loads] != 1 || [llength $links] != 1)} {
                 fail "$name: QN drives {$loads}, not the next scan link alone"
             }
             set clk [$inst findITerm CLK]
