@@ -634,3 +634,166 @@ covering run named without a result has no result recorded here; the results are
      - low
      - wording corrected
      - —
+
+Release 1.4 ECO
+---------------
+
+The rows below review release 1.4, urgent exempt (``CONTROL[2]``) as a metal-only ECO on release 1.3's spare
+cells (specification, Urgent exempt (release 1.4)). M1 to M5 are the plan's own review, answered in the plan
+before the work. V1 to V15 come from a separate reading of the ECO script, the patch's RTL part, the
+interface's section and the ECO's checks and configuration against the plan, by a reader who had no part in
+the ECO script, on commit 1ab69bd and the ECO layout that ``eco/spares_used.csv`` was then generated from,
+before the release build. The reader ran a netlist and DEF comparison of that layout against the start, the
+start's digest check and timing sessions at SS and FF; no sign-off run. A covering run named without a result
+has no result recorded here; the results are in ``runs/release_1_4.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - ``[frozen]``'s ``layers`` names what stays unchanged, wires, vias and fill on those layers. Set to the
+       signal layers and their vias, every new M1 to M7 wire of a correct ECO fails it, and M8, M9 and V8,
+       which must stay, are not compared.
+     - high
+     - ``layers`` names M8, M9 and V8; the supply shapes on the lower layers, where the grid's V1 to V7 stacks
+       share the signal layers, are held equal to the start by a check of the project's own
+     - sign-off ``frozen``; ``make eco-check-supply`` and its fault cases (a VDD V5 via moved one track, a
+       wire added to VSS)
+   * - M2
+     - At N = 15 with the bit set, breaks come faster than the throttled copies retire: four free-list heads
+       fall in full copy-table sets, the free list stops popping until a retirement, and the breaking write
+       waits on the break unit's ready with ``urgent_valid`` low. N still paces every copy, and the write
+       waits about 2,000 cycles a retirement. The plan's window (``urgent_held`` alone) missed this wait.
+     - high
+     - the window also covers the free list's spent tries (``tries == 4``, registered)
+     - ``+test=exempt``: the set-full wait at N = 15, bit set and clear
+   * - M3
+     - ``urgent_held`` is ``urgent_valid`` registered: at the retirement the wait ends but the hint stays high
+       one more cycle, and another copier's line can issue then and transfer 2 or 3 cycles after the last. A
+       spacing assertion "outside waits" fails on correct RTL.
+     - medium
+     - the window is defined by the registered signals, one cycle after its cause at each end, in the
+       interface and in the bench's assertion; no combinational term of the count check is added
+     - the spacing checker on every transfer of the interval and exempt runs; ``+exempt_window=waits`` gives
+       it the unregistered definition, which fails on the correct RTL
+   * - M4
+     - The ECO's start is a rebuild of release 1.3. The route stages default to 6 threads; a rebuild that
+       differs from the released masks in hold buffers or routes would let ``[frozen]`` pass a 1.4 that is not
+       metal-only against the real masks.
+     - high
+     - the start is built at the release's thread counts (8 and 8), and the ECO stage fails unless its final
+       netlist, DEF and GDS (dates set to zero) equal release 1.3's digests, ``eco/start_1_3.sha256``
+     - ``make eco-start-check`` first in the ECO stage and in ``make signoff``; seen to fail on a start
+       rebuilt with ``setup_margin`` 110 ps (all three files differ, the stage stops) and on a DEF with one
+       cell moved (``make eco-start-check-faults``); rebuilds at 4 and 2 threads equal release 1.3
+   * - M5
+     - Release 1.3's spare table is generated from its placed layout and its check holds the 1.3 layout to
+       it. Marking used spares in that table would fail the base's check (the used flops still tie D low in
+       1.3), and a later ``make spare-table`` would drop the marks.
+     - medium
+     - the 1.3 table and check stay; the used spares and their connections are listed in
+       ``eco/spares_used.csv``, and the ECO's spare check reads that list against the ECO's final layout
+     - ``make eco-check-spares`` and ``make eco-check-spares-faults``
+   * - V1
+     - The start digest covers the start's final netlist, DEF and GDS, but the ECO reads ``8_eco.odb``: a stage
+       re-run that stopped after writing the database and before ``final/`` would pass the digest with another
+       database.
+     - medium
+     - the ECO script writes a DEF from the database it read and stops unless it equals the digested final DEF
+     - seen to fail on a start whose ``8_eco.odb`` is ``7_finish.odb`` (the script stopped in its first step)
+   * - V2
+     - The ECO spare check held a used spare to its list alone, and the list is written from the same layout:
+       a used flop's moved scan enable or clock, or a used gate's lost dont_touch, would pass.
+     - medium
+     - a used flop keeps the flop rules but for D and QN's other loads (clock ungated from its clock, SE from
+       ``scan_en``, SI from a scan link, QN to exactly one next link, in a chain of its clock); every used
+       spare keeps its dont_touch flag
+     - ``make eco-check-spares-faults``: a used flop with SE moved, listed so, fails on SE alone
+   * - V3
+     - The patch had no bench part: the release 1.3 bench fails the patched RTL's read-back (CONTROL written
+       0xFE reads 0xF6, the bench expected 0xF2), nothing runs the block with the bit set, and every hand
+       mutant of the patch survived.
+     - medium
+     - the patch's bench part (the bit and the window in the reference model, ``+test=exempt``, the spacing
+       checker outside the window) and the goal on ``bench_exempt_urgent_wait_cycles``
+     - sign-off ``bench``, ``gatesim``, ``mutants`` on the ECO configuration; ``make exempt-mutants``
+   * - V4
+     - The bridge's reset was taken as the AND2 input that is not copy pause; with pause reaching the AND2
+       behind a buffer and an inverter on both pins, the reset would be the pause and every check would pass.
+     - low
+     - exactly one AND2 pin is copy pause (behind buffers on both sides), and the reset is traced through
+       repeaters to the core reset synchronizer's last flop with an odd count of inversions
+     - the script's own checks; sign-off ``equiv``
+   * - V5
+     - QN polarity was taken on trust for ``urgent_held``, the bridge's N and ``tries``.
+     - low
+     - every register that the change reads must be a scan flop with QN alone (SDFH), which holds the RTL
+       register's value (synthesis keeps register polarity)
+     - the script's own checks; sign-off ``equiv``
+   * - V6
+     - The read-back's OAI21 takes over bit 2's whole read term; another load of that net would see
+       ``CONTROL & q`` too.
+     - low
+     - the read term must reach ``s_axi_rdata[2]``'s D alone, through buffers
+     - the script's own checks
+   * - V7
+     - "Near" was not enforced, and the inverter-pair fallback for hold ran only when no buffer was free
+       anywhere in the block.
+     - low
+     - a spare is taken only within 25 um of its logic (the spare plan's reach is about 20 um), or the stage
+       stops; an inverter pair where no free buffer is within reach
+     - the ECO log (each spare's distance, at most 17.2 um)
+   * - V8
+     - The plan's slew spares are not used, and the script neither checks nor repairs slew.
+     - low
+     - none needed: no slew or capacitance limit is broken (worst slew on the new nets 121 ps at SS in the
+       reader's session); the specification says so
+     - sign-off ``electrical`` on the ECO layout
+   * - V9
+     - 14 existing nets are rebuilt whole (``urgent_held``'s QN from 31.5 to 71.4 um), but the ECO's path
+       report looked only through the used spares' outputs.
+     - low
+     - the report also takes the drivers of every routed net
+     - ``make eco-path-report``
+   * - V10
+     - The ``nets_rerouted`` bound (48) lets ten unrelated nets be rerouted unseen, though the estimate (38) is
+       exact.
+     - low
+     - the bound keeps its margin for the router's neighbours; a check of the project's own holds every DEF
+       section but NETS equal to the start's and the changed nets to exactly the ECO's routed list
+     - ``make eco-check-nets`` and ``make eco-check-nets-faults`` (one unrouted net moved by one unit fails)
+   * - V11
+     - No sign-off or ECO check had run on the layout that the committed list describes: the sign-off runs
+       were on earlier ECO layouts.
+     - medium
+     - the release build runs the whole sign-off and every ECO check on one layout from a clean checkout
+     - ``make signoff`` of the release commit
+   * - V12
+     - The ECO stage ran at the route stages' thread count, which a THREADS given to make overrides; the hold
+       loop's buffer count depends on the routed parasitics.
+     - low
+     - the stage runs at its own ECO_THREADS (8), whatever THREADS make is given
+     - the release build's log
+   * - V13
+     - Wording: the script's header gave ``rn & (en ? wd : q)`` for ``en ? rn & wd : q`` (equal only because
+       ``en`` includes the reset); "taken from one group" while the inverter was the nearest anywhere.
+     - low
+     - the header corrected; a line's inverter is taken from its NOR2's group
+     - —
+   * - V14
+     - The inverter that drove bit 2's read term is left with its output open, not dont_touch and named
+       nowhere; a later clean-up could remove it.
+     - low
+     - it is set dont_touch, and the ECO log and the specification name it
+     - the ECO log
+   * - V15
+     - ``[frozen]``'s start is a build file: a bare ``signoff run`` would compare with whatever start was built.
+     - low
+     - ``make signoff`` runs ``make eco-start-check`` before the sign-off run
+     - ``make signoff``
