@@ -84,3 +84,18 @@ max = 49
 figure = "bench_same_line_update_ops_per_100_cycles"
 min = 60
 max = 60
+
+# HAND-OFF VIEWS OF RELEASE 1.4
+# The LEF, the timing models and the stand-alone constraints of the ECO'd layout, committed under views/1.4/,
+# equal those that 'make eco-views' writes ('make update-eco-views' copies them).
+[[rebuilt]]
+committed = "views/1.4/revelry_sce.lef"
+built = "build/eco/views/revelry_sce.lef"
+
+[[rebuilt]]
+committed = "views/1.4/revelry_sce_*.lib"
+built = "build/eco/views/revelry_sce_*.lib"
+
+[[rebuilt]]
+committed = "views/1.4/revelry_sce_*.sdc"
+built = "build/eco/views/revelry_sce_*.sdc"
