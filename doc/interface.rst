@@ -159,7 +159,9 @@ Copy port (core_clk, east)
 Each copier has at most one line outstanding, and over all copiers at most one ``copy_req`` transfer
 takes place every two cycles. With a copy interval N in ``CONTROL[7:4]`` (release 1.2), two transfers are
 at least 2 x (N + 1) cycles apart, and with N above 0 exactly that far apart while a line is waiting and
-``copy_req_ready`` is high (section Copy interval). The DRAM cache must send exactly one
+``copy_req_ready`` is high (section Copy interval). In release 1.4, with urgent exempt (``CONTROL[2]``) set,
+a line issued in a cycle of the exempt window takes N as 0 (section Urgent exempt); with the bit clear the
+port is as in release 1.3. The DRAM cache must send exactly one
 ``copy_done`` per transferred copy request. A ``copy_done`` for a copier with no outstanding line is
 outside the protocol and its effect is not specified.
 
@@ -302,7 +304,7 @@ whatever the strobes.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5CE0_0100, release 1.2 as release 1.1
+     - 0x5CE0_0100, releases 1.2 to 1.4 as release 1.1
    * - 0x004
      - ``CONFIG``
      - RO
@@ -318,9 +320,10 @@ whatever the strobes.
    * - 0x010
      - ``CONTROL``
      - RW
-     - [0] counters clear, reads 0 (0), [1] copy pause: copiers issue no new line (0), [7:4] copy
-       interval N: two ``copy_req`` transfers at least 2 x (N + 1) ``core_clk`` cycles apart, 0 gates
-       nothing (0); write 0 unless an interval is meant; see Copy interval
+     - [0] counters clear, reads 0 (0), [1] copy pause: copiers issue no new line (0), [2] urgent exempt
+       (release 1.4): N is taken as 0 in the exempt window (0); write 0 unless it is meant; see Urgent
+       exempt, [7:4] copy interval N: two ``copy_req`` transfers at least 2 x (N + 1) ``core_clk`` cycles
+       apart, 0 gates nothing (0); write 0 unless an interval is meant; see Copy interval
    * - 0x014
      - ``ERROR``
      - RW1C
@@ -483,9 +486,162 @@ then writes the N it wants, 0 for the rate of release 1.1.
        would break an active destination waits until that copy retires, and every later host request with
        it. That copy's copier issues ahead of the others, but its lines are spaced by the interval, so the
        wait is at least 2 x (N + 1) x (L - 1) cycles with L lines of the copy still to issue: 2,016 cycles
-       for 64 lines at N = 15. These lines are not exempt, since the bound on ``copy_req`` transfers holds
-       for all copies. Firmware should keep N small when host writes to cloned pages are frequent, or raise
-       it only while host traffic is heavy.
+       for 64 lines at N = 15. With ``CONTROL[2]`` clear (release 1.3, and release 1.4 with the bit clear)
+       these lines are not exempt, since the bound on ``copy_req`` transfers holds for all copies. Firmware
+       should keep N small when host writes to cloned pages are frequent, or raise it only while host
+       traffic is heavy, or, in release 1.4, set ``CONTROL[2]`` (section Urgent exempt).
+
+Urgent exempt (release 1.4)
+---------------------------
+
+Release 1.4 is release 1.3 with one bit added: ``CONTROL[2]``, urgent exempt. With the bit clear,
+release 1.4 is release 1.3 exactly: for the same inputs every port shows the same sequence as release
+1.3, and every register reads as in release 1.3, ``CONTROL[2]`` reading 0 as release 1.3 reads it.
+``ID`` is unchanged (0x5CE0_0100). With the bit set, the copy sequencer takes N as 0 in every cycle of
+the exempt window, the cycles in which a host write waits for a copy to retire, so that the wait lasts
+as long as the copies take at the rate of N = 0 instead of 2 x (N + 1) cycles per line.
+
+The bit
+~~~~~~~
+
+``CONTROL[2]`` is RW, reset 0, cleared by ``cfg_rst_n`` alone (``core_rst_n`` keeps it, as it keeps N
+and copy pause). It is written with the rest of byte 0 of ``CONTROL``, only with ``s_axi_wstrb[0]``
+set, and reads back. It crosses to ``core_clk`` as N and copy pause do: a write applies in the register
+file at the ``cfg_clk`` edge at which ``s_axi_bvalid`` rises, the core side registers the bit on every
+``core_clk`` edge beside copy pause and N and holds the new value from the next ``core_clk`` edge, one
+``core_clk`` cycle (1.25 ns) later, and the issue decided in the cycle that starts there is the first to
+use it. Once the write response has transferred, every later issue uses the new value. A bit, an N and a
+copy pause written together act in the same ``core_clk`` cycle. ``core_rst_n`` clears the core side's
+copy as it clears those of N and copy pause, and the core side takes the bit again from the first
+``core_clk`` edge after the core's synchronous reset ends.
+
+Firmware detects the bit by a write and a read-back, as for N: release 1.3 reads bit 2 as 0, release
+1.4 returns the value written. Software written for release 1.3 that writes ``CONTROL`` with bit 2 set,
+an all-ones mask for instance, sets urgent exempt on release 1.4; it must write 0 there unless it means
+it.
+
+The exempt window
+~~~~~~~~~~~~~~~~~
+
+The window is defined cycle by cycle from three registered signals of the core side:
+
+- X, the core side's copy of ``CONTROL[2]`` (above);
+- H, the urgent hint: high in cycle c when, in cycle c - 1, a host write was held in stage E3 because
+  it would break the destination of an active copy (its page is a copy's destination and its count is
+  above one; the write waits until that copy retires, and the copy's copier issues ahead of the others);
+- T, tries spent: high in cycle c when the free list holds its try count at 4 at the start of c. The
+  free list checks its head against the copy table; a head whose copy-table set has no free way goes to
+  the tail and counts a try, and after four such tries it pops no head until a retirement, a
+  ``FREE_PUSH`` or a head taken for a break sets the count to 0 again. A breaking write that finds no
+  usable head waits for one.
+
+Cycle c is in the window when X and (H or T) hold in c. Both causes are registered, so the window opens
+one cycle after its cause and closes one cycle after it ends: in the cycle after a retirement ends a
+write's wait, H is still high, so that cycle is in the window, and a line of another copier can issue
+in it at the rate of N = 0. T does not depend on a write: it also holds when no break waits, since the
+free list checks its heads as soon as it holds pages, and the window is then open until a retirement or
+a push. A ``core_rst_n`` clears H, T and X; a ``cfg_rst_n`` clears X from one ``core_clk`` cycle after
+the register file's reset takes ``CONTROL``.
+
+In a cycle of the window N is taken as 0: no line is gated or held for the interval, a line held for the
+interval issues in that cycle, and every copy runs at the rate of N = 0 until the window ends. Host
+requests behind the waiting write stay stalled behind it. Outside the window the interval counts from
+the last ``copy_req`` transfer as before, whether that transfer came inside the window or not.
+
+The spacing bound on ``copy_req`` (release 1.4) now reads: two ``copy_req`` transfers are at least
+2 x (N + 1) ``core_clk`` cycles apart, N being the value the core side holds in the cycle in which the
+second line issues, for every line issued in a cycle outside the exempt window. A line issued in a cycle
+of the window is spaced as at N = 0: at least two cycles after the last transfer. With the bit clear the
+window is empty and the bound is that of release 1.3. A check that takes the window as the cycles in
+which a write waits (the unregistered condition) instead of the cycles above fails on the correct
+design, in the cycle after a retirement.
+
+Wait bounds with the bit set
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the window the copies run at the rate of N = 0, so a wait is set by the copies' own round trips. Let
+K be the largest number of ``core_clk`` edges from the ``copy_req`` transfer of a line of the copy to the
+edge that samples its ``copy_done`` (the DRAM cache's latency as the block sees it). With the bit set,
+``copy_req_ready`` high, no copy pause and a usable page at the head of the free list:
+
+- **Active destination.** From the first cycle of H to the write's transfer on the forward port, the
+  wait is at most K + L x (K + 5) + R cycles, L being the lines of the copy neither copied, issued nor
+  written when H rises. A copier has one line outstanding: the line in flight when H rises takes at most
+  K more edges; its ``copy_done`` is registered at the port, then clears the outstanding state, the next
+  candidate is picked in the next cycle or, if another copier's candidate is checked in that cycle, two
+  cycles later (the urgent copier is picked ahead of the round robin), and it enters the port register
+  and transfers in the cycle after: at most 5 edges from a ``copy_done`` to the next transfer of that
+  copier. R covers the retirement and the write's way to the forward port: 9 cycles on an idle copy
+  table (bitmap full, retire state, retirement request, the copy table's three-cycle operation, then E3
+  to the forward port), and at most 2 cycles for a copy-table operation in progress, 3 for each of the
+  two marks that may be queued ahead of it, and 4 for each other copier's retirement taken ahead of it:
+  R = 17 + 4 x (``NUM_COPIERS`` - 1), 45 with 8 copiers. For a copy of 64 lines with K = 9 (the bench's
+  DRAM cache answers 4 to 8 cycles after the transfer) the bound is 9 + 63 x 14 + 45 = 936 cycles; the
+  bench's figure ``exempt_urgent_wait_cycles`` measures this wait at N = 15.
+- **Set full.** From the first cycle in which the breaking write has been accepted and T holds, to the
+  write's transfer on the forward port, the wait is at most K + L x (K + 5 + 2 x (C - 1)) + R + 11
+  cycles, L being the fewest lines to issue among the four copies of the full set and C the copies
+  active: each line of a copy without the urgent priority waits at most for one line of each other
+  copier in the round robin, 2 cycles each at N = 0. The 11 cycles more are the free list's restart
+  after the retirement: the try count cleared, the pop, the read, the head check's three-cycle operation
+  behind at most one other, and the break. This holds while the retirement that frees the way is the
+  first one: a retirement of a copy in another set clears T too, the free list tries its heads again,
+  and the window is closed for the at most four head checks (about 30 cycles) until T holds again.
+
+With the bit clear at N = 15, for comparison, the active-destination wait is at least 2 x (N + 1) per
+line still to issue (about 2,016 cycles for 64 lines), and twice that when other copiers hold lines for
+the interval (a candidate held for the interval is not displaced by the urgent copier, so their lines
+alternate); the set-full wait lasts until a copy of the set retires at one transfer every 32 cycles
+over all copies.
+
+.. list-table:: Where urgent exempt meets other events (release 1.4)
+   :header-rows: 1
+   :widths: 28 72
+
+   * - case
+     - outcome
+   * - the bit written during a window
+     - From the ``core_clk`` cycle in which the core side holds the new value (section The bit). Written
+       1 while a cause holds: the window opens in that cycle, a line held for the interval issues in it,
+       and the rest of the wait obeys the bound above from that cycle. Written 0: from that cycle N
+       applies again, counted from the last transfer, which may have come two cycles before; a line
+       picked then is held until 2N + 1 cycles have passed. The write restarts nothing.
+   * - the window opens with a line held for the interval
+     - The held line issues in the first cycle of the window (it is checked in every cycle), and
+       transfers in the cycle after with ``copy_req_ready`` high, as little as two cycles after the last
+       transfer. If it can no longer issue (its line written, its copy cancelled), the line of the next
+       offer issues two cycles later.
+   * - the window closes with a line held
+     - In the last cycle of the window (the cycle after the retirement, H still high) a line may issue
+       at the rate of N = 0; that issue is in the window. From the first cycle after it, a line picked
+       is held until 2N + 1 cycles have passed since the last transfer, as in release 1.3.
+   * - copy pause
+     - Copy pause wins, as over N: while it is held no line is offered or issued, in the window or not,
+       and a line held for the interval is dropped. The wait lasts as long as the pause, and the bounds
+       above count from the cycle in which the core side holds the pause cleared.
+   * - ``core_rst_n`` alone
+     - As in the Resets table: the copies, the waiting write and every request in flight are lost, and
+       H, T and the core side's X are cleared; no window is open after the reset until a new cause.
+       ``CONTROL`` keeps the bit, and the core side holds it again from the first ``core_clk`` edge after
+       the core's synchronous reset ends, long before a copy can start.
+   * - ``cfg_rst_n`` alone
+     - ``CONTROL`` returns to 0 at the third ``cfg_clk`` edge after ``cfg_rst_n`` falls, the bit with N
+       and copy pause, and the core side holds them one ``core_clk`` cycle later. A window in progress
+       closes then, but N is 0 from the same cycle, so nothing is gated: a waiting write's copies go on
+       at the rate of N = 0 either way. Copies, waiting writes and the lines in flight are not touched.
+   * - both resets
+     - Everything at its reset value: the bit 0, N = 0, copy pause off, no window and no interval
+       pending.
+   * - an access in the first cycle after a reset
+     - After ``core_rst_n``: a host request offered before the readies rise is accepted in their first
+       cycle (260 to 264 edges after the release) and meets no window; a ``CONTROL`` read returns the
+       bit kept; a ``CONTROL`` write during or after the sweep applies as any write. After ``cfg_rst_n``
+       (alone or with ``core_rst_n``): a write of ``CONTROL`` offered in the first cycle of the AXI4-Lite
+       readies applies as any write, at the edge of its ``s_axi_bvalid``, and reads back; a read before it
+       returns 0. Host requests go on through a ``cfg_rst_n`` alone.
+   * - N = 0
+     - The bit changes nothing: N is already 0, nothing is gated, and every port shows what it shows
+       with the bit clear.
 
 Normal operation
 ----------------
@@ -590,16 +746,18 @@ Resets
      - Minimum assertion 8 ``core_clk`` cycles. From the cycle it falls, ``host_req_ready`` and
        ``upd_req_ready`` are low. Lost: the count cache (dirty counts not written back), copy entries and
        copies in flight, the free-page list, pending remaps, queued forward, copy, remap and update
-       responses, counters, the copy interval's count (no interval is pending afterwards). Kept:
-       ``CONTROL``, copy pause and copy interval included. ``copy_done``, ``meta_rsp`` and ``remap_ack``
-       that arrive during the reset or the sweep are ignored. After release the count banks (256 cycles)
+       responses, counters, the copy interval's count (no interval is pending afterwards), and in release
+       1.4 the causes of the exempt window. Kept: ``CONTROL``, copy pause, copy interval and urgent exempt
+       included. ``copy_done``, ``meta_rsp`` and ``remap_ack`` that arrive during the reset or the sweep
+       are ignored. After release the count banks (256 cycles)
        and the copy table (64 cycles, in parallel) are swept clear with both readies low.
    * - ``cfg_rst_n``
      - Minimum assertion 8 ``cfg_clk`` cycles. The AXI4-Lite readies are low from the cycle it falls.
-       Lost: ``CONTROL`` (copy pause and copy interval N return to 0), the captured error and a
-       ``FREE_PUSH`` not yet taken by the core. The core goes on with its traffic, keeps the free-page
-       list, the counters, its copies and the interval count, and treats copy pause as off and N as 0 from
-       one ``core_clk`` cycle after the register file's reset takes ``CONTROL``.
+       Lost: ``CONTROL`` (copy pause, copy interval N and, in release 1.4, urgent exempt return to 0),
+       the captured error and a ``FREE_PUSH`` not yet taken by the core. The core goes on with its
+       traffic, keeps the free-page list, the counters, its copies and the interval count, and treats
+       copy pause as off, N as 0 and, in release 1.4, urgent exempt as clear from one ``core_clk`` cycle
+       after the register file's reset takes ``CONTROL``.
    * - both
      - Each behaves as above; the order of release is free.
 
