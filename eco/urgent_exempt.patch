@@ -162,3 +162,900 @@ diff -ru a/rtl/sce_regs.sv b/rtl/sce_regs.sv
        end
        ADDRESS_ERROR: begin
          read_value = {28'd0, core_error_code, core_error_valid};
+diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
+--- a/tb/revelry_sce_tb.sv
++++ b/tb/revelry_sce_tb.sv
+@@ -676,12 +676,78 @@
+   int          ivl_exact = 0;
+   int          ivl_bounded = 0;
+   int          ivl_exempt = 0;
++  // URGENT EXEMPT WINDOW (release 1.4): the window of the cycle before, the bit's next value while a write
++  // crosses, and the issues that only the window allows
++  bit          ivl_win_prev = 1'b0;
++  bit          ivl_hold_prev = 1'b0;
++  bit          ivl_x_next = 1'b0;
++  int          ivl_win_issues = 0;
++  int          ivl_win_cycles = 0;
++  int          ivl_open_held = 0;
++  int          ivl_close_held = 0;
++  longint      ivl_open_check = -1;
+   // the figure: transfers in the 1,000 cycles from a transfer
+   bit          ivl_count_arm = 1'b0;
+   longint      ivl_count_from = -1;
+   int          ivl_count = 0;
+   bit          ivl_count_done = 1'b0;
+ 
++  // URGENT EXEMPT (release 1.4): what the directed cases watch
++  // The interface's window uses the registered urgent hint; +exempt_window=waits gives the checker the wait itself
++  // (the unregistered hint) instead, a definition that the correct RTL fails in the cycle after a retirement.
++  bit          exempt_bad_waits = 1'b0;
++  int          exempt_watch_map = -1;
++  int          exempt_watch_line = -1;
++  bit          exempt_watch_write = 1'b1;
++  longint      exempt_watch_accept = -1;
++  longint      exempt_watch_forward = -1;
++  longint      exempt_hint_rise = -1;
++  longint      exempt_tries_rise = -1;
++  int          exempt_lines_at_rise = -1;
++  int unsigned exempt_watch_page = 0;
++  longint      exempt_transfer_cycle[32];
++  longint      exempt_last_done = -1;
++  int          exempt_watch_bank = -1;
++  int          exempt_watch_set = -1;
++  int          exempt_k_max = 0;
++
++  function automatic bit exempt_window_now();
++    bit hint;
++    hint = exempt_bad_waits ? dut.u_copy_seq.urgent_valid === 1'b1 : dut.u_copy_seq.urgent_held === 1'b1;
++    return model.exempt_window(dut.u_cfg_bridge.urgent_exempt === 1'b1, hint, dut.u_break.u_free_list.tries === 3'd4);
++  endfunction
++
++  function automatic int exempt_lines_left(int unsigned page);
++    bit [63:0] gone;
++    int left;
++    gone = '0;
++    if (model.copy_exists.exists(page) && model.copy_exists[page]) begin
++      gone = model.copy_done_lines[page] | model.copy_issued_lines[page];
++    end
++    if (model.host_written.exists(page)) begin
++      gone |= model.host_written[page];
++    end
++    left = 0;
++    for (int line = 0; line < LINES; line++) begin
++      left += !gone[line];
++    end
++    return left;
++  endfunction
++
++  // The first cycle of the urgent hint and of the tries spent once the watched write is accepted
++  function automatic void exempt_watch_step();
++    if (exempt_watch_accept < 0 || exempt_watch_forward >= 0) begin
++      return;
++    end
++    if (exempt_hint_rise < 0 && dut.u_copy_seq.urgent_held === 1'b1) begin
++      exempt_hint_rise = cycle;
++      exempt_lines_at_rise = exempt_lines_left(exempt_watch_page);
++    end
++    if (exempt_tries_rise < 0 && dut.u_break.u_free_list.tries === 3'd4) begin
++      exempt_tries_rise = cycle;
++    end
++  endfunction
++
+   function automatic void ivl_reset_requests();
+     ivl_t_prev = -1;
+     ivl_rise = -1;
+@@ -814,6 +880,7 @@
+     bit transfer;
+     bit waiting;
+     bit steady;
++    bit win;
+     longint g;
+     longint a;
+ 
+@@ -827,6 +894,8 @@
+     if (ivl_commit_pending && !ivl_ctl_busy && cycle > ivl_unsure_until) begin
+       ivl_n = ivl_n_next;
+       ivl_pause = ivl_pause_next;
++      model.exempt_core = ivl_x_next;
++      model.exempt_sure = 1'b1;
+       ivl_commit_pending = 1'b0;
+     end
+     unsure = ivl_ctl_busy || ivl_commit_pending;
+@@ -846,6 +915,17 @@
+     end
+     exempt = unsure || pause_maybe || cycle <= ivl_touch_until || core_in_reset;
+ 
++    // the urgent exempt window of the cycle that ends at this edge, from the registered signals, and the model's
++    // check of each of them; a line issued in a cycle of the window takes N as 0
++    win = exempt_window_now();
++    model.exempt_check(dut.u_cfg_bridge.urgent_exempt === 1'b1, dut.u_copy_seq.urgent_held === 1'b1,
++                       dut.u_break.u_free_list.tries === 3'd4, !core_in_reset && cycle > core_release_cycle + 8);
++    exempt_watch_step();
++    if (win) begin
++      ivl_win_cycles++;
++    end
++    exempt = exempt || win || ivl_win_prev;
++
+     if ($isunknown(copy_req_valid) && !core_in_reset) begin
+       fail("copy_req_valid unknown outside core reset");
+     end
+@@ -857,8 +937,11 @@
+       if (ivl_pause_sure_prev) begin
+         fail($sformatf("copy request issued in cycle %0d with copy pause held on the core side", cycle - 1));
+       end
++      if (ivl_t_prev >= 0 && ivl_wait_issue && ivl_win_prev && cycle - ivl_t_prev < 2 * ivl_n_lo_prev + 2) begin
++        ivl_win_issues++;
++      end
+       if (ivl_t_prev >= 0 && ivl_wait_issue) begin
+-        if (cycle - ivl_t_prev < 2 * ivl_n_lo_prev + 2) begin
++        if (!ivl_win_prev && cycle - ivl_t_prev < 2 * ivl_n_lo_prev + 2) begin
+           fail($sformatf("copy request issued %0d cycles after the last copy_req transfer (cycle %0d) with N = %0d held on the core side: the issue waits 2N + 1 = %0d cycles",
+                          cycle - 1 - ivl_t_prev, ivl_t_prev, ivl_n_lo_prev, 2 * ivl_n_lo_prev + 1));
+         end
+@@ -878,7 +961,7 @@
+         void'(ivl_rise_log.pop_front());
+       end
+       ivl_wait_issue = 1'b0;
+-      ivl_issue_n_lo = ivl_n_lo_prev;
++      ivl_issue_n_lo = ivl_win_prev ? 0 : ivl_n_lo_prev;
+     end else if (ivl_t_prev >= 0 && ivl_wait_issue && copy_req_valid !== 1'b1 && ivl_run_start >= 0
+                  && ivl_clear_from <= cycle - 1) begin
+       // no issue in cycle - 1 although a line waits and nothing is exempt
+@@ -921,6 +1004,24 @@
+       ivl_count_done = 1'b1;
+     end
+ 
++    // the window opening with a line held for the interval in the cycle before: the line issues in the window's
++    // first cycle, or, if it can no longer issue, the line of the next offer two cycles later
++    if (ivl_open_check >= 0 && !rise && cycle >= ivl_open_check + 3) begin
++      fail($sformatf("urgent exempt window opened in cycle %0d with a line held for the interval, and no copy request issued by cycle %0d",
++                     ivl_open_check, ivl_open_check + 2));
++      ivl_open_check = -1;
++    end
++    if (rise) begin
++      ivl_open_check = -1;
++    end
++    if (win && !ivl_win_prev && ivl_hold_prev && copy_req_valid !== 1'b1 && !(pause_maybe || core_in_reset)) begin
++      ivl_open_held++;
++      ivl_open_check = cycle;
++    end
++    if (!win && ivl_win_prev && dut.u_copy_seq.interval_hold === 1'b1) begin
++      ivl_close_held++;
++    end
++
+     // state for the checks at the next edge
+     waiting = ivl_line_waiting();
+     if (!waiting) begin
+@@ -935,6 +1036,8 @@
+     ivl_transfer_prev = transfer;
+     ivl_n_lo_prev = n_lo;
+     ivl_pause_sure_prev = !unsure && ivl_pause;
++    ivl_win_prev = win;
++    ivl_hold_prev = dut.u_copy_seq.interval_hold === 1'b1;
+   endfunction
+ 
+   // PORT PROCESS
+@@ -1017,6 +1120,10 @@
+       host_record_t record;
+       bit broke;
+       broke = model.forward(fwd_op, fwd_page, fwd_line, fwd_tag, record);
++      if (record.map == exempt_watch_map && record.line == exempt_watch_line && record.write == exempt_watch_write
++          && exempt_watch_accept >= 0 && exempt_watch_forward < 0) begin
++        exempt_watch_forward = cycle;
++      end
+       progress = 1'b1;
+       if (!broke && !(record.write && fwd_page != record.page)) begin
+         pending_latency_accept.push_back(record.accept_cycle);
+@@ -1030,6 +1137,7 @@
+     if (!power_on && copy_req_valid && copy_req_ready) begin
+       done_item_t item;
+       model.copy_request(copy_req_src_page, copy_req_dst_page, copy_req_line, copy_req_id);
++      exempt_transfer_cycle[copy_req_id] = cycle;
+       if (cycle - last_copy_request_cycle < 2) begin
+         fail($sformatf("copy requests transferred in consecutive cycles (%0d and %0d)", last_copy_request_cycle, cycle));
+       end
+@@ -1134,6 +1242,10 @@
+                        item.map, item.page, model.count_low(item.page)));
+       end
+       model.host_accept(item.write, item.map, item.line, item.page, item.tag, model.map_page[item.map] != item.page);
++      if (item.map == exempt_watch_map && item.line == exempt_watch_line && item.write == exempt_watch_write
++          && exempt_watch_accept < 0) begin
++        exempt_watch_accept = cycle;
++      end
+       if (window_open) begin
+         window_host++;
+       end
+@@ -1251,6 +1363,17 @@
+         copy_done_valid <= 1'b1;
+         copy_done_id <= copies_out[best].id[4:0];
+         model.copy_done(copies_out[best].id);
++        // the last line done of the watched copy, or of a copy into the watched set
++        if (exempt_watch_map >= 0 && exempt_watch_forward < 0
++            && (model.copier_destination[copies_out[best].id] == exempt_watch_page
++                || (copy_bank(model.copier_destination[copies_out[best].id]) == exempt_watch_bank
++                    && copy_set(model.copier_destination[copies_out[best].id]) == exempt_watch_set))) begin
++          exempt_last_done = cycle + 1;
++        end
++        // the DRAM cache's latency as the block sees it: edges from the transfer to the edge that samples copy_done
++        if (cycle + 1 - exempt_transfer_cycle[copies_out[best].id] > exempt_k_max) begin
++          exempt_k_max = int'(cycle + 1 - exempt_transfer_cycle[copies_out[best].id]);
++        end
+         if (window_open) begin
+           window_copy_lines++;
+         end
+@@ -3930,6 +4053,8 @@
+     end
+     n_new = write_strobe[0] ? int'(data[7:4]) : ivl_n;
+     pause_new = write_strobe[0] ? data[1] : ivl_pause;
++    ivl_x_next = write_strobe[0] ? data[2] : model.exempt_cfg;
++    model.exempt_sure = 1'b0;
+     ivl_n_lo = n_new < ivl_n ? n_new : ivl_n;
+     ivl_pause_maybe = pause_new | ivl_pause;
+     ivl_n_next = n_new;
+@@ -3939,6 +4064,7 @@
+     if (write_strobe[0]) begin
+       ivl_cfg_n = n_new;
+       ivl_cfg_pause = pause_new;
++      model.exempt_cfg = data[2];
+     end
+     while (ivl_ctl_busy || ivl_commit_pending) begin
+       wait_cycles(1);
+@@ -3946,7 +4072,7 @@
+   endtask
+ 
+   task automatic ivl_expect_control(string what);
+-    reg_expect(REG_CONTROL, 32'hFFFF_FFFF, {24'd0, 4'(ivl_cfg_n), 2'd0, ivl_cfg_pause, 1'b0}, what);
++    reg_expect(REG_CONTROL, 32'hFFFF_FFFF, {24'd0, 4'(ivl_cfg_n), 1'b0, model.exempt_cfg, ivl_cfg_pause, 1'b0}, what);
+   endtask
+ 
+   // Returns after the next copy_req transfer, in the middle of the cycle after it
+@@ -3988,7 +4114,7 @@
+ 
+   task automatic ivl_set_interval(int n);
+     break_interval = 40 * (n + 1);
+-    ivl_control({24'd0, 4'(n), 2'd0, ivl_cfg_pause, 1'b0});
++    ivl_control({24'd0, 4'(n), 1'b0, model.exempt_cfg, ivl_cfg_pause, 1'b0});
+   endtask
+ 
+   // A phase of workload traffic; the checker must have judged requests in steady state
+@@ -4178,6 +4304,9 @@
+     ivl_commit_pending = 1'b1;
+     ivl_cfg_n = 0;
+     ivl_cfg_pause = 1'b0;
++    ivl_x_next = 1'b0;
++    model.exempt_cfg = 1'b0;
++    model.exempt_sure = 1'b0;
+     settled = ivl_unsure_until;
+     repeat (2 * RESET_CYCLES) @(negedge core_clk);
+     release_cfg_reset();
+@@ -4232,6 +4361,465 @@
+              ivl_transfers, ivl_exact, ivl_bounded, ivl_exempt);
+   endtask
+ 
++  // URGENT EXEMPT RUN (release 1.4)
++  // Directed cases of CONTROL[2] at N = 15, each with the bit set and with it clear: a host write that waits on an
++  // active destination, a breaking write that waits for a way of a full copy-table set, the bit written during a
++  // window, copy pause, core_rst_n alone, cfg_rst_n alone and both during a wait (with an access in the first cycle
++  // after each), and N = 0. Two copies of other pages run beside the watched one, so that the window opens and
++  // closes with their lines held for the interval. The interval checker judges every copy request throughout: the
++  // spacing bound on each issue outside the window, the window's causes against the model, the held line's issue
++  // in the window's first cycle.
++  localparam int EXEMPT_PLAIN      = 0;
++  localparam int EXEMPT_TOGGLE     = 1;
++  localparam int EXEMPT_PAUSE      = 2;
++  localparam int EXEMPT_CORE_RESET = 3;
++  localparam int EXEMPT_CFG_RESET  = 4;
++  localparam int EXEMPT_BOTH_RESET = 5;
++  // The interface's bounds with the bit set (section Urgent exempt), K being the longest copy_done latency seen:
++  // from the first cycle of the hint to the write's forward K + L x (K + 5) + R, L lines of the copy to issue; from
++  // the first cycle with the breaking write accepted and the tries spent to its forward
++  // K + L x (K + 5 + 2 x (C - 1)) + R + 11, L the fewest lines to issue of the set's copies and C the copies active.
++  // R = 17 + 4 x (NUM_COPIERS - 1) is 45 for the bench's eight copiers.
++  localparam int EXEMPT_R_URGENT   = 45;
++  localparam int EXEMPT_R_SET      = 56;
++
++  int          exempt_set_base = 0;
++
++  task automatic exempt_control(bit exempt, int n, bit pause);
++    ivl_control({24'd0, 4'(n), 1'b0, exempt, pause, 1'b0});
++  endtask
++
++  task automatic exempt_arm(int map, int line, bit write);
++    exempt_watch_map = map;
++    exempt_watch_line = line;
++    exempt_watch_write = write;
++    exempt_watch_accept = -1;
++    exempt_watch_forward = -1;
++    exempt_hint_rise = -1;
++    exempt_tries_rise = -1;
++    exempt_lines_at_rise = -1;
++    exempt_k_max = 0;
++    exempt_last_done = -1;
++  endtask
++
++  task automatic exempt_disarm();
++    exempt_watch_map = -1;
++    exempt_watch_page = 0;
++    exempt_watch_bank = -1;
++    exempt_watch_set = -1;
++  endtask
++
++  task automatic exempt_wait_forward(string name, int limit);
++    int waited;
++    waited = 0;
++    while (exempt_watch_forward < 0) begin
++      wait_cycles(1);
++      waited++;
++      if (waited > limit) begin
++        fail($sformatf("exempt %s: the watched write of map %0d was not forwarded within %0d cycles", name, exempt_watch_map, limit));
++        finish_run();
++      end
++    end
++  endtask
++
++  function automatic int exempt_urgent_bound(int lines);
++    return exempt_k_max + lines * (exempt_k_max + 5) + EXEMPT_R_URGENT;
++  endfunction
++
++  // Copies of other pages, so that lines of other copiers are held for the interval
++  task automatic exempt_background(int count);
++    for (int i = 0; i < count; i++) begin
++      int a;
++      int b;
++      make_pair(a, b);
++      host_op(1'b1, a, 63);
++      wait_remap_of(a, 3000);
++    end
++  endtask
++
++  // Everything finished at N = 0 with the bit clear, and the free list refilled
++  task automatic exempt_settle(int pages);
++    exempt_disarm();
++    exempt_control(1'b0, 0, 1'b0);
++    drain(40000);
++    push_pages(pages);
++    wait_cycles(40);
++  endtask
++
++  // The core reset of a case: the world restarts on the pages of a new epoch, and a host read offered before the
++  // readies rise is accepted in their first cycle; CONTROL keeps the bit
++  task automatic exempt_core_reset(bit both);
++    int reader;
++    longint ready_cycle;
++    ivl_hold_pushes();
++    generate_mode = 0;
++    fork
++      assert_core_reset();
++      if (both) assert_cfg_reset();
++    join
++    ivl_reset_requests();
++    if (both) begin
++      exempt_cfg_reset_bookkeeping();
++    end
++    repeat (RESET_CYCLES * (both ? 2 : 1)) @(negedge core_clk);
++    core_reset_world();
++    ivl_reset_requests();
++    break_targets.delete();
++    exempt_disarm();
++    world_directed(60);
++    reader = fresh_map();
++    exempt_arm(reader, 3, 1'b0);
++    host_op(1'b0, reader, 3);
++    if (both) begin
++      release_cfg_reset();
++      // a register write in the first cycle of the AXI4-Lite readies after the cfg reset
++      exempt_control(1'b1, 15, 1'b0);
++      ivl_expect_control("CONTROL written in the first cycle after cfg_rst_n and core_rst_n");
++    end
++    release_core_reset();
++    pusher_enabled = 1'b1;
++    wait_ready(SWEEP_CYCLES + 600);
++    ready_cycle = cycle;
++    wait_cycles(4);
++    if (exempt_watch_accept < 0 || exempt_watch_accept > ready_cycle + 1) begin
++      fail($sformatf("exempt: host read offered across core_rst_n accepted in cycle %0d, readies high from cycle %0d",
++                     exempt_watch_accept, ready_cycle));
++    end
++    ivl_expect_control("CONTROL after core_rst_n");
++    push_pages(40);
++    wait_traffic(3000);
++    exempt_disarm();
++  endtask
++
++  function automatic void exempt_cfg_reset_bookkeeping();
++    ivl_n_lo = 0;
++    ivl_pause_maybe = ivl_pause;
++    ivl_n_next = 0;
++    ivl_pause_next = 1'b0;
++    ivl_unsure_until = cycle + 10;
++    ivl_commit_pending = 1'b1;
++    ivl_cfg_n = 0;
++    ivl_cfg_pause = 1'b0;
++    ivl_x_next = 1'b0;
++    model.exempt_cfg = 1'b0;
++    model.exempt_sure = 1'b0;
++  endfunction
++
++  // cfg_rst_n alone: CONTROL returns to 0; a CONTROL write in the first cycle of the readies after it
++  task automatic exempt_cfg_reset(bit exempt, int n);
++    ivl_hold_pushes();
++    assert_cfg_reset();
++    exempt_cfg_reset_bookkeeping();
++    repeat (2 * RESET_CYCLES) @(negedge core_clk);
++    release_cfg_reset();
++    wait_cycles(12);
++    ivl_expect_control("CONTROL after cfg_rst_n");
++    pusher_enabled = 1'b1;
++  endtask
++
++  // A write that would break the active destination of a copy waits for that copy to retire
++  task automatic exempt_urgent_case(string name, bit exempt, int n, int mode, output int waited);
++    int a;
++    int b;
++    int clone;
++    int bound;
++    int open_held;
++    int close_held;
++    int win_issues;
++    int win_cycles;
++    int changed_lines;
++    longint changed;
++    win_cycles = ivl_win_cycles;
++    open_held = ivl_open_held;
++    close_held = ivl_close_held;
++    win_issues = ivl_win_issues;
++    waited = -1;
++    exempt_control(exempt, n, 1'b0);
++    exempt_background(6);
++    make_pair(a, b);
++    host_op(1'b1, a, 0);
++    wait_remap_of(a, 3000);
++    exempt_watch_page = model.map_page[a];
++    clone = clone_op(a);
++    wait_map_live(clone, 3000);
++    wait_acks(a, 3000);
++    exempt_arm(a, 5, 1'b1);
++    host_op(1'b1, a, 5);
++    while (exempt_hint_rise < 0) begin
++      wait_cycles(1);
++      if (exempt_watch_forward >= 0 || (exempt_watch_accept >= 0 && cycle > exempt_watch_accept + 400)) begin
++        fail($sformatf("exempt %s: the write to the active destination 0x%07h was not held on the urgent hint", name, exempt_watch_page));
++        finish_run();
++      end
++    end
++    changed = -1;
++    if (mode != EXEMPT_PLAIN) begin
++      wait_cycles(60);
++      if (exempt_watch_forward >= 0) begin
++        fail($sformatf("exempt %s: the wait ended before the event", name));
++      end
++    end
++    case (mode)
++      EXEMPT_TOGGLE: begin
++        exempt_control(!exempt, n, 1'b0);
++        changed = ivl_unsure_until + 1;
++        changed_lines = exempt_lines_left(exempt_watch_page);
++      end
++      EXEMPT_PAUSE: begin
++        exempt_control(exempt, n, 1'b1);
++        wait_cycles(150);
++        exempt_control(exempt, n, 1'b0);
++        changed = ivl_unsure_until + 1;
++        changed_lines = exempt_lines_left(exempt_watch_page);
++      end
++      EXEMPT_CFG_RESET: begin
++        exempt_cfg_reset(exempt, n);
++        changed = ivl_unsure_until + 1;
++        changed_lines = exempt_lines_left(exempt_watch_page);
++      end
++      EXEMPT_CORE_RESET: begin
++        exempt_core_reset(1'b0);
++      end
++      EXEMPT_BOTH_RESET: begin
++        exempt_core_reset(1'b1);
++      end
++      default: begin
++      end
++    endcase
++    if (mode == EXEMPT_CORE_RESET || mode == EXEMPT_BOTH_RESET) begin
++      $display("exempt %s, bit %0d, N = %0d: the waiting write was lost with the core reset; %0d window cycles so far",
++               name, exempt, n, ivl_win_cycles);
++      return;
++    end
++    exempt_wait_forward(name, 20000);
++    waited = int'(exempt_watch_forward - exempt_hint_rise);
++    bound = exempt_urgent_bound(exempt_lines_at_rise);
++    $display("exempt %s, bit %0d, N = %0d: write accepted in cycle %0d, hint from cycle %0d with %0d lines to issue, forwarded in cycle %0d: %0d cycles (bound with the bit set %0d, K = %0d); window: %0d issues inside it closer than 2N + 1, opened %0d times and closed %0d times with a line held",
++             name, exempt, n, exempt_watch_accept, exempt_hint_rise, exempt_lines_at_rise, exempt_watch_forward, waited, bound,
++             exempt_k_max, ivl_win_issues - win_issues, ivl_open_held - open_held, ivl_close_held - close_held);
++    $display("exempt %s: the write forwarded %0d cycles after the last copy_done of its copy", name,
++             exempt_watch_forward - exempt_last_done);
++    if (changed >= 0) begin
++      $display("exempt %s: changed from cycle %0d at the latest with %0d lines to issue, forwarded %0d cycles later; bound from there at the N = 0 rate %0d",
++               name, changed, changed_lines, exempt_watch_forward - changed, exempt_urgent_bound(changed_lines));
++      // the rate of N = 0 from the change on: the window opened (bit written 1, pause cleared with the bit set), or
++      // N = 0 after cfg_rst_n
++      if (((mode == EXEMPT_TOGGLE && !exempt) || (mode == EXEMPT_PAUSE && exempt) || mode == EXEMPT_CFG_RESET)
++          && exempt_watch_forward - changed > exempt_urgent_bound(changed_lines)) begin
++        fail($sformatf("exempt %s: the write waited %0d cycles after the change with %0d lines to issue, bound %0d",
++                       name, exempt_watch_forward - changed, changed_lines, exempt_urgent_bound(changed_lines)));
++      end
++      if (mode == EXEMPT_TOGGLE && exempt && exempt_watch_forward - changed < 2 * (n + 1) * (changed_lines - 2)) begin
++        fail($sformatf("exempt %s: with the bit cleared in the wait, the write waited %0d cycles for %0d lines, expected 32 per line",
++                       name, exempt_watch_forward - changed, changed_lines));
++      end
++    end
++    if (mode == EXEMPT_PLAIN || mode == EXEMPT_PAUSE) begin
++      if (exempt && n > 0 && mode == EXEMPT_PLAIN && ivl_win_issues == win_issues) begin
++        fail($sformatf("exempt %s: no line issued in the window closer than 2N + 1 to the last transfer", name));
++      end
++      if (!exempt && ivl_win_cycles > win_cycles) begin
++        fail($sformatf("exempt %s: %0d window cycles with the bit clear", name, ivl_win_cycles - win_cycles));
++      end
++      if (exempt && mode == EXEMPT_PLAIN && waited > bound) begin
++        fail($sformatf("exempt %s: the write waited %0d cycles from the hint, bound %0d", name, waited, bound));
++      end
++      if (!exempt && n == 15 && waited < 2 * (n + 1) * (exempt_lines_at_rise - 2)) begin
++        fail($sformatf("exempt %s: with the bit clear at N = 15 the write waited %0d cycles for %0d lines, expected 32 per line",
++                       name, waited, exempt_lines_at_rise));
++      end
++    end
++    exempt_disarm();
++  endtask
++
++  // A breaking write waits for a way of a full copy-table set: four copies in the set, and only pages of it on the
++  // free list, so that its tries are spent
++  task automatic exempt_set_full_case(bit exempt, output int waited);
++    int unsigned set_pages[$];
++    int unsigned probe;
++    int bank;
++    int set;
++    int maps[$];
++    int left;
++    int lines;
++    int copiers;
++    int bound;
++    int a;
++    int b;
++    int unsigned old_page;
++    longint start;
++    // pages left on the free list are used up first
++    free_list_entries(left);
++    while (left > 0) begin
++      make_pair(a, b);
++      host_op(1'b1, a, 0);
++      wait_remap_of(a, 3000);
++      wait_traffic(3000);
++      free_list_entries(left);
++    end
++    drain(40000);
++    exempt_control(exempt, 15, 1'b0);
++    exempt_set_base++;
++    probe = epoch_base() + 32'h0000_8000 + 32'h0000_1000 * exempt_set_base;
++    bank = copy_bank(probe);
++    set = copy_set(probe);
++    while (set_pages.size() < 6) begin
++      if (copy_bank(probe) == bank && copy_set(probe) == set && model.get_state(probe) == PAGE_UNUSED) begin
++        set_pages.push_back(probe);
++      end
++      probe++;
++    end
++    for (int i = 0; i < 4; i++) begin
++      push_page(set_pages[i]);
++    end
++    for (int i = 0; i < 4; i++) begin
++      make_pair(a, b);
++      maps.push_back(a);
++      host_op(1'b1, a, i);
++      wait_remap_of(a, 3000);
++    end
++    make_pair(a, b);
++    push_page(set_pages[4]);
++    push_page(set_pages[5]);
++    exempt_arm(a, 8, 1'b1);
++    exempt_watch_bank = bank;
++    exempt_watch_set = set;
++    old_page = model.map_page[a];
++    host_op(1'b1, a, 8);
++    host_op(1'b0, b, 8);
++    while (exempt_watch_accept < 0 || exempt_tries_rise < 0) begin
++      wait_cycles(1);
++      if (exempt_watch_forward >= 0 || cycle > exempt_watch_accept + 2000 && exempt_watch_accept >= 0) begin
++        fail("exempt set full: the free list's tries were not spent");
++        finish_run();
++      end
++    end
++    start = exempt_watch_accept > exempt_tries_rise ? exempt_watch_accept : exempt_tries_rise;
++    lines = LINES;
++    foreach (maps[i]) begin
++      int unsigned page;
++      page = model.map_page[maps[i]];
++      if (exempt_lines_left(page) < lines) begin
++        lines = exempt_lines_left(page);
++      end
++    end
++    copiers = model.active_copies();
++    exempt_wait_forward("set full", 20000);
++    waited = int'(exempt_watch_forward - start);
++    bound = exempt_k_max + lines * (exempt_k_max + 5 + 2 * (copiers - 1)) + EXEMPT_R_SET;
++    $display("exempt set full: the write forwarded %0d cycles after the last copy_done of a copy into its set",
++             exempt_watch_forward - exempt_last_done);
++    begin
++      int waited_remap;
++      waited_remap = 0;
++      while (model.map_page[a] == old_page) begin
++        wait_cycles(1);
++        waited_remap++;
++        if (waited_remap > 3000) begin
++          fail("exempt set full: no remap of the breaking write");
++          finish_run();
++        end
++      end
++    end
++    $display("exempt set full, bit %0d, N = 15: breaking write accepted in cycle %0d, tries spent from cycle %0d, %0d copies with at least %0d lines to issue, forwarded in cycle %0d: %0d cycles (bound with the bit set %0d, K = %0d)",
++             exempt, exempt_watch_accept, exempt_tries_rise, copiers, lines, exempt_watch_forward, waited, bound, exempt_k_max);
++    if (!(model.map_page[a] inside {set_pages[4], set_pages[5]})) begin
++      fail($sformatf("exempt set full: the break took page 0x%07h, expected a page of the full set", model.map_page[a]));
++    end
++    if (exempt && waited > bound) begin
++      fail($sformatf("exempt set full: the breaking write waited %0d cycles, bound %0d", waited, bound));
++    end
++    if (!exempt && waited < 2 * 16 * (lines - 1)) begin
++      fail($sformatf("exempt set full: with the bit clear at N = 15 the breaking write waited %0d cycles for %0d lines", waited, lines));
++    end
++    exempt_disarm();
++  endtask
++
++  task automatic test_exempt();
++    int waited[2];
++    int figure;
++    ivl_on = 1'b1;
++    ivl_reset_requests();
++    world_directed(200);
++    set_backpressure(0);
++    set_copy_delay(4, 8);
++    push_pages(16);
++
++    // CONTROL[2]: reset value, read-back, the write strobe, with N and copy pause beside it
++    ivl_expect_control("CONTROL after power-on reset");
++    exempt_control(1'b1, 0, 1'b0);
++    ivl_expect_control("CONTROL after a write of 0x4");
++    write_strobe = 4'hE;
++    ivl_control(32'h0000_0000);
++    write_strobe = 4'hF;
++    ivl_expect_control("CONTROL after a write of 0 without strobe 0");
++    ivl_control(32'h0000_00F6);
++    ivl_expect_control("CONTROL after a write of 0xF6");
++    exempt_control(1'b0, 0, 1'b0);
++    ivl_expect_control("CONTROL after a write of 0");
++    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID in release 1.4");
++
++    // the active-destination wait at N = 15, with the bit set (the figure) and clear
++    for (int exempt = 1; exempt >= 0; exempt--) begin
++      exempt_urgent_case("active destination", exempt[0], 15, EXEMPT_PLAIN, waited[exempt]);
++      exempt_settle(10);
++    end
++    figure = waited[1];
++    // the set-full wait at N = 15
++    for (int exempt = 1; exempt >= 0; exempt--) begin
++      exempt_set_full_case(exempt[0], waited[exempt]);
++      exempt_settle(10);
++    end
++    // the bit written during a window (set to clear, and clear to set while the write waits)
++    for (int exempt = 1; exempt >= 0; exempt--) begin
++      exempt_urgent_case("bit written in the wait", exempt[0], 15, EXEMPT_TOGGLE, waited[exempt]);
++      exempt_settle(10);
++    end
++    // copy pause during the window
++    for (int exempt = 1; exempt >= 0; exempt--) begin
++      exempt_urgent_case("copy pause in the wait", exempt[0], 15, EXEMPT_PAUSE, waited[exempt]);
++      exempt_settle(10);
++    end
++    // cfg_rst_n alone during the wait
++    for (int exempt = 1; exempt >= 0; exempt--) begin
++      exempt_urgent_case("cfg_rst_n in the wait", exempt[0], 15, EXEMPT_CFG_RESET, waited[exempt]);
++      exempt_settle(10);
++    end
++    // core_rst_n alone during the wait, then a wait after it with the bit CONTROL kept
++    for (int exempt = 1; exempt >= 0; exempt--) begin
++      exempt_urgent_case("core_rst_n in the wait", exempt[0], 15, EXEMPT_CORE_RESET, waited[exempt]);
++      exempt_urgent_case("after core_rst_n", exempt[0], 15, EXEMPT_PLAIN, waited[exempt]);
++      exempt_settle(10);
++    end
++    // both resets during the wait, then a wait after them
++    for (int exempt = 1; exempt >= 0; exempt--) begin
++      exempt_urgent_case("both resets in the wait", exempt[0], 15, EXEMPT_BOTH_RESET, waited[exempt]);
++      exempt_urgent_case("after both resets", exempt[0], 15, EXEMPT_PLAIN, waited[exempt]);
++      exempt_settle(10);
++    end
++    // N = 0: the bit changes nothing
++    for (int exempt = 1; exempt >= 0; exempt--) begin
++      exempt_urgent_case("N = 0", exempt[0], 0, EXEMPT_PLAIN, waited[exempt]);
++      exempt_settle(10);
++    end
++    if (waited[1] - waited[0] > 4 || waited[0] - waited[1] > 4) begin
++      fail($sformatf("exempt N = 0: the write waited %0d cycles with the bit set and %0d with it clear", waited[1], waited[0]));
++    end
++
++    report_figure("exempt_urgent_wait_cycles", figure);
++    if (figure > exempt_urgent_bound(LINES)) begin
++      fail($sformatf("exempt: the active-destination wait of %0d cycles is above the bound", figure));
++    end
++    if (ivl_open_held == 0 || ivl_close_held == 0) begin
++      fail($sformatf("exempt: the window opened %0d times and closed %0d times with a line held for the interval, expected both",
++                     ivl_open_held, ivl_close_held));
++    end
++    drain(40000);
++    check_counters("exempt");
++    $display("exempt: %0d copy_req transfers, %0d window cycles, %0d issues in the window closer than 2N + 1, %0d judged in steady state, %0d against the bound, %0d exempt",
++             ivl_transfers, ivl_win_cycles, ivl_win_issues, ivl_exact, ivl_bounded, ivl_exempt);
++  endtask
++
+   task automatic run_test();
+     cycle_limit = 400000;
+     if (test_name == "xcheck") begin
+@@ -4265,6 +4853,15 @@
+         power_on_reset();
+         test_interval();
+       end
++      "exempt":     test_exempt();
++      // Release 1.4's urgent exempt run shares it too
++      "full_set+interval+exempt": begin
++        test_full_set_run();
++        power_on_reset();
++        test_interval();
++        power_on_reset();
++        test_exempt();
++      end
+       "reset_window+cancel_deadlock": begin
+         test_cancel_deadlock();
+         power_on_reset();
+@@ -4307,6 +4904,15 @@
+   initial begin
+     void'($value$plusargs("test=%s", test_name));
+     void'($value$plusargs("seed=%d", seed));
++    begin
++      string window_definition;
++      if ($value$plusargs("exempt_window=%s", window_definition)) begin
++        exempt_bad_waits = window_definition == "waits";
++        if (window_definition != "waits" && window_definition != "registered") begin
++          fail($sformatf("unknown window definition %s", window_definition));
++        end
++      end
++    end
+     random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
+     set_backpressure(0);
+     run_test();
+diff -ru a/tb/sce_tb_model_pkg.sv b/tb/sce_tb_model_pkg.sv
+--- a/tb/sce_tb_model_pkg.sv
++++ b/tb/sce_tb_model_pkg.sv
+@@ -125,7 +125,19 @@
+     int          releases;
+     int          copies_finished;
+ 
++    // URGENT EXEMPT, CONTROL[2] (release 1.4)
++    // The bit as the register file holds it (what CONTROL reads), as the core side holds it once a write or a reset
++    // has crossed (exempt_sure low while it may be crossing), and the cycle in which each copy was seen to finish.
++    // A core reset keeps the bit, as CONTROL does.
++    bit          exempt_cfg;
++    bit          exempt_core;
++    bit          exempt_sure;
++    longint      copy_finish_cycle[int unsigned];
++
+     function new();
++      exempt_cfg = 1'b0;
++      exempt_core = 1'b0;
++      exempt_sure = 1'b1;
+       error_limit = 12;
+       epoch = 1;
+       next_token = 1;
+@@ -166,6 +178,7 @@
+       copy_done_lines.delete();
+       copy_issued_lines.delete();
+       copy_complete.delete();
++      copy_finish_cycle.delete();
+       for (int i = 0; i < COPIER_IDS; i++) begin
+         copier_busy[i] = 1'b0;
+         copier_destination[i] = 0;
+@@ -483,6 +496,7 @@
+     function void finish_copy(int unsigned destination);
+       int unsigned source;
+       copy_complete[destination] = 1'b1;
++      copy_finish_cycle[destination] = cycle;
+       source = copy_source[destination];
+       if (deferred_high.exists(source)) begin
+         deferred_high[source]++;
+@@ -769,6 +783,93 @@
+       return found;
+     endfunction
+ 
++    // URGENT EXEMPT WINDOW (release 1.4)
++    // The interface defines the window cycle by cycle from registered signals: a cycle is in the window when the
++    // core side's copy of CONTROL[2] is 1 and either the copy sequencer's registered urgent hint (a host write held
++    // in E3 in the cycle before, because it would break an active destination) or the free list's tries spent
++    // (tries == 4) holds in that cycle. A line issued in a cycle of the window takes N as 0.
++    function bit exempt_window(bit core_bit, bit hint, bit tries_spent);
++      return core_bit && (hint || tries_spent);
++    endfunction
++
++    // A page that a host write would break while its copy is active: the destination of a copy (or a break's new
++    // page whose copy the model has not opened yet) with a count that may be above one
++    function bit destination_shared(int unsigned page);
++      if (!((copy_exists.exists(page) && copy_exists[page]) || from_break.exists(page))) begin
++        return 1'b0;
++      end
++      if (!nominal.exists(page)) begin
++        return 1'b0;
++      end
++      return count_high(page) >= 2 || (updates_in_flight.exists(page) && updates_in_flight[page] > 0);
++    endfunction
++
++    // The urgent hint may be high only while a host write that may wait on an active destination is in the block:
++    // accepted and not yet forwarded, to such a page as named or as redirected by a break of its map. The hint is
++    // the wait registered, so the write is still in the block in the cycle after its wait ends.
++    function bit destination_wait_possible();
++      foreach (host_accepted[i]) begin
++        if (host_accepted[i].write) begin
++          if (destination_shared(host_accepted[i].page)) begin
++            return 1'b1;
++          end
++          if (map_page.exists(host_accepted[i].map) && destination_shared(map_page[host_accepted[i].map])) begin
++            return 1'b1;
++          end
++          foreach (owner[page]) begin
++            if (owner[page] == host_accepted[i].map && destination_shared(page)) begin
++              return 1'b1;
++            end
++          end
++        end
++      end
++      return 1'b0;
++    endfunction
++
++    // Entries that a copy-table set may hold: copies active, copies seen to finish within the last 64 cycles (the
++    // block retires a copy some cycles after its last line), and breaks' new pages whose copy is not yet opened
++    function int set_entries_possible(int bank, int set);
++      int found;
++      found = 0;
++      foreach (page_state[page]) begin
++        if (page_state[page] == PAGE_USED && copy_bank(page) == bank && copy_set(page) == set) begin
++          if (copy_exists.exists(page) && copy_exists[page]) begin
++            if (!copy_complete[page] || !copy_finish_cycle.exists(page) || cycle - copy_finish_cycle[page] < 64) begin
++              found++;
++            end
++          end else if (from_break.exists(page)) begin
++            found++;
++          end
++        end
++      end
++      return found;
++    endfunction
++
++    // The free list may have spent its tries only while a page on it falls in a set that may be full
++    function bit set_full_possible();
++      foreach (page_state[page]) begin
++        if (page_state[page] == PAGE_POOL && set_entries_possible(copy_bank(page), copy_set(page)) >= 4) begin
++          return 1'b1;
++        end
++      end
++      return 1'b0;
++    endfunction
++
++    // The registered signals against the model: the core side's bit equals CONTROL[2] once a write or reset has
++    // crossed (core_settled: outside a core reset and its synchronizer), and each cause of the window is high
++    // only when the ports say it may be
++    function void exempt_check(bit core_bit, bit hint, bit tries_spent, bit core_settled);
++      if (core_settled && exempt_sure && core_bit != exempt_core) begin
++        fail($sformatf("core side holds urgent exempt %0d, CONTROL[2] is %0d and has crossed", core_bit, exempt_core));
++      end
++      if (hint && !destination_wait_possible()) begin
++        fail("urgent hint high with no host write in the block to the destination of an active copy with a count above one");
++      end
++      if (tries_spent && !set_full_possible()) begin
++        fail("free list's tries spent with no free page in a copy-table set that may hold four copies");
++      end
++    endfunction
++
+   endclass
+ 
+ endpackage
