@@ -261,7 +261,7 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
        ivl_commit_pending = 1'b0;
      end
      unsure = ivl_ctl_busy || ivl_commit_pending;
-@@ -846,6 +915,17 @@
+@@ -846,6 +915,21 @@
      end
      exempt = unsure || pause_maybe || cycle <= ivl_touch_until || core_in_reset;
  
@@ -271,6 +271,10 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
 +    model.exempt_check(dut.u_cfg_bridge.urgent_exempt === 1'b1, dut.u_copy_seq.urgent_held === 1'b1,
 +                       dut.u_break.u_free_list.tries === 3'd4, !core_in_reset && cycle > core_release_cycle + 8);
 +    exempt_watch_step();
++    // N = 0 gates nothing, with the bit set or clear: the sequencer's interval is open in every such cycle
++    if (!core_in_reset && dut.u_cfg_bridge.copy_interval === 4'd0 && dut.u_copy_seq.interval_open !== 1'b1) begin
++      fail("copy interval shut with N = 0 held on the core side");
++    end
 +    if (win) begin
 +      ivl_win_cycles++;
 +    end
@@ -279,7 +283,7 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
      if ($isunknown(copy_req_valid) && !core_in_reset) begin
        fail("copy_req_valid unknown outside core reset");
      end
-@@ -857,8 +937,11 @@
+@@ -857,8 +941,11 @@
        if (ivl_pause_sure_prev) begin
          fail($sformatf("copy request issued in cycle %0d with copy pause held on the core side", cycle - 1));
        end
@@ -292,7 +296,7 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
            fail($sformatf("copy request issued %0d cycles after the last copy_req transfer (cycle %0d) with N = %0d held on the core side: the issue waits 2N + 1 = %0d cycles",
                           cycle - 1 - ivl_t_prev, ivl_t_prev, ivl_n_lo_prev, 2 * ivl_n_lo_prev + 1));
          end
-@@ -878,7 +961,7 @@
+@@ -878,7 +965,7 @@
          void'(ivl_rise_log.pop_front());
        end
        ivl_wait_issue = 1'b0;
@@ -301,7 +305,7 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
      end else if (ivl_t_prev >= 0 && ivl_wait_issue && copy_req_valid !== 1'b1 && ivl_run_start >= 0
                   && ivl_clear_from <= cycle - 1) begin
        // no issue in cycle - 1 although a line waits and nothing is exempt
-@@ -921,6 +1004,24 @@
+@@ -921,6 +1008,24 @@
        ivl_count_done = 1'b1;
      end
  
@@ -326,7 +330,7 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
      // state for the checks at the next edge
      waiting = ivl_line_waiting();
      if (!waiting) begin
-@@ -935,6 +1036,8 @@
+@@ -935,6 +1040,8 @@
      ivl_transfer_prev = transfer;
      ivl_n_lo_prev = n_lo;
      ivl_pause_sure_prev = !unsure && ivl_pause;
@@ -335,7 +339,7 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
    endfunction
  
    // PORT PROCESS
-@@ -1017,6 +1120,10 @@
+@@ -1017,6 +1124,10 @@
        host_record_t record;
        bit broke;
        broke = model.forward(fwd_op, fwd_page, fwd_line, fwd_tag, record);
@@ -346,7 +350,7 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
        progress = 1'b1;
        if (!broke && !(record.write && fwd_page != record.page)) begin
          pending_latency_accept.push_back(record.accept_cycle);
-@@ -1030,6 +1137,7 @@
+@@ -1030,6 +1141,7 @@
      if (!power_on && copy_req_valid && copy_req_ready) begin
        done_item_t item;
        model.copy_request(copy_req_src_page, copy_req_dst_page, copy_req_line, copy_req_id);
@@ -354,7 +358,7 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
        if (cycle - last_copy_request_cycle < 2) begin
          fail($sformatf("copy requests transferred in consecutive cycles (%0d and %0d)", last_copy_request_cycle, cycle));
        end
-@@ -1134,6 +1242,10 @@
+@@ -1134,6 +1246,10 @@
                         item.map, item.page, model.count_low(item.page)));
        end
        model.host_accept(item.write, item.map, item.line, item.page, item.tag, model.map_page[item.map] != item.page);
@@ -365,7 +369,7 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
        if (window_open) begin
          window_host++;
        end
-@@ -1251,6 +1363,17 @@
+@@ -1251,6 +1367,17 @@
          copy_done_valid <= 1'b1;
          copy_done_id <= copies_out[best].id[4:0];
          model.copy_done(copies_out[best].id);
@@ -383,7 +387,7 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
          if (window_open) begin
            window_copy_lines++;
          end
-@@ -3930,6 +4053,8 @@
+@@ -3930,6 +4057,8 @@
      end
      n_new = write_strobe[0] ? int'(data[7:4]) : ivl_n;
      pause_new = write_strobe[0] ? data[1] : ivl_pause;
@@ -392,7 +396,7 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
      ivl_n_lo = n_new < ivl_n ? n_new : ivl_n;
      ivl_pause_maybe = pause_new | ivl_pause;
      ivl_n_next = n_new;
-@@ -3939,6 +4064,7 @@
+@@ -3939,6 +4068,7 @@
      if (write_strobe[0]) begin
        ivl_cfg_n = n_new;
        ivl_cfg_pause = pause_new;
@@ -400,7 +404,7 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
      end
      while (ivl_ctl_busy || ivl_commit_pending) begin
        wait_cycles(1);
-@@ -3946,7 +4072,7 @@
+@@ -3946,7 +4076,7 @@
    endtask
  
    task automatic ivl_expect_control(string what);
@@ -409,7 +413,7 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
    endtask
  
    // Returns after the next copy_req transfer, in the middle of the cycle after it
-@@ -3988,7 +4114,7 @@
+@@ -3988,7 +4118,7 @@
  
    task automatic ivl_set_interval(int n);
      break_interval = 40 * (n + 1);
@@ -418,7 +422,7 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
    endtask
  
    // A phase of workload traffic; the checker must have judged requests in steady state
-@@ -4178,6 +4304,9 @@
+@@ -4178,6 +4308,9 @@
      ivl_commit_pending = 1'b1;
      ivl_cfg_n = 0;
      ivl_cfg_pause = 1'b0;
@@ -428,7 +432,7 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
      settled = ivl_unsure_until;
      repeat (2 * RESET_CYCLES) @(negedge core_clk);
      release_cfg_reset();
-@@ -4232,6 +4361,465 @@
+@@ -4232,6 +4365,464 @@
               ivl_transfers, ivl_exact, ivl_bounded, ivl_exempt);
    endtask
  
@@ -692,7 +696,7 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
 +      if (!exempt && ivl_win_cycles > win_cycles) begin
 +        fail($sformatf("exempt %s: %0d window cycles with the bit clear", name, ivl_win_cycles - win_cycles));
 +      end
-+      if (exempt && mode == EXEMPT_PLAIN && waited > bound) begin
++      if ((exempt || n == 0) && mode == EXEMPT_PLAIN && waited > bound) begin
 +        fail($sformatf("exempt %s: the write waited %0d cycles from the hint, bound %0d", name, waited, bound));
 +      end
 +      if (!exempt && n == 15 && waited < 2 * (n + 1) * (exempt_lines_at_rise - 2)) begin
@@ -873,9 +877,8 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
 +      exempt_urgent_case("N = 0", exempt[0], 0, EXEMPT_PLAIN, waited[exempt]);
 +      exempt_settle(10);
 +    end
-+    if (waited[1] - waited[0] > 4 || waited[0] - waited[1] > 4) begin
-+      fail($sformatf("exempt N = 0: the write waited %0d cycles with the bit set and %0d with it clear", waited[1], waited[0]));
-+    end
++    $display("exempt N = 0: the write waited %0d cycles with the bit set and %0d with it clear (copy delays drawn anew)",
++             waited[1], waited[0]);
 +
 +    report_figure("exempt_urgent_wait_cycles", figure);
 +    if (figure > exempt_urgent_bound(LINES)) begin
@@ -894,7 +897,7 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
    task automatic run_test();
      cycle_limit = 400000;
      if (test_name == "xcheck") begin
-@@ -4265,6 +4853,15 @@
+@@ -4265,6 +4856,15 @@
          power_on_reset();
          test_interval();
        end
@@ -910,7 +913,7 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
        "reset_window+cancel_deadlock": begin
          test_cancel_deadlock();
          power_on_reset();
-@@ -4307,6 +4904,15 @@
+@@ -4307,6 +4907,15 @@
    initial begin
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
