@@ -432,7 +432,7 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
      settled = ivl_unsure_until;
      repeat (2 * RESET_CYCLES) @(negedge core_clk);
      release_cfg_reset();
-@@ -4232,6 +4365,464 @@
+@@ -4232,6 +4365,486 @@
               ivl_transfers, ivl_exact, ivl_bounded, ivl_exempt);
    endtask
  
@@ -529,8 +529,8 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
 +    ivl_hold_pushes();
 +    generate_mode = 0;
 +    fork
-+      assert_core_reset();
-+      if (both) assert_cfg_reset();
++      exempt_assert_reset(1'b1);
++      if (both) exempt_assert_reset(1'b0);
 +    join
 +    ivl_reset_requests();
 +    if (both) begin
@@ -580,10 +580,32 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
 +    model.exempt_sure = 1'b0;
 +  endfunction
 +
++  // A reset asserted at a random point inside a cycle, as assert_core_reset and assert_cfg_reset do, but never on
++  // a rising edge: drawn from 5% to 95% of a period after a falling edge, 50% is the rising edge itself, where
++  // the bench's own view of the reset and the block's race in a zero-delay simulation (Verilator and the
++  // four-state simulator order them differently)
++  task automatic exempt_assert_reset(bit core);
++    int offset;
++    offset = random_range(5, 95);
++    if (offset == 50) begin
++      offset = 51;
++    end
++    #(period_ns * offset / 100.0);
++    if (core) begin
++      core_rst_n = 1'b0;
++      core_in_reset = 1'b1;
++      core_reset_edge_cycle = cycle;
++    end else begin
++      cfg_rst_n = 1'b0;
++      cfg_in_reset = 1'b1;
++      axi_abort = 1'b1;
++    end
++  endtask
++
 +  // cfg_rst_n alone: CONTROL returns to 0; a CONTROL write in the first cycle of the readies after it
 +  task automatic exempt_cfg_reset(bit exempt, int n);
 +    ivl_hold_pushes();
-+    assert_cfg_reset();
++    exempt_assert_reset(1'b0);
 +    exempt_cfg_reset_bookkeeping();
 +    repeat (2 * RESET_CYCLES) @(negedge core_clk);
 +    release_cfg_reset();
@@ -897,7 +919,7 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
    task automatic run_test();
      cycle_limit = 400000;
      if (test_name == "xcheck") begin
-@@ -4265,6 +4856,15 @@
+@@ -4265,6 +4878,15 @@
          power_on_reset();
          test_interval();
        end
@@ -913,7 +935,7 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
        "reset_window+cancel_deadlock": begin
          test_cancel_deadlock();
          power_on_reset();
-@@ -4307,6 +4907,15 @@
+@@ -4307,6 +4929,15 @@
    initial begin
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
