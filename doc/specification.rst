@@ -512,7 +512,8 @@ writes (``make eco-spare-list``).
      - ``spare_0_oai21_0``
      - ``control_n`` is CONTROL's read select of bits 1 and 4 to 7. The OAI21 takes the place of the
        inverter that drove bit 2's read term (``read_2_n`` is that inverter's input); that inverter
-       stays, with its output open.
+       (``_077825_``) stays in the base layers with its output open, set dont_touch so that no later repair
+       removes it.
    * - ``urgent_exempt``, the core copy: ``NOR2(q_n, rst)``, behind two buffers
      - ``spare_6_sdfh_1``, ``spare_5_nor2_1``, ``spare_6_buf_0``, ``spare_6_buf_1``
      - Groups 5 and 6 lie beside the bridge, west of its copy pause flop, on ungated ``core_clk`` leaves.
@@ -532,7 +533,9 @@ writes (``make eco-spare-list``).
        Groups 0 and 7 are the nearest to the compare (12 to 14 um from it); the fourth line takes group 6,
        the nearest with a NOR2 and an inverter left. The scan links of the bridge flops are not moved.
 
-That is 18 of the 1,224 spares, in four groups: 2 flops and 16 gates. ``make eco-check-spares`` holds the
+That is 18 of the 1,224 spares, in four groups: 2 flops and 16 gates, each within 17.2 um of the cells it
+joins (the script stops on a spare farther than 25 um). No spare was needed for slew: no new or rerouted
+net breaks a slew or capacitance limit (sign-off ``electrical`` on the ECO layout). ``make eco-check-spares`` holds the
 used spares to the list and every other spare to the release 1.3 rules, ``make eco-check-supply`` holds the
 supply nets' shapes on every layer to the start's, and sign-off's ``[frozen]`` table holds the cells, fill,
 pins, outline and clock tree to release 1.3's and M8, M9 and V8 unchanged (``signoff/revelry_sce_eco.toml``).
