@@ -165,14 +165,14 @@ diff -ru a/rtl/sce_regs.sv b/rtl/sce_regs.sv
 diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
 --- a/tb/revelry_sce_tb.sv
 +++ b/tb/revelry_sce_tb.sv
-@@ -676,12 +676,78 @@
+@@ -676,12 +676,80 @@
    int          ivl_exact = 0;
    int          ivl_bounded = 0;
    int          ivl_exempt = 0;
-+  // URGENT EXEMPT WINDOW (release 1.4): the window of the cycle before, the bit's next value while a write
-+  // crosses, and the issues that only the window allows
++  // URGENT EXEMPT WINDOW (release 1.4): the window that the ports allow in the cycle before, the last cycle of its
++  // widening, the bit's next value while a write crosses, and the issues that only the window allows
 +  bit          ivl_win_prev = 1'b0;
-+  bit          ivl_hold_prev = 1'b0;
++  longint      ivl_win_until = -1;
 +  bit          ivl_x_next = 1'b0;
 +  int          ivl_win_issues = 0;
 +  int          ivl_win_cycles = 0;
@@ -186,28 +186,44 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
    bit          ivl_count_done = 1'b0;
  
 +  // URGENT EXEMPT (release 1.4): what the directed cases watch
-+  // The interface's window uses the registered urgent hint; +exempt_window=waits gives the checker the wait itself
-+  // (the unregistered hint) instead, a definition that the correct RTL fails in the cycle after a retirement.
-+  bit          exempt_bad_waits = 1'b0;
++  // The bench observes the block at its ports alone, so it cannot see the window's registered causes; it judges a
++  // superset of the window from the port traffic and its model (exempt_window_maybe). +exempt_window=copying gives
++  // the checker a window that ends once the copy that a write waits on has no line left to copy, without the
++  // retirement that ends the wait and the hint's registered cycle: a definition that the correct RTL fails.
++  bit          exempt_bad_copying = 1'b0;
 +  int          exempt_watch_map = -1;
 +  int          exempt_watch_line = -1;
 +  bit          exempt_watch_write = 1'b1;
++  bit          exempt_watch_urgent = 1'b0;
 +  longint      exempt_watch_accept = -1;
 +  longint      exempt_watch_forward = -1;
-+  longint      exempt_hint_rise = -1;
-+  longint      exempt_tries_rise = -1;
-+  int          exempt_lines_at_rise = -1;
++  int          exempt_lines_at_accept = -1;
 +  int unsigned exempt_watch_page = 0;
++  longint      exempt_arm_cycle = -1;
 +  longint      exempt_transfer_cycle[32];
 +  longint      exempt_last_done = -1;
 +  int          exempt_watch_bank = -1;
 +  int          exempt_watch_set = -1;
 +  int          exempt_k_max = 0;
 +
-+  function automatic bit exempt_window_now();
-+    bit hint;
-+    hint = exempt_bad_waits ? dut.u_copy_seq.urgent_valid === 1'b1 : dut.u_copy_seq.urgent_held === 1'b1;
-+    return model.exempt_window(dut.u_cfg_bridge.urgent_exempt === 1'b1, hint, dut.u_break.u_free_list.tries === 3'd4);
++  // The window's causes cannot be seen at the ports. A cycle may be in the window when the core side may hold
++  // CONTROL[2] set (the value that the last write or reset gave it once it has crossed, either value while one may
++  // be crossing) and a cause may hold: a host write accepted and not yet transferred on the forward port whose page,
++  // as named or as redirected by a break of its map, is the destination of an active copy with a count that may be
++  // above one (the urgent hint rises 5 cycles after such a write's acceptance at the earliest and falls before its
++  // forward transfer), or a free page on the free list in a copy-table set that may hold four copies (the free list
++  // can spend its tries only on such heads). The superset is widened by EXEMPT_WIDEN cycles after it ends.
++  localparam int EXEMPT_WIDEN = 2;
++
++  function automatic bit exempt_bit_maybe();
++    return model.exempt_core || (!model.exempt_sure && ivl_x_next);
++  endfunction
++
++  function automatic bit exempt_window_maybe();
++    if (!exempt_bit_maybe()) begin
++      return 1'b0;
++    end
++    return model.exempt_window(1'b1, model.destination_wait_possible(exempt_bad_copying), model.set_full_possible());
 +  endfunction
 +
 +  function automatic int exempt_lines_left(int unsigned page);
@@ -227,24 +243,10 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
 +    return left;
 +  endfunction
 +
-+  // The first cycle of the urgent hint and of the tries spent once the watched write is accepted
-+  function automatic void exempt_watch_step();
-+    if (exempt_watch_accept < 0 || exempt_watch_forward >= 0) begin
-+      return;
-+    end
-+    if (exempt_hint_rise < 0 && dut.u_copy_seq.urgent_held === 1'b1) begin
-+      exempt_hint_rise = cycle;
-+      exempt_lines_at_rise = exempt_lines_left(exempt_watch_page);
-+    end
-+    if (exempt_tries_rise < 0 && dut.u_break.u_free_list.tries === 3'd4) begin
-+      exempt_tries_rise = cycle;
-+    end
-+  endfunction
-+
    function automatic void ivl_reset_requests();
      ivl_t_prev = -1;
      ivl_rise = -1;
-@@ -814,6 +880,7 @@
+@@ -814,6 +882,7 @@
      bit transfer;
      bit waiting;
      bit steady;
@@ -252,7 +254,7 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
      longint g;
      longint a;
  
-@@ -827,6 +894,8 @@
+@@ -827,6 +896,8 @@
      if (ivl_commit_pending && !ivl_ctl_busy && cycle > ivl_unsure_until) begin
        ivl_n = ivl_n_next;
        ivl_pause = ivl_pause_next;
@@ -261,29 +263,26 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
        ivl_commit_pending = 1'b0;
      end
      unsure = ivl_ctl_busy || ivl_commit_pending;
-@@ -846,6 +915,21 @@
+@@ -846,6 +917,18 @@
      end
      exempt = unsure || pause_maybe || cycle <= ivl_touch_until || core_in_reset;
  
-+    // the urgent exempt window of the cycle that ends at this edge, from the registered signals, and the model's
-+    // check of each of them; a line issued in a cycle of the window takes N as 0
-+    win = exempt_window_now();
-+    model.exempt_check(dut.u_cfg_bridge.urgent_exempt === 1'b1, dut.u_copy_seq.urgent_held === 1'b1,
-+                       dut.u_break.u_free_list.tries === 3'd4, !core_in_reset && cycle > core_release_cycle + 8);
-+    exempt_watch_step();
-+    // N = 0 gates nothing, with the bit set or clear: the sequencer's interval is open in every such cycle
-+    if (!core_in_reset && dut.u_cfg_bridge.copy_interval === 4'd0 && dut.u_copy_seq.interval_open !== 1'b1) begin
-+      fail("copy interval shut with N = 0 held on the core side");
++    // the urgent exempt window that the ports allow in the cycle that ends at this edge (a superset of the
++    // interface's window, widened); a line issued in a cycle of it may take N as 0. At N = 0 the window gates
++    // nothing, so with N = 0 held on the core side it exempts nothing: every check of release 1.3 applies in it.
++    if (exempt_window_maybe()) begin
++      ivl_win_until = cycle + EXEMPT_WIDEN;
 +    end
++    win = cycle <= ivl_win_until;
 +    if (win) begin
 +      ivl_win_cycles++;
 +    end
-+    exempt = exempt || win || ivl_win_prev;
++    exempt = exempt || ((win || ivl_win_prev) && ivl_n > 0);
 +
      if ($isunknown(copy_req_valid) && !core_in_reset) begin
        fail("copy_req_valid unknown outside core reset");
      end
-@@ -857,8 +941,11 @@
+@@ -857,8 +940,11 @@
        if (ivl_pause_sure_prev) begin
          fail($sformatf("copy request issued in cycle %0d with copy pause held on the core side", cycle - 1));
        end
@@ -296,7 +295,7 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
            fail($sformatf("copy request issued %0d cycles after the last copy_req transfer (cycle %0d) with N = %0d held on the core side: the issue waits 2N + 1 = %0d cycles",
                           cycle - 1 - ivl_t_prev, ivl_t_prev, ivl_n_lo_prev, 2 * ivl_n_lo_prev + 1));
          end
-@@ -878,7 +965,7 @@
+@@ -878,7 +964,7 @@
          void'(ivl_rise_log.pop_front());
        end
        ivl_wait_issue = 1'b0;
@@ -305,41 +304,48 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
      end else if (ivl_t_prev >= 0 && ivl_wait_issue && copy_req_valid !== 1'b1 && ivl_run_start >= 0
                   && ivl_clear_from <= cycle - 1) begin
        // no issue in cycle - 1 although a line waits and nothing is exempt
-@@ -921,6 +1008,24 @@
+@@ -921,6 +1007,32 @@
        ivl_count_done = 1'b1;
      end
  
-+    // the window opening with a line held for the interval in the cycle before: the line issues in the window's
-+    // first cycle, or, if it can no longer issue, the line of the next offer two cycles later
++    // the window opening with a line held for the interval: a watched host write to an active destination,
++    // accepted in cycle a with the bit surely set, raises the urgent hint in cycle a + EXEMPT_HINT_CYCLES (no other
++    // request ahead of it, its count check granted and hit at once), the window's first cycle. If a line has waited
++    // since before the cycle before and the interval was still shut in it, the held line issues in that first
++    // cycle, or, if it can no longer issue, the line of the next offer two cycles later.
 +    if (ivl_open_check >= 0 && !rise && cycle >= ivl_open_check + 3) begin
-+      fail($sformatf("urgent exempt window opened in cycle %0d with a line held for the interval, and no copy request issued by cycle %0d",
-+                     ivl_open_check, ivl_open_check + 2));
++      fail($sformatf("urgent exempt window opened in cycle %0d (the cycle %0d after the acceptance of the write to an active destination) with a line held for the interval, and no copy request issued by cycle %0d",
++                     ivl_open_check, EXEMPT_HINT_CYCLES, ivl_open_check + 2));
 +      ivl_open_check = -1;
 +    end
 +    if (rise) begin
 +      ivl_open_check = -1;
 +    end
-+    if (win && !ivl_win_prev && ivl_hold_prev && copy_req_valid !== 1'b1 && !(pause_maybe || core_in_reset)) begin
++    if (exempt_watch_urgent && exempt_watch_accept >= 0 && exempt_watch_forward < 0
++        && cycle == exempt_watch_accept + EXEMPT_HINT_CYCLES && !unsure && model.exempt_core && ivl_n > 0
++        && !pause_maybe && !core_in_reset && copy_req_valid !== 1'b1 && ivl_t_prev >= 0
++        && cycle - 1 - ivl_t_prev < 2 * ivl_n + 1 && ivl_run_start >= 0 && ivl_run_start <= cycle - 3) begin
 +      ivl_open_held++;
 +      ivl_open_check = cycle;
 +    end
-+    if (!win && ivl_win_prev && dut.u_copy_seq.interval_hold === 1'b1) begin
++    // the window closing with a line waiting and the interval shut: the next issue is judged against N
++    if (!win && ivl_win_prev && !unsure && ivl_n > 0 && ivl_run_start >= 0 && ivl_t_prev >= 0
++        && cycle - ivl_t_prev < 2 * ivl_n + 1) begin
 +      ivl_close_held++;
 +    end
 +
      // state for the checks at the next edge
      waiting = ivl_line_waiting();
      if (!waiting) begin
-@@ -935,6 +1040,8 @@
+@@ -935,6 +1047,7 @@
      ivl_transfer_prev = transfer;
      ivl_n_lo_prev = n_lo;
      ivl_pause_sure_prev = !unsure && ivl_pause;
 +    ivl_win_prev = win;
-+    ivl_hold_prev = dut.u_copy_seq.interval_hold === 1'b1;
    endfunction
  
    // PORT PROCESS
-@@ -1017,6 +1124,10 @@
+@@ -1017,6 +1130,10 @@
        host_record_t record;
        bit broke;
        broke = model.forward(fwd_op, fwd_page, fwd_line, fwd_tag, record);
@@ -350,7 +356,7 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
        progress = 1'b1;
        if (!broke && !(record.write && fwd_page != record.page)) begin
          pending_latency_accept.push_back(record.accept_cycle);
-@@ -1030,6 +1141,7 @@
+@@ -1030,6 +1147,7 @@
      if (!power_on && copy_req_valid && copy_req_ready) begin
        done_item_t item;
        model.copy_request(copy_req_src_page, copy_req_dst_page, copy_req_line, copy_req_id);
@@ -358,18 +364,19 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
        if (cycle - last_copy_request_cycle < 2) begin
          fail($sformatf("copy requests transferred in consecutive cycles (%0d and %0d)", last_copy_request_cycle, cycle));
        end
-@@ -1134,6 +1246,10 @@
+@@ -1134,6 +1252,11 @@
                         item.map, item.page, model.count_low(item.page)));
        end
        model.host_accept(item.write, item.map, item.line, item.page, item.tag, model.map_page[item.map] != item.page);
 +      if (item.map == exempt_watch_map && item.line == exempt_watch_line && item.write == exempt_watch_write
 +          && exempt_watch_accept < 0) begin
 +        exempt_watch_accept = cycle;
++        exempt_lines_at_accept = exempt_lines_left(exempt_watch_page);
 +      end
        if (window_open) begin
          window_host++;
        end
-@@ -1251,6 +1367,17 @@
+@@ -1251,6 +1374,17 @@
          copy_done_valid <= 1'b1;
          copy_done_id <= copies_out[best].id[4:0];
          model.copy_done(copies_out[best].id);
@@ -387,7 +394,7 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
          if (window_open) begin
            window_copy_lines++;
          end
-@@ -3930,6 +4057,8 @@
+@@ -3930,6 +4064,8 @@
      end
      n_new = write_strobe[0] ? int'(data[7:4]) : ivl_n;
      pause_new = write_strobe[0] ? data[1] : ivl_pause;
@@ -396,7 +403,7 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
      ivl_n_lo = n_new < ivl_n ? n_new : ivl_n;
      ivl_pause_maybe = pause_new | ivl_pause;
      ivl_n_next = n_new;
-@@ -3939,6 +4068,7 @@
+@@ -3939,6 +4075,7 @@
      if (write_strobe[0]) begin
        ivl_cfg_n = n_new;
        ivl_cfg_pause = pause_new;
@@ -404,7 +411,7 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
      end
      while (ivl_ctl_busy || ivl_commit_pending) begin
        wait_cycles(1);
-@@ -3946,7 +4076,7 @@
+@@ -3946,7 +4083,7 @@
    endtask
  
    task automatic ivl_expect_control(string what);
@@ -413,7 +420,7 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
    endtask
  
    // Returns after the next copy_req transfer, in the middle of the cycle after it
-@@ -3988,7 +4118,7 @@
+@@ -3988,7 +4125,7 @@
  
    task automatic ivl_set_interval(int n);
      break_interval = 40 * (n + 1);
@@ -422,7 +429,7 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
    endtask
  
    // A phase of workload traffic; the checker must have judged requests in steady state
-@@ -4178,6 +4308,9 @@
+@@ -4178,6 +4315,9 @@
      ivl_commit_pending = 1'b1;
      ivl_cfg_n = 0;
      ivl_cfg_pause = 1'b0;
@@ -432,7 +439,7 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
      settled = ivl_unsure_until;
      repeat (2 * RESET_CYCLES) @(negedge core_clk);
      release_cfg_reset();
-@@ -4232,6 +4365,486 @@
+@@ -4232,6 +4372,505 @@
               ivl_transfers, ivl_exact, ivl_bounded, ivl_exempt);
    endtask
  
@@ -450,11 +457,16 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
 +  localparam int EXEMPT_CORE_RESET = 3;
 +  localparam int EXEMPT_CFG_RESET  = 4;
 +  localparam int EXEMPT_BOTH_RESET = 5;
-+  // The interface's bounds with the bit set (section Urgent exempt), K being the longest copy_done latency seen:
-+  // from the first cycle of the hint to the write's forward K + L x (K + 5) + R, L lines of the copy to issue; from
-+  // the first cycle with the breaking write accepted and the tries spent to its forward
-+  // K + L x (K + 5 + 2 x (C - 1)) + R + 11, L the fewest lines to issue of the set's copies and C the copies active.
-+  // R = 17 + 4 x (NUM_COPIERS - 1) is 45 for the bench's eight copiers.
++  // The interface's bounds with the bit set (section Urgent exempt), K being the longest copy_done latency seen,
++  // measured at the ports from the write's acceptance on the host port to its transfer on the forward port: for an
++  // active destination, H + K + L x (K + 5) + R, L the lines of the copy to issue at the acceptance and
++  // H = EXEMPT_HINT_CYCLES the cycles from the acceptance to the first cycle of the hint (input register, E1 with its
++  // count check, E2, E3 with the count, the hint registered: 5 with nothing ahead of the write); for a full set,
++  // K + L x (K + 5 + 2 x (C - 1)) + R + 11, L the fewest lines to issue of the set's copies and C the copies active,
++  // counted from the acceptance (no later than the interface's start, the first cycle with the write accepted and
++  // the tries spent, so the check is the stricter). R = 17 + 4 x (NUM_COPIERS - 1) is 45 for the bench's eight
++  // copiers.
++  localparam int EXEMPT_HINT_CYCLES = 5;
 +  localparam int EXEMPT_R_URGENT   = 45;
 +  localparam int EXEMPT_R_SET      = 56;
 +
@@ -468,17 +480,17 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
 +    exempt_watch_map = map;
 +    exempt_watch_line = line;
 +    exempt_watch_write = write;
++    exempt_arm_cycle = cycle;
 +    exempt_watch_accept = -1;
 +    exempt_watch_forward = -1;
-+    exempt_hint_rise = -1;
-+    exempt_tries_rise = -1;
-+    exempt_lines_at_rise = -1;
++    exempt_lines_at_accept = -1;
 +    exempt_k_max = 0;
 +    exempt_last_done = -1;
 +  endtask
 +
 +  task automatic exempt_disarm();
 +    exempt_watch_map = -1;
++    exempt_watch_urgent = 1'b0;
 +    exempt_watch_page = 0;
 +    exempt_watch_bank = -1;
 +    exempt_watch_set = -1;
@@ -498,7 +510,7 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
 +  endtask
 +
 +  function automatic int exempt_urgent_bound(int lines);
-+    return exempt_k_max + lines * (exempt_k_max + 5) + EXEMPT_R_URGENT;
++    return EXEMPT_HINT_CYCLES + exempt_k_max + lines * (exempt_k_max + 5) + EXEMPT_R_URGENT;
 +  endfunction
 +
 +  // Copies of other pages, so that lines of other copiers are held for the interval
@@ -641,11 +653,15 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
 +    wait_map_live(clone, 3000);
 +    wait_acks(a, 3000);
 +    exempt_arm(a, 5, 1'b1);
++    exempt_watch_urgent = 1'b1;
 +    host_op(1'b1, a, 5);
-+    while (exempt_hint_rise < 0) begin
++    // the write waits for the copy to retire: it is not forwarded in the 20 cycles after its acceptance (6 without
++    // a wait)
++    while (exempt_watch_accept < 0 || cycle < exempt_watch_accept + 20) begin
 +      wait_cycles(1);
-+      if (exempt_watch_forward >= 0 || (exempt_watch_accept >= 0 && cycle > exempt_watch_accept + 400)) begin
-+        fail($sformatf("exempt %s: the write to the active destination 0x%07h was not held on the urgent hint", name, exempt_watch_page));
++      if (exempt_watch_forward >= 0 || (exempt_watch_accept < 0 && cycle > exempt_arm_cycle + 400)) begin
++        fail($sformatf("exempt %s: the write to the active destination 0x%07h was not held (accepted in cycle %0d, forwarded in cycle %0d)",
++                       name, exempt_watch_page, exempt_watch_accept, exempt_watch_forward));
 +        finish_run();
 +      end
 +    end
@@ -689,13 +705,18 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
 +      return;
 +    end
 +    exempt_wait_forward(name, 20000);
-+    waited = int'(exempt_watch_forward - exempt_hint_rise);
-+    bound = exempt_urgent_bound(exempt_lines_at_rise);
-+    $display("exempt %s, bit %0d, N = %0d: write accepted in cycle %0d, hint from cycle %0d with %0d lines to issue, forwarded in cycle %0d: %0d cycles (bound with the bit set %0d, K = %0d); window: %0d issues inside it closer than 2N + 1, opened %0d times and closed %0d times with a line held",
-+             name, exempt, n, exempt_watch_accept, exempt_hint_rise, exempt_lines_at_rise, exempt_watch_forward, waited, bound,
++    waited = int'(exempt_watch_forward - exempt_watch_accept);
++    bound = exempt_urgent_bound(exempt_lines_at_accept);
++    $display("exempt %s, bit %0d, N = %0d: write accepted in cycle %0d with %0d lines to issue, forwarded in cycle %0d: %0d cycles (bound with the bit set %0d, K = %0d); window: %0d issues inside it closer than 2N + 1, opened %0d times and closed %0d times with a line held",
++             name, exempt, n, exempt_watch_accept, exempt_lines_at_accept, exempt_watch_forward, waited, bound,
 +             exempt_k_max, ivl_win_issues - win_issues, ivl_open_held - open_held, ivl_close_held - close_held);
 +    $display("exempt %s: the write forwarded %0d cycles after the last copy_done of its copy", name,
 +             exempt_watch_forward - exempt_last_done);
++    // the write waited for its copy's retirement, which follows the copy's last copy_done
++    if (exempt_last_done < 0 || exempt_watch_forward <= exempt_last_done) begin
++      fail($sformatf("exempt %s: the write was forwarded in cycle %0d, not after the last copy_done of its copy (cycle %0d)",
++                     name, exempt_watch_forward, exempt_last_done));
++    end
 +    if (changed >= 0) begin
 +      $display("exempt %s: changed from cycle %0d at the latest with %0d lines to issue, forwarded %0d cycles later; bound from there at the N = 0 rate %0d",
 +               name, changed, changed_lines, exempt_watch_forward - changed, exempt_urgent_bound(changed_lines));
@@ -719,11 +740,11 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
 +        fail($sformatf("exempt %s: %0d window cycles with the bit clear", name, ivl_win_cycles - win_cycles));
 +      end
 +      if ((exempt || n == 0) && mode == EXEMPT_PLAIN && waited > bound) begin
-+        fail($sformatf("exempt %s: the write waited %0d cycles from the hint, bound %0d", name, waited, bound));
++        fail($sformatf("exempt %s: the write waited %0d cycles from its acceptance, bound %0d", name, waited, bound));
 +      end
-+      if (!exempt && n == 15 && waited < 2 * (n + 1) * (exempt_lines_at_rise - 2)) begin
++      if (!exempt && n == 15 && waited < 2 * (n + 1) * (exempt_lines_at_accept - 2)) begin
 +        fail($sformatf("exempt %s: with the bit clear at N = 15 the write waited %0d cycles for %0d lines, expected 32 per line",
-+                       name, waited, exempt_lines_at_rise));
++                       name, waited, exempt_lines_at_accept));
 +      end
 +    end
 +    exempt_disarm();
@@ -784,14 +805,14 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
 +    old_page = model.map_page[a];
 +    host_op(1'b1, a, 8);
 +    host_op(1'b0, b, 8);
-+    while (exempt_watch_accept < 0 || exempt_tries_rise < 0) begin
++    while (exempt_watch_accept < 0) begin
 +      wait_cycles(1);
-+      if (exempt_watch_forward >= 0 || cycle > exempt_watch_accept + 2000 && exempt_watch_accept >= 0) begin
-+        fail("exempt set full: the free list's tries were not spent");
++      if (cycle > exempt_arm_cycle + 2000) begin
++        fail("exempt set full: the breaking write was not accepted");
 +        finish_run();
 +      end
 +    end
-+    start = exempt_watch_accept > exempt_tries_rise ? exempt_watch_accept : exempt_tries_rise;
++    start = exempt_watch_accept;
 +    lines = LINES;
 +    foreach (maps[i]) begin
 +      int unsigned page;
@@ -806,6 +827,11 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
 +    bound = exempt_k_max + lines * (exempt_k_max + 5 + 2 * (copiers - 1)) + EXEMPT_R_SET;
 +    $display("exempt set full: the write forwarded %0d cycles after the last copy_done of a copy into its set",
 +             exempt_watch_forward - exempt_last_done);
++    // the write waited for a retirement in its set: its forward follows a copy's last copy_done there
++    if (exempt_last_done < 0 || exempt_watch_forward <= exempt_last_done) begin
++      fail($sformatf("exempt set full: the breaking write was forwarded in cycle %0d, not after the last copy_done of a copy into its set (cycle %0d)",
++                     exempt_watch_forward, exempt_last_done));
++    end
 +    begin
 +      int waited_remap;
 +      waited_remap = 0;
@@ -818,8 +844,8 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
 +        end
 +      end
 +    end
-+    $display("exempt set full, bit %0d, N = 15: breaking write accepted in cycle %0d, tries spent from cycle %0d, %0d copies with at least %0d lines to issue, forwarded in cycle %0d: %0d cycles (bound with the bit set %0d, K = %0d)",
-+             exempt, exempt_watch_accept, exempt_tries_rise, copiers, lines, exempt_watch_forward, waited, bound, exempt_k_max);
++    $display("exempt set full, bit %0d, N = 15: breaking write accepted in cycle %0d, %0d copies with at least %0d lines to issue, forwarded in cycle %0d: %0d cycles from the acceptance (bound with the bit set %0d, K = %0d)",
++             exempt, exempt_watch_accept, copiers, lines, exempt_watch_forward, waited, bound, exempt_k_max);
 +    if (!(model.map_page[a] inside {set_pages[4], set_pages[5]})) begin
 +      fail($sformatf("exempt set full: the break took page 0x%07h, expected a page of the full set", model.map_page[a]));
 +    end
@@ -903,7 +929,7 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
 +             waited[1], waited[0]);
 +
 +    report_figure("exempt_urgent_wait_cycles", figure);
-+    if (figure > exempt_urgent_bound(LINES)) begin
++    if (figure > exempt_urgent_bound(LINES - 1)) begin
 +      fail($sformatf("exempt: the active-destination wait of %0d cycles is above the bound", figure));
 +    end
 +    if (ivl_open_held == 0 || ivl_close_held == 0) begin
@@ -919,7 +945,7 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
    task automatic run_test();
      cycle_limit = 400000;
      if (test_name == "xcheck") begin
-@@ -4265,6 +4878,15 @@
+@@ -4265,6 +4904,15 @@
          power_on_reset();
          test_interval();
        end
@@ -935,15 +961,15 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
        "reset_window+cancel_deadlock": begin
          test_cancel_deadlock();
          power_on_reset();
-@@ -4307,6 +4929,15 @@
+@@ -4307,6 +4955,15 @@
    initial begin
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
 +    begin
 +      string window_definition;
 +      if ($value$plusargs("exempt_window=%s", window_definition)) begin
-+        exempt_bad_waits = window_definition == "waits";
-+        if (window_definition != "waits" && window_definition != "registered") begin
++        exempt_bad_copying = window_definition == "copying";
++        if (window_definition != "copying" && window_definition != "ports") begin
 +          fail($sformatf("unknown window definition %s", window_definition));
 +        end
 +      end
@@ -990,23 +1016,29 @@ diff -ru a/tb/sce_tb_model_pkg.sv b/tb/sce_tb_model_pkg.sv
        source = copy_source[destination];
        if (deferred_high.exists(source)) begin
          deferred_high[source]++;
-@@ -769,6 +783,93 @@
+@@ -769,6 +783,98 @@
        return found;
      endfunction
  
 +    // URGENT EXEMPT WINDOW (release 1.4)
-+    // The interface defines the window cycle by cycle from registered signals: a cycle is in the window when the
-+    // core side's copy of CONTROL[2] is 1 and either the copy sequencer's registered urgent hint (a host write held
-+    // in E3 in the cycle before, because it would break an active destination) or the free list's tries spent
-+    // (tries == 4) holds in that cycle. A line issued in a cycle of the window takes N as 0.
-+    function bit exempt_window(bit core_bit, bit hint, bit tries_spent);
-+      return core_bit && (hint || tries_spent);
++    // The interface defines the window cycle by cycle from registered signals of the core side: a cycle is in the
++    // window when the core side's copy of CONTROL[2] is 1 and either the copy sequencer's registered urgent hint (a
++    // host write held in E3 in the cycle before, because it would break an active destination) or the free list's
++    // tries spent (tries == 4) holds in that cycle. None of them is seen at a port, so the bench judges each from
++    // the ports and this model, as a condition that holds whenever the signal may be high: a superset of the
++    // window. A line issued in a cycle of the window takes N as 0.
++    function bit exempt_window(bit core_bit_maybe, bit hint_maybe, bit tries_spent_maybe);
++      return core_bit_maybe && (hint_maybe || tries_spent_maybe);
 +    endfunction
 +
 +    // A page that a host write would break while its copy is active: the destination of a copy (or a break's new
-+    // page whose copy the model has not opened yet) with a count that may be above one
-+    function bit destination_shared(int unsigned page);
++    // page whose copy the model has not opened yet) with a count that may be above one. With copying set, only while
++    // the copy has a line left to copy (a wrong definition, which leaves out the retirement that ends the wait).
++    function bit destination_shared(int unsigned page, bit copying);
 +      if (!((copy_exists.exists(page) && copy_exists[page]) || from_break.exists(page))) begin
++        return 1'b0;
++      end
++      if (copying && copy_exists.exists(page) && copy_exists[page] && copy_complete[page]) begin
 +        return 1'b0;
 +      end
 +      if (!nominal.exists(page)) begin
@@ -1016,19 +1048,21 @@ diff -ru a/tb/sce_tb_model_pkg.sv b/tb/sce_tb_model_pkg.sv
 +    endfunction
 +
 +    // The urgent hint may be high only while a host write that may wait on an active destination is in the block:
-+    // accepted and not yet forwarded, to such a page as named or as redirected by a break of its map. The hint is
-+    // the wait registered, so the write is still in the block in the cycle after its wait ends.
-+    function bit destination_wait_possible();
++    // accepted on the host port and not yet transferred on the forward port, to such a page as named or as
++    // redirected by a break of its map. The hint is the wait registered: it rises 5 cycles after the acceptance at
++    // the earliest (input register, E1, E2, E3 with the count, then the register) and, as the write leaves E3 at the
++    // retirement and needs E4 and the port register after it, falls before the forward transfer.
++    function bit destination_wait_possible(bit copying);
 +      foreach (host_accepted[i]) begin
 +        if (host_accepted[i].write) begin
-+          if (destination_shared(host_accepted[i].page)) begin
++          if (destination_shared(host_accepted[i].page, copying)) begin
 +            return 1'b1;
 +          end
-+          if (map_page.exists(host_accepted[i].map) && destination_shared(map_page[host_accepted[i].map])) begin
++          if (map_page.exists(host_accepted[i].map) && destination_shared(map_page[host_accepted[i].map], copying)) begin
 +            return 1'b1;
 +          end
 +          foreach (owner[page]) begin
-+            if (owner[page] == host_accepted[i].map && destination_shared(page)) begin
++            if (owner[page] == host_accepted[i].map && destination_shared(page, copying)) begin
 +              return 1'b1;
 +            end
 +          end
@@ -1037,48 +1071,45 @@ diff -ru a/tb/sce_tb_model_pkg.sv b/tb/sce_tb_model_pkg.sv
 +      return 1'b0;
 +    endfunction
 +
-+    // Entries that a copy-table set may hold: copies active, copies seen to finish within the last 64 cycles (the
-+    // block retires a copy some cycles after its last line), and breaks' new pages whose copy is not yet opened
-+    function int set_entries_possible(int bank, int set);
-+      int found;
-+      found = 0;
-+      foreach (page_state[page]) begin
-+        if (page_state[page] == PAGE_USED && copy_bank(page) == bank && copy_set(page) == set) begin
-+          if (copy_exists.exists(page) && copy_exists[page]) begin
-+            if (!copy_complete[page] || !copy_finish_cycle.exists(page) || cycle - copy_finish_cycle[page] < 64) begin
-+              found++;
-+            end
-+          end else if (from_break.exists(page)) begin
-+            found++;
-+          end
-+        end
++    // A copy-table set may hold an entry for a page in use that is the destination of a copy active, or seen to
++    // finish within the last 64 cycles (the block retires a copy some cycles after its last line), or a break's new
++    // page whose copy is not yet opened
++    function bit set_entry_possible(int unsigned page);
++      if (page_state[page] != PAGE_USED) begin
++        return 1'b0;
 +      end
-+      return found;
++      if (copy_exists.exists(page) && copy_exists[page]) begin
++        return !copy_complete[page] || !copy_finish_cycle.exists(page) || cycle - copy_finish_cycle[page] < 64;
++      end
++      return from_break.exists(page);
 +    endfunction
 +
-+    // The free list may have spent its tries only while a page on it falls in a set that may be full
++    // The free list can spend its tries only on heads whose copy-table sets are full, so the tries may be spent
++    // only while a page on it falls in a set that may hold four entries
 +    function bit set_full_possible();
++      int entries[int];
++      bit pooled;
++      pooled = 1'b0;
 +      foreach (page_state[page]) begin
-+        if (page_state[page] == PAGE_POOL && set_entries_possible(copy_bank(page), copy_set(page)) >= 4) begin
++        if (page_state[page] == PAGE_POOL) begin
++          pooled = 1'b1;
++        end
++      end
++      if (!pooled) begin
++        return 1'b0;
++      end
++      foreach (page_state[page]) begin
++        if (set_entry_possible(page)) begin
++          entries[copy_bank(page) * 64 + copy_set(page)]++;
++        end
++      end
++      foreach (page_state[page]) begin
++        if (page_state[page] == PAGE_POOL && entries.exists(copy_bank(page) * 64 + copy_set(page))
++            && entries[copy_bank(page) * 64 + copy_set(page)] >= 4) begin
 +          return 1'b1;
 +        end
 +      end
 +      return 1'b0;
-+    endfunction
-+
-+    // The registered signals against the model: the core side's bit equals CONTROL[2] once a write or reset has
-+    // crossed (core_settled: outside a core reset and its synchronizer), and each cause of the window is high
-+    // only when the ports say it may be
-+    function void exempt_check(bit core_bit, bit hint, bit tries_spent, bit core_settled);
-+      if (core_settled && exempt_sure && core_bit != exempt_core) begin
-+        fail($sformatf("core side holds urgent exempt %0d, CONTROL[2] is %0d and has crossed", core_bit, exempt_core));
-+      end
-+      if (hint && !destination_wait_possible()) begin
-+        fail("urgent hint high with no host write in the block to the destination of an active copy with a count above one");
-+      end
-+      if (tries_spent && !set_full_possible()) begin
-+        fail("free list's tries spent with no free page in a copy-table set that may hold four copies");
-+      end
 +    endfunction
 +
    endclass

@@ -55,12 +55,13 @@ max = 48
 
 # BENCH GOALS
 # FIGURE exempt_urgent_wait_cycles: the active-destination wait at N = 15 with CONTROL[2] set (+test=exempt),
-# from the first cycle of the urgent hint to the write's transfer on the forward port, for a copy of 64
-# lines. The interface's bound (doc/interface.rst, Urgent exempt, Wait bounds with the bit set) is
-# K + L x (K + 5) + R = 9 + 63 x 14 + 45 = 936 cycles; with the bit clear the same wait is at least 2,016.
+# measured at the ports from the write's acceptance on the host port to its transfer on the forward port, for a
+# copy of 64 lines. The interface's bound for that port-measured wait (doc/interface.rst, Urgent exempt, Wait
+# bounds with the bit set) is 5 + K + L x (K + 5) + R = 5 + 9 + 63 x 14 + 45 = 941 cycles, the 5 being the cycles
+# from the acceptance to the first cycle of the urgent hint; with the bit clear the same wait is at least 2,016.
 [[goal]]
 figure = "bench_exempt_urgent_wait_cycles"
-max = 936
+max = 941
 
 # With CONTROL[2] clear every figure of release 1.3 is unchanged.
 [[goal]]
