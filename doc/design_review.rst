@@ -680,8 +680,10 @@ has no result recorded here; the results are in ``runs/release_1_4.rst``.
      - medium
      - the window is defined by the registered signals, one cycle after its cause at each end, in the
        interface and in the bench's assertion; no combinational term of the count check is added
-     - the spacing checker on every transfer of the interval and exempt runs; ``+exempt_window=waits`` gives
-       it the unregistered definition, which fails on the correct RTL
+     - the spacing checker on every transfer of the interval and exempt runs outside the window's superset
+       that the bench judges at the ports (it holds the hint's registered cycle: H falls 2 cycles before the
+       write's forward transfer); ``+exempt_window=copying`` gives it a window that ends at the copy's last
+       ``copy_done``, before the retirement, which fails on the correct RTL
    * - M4
      - The ECO's start is a rebuild of release 1.3. The route stages default to 6 threads; a rebuild that
        differs from the released masks in hold buffers or routes would let ``[frozen]`` pass a 1.4 that is not

@@ -554,7 +554,16 @@ second line issues, for every line issued in a cycle outside the exempt window. 
 of the window is spaced as at N = 0: at least two cycles after the last transfer. With the bit clear the
 window is empty and the bound is that of release 1.3. A check that takes the window as the cycles in
 which a write waits (the unregistered condition) instead of the cycles above fails on the correct
-design, in the cycle after a retirement.
+design, in the cycle after a retirement. A bench that sees the ports alone cannot see X, H or T, and the
+project's bench judges a superset of the window from the port traffic and its model of the block: a cycle
+may be in the window when the core side may hold the bit set (with a write or a ``cfg_rst_n`` of
+``CONTROL`` crossing, either value until one cycle after the edge of its ``s_axi_bvalid`` or ten cycles
+after the reset) and either a host write accepted on the host port and not yet transferred on the forward
+port names, or is redirected to, the destination of an active copy whose count may be above one (H rises
+5 cycles after such a write's acceptance at the earliest and falls 2 cycles before its forward transfer),
+or a page on the free list falls in a copy-table set that may hold four copies (T needs such a head),
+widened by 2 cycles after the condition ends; the bench checks the spacing bound on every line issued
+outside that superset, and with the bit clear the superset is empty and the check is release 1.3's.
 
 Wait bounds with the bit set
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -576,8 +585,13 @@ edge that samples its ``copy_done`` (the DRAM cache's latency as the block sees 
   to the forward port), and at most 2 cycles for a copy-table operation in progress, 3 for each of the
   two marks that may be queued ahead of it, and 4 for each other copier's retirement taken ahead of it:
   R = 17 + 4 x (``NUM_COPIERS`` - 1), 45 with 8 copiers. For a copy of 64 lines with K = 9 (the bench's
-  DRAM cache answers 4 to 8 cycles after the transfer) the bound is 9 + 63 x 14 + 45 = 936 cycles; the
-  bench's figure ``exempt_urgent_wait_cycles`` measures this wait at N = 15.
+  DRAM cache answers 4 to 8 cycles after the transfer) the bound is 9 + 63 x 14 + 45 = 936 cycles.
+  Measured at the ports, from the cycle in which the host port accepts the write to its transfer on the
+  forward port, the wait is at most 5 + K + L x (K + 5) + R cycles, L counted at the acceptance: with no
+  request or update ahead of the write and its count check granted at E1 and hitting, H rises 5 cycles
+  after the acceptance (the input register, E1, E2, E3 with the count, then the hint's register), so the
+  copy above gives 941 cycles. The bench's figure ``exempt_urgent_wait_cycles`` measures this port wait at
+  N = 15.
 - **Set full.** From the first cycle in which the breaking write has been accepted and T holds, to the
   write's transfer on the forward port, the wait is at most K + L x (K + 5 + 2 x (C - 1)) + R + 11
   cycles, L being the fewest lines to issue among the four copies of the full set and C the copies
@@ -587,6 +601,8 @@ edge that samples its ``copy_done`` (the DRAM cache's latency as the block sees 
   behind at most one other, and the break. This holds while the retirement that frees the way is the
   first one: a retirement of a copy in another set clears T too, the free list tries its heads again,
   and the window is closed for the at most four head checks (about 30 cycles) until T holds again.
+  The bench measures this wait from the write's acceptance on the host port, no later than the start
+  above, against the same bound.
 
 With the bit clear at N = 15, for comparison, the active-destination wait is at least 2 x (N + 1) per
 line still to issue (about 2,016 cycles for 64 lines), and twice that when other copiers hold lines for
