@@ -439,7 +439,7 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
      settled = ivl_unsure_until;
      repeat (2 * RESET_CYCLES) @(negedge core_clk);
      release_cfg_reset();
-@@ -4232,6 +4372,505 @@
+@@ -4232,6 +4372,495 @@
               ivl_transfers, ivl_exact, ivl_bounded, ivl_exempt);
    endtask
  
@@ -672,33 +672,25 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
 +        fail($sformatf("exempt %s: the wait ended before the event", name));
 +      end
 +    end
-+    case (mode)
-+      EXEMPT_TOGGLE: begin
-+        exempt_control(!exempt, n, 1'b0);
-+        changed = ivl_unsure_until + 1;
-+        changed_lines = exempt_lines_left(exempt_watch_page);
++    // The event: the bit written the other way, or copy pause set for 150 cycles and cleared (one write
++    // each, from one loop, so that the simulator builds the register write once), cfg_rst_n, or the
++    // core reset alone or with cfg_rst_n.
++    if (mode == EXEMPT_TOGGLE || mode == EXEMPT_PAUSE) begin
++      for (int step = 0; step < ((mode == EXEMPT_PAUSE) ? 2 : 1); step++) begin
++        if (step == 1) begin
++          wait_cycles(150);
++        end
++        exempt_control((mode == EXEMPT_TOGGLE) ? !exempt : exempt, n, (mode == EXEMPT_PAUSE) && (step == 0));
 +      end
-+      EXEMPT_PAUSE: begin
-+        exempt_control(exempt, n, 1'b1);
-+        wait_cycles(150);
-+        exempt_control(exempt, n, 1'b0);
-+        changed = ivl_unsure_until + 1;
-+        changed_lines = exempt_lines_left(exempt_watch_page);
-+      end
-+      EXEMPT_CFG_RESET: begin
-+        exempt_cfg_reset(exempt, n);
-+        changed = ivl_unsure_until + 1;
-+        changed_lines = exempt_lines_left(exempt_watch_page);
-+      end
-+      EXEMPT_CORE_RESET: begin
-+        exempt_core_reset(1'b0);
-+      end
-+      EXEMPT_BOTH_RESET: begin
-+        exempt_core_reset(1'b1);
-+      end
-+      default: begin
-+      end
-+    endcase
++    end else if (mode == EXEMPT_CFG_RESET) begin
++      exempt_cfg_reset(exempt, n);
++    end else if (mode == EXEMPT_CORE_RESET || mode == EXEMPT_BOTH_RESET) begin
++      exempt_core_reset(mode == EXEMPT_BOTH_RESET);
++    end
++    if (mode == EXEMPT_TOGGLE || mode == EXEMPT_PAUSE || mode == EXEMPT_CFG_RESET) begin
++      changed = ivl_unsure_until + 1;
++      changed_lines = exempt_lines_left(exempt_watch_page);
++    end
 +    if (mode == EXEMPT_CORE_RESET || mode == EXEMPT_BOTH_RESET) begin
 +      $display("exempt %s, bit %0d, N = %0d: the waiting write was lost with the core reset; %0d window cycles so far",
 +               name, exempt, n, ivl_win_cycles);
@@ -858,9 +850,17 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
 +    exempt_disarm();
 +  endtask
 +
++  localparam int EXEMPT_CASES = 9;
++  string exempt_names[EXEMPT_CASES];
++  int    exempt_modes[EXEMPT_CASES];
++  int    exempt_ns[EXEMPT_CASES];
++  bit    exempt_follows[EXEMPT_CASES];
++
 +  task automatic test_exempt();
 +    int waited[2];
 +    int figure;
++    int first;
++    int last;
 +    ivl_on = 1'b1;
 +    ivl_reset_requests();
 +    world_directed(200);
@@ -882,48 +882,38 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
 +    ivl_expect_control("CONTROL after a write of 0");
 +    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID in release 1.4");
 +
-+    // the active-destination wait at N = 15, with the bit set (the figure) and clear
-+    for (int exempt = 1; exempt >= 0; exempt--) begin
-+      exempt_urgent_case("active destination", exempt[0], 15, EXEMPT_PLAIN, waited[exempt]);
-+      exempt_settle(10);
-+    end
-+    figure = waited[1];
-+    // the set-full wait at N = 15
-+    for (int exempt = 1; exempt >= 0; exempt--) begin
-+      exempt_set_full_case(exempt[0], waited[exempt]);
-+      exempt_settle(10);
-+    end
-+    // the bit written during a window (set to clear, and clear to set while the write waits)
-+    for (int exempt = 1; exempt >= 0; exempt--) begin
-+      exempt_urgent_case("bit written in the wait", exempt[0], 15, EXEMPT_TOGGLE, waited[exempt]);
-+      exempt_settle(10);
-+    end
-+    // copy pause during the window
-+    for (int exempt = 1; exempt >= 0; exempt--) begin
-+      exempt_urgent_case("copy pause in the wait", exempt[0], 15, EXEMPT_PAUSE, waited[exempt]);
-+      exempt_settle(10);
-+    end
-+    // cfg_rst_n alone during the wait
-+    for (int exempt = 1; exempt >= 0; exempt--) begin
-+      exempt_urgent_case("cfg_rst_n in the wait", exempt[0], 15, EXEMPT_CFG_RESET, waited[exempt]);
-+      exempt_settle(10);
-+    end
-+    // core_rst_n alone during the wait, then a wait after it with the bit CONTROL kept
-+    for (int exempt = 1; exempt >= 0; exempt--) begin
-+      exempt_urgent_case("core_rst_n in the wait", exempt[0], 15, EXEMPT_CORE_RESET, waited[exempt]);
-+      exempt_urgent_case("after core_rst_n", exempt[0], 15, EXEMPT_PLAIN, waited[exempt]);
-+      exempt_settle(10);
-+    end
-+    // both resets during the wait, then a wait after them
-+    for (int exempt = 1; exempt >= 0; exempt--) begin
-+      exempt_urgent_case("both resets in the wait", exempt[0], 15, EXEMPT_BOTH_RESET, waited[exempt]);
-+      exempt_urgent_case("after both resets", exempt[0], 15, EXEMPT_PLAIN, waited[exempt]);
-+      exempt_settle(10);
-+    end
-+    // N = 0: the bit changes nothing
-+    for (int exempt = 1; exempt >= 0; exempt--) begin
-+      exempt_urgent_case("N = 0", exempt[0], 0, EXEMPT_PLAIN, waited[exempt]);
-+      exempt_settle(10);
++    // The cases of the active-destination wait at N = 15, each with the bit set and then clear: the wait
++    // itself (the figure), the bit written during the window, copy pause during it, cfg_rst_n alone,
++    // core_rst_n alone and both resets during the wait (each reset case followed in the same pass by a
++    // plain wait after it), and N = 0, where the bit changes nothing. The set-full wait at N = 15 runs
++    // after the first case. The cases run from one loop, so that the simulator builds each task once.
++    exempt_names = '{"active destination", "bit written in the wait", "copy pause in the wait",
++                     "cfg_rst_n in the wait", "core_rst_n in the wait", "after core_rst_n",
++                     "both resets in the wait", "after both resets", "N = 0"};
++    exempt_modes = '{EXEMPT_PLAIN, EXEMPT_TOGGLE, EXEMPT_PAUSE, EXEMPT_CFG_RESET, EXEMPT_CORE_RESET,
++                     EXEMPT_PLAIN, EXEMPT_BOTH_RESET, EXEMPT_PLAIN, EXEMPT_PLAIN};
++    exempt_ns = '{15, 15, 15, 15, 15, 15, 15, 15, 0};
++    exempt_follows = '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0};
++    first = 0;
++    while (first < EXEMPT_CASES) begin
++      last = first;
++      if (first + 1 < EXEMPT_CASES && exempt_follows[first + 1]) begin
++        last = first + 1;
++      end
++      for (int exempt = 1; exempt >= 0; exempt--) begin
++        for (int k = first; k <= last; k++) begin
++          exempt_urgent_case(exempt_names[k], exempt[0], exempt_ns[k], exempt_modes[k], waited[exempt]);
++        end
++        exempt_settle(10);
++      end
++      if (first == 0) begin
++        figure = waited[1];
++        for (int exempt = 1; exempt >= 0; exempt--) begin
++          exempt_set_full_case(exempt[0], waited[exempt]);
++          exempt_settle(10);
++        end
++      end
++      first = last + 1;
 +    end
 +    $display("exempt N = 0: the write waited %0d cycles with the bit set and %0d with it clear (copy delays drawn anew)",
 +             waited[1], waited[0]);
@@ -945,23 +935,37 @@ diff -ru a/tb/revelry_sce_tb.sv b/tb/revelry_sce_tb.sv
    task automatic run_test();
      cycle_limit = 400000;
      if (test_name == "xcheck") begin
-@@ -4265,6 +4904,15 @@
-         power_on_reset();
-         test_interval();
+@@ -4258,12 +4887,23 @@
+       "cancel_deadlock": test_cancel_deadlock();
+       // The bench has twelve runs at most: the two directed runs share one, with a power-on reset between
+       // them, so that the second starts on pages of a new epoch
+-      "interval":   test_interval();
+-      // Release 1.2's interval run shares one with the full-set run in the same way
+-      "full_set+interval": begin
+-        test_full_set_run();
+-        power_on_reset();
+-        test_interval();
++      // Release 1.2's interval run shares one with the full-set run in the same way, and release 1.4's
++      // urgent exempt run shares it too. The runs are called from one branch, once each, so that the
++      // simulator builds each of them once.
++      "interval", "full_set+interval", "exempt", "full_set+interval+exempt": begin
++        if (test_name == "full_set+interval" || test_name == "full_set+interval+exempt") begin
++          test_full_set_run();
++          power_on_reset();
++        end
++        if (test_name != "exempt") begin
++          test_interval();
++        end
++        if (test_name == "full_set+interval+exempt") begin
++          power_on_reset();
++        end
++        if (test_name == "exempt" || test_name == "full_set+interval+exempt") begin
++          test_exempt();
++        end
        end
-+      "exempt":     test_exempt();
-+      // Release 1.4's urgent exempt run shares it too
-+      "full_set+interval+exempt": begin
-+        test_full_set_run();
-+        power_on_reset();
-+        test_interval();
-+        power_on_reset();
-+        test_exempt();
-+      end
        "reset_window+cancel_deadlock": begin
          test_cancel_deadlock();
-         power_on_reset();
-@@ -4307,6 +4955,15 @@
+@@ -4307,6 +4947,15 @@
    initial begin
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
