@@ -14,12 +14,12 @@ interval-mutants:
 # HAND-MADE MUTANTS OF THE URGENT EXEMPT PATCH (RELEASE 1.4)
 # The same script on the patched copy of make eco-src (build/eco/src/rtl), with eco/design.json's design and bench
 # files (the patched bench) and runs: each mutant of tests/cases/exempt_mutants.txt under build/mutants/exempt,
-# run with EXEMPT_MUTANT_FIRST_RUN (the run aimed at CONTROL[2]; none by default) and every run of
+# run with EXEMPT_MUTANT_FIRST_RUN (the run aimed at CONTROL[2], +test=exempt) and every run of
 # eco/design.json's bench until one fails. The table names the last commits of eco/urgent_exempt.patch and eco/design.json.
 # EXEMPT_MUTANTS names a selection; MUTANT_RUNS in the environment replaces the runs.
 EXEMPT_MUTANT_JOBS ?= 4
 EXEMPT_MUTANTS ?=
-EXEMPT_MUTANT_FIRST_RUN ?=
+EXEMPT_MUTANT_FIRST_RUN ?= +test=exempt
 
 .PHONY: exempt-mutants
 
