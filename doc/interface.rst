@@ -621,7 +621,12 @@ over all copies.
        1 while a cause holds: the window opens in that cycle, a line held for the interval issues in it,
        and the rest of the wait obeys the bound above from that cycle. Written 0: from that cycle N
        applies again, counted from the last transfer, which may have come two cycles before; a line
-       picked then is held until 2N + 1 cycles have passed. The write restarts nothing.
+       picked then is held until 2N + 1 cycles have passed. The write restarts nothing. The crossing is
+       timed as a synchronous path, so the edge is fixed: the register file applies the write at the
+       ``cfg_clk`` edge at which ``s_axi_bvalid`` rises and the bridge registers the bit at the next
+       ``core_clk`` edge, so that written 1 with a line held for the interval ``copy_req_valid`` rises at the
+       second ``core_clk`` edge after the rise of ``s_axi_bvalid``, and written 0 a line issued at the first
+       edge after it is still in the window.
    * - the window opens with a line held for the interval
      - The held line issues in the first cycle of the window (it is checked in every cycle), and
        transfers in the cycle after with ``copy_req_ready`` high, as little as two cycles after the last
