@@ -229,3 +229,52 @@ Observable, and a weakness of the bench:
   line of that case must show ``copy_req_valid`` at the second edge after the ``s_axi_bvalid`` edge. The bench
   and the RTL are unchanged here; the list records the two as surviving so that the target passes on the run's
   verdicts.
+
+The check of the bit's edge (commit b4ad766)
+--------------------------------------------
+
+Commit b4ad766 adds to the bench part of the patch a port check of the edge at which ``CONTROL[2]`` acts, in
+``+test=exempt``'s case "bit written in the wait" (interface, Urgent exempt, the bit written during a window);
+the RTL hunks are unchanged. The case starts its ``CONTROL`` write in the cycle after a ``copy_req`` transfer.
+With B the first cycle whose edge sees ``s_axi_bvalid`` high (the register file applied the write at the edge
+before, the bridge registers the bit at the edge of B, the sequencer's next issue decision uses it and the
+issue enters the port register at the following edge):
+
+- written 1 while the watched write waits on an active destination at N = 15 and a line has waited since at
+  least B - 3 with no request since the last transfer, none in the port register and the interval not ending by
+  itself before B + 3: ``copy_req_valid`` is not seen at B + 1 and is seen at B + 2. The case arranges these
+  conditions; if they do not hold the case fails ("the check ... did not run").
+- written 0 in the window at the rate of N = 0, with requests seen at B - 3 and B - 1 and each transferred at
+  once (so that a candidate is checked in cycle B - 1): a request is seen at B + 1. With the other pick parity
+  the correct RTL and an early bit give the same ports, so the check applies only when these conditions hold,
+  and the run prints whether it did (it did in both runs that reach the case).
+
+Builds and runs: the twelve entries of ``eco/design.json`` and ``+test=exempt`` (``-O0`` build,
+``+verilator+seed+1 +period_ns=1.25``) end with BENCH PASS; release 1.3's figures are unchanged (host 80,
+update 99, forward latency 6, copy 49, same-line 60, interval 125); ``exempt_urgent_wait_cycles`` is 744 in
+``+test=full_set+interval+exempt`` and 758 in ``+test=exempt`` alone. The largest generated function
+(``--cc --output-groups 4 --output-split-cfuncs 1000``) has 155,139 lines.
+
+``make exempt-mutants EXEMPT_MUTANTS="core_copy_not_registered core_copy_twice" EXEMPT_MUTANT_JOBS=2``, on
+commit b4ad766 with the list's two verdicts changed to killed (committed next as 9eb40c0): PASS in 170 s, the
+unmutated copy passing all 13 runs:
+
+- ``core_copy_not_registered``: killed by ``+test=exempt``, cycle 24311, "CONTROL[2] written 0 in the window at
+  the rate of N = 0, bvalid seen first at cycle 24310: no copy request seen at cycle 24311" (its log also shows
+  the written-1 check at cycle 29365: "copy_req_valid rose at cycle 29365, one core_clk edge before the bit can
+  act").
+- ``core_copy_twice``: killed by ``+test=exempt``, cycle 29366, "CONTROL[2] written 1 with a line held for the
+  interval at N = 15, bvalid seen first at cycle 29364: no copy request seen at cycle 29366".
+
+``make exempt-mutants EXEMPT_MUTANT_JOBS=4`` on commit 9eb40c0 (all 22): PASS in 545 s; the unmutated copy
+passes all 13 runs; 19 killed, 3 survive (``core_copy_reset_1``, ``core_copy_reset_lost``, ``tries_bit2``, as
+argued above). Kills that moved from the run above: ``bit_apply_ignored`` now by the written-0 check (cycle
+24311); ``tries_ge_3`` by ``+test=full_set+interval+exempt`` (cycle 29091, "the breaking write was forwarded in
+cycle 29091, not after the last copy_done of a copy into its set"); ``window_urgent_valid`` passes
+``+test=exempt`` and is killed by ``+test=full_set+interval+exempt`` at cycle 46324 only because the written-1
+check's conditions did not hold there ("the check of the edge at which CONTROL[2] written 1 acts did not run"),
+not by a wrong port value. The other kills are those listed above, some at other cycles.
+
+Not run: the gate-level simulation of sign-off's ``gatesim``. The release 1.3 checker allows the crossing's
+edge one edge either way for zero-delay gate-level simulation; the new check is exact, as the RTL fixes the
+edge, and has not been run on a netlist.
