@@ -1,6 +1,75 @@
 Revelry-SCE release notes
 =========================
 
+Release 1.4
+-----------
+
+Version 1.4 of ``revelry_sce`` adds ``CONTROL[2]``, urgent exempt, as a metal-only change of release 1.3's
+layout: the same cells in the same places, fill too, wired anew in the metal and via layers from 18 of the
+base's spare cells. With the bit clear the block is release 1.3 exactly, but for bit 2's read-back. Ports and
+pins, memories, clocks, modes, the outline, the power grid and the locked limits are those of release 1.3. The
+release runs and their figures are in ``runs/release_1_4.rst``.
+
+Changes since 1.3
+~~~~~~~~~~~~~~~~~
+
+- Function (``doc/interface.rst``, Urgent exempt): ``CONTROL[2]``, RW, reset 0, cleared by ``cfg_rst_n``
+  alone, written with byte 0 under ``s_axi_wstrb[0]``, read back; ``ID`` unchanged. With the bit set the copy
+  sequencer takes the copy interval N as 0 in every cycle of the exempt window: the cycles in which the
+  registered urgent hint is high (a host write waits on an active destination) or the free list's tries are
+  spent (a breaking write waits for a retirement to free a way in a full copy-table set). The window opens
+  and closes one cycle after its cause. Outside it the spacing bound on ``copy_req`` holds as in release 1.3.
+- The two waits for a retirement with the bit set, at the N = 0 rate (``doc/interface.rst``, Wait bounds with
+  the bit set; K the DRAM cache's round trip as the block sees it, L the lines still to issue, R =
+  17 + 4 x (``NUM_COPIERS`` - 1)):
+
+  - active destination, from the write's acceptance on the host port to its transfer on the forward port:
+    at most 5 + K + L x (K + 5) + R cycles, 941 for a copy of 64 lines with K = 9 and 8 copiers (with the
+    bit clear at N = 15: at least 2 x (N + 1) a line, about 2,016 cycles, and about twice that with other
+    copiers holding lines);
+  - set full, from the breaking write's acceptance with the tries spent to its transfer: at most
+    K + L x (K + 5 + 2 x (C - 1)) + R + 11 cycles, C the copies active (with the bit clear, until a copy
+    of the set retires at one transfer every 32 cycles over all copies).
+
+- RTL and bench: ``eco/urgent_exempt.patch`` on the release 1.3 RTL and bench, which stay as they are; the
+  patched copy (``make eco-src``) is release 1.4's RTL for equivalence and the bench (``eco/design.json``).
+  The bench models the bit and the window from the ports, runs ``+test=exempt`` (directed cases at N = 15 with
+  the bit set and clear) in the entry ``+test=full_set+interval+exempt``, and gives the figure
+  ``exempt_urgent_wait_cycles``, a goal bounded by 941. The 22 hand-made mutants of the patch:
+  ``runs/rtl_1_4_mutants.rst``.
+- Layout (specification, Urgent exempt (release 1.4)): ``eco/urgent_exempt.tcl`` on release 1.3's routed
+  database, rebuilt by make at the release's thread counts and held equal to release 1.3's final netlist, DEF
+  and GDS (``eco/start_1_3.sha256``); 2 spare flops and 16 spare gates in four groups beside the register
+  file, the bridge and the copy sequencer (``eco/spares_used.csv``), two of the gates buffers for the new
+  crossing's hold; 38 nets routed on M2 to M7, no other net moved; M8, M9, V8 and every supply shape
+  unchanged. Its own configuration ``signoff/revelry_sce_eco.toml`` with ``[frozen]`` and goals of 0 cells
+  added, removed, moved and resized and at most 48 nets rerouted.
+- Checks: ``make eco-start-check`` (the start), ``make eco-check-supply`` (supply shapes on every layer),
+  ``make eco-check-spares`` (the used spares to their list, the others to the 1.3 rules),
+  ``make eco-check-nets`` (only the routed nets changed), each with its fault cases; ``make eco-path-report``
+  (timing through the change at SS, TT and FF).
+- Hand-off views of release 1.4 under ``views/1.4/`` (the LEF equals release 1.3's). The model writer
+  (``flow/handoff_model.tcl``) carries a least period that a cell's output-to-output arcs move, where it
+  stopped before; ``make check-model-period`` tests it.
+- ``make signoff`` builds and signs off release 1.4; ``make signoff-1.3`` release 1.3 at this head. Release
+  1.3 builds from commit 855dbd5 (``git checkout 855dbd5 && make signoff``).
+- Design review rows M1 to M5 and V1 to V15 (``doc/design_review.rst``, Release 1.4 ECO).
+
+Known limitations of 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The bench judges the exempt window from the ports, as a superset of the interface's window (the
+  registered signals are inside the block): the spacing bound is checked on every transfer outside that
+  superset.
+- The window also opens when the free list has spent its tries with no break waiting (its heads are checked
+  as soon as it has pages); copies then run at the N = 0 rate until a retirement or a push.
+- The new ``cfg_clk`` to ``core_clk`` crossing's hold at FF is 30.4 ps in the views, the lowest of the
+  crossings (limit 20 ps; release 1.3's lowest was 45.6 ps).
+- Those of release 1.3 stand: static IR drop 2.02% on VDD and 2.46% on VSS, above release 1.2's 1.99% and
+  2.42% (the narrowed halos wait for the next all-layer base); the global route's 3 tracks over the adjusted
+  capacity; the copy interval's limitations at N = 15 when the bit is clear. This patch is not yet folded into
+  the RTL.
+
 Release 1.3
 -----------
 

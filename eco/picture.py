@@ -52,7 +52,7 @@ def main():
         if line.startswith("#") or line.startswith("instance,") or not line.strip():
             continue
         used.add(line.split(",")[0])
-    wanted = {line.strip() for line in open(nets_path) if line.strip()}
+    wanted = {line.strip().replace("\\", "") for line in open(nets_path) if line.strip()}
     if not used or not wanted:
         fail("no used spare or no routed net")
     text = open(def_path).read()

@@ -144,11 +144,10 @@ eco-check-final: $(ECO_DB)
 	@$(ECO_MAKE) check-final
 
 # Picture of the change on the layout: the used spares and the wires of the nets that the ECO routed, over the
-# cells around them (eco/picture.py), from the ECO stage's list and log
+# cells around them (eco/picture.py), from the ECO stage's lists of used spares and routed nets
 ECO_PICTURE_LEFS = $(addprefix $(KIT)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
                    $(addsuffix .lef,$(MACROS)))
 eco-picture: $(ECO_DB) eco/picture.py
-	@grep '^eco: routed ' $(ECO_DIR)/logs/8_eco.log | awk '{ print $$3 }' > $(ECO_DIR)/reports/routed_nets.txt
 	$(PYTHON) eco/picture.py $(ECO_FINAL).def $(ECO_DIR)/reports/spares_used.csv $(ECO_DIR)/reports/routed_nets.txt \
 	  $(ECO_DIR)/reports/eco_change.png 8 $(ECO_PICTURE_LEFS)
 
