@@ -540,6 +540,15 @@ used spares to the list and every other spare to the release 1.3 rules, ``make e
 supply nets' shapes on every layer to the start's, and sign-off's ``[frozen]`` table holds the cells, fill,
 pins, outline and clock tree to release 1.3's and M8, M9 and V8 unchanged (``signoff/revelry_sce_eco.toml``).
 
+The bench. The patch's bench part runs ``+test=exempt`` inside the entry ``+test=full_set+interval+exempt``
+of ``eco/design.json``: directed cases at N = 15 with the bit set and clear (the active-destination wait,
+the set-full wait, the bit written during the window with the edge at which it acts checked at
+``copy_req``, copy pause, each reset alone and both with an access in the first cycle after, N = 0), the
+figure ``exempt_urgent_wait_cycles`` (a goal of at most 941 cycles), and the spacing bound on every transfer
+outside the window, which the bench judges from the ports as a superset of the interface's window. The
+bench reaches nothing inside the block. ``make exempt-mutants`` runs 22 hand-made mutants of the patch
+(``runs/rtl_1_4_mutants.rst``).
+
 The models. No Murphi model's rules change. The window only takes away the interval's delay, and an issue
 with no delay is already one of the models' orders (section Copy interval, The models). ``make model`` was
 not run again for release 1.4.
