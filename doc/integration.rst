@@ -11,6 +11,27 @@ caaf88b on the RTL frozen at commit 8577caa, and unmarked figures come from it a
 with commit 73f6729 or 34161d3 come from earlier layouts of the same design: that of commit 73f6729, with the
 views that the scripts of commit 806df37 wrote then, and the release 1.0 layout, the flow of commit 34161d3.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's layout with urgent exempt (``CONTROL[2]``) wired in the metal and via layers from
+18 spare cells (specification, Urgent exempt (release 1.4)). Cells, their places, fill, pins, ports, outline,
+the clock tree and the supply grid (M8, M9, V8 and every supply shape) are release 1.3's, so the LEF of
+release 1.4 (``views/1.4/revelry_sce.lef``) equals release 1.3's and every placement, pin and grid figure of the
+release 1.3 section stands. The views under ``views/1.4/`` are release 1.4's (``make eco-views`` from the
+ECO'd layout of commit 4122d08; ``make update-eco-views``), those under ``views/`` release 1.3's. The models
+and constraints differ from release 1.3's only where the new wires' extraction moved a figure.
+
+- Firmware: ``CONTROL[2]`` reads 0 after ``cfg_rst_n`` and on release 1.3; detect it by writing 1 and reading
+  back, as for N (``doc/interface.rst``, Urgent exempt).
+- Clock insertion (``make eco-clock-report`` in the release build): ``core_clk`` as in release 1.3 at every
+  corner; ``cfg_clk`` 304.7 to 308.3 ps at SS (mean 306.3, skew 3.6), 228.4 to 231.4 at TT, 183.1 to 186.3 at
+  FF, within 0.4 ps of release 1.3's.
+- Crossings: the new crossing from the register file's ``CONTROL[2]`` to its ``core_clk`` copy has 30.4 ps of
+  hold at FF in the views (``make eco-check-crossings``), and is the lowest ``cfg_clk`` to ``core_clk``
+  crossing; ``core_clk`` to ``cfg_clk`` is 45.5 ps. Both meet the 20 ps by which ``cfg_clk`` may arrive early
+  or late against ``core_clk`` at the pins.
+
 Release 1.3
 -----------
 

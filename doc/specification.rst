@@ -1130,6 +1130,10 @@ survivor is ``sce_meta_arb.sv:58``, above. The control survivors, which no case 
 Known limitations
 -----------------
 
+- Release 1.4's urgent exempt: the bench judges the exempt window from the ports, as a superset of the
+  interface's window; the window also opens when the free list has spent its tries with no break waiting;
+  the new crossing's hold at FF, 30.4 ps in the views, is the lowest of the crossings (limit 20 ps); the
+  patch is not folded into the RTL, which waits for the next all-layer base (``runs/release_1_4.rst``).
 - Static IR drop fed at the planned bumps: 2.02% on VDD and 2.46% on VSS on the release 1.3 layout, under the
   3% limit but above the 1.99% and 2.42% of releases 1.1 and 1.2, which release 1.3 was to keep: the widened
   halo beside a count-bank memory takes a crossing from the rails of its bank channel (``runs/ir_closure.rst``,

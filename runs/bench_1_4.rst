@@ -2,7 +2,9 @@ Release 1.4: bench of urgent exempt
 ====================================
 
 The runs of the patched bench of release 1.4 (``CONTROL[2]``, urgent exempt; ``doc/interface.rst``, section
-Urgent exempt). All were made on the patched copy that ``make eco-src`` writes from ``eco/urgent_exempt.patch``
+Urgent exempt). The sections up to Not run are those of the bench's first version (commit 668571d), which read
+the block's registered signals through hierarchical references; the released bench differs from it as the
+last section, The released bench, gives. All of the first runs were made on the patched copy that ``make eco-src`` writes from ``eco/urgent_exempt.patch``
 of commit 668571d: release 1.3's ``rtl/`` and ``tb/`` with the committed RTL part of the patch (unchanged) and
 its bench part. ``rtl/``, ``tb/``, ``design.json``, ``signoff/`` and ``mk/`` are release 1.3's and were not
 edited; the patch applies to a fresh copy of ``rtl/`` and ``tb/`` and gives the copy the runs used, file for
@@ -116,3 +118,33 @@ Not run
 - The ``-Os`` build of the patched bench and the sign-off command's own bench run; ``design.json`` still lists
   ``+test=full_set+interval`` (the entry to carry the run is ``+test=full_set+interval+exempt``).
 - Seeds other than the twelve entries' own.
+
+The released bench
+------------------
+
+Three later versions of the bench part, each regenerated into ``eco/urgent_exempt.patch`` with its RTL part
+unchanged:
+
+- Commit c6f414e: the bench observes the block at its ports alone. Sign-off's ``design`` check had failed the
+  first version ("bench/inside", 13 references to ``u_copy_seq``, ``u_cfg_bridge`` and ``u_break``). The
+  window is judged as a superset of the interface's from the port traffic and the model, the waits are
+  measured from the write's acceptance on the host port (the active-destination bound restated as 941
+  cycles, 5 more than from the hint's first cycle), and ``+exempt_window=copying`` gives the wrong
+  definition that must fail.
+- Commit 51dc698: each run and case task is called from one place (the interval, full-set and exempt runs
+  from one dispatch branch, the exempt cases from one loop over a table), so that Verilator builds each once.
+  The largest generated function fell from 359,316 lines (26.8 MB of C++; sign-off's build had not compiled
+  it after 38 minutes) to 155,057 (release 1.3's bench: 156,745), and sign-off's bench check builds it as
+  release 1.3's.
+- Commit b4ad766: the edge at which ``CONTROL[2]`` acts is checked at ``copy_req`` in the case "bit written in
+  the wait" (written 1 with a line held for the interval at N = 15: ``copy_req_valid`` first seen exactly two
+  ``core_clk`` edges after the edge that sees ``s_axi_bvalid``; written 0 in the window: the issue of the
+  cycle before the bridge takes the bit still seen), which kills the two mutants that moved that edge
+  (``runs/rtl_1_4_mutants.rst``). Largest generated function 155,139 lines.
+
+On the released bench (commit 4122d08), in the clean-clone release build, sign-off's ``bench`` check passed 16
+of 16 items (the twelve entries of ``eco/design.json`` and the figures), with ``FIGURE
+exempt_urgent_wait_cycles 744`` against the goal of at most 941 and every release 1.3 figure unchanged (host
+80, update 99, forward latency 6, copy 49, same-line updates 60, interval 125); ``gatesim``, ``coverage``
+and ``mutants`` are in ``runs/release_1_4.rst``. The four-state run of the patched bench (``make
+eco-four-state``) passed in the same build.

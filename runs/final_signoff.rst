@@ -1,12 +1,101 @@
 Sign-off of the release layouts
 ===============================
 
+Release 1.4
+-----------
+
+Release 1.4 is urgent exempt (``CONTROL[2]``), a metal-only ECO on the release 1.3 layout, signed off with its
+own configuration (``signoff/revelry_sce_eco.toml``). Its record run, its release run and its figures against
+release 1.3's are in ``runs/release_1_4.rst``. The record run, from a clean clone of commit 4122d08 (``make
+signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=10 THREADS=8 ROUTE_THREADS=8``, 2026-12-26, 11:51 to 12:51; make
+ended with status 0), gave these verdicts, times left out:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed
+   PASS  rebuilt      6 of 6 items passed
+   PASS  design       14 of 14 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  frozen       9 of 9 items passed
+   PASS  crossings    4 of 4 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  power        4 of 4 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        45 of 45 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  macros       15 of 15 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  sdc          21 of 21 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        25 of 25 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS revelry_sce_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+The release run, ``signoff run signoff/revelry_sce_eco.toml -j 10 --release`` on that build from a clone of the
+record commit ff27249 (12:44 to 13:30), times left out:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed
+   PASS  rebuilt      6 of 6 items passed
+   PASS  design       14 of 14 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  crossings    4 of 4 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  frozen       9 of 9 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        45 of 45 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  power        4 of 4 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  macros       15 of 15 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  sdc          21 of 21 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        25 of 25 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       23 of 23 items passed
+   SIGNOFF PASS revelry_sce_eco: 31 passed; not applicable: antenna, levels, faults
+
+The sections below are those of releases 1.3, 1.2, 1.1 and 1.0.
+
 Release 1.3
 -----------
 
 Release 1.3 is a new all-layer build, signed off with ``signoff/revelry_sce.toml``. Its record run, its release
-run and its figures against release 1.2's are in ``runs/release_1_3.rst``. The sections below are those of
-releases 1.2, 1.1 and 1.0.
+run and its figures against release 1.2's are in ``runs/release_1_3.rst``.
 
 Release 1.2
 -----------

@@ -48,3 +48,5 @@ release_1_2,8_eco,shift,4758.8,0.0,9.5,,0,29377,73982,extracted
 release_1_3,6_1_global,func,105.6,0.0,28.1,3 tracks,not routed,,,flow of commit 855dbd5 (copy interval in the RTL; spares; release 1.3 grid; crossings at 30 ps hold uncertainty; setup margin 100 ps; pins from flow/pins.csv); repair on the global routes; routed again whole
 release_1_3,8_eco,func,102.6,0.0,10.0,,0,29412,75521,extracted; flow's reports; sign-off +115.4 ps setup SS and +9.5 ps hold FF; core_clk 275.7 to 338.8 ps at SS (skew 63.1); 1224 spare cells
 release_1_3,8_eco,shift,4775.4,0.0,10.0,,0,29412,75521,extracted
+release_1_4,8_eco,func,102.6,0.0,10.0,,0,29412,75521,ECO stage of commit 4122d08 on release 1.3's final database (equal to release 1.3); 18 spares wired and 38 nets routed; extracted; flow's reports; sign-off +115.4 ps setup SS and +9.5 ps hold FF; new crossing's hold 30.4 ps at FF in the views
+release_1_4,8_eco,shift,4775.4,0.0,10.0,,0,29412,75521,extracted

@@ -38,14 +38,21 @@ update-eco-views`), release 1.3's under `views/`.
 
 ## Targets and results
 
-Release 1.4 is **signed off: SIGNOFF PASS** (`signoff/revelry_sce_eco.toml`). RELEASE_SENTENCE One project
+Release 1.4 is **signed off: SIGNOFF PASS** (`signoff/revelry_sce_eco.toml`). From a clean clone of commit 4122d08 beside the lock (empty `build/`),
+`make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=10 THREADS=8 ROUTE_THREADS=8` (2026-12-26, 11:51 to 12:51)
+built release 1.3's layout from the committed files, held it equal to release 1.3's, ran the ECO, its
+views, the whole sign-off run (**SIGNOFF PASS, 30 checks passed**, `lock` 1 of 1; `record` not applicable,
+as it wrote `runs/signoff.csv`) and every project check (`make eco-checks`), all passing. `signoff run
+signoff/revelry_sce_eco.toml -j 10 --release` on that build, from a clone of the record commit ff27249:
+**SIGNOFF PASS, 31 checks passed**, `lock` 1 of 1 and `record` 23 of 23 items passed (2026-12-26, 12:44 to 13:30) (`runs/release_1_4.rst`). Commits after 4122d08 change documents, records and the picture
+target (`make eco-picture`), which neither a flow stage nor the sign-off run reads. One project
 item stays in `signoff/pending`: the global route's overflow of release 1.3's layout, 3 tracks, which the
 metal-only change keeps. Static IR drop stays at release 1.3's 2.02% on VDD and 2.46% on VSS, under the 3%
 limit and no worse than 1.3's, but above release 1.2's 1.99% and 2.42% (the fix changes the base layers and
 waits for the next all-layer base). The memories have typical-only views, so their timing is an estimate
 with a 10% derate.
 
-Every figure below is from the release build (commit RELEASE_COMMIT); "sign-off" means its sign-off runs, "make
+Every figure below is from the release build (commit 4122d08); "sign-off" means its sign-off runs, "make
 signoff" the project's own checks in the same clean-clone run. The release 1.3 column repeats that release's
 own figures (commit 855dbd5, `runs/release_1_3.rst`).
 
@@ -73,10 +80,10 @@ own figures (commit 855dbd5, `runs/release_1_3.rst`).
 | memories | 21, no 256x128 | 16 + 4 + 1, none in the patched synthesis or the ECO netlist | same | `scripts/check_memory_release.sh` in make signoff | met |
 | DRC, LVS, routing | no class beyond a stock block's; clean | none beyond stock rules; LVS 7 of 7; 0 router markers | same | sign-off | met |
 | global-route overflow | none over the adjusted capacity | release 1.3's 3 tracks (the change routes detailed only) | 3 | `signoff/pending` | **open** (pending) |
-| gate-level simulation | every run, both netlists | GATESIM | 24 of 24 | sign-off | met |
+| gate-level simulation | every run, both netlists | 24 of 24, the exempt run in its entry on both netlists | 24 of 24 | sign-off | met |
 | equivalence | final = synthesized = patched RTL | equiv 6 of 6, rtl 6 of 6 | same | sign-off | met |
-| coverage | >= 90% lines and branches | COVERAGE | 99.1% / 98.6% | sign-off | met |
-| mutants | 26 of 30, 14 of 20 | MUTANTS | 29 of 30, 15 of 20 | sign-off, `make exempt-mutants` | met |
+| coverage | >= 90% lines and branches | 99.1% / 98.7% (the patched RTL) | 99.1% / 98.6% | sign-off | met |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 15 of 20; the patch's 22 hand-made mutants: 19 killed, 3 argued unobservable (`runs/rtl_1_4_mutants.rst`) | 29 of 30, 15 of 20 | sign-off, `make exempt-mutants` | met |
 | power | reported | 63.17 mW at TT in the workload (leakage 2.95 mW) | same | sign-off | - |
 | scan flush | every chain of the final netlist | 16 of 16 chains, the used flops in their chains; the cut-chain copy fails on its chain alone | 16 of 16 | `make eco-scan-flush` | met |
 | hand-off views | LEF and models match the layout | LEF passes (equal to release 1.3's); models at most 0.2 ps optimistic at SS, TT and FF | same | `make eco-check-views` | met |
