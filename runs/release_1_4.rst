@@ -32,51 +32,73 @@ Release 1.4 from the release build; release 1.3 from its own release run (commit
 ``runs/release_1_3.rst``). "Sign-off" is the sign-off run; clock, crossing and change figures come from the
 project's own checks in the clean-clone ``make signoff``.
 
-============================================  ===========================  ===========================
-figure                                        release 1.4                  release 1.3
-============================================  ===========================  ===========================
-cells final (taps and fillers aside)          75,521: the same cells in    75,521, of them 1,224
-                                              the same places             spares in 68 groups
-spares used                                   18 (2 flops, 16 gates) in    -
-                                              groups 0, 5, 6 and 7
-``[frozen]``: cells added, removed, moved,    0, 0, 0, 0; base layers,     -
-resized; unchanged                            ports, pins, pin order,
-                                              outline, clock tree, M8,
-                                              M9, V8: 0 changes
-nets rerouted                                 38 (goal at most 48)         -
-hold buffers                                  4,698                        4,698
-utilization, SLVT share                       56.1%, 14.6%                 56.1%, 14.6%
-setup, func (register to register at SS;      +123.9 SS, +298.9 TT,        +123.9 SS, +299.9 TT,
-an input at TT and FF)                        +392.1 FF ps                 +392.3 FF ps
-setup, func, to outputs                       +115.4 SS, +147.8 TT,        +115.4 SS, +147.8 TT,
-                                              +165.3 FF ps                 +165.3 FF ps
-hold, func and shift                          +27.5 SS, +16.0 TT,          +27.5 SS, +16.0 TT,
-                                              +9.5 FF ps                   +9.5 FF ps
-setup, shift (outputs)                        +4821.7 SS, +4854.8 TT,      +4821.7 SS, +4854.8 TT,
-                                              +4872.5 FF ps                +4872.5 FF ps
-the change's own paths (``make               setup +351.6 SS, +618.6 TT;   -
-eco-path-report``)                            hold +50.9 SS, +31.6 TT,
-                                              +19.1 FF ps
-crossings' hold at FF (views)                 core to cfg 45.5 ps,         45.6 ps, 62.7 ps
-                                              cfg to core 30.4 ps
-core_clk insertion, skew                      275.7-338.8 ps, 63.1 SS;     the same
-                                              206.4-257.8, 51.4 TT;
-                                              166.9-213.0, 46.1 FF
-cfg_clk insertion, skew                       304.7-308.3 ps, 3.6 SS;      304.5-307.9, 3.4 SS;
-                                              228.4-231.4, 3.0 TT;         228.2-231.1, 2.9 TT;
-                                              183.1-186.3, 3.2 FF          183.0-186.2, 3.2 FF
-clock-pin slew at TT                          31.4 ps                      31.4 ps
-static IR drop at the bumps                   VDD 2.02% (14.2 mV),         VDD 2.02% (14.2 mV),
-                                              VSS 2.46% (17.2 mV)          VSS 2.46% (17.2 mV)
-power at TT (workload)                        63.17 mW, leakage 2.95       63.17 mW, leakage 2.95
-DRC, LVS, routing                             0 beyond stock rules; 7 of   the same
-                                              7; 0 router markers
-bench                                         16 of 16; the 1.3 figures    16 of 16
-                                              unchanged; exempt wait 744
-                                              cycles (goal at most 941)
-coverage, sign-off mutants                    99.1% / 98.7%; 30 of 30,     99.1% / 98.6%; 29 of 30,
-                                              15 of 20 (the patched RTL)   15 of 20
-============================================  ===========================  ===========================
+.. list-table::
+   :header-rows: 1
+   :widths: 34 38 28
+
+   * - figure
+     - release 1.4
+     - release 1.3
+   * - cells final (taps and fillers aside)
+     - 75,521: the same cells in the same places
+     - 75,521, of them 1,224 spares in 68 groups
+   * - spares used
+     - 18 (2 flops, 16 gates) in groups 0, 5, 6 and 7
+     - -
+   * - ``[frozen]``
+     - cells added, removed, moved, resized 0, 0, 0, 0; base layers, ports, pins, pin order, outline, clock tree, M8, M9, V8: 0 changes
+     - -
+   * - nets rerouted
+     - 38 (goal at most 48)
+     - -
+   * - hold buffers
+     - 4,698
+     - 4,698
+   * - utilization, SLVT share
+     - 56.1%, 14.6%
+     - 56.1%, 14.6%
+   * - setup, func (register to register at SS; an input at TT and FF)
+     - +123.9 SS, +298.9 TT, +392.1 FF ps
+     - +123.9 SS, +299.9 TT, +392.3 FF ps
+   * - setup, func, to outputs
+     - +115.4 SS, +147.8 TT, +165.3 FF ps
+     - the same
+   * - hold, func and shift
+     - +27.5 SS, +16.0 TT, +9.5 FF ps
+     - the same
+   * - setup, shift (outputs)
+     - +4821.7 SS, +4854.8 TT, +4872.5 FF ps
+     - the same
+   * - the change's own paths (``make eco-path-report``)
+     - setup +351.6 SS, +618.6 TT; hold +50.9 SS, +31.6 TT, +19.1 FF ps
+     - -
+   * - crossings' hold at FF (views)
+     - core to cfg 45.5 ps, cfg to core 30.4 ps
+     - 45.6 ps, 62.7 ps
+   * - core_clk insertion, skew
+     - 275.7-338.8 ps, 63.1 SS; 206.4-257.8, 51.4 TT; 166.9-213.0, 46.1 FF
+     - the same
+   * - cfg_clk insertion, skew
+     - 304.7-308.3 ps, 3.6 SS; 228.4-231.4, 3.0 TT; 183.1-186.3, 3.2 FF
+     - 304.5-307.9, 3.4 SS; 228.2-231.1, 2.9 TT; 183.0-186.2, 3.2 FF
+   * - clock-pin slew at TT
+     - 31.4 ps
+     - 31.4 ps
+   * - static IR drop at the bumps
+     - VDD 2.02% (14.2 mV), VSS 2.46% (17.2 mV)
+     - the same
+   * - power at TT (workload)
+     - 63.17 mW, leakage 2.95
+     - 63.17 mW, leakage 2.95
+   * - DRC, LVS, routing
+     - 0 beyond stock rules; 7 of 7; 0 router markers
+     - the same
+   * - bench
+     - 16 of 16; the 1.3 figures unchanged; exempt wait 744 cycles (goal at most 941)
+     - 16 of 16
+   * - coverage, sign-off mutants
+     - 99.1% / 98.7%; 30 of 30, 15 of 20 (the patched RTL)
+     - 99.1% / 98.6%; 29 of 30, 15 of 20
 
 Setup at SS, hold, IR and power are release 1.3's to 0.1 ps, 0.01% and 0.01 mW: the worst paths lie away
 from the change, and with the bit clear in the workload the used spares hardly switch (power 63.1687 against
