@@ -213,8 +213,9 @@ The change on the layout
 
 The region south of the middle count banks (x 97 to 223 um, y 0 to 37 um), north up: cells dark grey,
 memories light grey, unused spare cells blue, the 18 used spares red, and the wires of the 38 routed nets
-by layer (M2 white, M3 yellow, M4 orange, M5 green, M6 cyan, M7 magenta); ``make eco-picture`` from the
-release build. The long M6 run to the east is ``urgent_held``'s QN, from the copy sequencer's flop at x 199
+by layer (M2 white, M3 yellow, M4 orange, M5 green, M6 cyan, M7 magenta); drawn by
+``eco/picture.py`` (``make eco-picture``) from the clean-clone build of commit 31008db, whose ECO layout equals
+the release build's byte for byte. The long M6 run to the east is ``urgent_held``'s QN, from the copy sequencer's flop at x 199
 um to the window gate in group 7.
 
 Checks
