@@ -112,8 +112,10 @@ from the change, and with the bit clear in the workload the used spares hardly s
 - setup, func, at TT and FF, 0.9 and 0.2 ps: the same path as in release 1.3, the input
   ``remap_ack_map[18]`` to ``u_break.u_remap_table.ahead[4][2]`` (+299.9 to +298.9 ps at TT, +392.3 to +392.1
   ps at FF). None of its nets is among the 38 that the change routed (``make eco-check-nets``), and the mean
-  ``core_clk`` arrival that its port budget follows moved by 0.001 ps; the cause, presumably the extracted
-  coupling of a new wire beside it, was not traced;
+  ``core_clk`` arrival that its port budget follows moved by 0.001 ps. The flow's own timing of the path on
+  each layout's extraction is equal (+301.95 ps at TT on both, ``func`` constraints, one session a layout), so
+  the move is in sign-off's own timing of the same nets; presumably its extraction's coupling to a new wire
+  nearby, which was not traced further;
 - the ``cfg_clk`` insertion and skew at SS and TT, by 0.1 to 0.4 ps (the mean arrival by 0.4 ps at SS): no
   clock net was rerouted (``[frozen]`` clock tree, 0 changes), so this too is the extraction of the clock
   wires beside the new ones near the register file; not traced further.
