@@ -19,6 +19,10 @@ applicable, as it wrote ``runs/signoff.csv``) and every project check of ``make 
 The record is commit ff27249. ``signoff run signoff/revelry_sce_eco.toml -j 10 --release`` on that build, from a
 clone of the record commit: **SIGNOFF PASS, 31 checks passed**, ``lock`` 1 of 1 and ``record`` 23 of 23 items passed (12:44 to 13:30, 45.5 minutes).
 
+CI: ``.ci/run`` with an empty ``HOME`` on a clean clone of commit 4122d08 (``make ci``: the source checks of both
+configurations, the flow through placement with its checks and the equivalence proof, and the early run)
+ended with status 0 in 86.1 minutes (12:35 to 14:01, beside the release runs).
+
 An earlier clean-clone run of commit 31008db, whose bench lacked the check of the edge at which
 ``CONTROL[2]`` acts (the rest is the same; ``runs/rtl_1_4_mutants.rst``), also ended SIGNOFF PASS with 30
 checks passed and every project check passing, in 58.9 minutes; its ECO layout, netlist and views equal
