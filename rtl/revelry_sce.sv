@@ -276,6 +276,8 @@ module revelry_sce #(
   logic              push_ready;
   logic [27:0]       push_page;
   logic              copy_pause;
+  logic              urgent_exempt;
+  logic              tries_spent;
   logic [3:0]        copy_interval;
   logic [8:0]        free_count;
   logic              count_err_valid;
@@ -289,6 +291,7 @@ module revelry_sce #(
   logic              cfg_counters_clear;
   logic              cfg_error_clear;
   logic              cfg_copy_pause;
+  logic              cfg_urgent_exempt;
   logic [3:0]        cfg_copy_interval;
   logic              core_push_ack;
   logic              core_sweep_busy;

@@ -39,6 +39,7 @@ module sce_break (
   input  logic        precheck_present,
   input  logic        precheck_free,
   input  logic        retire_done,
+  output logic        tries_spent,
 
   // BREAKING WRITE TRANSFERRED AND ENTRY ELIGIBLE
   input  logic        break_transferred,
@@ -143,6 +144,7 @@ module sce_break (
     .precheck_present (precheck_present),
     .precheck_free    (precheck_free),
     .retire_done      (retire_done),
+    .tries_spent      (tries_spent),
     .free_count       (free_count),
     .err_valid        (err_valid),
     .err_code         (err_code),

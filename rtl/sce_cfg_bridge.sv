@@ -9,6 +9,7 @@ module sce_cfg_bridge (
   input  logic             cfg_counters_clear,
   input  logic             cfg_error_clear,
   input  logic             cfg_copy_pause,
+  input  logic             cfg_urgent_exempt,
   input  logic [3:0]       cfg_copy_interval,
 
   // TO CFG_CLK DOMAIN
@@ -28,6 +29,7 @@ module sce_cfg_bridge (
 
   // CONTROL AND STATUS
   output logic             copy_pause,
+  output logic             urgent_exempt,
   output logic [3:0]       copy_interval,
   input  logic             sweep_busy,
   input  logic [8:0]       free_entries,
@@ -133,12 +135,14 @@ module sce_cfg_bridge (
   always_ff @(posedge clk) begin
     if (rst) begin
       copy_pause        <= 1'b0;
+      urgent_exempt     <= 1'b0;
       copy_interval     <= 4'd0;
       core_sweep_busy   <= 1'b1;
       core_in_reset     <= 1'b1;
       core_free_entries <= 9'd0;
     end else begin
       copy_pause        <= cfg_copy_pause;
+      urgent_exempt     <= cfg_urgent_exempt;
       copy_interval     <= cfg_copy_interval;
       core_sweep_busy   <= sweep_busy;
       core_in_reset     <= 1'b0;

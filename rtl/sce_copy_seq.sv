@@ -5,6 +5,8 @@ module sce_copy_seq #(
   input  logic        clk,
   input  logic        rst,
   input  logic        copy_pause,
+  input  logic        urgent_exempt,
+  input  logic        tries_spent,
   input  logic [3:0]  copy_interval,
 
   // ENTRIES BECOMING ELIGIBLE
@@ -449,7 +451,18 @@ module sce_copy_seq #(
     end
   end
 
-  assign interval_open = (copy_interval == 4'd0) | (since_transfer >= {copy_interval, 1'b1});
+  // URGENT EXEMPT WINDOW
+  // With CONTROL[2] set, N is taken as 0 in every cycle in which a host write waits for a retirement: the
+  // registered urgent hint (the write would break an active destination), or the free list's tries spent on
+  // heads in full copy-table sets (a breaking write waits for a way). Both are registered, so the window
+  // opens and closes one cycle after its cause.
+  logic       exempt_window;
+  logic [3:0] interval_taken;
+
+  assign exempt_window  = urgent_exempt & (urgent_held | tries_spent);
+  assign interval_taken = exempt_window ? 4'd0 : copy_interval;
+
+  assign interval_open = (interval_taken == 4'd0) | (since_transfer >= {interval_taken, 1'b1});
 
   // Candidates are picked every other cycle, and the interval may end in either cycle of the two. A candidate
   // picked while the interval is shut is kept, and checked in every cycle as every candidate is, so that it

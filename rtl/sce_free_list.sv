@@ -20,6 +20,7 @@ module sce_free_list (
   input  logic        precheck_present,
   input  logic        precheck_free,
   input  logic        retire_done,
+  output logic        tries_spent,
 
   // STATUS AND ERRORS
   output logic [8:0]  free_count,
@@ -140,6 +141,10 @@ module sce_free_list (
       tries <= tries + 3'd1;
     end
   end
+
+  // The tries are spent on heads whose copy-table sets are full: no head is popped until a retirement or a
+  // push, and a breaking write waits for one.
+  assign tries_spent = (tries == MAX_TRIES);
 
   assign head_ready    = pre_valid & (pre_state == HEAD_READY);
   assign precheck_req  = pre_valid & (pre_state == HEAD_CHECK);

@@ -35,6 +35,7 @@ module sce_regs #(
   output logic             cfg_counters_clear,
   output logic             cfg_error_clear,
   output logic             cfg_copy_pause,
+  output logic             cfg_urgent_exempt,
   output logic [3:0]       cfg_copy_interval,
 
   // FROM CORE_CLK DOMAIN
@@ -174,6 +175,16 @@ module sce_regs #(
     end
   end
 
+  // Urgent exempt, CONTROL[2]: with it set, the copy sequencer takes N as 0 while a host write waits for a
+  // retirement.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cfg_urgent_exempt <= 1'b0;
+    end else if ((write_state == WRITE_APPLY) & (write_address == ADDRESS_CONTROL) & write_strobe) begin
+      cfg_urgent_exempt <= write_data[2];
+    end
+  end
+
   // The copy interval N of CONTROL[7:4]: copy_req transfers at least 2 x (N + 1) core_clk cycles apart.
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -232,7 +243,7 @@ module sce_regs #(
         read_value = {15'd0, core_free_entries, 5'd0, core_in_reset, push_busy, core_sweep_busy};
       end
       ADDRESS_CONTROL: begin
-        read_value = {24'd0, cfg_copy_interval, 2'd0, cfg_copy_pause, 1'b0};
+        read_value = {24'd0, cfg_copy_interval, 1'b0, cfg_urgent_exempt, cfg_copy_pause, 1'b0};
       end
       ADDRESS_ERROR: begin
         read_value = {28'd0, core_error_code, core_error_valid};

@@ -125,7 +125,19 @@ package sce_tb_model_pkg;
     int          releases;
     int          copies_finished;
 
+    // URGENT EXEMPT, CONTROL[2] (release 1.4)
+    // The bit as the register file holds it (what CONTROL reads), as the core side holds it once a write or a reset
+    // has crossed (exempt_sure low while it may be crossing), and the cycle in which each copy was seen to finish.
+    // A core reset keeps the bit, as CONTROL does.
+    bit          exempt_cfg;
+    bit          exempt_core;
+    bit          exempt_sure;
+    longint      copy_finish_cycle[int unsigned];
+
     function new();
+      exempt_cfg = 1'b0;
+      exempt_core = 1'b0;
+      exempt_sure = 1'b1;
       error_limit = 12;
       epoch = 1;
       next_token = 1;
@@ -166,6 +178,7 @@ package sce_tb_model_pkg;
       copy_done_lines.delete();
       copy_issued_lines.delete();
       copy_complete.delete();
+      copy_finish_cycle.delete();
       for (int i = 0; i < COPIER_IDS; i++) begin
         copier_busy[i] = 1'b0;
         copier_destination[i] = 0;
@@ -483,6 +496,7 @@ package sce_tb_model_pkg;
     function void finish_copy(int unsigned destination);
       int unsigned source;
       copy_complete[destination] = 1'b1;
+      copy_finish_cycle[destination] = cycle;
       source = copy_source[destination];
       if (deferred_high.exists(source)) begin
         deferred_high[source]++;
@@ -767,6 +781,98 @@ package sce_tb_model_pkg;
         end
       end
       return found;
+    endfunction
+
+    // URGENT EXEMPT WINDOW (release 1.4)
+    // The interface defines the window cycle by cycle from registered signals of the core side: a cycle is in the
+    // window when the core side's copy of CONTROL[2] is 1 and either the copy sequencer's registered urgent hint (a
+    // host write held in E3 in the cycle before, because it would break an active destination) or the free list's
+    // tries spent (tries == 4) holds in that cycle. None of them is seen at a port, so the bench judges each from
+    // the ports and this model, as a condition that holds whenever the signal may be high: a superset of the
+    // window. A line issued in a cycle of the window takes N as 0.
+    function bit exempt_window(bit core_bit_maybe, bit hint_maybe, bit tries_spent_maybe);
+      return core_bit_maybe && (hint_maybe || tries_spent_maybe);
+    endfunction
+
+    // A page that a host write would break while its copy is active: the destination of a copy (or a break's new
+    // page whose copy the model has not opened yet) with a count that may be above one. With copying set, only while
+    // the copy has a line left to copy (a wrong definition, which leaves out the retirement that ends the wait).
+    function bit destination_shared(int unsigned page, bit copying);
+      if (!((copy_exists.exists(page) && copy_exists[page]) || from_break.exists(page))) begin
+        return 1'b0;
+      end
+      if (copying && copy_exists.exists(page) && copy_exists[page] && copy_complete[page]) begin
+        return 1'b0;
+      end
+      if (!nominal.exists(page)) begin
+        return 1'b0;
+      end
+      return count_high(page) >= 2 || (updates_in_flight.exists(page) && updates_in_flight[page] > 0);
+    endfunction
+
+    // The urgent hint may be high only while a host write that may wait on an active destination is in the block:
+    // accepted on the host port and not yet transferred on the forward port, to such a page as named or as
+    // redirected by a break of its map. The hint is the wait registered: it rises 5 cycles after the acceptance at
+    // the earliest (input register, E1, E2, E3 with the count, then the register) and, as the write leaves E3 at the
+    // retirement and needs E4 and the port register after it, falls before the forward transfer.
+    function bit destination_wait_possible(bit copying);
+      foreach (host_accepted[i]) begin
+        if (host_accepted[i].write) begin
+          if (destination_shared(host_accepted[i].page, copying)) begin
+            return 1'b1;
+          end
+          if (map_page.exists(host_accepted[i].map) && destination_shared(map_page[host_accepted[i].map], copying)) begin
+            return 1'b1;
+          end
+          foreach (owner[page]) begin
+            if (owner[page] == host_accepted[i].map && destination_shared(page, copying)) begin
+              return 1'b1;
+            end
+          end
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // A copy-table set may hold an entry for a page in use that is the destination of a copy active, or seen to
+    // finish within the last 64 cycles (the block retires a copy some cycles after its last line), or a break's new
+    // page whose copy is not yet opened
+    function bit set_entry_possible(int unsigned page);
+      if (page_state[page] != PAGE_USED) begin
+        return 1'b0;
+      end
+      if (copy_exists.exists(page) && copy_exists[page]) begin
+        return !copy_complete[page] || !copy_finish_cycle.exists(page) || cycle - copy_finish_cycle[page] < 64;
+      end
+      return from_break.exists(page);
+    endfunction
+
+    // The free list can spend its tries only on heads whose copy-table sets are full, so the tries may be spent
+    // only while a page on it falls in a set that may hold four entries
+    function bit set_full_possible();
+      int entries[int];
+      bit pooled;
+      pooled = 1'b0;
+      foreach (page_state[page]) begin
+        if (page_state[page] == PAGE_POOL) begin
+          pooled = 1'b1;
+        end
+      end
+      if (!pooled) begin
+        return 1'b0;
+      end
+      foreach (page_state[page]) begin
+        if (set_entry_possible(page)) begin
+          entries[copy_bank(page) * 64 + copy_set(page)]++;
+        end
+      end
+      foreach (page_state[page]) begin
+        if (page_state[page] == PAGE_POOL && entries.exists(copy_bank(page) * 64 + copy_set(page))
+            && entries[copy_bank(page) * 64 + copy_set(page)] >= 4) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
     endfunction
 
   endclass
