@@ -73,45 +73,111 @@ proc m9_strap_over {x0 x1} {
     }
     return {}
 }
+# The M9 straps that overlap x0 to x1 (database units), each as {xMin xMax}, west to east
+proc m9_straps_over {x0 x1} {
+    global m9_offset m9_pitch m9_width dbu
+    set step [expr {$m9_pitch / 2}]
+    set straps {}
+    set first [expr {int(floor(($x0 / double($dbu) - $m9_width / 2 - $m9_offset) / $step))}]
+    set last [expr {int(ceil(($x1 / double($dbu) + $m9_width / 2 - $m9_offset) / $step))}]
+    for {set k $first} {$k <= $last} {incr k} {
+        set centre [expr {$m9_offset + $k * $step}]
+        set s0 [expr {round(($centre - $m9_width / 2) * $dbu)}]
+        set s1 [expr {round(($centre + $m9_width / 2) * $dbu)}]
+        if {$s0 < $x1 && $s1 > $x0} { lappend straps [list $s0 $s1] }
+    }
+    return $straps
+}
+# Count-bank memories (found by their instance path): on a side where an M9 strap covers the halo's edge or lies
+# within the halo, the halo is narrowed instead: the rows reach over that strap to the first site edge past it
+# on the memory's side, so that the rails keep their stacks in it. The rows beside these memories feed the
+# banks' pipelines and the clock buffers of the bank channels, whose current would otherwise reach the grid
+# through the next strap alone (release 1.3 lost its IR figure there). The free list and the copy table keep
+# the widened halos: narrowed, their supply pins lost stacks. No narrowed halo may be less than
+# min_narrowed_halo.
+set narrowed_memories {u_count_side.*}
+set min_narrowed_halo 0.25     ;# um between a memory and the rows beside it
 set margin [expr {round($halo * $dbu)}]
+set min_narrowed [expr {round($min_narrowed_halo * $dbu)}]
 set memory_halo [dict create]    ;# memory name: west and east halo in database units
 set widened {}
+set narrowed {}
+proc site_at_or_below {x} {
+    global core site_width
+    return [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+}
+proc site_above {x} {
+    global core site_width
+    return [expr {[$core xMin] + (($x - [$core xMin]) / $site_width + 1) * $site_width}]
+}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
+    set narrow 0
+    foreach pattern $narrowed_memories {
+        if {[string match $pattern [$inst getName]]} { set narrow 1 }
+    }
     # West side: the rows west of the memory end at the last site edge west of the halo
     set west $margin
     set west_strap {}
     set edge [expr {[$box xMin] - $margin}]
-    set row_end [expr {[$core xMin] + (($edge - [$core xMin]) / $site_width) * $site_width}]
-    set strap [m9_strap_over $row_end $edge]
-    if {$edge > [$core xMin] && [llength $strap]} {
-        set row_end [expr {[$core xMin] + (([lindex $strap 0] - 1 - [$core xMin]) / $site_width) * $site_width}]
-        set west [expr {[$box xMin] - $row_end}]
-        set west_strap $strap
+    set row_end [site_at_or_below $edge]
+    set straps [m9_straps_over $row_end [$box xMin]]
+    set done 0
+    if {$narrow && [llength $straps]} {
+        # past the strap nearest the memory, toward it
+        set candidate [site_above [lindex $straps end 1]]
+        if {[$box xMin] - $candidate >= $min_narrowed} {
+            set west [expr {[$box xMin] - $candidate}]
+            set done 1
+        }
+    }
+    if {!$done} {
+        set strap [m9_strap_over $row_end $edge]
+        if {$edge > [$core xMin] && [llength $strap]} {
+            set row_end [expr {[$core xMin] + (([lindex $strap 0] - 1 - [$core xMin]) / $site_width) * $site_width}]
+            set west [expr {[$box xMin] - $row_end}]
+            set west_strap $strap
+        }
     }
     # East side: the rows east of the memory start at the first site edge east of the halo
     set east $margin
     set east_strap {}
     set edge [expr {[$box xMax] + $margin}]
     set row_start [expr {[$core xMin] + (($edge - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
-    set strap [m9_strap_over $edge $row_start]
-    if {$edge < [$core xMax] && [llength $strap]} {
-        set row_start [expr {[$core xMin] + (([lindex $strap 1] - [$core xMin]) / $site_width + 1) * $site_width}]
-        set east [expr {$row_start - [$box xMax]}]
-        set east_strap $strap
+    set straps [m9_straps_over [$box xMax] $row_start]
+    set done 0
+    if {$narrow && [llength $straps]} {
+        # before the strap nearest the memory, toward it
+        set candidate [site_at_or_below [expr {[lindex $straps 0 0] - 1}]]
+        if {$candidate - [$box xMax] >= $min_narrowed} {
+            set east [expr {$candidate - [$box xMax]}]
+            set done 1
+        }
+    }
+    if {!$done} {
+        set strap [m9_strap_over $edge $row_start]
+        if {$edge < [$core xMax] && [llength $strap]} {
+            set row_start [expr {[$core xMin] + (([lindex $strap 1] - [$core xMin]) / $site_width + 1) * $site_width}]
+            set east [expr {$row_start - [$box xMax]}]
+            set east_strap $strap
+        }
     }
     dict set memory_halo [$inst getName] [list $west $east $west_strap $east_strap]
-    if {$west != $margin || $east != $margin} {
+    if {$west > $margin || $east > $margin} {
         lappend widened [format "%s %.3f/%.3f" [$inst getName] [expr {$west / double($dbu)}] [expr {$east / double($dbu)}]]
     }
+    if {$west < $margin || $east < $margin} {
+        lappend narrowed [format "%s %.3f/%.3f" [$inst getName] [expr {$west / double($dbu)}] [expr {$east / double($dbu)}]]
+    }
 }
+puts "grid: halos narrowed (west/east um) on [llength $narrowed] memories: [join $narrowed {, }]"
 puts "grid: halos widened (west/east um) on [llength $widened] memories: [join $widened {, }]"
 
 # ROWS AND TAPS
-# tapcell cuts the rows at a 2 um halo round every memory; on a widened side the rows are cut first from the
-# widened halo's edge to the memory (tapcell takes one halo for all memories). A row piece keeps its site,
-# orientation and site grid.
+# tapcell takes one halo for all memories: it cuts the rows at the smallest side halo beside every memory and
+# at 2 um above and below; every side with a larger halo (2 um, or widened) has its rows cut first from that
+# halo's edge to the memory. A row piece keeps its site, orientation and site grid.
 proc cut_rows_between {x0 x1 y0 y1} {
     set block [ord::get_db_block]
     foreach row [$block getRows] {
@@ -134,16 +200,22 @@ proc cut_rows_between {x0 x1 y0 y1} {
         }
     }
 }
+set tap_halo $margin
+dict for {name sides} $memory_halo {
+    foreach side [lrange $sides 0 1] {
+        if {$side < $tap_halo} { set tap_halo $side }
+    }
+}
 dict for {name sides} $memory_halo {
     lassign $sides west east
     set box [[$block findInst $name] getBBox]
     set y0 [expr {[$box yMin] - $margin}]
     set y1 [expr {[$box yMax] + $margin}]
-    if {$west != $margin} { cut_rows_between [expr {[$box xMin] - $west}] [$box xMin] $y0 $y1 }
-    if {$east != $margin} { cut_rows_between [$box xMax] [expr {[$box xMax] + $east}] $y0 $y1 }
+    if {$west != $tap_halo} { cut_rows_between [expr {[$box xMin] - $west}] [$box xMin] $y0 $y1 }
+    if {$east != $tap_halo} { cut_rows_between [$box xMax] [expr {[$box xMax] + $east}] $y0 $y1 }
 }
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-    -halo_width_x $halo -halo_width_y $halo
+    -halo_width_x [expr {$tap_halo / double($dbu)}] -halo_width_y $halo
 global_connect    ;# the supply pins of the cells, taps and memories
 
 # CORE GRID
