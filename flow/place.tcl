@@ -34,8 +34,9 @@ repair_design
 detailed_placement
 improve_placement
 
-# Setup repair; hold waits for the clock tree
-repair_timing -setup -skip_pin_swap
+# Setup repair; hold waits for the clock tree. The repair changes only the cells of failing paths
+# (-few_cells; settings.tcl, REPAIR): without it, it resized about 25,000 cells here, 15,000 of them to SLVT.
+repair_timing -setup -skip_pin_swap {*}$setup_repair_options
 detailed_placement
 check_placement
 

@@ -1,13 +1,13 @@
 source flow/setup.tcl
 source flow/settings.tcl
-read_db $build/6_1_global.odb
+read_db $build/6_2_recover.odb
 set_dont_use $dont_use_cells
 source_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
-read_guides $build/6_1_global.guide
+read_guides $build/6_2_recover.guide
 
 # Only a global route that fits goes on to detailed routing
-set summary [open $::env(REPORT_DIR)/6_1_global_overflow.txt]
+set summary [open $::env(REPORT_DIR)/6_2_recover_overflow.txt]
 regexp {(\d+) tracks over} [read $summary] -> over
 close $summary
 if {$over > $global_route_overflow_limit} {

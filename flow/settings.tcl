@@ -49,8 +49,27 @@ set place_density 0.62
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set trunk_step 160.0           ;# um between trunk buffers
 set trunk_inset 3.0            ;# um from the corner to the root buffer
-set hold_margin 10             ;# ps kept over hold at the fast corner
-set setup_margin 100           ;# ps that setup repair aims over setup at the slow corner
+set hold_margin 0              ;# ps kept over hold at the fast corner by the repair on estimated wires (clock
+                               ;# tree and global route); 10 ps there padded ends that met on extracted wires,
+                               ;# where the last stage keeps 5 ps (flow/eco.tcl)
+set setup_margin 86            ;# ps that setup repair aims over setup at the slow corner: the headroom of a
+                               ;# metal-only change through two spare stages (specification, Setup aim)
+# REPAIR
+# Setup repair changes only the cells of failing paths, each change timed (-few_cells). Without it the repair
+# sized every cell together for slack and area, whatever ended failing: at the placement, tree and global
+# route stages it resized 25,000, 19,000 and 7,600 cells, 15,000, 12,000 and 4,300 of them to another Vt,
+# when 326 ends and fewer failed; that is where release 1.3's SLVT share came from.
+set setup_repair_options {-few_cells}
+# Hold repair pads only the ends under the margin (-hold_missed_only). Without it the repair also padded
+# every end that met hold within a few ps "for coupling and variation": 1,287 buffers on 1,285 ends that met
+# at the global-route stage, 222 on 277 ends at the last stage, which the extraction and sign-off do not
+# ask for (the last stage keeps its 5 ps on extracted wires).
+set hold_repair_options {-hold_missed_only}
+
+# LEAKAGE AND AREA RECOVERY (flow/recovery.tcl): the setup aim is setup_margin
+set recovery_hold_floor 0      ;# ps of hold that a recovered cell and its drivers keep at every corner
+set recovery_slew_limit 320    ;# ps, the kit's max_transition; a smaller cell keeps its slew a fifth under it
+set recovery_passes 3          ;# passes of each kind at most
 set global_route_overflow_limit 30  ;# tracks over the adjusted capacity from which detailed routing may start;
                                ;# the aim is none, and what is left stands in signoff/pending
 set cfg_delay_buffer BUFx4f_ASAP7_75t_L

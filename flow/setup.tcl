@@ -95,3 +95,45 @@ proc clock_source {iterm} {
         if {$iterm eq "NULL"} { return [list "" $gated] }
     }
 }
+
+# Routing layers and the global router's reserve on them. Signals and clocks stay on M2 to M7; M8 and M9
+# carry only the power mesh. Pins sit on M1 to M4, so M5 to M7 keep a smaller reserve for pin access. Over
+# the memories these are the only layers, and traffic from the west strip to the count banks crosses the
+# first column of memories on M6 alone; with the stock reserve on every layer that column overflowed by 2,400
+# tracks on M6.
+proc global_route_layers {} {
+    global signal_layers clock_layers
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set_global_routing_layer_adjustment $signal_layers 0.25
+    set_global_routing_layer_adjustment M5-M7 0.10
+}
+
+# Tracks over the adjusted capacity in a congestion report, summed over the gcell edges, written to a summary
+# that detailed routing reads: it starts only from a global route that fits.
+proc count_overflow {report_file summary_file} {
+    set report [open $report_file]
+    set over 0
+    foreach line [split [read $report] \n] {
+        if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage] && $usage > $capacity} {
+            incr over [expr {$usage - $capacity}]
+        }
+    }
+    close $report
+    puts "global route: $over tracks over the adjusted capacity"
+    set summary [open $summary_file w]
+    puts $summary "global route: $over tracks over the adjusted capacity"
+    close $summary
+    return $over
+}
+
+# Worst setup and hold slack and their totals at each corner, one line each, under a label
+proc report_corner_slack {label} {
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        puts [format "%s: %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f" $label $corner \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+    }
+}

@@ -16,16 +16,19 @@ $(FLOW_DIR)/$(1).odb: $$$$(call sum,$(2) $$$$(SETUP) $$$$(SDC_FILES))
 endef
 
 $(eval $(call route_stage,6_1_global,$(FLOW_DIR)/5_cts.odb flow/global_route.tcl,flow/global_route.tcl))
-$(eval $(call route_stage,6_route,$(FLOW_DIR)/6_1_global.odb flow/route.tcl,flow/route.tcl))
+$(eval $(call route_stage,6_2_recover,$(FLOW_DIR)/6_1_global.odb flow/recover.tcl flow/recovery.tcl,flow/recover.tcl))
+$(eval $(call route_stage,6_route,$(FLOW_DIR)/6_2_recover.odb flow/route.tcl,flow/route.tcl))
 $(eval $(call route_stage,7_finish,$(FLOW_DIR)/6_route.odb flow/finish.tcl $(ROUTE_SCRIPTS),flow/finish.tcl))
 $(eval $(call route_stage,8_eco,$(FLOW_DIR)/7_finish.odb flow/eco.tcl $(ROUTE_SCRIPTS),flow/eco.tcl))
 
 # Routing shares the machine: its stages keep their own thread count, which the stages before them don't take.
-$(FLOW_DIR)/6_1_global.odb $(FLOW_DIR)/6_route.odb $(FLOW_DIR)/7_finish.odb $(FLOW_DIR)/8_eco.odb: private THREADS = $(ROUTE_THREADS)
+$(FLOW_DIR)/6_1_global.odb $(FLOW_DIR)/6_2_recover.odb $(FLOW_DIR)/6_route.odb $(FLOW_DIR)/7_finish.odb $(FLOW_DIR)/8_eco.odb: private THREADS = $(ROUTE_THREADS)
 
-.PHONY: global-route route finish eco gds route-timing route-picture
+.PHONY: global-route recover route finish eco gds route-timing route-picture
 global-route: $(FLOW_DIR)/6_1_global.odb
 	@cat $(REPORT_DIR)/6_1_global_overflow.txt
+recover: $(FLOW_DIR)/6_2_recover.odb
+	@cat $(REPORT_DIR)/6_2_recover_overflow.txt
 route: $(FLOW_DIR)/6_route.odb
 finish: $(FLOW_DIR)/7_finish.odb
 eco: $(FLOW_DIR)/8_eco.odb
