@@ -95,8 +95,7 @@ proc m9_straps_over {x0 x1} {
 # through the next strap alone (release 1.3 lost its IR figure there). The free list and the copy table keep
 # the widened halos: narrowed, their supply pins lost stacks. No narrowed halo may be less than
 # min_narrowed_halo.
-set narrowed_memories {u_count_side.*}
-set min_narrowed_halo 0.25     ;# um between a memory and the rows beside it
+# (settings.tcl: narrowed_memories, min_narrowed_halo)
 set margin [expr {round($halo * $dbu)}]
 set min_narrowed [expr {round($min_narrowed_halo * $dbu)}]
 set memory_halo [dict create]    ;# memory name: west and east halo in database units

@@ -10,15 +10,19 @@
 #     aim, or where it was already below, must not fall;
 #   - hold at the cell and at its drivers must stay at or above the hold floor, or where it was already below,
 #     must not fall;
-#   - a smaller cell must keep its output slew within the slew limit less a fifth;
+#   - a smaller cell must keep the slew at its output and at every pin it drives within the slew limit that
+#     the stage gives (half the kit's 320 ps: a cell downsized to 262 ps on global-route estimates read 344 ps
+#     once extracted), and flops keep their size (a smaller clock pin moves the clock of its whole leaf);
 #   - the design's worst setup slack must stay at or above the aim, or where it was already below, must not
 #     fall, and so must its worst hold slack against the hold floor. The cell's own pins do not see every
 #     path that a change moves: smaller cells moved the launch clock of a bank path by their load on its tree.
 # A change that breaks one is undone at once and the cell is recorded as refused, with the slack that
-# refused it. Each pass re-reads the slack of every candidate, since earlier changes move it.
+# refused it; an SLVT cell whose slack is under the aim before any change is recorded as kept, with its
+# slack. Each pass re-reads the slack of every candidate, since earlier changes move it. The aim that the
+# stages give here includes a guard for the wires to come (settings.tcl, recovery_guard_*).
 #
 # The cells taken are found by query: standard cells that drive a signal net, that are not dont_touch (the
-# spares and their ties are) and that are not part of a clock network (the tree's buffers, the clock gates
+# spare gates and their ties are) nor spare flops, and that are not part of a clock network (the tree's buffers, the clock gates
 # and the memory clock buffers drive clock nets and keep their Vt and size).
 
 # Output pins of an instance (sta)
@@ -61,12 +65,19 @@ proc recovery_pins_slack {pins check} {
     return $worst
 }
 
-# Worst output slew of an instance at any corner, in ps
+# Worst slew of an instance's outputs and of every pin that they drive, at any corner, in ps
 proc recovery_slew {name} {
     set worst 0.0
     foreach pin [recovery_outputs $name] {
-        set slew [get_property $pin slew_max]
-        if {$slew ne "" && $slew > $worst} { set worst $slew }
+        set pins [list $pin]
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} {
+            set pins [concat $pins [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        }
+        foreach load $pins {
+            set slew [get_property $load slew_max]
+            if {$slew ne "" && $slew > $worst} { set worst $slew }
+        }
     }
     return $worst
 }
@@ -89,6 +100,8 @@ proc recovery_candidates {} {
         }
         if {!$driven || $clock} continue
         if {[string match ICG* [$master getName]] || [string match TIE* [$master getName]]} continue
+        # spare flops are not dont_touch (the tree builder stops on one), but keep their LVT x1 master
+        if {[string match spare_* [$inst getName]]} continue
         lappend cells $inst
     }
     return $cells
@@ -131,6 +144,7 @@ proc recovery_worst {check} {
 }
 
 proc recovery_pass {kind aim hold_floor slew_limit log stage pass} {
+    set block [ord::get_db_block]
     set worst_setup [recovery_worst max]
     set setup_floor [expr {min($aim, $worst_setup)}]
     set worst_hold [recovery_worst min]
@@ -138,11 +152,19 @@ proc recovery_pass {kind aim hold_floor slew_limit log stage pass} {
     set tried {}
     foreach inst [recovery_candidates] {
         set master [[$inst getMaster] getName]
+        # a smaller flop moves the clock of its whole leaf by its clock pin's load: flops keep their size
+        if {$kind eq "size" && [[$inst getMaster] isSequential]} continue
         set target [expr {$kind eq "vt" ? [recovery_lvt_twin $master] : [recovery_smaller $master]}]
         if {$target eq ""} continue
         set name [$inst getName]
         set slack [recovery_slack $name max]
-        if {$slack < $aim} continue
+        if {$slack < $aim} {
+            if {$kind eq "vt" && $pass == 1} {
+                puts $log [format "%s,%d,%s,%s,%s,%s,kept,%.1f,setup below the aim" \
+                    $stage $pass $kind $name $master $target $slack]
+            }
+            continue
+        }
         lappend tried [list $name $master $target $slack]
     }
     set tried [lsort -real -decreasing -index 3 $tried]
@@ -199,8 +221,8 @@ proc recovery_pass {kind aim hold_floor slew_limit log stage pass} {
         }
         if {$reason eq "" && $kind eq "size"} {
             set slew [recovery_slew $name]
-            if {$slew > 0.8 * $slew_limit} {
-                set reason "output slew over the limit less a fifth"
+            if {$slew > $slew_limit} {
+                set reason "slew of the output or its loads over the limit"
                 set shown $slew
             }
         }

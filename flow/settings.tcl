@@ -5,6 +5,8 @@ set die_width 281.502          ;# um
 set die_height 187.650         ;# um
 set utilization 0.53           ;# cells after scan and macros over the core, at the start
 set halo 2.0                   ;# around every macro
+set narrowed_memories {u_count_side.*}  ;# memories whose halo is narrowed past a strap in it (flow/grid.tcl)
+set min_narrowed_halo 0.25     ;# um between such a memory and the rows beside it, at least
 set bank_channel 14.0          ;# between the two macros of a count bank; holds the bank's pipeline
 set row_channel_density 60    ;# percent of a row channel that cells may fill, the rest kept for wires
 set row_channel 12.0           ;# between bank rows, beyond the halos; the banks' pipelines and the wires
@@ -68,7 +70,13 @@ set hold_repair_options {-hold_missed_only}
 
 # LEAKAGE AND AREA RECOVERY (flow/recovery.tcl): the setup aim is setup_margin
 set recovery_hold_floor 0      ;# ps of hold that a recovered cell and its drivers keep at every corner
-set recovery_slew_limit 320    ;# ps, the kit's max_transition; a smaller cell keeps its slew a fifth under it
+set recovery_slew_limit 160    ;# ps at a downsized cell's output and loads: half the kit's max_transition
+# Recovery leaves each path this much over the aim for the wires still to come: on global-route estimates,
+# the 1st percentile of (extracted - estimated) setup slack over the paths at 86 to 200 ps was -29.6 ps and
+# the 5th -19.6 ps (the first build with recovery); on extracted wires the reroute of the last stage's
+# changed nets alone remains.
+set recovery_guard_estimated 20
+set recovery_guard_extracted 5
 set recovery_passes 3          ;# passes of each kind at most
 set global_route_overflow_limit 30  ;# tracks over the adjusted capacity from which detailed routing may start;
                                ;# the aim is none, and what is left stands in signoff/pending

@@ -19,7 +19,7 @@ $(eval $(call route_stage,6_1_global,$(FLOW_DIR)/5_cts.odb flow/global_route.tcl
 $(eval $(call route_stage,6_2_recover,$(FLOW_DIR)/6_1_global.odb flow/recover.tcl flow/recovery.tcl,flow/recover.tcl))
 $(eval $(call route_stage,6_route,$(FLOW_DIR)/6_2_recover.odb flow/route.tcl,flow/route.tcl))
 $(eval $(call route_stage,7_finish,$(FLOW_DIR)/6_route.odb flow/finish.tcl $(ROUTE_SCRIPTS),flow/finish.tcl))
-$(eval $(call route_stage,8_eco,$(FLOW_DIR)/7_finish.odb flow/eco.tcl $(ROUTE_SCRIPTS),flow/eco.tcl))
+$(eval $(call route_stage,8_eco,$(FLOW_DIR)/7_finish.odb flow/eco.tcl flow/recovery.tcl $(ROUTE_SCRIPTS),flow/eco.tcl))
 
 # Routing shares the machine: its stages keep their own thread count, which the stages before them don't take.
 $(FLOW_DIR)/6_1_global.odb $(FLOW_DIR)/6_2_recover.odb $(FLOW_DIR)/6_route.odb $(FLOW_DIR)/7_finish.odb $(FLOW_DIR)/8_eco.odb: private THREADS = $(ROUTE_THREADS)

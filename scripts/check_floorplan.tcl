@@ -90,17 +90,65 @@ foreach inst [dict get $memories fakeram7_256x32] {
     }
 }
 
+# Keep-outs: the halo round every macro; on a side of a memory whose halo the grid narrows (narrowed_memories)
+# and where an M9 strap lies within the halo or covers its edge, the narrowed halo's least width instead
+# (flow/grid.tcl, MEMORY HALOS). The straps are read from the layout.
+set m9_straps {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M9"} continue
+            lappend m9_straps [list [$sbox xMin] [$sbox xMax]]
+        }
+    }
+}
+# The M9 straps over x0 to x1, west to east, each as {xMin xMax}
+proc straps_within {x0 x1} {
+    set found {}
+    foreach strap [lsort -integer -index 0 -unique $::m9_straps] {
+        lassign $strap s0 s1
+        if {$s0 < $x1 && $s1 > $x0} { lappend found $strap }
+    }
+    return $found
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+proc site_floor {x} { expr {[$::core xMin] + (($x - [$::core xMin]) / $::site_width) * $::site_width} }
+proc site_ceil {x} { expr {[$::core xMin] + (($x - [$::core xMin] + $::site_width - 1) / $::site_width) * $::site_width} }
 set keepouts {}
+set narrowed_sides 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
     set margin [expr {round($halo * $dbu)}]
+    set west $margin
+    set east $margin
+    set narrow 0
+    foreach pattern $narrowed_memories {
+        if {[string match $pattern [$inst getName]]} { set narrow 1 }
+    }
+    if {$narrow} {
+        # as flow/grid.tcl narrows: rows reach over the strap nearest the memory to the first site edge past it
+        set least [expr {round($min_narrowed_halo * $dbu)}]
+        set straps [straps_within [site_floor [expr {[$box xMin] - $margin}]] [$box xMin]]
+        if {[llength $straps]} {
+            set edge [site_floor [lindex $straps end 1]]
+            if {$edge <= [lindex $straps end 1]} { set edge [expr {$edge + $site_width}] }
+            if {[$box xMin] - $edge >= $least} { set west [expr {[$box xMin] - $edge}]; incr narrowed_sides }
+        }
+        set straps [straps_within [$box xMax] [site_ceil [expr {[$box xMax] + $margin}]]]
+        if {[llength $straps]} {
+            set edge [site_floor [expr {[lindex $straps 0 0] - 1}]]
+            if {$edge - [$box xMax] >= $least} { set east [expr {$edge - [$box xMax]}]; incr narrowed_sides }
+        }
+    }
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
         fail "macro [$inst getName] leaves the core"
     }
-    lappend keepouts [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}] [$inst getName]]
+    lappend keepouts [list [expr {[$box xMin] - $west}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $east}] [expr {[$box yMax] + $margin}] [$inst getName]]
 }
+if {![llength $m9_straps]} { fail "no M9 strap in the layout" }
 set intruders 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
@@ -567,6 +615,7 @@ foreach name {VDD VSS} {
 }
 
 # VERDICT
+puts "check_floorplan: $narrowed_sides memory sides with a narrowed keep-out ([llength $m9_straps] M9 strap shapes read)"
 puts [format "check_floorplan: %.2f x %.2f um, utilization %.1f%%, %d scan flops in 16 chains (%s), %d failures" \
     $width $height [expr {100 * $placed_utilization}] $scan_flops $lengths [llength $failures]]
 foreach failure $failures {
