@@ -62,7 +62,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=break",
-      "+test=full_set+interval",
+      "+test=full_set+interval+exempt",
       "+test=count",
       "+test=reset_core +seed=3 +verilator+rand+reset+2",
       "+test=reset_cfg +seed=4 +verilator+rand+reset+2",

@@ -1,6 +1,6 @@
-# Revelry-SCE release 1.3: the block built from the RTL with the copy interval (CONTROL[7:4]), spare cells and
-# the release 1.3 power grid. The locked limits, the shared settings, the files of the flow's final layout,
-# the bench goals of release 1.2 and the committed hand-off views.
+# Revelry-SCE release 1.5: the block built from the RTL with the urgent exempt change (CONTROL[2]) folded in,
+# beside the copy interval (CONTROL[7:4]) and the spare cells. The locked limits, the shared settings, the files
+# of the flow's final layout, the bench goals of releases 1.2 and 1.4 and the committed hand-off views.
 include = ["signoff/revelry_sce.limits.toml", "signoff/revelry_sce.common.toml"]
 design = "design.json"
 
@@ -25,6 +25,15 @@ committed = "views/revelry_sce_*.sdc"
 built = "build/views/revelry_sce_*.sdc"
 
 # BENCH GOALS
+# FIGURE exempt_urgent_wait_cycles: the active-destination wait at N = 15 with CONTROL[2] set (+test=exempt),
+# measured at the ports from the write's acceptance on the host port to its transfer on the forward port, for a
+# copy of 64 lines. The interface's bound for that port-measured wait (doc/interface.rst, Urgent exempt, Wait
+# bounds with the bit set) is 5 + K + L x (K + 5) + R = 5 + 9 + 63 x 14 + 45 = 941 cycles, the 5 being the cycles
+# from the acceptance to the first cycle of the urgent hint; with the bit clear the same wait is at least 2,016.
+[[goal]]
+figure = "bench_exempt_urgent_wait_cycles"
+max = 941
+
 # FIGURE copy_lines_interval_3_per_1000_cycles: copy_req transfers in the 1,000 cycles from a transfer, with
 # CONTROL[7:4] = 3 under the sustained copy workload (the interval run). At most 50 / (N + 1) lines per 100
 # cycles gives 125; the lower bound leaves room for host writes that exclude a candidate line.
@@ -33,7 +42,8 @@ figure = "bench_copy_lines_interval_3_per_1000_cycles"
 min = 120
 max = 125
 
-# With N = 0 every figure of release 1.1's workload run is unchanged (release 1.2 kept them too).
+# With N = 0 and CONTROL[2] clear every figure of release 1.1's workload run is unchanged (releases 1.2 to 1.4
+# kept them too).
 [[goal]]
 figure = "bench_host_ops_per_100_cycles"
 min = 80
