@@ -11,11 +11,11 @@ INTERVAL_MUTANTS ?=
 interval-mutants:
 	SIM2="$(SIM2)" MUTANT_JOBS=$(INTERVAL_MUTANT_JOBS) bash tests/mutants/interval_mutants.sh $(INTERVAL_MUTANTS)
 
-# HAND-MADE MUTANTS OF THE URGENT EXEMPT PATCH (RELEASE 1.4)
-# The same script on the patched copy of make eco-src (build/eco/src/rtl), with eco/design.json's design and bench
-# files (the patched bench) and runs: each mutant of tests/cases/exempt_mutants.txt under build/mutants/exempt,
-# run with EXEMPT_MUTANT_FIRST_RUN (the run aimed at CONTROL[2], +test=exempt) and every run of
-# eco/design.json's bench until one fails. The table names the last commits of eco/urgent_exempt.patch and eco/design.json.
+# HAND-MADE MUTANTS OF THE URGENT EXEMPT CHANGE (CONTROL[2], FOLDED INTO RTL/ IN RELEASE 1.5)
+# The same script on rtl/ itself, with design.json's design and bench files and runs: each mutant of
+# tests/cases/exempt_mutants.txt in a scratch copy of rtl/ under build/mutants/exempt, run with
+# EXEMPT_MUTANT_FIRST_RUN (the run aimed at CONTROL[2], +test=exempt) and every run of design.json's bench until
+# one fails; the unmutated copy must pass them all. The table is build/mutants/exempt/table.txt.
 # EXEMPT_MUTANTS names a selection; MUTANT_RUNS in the environment replaces the runs.
 EXEMPT_MUTANT_JOBS ?= 4
 EXEMPT_MUTANTS ?=
@@ -23,8 +23,8 @@ EXEMPT_MUTANT_FIRST_RUN ?= +test=exempt
 
 .PHONY: exempt-mutants
 
-exempt-mutants: eco-src
+exempt-mutants:
 	SIM2="$(SIM2)" MUTANT_JOBS=$(EXEMPT_MUTANT_JOBS) MUTANT_LIST=tests/cases/exempt_mutants.txt \
-	  MUTANT_DIR=build/mutants/exempt MUTANT_RTL=$(ECO_SRC)/rtl MUTANT_DESIGN=eco/design.json \
-	  MUTANT_FIRST_RUN="$(EXEMPT_MUTANT_FIRST_RUN)" MUTANT_TRACKED="$(ECO_PATCH) eco/design.json" MUTANT_LABEL=exempt-mutants \
+	  MUTANT_DIR=build/mutants/exempt MUTANT_RTL=rtl MUTANT_DESIGN=design.json \
+	  MUTANT_FIRST_RUN="$(EXEMPT_MUTANT_FIRST_RUN)" MUTANT_LABEL=exempt-mutants \
 	  bash tests/mutants/interval_mutants.sh $(EXEMPT_MUTANTS)

@@ -1,7 +1,7 @@
 #!/bin/bash
 # Hand-made mutants of the RTL, run against the bench: the copy interval logic of release 1.3 (make
-# interval-mutants, the defaults below) and the urgent exempt patch of release 1.4 (make exempt-mutants, on the
-# patched copy of make eco-src with eco/design.json).
+# interval-mutants, the defaults below) and the urgent exempt change of release 1.4, folded into rtl/ in release
+# 1.5 (make exempt-mutants, on rtl/ with design.json and +test=exempt first); the lists' edits name lines of rtl/.
 #
 #   bash tests/mutants/interval_mutants.sh [NAME ...]    (make interval-mutants, make exempt-mutants)
 #
