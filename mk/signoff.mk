@@ -1,44 +1,15 @@
 # SIGN-OFF
-# Release 1.4 (make signoff): every stage from the committed files to release 1.3's final GDS at the release's
-# thread counts, the start held equal to release 1.3's layout, the urgent exempt ECO on it (mk/eco.mk) and the
-# hand-off views of the ECO'd layout, then the whole sign-off run of the ECO's configuration and the project's
-# own checks on the ECO'd layout and its views.
-# Release 1.3 (make signoff-1.3): the same for release 1.3's own layout and configuration.
+# Release 1.5 (make signoff): every stage from the committed files to the final GDS, the timing reports of the
+# routed stages and the hand-off views, then the whole sign-off run of signoff/revelry_sce.toml and the
+# project's own checks (own-checks) on the final layout and its views.
 # Every part runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_CORES ?= 8
 # Extra flags for the whole run, such as --record (renews runs/signoff.csv) or --release (release bars)
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-1.3 own-checks eco-checks check-final
+.PHONY: signoff own-checks check-final
 
 signoff:
-	$(MAKE) gds eco-start-check eco-synth eco eco-timing eco-views
-	@status=0; \
-	$(SIGNOFF) run signoff/revelry_sce_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) eco-checks || status=1; \
-	exit $$status
-
-# The project's own checks on the ECO'd layout, its netlist and its views; each runs even when an earlier one
-# fails
-eco-checks:
-	@status=0; \
-	$(MAKE) --no-print-directory eco-start-check || status=1; \
-	$(MAKE) --no-print-directory eco-check-supply eco-check-supply-faults || status=1; \
-	$(MAKE) --no-print-directory eco-check-spares eco-check-spares-faults || status=1; \
-	$(MAKE) --no-print-directory eco-check-nets eco-check-nets-faults || status=1; \
-	$(MAKE) --no-print-directory eco-path-report || status=1; \
-	$(MAKE) --no-print-directory eco-clock-report || status=1; \
-	$(MAKE) --no-print-directory eco-check-views || status=1; \
-	$(MAKE) --no-print-directory eco-check-crossings || status=1; \
-	$(MAKE) --no-print-directory check-model-period || status=1; \
-	sh scripts/check_memory_release.sh $(ECO_NETLIST) $(ECO_FINAL).v || status=1; \
-	$(MAKE) --no-print-directory eco-scan-flush || status=1; \
-	$(MAKE) --no-print-directory eco-four-state || status=1; \
-	$(MAKE) --no-print-directory eco-check-final || status=1; \
-	$(MAKE) --no-print-directory eco-hold-report || status=1; \
-	exit $$status
-
-signoff-1.3:
 	$(MAKE) gds route-timing views
 	@status=0; \
 	$(SIGNOFF) run signoff/revelry_sce.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
@@ -53,6 +24,7 @@ own-checks:
 	$(MAKE) check-views || status=1; \
 	$(MAKE) check-pins || status=1; \
 	$(MAKE) check-crossings || status=1; \
+	$(MAKE) check-model-period || status=1; \
 	sh scripts/check_memory_release.sh $(NETLIST) $(FLOW_DIR)/final/$(TOP).v || status=1; \
 	$(MAKE) -j 2 -O scan-flush scan-flush-broken || status=1; \
 	$(MAKE) four-state || status=1; \

@@ -13,15 +13,16 @@
 # DEF does not: there every gate, tie and tie net must be dont_touch and no flop may be (flow/spares.tcl).
 # Prints one line per failure and a summary. Exit 0: pass; 1: a failure; 2: a file that cannot be read or
 # parsed, or an error of the script itself (a check that cannot run fails).
-# Used spares (an ECO's layout, make eco-check-spares): CHECK_SPARES_USED names a list of the spares that an
-# ECO has used, one row per signal pin with the net it connects to (instance,master,pin,net). A listed spare
-# is held to the table (present, same master, place and orientation, LVT) and to the list: its master is the
-# listed one, each of its signal pins is listed and on exactly its listed net (names compared without DEF
-# escapes). A used gate is held to nothing else; a used flop also keeps the flop rules above but for D and
-# for QN's other loads (SE from scan_en, SI from a scan link, QN to exactly one next scan link, CLK ungated
-# from its clock through clock buffers, in a chain of its clock), and every used spare keeps its dont_touch
-# flag on a database (gates set, flops clear). Every other spare keeps all the rules, and a tie may drive no
-# pin of a used spare. Without CHECK_SPARES_USED the check is the release 1.3 check, unchanged.
+# Used spares (the layout of a metal-only ECO, as release 1.4's at commit 4122d08): CHECK_SPARES_USED names a
+# list of the spares that an ECO has used, one row per signal pin with the net it connects to
+# (instance,master,pin,net). A listed spare is held to the table (present, same master, place and orientation,
+# LVT) and to the list: its master is the listed one, each of its signal pins is listed and on exactly its
+# listed net (names compared without DEF escapes). A used gate is held to nothing else; a used flop also keeps
+# the flop rules above but for D and for QN's other loads (SE from scan_en, SI from a scan link, QN to exactly
+# one next scan link, CLK ungated from its clock through clock buffers, in a chain of its clock), and every used
+# spare keeps its dont_touch flag on a database (gates set, flops clear). Every other spare keeps all the rules,
+# and a tie may drive no pin of a used spare. Without CHECK_SPARES_USED the check is the base check of make
+# check-spares, unchanged.
 # Usage (make check-spares): KIT=... CHECK_DEF=layout.def | CHECK_DB=layout.odb SPARE_TABLE=table.csv
 #   [CHECK_SPARES_USED=used.csv] laypnr -exit scripts/check_spares.tcl
 source [file join [file dirname [info script]] spare_lib.tcl]

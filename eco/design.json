@@ -1,97 +1,0 @@
-{
-  "top": "revelry_sce",
-  "files": [
-    "build/eco/src/rtl/sce_break.sv",
-    "build/eco/src/rtl/sce_cfg_bridge.sv",
-    "build/eco/src/rtl/sce_copy_seq.sv",
-    "build/eco/src/rtl/sce_copy_table.sv",
-    "build/eco/src/rtl/sce_count_bank.sv",
-    "build/eco/src/rtl/sce_count_side.sv",
-    "build/eco/src/rtl/sce_free_list.sv",
-    "build/eco/src/rtl/sce_fwd.sv",
-    "build/eco/src/rtl/sce_intake.sv",
-    "build/eco/src/rtl/sce_meta_arb.sv",
-    "build/eco/src/rtl/sce_regs.sv",
-    "build/eco/src/rtl/sce_remap_table.sv",
-    "build/eco/src/rtl/sce_reset_sync.sv",
-    "build/eco/src/rtl/sce_skid.sv",
-    "build/eco/src/rtl/sce_sram_256x32.sv",
-    "build/eco/src/rtl/sce_sram_256x64.sv",
-    "build/eco/src/rtl/sce_sram_64x256.sv",
-    "build/eco/src/rtl/sce_upd_intake.sv",
-    "build/eco/src/rtl/sce_upd_rsp.sv",
-    "build/eco/src/rtl/sce_zero_merge.sv",
-    "build/eco/src/rtl/revelry_sce.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "core_clk",
-      "period_ns": 1.25,
-      "target_ns": 1.25
-    },
-    {
-      "port": "cfg_clk",
-      "period_ns": 2.5,
-      "target_ns": 2.5
-    }
-  ],
-  "reset": {
-    "port": "core_rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "cfg_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "revelry_sce_tb",
-    "files": [
-      "build/eco/src/tb/sce_tb_model_pkg.sv",
-      "build/eco/src/tb/revelry_sce_tb.sv"
-    ],
-    "inc": [],
-    "data": [],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=break",
-      "+test=full_set+interval+exempt",
-      "+test=count",
-      "+test=reset_core +seed=3 +verilator+rand+reset+2",
-      "+test=reset_cfg +seed=4 +verilator+rand+reset+2",
-      "+test=reset_both +seed=5 +verilator+rand+reset+2",
-      "+test=registers",
-      "+test=corners",
-      "+test=reset_window+cancel_deadlock"
-    ]
-  },
-  "spec": "doc/specification.rst",
-  "model": "build/eco/src/tb/sce_tb_model_pkg.sv",
-  "macros": [
-    "fakeram_256x64",
-    "fakeram7_64x256",
-    "fakeram7_256x32"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "Makefile",
-    "sdc": [
-      "constraints/flow.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_host_ops_per_100_cycles",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
