@@ -17,24 +17,24 @@ clear the block is release 1.3 exactly, but for bit 2's read-back. The change is
 1.3's routed layout, rebuilt by make and held equal to the released one, with 18 of its spare cells (2 flops,
 16 gates, in four groups beside the register file, the bridge and the copy sequencer) wired anew on M2 to
 M7 and 38 nets routed; no cell is added, removed, moved or resized, and M8, M9, V8 and every supply shape
-stay as they are (`doc/specification.rst`, Urgent exempt (release 1.4); `eco/urgent_exempt.tcl`; the RTL and
-bench change is the patch `eco/urgent_exempt.patch` on the release 1.3 `rtl/` and `tb/`, which stay as they
-are). Ports, pins, memories, clocks, modes, outline, grid and the locked limits are release 1.3's. The run
+stay as they are (`doc/specification.rst`, Urgent exempt (release 1.4); `eco/urgent_exempt.tcl` at commit
+4122d08; the RTL and bench change is the patch `eco/urgent_exempt.patch` there on the release 1.3 `rtl/` and
+`tb/`, which release 1.5 folds into `rtl/` and `tb/`). Ports, pins, memories, clocks, modes, outline, grid and the locked limits are release 1.3's. The run
 record is `runs/release_1_4.rst`.
 
 ![The change on the layout](runs/eco_change.png)
 
 The change on the layout, south of the middle count banks (x 97 to 223 um, y 0 to 37 um), north up: cells
 dark grey, memories light grey, unused spare cells blue, the 18 used spares red, the 38 routed nets' wires
-by layer (M2 white, M3 yellow, M4 orange, M5 green, M6 cyan, M7 magenta) (`make eco-picture`). The whole
+by layer (M2 white, M3 yellow, M4 orange, M5 green, M6 cyan, M7 magenta) (`make eco-picture` at commit 4122d08). The whole
 layout: `runs/layout_routed.png` (release 1.3's, which the ECO keeps cell for cell); its spare groups:
 `runs/layout_spares.png`.
 
 The specification is in `doc/`: the plan with its floorplan, clocking, power grid, spare cells and the urgent
 exempt change (`specification.rst`), the ports and registers (`interface.rst`), the integration notes
 (`integration.rst`), the review table (`design_review.rst`) and the release notes. Run records are in `runs/`.
-The hand-off views of release 1.4 are committed under `views/1.4/` (`make eco-views`, `make
-update-eco-views`), release 1.3's under `views/`.
+The hand-off views of release 1.4 are committed under `views/1.4/` at commit 4122d08 (`make eco-views` there),
+release 1.3's under `views/`.
 
 ## Targets and results
 
@@ -53,7 +53,9 @@ waits for the next all-layer base). The memories have typical-only views, so the
 with a 10% derate.
 
 Every figure below is from the release build (commit 4122d08); "sign-off" means its sign-off runs, "make
-signoff" the project's own checks in the same clean-clone run. The release 1.3 column repeats that release's
+signoff" the project's own checks in the same clean-clone run. The `eco-*` targets, `eco/` files and
+`signoff/revelry_sce_eco.toml` named in this section are that commit's (Earlier releases, below); the head no
+longer has them. The release 1.3 column repeats that release's
 own figures (commit 855dbd5, `runs/release_1_3.rst`).
 
 | target | specification | release 1.4 (measured) | release 1.3 | run | state |
@@ -104,12 +106,7 @@ placed netlist against the RTL, and the early sign-off run on the placed layout.
 | `make sim` | every bench run in Verilator |
 | `make four-state` | the four-state check: no valid or ready output unknown after reset |
 | `make interval-mutants` | the 33 hand-made mutants of the copy interval logic against the bench (`tests/cases/interval_mutants.txt`) |
-| `make eco-src`, `make eco-synth` | the patched copy of `rtl/` and `tb/` (`eco/urgent_exempt.patch`) under `build/eco/src`, and its synthesis |
-| `make exempt-mutants` | the 22 hand-made mutants of the urgent exempt patch against the patched bench (`tests/cases/exempt_mutants.txt`) |
-| `make eco` | the metal-only ECO stage on release 1.3's final database, once `make eco-start-check` holds it equal to release 1.3 (`eco/start_1_3.sha256`): writes `build/eco/final` and `build/eco/reports/spares_used.csv` (`make eco-spare-list` copies it to `eco/spares_used.csv`) |
-| `make eco-check-supply`, `make eco-check-spares`, `make eco-check-nets` | the ECO layout's supply shapes, spare cells and changed nets against the start (each with a `-faults` target) |
-| `make eco-path-report`, `make eco-picture` | the worst paths through the change at SS, TT and FF; the picture of the change |
-| `make eco-views`, `make eco-checks` | the hand-off views of release 1.4; every project check on the ECO layout |
+| `make exempt-mutants` | the 22 hand-made mutants of the urgent exempt change (`CONTROL[2]`) on `rtl/` against the bench, `+test=exempt` first (`tests/cases/exempt_mutants.txt`) |
 | `make model` | the three Murphi models with rumur (outside CI; installs rumur from Debian if missing) |
 | `make flow` | synthesis, floorplan (pins from `flow/pins.csv`, grid), scan, placement with the spare cells, clock tree, timing reports and picture |
 | `make global-route` | the global route with repair, and its overflow against the adjusted capacity |
@@ -131,25 +128,36 @@ placed netlist against the RTL, and the early sign-off run on the placed layout.
 | `make spare-report` | each unit's farthest cell from a spare group, and a picture of the groups |
 | `make ir-map` | the flow's own static IR analysis of the grid, fed at the bumps (IR_STAGE=4_place, 5_cts or final; IR_POWER names a sign-off run's instance power) |
 | `make route-picture`, `make grid-picture`, `make unit-picture` | pictures of the final layout, of the M8 and M9 grid over the northwest bank, and of the cells by unit |
-| `make signoff` | release 1.4: the flow from the committed files to release 1.3's layout, the start check, the ECO, its views, a whole `signoff run` of `signoff/revelry_sce_eco.toml`, and the project's own checks (`make eco-checks`) |
-| `make signoff-1.3` | release 1.3 at this head: its layout, views, a whole `signoff run` of `signoff/revelry_sce.toml` and its checks (`make own-checks`) |
+| `make signoff` | release 1.5: the flow from the committed files to the final GDS, the routed stages' timing, the hand-off views, a whole `signoff run` of `signoff/revelry_sce.toml`, and the project's own checks (`make own-checks`: clock report, views, pins, crossings, model period, memory release, scan flush, four-state, final layout, hold buffers, spares, grid DRC, floorplan faults) |
 
-Releases 1.1 to 1.3 are built from their release commits: `git checkout 855dbd5 && make signoff` rebuilds and
-signs off release 1.3, `git checkout 5dd55aa && make signoff` release 1.2 (release 1.1's layout with the copy
-interval ECO on it) and `git checkout caaf88b && make signoff` release 1.1. `make signoff-1.3` at this head runs
-release 1.3's own sign-off on the same start that release 1.4 uses.
+Earlier releases are built from their release commits (Earlier releases, below).
 
 `build/` may be a link to a folder outside the checkout; every result is rebuilt from committed files, and a
 stage is redone only when the content of its inputs changes. The flow repeats exactly at a pinned thread count:
 release 1.3's layout rebuilt from a clean clone equals the released one (netlist, DEF, and GDS but for its
-dates), also at 4 and 2 threads; the ECO stage runs at its own 8 threads, and two clean-clone builds and the
-working builds of release 1.4 wrote byte-identical ECO DEFs, netlists and views.
+dates), also at 4 and 2 threads; release 1.4's ECO stage ran at its own 8 threads, and two clean-clone builds
+and the working builds of release 1.4 wrote byte-identical ECO DEFs, netlists and views.
+
+## Earlier releases
+
+Each earlier release is rebuilt and signed off from its own release commit, by that commit's `make signoff`:
+
+| release | commit | command | what it builds |
+|---|---|---|---|
+| 1.1 | caaf88b | `git checkout caaf88b && make signoff` | release 1.1's layout |
+| 1.2 | 5dd55aa | `git checkout 5dd55aa && make signoff` | release 1.1's layout with the copy interval ECO on it |
+| 1.3 | 855dbd5 | `git checkout 855dbd5 && make signoff` | release 1.3's layout (its own `make signoff`) |
+| 1.4 | 4122d08 | `git checkout 4122d08 && make signoff` | release 1.3's layout with the urgent exempt ECO on it (the ECO stage, `eco/urgent_exempt.patch` applied by `make eco-src`, `signoff/revelry_sce_eco.toml`) |
+
+Their own sign-off runs now read `lock` failing on the bench files alone: sign-off's lock holds release 1.4's
+patched bench (`tb/` with the urgent exempt patch applied), which none of their `tb/` folders has (release
+1.4's patched bench lies in `build/eco/src/tb`, not in `tb/`); their locked limits file equals the lock's.
+Their records in `runs/` stand as they were made.
 
 ## Tools
 
-The project needs the machine's sign-off command, `signoff` (configured in `signoff/revelry_sce_eco.toml` for
-release 1.4 and `signoff/revelry_sce.toml` for release 1.3, with
-the locked limits in `signoff/revelry_sce.limits.toml` and the settings that follow the implementation in
+The project needs the machine's sign-off command, `signoff` (configured in `signoff/revelry_sce.toml` for
+release 1.5, with the locked limits in `signoff/revelry_sce.limits.toml` and the settings that follow the implementation in
 `signoff/revelry_sce.common.toml`); only its SIGNOFF PASS signs the block off. Synthesis, place and route,
 simulation and equivalence run on the tools named in `tools/`, whose `README.rst` gives their versions and
 the step each one runs. OpenROAD draws the pictures, Verilator runs the bench and the scan flush, KLayout
