@@ -640,7 +640,74 @@ IR drop must stay at or under 3% of each rail with feed points at the bump posit
 notes (``power.sources`` in ``signoff/revelry_sce.toml``, written by ``scripts/feed_points.py``). The block
 is one level, so it takes the whole 3%.
 
-Cells are LVT first. SLVT is used only by timing repair, at most 25% of the cells.
+Cells are LVT first. SLVT is used only by timing repair, and the recovery stage takes back every SLVT cell
+whose paths keep the setup aim (section Setup aim and recovery): at most 5% of the cells (release 1.3 allowed
+25%), checked by ``make check-slvt``.
+
+Setup aim and recovery (release 1.5)
+------------------------------------
+
+The setup aim is the slack at SS, with the constraints' on-chip variation, that setup repair leaves on every
+register-to-register and port path, so that a later metal-only change through the spare cells fits on an
+existing path. Release 1.3 set it to 100 ps without a measurement. Release 1.4 measured such a change: each
+of its four gated N lines is two spare stages, ``INV(NOR2(N_n, window))`` (the bridge flops give QN only and
+the spare mix has no AND2 or OR2), and the reach bound of its script was 25 um, while its spares sat within
+17.2 um. ``scripts/spare_stage_delays.tcl`` times those chains on release 1.4's ECO'd layout (the build of
+commit 4122d08), at SS on the layout's own extraction, along the worst setup path through each chain:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - measured (release 1.4, 4 chains)
+     - mean
+     - largest
+   * - spare stage delay (8 stages: NOR2x1 22.3 to 28.5 ps, driving 1.6 to 2.1 um; INVx1 33.6 to 38.1 ps,
+       driving 14.6 to 20.1 um and 3 or 4 loads)
+     - 30.1 ps
+     - 38.1 ps
+   * - wire delay per um (12 nets, 164.9 um, 10.36 ps in all; nets over 1 um for the largest)
+     - 0.0628 ps/um
+     - 0.0948 ps/um
+
+The aim takes two stages at the largest stage delay and 25 um of wire into and out of each stage (4 x 25 um)
+at the largest wire delay per um: 2 x 38.1 + 100 x 0.0948 = 76.2 + 9.5 = 85.7 ps, rounded up to **86 ps**,
+``setup_margin`` in ``flow/settings.tcl``. Sign-off's ``setup_slack_ns`` is held to at least 0.086 by a goal of
+the main configuration. What the figure leaves out: the stage delays carry the loads that release 1.4's
+stages drove (up to 20.1 um), not a full 25 um; priced at 25 um of load by the kit's SS table, an inverter
+stage comes to about 49 ps and the aim to about 108 ps (Known limitations).
+
+Repair and recovery. Setup repair at placement, after the clock tree, on global routes and on the extracted
+layout changes only the cells of failing paths, each change timed (``-few_cells``); the stock repair sized
+every cell together for slack and area and took 25,000, 19,000 and 7,600 cells to another size or Vt at the
+first three stages, most to SLVT (release 1.3's 14.6%). After the repair on global routes, the stage
+``6_2_recover`` (``flow/recover.tcl`` with the procedures of ``flow/recovery.tcl``) takes every standard cell
+that drives a signal net, is not dont_touch, is not a spare and is not on a clock net, most slack first, and
+changes it: an SLVT cell to its LVT twin (same footprint and pins, about a ninth of the leakage), then a
+combinational cell one drive size down. A change stands only if the cell's worst setup slack at SS stays at
+or above the aim plus 20 ps (the guard for the wires still to come: extracted slack came out up to 29.6 ps
+under the global-route estimate), the cells driving its inputs keep theirs, hold at the cell and its
+drivers stays at or above 0 or does not fall, the design's worst setup and hold do not fall below where
+they were, and, for a smaller cell, the slew at its output and at every pin it drives stays within 160 ps;
+otherwise it is undone at once. Flops keep their size (a smaller clock pin moves the clock of its whole
+leaf). Every cell tried is written to ``6_2_recover_cells.csv`` with its verdict and the slack or slew that
+decided it, and every SLVT cell kept below the aim with its slack. The last stage repairs setup to the aim
+on the extracted layout and hold to 5 ps, then changes SLVT cells back to LVT where the aim plus 5 ps
+holds, after its incremental route has ended, so that those cells keep their wires.
+
+Hold buffers. Release 1.3 ended with 4,698 hold buffers, 3,200 to 3,500 of them placed after the clock tree
+by a repair that kept 10 ps over hold at FF on estimated wires and also padded every end that met hold
+within a few ps. Hold repair on estimated wires (clock tree, global route) now aims at 0 ps and pads only
+the ends under it (``-hold_missed_only``); the last stage keeps 5 ps over hold on the extracted layout, and
+the 30 ps of hold uncertainty between the two clocks (the integration notes' 20 ps ``cfg_clk`` allowance
+over the flow's 10 ps) stays in the constraints. Targets: at most 3,500 hold buffers in the final layout
+(``make check-hold-buffers``), hold at least 0 at every corner and mode, and every crossing at least 20 ps at
+FF (``make check-crossings``).
+
+Leakage and area. The 21 memories leak 2.71 mW at TT in their views (128.9 uW each), so the standard cells
+have about 0.16 mW of the 2.87 mW target (``make check-leakage``, ``scripts/leakage_report.tcl``); power in
+the workload at most 63.0 mW and cell area below release 1.3's 11,600.7 um2 are goals of the main
+configuration (``power_mw``, ``cell_area_um2``).
 
 Power grid
 ----------
@@ -690,12 +757,22 @@ gives the current a horizontal layer and gives every memory two straps of each n
      - joins the M9 straps that cross the memory; 0.5 um keeps 0.134 um to the other net's pin centres (at
        most 0.59 um, G1)
    * - memory halos
-     - 2 um round each memory; on a side whose 2 um edge falls inside an M9 strap, widened to the first
-       site edge beyond that strap, away from the memory (13 memories, 2.28 to 3.53 um); the rows and the
-       mesh end there
+     - 2 um round each memory. Count-bank memories (release 1.5): on a side where an M9 strap covers the
+       2 um edge or lies inside the halo, narrowed to the first site edge past that strap on the memory's
+       side (16 sides, 0.35 to 1.86 um; at least 0.25 um); the free list and the copy table: on a side whose
+       2 um edge falls inside an M9 strap, widened to the first site edge beyond that strap, away from the
+       memory (5 memories, 2.28 to 3.49 um); the rows and the mesh end there
      - a rail and a mesh strap that end inside an M9 strap's width meet it with V8 vias of two different
        widths, which break the deck's V8 spacing (G4); ended outside the strap, the rail keeps its stacks
-       at the straps it crosses in full and the mesh strap ends on one; found from the M9 figures and
+       at the straps it crosses in full and the mesh strap ends on one. Widened, the halo took that
+       crossing from the rails of the bank channels, whose pipelines, memory clock buffers and leaf
+       buffers then drew through the next strap alone (release 1.3 read 2.02% and 2.46%, above release
+       1.2's 1.99% and 2.42%; ``runs/ir_closure.rst``, At sign-off); narrowed, the rails cross the strap
+       and keep it. The same holds at the west end of the middle bank channels, whose rails started
+       0.06 um east of the VSS strap at x 109.2 to 110.8 um: that halo (the pin side of
+       ``g_bank[1]``, ``[4]`` and ``[7]``'s ``u_sram_high``) is narrowed to 0.35 um, and the memories'
+       M4 pins are reached on M4 over it. The free list and the copy table keep the widened halos: narrowed,
+       14 to 25 of the free list's supply pins lost their stacks; found from the M9 figures and
        the memories' outlines by query (``flow/grid.tcl``, MEMORY HALOS); the strap left inside the halo
        is joined to the memory's own M8 straps of its net, carried over the halo to it and ending on it in
        a V8 array of 4 x 12 cuts, so that the memory hangs on one more strap (the free-list memory's VSS

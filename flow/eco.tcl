@@ -45,6 +45,11 @@ repair_timing -setup -skip_pin_swap -setup_margin $setup_margin {*}$setup_repair
 set eco_hold_margin 5
 repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
 
+# Hold buffers on the memories' data inputs took setup slack under the aim (a path into a count-bank memory
+# ended at 80.3 ps behind two of them), so setup is repaired once more, changing cells of the failing paths
+# alone; the hold repair's buffers stay.
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin {*}$setup_repair_options
+
 detailed_placement
 check_placement
 

@@ -1,12 +1,12 @@
 # CONTINUOUS INTEGRATION
 # Sign-off's source checks with mutants, on release 1.5's design (the RTL with the urgent exempt change folded
 # in); the flow through placement with its own checks and the equivalence proof, and the early sign-off run on
-# the placed layout.
+# the placed layout; the recovery checks seen to fail on release 1.4's figures.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-signoff
 
-ci: ci-signoff ci-flow early
+ci: ci-signoff check-recovery-faults ci-flow early
 
 ci-signoff:
 	$(SIGNOFF) run signoff/revelry_sce.toml --only $(CI_CHECKS) -j 4

@@ -6,6 +6,12 @@
 #   check-hold-buffers  hold buffers in the final layout (scripts/hold_buffer_report.tcl)
 # check-recovery-faults runs each on release 1.4's figures (tests/cases/recovery_1_4_*.txt), over every target,
 # and fails unless each check fails there.
+# This file is read ahead of the Makefile's own variables, so the folders that the rules name are set here
+# as the Makefile sets them.
+FLOW_DIR ?= build/flow
+REPORT_DIR ?= $(FLOW_DIR)/reports
+LOG_DIR ?= $(FLOW_DIR)/logs
+
 SLVT_TARGET_PCT := 5
 LEAKAGE_TARGET_MW := 2.87
 HOLD_BUFFER_TARGET := 3500

@@ -30,23 +30,20 @@ own-checks:
 	$(MAKE) four-state || status=1; \
 	$(MAKE) check-final || status=1; \
 	$(MAKE) hold-report || status=1; \
+	$(MAKE) --no-print-directory check-recovery || status=1; \
+	$(MAKE) --no-print-directory check-recovery-faults || status=1; \
 	$(MAKE) check-spares || status=1; \
 	$(MAKE) check-spares-faults || status=1; \
 	$(MAKE) check-grid-drc || status=1; \
 	$(MAKE) check-floorplan-faults || status=1; \
 	exit $$status
 
-# The final layout against the floorplan's rules (outline, utilization, memories, pins, chains) and the
-# specification's SLVT share of at most 25% of the cells
-SLVT_LIMIT_PCT := 25
-check-final: $(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/reports/8_eco_func.summary
+# The final layout against the floorplan's rules (outline, utilization, memories and their keep-outs, pins,
+# chains); the SLVT share is held to its target by check-slvt (mk/recovery.mk), in own-checks
+check-final: $(FLOW_DIR)/8_eco.odb
 	KIT=$(KIT) CHECK_DEF=$(FLOW_DIR)/final/$(TOP).def $(PICTURE) scripts/check_floorplan.tcl \
 	  > $(LOG_DIR)/check_final.log 2>&1 || (grep check_floorplan $(LOG_DIR)/check_final.log | head -20; exit 1)
 	@grep '^check_floorplan:' $(LOG_DIR)/check_final.log
-	@awk '/slvt_pct/ { for (i = 1; i < NF; i++) if ($$i == "slvt_pct") share = $$(i + 1) } \
-	  END { if (share == "") { print "SLVT share: not found"; exit 1 } \
-	        printf "SLVT share %.1f%% of cells (limit $(SLVT_LIMIT_PCT)%%)\n", share; exit (share > $(SLVT_LIMIT_PCT)) }' \
-	  $(REPORT_DIR)/8_eco_func.summary
 
 # Clock insertion and skew per clock and corner on the final layout, one session a corner
 ROUTED_CLOCK_CORNERS := slow typical fast

@@ -24,6 +24,24 @@ built = "build/views/revelry_sce_*.lib"
 committed = "views/revelry_sce_*.sdc"
 built = "build/views/revelry_sce_*.sdc"
 
+# RECOVERY GOALS (release 1.5; specification, Setup aim and recovery)
+# FIGURE setup_slack_ns: the worst setup slack at SS over every mode's register and port paths is at least
+# the setup aim, 86 ps: two spare stages and 4 x 25 um of wire at release 1.4's measured delays
+# (2 x 38.1 + 100 x 0.0948 = 85.7 ps, rounded up).
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.086
+
+# Power in the workload at TT at most 63.0 mW (release 1.3: 63.17 mW), and cell area below release 1.3's
+# 11,600.7 um2.
+[[goal]]
+figure = "power_mw"
+max = 63.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 11600.6
+
 # BENCH GOALS
 # FIGURE exempt_urgent_wait_cycles: the active-destination wait at N = 15 with CONTROL[2] set (+test=exempt),
 # measured at the ports from the write's acceptance on the host port to its transfer on the forward port, for a
