@@ -799,3 +799,133 @@ has no result recorded here; the results are in ``runs/release_1_4.rst``.
      - low
      - ``make signoff`` runs ``make eco-start-check`` before the sign-off run
      - ``make signoff``
+
+Release 1.5 base
+----------------
+
+The rows below review release 1.5, the next all-layer build with the urgent exempt change folded into the RTL
+and the power and area of release 1.3 taken back (specification, Setup aim and recovery (release 1.5); Power
+grid). P1 to P6 are the plan's own review, answered in the plan before the work. R1 to R9 come from a
+separate reading of the recovery stage, the repair and hold settings, the recovery checks and the aim's
+arithmetic against the plan, by a reader who had no part in them, on commits dd91302 and a422520 and the
+working build of that day, before the routed trial of the final flow; the reader ran timing sessions on
+copies of that build's databases (global-route and extracted slack compared by endpoint, Vt swaps inside and
+outside an incremental route, the LEF of every LVT and SLVT pair) and no sign-off run. A covering run named
+without a result has its result in ``runs/release_1_5.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The 21 memories leak 2.71 mW, so release 1.2's 2.83 mW leaves 0.12 mW for standard cells; a layout at
+       5% SLVT leaks about 2.86 mW and misses a 2.83 mW target; release 1.2's 62.92 mW had no spares, whose
+       136 flops draw about 0.13 mW of clock power.
+     - high
+     - targets made consistent: SLVT at most 5%, leakage at TT at most 2.87 mW, power at most 63.0 mW, cell
+       area below release 1.3's 11,600.7 um2
+     - sign-off goals ``power_mw`` and ``cell_area_um2``; ``make check-slvt`` and ``make check-leakage``, each
+       seen to fail on release 1.4's figures (``make check-recovery-faults``)
+   * - P2
+     - The gated N lines are two spare stages each and the reach bound is 25 um; an aim of one gate and the
+       measured routes understates the headroom, and nothing held the final slack to the aim.
+     - high
+     - aim = two stages plus 25 um of wire into and out of each, at release 1.4's measured delays (86 ps);
+       a goal on ``setup_slack_ns`` at the aim
+     - the goal; the arithmetic in the specification (``scripts/spare_stage_delays.tcl``)
+   * - P3
+     - The gcells named for the global-route attempts came from release 1.3's repaired route; the overflow
+       moves with every change of pins, placement and repair.
+     - high
+     - each attempt starts from release 1.5's own repaired congestion report
+     - the overflow figure and the record of each attempt (``runs/release_1_5.rst``, Global route)
+   * - P4
+     - The IR target rested on the narrowed-halo trial's figures from the flow's analysis with 5,387
+       instances unmatched; its worst VSS point had rails starting 0.06 um east of the VSS strap.
+     - medium
+     - the 11 count-bank sides narrowed and the west-end rails fixed with them; judged by sign-off's IR on the
+       routed layout
+     - sign-off ``ir``; ``make ir-map IR_STAGE=final``
+   * - P5
+     - 3,200 to 3,500 hold buffers were in after the tree at the 10 ps margin on estimated wires, so the last
+       stage's 5 ps could not bring the count to 3,500.
+     - medium
+     - the margin on estimated wires and the skew between leaf clusters named as the causes; 5 ps stays on
+       extracted wires
+     - ``make hold-report`` after the tree and final; ``make check-hold-buffers``; ``make hold-skew-report``
+   * - P6
+     - The ECO's targets re-apply the patch or compare a start with release 1.3; on the folded RTL the patch
+       no longer applies.
+     - low
+     - they leave the head; release 1.4 is rebuilt from its release commit (README, Earlier releases)
+     - CI and ``make signoff`` on the head
+   * - R1
+     - Recovery took paths to exactly the aim on global-route estimates: 374 endpoints at or above 86 ps
+       there fell below it on extraction, down to 52.4 ps, each with a changed cell on its worst path
+       (extracted minus estimated slack at 86 to 200 ps: -19.6 ps at the 5th percentile, -29.6 ps at the
+       1st); the last stage's repair then stopped at 85.3 ps and took 382 cells back to SLVT.
+     - high
+     - recovery leaves 20 ps over the aim on estimates and 5 ps on extracted wires
+       (``recovery_guard_*``); the last stage repairs setup again after its hold repair; the sign-off goal on
+       ``setup_slack_ns`` holds the result (no stage of the flow fails on it)
+     - the release build's ``8_eco_func.summary`` and sign-off's ``setup_slack_ns``
+   * - R2
+     - The last stage's Vt recovery ran inside its incremental global route, where a changed cell's nets
+       lose their wires: all 111 nets of 50 swapped cells did (GRT-1278), 1,058 nets were rerouted against
+       953 picked, on timing of the wires they had lost.
+     - high
+     - the recovery runs after the incremental route has ended, so a cell whose Vt alone changes keeps its
+       wires (the LVT and SLVT LEF of all 212 pairs differ only in the implant layers)
+     - the release build's ``8_eco.log``
+   * - R3
+     - The slew check read only a downsized cell's output, against 256 ps, on estimates: ``rebuffer6779``
+       (INVx2 to INVx1) read 262 ps after the reroute and 344 ps, 364 ps at its load, once extracted, over
+       the kit's 320 ps.
+     - medium
+     - the check reads the output and every pin it drives, against 160 ps; a downsized high-fanout buffer
+       that took the design's worst setup down is refused by the design-wide check (R8)
+     - ``make route-timing`` (electrical reports) and sign-off ``electrical``; maximum capacitance is not
+       checked by the stage
+   * - R4
+     - The per-um figure (0.0948 ps/um) is the wire's own delay; the stage delay was measured driving at most
+       20.1 um, not 25. Priced at 25 um of load by the kit's SS table, an inverter stage is about 49 ps and
+       the aim about 105 to 115 ps.
+     - medium
+     - not changed: the aim follows the plan's formula with release 1.4's measured delays (86 ps); the
+       load-priced figure is stated in the specification (Setup aim) and listed as a known limitation
+     - —
+   * - R5
+     - The recovery checks ran in no pipeline, ``check-final`` still passed SLVT at 25%, and nothing checked
+       power at TT.
+     - medium
+     - ``own-checks`` runs ``check-recovery`` and ``check-recovery-faults``, CI runs the faults; SLVT is held at
+       5% by ``check-slvt``; power is sign-off's ``power_mw`` goal
+     - ``make signoff``; ``make ci``
+   * - R6
+     - The record left out the SLVT cells below the aim, the ones the plan asks to show.
+     - low
+     - every SLVT cell kept below the aim is written with its slack (verdict ``kept``)
+     - ``build/flow/reports/6_2_recover_cells.csv``; excerpt in ``runs/release_1_5.rst``
+   * - R7
+     - Hold margin 0 with ``-hold_missed_only`` on estimated wires leaves FF hold at -1.2 to -3.9 ps until
+       the last stage, which inserts about 230 hold buffers into the routed layout.
+     - medium
+     - not changed: the last stage is the one that reads extracted wires, and it keeps 5 ps; hold at every
+       corner is sign-off's ``slack`` check, and the crossings' 20 ps is ``make check-crossings``
+     - sign-off ``slack``; ``make check-crossings``
+   * - R8
+     - Flops were size candidates (SDFHx4 to x3 drops the clock pin from 0.604 to 0.451 fF and moves its
+       leaf's clock), and the design-wide guard was loose where port paths set the worst slack.
+     - low
+     - flops keep their size; any change that lowers the design's worst setup or hold is refused
+     - ``6_2_recover_cells.csv`` (no flop among the size changes)
+   * - R9
+     - The last stage's rule did not list ``flow/recovery.tcl``, which it sources.
+     - low
+     - listed
+     - ``mk/route.mk``

@@ -1,6 +1,55 @@
 Revelry-SCE release notes
 =========================
 
+Release 1.5
+-----------
+
+Version 1.5 of ``revelry_sce`` is the next all-layer build: release 1.4's urgent exempt change folded into the
+RTL, and the leakage, area and hold buffers that release 1.3 spent taken back at their causes. Function,
+ports and pins, memories, clocks, modes, the outline, the grid rules and the locked limits are release 1.4's;
+the bench is release 1.4's patched bench, held by sign-off's lock. The release runs and their figures are in
+``runs/release_1_5.rst``.
+
+Changes since 1.4
+~~~~~~~~~~~~~~~~~
+
+- RTL and bench: ``eco/urgent_exempt.patch`` applied to ``rtl/`` and ``tb/`` in a commit of its own (0dea86d),
+  equal line for line to release 1.4's patched copy. The exempt run is one of the bench's own runs (entry
+  ``+test=full_set+interval+exempt``) and its wait a goal of the main configuration (at most 941 cycles). The
+  patch's 22 hand-made mutants run on ``rtl/`` (``make exempt-mutants``, ``runs/rtl_1_5_mutants.rst``). The
+  ECO's files and targets (``eco/``, ``signoff/revelry_sce_eco.toml``, ``views/1.4/``, the ``eco-*`` targets)
+  left the head; release 1.4 builds from commit 4122d08.
+- Setup aim (specification, Setup aim and recovery): 86 ps at SS, from release 1.4's measured delays of two
+  spare stages and 4 x 25 um of wire, in place of release 1.3's unmeasured 100 ps; a goal on sign-off's
+  ``setup_slack_ns``.
+- Repair: setup repair changes only the cells of failing paths (``-few_cells``); hold repair pads only the
+  ends under its margin (``-hold_missed_only``), which is 0 ps on estimated wires (10 ps in release 1.3) and
+  5 ps on the extracted layout.
+- Recovery: a stage ``6_2_recover`` after the repair on global routes changes SLVT cells to LVT and
+  combinational cells one size down on every path that keeps the aim with a guard, and the last stage
+  changes SLVT cells back to LVT after its repair. Checks ``make check-slvt`` (at most 5%), ``make
+  check-leakage`` (at most 2.87 mW at TT), ``make check-hold-buffers`` (at most 3,500), each seen to fail on
+  release 1.4's figures; goals on ``power_mw`` (at most 63.0) and ``cell_area_um2`` (below 11,600.7).
+- Power grid and floorplan: the halos of the count-bank memories are narrowed where an M9 strap covers the
+  2 um edge or lies inside the halo, to the first site edge past the strap on the memory's side (16 sides,
+  0.35 to 1.86 um), so that the rails beside them keep their stacks in that strap; this includes the west
+  end of the middle bank channels, whose rails started 0.06 um east of the VSS strap. The free list and
+  copy table keep their widened halos. The floorplan check's keep-outs follow the narrowed halos.
+- The LEF changes in its supply pins and obstructions (the M8 and M9 shapes at the narrowed halos); the
+  signal pins, their layers and order are unchanged (``make check-pins``).
+- Spare cells: release 1.3's mix and rules, every group whole; the table ``doc/spare_table.csv`` is renewed
+  from the new placement (70 groups, 1,260 cells; release 1.3 had 68 and 1,224 under the same rules).
+- Global route: the recovery stage routes its changed cells incrementally; see ``runs/release_1_5.rst``,
+  Global route, for the overflow and its attempts.
+- Design review rows P1 to P6 and R1 to R9 (``doc/design_review.rst``, Release 1.5 base).
+
+Known limitations of 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The setup aim prices each spare stage at the load its release 1.4 counterpart drove (up to 20.1 um); priced
+  at a full 25 um of load by the kit's table it would be about 105 to 115 ps (design review R4).
+- See ``runs/release_1_5.rst`` for the figures and the items that stay open.
+
 Release 1.4
 -----------
 
