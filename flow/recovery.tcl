@@ -158,6 +158,9 @@ proc recovery_pass {kind aim hold_floor slew_limit log stage pass} {
         if {$target eq ""} continue
         set name [$inst getName]
         set slack [recovery_slack $name max]
+        # a cell that no timed path crosses (a reset or scan-enable tree) keeps its size: nothing here would
+        # see its slew grow (a downsized inverter of such a tree read 325 ps at sign-off, over 320)
+        if {$kind eq "size" && $slack >= 1e6} continue
         if {$slack < $aim} {
             if {$kind eq "vt" && $pass == 1} {
                 puts $log [format "%s,%d,%s,%s,%s,%s,kept,%.1f,setup below the aim" \
