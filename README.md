@@ -46,7 +46,7 @@ placed netlist against the RTL, and the early sign-off run on the placed layout.
 |---|---|
 | `make sim` | every bench run in Verilator |
 | `make four-state` | the four-state check: no valid or ready output unknown after reset |
-| `make interval-mutants` | the 33 hand-made mutants of the copy interval logic against the bench (`tests/cases/interval_mutants.txt`) |
+| `make interval-mutants` | the 34 hand-made mutants of the copy interval logic on `rtl/` against the bench, `+test=interval` first (`tests/cases/interval_mutants.txt`: release 1.3's 33 and one added in release 1.5) |
 | `make exempt-mutants` | the 22 hand-made mutants of the urgent exempt change (`CONTROL[2]`) on `rtl/` against the bench, `+test=exempt` first (`tests/cases/exempt_mutants.txt`) |
 | `make model` | the three Murphi models with rumur (outside CI; installs rumur from Debian if missing) |
 | `make flow` | synthesis, floorplan (pins from `flow/pins.csv`, grid), scan, placement with the spare cells, clock tree, timing reports and picture |
