@@ -1,25 +1,17 @@
 # SIMULATION
-# The bench in Verilator, built as the sign-off command builds it, run once for each entry of SIM_RUNS
-# (plusargs joined by commas); and the four-state run of the same bench, whose simulator command SIM4 is
-# defined in tools/.
+# The bench in Verilator, built as the sign-off command builds it, run once for each entry of the bench
+# plusargs of SIM_DESCRIPTION (design.json), the runs that sign-off makes, in its order (scripts/bench_runs.py);
+# SIM_RUNS set names other runs instead (plusargs joined by commas, without their '+'). make sim fails when the
+# description gives no runs. And the four-state run of the same bench, whose simulator command SIM4 is defined
+# in tools/.
 SIM_DIR := build/tb
 SIM_TOP := revelry_sce_tb
 SIM_BENCH := tb/sce_tb_model_pkg.sv tb/revelry_sce_tb.sv
 SIM_DESIGN = $(sort $(wildcard models/*.sv)) $(filter-out rtl/revelry_sce.sv,$(sort $(wildcard rtl/*.sv))) rtl/revelry_sce.sv
 SIM_PERIOD := 1.25
 SIM_THREADS ?= 2
-SIM_RUNS := test=workload \
-            test=random,seed=1 \
-            test=random,seed=2 \
-            test=break \
-            test=full_set \
-            test=count \
-            test=reset_core,seed=3,verilator+rand+reset+2 \
-            test=reset_cfg,seed=4,verilator+rand+reset+2 \
-            test=reset_both,seed=5,verilator+rand+reset+2 \
-            test=registers \
-            test=corners \
-            test=reset_window+cancel_deadlock
+SIM_DESCRIPTION ?= design.json
+SIM_RUNS ?=
 SIM_BINARY := $(SIM_DIR)/obj/V$(SIM_TOP)
 
 # A run passes when its last line before the simulator's own report is BENCH PASS and nothing failed.
@@ -44,13 +36,18 @@ $(SIM_BINARY): $(SIM_BENCH) $(SIM_DESIGN)
 sim-build: $(SIM_BINARY)
 
 sim: $(SIM_BINARY)
-	@fail=0; \
-	for run in $(SIM_RUNS); do \
+	@runs="$(SIM_RUNS)"; \
+	if [ -z "$$runs" ]; then \
+	  runs=$$(python3 scripts/bench_runs.py $(SIM_DESCRIPTION)) \
+	    || { echo "FAIL sim: no runs from $(SIM_DESCRIPTION) (the reason is printed above)"; exit 1; }; \
+	fi; \
+	fail=0; \
+	for run in $$runs; do \
 	  log=$(SIM_DIR)/$$run.log; \
 	  $(SIM_BINARY) +verilator+seed+1 $$(echo "+$$run" | sed 's/,/ +/g') +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
 	  $(call sim_verdict,$$log,$$run); \
 	done; \
-	grep -h '^FIGURE' $(SIM_DIR)/test=workload.log; \
+	if printf '%s\n' $$runs | grep -qx 'test=workload'; then grep -h '^FIGURE' $(SIM_DIR)/test=workload.log; fi; \
 	exit $$fail
 
 # Four-state run: no valid or ready output is unknown from the fourth cfg_clk cycle of reset on

@@ -44,7 +44,7 @@ placed netlist against the RTL, and the early sign-off run on the placed layout.
 
 | target | what it does |
 |---|---|
-| `make sim` | every bench run in Verilator |
+| `make sim` | every run of `design.json`'s bench in Verilator, in its order (`SIM_RUNS` names others) |
 | `make four-state` | the four-state check: no valid or ready output unknown after reset |
 | `make interval-mutants` | the 34 hand-made mutants of the copy interval logic on `rtl/` against the bench, `+test=interval` first (`tests/cases/interval_mutants.txt`: release 1.3's 33 and one added in release 1.5) |
 | `make exempt-mutants` | the 22 hand-made mutants of the urgent exempt change (`CONTROL[2]`) on `rtl/` against the bench, `+test=exempt` first (`tests/cases/exempt_mutants.txt`) |
