@@ -11,6 +11,32 @@ caaf88b on the RTL frozen at commit 8577caa, and unmarked figures come from it a
 with commit 73f6729 or 34161d3 come from earlier layouts of the same design: that of commit 73f6729, with the
 views that the scripts of commit 806df37 wrote then, and the release 1.0 layout, the flow of commit 34161d3.
 
+Release 1.5
+-----------
+
+Release 1.5 is a new all-layer build (flow of commit 19c990a) with the urgent exempt change in the RTL. The
+views under ``views/`` are release 1.5's (``make views``, ``make update-views``); release 1.4's are at commit
+4122d08 under ``views/1.4/``, release 1.3's at commit 855dbd5 under ``views/``.
+
+- LEF: the 835 signal pins, their layers, places and order are unchanged (``make check-pins`` holds the built
+  LEF to ``flow/pins.csv``). The supply pins and obstructions change where the count-bank memories' halos
+  are narrowed (specification, Power grid): the M8 mesh now reaches closer to those memories, and some M9
+  strap pins run to the north edge (the strap at x 192.0 to 193.6 um ends at y 187.69 um, 187.659 um before).
+  A chip that placed release 1.4's abstract takes the new LEF; the outline and the M9 strap pitch and offset
+  stay.
+- Firmware: ``CONTROL[2]`` (urgent exempt) is part of the block's RTL from this release; reads 0 after
+  ``cfg_rst_n``, detected by write and read-back (``doc/interface.rst``, Urgent exempt).
+- Clock insertion (``make route-clock-report`` in the release build, one session a corner): ``core_clk`` 267.4
+  to 334.4 ps at SS (mean 313.7, skew 67.1), 202.7 to 254.6 at TT (51.9), 166.2 to 210.2 at FF (44.0);
+  ``cfg_clk`` 276.5 to 285.2 ps at SS (mean 280.7, skew 8.8), 207.1 to 212.7 at TT, 165.6 to 170.3 at FF.
+  ``cfg_clk``'s mean arrives 33 ps before ``core_clk``'s at SS (the flow's ``clock_match`` allows 30 ps at its
+  own estimate).
+- Crossings (``make check-crossings``): hold at FF in the views 29.5 ps from ``core_clk`` to ``cfg_clk`` and
+  30.2 ps from ``cfg_clk`` to ``core_clk``, both over the 20 ps by which ``cfg_clk`` may arrive early or late
+  against ``core_clk`` at the pins (release 1.4: 45.5 and 30.4 ps).
+- Setup at SS in the views' constraints is at least 89.6 ps on every register and port path (sign-off), the
+  release's setup aim of 86 ps for later metal-only changes; hold at FF is at least 2.5 ps.
+
 Release 1.4
 -----------
 

@@ -12,9 +12,10 @@ page and a line within it, and does four things:
 - copies the old page into the new one in the background, one 64-byte line at a time;
 - redirects reads of lines that are not yet copied to the old page.
 
-This is the specification of version 1.2 (release notes in ``release_notes.rst``). Version 1.2 adds the
-copy interval, ``CONTROL[7:4]``, as a functional ECO on the routed database of version 1.1 (section Copy
-interval); all else is as in version 1.1.
+This is the specification of version 1.5 (release notes in ``release_notes.rst``). Version 1.2 added the
+copy interval, ``CONTROL[7:4]`` (section Copy interval), and version 1.4 urgent exempt, ``CONTROL[2]`` (section
+Urgent exempt), both first as changes of a routed layout; version 1.5 is a new all-layer build with both in
+the RTL and the power and area of version 1.3 taken back (section Setup aim and recovery).
 
 The block is one flat level, ``revelry_sce``, on ASAP7 at 800 MHz, with 21 SRAM macros. The planned
 size, corrected after the first synthesis, is what the design is with ``NUM_COPIERS`` at 8, the low end
@@ -479,11 +480,11 @@ written with byte 0, read back). The bridge copies it into ``core_clk`` every cy
 and ``core_rst_n`` clears that copy. The free list gives ``tries_spent`` (``tries == 4``) through the break
 unit. The copy sequencer's exempt window is ``urgent_exempt & (urgent_held | tries_spent)``; both terms are
 registers, so the window opens and closes one cycle after its cause. In the window the interval compare takes
-N as 0. The change is a patch, ``eco/urgent_exempt.patch``, on the release 1.3 RTL and bench, which stay as
-they are; ``make eco-src`` applies it to a copy, which is release 1.4's RTL for equivalence and the bench
-(``eco/design.json``).
+N as 0. In release 1.4 the change was a patch, ``eco/urgent_exempt.patch``, on the release 1.3 RTL and bench,
+which stayed as they were; ``make eco-src`` applied it to a copy, release 1.4's RTL for equivalence and the
+bench (``eco/design.json``; commit 4122d08). Release 1.5 has it in ``rtl/`` and ``tb/`` (commit 0dea86d).
 
-The layout. Release 1.4 changes release 1.3's layout in the metal and via layers alone, as a block is changed
+The layout (release 1.4; the ECO's files are at commit 4122d08). Release 1.4 changes release 1.3's layout in the metal and via layers alone, as a block is changed
 after its base masks are made: no cell is added, removed, moved or resized, and the change uses spare cells
 alone (section Spare cells). ``eco/urgent_exempt.tcl`` runs on release 1.3's routed database, rebuilt by
 make from the release 1.3 files at the release's thread counts, and only after that start is seen to equal
@@ -1207,22 +1208,26 @@ survivor is ``sce_meta_arb.sv:58``, above. The control survivors, which no case 
 Known limitations
 -----------------
 
-- Release 1.4's urgent exempt: the bench judges the exempt window from the ports, as a superset of the
-  interface's window; the window also opens when the free list has spent its tries with no break waiting;
-  the new crossing's hold at FF, 30.4 ps in the views, is the lowest of the crossings (limit 20 ps); the
-  patch is not folded into the RTL, which waits for the next all-layer base (``runs/release_1_4.rst``).
-- Static IR drop fed at the planned bumps: 2.02% on VDD and 2.46% on VSS on the release 1.3 layout, under the
-  3% limit but above the 1.99% and 2.42% of releases 1.1 and 1.2, which release 1.3 was to keep: the widened
-  halo beside a count-bank memory takes a crossing from the rails of its bank channel (``runs/ir_closure.rst``,
-  At sign-off); release 1.0, with M9 straps alone, dropped 15.0% and 13.1%. A bump left out, or a pad that
-  feeds fewer straps, moves the figure.
-- Global route ends 3 tracks over the adjusted capacity on the release 1.3 layout, with free tracks, in the
-  copy-table channel beside the columns of rail stacks, after three attempts from 7
-  (``runs/routing_closure.rst``); detailed routing closes with no marker.
-- The three grid weaknesses of releases 1.1 and 1.2 (stacks removed whole at memory halos, memory pins under
-  their own net's M8 strap without a stack, 92 narrow VDD stacks at x 228.078 um) are removed in release 1.3
-  (Power grid; ``runs/ir_closure.rst``). A memory pin under the strap nearest the memory's pin side gets no
-  stack to that strap where its net has another strap over the memory (Power grid).
+- Release 1.5's setup aim (Setup aim and recovery) prices each spare stage at the load its release 1.4
+  counterpart drove (up to 20.1 um) and each um of wire at its own RC delay: 86 ps. Priced at a full 25 um
+  of load on each stage by the kit's SS table, an inverter stage comes to about 49 ps and the aim to about
+  105 to 115 ps; a metal-only change whose spares sit at the full reach bound may need more slack than the
+  aim leaves on its path (``doc/design_review.rst``, R4).
+- Hold repair on estimated wires (clock tree, global route) aims at 0 ps, so hold at FF reads a few ps
+  negative on some ends until the last stage, which repairs them on the extracted layout with 5 ps and adds
+  about 240 hold buffers to the routed layout (R7). More than half of the final hold buffers pad input ports,
+  where the port budgets and the derates, not the clock tree, set the hold (``runs/hold_1_5.rst``).
+- Release 1.4's urgent exempt, now in the RTL: the bench judges the exempt window from the ports, as a
+  superset of the interface's window; the window also opens when the free list has spent its tries with no
+  break waiting (``runs/release_1_4.rst``). The bench is locked for release 1.5, so the bench changes that
+  would judge ``window_urgent_valid`` by a port check wait for a later release.
+- Static IR drop fed at the planned bumps is figured from the memories' typical views and the limits file's
+  ``macro_mw``; a bump left out, or a pad that feeds fewer straps, moves the figure (``runs/release_1_5.rst``).
+- Release 1.5's global route fits (0 tracks over the adjusted capacity) because the recovery stage routes
+  only the nets of the cells it changed; routed again whole after recovery, the design came out 2 to 5
+  tracks over at single gcells (``runs/release_1_5.rst``, Global route).
+- A memory pin under the strap nearest the memory's pin side gets no stack to that strap where its net has
+  another strap over the memory (Power grid).
 
 - Cancelled-copy deadlock, first found by reasoning. ``+test=cancel_deadlock`` holds every copy
   completion and lets them go one copy at a time: the zero of copy 0's destination cancels it while its

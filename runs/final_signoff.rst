@@ -1,6 +1,93 @@
 Sign-off of the release layouts
 ===============================
 
+Release 1.5
+-----------
+
+Release 1.5 is the next all-layer build, signed off with the main configuration (``signoff/revelry_sce.toml``).
+Its runs and figures against release 1.4 are in ``runs/release_1_5.rst``. The record run, from a clean clone of
+commit 19c990a (``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=10 THREADS=8 ROUTE_THREADS=8``, 2026-12-26,
+17:36 to 18:42; make ended with status 0), gave these verdicts, times left out:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed
+   PASS  rebuilt      6 of 6 items passed
+   PASS  design       14 of 14 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  crossings    4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        45 of 45 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  macros       15 of 15 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  power        4 of 4 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          21 of 21 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        23 of 23 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS revelry_sce: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The release run, ``signoff run signoff/revelry_sce.toml -j 10 --release`` on that build from a clone of the
+record commit 4de2e60 (18:42 to 19:22):
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed
+   PASS  rebuilt      6 of 6 items passed
+   PASS  design       14 of 14 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  crossings    4 of 4 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        45 of 45 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  power        4 of 4 items passed
+   PASS  macros       15 of 15 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          21 of 21 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        23 of 23 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       23 of 23 items passed
+   SIGNOFF PASS revelry_sce: 30 passed; not applicable: frozen, antenna, levels, faults
+
 Release 1.4
 -----------
 

@@ -50,3 +50,7 @@ release_1_3,8_eco,func,102.6,0.0,10.0,,0,29412,75521,extracted; flow's reports; 
 release_1_3,8_eco,shift,4775.4,0.0,10.0,,0,29412,75521,extracted
 release_1_4,8_eco,func,102.6,0.0,10.0,,0,29412,75521,ECO stage of commit 4122d08 on release 1.3's final database (equal to release 1.3); 18 spares wired and 38 nets routed; extracted; flow's reports; sign-off +115.4 ps setup SS and +9.5 ps hold FF; new crossing's hold 30.4 ps at FF in the views
 release_1_4,8_eco,shift,4775.4,0.0,10.0,,0,29412,75521,extracted
+release_1_5,6_1_global,func,75.6,0.0,-1.2,0,not routed,,,release commit 19c990a; repair on global routes at the 86 ps aim with -few_cells and -hold_missed_only; global route 0 tracks over the adjusted capacity; flow's report
+release_1_5,6_2_recover,func,75.4,0.0,-0.8,0,not routed,,,recovery stage: 3321 cells to LVT and 4595 one size down; SLVT 7.0% to 2.4%; incremental route 0 tracks over; flow's report
+release_1_5,8_eco,func,84.5,0.0,4.8,,0,29088,72644,extracted; flow's reports; SLVT 1.9%; 1843 hold buffers; sign-off +89.6 ps setup SS and +2.5 ps hold FF; crossings' hold at FF 29.5 and 30.2 ps in the views
+release_1_5,8_eco,shift,4755.2,0.0,4.8,,0,29088,72644,extracted

@@ -28,7 +28,49 @@ bank field, pins on the edges.
 
 ## Targets and results
 
-The release runs of release 1.5 and every figure they gave are in `runs/release_1_5.rst`.
+Release 1.5 is **signed off: SIGNOFF PASS** (`signoff/revelry_sce.toml`). From a clean clone of the release
+commit 19c990a beside the lock (empty `build/`), `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=10 THREADS=8
+ROUTE_THREADS=8` (2026-12-26, 17:36 to 18:42) built every stage from the committed files, the routed stages'
+timing, the views, ran the whole sign-off run (**SIGNOFF PASS, 29 checks passed**, `lock` 3 of 3, `goals` 23 of
+23; `record` not applicable, as it wrote `runs/signoff.csv`) and every project check (`make own-checks`), all
+passing. `signoff run signoff/revelry_sce.toml -j 10 --release` on that build, from a clone of the record commit 4de2e60 (18:42 to 19:22): **SIGNOFF PASS, 30 checks passed**, `lock` 3 of 3 and `record` 23 of 23 items passed (`runs/release_1_5.rst`). Commits after 19c990a change documents, records, the test lists of the hand-made
+mutants and `make sim`'s run list, none of which a flow stage or the sign-off run reads. No project item is
+pending: the global route fits. The memories have typical-only views, so their timing and power are estimates
+with a 10% derate.
+
+Every figure below is from the release build of commit 19c990a ("sign-off": its sign-off runs; "make
+signoff": the project's own checks in the same clean-clone run; "flow": the flow's reports of the final
+layout). The release 1.4 column is that release's (commit 4122d08, `runs/release_1_4.rst`), release 1.2's
+where a target names it (commit 5dd55aa). The run record is `runs/release_1_5.rst`.
+
+| target | specification | release 1.5 (measured) | release 1.4 | release 1.2 | run | state |
+|---|---|---|---|---|---|---|
+| RTL | the released ECO folded in | `rtl/` and `tb/` equal release 1.4's patched copy (empty `diff -r`); `tb/` equals the locked bench | patch on 1.3's RTL | - | sign-off `lock`; the record | met |
+| core_clk / cfg_clk | 800 MHz / 400 MHz | periods 1.25 / 2.5 ns in `func`, 10 ns in `shift` | same | same | sign-off | met |
+| setup aim | two spare stages and 4 x 25 um of wire at release 1.4's measured delays | 86 ps (2 x 38.1 + 100 x 0.0948 = 85.7) | 100 ps, not measured | 0 | specification | met |
+| setup, func (5% OCV, 40 ps) | >= the aim, 86 ps (goal `setup_slack_ns`) | +89.6 ps SS (outputs; registers +95.3), +130.0 TT (+276.3), +151.3 FF (+370.9) | +115.4 SS (+123.9), +147.8 TT (+298.9), +165.3 FF (+392.1) | +103.1 (+88.2) SS | sign-off | met |
+| hold, func (10 ps) | >= 0 | +16.5 ps SS, +9.1 TT, +2.5 FF | +27.5, +16.0, +9.5 | +28.7, +16.8, +9.6 | sign-off | met |
+| setup / hold, shift | >= 0 | +4799.3 / +16.5 ps SS, +4860.9 / +2.5 FF | +4821.7 / +27.5, +4872.5 / +9.5 | - | sign-off | met |
+| SLVT share | <= 5% of cells | 1.9% (1,403 cells) | 14.6% | 1.5% | `make check-slvt` | met |
+| leakage at TT | <= 2.87 mW, memories 2.71 | 2.8165 mW (flow; standard cells 0.110); sign-off 2.83 | 2.918 (flow), 2.95 (sign-off) | 2.83 | `make check-leakage`, sign-off | met |
+| power at TT, workload | <= 63.0 mW (goal `power_mw`) | 62.74 mW | 63.17 | 62.92 | sign-off | met |
+| cell area | < 11,600.7 um2 (goal `cell_area_um2`) | 11,277 um2 | 11,600.7 | - | sign-off | met |
+| hold buffers | <= 3,500 final | 1,843 (scan 300, memory 67, other 1,476); 1,464 after the tree | 4,698 (1,495, 74, 3,129); 3,258 after the tree | 4,783 | `make check-hold-buffers`, `make hold-report` | met |
+| `cfg_clk` 20 ps early or late at the pins | crossings' hold at FF >= 20 ps | core to cfg 29.5 ps, cfg to core 30.2 ps | 45.5 / 30.4 | 22.7 / 42.0 | `make check-crossings` | met |
+| clock insertion, core_clk | <= 350 ps at every corner | 267.4-334.4 ps SS, 202.7-254.6 TT, 166.2-210.2 FF | 275.7-338.8, 206.4-257.8, 166.9-213.0 | - | `make route-clock-report` | met |
+| clock insertion, cfg_clk | <= 420 ps | 276.5-285.2 ps SS, 207.1-212.7 TT, 165.6-170.3 FF | 304.7-308.3, 228.4-231.4, 183.1-186.3 | - | same | met |
+| clock skew | <= 80 ps | core_clk 67.1 ps SS, 51.9 TT, 44.0 FF; cfg_clk 8.8, 5.6, 4.7 | 63.1, 51.4, 46.1; 3.6, 3.0, 3.2 | - | same | met |
+| static IR drop, fed at the bumps | <= 3% per rail; release 1.5: no worse than 1.2's 1.99% / 2.42% | 1.91% VDD (13.4 mV, at a copy-table memory), 2.21% VSS (15.4 mV, at the north edge, x 162.8 um) | 2.02% / 2.46% | 1.99% / 2.42% | sign-off `ir` | met |
+| global-route overflow | none over the adjusted capacity | 0 tracks (repair on global routes and the recovery stage's incremental route); detailed route 0 violations | 3 (pending) | 7 | `make global-route`, `make recover` | met |
+| cells | about 61,000 synthesized | 60,843 synthesized, 72,644 final with 1,260 spares in 70 groups; utilization 55.5% | 60,843 / 75,521, 1,224 spares in 68 groups | 61,028 / 73,982 | sign-off, `make check-final` | as planned |
+| bench goals | unchanged; exempt wait <= 941 cycles | interval 125, host 80, update 99, forward latency 6, copy 49, same-line 60; exempt wait 744 | same | same (no exempt) | sign-off (goals) | met |
+| memories | 21, no 256x128 | 16 + 4 + 1 in both netlists | same | same | `scripts/check_memory_release.sh` | met |
+| DRC, LVS, routing | clean | DRC 3 of 3, LVS 7 of 7, routing 6 of 6 | same | same | sign-off | met |
+| gate-level simulation, equivalence | every run; final = synthesized = RTL | gatesim 24 of 24; equiv 6 of 6, rtl 6 of 6 | same | - | sign-off | met |
+| coverage, mutants | >= 90% lines and branches; 26 of 30, 14 of 20 | 99.1% / 98.7%; sign-off's 30 of 30 and 15 of 20; hand-made: urgent exempt 19 of 22 killed, copy interval 30 of 34 (`runs/rtl_1_5_mutants.rst`, `runs/rtl_1_5_interval_mutants.rst`) | 99.1% / 98.7%; 30 of 30, 15 of 20 | - | sign-off, `make exempt-mutants`, `make interval-mutants` | met |
+| scan flush | every chain of the final netlist | 16 of 16; the cut-chain copy fails on its chain alone | same | - | `make scan-flush` | met |
+| hand-off views | LEF and models match the layout | LEF passes (835 signal pins unchanged; supply shapes changed at the narrowed halos); models at most 0.3 ps optimistic | LEF equal to 1.3's | - | `make check-views`, `make check-pins` | met |
+| spares | release 1.3's groups, mix and rules, whole | 70 groups, 1,260 cells, table renewed; check passes, fault cases fail | 1,224, 18 used | - | `make check-spares` | met |
 
 ## Building and testing
 
