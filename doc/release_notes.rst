@@ -42,13 +42,28 @@ Changes since 1.4
 - Global route: the recovery stage routes its changed cells incrementally; see ``runs/release_1_5.rst``,
   Global route, for the overflow and its attempts.
 - Design review rows P1 to P6 and R1 to R9 (``doc/design_review.rst``, Release 1.5 base).
+- Test lists: the copy interval's hand-made mutants name the folded ``rtl/`` lines again (34 mutants, 30
+  killed, the same 4 survivors as release 1.3; ``runs/rtl_1_5_interval_mutants.rst``); ``make sim`` runs every
+  bench entry of ``design.json``. New reports: ``make leakage-report``, ``make hold-skew-report``
+  (``runs/hold_1_5.rst``).
+- Figures (``runs/release_1_5.rst``, release build of commit 19c990a): setup at SS +89.6 ps (aim 86), hold at
+  FF +2.5 ps, SLVT 1.9%, leakage at TT 2.82 mW, power 62.74 mW, cell area 11,277 um2, 1,843 hold buffers, IR
+  1.91% VDD and 2.21% VSS, global route 0 tracks over, crossings' hold at FF 29.5 and 30.2 ps.
 
 Known limitations of 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The setup aim prices each spare stage at the load its release 1.4 counterpart drove (up to 20.1 um); priced
   at a full 25 um of load by the kit's table it would be about 105 to 115 ps (design review R4).
-- See ``runs/release_1_5.rst`` for the figures and the items that stay open.
+- Hold on estimated wires aims at 0 ps; the last stage adds about 240 hold buffers to the routed layout, and
+  hold at FF ends at +2.5 ps in sign-off (a memory data input). More than half of the hold buffers pad input
+  ports, set by the port budgets and derates (``runs/hold_1_5.rst``).
+- The crossing from ``core_clk`` to ``cfg_clk`` holds 29.5 ps at FF (release 1.4: 45.5 ps), over the 20 ps
+  allowance.
+- The global route fits because the recovery stage reroutes only its changed cells' nets; routed again whole
+  after recovery, it came out 2 to 5 tracks over at single gcells.
+- The bench is release 1.4's (locked for this release); its known weaknesses stay (specification, Known
+  limitations).
 
 Release 1.4
 -----------

@@ -121,9 +121,8 @@ Earlier releases are built from their release commits (Earlier releases, below).
 
 `build/` may be a link to a folder outside the checkout; every result is rebuilt from committed files, and a
 stage is redone only when the content of its inputs changes. The flow repeats exactly at a pinned thread count:
-release 1.3's layout rebuilt from a clean clone equals the released one (netlist, DEF, and GDS but for its
-dates), also at 4 and 2 threads; release 1.4's ECO stage ran at its own 8 threads, and two clean-clone builds
-and the working builds of release 1.4 wrote byte-identical ECO DEFs, netlists and views.
+release 1.5's clean-clone build (8 and 8 threads) wrote the same final DEF and netlist, byte for byte, as the
+working build that was read before the release commit (`runs/release_1_5.rst`).
 
 ## Earlier releases
 
