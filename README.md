@@ -23,8 +23,10 @@ the locked limits are release 1.4's; the bench is release 1.4's, held by sign-of
 
 ![The final layout](runs/layout_routed.png)
 
-The final layout (`make route-picture`), north up: memories, the M5 (pink) and M6 (cyan) routes over the
-bank field, pins on the edges.
+The final layout of release 1.5 (`make route-picture`, drawn from a working build whose final DEF equals the
+release build's byte for byte, `runs/release_1_5.rst`), north up, with the memories, the routed wires and
+the pins on the edges; the IR maps of the release build are `runs/ir_map_1_5_VDD.png` and
+`runs/ir_map_1_5_VSS.png`.
 
 ## Targets and results
 
