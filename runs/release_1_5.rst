@@ -285,6 +285,16 @@ reads 13.39 mV (1.91%) and 15.45 mV (2.21%) at the same places. The middle bank 
 read its worst points (``clock_memory_8`` and the leaf buffer at x 111.6 um), is no longer the worst on either
 net: with the narrowed halos its rails cross both straps at its ends again.
 
+The halos that ``flow/grid.tcl`` narrows in the release build (its log, ``grid: halos narrowed``), west / east
+in um, 2.000 where a side keeps the 2 um halo: the 11 sides that release 1.3 widened and its trial narrowed,
+``g_bank[0]``, ``[3]`` and ``[6]`` ``u_sram_high`` 1.856 / 1.350, ``g_bank[1]``, ``[4]`` and ``[7]`` ``u_sram_low``
+1.234 west, ``g_bank[2]`` and ``[5]`` ``u_sram_low`` 0.968 east; the west ends of the middle bank channels, whose
+rails started 0.06 um east of the VSS strap at x 109.2 to 110.8 um (``clock_memory_7``'s channel),
+``g_bank[1]``, ``[4]`` and ``[7]`` ``u_sram_high`` 0.346 east (the memories' pin side; their pins are reached on
+M4 over the narrowed halo, and the detailed route ends with no violation); and by the same rule, a strap
+whole inside the halo, ``g_bank[2]`` and ``[5]`` ``u_sram_high`` 0.354 west. 16 sides in all; the free list and
+the four copy-table memories keep their widened halos (2.282 to 3.486 um).
+
 .. image:: ir_map_1_5_VDD.png
 
 .. image:: ir_map_1_5_VSS.png
