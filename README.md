@@ -74,6 +74,20 @@ where a target names it (commit 5dd55aa). The run record is `runs/release_1_5.rs
 | hand-off views | LEF and models match the layout | LEF passes (835 signal pins unchanged; supply shapes changed at the narrowed halos); models at most 0.3 ps optimistic | LEF equal to 1.3's | - | `make check-views`, `make check-pins` | met |
 | spares | release 1.3's groups, mix and rules, whole | 70 groups, 1,260 cells, table renewed; check passes, fault cases fail | 1,224, 18 used | - | `make check-spares` | met |
 
+Closed in release 1.5: the RTL patch (folded), the global route's pending row (0 tracks), the IR figure
+above release 1.2's, the SLVT share and leakage that a flat 100 ps aim cost, and the hold buffers at 10 ps on
+estimated wires. Open, with their reasons (`runs/release_1_5.rst`, `doc/design_review.rst` R1 to R9,
+`doc/specification.rst` Known limitations):
+
+- the setup aim prices each spare stage at the load that release 1.4's stages drove; at a full 25 um of load
+  it would be about 105 to 115 ps (R4);
+- no flow stage fails when setup ends under the aim; the sign-off goal on `setup_slack_ns` holds it (R1), and
+  the recovery's slew check does not read maximum capacitance (R3);
+- hold on estimated wires aims at 0 ps, so the last stage adds about 240 hold buffers to the routed layout
+  (R7); the clock skew between leaf clusters was measured (`make hold-skew-report`) and not changed;
+- the bench is release 1.4's, locked for this release, with its listed weaknesses (the exempt window judged
+  from the ports as a superset; `window_urgent_valid` killed only by a check that did not run).
+
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`, is
