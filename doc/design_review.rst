@@ -887,10 +887,10 @@ without a result has its result in ``runs/release_1_5.rst``.
        (INVx2 to INVx1) read 262 ps after the reroute and 344 ps, 364 ps at its load, once extracted, over
        the kit's 320 ps.
      - medium
-     - the check reads the output and every pin it drives, against 160 ps; a downsized high-fanout buffer
-       that took the design's worst setup down is refused by the design-wide check (R8)
-     - ``make route-timing`` (electrical reports) and sign-off ``electrical``; maximum capacitance is not
-       checked by the stage
+     - the check reads the output and every pin it drives, against 160 ps; a cell that no timed path crosses
+       keeps its size (an inverter of an untimed tree, downsized, read 324.7 ps in sign-off's electrical check
+       of a working build, over 320 ps)
+     - sign-off ``electrical`` 13 of 13 on the release build; maximum capacitance is not checked by the stage
    * - R4
      - The per-um figure (0.0948 ps/um) is the wire's own delay; the stage delay was measured driving at most
        20.1 um, not 25. Priced at 25 um of load by the kit's SS table, an inverter stage is about 49 ps and
