@@ -29,7 +29,8 @@ counts (8 and 8).
 CI: ``.ci/run`` with an empty ``HOME`` on a clean clone of commit 19c990a beside the lock (``make ci``: the
 source checks with mutants, the recovery checks' fault cases, the flow through placement with its checks and
 the equivalence proof, and the early run) ended with status 0 in 47 minutes (17:37 to 18:24, beside the
-record run).
+record run). The same on a clean clone of commit 9cf86f4 (the release commit with the records, the re-aimed mutant
+list and ``make sim``'s run list) ended with status 0 in 43 minutes (19:29 to 20:12).
 
 RTL: the urgent exempt change folded in
 ---------------------------------------
