@@ -27,13 +27,13 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 1.25,
-      "target_ns": 1.25
+      "period_ns": 1.176,
+      "target_ns": 1.176
     },
     {
       "port": "cfg_clk",
-      "period_ns": 2.5,
-      "target_ns": 2.5
+      "period_ns": 2.352,
+      "target_ns": 2.352
     }
   ],
   "reset": {

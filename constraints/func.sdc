@@ -1,4 +1,4 @@
-set core_period 1250
+set core_period 1176
 set cfg_divide 2
 source constraints/clocks.sdc
 

@@ -46,7 +46,8 @@ set_port_budget $core 440 {remap_*}
 # AXI4-Lite registers (south)
 set_port_budget $cfg 1000 {s_axi_*}
 
-# Scan ports (south): chains 0 to 14 shift on core_clk, chain 15 on cfg_clk
+# Scan ports (south): chains 0 to 14 shift on core_clk, chain 15 on cfg_clk. They take 40% of the core_clk
+# period, in whole picoseconds: 470 ps at 1176 ps. Chain 15 takes the same picoseconds, not 40% of cfg_clk.
 set test_budget [expr {$core_period * 2 / 5}]
 set core_chains {}
 for {set chain 0} {$chain < 15} {incr chain} {

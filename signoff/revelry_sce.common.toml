@@ -18,12 +18,13 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
-# Scan ports take 40% of the period; test_mode is static while the clocks run.
+# Scan ports take 40% of the core_clk period, 0.47 ns at 1.176 ns (constraints/ports.sdc rounds 470.4 ps down
+# to whole picoseconds); chain 15 on cfg_clk takes the same. test_mode is static while the clocks run.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
 
 [[timing.port]]
 name = "test_mode"

@@ -17,25 +17,26 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
-# Memory power for the IR analysis. The specification's estimates are 1.8 mW for each count-line SRAM,
-# 2.5 mW for each copy-table SRAM and 1.0 mW for the free-list SRAM. The power check adds macro_mw to what
-# the memory's own timing model already draws, which at 800 MHz is 2.28 mW for each of the three models
-# (clock-pin energy and leakage). So only the copy-table SRAM needs an addition, of 0.22 mW, to reach its
-# estimate; the count-line and free-list SRAMs are counted above theirs by the models alone.
-macro_mw.fakeram7_64x256 = 0.22
+# Memory power for the IR analysis. The specification's estimates at 800 MHz are 1.8 mW for each count-line
+# SRAM, 2.5 mW for each copy-table SRAM and 1.0 mW for the free-list SRAM, scaled with the clock to 1.91, 2.66
+# and 1.06 mW at 850 MHz. The power check adds macro_mw to what the memory's own timing model already draws,
+# which at 850 MHz is 2.415 mW for each of the three models (2.69 pJ of clock-pin energy a cycle and 0.129 mW
+# of leakage). So only the copy-table SRAM needs an addition, of 0.25 mW, to reach its estimate; the
+# count-line and free-list SRAMs are counted above theirs by the models alone.
+macro_mw.fakeram7_64x256 = 0.25
 
-# Clocks. core_clk is the DDR5-6400 controller's 1:4 clock; cfg_clk is core_clk divided by two,
+# Clocks. core_clk is the DDR5-6800 controller's 1:4 clock, 850 MHz; cfg_clk is core_clk divided by two,
 # synchronous to it. Scan shift runs at 100 MHz on both.
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 1.25
+period_ns = 1.176
 uncertainty_ns = [0.010, 0.040]
 
 [[timing.clock]]
 name = "cfg_clk"
 modes = ["func"]
-period_ns = 2.5
+period_ns = 2.352
 uncertainty_ns = [0.010, 0.040]
 
 [[timing.clock]]
@@ -45,7 +46,8 @@ period_ns = 10.0
 uncertainty_ns = [0.010, 0.040]
 
 # Port budgets: the time the outside takes of the period, counted from the mean clock arrival at
-# the block's registers. Each group's ports carry its prefix.
+# the block's registers. They are the neighbours' delays, so they stay in ns when the clock is faster.
+# Each group's ports carry its prefix.
 [[timing.port]]
 name = "host_*"
 modes = ["func"]
