@@ -1,19 +1,20 @@
 # LEAKAGE, AREA AND HOLD-BUFFER TARGETS OF THE FINAL LAYOUT
-# The specification's recovery targets (Leakage and area recovery; Hold buffers), each held by
+# The specification's targets of the speed grade (Power, Vt and area; Hold buffers), each held by
 # scripts/check_figure.py to the flow's own report of the final layout:
 #   check-slvt          SLVT share of the cells (taps and fillers aside), from the final func summary
 #   check-leakage       leakage at the typical corner, memories included (scripts/leakage_report.tcl)
 #   check-hold-buffers  hold buffers in the final layout (scripts/hold_buffer_report.tcl)
-# check-recovery-faults runs each on release 1.4's figures (tests/cases/recovery_1_4_*.txt), over every target,
-# and fails unless each check fails there.
+# check-recovery-faults runs each on a report whose figure is over its target, and fails unless each check fails
+# there: SLVT share and leakage on tests/cases/recovery_over_1_6_*.txt (figures typed in just over the release 1.6
+# targets), hold buffers on release 1.4's final count (tests/cases/recovery_1_4_hold.txt).
 # This file is read ahead of the Makefile's own variables, so the folders that the rules name are set here
 # as the Makefile sets them.
 FLOW_DIR ?= build/flow
 REPORT_DIR ?= $(FLOW_DIR)/reports
 LOG_DIR ?= $(FLOW_DIR)/logs
 
-SLVT_TARGET_PCT := 5
-LEAKAGE_TARGET_MW := 2.87
+SLVT_TARGET_PCT := 25
+LEAKAGE_TARGET_MW := 3.05
 HOLD_BUFFER_TARGET := 3500
 
 SLVT_FIGURE := slvt_pct ([0-9.]+)
@@ -54,11 +55,11 @@ check-recovery:
 
 define expect_failure
 	@if $(PYTHON) scripts/check_figure.py "$(1)" $(2) '$(3)' $(4) $(5); then \
-	  echo "check-recovery-faults: the $(1) check passed release 1.4's figures"; exit 1; \
-	else echo "check-recovery-faults: the $(1) check fails on release 1.4's figures, as it must"; fi
+	  echo "check-recovery-faults: the $(1) check passed $(2), whose figure is over the target"; exit 1; \
+	else echo "check-recovery-faults: the $(1) check fails on $(2), as it must"; fi
 endef
 
 check-recovery-faults:
-	$(call expect_failure,SLVT share,tests/cases/recovery_1_4_summary.txt,$(SLVT_FIGURE),$(SLVT_TARGET_PCT),%)
-	$(call expect_failure,leakage at TT,tests/cases/recovery_1_4_leakage.txt,$(LEAKAGE_FIGURE),$(LEAKAGE_TARGET_MW),mW)
+	$(call expect_failure,SLVT share,tests/cases/recovery_over_1_6_summary.txt,$(SLVT_FIGURE),$(SLVT_TARGET_PCT),%)
+	$(call expect_failure,leakage at TT,tests/cases/recovery_over_1_6_leakage.txt,$(LEAKAGE_FIGURE),$(LEAKAGE_TARGET_MW),mW)
 	$(call expect_failure,hold buffers,tests/cases/recovery_1_4_hold.txt,$(HOLD_BUFFER_FIGURE),$(HOLD_BUFFER_TARGET),buffers)

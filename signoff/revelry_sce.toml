@@ -1,5 +1,6 @@
-# Revelry-SCE release 1.5: the block built from the RTL with the urgent exempt change (CONTROL[2]) folded in,
-# beside the copy interval (CONTROL[7:4]) and the spare cells. The locked limits, the shared settings, the files
+# Revelry-SCE release 1.6: the DDR5-6800 speed grade (core_clk 850 MHz, cfg_clk 425 MHz) of release 1.5's
+# block, the RTL with the urgent exempt change (CONTROL[2]) beside the copy interval (CONTROL[7:4]) and the
+# spare cells. The locked limits, the shared settings, the files
 # of the flow's final layout, the bench goals of releases 1.2 and 1.4 and the committed hand-off views.
 include = ["signoff/revelry_sce.limits.toml", "signoff/revelry_sce.common.toml"]
 design = "design.json"
@@ -24,7 +25,7 @@ built = "build/views/revelry_sce_*.lib"
 committed = "views/revelry_sce_*.sdc"
 built = "build/views/revelry_sce_*.sdc"
 
-# RECOVERY GOALS (release 1.5; specification, Setup aim and recovery)
+# SETUP AIM, POWER AND AREA GOALS (releases 1.5 and 1.6; specification, Setup aim and recovery)
 # FIGURE setup_slack_ns: the worst setup slack at SS over every mode's register and port paths is at least
 # the setup aim, 86 ps: two spare stages and 4 x 25 um of wire at release 1.4's measured delays
 # (2 x 38.1 + 100 x 0.0948 = 85.7 ps, rounded up).
@@ -32,15 +33,16 @@ built = "build/views/revelry_sce_*.sdc"
 figure = "setup_slack_ns"
 min = 0.086
 
-# Power in the workload at TT at most 63.0 mW (release 1.3: 63.17 mW), and cell area below release 1.3's
-# 11,600.7 um2.
+# Power in the workload at TT at most 67.5 mW at 850 MHz: the memories' 51.7 mW, release 1.5's standard cells
+# and wires scaled with the clock (14.83 mW) and 5% for the grade's sizing and leakage (specification, Power,
+# Vt and area at 850 MHz). Cell area at most 12,000 um2 (release 1.5: 11,277).
 [[goal]]
 figure = "power_mw"
-max = 63.0
+max = 67.5
 
 [[goal]]
 figure = "cell_area_um2"
-max = 11600.6
+max = 12000.0
 
 # BENCH GOALS
 # FIGURE exempt_urgent_wait_cycles: the active-destination wait at N = 15 with CONTROL[2] set (+test=exempt),
