@@ -20,24 +20,3 @@ revelry_sce,setup_slack_ns,0.08959
 revelry_sce,synth_cells,60843
 revelry_sce,timed_endpoints,64180
 revelry_sce,wire_length_um,890442
-revelry_sce_eco,bench_copy_lines_interval_3_per_1000_cycles,125
-revelry_sce_eco,bench_copy_lines_per_100_cycles,49
-revelry_sce_eco,bench_exempt_urgent_wait_cycles,744
-revelry_sce_eco,bench_forward_latency_cycles,6
-revelry_sce_eco,bench_host_ops_per_100_cycles,80
-revelry_sce_eco,bench_same_line_update_ops_per_100_cycles,60
-revelry_sce_eco,bench_update_ops_per_100_cycles,99
-revelry_sce_eco,cell_area_um2,11600.7
-revelry_sce_eco,core_area_um2,52823.9
-revelry_sce_eco,die_area_um2,52823.9
-revelry_sce_eco,die_aspect_ratio,1.50014
-revelry_sce_eco,excepted_endpoints,26
-revelry_sce_eco,exceptions,6
-revelry_sce_eco,hold_slack_ns,0.009517
-revelry_sce_eco,max_delays_ns,1.25
-revelry_sce_eco,period_ns,1.25
-revelry_sce_eco,power_mw,63.1687
-revelry_sce_eco,setup_slack_ns,0.115392
-revelry_sce_eco,synth_cells,60843
-revelry_sce_eco,timed_endpoints,64168
-revelry_sce_eco,wire_length_um,897876
