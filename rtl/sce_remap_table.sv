@@ -47,6 +47,8 @@ module sce_remap_table (
   logic [ENTRIES-1:0] free_slot;
   logic [ENTRIES-1:0] held;
   logic [3:0]         alloc_slot;
+  logic [3:0]         same_count;
+  logic [3:0]         same_count_less;
   logic [3:0]         alloc_ahead;
   logic               ack_same;
 
@@ -80,13 +82,18 @@ module sce_remap_table (
   assign ack_same = ack_valid & (ack_map == alloc_map) & (|ack_free);
   assign full     = ~(|free_slot);
 
+  // The new entry counts the valid entries of its map ahead of it, less the one that an acknowledge of
+  // the same map frees in this cycle. The acknowledge comes from a port late in the cycle, so it selects
+  // between the two counts after the sum instead of entering it.
   always_comb begin
-    alloc_ahead = 4'd0;
+    same_count = 4'd0;
     for (int i = 0; i < ENTRIES; i++) begin
-      alloc_ahead = alloc_ahead + 4'(same_map[i]);
+      same_count = same_count + 4'(same_map[i]);
     end
-    alloc_ahead = alloc_ahead - 4'(ack_same);
   end
+
+  assign same_count_less = same_count - 4'd1;
+  assign alloc_ahead     = ack_same ? same_count_less : same_count;
 
   // An acknowledged entry is freed only in a cycle in which no input register holds a request or
   // update of its map, because one accepted before the acknowledge may still carry the old page.
