@@ -26,7 +26,7 @@ report_worst_slack -min -digits 1
 # Slew and load first, then setup, then hold at both corners; the routes follow each change.
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_pin_swap -setup_margin $setup_margin {*}$setup_repair_options
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin {*}$global_route_setup_repair_options
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement

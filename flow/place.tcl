@@ -34,8 +34,12 @@ repair_design
 detailed_placement
 improve_placement
 
-# Setup repair; hold waits for the clock tree. The repair changes only the cells of failing paths
-# (-few_cells; settings.tcl, REPAIR): without it, it resized about 25,000 cells here, 15,000 of them to SLVT.
+# Setup repair. The repair changes only the cells of failing paths (-few_cells; settings.tcl, REPAIR): without
+# it, it resized about 25,000 cells here, 15,000 of them to SLVT. The hold repair proper waits for the clock
+# tree, but this call of repair_timing -setup also pads the hold misses that it finds on ideal clocks: 97
+# buffers on 53 ends in the first 1.6 build, led by the memories' data inputs, which ask 50 ps of hold. A
+# -hold_margin of -1000 ps or -skip_last_gasp did not stop it (both tried on that build's scan database, each
+# with the same 97 buffers), so they stay, and the tree stage's hold repair starts from them.
 repair_timing -setup -skip_pin_swap {*}$setup_repair_options
 detailed_placement
 check_placement

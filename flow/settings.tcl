@@ -62,6 +62,13 @@ set setup_margin 86            ;# ps that setup repair aims over setup at the sl
 # route stages it resized 25,000, 19,000 and 7,600 cells, 15,000, 12,000 and 4,300 of them to another Vt,
 # when 326 ends and fewer failed; that is where release 1.3's SLVT share came from.
 set setup_repair_options {-few_cells}
+# On global routes the repair is the stock one, which sizes and buffers the design together. At 1.176 ns the
+# few-cells repair there stopped at +23.8 ps with 1,223 ends under the aim, each further step gaining less than
+# it cost (RSZ-9933), and a higher area price (set_opt_config -area_per_period 10) moved it to +24.0 ps; the
+# stock repair on the same tree left 40 ends under the aim, all on one input cone (remap_ack_map), for 11,170
+# cells resized and 18.5% SLVT against the grade's 25% (first 1.6 builds). The recovery stage that follows
+# gives back what the paths do not need; the placement, tree and last stages keep the few-cells repair.
+set global_route_setup_repair_options {}
 # Hold repair pads only the ends under the margin (-hold_missed_only). Without it the repair also padded
 # every end that met hold within a few ps "for coupling and variation": 1,287 buffers on 1,285 ends that met
 # at the global-route stage, 222 on 277 ends at the last stage, which the extraction and sign-off do not
