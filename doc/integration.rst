@@ -11,12 +11,37 @@ caaf88b on the RTL frozen at commit 8577caa, and unmarked figures come from it a
 with commit 73f6729 or 34161d3 come from earlier layouts of the same design: that of commit 73f6729, with the
 views that the scripts of commit 806df37 wrote then, and the release 1.0 layout, the flow of commit 34161d3.
 
+Release 1.6
+-----------
+
+Release 1.6 is the next speed grade of release 1.5: ``core_clk`` at 850 MHz (1176 ps), the 1:4 clock of the
+DDR5-6800 controller, and ``cfg_clk`` at 425 MHz (2352 ps), ``core_clk`` divided by two with its edges on
+``core_clk``'s; scan shift stays at 100 MHz (10 ns). Ports, registers and the cycle behaviour of every port
+are release 1.5's (``doc/interface.rst``). What changes for the chip:
+
+- Clocks: the clock generator gives both clocks at the new periods; ``cfg_clk`` may still arrive at most
+  20 ps early or late against ``core_clk`` at the pins (Clocks).
+- Port budgets: unchanged in ps, since they are the neighbours' delays: 500 ps at ``host_req_*``, 625 ps at
+  ``fwd_*`` and ``copy_*``, 440 ps at ``meta_*``, ``upd_*`` and ``remap_*``, 1000 ps of ``cfg_clk`` at
+  ``s_axi_*``. The block takes the shorter periods inside.
+- Scan ports: 470 ps in func, 40% of the ``core_clk`` period in whole ps (release 1.5: 500 ps), on chain 15
+  (``cfg_clk``) too.
+- Resets: the assertion of ``core_rst_n`` is bound to one ``core_clk`` period, 1176 ps, and that of
+  ``cfg_rst_n`` to one ``cfg_clk`` period, 2352 ps (release 1.5: both 1250 ps); the minimum assertion of 8
+  cycles of each reset's own clock is 9.41 ns and 18.82 ns (Resets).
+- Power: the memories count at 850 MHz in the IR analysis, 51.7 mW for the 21 (Power); the block's power in
+  the workload at TT is held to at most 67.5 mW (specification, Timing, power, Vt and area at 850 MHz
+  (release 1.6)).
+- The hand-off views and the layout's figures (clock insertion, crossings, setup and hold in the views, IR):
+  release 1.6's figures: runs/release_1_6.rst.
+
 Release 1.5
 -----------
 
-Release 1.5 is a new all-layer build (flow of commit 19c990a) with the urgent exempt change in the RTL. The
-views under ``views/`` are release 1.5's (``make views``, ``make update-views``); release 1.4's are at commit
-4122d08 under ``views/1.4/``, release 1.3's at commit 855dbd5 under ``views/``.
+Release 1.5 is a new all-layer build (flow of commit 19c990a) with the urgent exempt change in the RTL, at
+800 MHz; the figures of this section are release 1.5's at 800 MHz. Release 1.5's views are those of commit
+19c990a under ``views/`` (``make views``, ``make update-views``); release 1.4's are at commit 4122d08 under
+``views/1.4/``, release 1.3's at commit 855dbd5 under ``views/``.
 
 - LEF: the 835 signal pins, their layers, places and order are unchanged (``make check-pins`` holds the built
   LEF to ``flow/pins.csv``). The supply pins and obstructions change where the count-bank memories' halos
@@ -347,17 +372,18 @@ are in ps. Port delays depend on the corner, so a session sets the corner before
     read_sdc views/revelry_sce_func.sdc
 
 Derivation of the port delays. Each port budget of ``constraints/ports.sdc`` is the time taken outside the
-block, counted from the mean clock arrival at the block's registers (the specification's port budgets:
-500 ps at ``host_req_*``, 625 ps at ``fwd_*`` and ``copy_*``, 440 ps at ``meta_*``, ``upd_*`` and
-``remap_*``, 1000 ps of ``cfg_clk`` at ``s_axi_*``, 40% of the period at the scan ports, 0 at
-``test_mode``), and an input may change right after the edge (``-min 0``). With A the mean arrival of the
-port's clock at that corner, counted from the clock's edge at its port, the files give:
+block, counted from the mean clock arrival at the block's registers (the specification's port budgets: 500 ps
+at ``host_req_*``, 625 ps at ``fwd_*`` and ``copy_*``, 440 ps at ``meta_*``, ``upd_*`` and ``remap_*``,
+1000 ps of ``cfg_clk`` at ``s_axi_*``, 40% of the ``core_clk`` period in whole ps at the scan ports, 470 ps,
+0 at ``test_mode``), and an input may change right after the edge (``-min 0``). With A the mean arrival of
+the port's clock at that corner, counted from the clock's edge at its port, the files give:
 
 - an input: ``-max`` budget + A, ``-min`` 0 + A;
 - an output: ``-max`` budget - A, ``-min`` 0 - A;
-- the bound of the reset ports' assertion (``set_max_delay -ignore_clock_latency`` one ``core_clk``
-  period, ``constraints/resets.sdc``) to the outputs: 1250 - A, so that with the output delays above it
-  ends at the output's budget, as in the constraints;
+- the bound of the reset ports' assertion (``set_max_delay -ignore_clock_latency``, one period of the clock
+  that releases the reset, ``constraints/resets.sdc``) to the outputs: 1176 - A from ``core_rst_n`` and
+  2352 - A from ``cfg_rst_n``, A of the output's clock, so that with the output delays above it ends at the
+  output's budget, as in the constraints (release 1.5: 1250 - A from both);
 - in shift, the reset ports' input delays (2000 to 4000 ps of the 10 ns cycle) + A.
 
 A is the constraints' own measure (``mean_clock_arrival``): the mean over the registers of each clock,
@@ -421,11 +447,11 @@ interleave along the edge (see the table). The supply pins are in Power below.
 Clocks
 ------
 
-Both clocks come from the controller's clock generator beside the DDR PHY and enter at the southwest
-corner, on M7 on the south edge: ``core_clk`` (1250 ps) at x 4.37 um and ``cfg_clk`` (2500 ps,
-``core_clk`` divided by two) at x 4.50 um. Inside, ``core_clk`` runs from the corner on a trunk of
-BUFx16f, and the ``cfg_clk`` tree, which serves only the register file, is delayed at its root so that
-its insertion matches ``core_clk``'s (specification, Clocks).
+Both clocks come from the controller's clock generator beside the DDR PHY and enter at the southwest corner,
+on M7 on the south edge: ``core_clk`` (1176 ps, 850 MHz; release 1.5: 1250 ps) at x 4.37 um and ``cfg_clk``
+(2352 ps, ``core_clk`` divided by two; release 1.5: 2500 ps) at x 4.50 um. Inside, ``core_clk`` runs from the
+corner on a trunk of BUFx16f, and the ``cfg_clk`` tree, which serves only the register file, is delayed at
+its root so that its insertion matches ``core_clk``'s (specification, Clocks).
 
 Insertion on the release layout, as the project's routed clock report gave it in the clean-checkout ``make
 signoff`` of commit caaf88b (``make route-clock-report``: the late arrival at each register and memory
@@ -460,7 +486,8 @@ The 20 ps comes from the skew limit: the two trees are built to match within the
 registers, the limit is 80 ps, and an offset between the pins adds directly to that skew. The crossings
 themselves leave more. ``cfg_clk`` late by d takes d from the hold of the paths from ``core_clk`` to
 ``cfg_clk`` and from the setup of those from ``cfg_clk`` to ``core_clk``; early by d takes it from the
-other two. Their worst slack on the final layout, uncertainty included (``make views``, func mode):
+other two. Their worst slack on the final layout, uncertainty included (``make views``, func mode; release
+1.1's layout at 800 MHz; release 1.6's figures: runs/release_1_6.rst):
 
 .. list-table::
    :header-rows: 1
@@ -513,21 +540,24 @@ runs it. ``make check-crossings-faults`` shows it failing on damaged copies of t
 Resets
 ------
 
-``core_rst_n`` and ``cfg_rst_n`` enter beside the clocks, on M5 on the south edge at x 4.33 and 4.43 um.
-Each may be asserted at any time and is released through its own domain's two-flop synchronizer, so its
-release needs no alignment. Each must stay low for at least 8 cycles of its own clock: 10 ns for
-``core_rst_n`` and 20 ns for ``cfg_rst_n``. Four edges are enough (``rst`` asserts at the second edge, the
-clock gates open on the next, and every flop then needs one edge with ``rst`` high); the other four are
-margin (specification, Resets).
+``core_rst_n`` and ``cfg_rst_n`` enter beside the clocks, on M5 on the south edge at x 4.33 and 4.43 um. Each
+may be asserted at any time and is released through its own domain's two-flop synchronizer, so its release
+needs no alignment. Each must stay low for at least 8 cycles of its own clock: 9.41 ns for ``core_rst_n`` and
+18.82 ns for ``cfg_rst_n`` (release 1.5: 10 and 20 ns). Four edges are enough (``rst`` asserts at the second
+edge, the clock gates open on the next, and every flop then needs one edge with ``rst`` high); the other four
+are margin (specification, Resets).
 
 From the cycle a reset port falls, the ready outputs of its domain are low: ``host_req_ready`` and
-``upd_req_ready`` for ``core_rst_n``, the AXI4-Lite readies for ``cfg_rst_n``. The port reaches them
-through the synchronizer's asynchronous gate, and the constraints bound that path to one ``core_clk``
-period (``constraints/resets.sdc``), which to an output ends at the output's budget; the models hold it as
-an arc from the reset pin to each ready. After ``core_rst_n`` rises, ``host_req_ready`` and
-``upd_req_ready`` rise 260 to 264 ``core_clk`` edges later, once the count banks and the copy table are
-swept. With ``test_mode`` high the reset ports act directly on the logic, and in shift the tester drives
-them between 20% and 40% of the 10 ns cycle (``constraints/shift.sdc``).
+``upd_req_ready`` for ``core_rst_n``, the AXI4-Lite readies for ``cfg_rst_n``. The port reaches them through
+the synchronizer's asynchronous gate, and the constraints bound that path to one period of the clock on which
+the reset is released (``constraints/resets.sdc``): ``core_rst_n``, released on ``core_clk`` and gating the
+``core_clk`` outputs, to one ``core_clk`` period, 1176 ps; ``cfg_rst_n``, released on ``cfg_clk`` and gating
+only the AXI4-Lite readies, which the neighbour samples on ``cfg_clk``, to one ``cfg_clk`` period, 2352 ps
+(release 1.5 bound both to one ``core_clk`` period, 1250 ps). To an output the bound ends at the output's
+budget; the models hold it as an arc from the reset pin to each ready. After ``core_rst_n`` rises,
+``host_req_ready`` and ``upd_req_ready`` rise 260 to 264 ``core_clk`` edges later, once the count banks and
+the copy table are swept. With ``test_mode`` high the reset ports act directly on the logic, and in shift the
+tester drives them between 20% and 40% of the 10 ns cycle (``constraints/shift.sdc``).
 
 Power
 -----
@@ -545,22 +575,27 @@ straps.
    :start-after: .. supply straps from the final DEF
 
 The static IR-drop limit is 3% of each rail (``ir_drop_pct`` in ``signoff/revelry_sce.limits.toml``). The
-block is one level and takes the whole 3% (specification), so the package and the chip's grid must fit
-their drop outside it. The memories' power in that analysis is what each memory's own timing model draws
-at 800 MHz (2.28 mW: clock-pin energy and leakage) plus the limits file's ``macro_mw``, 0.22 mW for each
-``fakeram7_64x256``: 2.28 mW for each ``fakeram_256x64`` and ``fakeram7_256x32`` and 2.50 mW for each
-``fakeram7_64x256``, at or above the specification's estimates of 1.8, 1.0 and 2.5 mW. The block draws
-about 63 mW in the analysis.
+block is one level and takes the whole 3% (specification), so the package and the chip's grid must fit their
+drop outside it. The memories' power in that analysis is what each memory's own timing model draws at 850 MHz
+(2.415 mW: 2.69 pJ of clock-pin energy a cycle and 0.129 mW of leakage) plus the limits file's ``macro_mw``,
+0.25 mW for each ``fakeram7_64x256``: 2.415 mW for each ``fakeram_256x64`` and ``fakeram7_256x32`` and
+2.665 mW for each ``fakeram7_64x256``, 51.7 mW for the 21, at or above the specification's estimates scaled
+to 850 MHz, 1.91, 1.06 and 2.66 mW (release 1.5, at 800 MHz: 2.28 and 2.50 mW a memory, 0.22 mW of
+``macro_mw``). The block's power in the workload at TT is held to at most 67.5 mW; release 1.5 drew 62.74 mW
+in the analysis at 800 MHz. Release 1.6's figures: runs/release_1_6.rst.
 
 Feed points assumed. Sign-off feeds each net at the bumps planned for the chip, listed below: 20 bumps a net
 on a 50 um grid, VSS 25 um east of VDD, each bump a 16 um pad that feeds every M9 strap of its net under it
 at three points along the strap (its centre and 8 um either side), or the nearest strap of its net if none
 lies under it: 120 points a net, since each pad covers two or three straps (``power.sources`` in
 ``signoff/revelry_sce.toml``, written by ``scripts/feed_points.py`` from the final DEF). Fed at these points
-the release 1.1 layout drops 1.99% on VDD (13.9 mV, at a copy-table memory) and 2.42% on VSS (16.9 mV, at
-the free-list memory) in the release sign-off run (``runs/final_signoff.rst``, ``runs/ir_closure.rst``); release 1.0, with M9 straps alone, dropped 15.0% and 13.1% at the memory power of
-its time. The chip's grid must reach every bump's pad as planned: a pad that feeds fewer straps, or a bump
-left out, moves the drop.
+the release 1.1 layout dropped 1.99% on VDD (13.9 mV, at a copy-table memory) and 2.42% on VSS (16.9 mV, at
+the free-list memory) at 800 MHz in the release sign-off run (``runs/final_signoff.rst``,
+``runs/ir_closure.rst``), and the release 1.5 layout, also at 800 MHz, 1.91% and 2.21%
+(``runs/release_1_5.rst``); release 1.0, with M9 straps alone, dropped 15.0% and 13.1% at the memory power of
+its time. At 850 MHz about 2.05% and 2.38% are expected from release 1.5's figures scaled by the power,
+67.5 mW over 62.74 mW; release 1.6's figures: runs/release_1_6.rst. The chip's grid must reach every bump's
+pad as planned: a pad that feeds fewer straps, or a bump left out, moves the drop.
 
 .. list-table::
    :header-rows: 1

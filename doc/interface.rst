@@ -12,6 +12,9 @@ edge of the port's clock when both valid and ready are high. Every valid/ready o
 two-entry skid buffer, so ready may fall in any cycle and the word on the port is held until it is
 taken. Every input is registered at the first stage inside.
 
+This document describes release 1.6, which runs ``core_clk`` at 850 MHz and ``cfg_clk`` at 425 MHz
+(release 1.5: 800 and 400 MHz); every port and register behaves cycle for cycle as in release 1.5.
+
 Ports
 -----
 
@@ -32,11 +35,12 @@ Clocks, resets and test
    * - ``core_clk``
      - in
      - 1
-     - 800 MHz core clock
+     - 850 MHz core clock (1.176 ns; release 1.5: 800 MHz)
    * - ``cfg_clk``
      - in
      - 1
-     - 400 MHz, ``core_clk`` divided by two, rising edges on every second ``core_clk`` rising edge
+     - 425 MHz (2.352 ns; release 1.5: 400 MHz), ``core_clk`` divided by two, rising edges on every second
+       ``core_clk`` rising edge
    * - ``core_rst_n``
      - in
      - 1
@@ -304,7 +308,7 @@ whatever the strobes.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5CE0_0100, releases 1.2 to 1.4 as release 1.1
+     - 0x5CE0_0100, releases 1.2 to 1.6 as release 1.1
    * - 0x004
      - ``CONFIG``
      - RO
@@ -412,7 +416,7 @@ data transfer on the AXI4-Lite port, the edge at which ``s_axi_bvalid`` rises, a
 value from that edge on. The core side registers the register file's copy pause and copy interval on every
 ``core_clk`` edge. The ``cfg_clk`` edge that applies the write is also a ``core_clk`` edge, at which the core
 side still takes the old values; it holds the new ones from the next ``core_clk`` edge, one ``core_clk``
-cycle (1.25 ns) later. The issue decided in the cycle that starts there, whose line enters the port
+cycle (1.176 ns) later. The issue decided in the cycle that starts there, whose line enters the port
 register at the edge after, is the first to use them. The write response transfers no earlier than the
 next ``cfg_clk`` edge, so once it has transferred every later issue uses the new N and the new copy pause.
 A copy pause and an N written together act in the same ``core_clk`` cycle. A line already in the port
@@ -509,7 +513,7 @@ and copy pause). It is written with the rest of byte 0 of ``CONTROL``, only with
 set, and reads back. It crosses to ``core_clk`` as N and copy pause do: a write applies in the register
 file at the ``cfg_clk`` edge at which ``s_axi_bvalid`` rises, the core side registers the bit on every
 ``core_clk`` edge beside copy pause and N and holds the new value from the next ``core_clk`` edge, one
-``core_clk`` cycle (1.25 ns) later, and the issue decided in the cycle that starts there is the first to
+``core_clk`` cycle (1.176 ns) later, and the issue decided in the cycle that starts there is the first to
 use it. Once the write response has transferred, every later issue uses the new value. A bit, an N and a
 copy pause written together act in the same ``core_clk`` cycle. ``core_rst_n`` clears the core side's
 copy as it clears those of N and copy pause, and the core side takes the bit again from the first

@@ -12,17 +12,20 @@ page and a line within it, and does four things:
 - copies the old page into the new one in the background, one 64-byte line at a time;
 - redirects reads of lines that are not yet copied to the old page.
 
-This is the specification of version 1.5 (release notes in ``release_notes.rst``). Version 1.2 added the
-copy interval, ``CONTROL[7:4]`` (section Copy interval), and version 1.4 urgent exempt, ``CONTROL[2]`` (section
-Urgent exempt), both first as changes of a routed layout; version 1.5 is a new all-layer build with both in
-the RTL and the power and area of version 1.3 taken back (section Setup aim and recovery).
+This is the specification of version 1.6 (release notes in ``release_notes.rst``). Version 1.2 added the
+copy interval, ``CONTROL[7:4]`` (section Copy interval), and version 1.4 urgent exempt, ``CONTROL[2]``
+(section Urgent exempt), both first as changes of a routed layout; version 1.5 is a new all-layer build with
+both in the RTL and the power and area of version 1.3 taken back (section Setup aim and recovery). Version
+1.6 is the next speed grade of version 1.5: ``core_clk`` at 850 MHz instead of 800 MHz and ``cfg_clk`` at
+425 MHz instead of 400 MHz, with the same function and ports (section Timing, power, Vt and area at 850 MHz
+(release 1.6)).
 
-The block is one flat level, ``revelry_sce``, on ASAP7 at 800 MHz, with 21 SRAM macros. The planned
-size, corrected after the first synthesis, is what the design is with ``NUM_COPIERS`` at 8, the low end
-of its range: about 61,000 cells after synthesis and 69,000 placed, the eight count banks taking about
-3,200 cells each (see Sizing of ``NUM_COPIERS``). Nothing is padded or cut to reach a size. The outline is
-fixed at 281.50 x 187.65 um, die and core alike (52,823.5 um2, 1.5:1). Its ports and registers are specified in the interface document and the duties of its
-neighbours in the integration notes.
+The block is one flat level, ``revelry_sce``, on ASAP7 at 850 MHz (release 1.5: 800 MHz), with 21 SRAM
+macros. The planned size, corrected after the first synthesis, is what the design is with ``NUM_COPIERS`` at
+8, the low end of its range: about 61,000 cells after synthesis and 69,000 placed, the eight count banks
+taking about 3,200 cells each (see Sizing of ``NUM_COPIERS``). Nothing is padded or cut to reach a size. The
+outline is fixed at 281.50 x 187.65 um, die and core alike (52,823.5 um2, 1.5:1). Its ports and registers are
+specified in the interface document and the duties of its neighbours in the integration notes.
 
 RTL freeze
 ----------
@@ -107,28 +110,31 @@ same cycle, so the 128-bit line is read and written at unchanged latency.
      - count
      - size (um)
      - contents
-     - power for IR (mW, estimate)
+     - power estimate (mW, 800 / 850 MHz)
    * - ``fakeram_256x64``
      - 16
      - 16.72 x 42.0
      - count lines; low half counts 0-3 and tag[7:0], high half counts 4-7, tag[13:8], valid, dirty
-     - 1.8 each
+     - 1.8 / 1.91 each
    * - ``fakeram7_64x256``
      - 4
      - 33.25 x 46.8
      - copy entries, two 128-bit ways per word
-     - 2.5 each
+     - 2.5 / 2.66 each
    * - ``fakeram7_256x32``
      - 1
      - 8.36 x 42.0
      - free-page FIFO, one 28-bit page per word
-     - 1.0
+     - 1.0 / 1.06
 
-The macros cover 17,811 um2. The estimates above sum to 39.8 mW; the IR analysis counts each memory at
-what its own timing model draws at 800 MHz (2.28 mW) plus the limits file's ``macro_mw`` (0.22 mW for each
-copy-table memory), at or above each estimate: 2.28, 2.50 and 2.28 mW, 48.8 mW for the 21 macros. All are single-port without a write
-mask. The kit's behavioural models are not usable (one shape has none, the others OR a write into the old
-word and read X when not enabled), so the project has its own model of each shape that overwrites on
+The macros cover 17,811 um2. The estimates were made at 800 MHz, where they sum to 39.8 mW; release 1.6
+scales them with the clock to 850 MHz (1.9125, 2.656 and 1.0625 mW, 42.3 mW in all). The IR analysis counts
+each memory at what its own timing model draws at 850 MHz, 2.415 mW (2.69 pJ of clock-pin energy a cycle and
+0.129 mW of leakage), plus the limits file's ``macro_mw`` (0.25 mW for each copy-table memory), at or above
+each estimate: 2.415, 2.665 and 2.415 mW, 51.7 mW for the 21 macros (21 x 2.415 + 4 x 0.25). Release 1.5
+counted them at 800 MHz: 2.28 mW a model and 0.22 mW of ``macro_mw``, 48.8 mW. All are single-port without a
+write mask. The kit's behavioural models are not usable (one shape has none, the others OR a write into the
+old word and read X when not enabled), so the project has its own model of each shape that overwrites on
 write and returns the old word on a read in the cycle it is written.
 
 Sizes
@@ -187,7 +193,7 @@ accepting edge E0.
 
 The forward latency is 5 cycles, one inside the 6-cycle bound. The E3 path is the SRAM's 218 ps clock to
 output, 240 ps with the 10% derate of a typical-only model, then the 4-way compare of 28 bits and a 64:1
-bit select, inside 1250 - 40 = 1210 ps less 5% OCV.
+bit select, inside 1176 - 40 = 1136 ps less 5% OCV (release 1.5: 1250 - 40 = 1210 ps).
 
 Count bank, cycle by cycle (the count-bank model checks exactly this):
 
@@ -216,8 +222,16 @@ Budgets
    * - budget
      - derivation
    * - port paths
-     - 1250 - 440 = 810 ps inside at the north ports, 1250 - 625 = 625 ps at the east ports, 750 ps at
-       the host port; every port is registered at the first stage inside
+     - 1176 - 440 = 736 ps inside at the north ports, 1176 - 625 = 551 ps at the east ports,
+       1176 - 500 = 676 ps at the host port, 2352 - 1000 = 1352 ps of ``cfg_clk`` at the AXI4-Lite port;
+       every port is registered at the first stage inside. The budgets outside are the neighbours' delays
+       and stay in ps from release 1.5, whose periods left 810, 625, 750 and 1500 ps inside
+   * - scan ports
+     - 40% of the ``core_clk`` period in whole ps: 470 ps at 1176 ps (release 1.5: 500 ps), on chain 15
+       (``cfg_clk``) too; 1176 - 470 = 706 ps inside
+   * - reset ports
+     - assertion to the ready outputs within one period of the clock that releases the reset:
+       ``core_rst_n`` 1176 ps, ``cfg_rst_n`` 2352 ps (release 1.5: both one ``core_clk`` period, 1250 ps)
    * - bank load
      - an update on a new line uses 2 slots of its bank, on the buffered line none; each host write's
        check uses 1; on spread pages 3 slots per cycle over 8 banks = 37.5%
@@ -225,8 +239,9 @@ Budgets
      - 1.0 lookup per cycle over 2 banks = 50% each, plus 3 accesses per page copy of 64 lines, plus
        read-modify-writes of host marks on unowned entries: about 55% per bank
    * - copy bandwidth
-     - one line every 2 cycles over all copiers = 32 bytes per cycle, 25.6 GB/s at 800 MHz; with the copy
-       interval N of release 1.2, one line every 2 x (N + 1) cycles at most, 25.6 / (N + 1) GB/s
+     - one line every 2 cycles over all copiers = 32 bytes per cycle, 27.2 GB/s at 850 MHz (release 1.5:
+       25.6 GB/s at 800 MHz); with the copy interval N of release 1.2, one line every 2 x (N + 1) cycles at
+       most, 27.2 / (N + 1) GB/s
    * - throughput targets
      - at least 75 host requests and 75 updates per 100 cycles on spread pages
    * - clock tree
@@ -557,14 +572,16 @@ not run again for release 1.4.
 Clocks
 ------
 
-``core_clk`` (1250 ps) and ``cfg_clk`` (2500 ps) come from the controller's clock generator beside the
-DDR PHY and enter at the southwest corner. The SDC defines ``cfg_clk`` on its port as ``core_clk``
-divided by two, so every crossing is timed as a synchronous path and no data crosses through a
-synchronizer. Uncertainty is 40 ps for setup and 10 ps for hold, with 5% OCV and a 10% derate on the
-memories, which have a typical view only. The flow's constraints (``constraints/flow.sdc``) raise the hold
-uncertainty between ``core_clk`` and ``cfg_clk``, both ways, to 30 ps: the 20 ps by which the integration
-notes let ``cfg_clk`` lead or lag ``core_clk`` at the pins, on top of the 10 ps. Sign-off and the hand-off
-views keep 10 ps, and ``make check-crossings`` fails a crossing with under 20 ps of hold at FF there.
+``core_clk`` (1176 ps, 850 MHz, the 1:4 clock of the DDR5-6800 controller) and ``cfg_clk`` (2352 ps, 425 MHz)
+come from the controller's clock generator beside the DDR PHY and enter at the southwest corner; release 1.5
+ran them at 1250 and 2500 ps. Scan shift runs at 100 MHz (10 ns) on both. The SDC defines ``cfg_clk`` on its
+port as ``core_clk`` divided by two, so every crossing is timed as a synchronous path and no data crosses
+through a synchronizer. Uncertainty is 40 ps for setup and 10 ps for hold, with 5% OCV and a 10% derate on
+the memories, which have a typical view only. The flow's constraints (``constraints/flow.sdc``) raise the
+hold uncertainty between ``core_clk`` and ``cfg_clk``, both ways, to 30 ps: the 20 ps by which the
+integration notes let ``cfg_clk`` lead or lag ``core_clk`` at the pins, on top of the 10 ps. Sign-off and the
+hand-off views keep 10 ps, and ``make check-crossings`` fails a crossing with under 20 ps of hold at FF
+there.
 
 The ``core_clk`` tree runs from the corner on a trunk of BUFx16f at 160 um steps to the centre of the
 count banks. Every inferred clock gate whose registers lie within 60 um (half perimeter) moves to their
@@ -579,8 +596,9 @@ memories' inputs ask 50 ps of hold at every corner, and the early clock spares h
 Insertion, routed and extracted, late arrival with the 5% derate (``make route-clock-report``, one
 session a corner; run record ``runs/clock_closure.rst``, flow of commit fa0004c): ``core_clk`` 267.0 to
 335.5 ps at SS (skew 68.5 ps, the memories' 20 ps lead included), 207.5 to 256.6 ps at TT, 173.0 to
-212.7 ps at FF; ``cfg_clk`` 294.0 to 299.6 ps at SS. The limits are 350 ps (420 ps on ``cfg_clk``) and
-80 ps of skew at every corner.
+212.7 ps at FF; ``cfg_clk`` 294.0 to 299.6 ps at SS (at 800 MHz). The limits are 350 ps (420 ps on
+``cfg_clk``) and 80 ps of skew at every corner, in release 1.6 as before; release 1.6's figures:
+runs/release_1_6.rst.
 
 Resets
 ------
@@ -642,8 +660,8 @@ notes (``power.sources`` in ``signoff/revelry_sce.toml``, written by ``scripts/f
 is one level, so it takes the whole 3%.
 
 Cells are LVT first. SLVT is used only by timing repair, and the recovery stage takes back every SLVT cell
-whose paths keep the setup aim (section Setup aim and recovery): at most 5% of the cells (release 1.3 allowed
-25%), checked by ``make check-slvt``.
+whose paths keep the setup aim (section Setup aim and recovery): at most 25% of the cells in release 1.6
+(release 1.5 allowed 5%, release 1.3 25%), checked by ``make check-slvt``.
 
 Setup aim and recovery (release 1.5)
 ------------------------------------
@@ -678,22 +696,24 @@ the main configuration. What the figure leaves out: the stage delays carry the l
 stages drove (up to 20.1 um), not a full 25 um; priced at 25 um of load by the kit's SS table, an inverter
 stage comes to about 49 ps and the aim to about 108 ps (Known limitations).
 
-Repair and recovery. Setup repair at placement, after the clock tree, on global routes and on the extracted
-layout changes only the cells of failing paths, each change timed (``-few_cells``); the stock repair sized
-every cell together for slack and area and took 25,000, 19,000 and 7,600 cells to another size or Vt at the
-first three stages, most to SLVT (release 1.3's 14.6%). After the repair on global routes, the stage
-``6_2_recover`` (``flow/recover.tcl`` with the procedures of ``flow/recovery.tcl``) takes every standard cell
-that drives a signal net, is not dont_touch, is not a spare and is not on a clock net, most slack first, and
-changes it: an SLVT cell to its LVT twin (same footprint and pins, about a ninth of the leakage), then a
-combinational cell one drive size down. A change stands only if the cell's worst setup slack at SS stays at
-or above the aim plus 20 ps (the guard for the wires still to come: extracted slack came out up to 29.6 ps
-under the global-route estimate), the cells driving its inputs keep theirs, hold at the cell and its
-drivers stays at or above 0 or does not fall, the design's worst setup and hold do not fall below where
-they were, and, for a smaller cell, the slew at its output and at every pin it drives stays within 160 ps;
-otherwise it is undone at once. Flops keep their size (a smaller clock pin moves the clock of its whole
-leaf). Every cell tried is written to ``6_2_recover_cells.csv`` with its verdict and the slack or slew that
-decided it, and every SLVT cell kept below the aim with its slack. The last stage repairs setup to the aim
-on the extracted layout and hold to 5 ps, then changes SLVT cells back to LVT where the aim plus 5 ps
+Repair and recovery. In release 1.5, setup repair at placement, after the clock tree, on global routes and on
+the extracted layout changed only the cells of failing paths, each change timed (``-few_cells``); the stock
+repair sized every cell together for slack and area and took 25,000, 19,000 and 7,600 cells to another size
+or Vt at the first three stages, most to SLVT (release 1.3's 14.6%). Release 1.6 keeps the few-cells repair
+at placement, after the clock tree and on the extracted layout, and repairs on global routes with the stock
+repair (section Timing, power, Vt and area at 850 MHz (release 1.6)). After the repair on global routes, the
+stage ``6_2_recover`` (``flow/recover.tcl`` with the procedures of ``flow/recovery.tcl``) takes every
+standard cell that drives a signal net, is not dont_touch, is not a spare and is not on a clock net, most
+slack first, and changes it: an SLVT cell to its LVT twin (same footprint and pins, about a ninth of the
+leakage), then a combinational cell one drive size down. A change stands only if the cell's worst setup slack
+at SS stays at or above the aim plus 20 ps (the guard for the wires still to come: extracted slack came out
+up to 29.6 ps under the global-route estimate), the cells driving its inputs keep theirs, hold at the cell
+and its drivers stays at or above 0 or does not fall, the design's worst setup and hold do not fall below
+where they were, and, for a smaller cell, the slew at its output and at every pin it drives stays within
+160 ps; otherwise it is undone at once. Flops keep their size (a smaller clock pin moves the clock of its
+whole leaf). Every cell tried is written to ``6_2_recover_cells.csv`` with its verdict and the slack or slew
+that decided it, and every SLVT cell kept below the aim with its slack. The last stage repairs setup to the
+aim on the extracted layout and hold to 5 ps, then changes SLVT cells back to LVT where the aim plus 5 ps
 holds, after its incremental route has ended, so that those cells keep their wires.
 
 Hold buffers. Release 1.3 ended with 4,698 hold buffers, 3,200 to 3,500 of them placed after the clock tree
@@ -705,20 +725,165 @@ over the flow's 10 ps) stays in the constraints. Targets: at most 3,500 hold buf
 (``make check-hold-buffers``), hold at least 0 at every corner and mode, and every crossing at least 20 ps at
 FF (``make check-crossings``).
 
-Leakage and area. The 21 memories leak 2.71 mW at TT in their views (128.9 uW each), so the standard cells
-have about 0.16 mW of the 2.87 mW target (``make check-leakage``, ``scripts/leakage_report.tcl``); power in
-the workload at most 63.0 mW and cell area below release 1.3's 11,600.7 um2 are goals of the main
-configuration (``power_mw``, ``cell_area_um2``).
+Leakage and area. The 21 memories leak 2.71 mW at TT in their views (128.9 uW each), so release 1.5's
+standard cells had about 0.16 mW of its 2.87 mW target (``make check-leakage``,
+``scripts/leakage_report.tcl``); power in the workload at most 63.0 mW and cell area below release 1.3's
+11,600.7 um2 were goals of the main configuration (``power_mw``, ``cell_area_um2``). Release 1.6's targets
+replace these (section Timing, power, Vt and area at 850 MHz (release 1.6)).
+
+Timing, power, Vt and area at 850 MHz (release 1.6)
+---------------------------------------------------
+
+Release 1.6 is the next speed grade of release 1.5's block: ``core_clk`` at 850 MHz (1.176 ns), the 1:4
+clock of a DDR5-6800 controller, and ``cfg_clk`` at 425 MHz (2.352 ns), ``core_clk`` divided by two; scan
+shift stays at 100 MHz (10 ns). Function, ports and the cycle behaviour of every port, memories, modes, the
+outline and the grid rules are release 1.5's, and the bench's figures are held exactly. The targets below
+are release 1.6's. Release 1.5's, at 800 MHz, stand above as history (Scan, power and Vt; Setup aim and
+recovery) where these replace them. Release 1.6's figures: runs/release_1_6.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 22 18
+
+   * - target
+     - release 1.6, 850 MHz
+     - release 1.5, 800 MHz
+     - held by
+   * - clocks
+     - ``core_clk`` 1.176 ns, ``cfg_clk`` 2.352 ns in ``func``; 10 ns in ``shift``
+     - 1.25 ns, 2.5 ns; 10 ns
+     - limits file, ``constraints/func.sdc``, ``constraints/flow.sdc``, ``design.json``
+   * - port budgets outside
+     - unchanged in ps: 500 at ``host_req_*``, 625 at ``fwd_*`` and ``copy_*``, 440 at ``meta_*``,
+       ``upd_*`` and ``remap_*``, 1000 of ``cfg_clk`` at ``s_axi_*``
+     - the same
+     - ``constraints/ports.sdc``, limits file
+   * - scan ports
+     - 470 ps, 40% of the ``core_clk`` period in whole ps, chain 15 too (0.47 ns in sign-off's settings)
+     - 500 ps
+     - ``constraints/ports.sdc``, ``signoff/revelry_sce.common.toml``
+   * - reset assertion bound
+     - ``core_rst_n`` 1176 ps (one ``core_clk`` period), ``cfg_rst_n`` 2352 ps (one ``cfg_clk`` period)
+     - both 1250 ps
+     - ``constraints/resets.sdc``
+   * - setup at SS
+     - at least the aim, 86 ps (goal ``setup_slack_ns`` >= 0.086)
+     - the same
+     - sign-off
+   * - hold
+     - at least 0 at every corner and mode; every crossing at least 20 ps at FF
+     - the same
+     - sign-off, ``make check-crossings``
+   * - hold buffers
+     - at most 3,500 in the final layout
+     - the same
+     - ``make check-hold-buffers``
+   * - SLVT share
+     - at most 25% of the cells
+     - at most 5%
+     - ``make check-slvt``
+   * - leakage at TT
+     - at most 3.05 mW, memories included (2.71 mW)
+     - at most 2.87 mW
+     - ``make check-leakage``
+   * - power at TT, workload
+     - at most 67.5 mW (goal ``power_mw``)
+     - at most 63.0 mW
+     - sign-off
+   * - cell area
+     - at most 12,000 um2 (goal ``cell_area_um2``)
+     - below 11,600.7 um2
+     - sign-off
+   * - clock tree
+     - insertion at most 350 ps (420 ps on ``cfg_clk``), skew at most 80 ps, at SS, TT and FF; the clock
+       at registers on port paths within 5% of the period of the mean (sign-off's bound): 58.8 ps
+     - the same; 62.5 ps
+     - ``make route-clock-report``, sign-off
+   * - global route
+     - no overflow over the adjusted capacity
+     - the same
+     - ``make global-route``
+   * - static IR drop
+     - at most 3% per rail; about 2.05% on VDD and 2.38% on VSS expected
+     - at most 3%, and no worse than release 1.2's 1.99% and 2.42%
+     - sign-off ``ir``
+   * - bench
+     - release 1.5's figures, held exactly: 80 host requests, 99 updates, forward latency 6 cycles, 49 copy
+       lines and 60 same-line updates per 100 cycles, 125 ``copy_req`` transfers in 1,000 cycles at N = 3;
+       exempt wait at most 941 cycles
+     - the same
+     - sign-off goals
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+The port budgets are the neighbours' delays, so they stay in ps when the clock is faster, and the block takes
+the whole of the 74 ps that each ``core_clk`` period loses (148 ps of ``cfg_clk``) inside: 736 ps at the
+north ports, 551 ps at the east ports, 676 ps at the host port and 1352 ps at the AXI4-Lite port (section
+Budgets). The scan ports take 40% of the ``core_clk`` period, rounded down to whole picoseconds: 470.4 ps
+gives 470 ps in ``constraints/ports.sdc`` and 0.47 ns in ``signoff/revelry_sce.common.toml``; chain 15, on
+``cfg_clk``, takes the same 470 ps, not 40% of its own period.
+
+The reset ports' assertion reaches the ready outputs through the synchronizers' asynchronous gate at any
+time, and release is retimed on each reset's own clock, so one period of that clock bounds the path
+(``constraints/resets.sdc``): ``core_rst_n``, released on ``core_clk`` and gating the ``core_clk`` outputs,
+keeps one ``core_clk`` period, 1176 ps; ``cfg_rst_n``, released on ``cfg_clk`` and gating only the AXI4-Lite
+ready outputs, which the neighbour samples on ``cfg_clk``, is bound by one ``cfg_clk`` period, 2352 ps.
+Release 1.5 bound both by one ``core_clk`` period, 1250 ps.
+
+Timing
+~~~~~~
+
+The setup aim stays 86 ps at SS (section Setup aim and recovery): it prices two spare stages and their wire,
+whose delays do not change with the clock, so it takes a larger share of the shorter period. Hold at least 0
+at every corner and mode, the crossings' 20 ps at FF (the integration notes' ``cfg_clk`` allowance) and the
+clock tree's limits are release 1.5's. Sign-off's clock check holds the clock arrival at every register on a
+port path to within 5% of the period from the clock's mean arrival (its bound at ASAP7): 58.8 ps at 1.176 ns
+(62.5 ps at 1.25 ns).
+
+Power, Vt and area
+~~~~~~~~~~~~~~~~~~
+
+Power at TT in the workload is at most 67.5 mW. The memories draw 51.7 mW at 850 MHz in the analysis
+(21 x 2.415 + 4 x 0.25, section Memories); release 1.5's standard cells and wires drew 13.96 mW at 800 MHz,
+which is 14.83 mW scaled with the clock; 5% of that, 0.74 mW, is allowed for the grade's sizing and
+leakage: 51.7 + 14.83 + 0.74 = 67.3 mW, set at 67.5 mW. Leakage at TT is at most 3.05 mW, of which the
+memories take 2.71 mW, so the standard cells have about 0.34 mW. SLVT is at most 25% of the cells (release
+1.5: 5%), and cell area at most 12,000 um2 (release 1.5's layout: 11,277 um2). Static IR drop is judged by
+sign-off at 3% per rail; release 1.5's 1.91% on VDD and 2.21% on VSS, scaled by the power target over
+release 1.5's power (67.5 / 62.74), give about 2.05% and 2.38%, an expectation and not a result.
+
+Hold buffers
+~~~~~~~~~~~~
+
+At most 3,500 hold buffers in the final layout (``make check-hold-buffers``), as in release 1.5, with the
+same repair margins (section Setup aim and recovery, Hold buffers).
+
+Flow and RTL
+~~~~~~~~~~~~
+
+Setup repair on global routes is the stock repair, which sizes and buffers the design together
+(``global_route_setup_repair_options`` in ``flow/settings.tcl``, where the reason is given); the recovery
+stage that follows gives back what the paths do not need, and the placement, clock-tree and last stages keep
+the few-cells repair (``setup_repair_options``).
+
+One RTL change serves the clock, with a reason from the timing of the first 1.6 builds (commit 73d9a10): in
+``rtl/sce_remap_table.sv`` the new entry's count of same-map entries ahead, ``alloc_ahead``, is selected by
+the acknowledge after the sum (``ack_same ? same_count - 1 : same_count``) instead of subtracting
+``ack_same`` inside the sum. The value is the same in every cycle; the structure changes because
+``remap_ack_map`` arrives late from its port (440 ps budget), and the sum no longer waits for it. No port's
+cycle behaviour changed.
 
 Power grid
 ----------
 
-Budget. 3% of 0.7 V is 21 mV a net, from the bump to the farthest cell or memory pin. The analysis counts
-the cells at the power of the bench's workload and each memory at what its own timing model draws at 800
-MHz (2.28 mW, clock-pin energy and leakage) plus the limits file's ``macro_mw`` (0.22 mW for each
-copy-table memory): every memory at or above the estimate of section Memories (1.8, 2.5 and 1.0 mW). That
-is about 63 mW, 90 mA a net, 4.5 mA a bump on average (20 bumps a net), and 3.26 mA for a count-bank
-memory.
+Budget. 3% of 0.7 V is 21 mV a net, from the bump to the farthest cell or memory pin. The analysis counts the
+cells at the power of the bench's workload and each memory at what its own timing model draws at 850 MHz
+(2.415 mW, clock-pin energy and leakage) plus the limits file's ``macro_mw`` (0.25 mW for each copy-table
+memory): every memory at or above the estimate of section Memories at 850 MHz (1.91, 2.66 and 1.06 mW). At
+the grade's power target of 67.5 mW that is about 96 mA a net, 4.8 mA a bump on average (20 bumps a net), and
+3.45 mA for a count-bank memory. Release 1.5, at 800 MHz (2.28 mW a memory model, 0.22 mW of ``macro_mw``),
+drew about 63 mW: 90 mA a net, 4.5 mA a bump and 3.26 mA for a count-bank memory.
 
 What the drop was made of. With M9 straps alone (release 1.0), the current between two bump columns 50 um
 apart had to cross the 0.018 um M1/M2 rails, and a memory crossed by a strap that no bump feeds hung on
@@ -1208,23 +1373,25 @@ survivor is ``sce_meta_arb.sv:58``, above. The control survivors, which no case 
 Known limitations
 -----------------
 
-- Release 1.5's setup aim (Setup aim and recovery) prices each spare stage at the load its release 1.4
-  counterpart drove (up to 20.1 um) and each um of wire at its own RC delay: 86 ps. Priced at a full 25 um
-  of load on each stage by the kit's SS table, an inverter stage comes to about 49 ps and the aim to about
-  105 to 115 ps; a metal-only change whose spares sit at the full reach bound may need more slack than the
-  aim leaves on its path (``doc/design_review.rst``, R4).
+- The setup aim of releases 1.5 and 1.6 (Setup aim and recovery) prices each spare stage at the load its
+  release 1.4 counterpart drove (up to 20.1 um) and each um of wire at its own RC delay: 86 ps. Priced at a
+  full 25 um of load on each stage by the kit's SS table, an inverter stage comes to about 49 ps and the aim
+  to about 105 to 115 ps; a metal-only change whose spares sit at the full reach bound may need more slack
+  than the aim leaves on its path (``doc/design_review.rst``, R4).
 - Hold repair on estimated wires (clock tree, global route) aims at 0 ps, so hold at FF reads a few ps
-  negative on some ends until the last stage, which repairs them on the extracted layout with 5 ps and adds
-  about 240 hold buffers to the routed layout (R7). More than half of the final hold buffers pad input ports,
-  where the port budgets and the derates, not the clock tree, set the hold (``runs/hold_1_5.rst``).
+  negative on some ends until the last stage, which repairs them on the extracted layout with 5 ps and added
+  about 240 hold buffers to release 1.5's routed layout at 800 MHz (R7). More than half of the final hold
+  buffers pad input ports, where the port budgets and the derates, not the clock tree, set the hold
+  (``runs/hold_1_5.rst``).
 - Release 1.4's urgent exempt, now in the RTL: the bench judges the exempt window from the ports, as a
   superset of the interface's window; the window also opens when the free list has spent its tries with no
-  break waiting (``runs/release_1_4.rst``). The bench is locked for release 1.5, so the bench changes that
-  would judge ``window_urgent_valid`` by a port check wait for a later release.
+  break waiting (``runs/release_1_4.rst``). The bench is locked for releases 1.5 and 1.6, so the bench
+  changes that would judge ``window_urgent_valid`` by a port check wait for a later release.
 - Static IR drop fed at the planned bumps is figured from the memories' typical views and the limits file's
-  ``macro_mw``; a bump left out, or a pad that feeds fewer straps, moves the figure (``runs/release_1_5.rst``).
-- Release 1.5's global route fits (0 tracks over the adjusted capacity) because the recovery stage routes
-  only the nets of the cells it changed; routed again whole after recovery, the design came out 2 to 5
+  ``macro_mw``; a bump left out, or a pad that feeds fewer straps, moves the figure (release 1.5's at
+  800 MHz: ``runs/release_1_5.rst``; release 1.6's figures: runs/release_1_6.rst).
+- Release 1.5's global route at 800 MHz fits (0 tracks over the adjusted capacity) because the recovery stage
+  routes only the nets of the cells it changed; routed again whole after recovery, the design came out 2 to 5
   tracks over at single gcells (``runs/release_1_5.rst``, Global route).
 - A memory pin under the strap nearest the memory's pin side gets no stack to that strap where its net has
   another strap over the memory (Power grid).
