@@ -1,6 +1,64 @@
 Revelry-SCE release notes
 =========================
 
+Release 1.6
+-----------
+
+Version 1.6 of ``revelry_sce`` is the next speed grade of release 1.5: ``core_clk`` at 850 MHz (1.176 ns),
+the 1:4 clock of a DDR5-6800 controller, and ``cfg_clk`` at 425 MHz (2.352 ns), ``core_clk`` divided by two;
+scan shift stays at 100 MHz (10 ns). Function, ports and the cycle behaviour of every port, memories, modes,
+the outline, the grid rules and the port budgets in ps are release 1.5's; the bench is locked and its figures
+are held exactly. The targets are the specification's section Timing, power, Vt and area at 850 MHz (release
+1.6).
+
+Changes since 1.5
+~~~~~~~~~~~~~~~~~
+
+- Clocks: ``core_clk`` 1.176 ns and ``cfg_clk`` 2.352 ns in the locked limits file, ``design.json``,
+  ``constraints/func.sdc`` and ``constraints/flow.sdc`` (``core_period`` 1176), and the bench period of
+  ``make sim``; 10 ns in shift as before.
+- Port budgets: unchanged in ps, as the neighbours' delays (500 at ``host_req_*``, 625 at ``fwd_*`` and
+  ``copy_*``, 440 at ``meta_*``, ``upd_*`` and ``remap_*``, 1000 of ``cfg_clk`` at ``s_axi_*``), so the
+  block's share inside falls by 74 ps a ``core_clk`` period: 736 ps at the north ports, 551 ps at the east
+  ports, 676 ps at the host port. The scan ports take 40% of the ``core_clk`` period in whole ps, 470 ps
+  (``constraints/ports.sdc``; 0.47 ns in ``signoff/revelry_sce.common.toml``), chain 15 too.
+- Reset bounds (``constraints/resets.sdc``): ``cfg_rst_n``, released on ``cfg_clk`` and gating only the
+  AXI4-Lite ready outputs, is bound by one ``cfg_clk`` period, 2352 ps; ``core_rst_n`` keeps one ``core_clk``
+  period, 1176 ps (release 1.5: both 1250 ps).
+- Memory power for IR (limits file): each memory's model draws 2.415 mW at 850 MHz (2.69 pJ of clock-pin
+  energy a cycle and 0.129 mW of leakage); ``macro_mw`` of the copy-table memory 0.25 mW (0.22 mW), to reach
+  its estimate of 2.5 mW scaled to 2.656 mW; the count and free-list memories are counted above their scaled
+  estimates, 1.91 and 1.06 mW, by their models alone. The 21 memories: 51.7 mW (48.8 mW at 800 MHz).
+- Targets: setup aim 86 ps at SS unchanged (goal ``setup_slack_ns`` at least 0.086); SLVT at most 25% of the
+  cells (5%); leakage at TT at most 3.05 mW (2.87 mW); power at TT in the workload at most 67.5 mW, goal
+  ``power_mw`` (63.0 mW): the memories' 51.7 mW, release 1.5's standard cells and wires scaled from 13.96 to
+  14.83 mW and 5% of that for sizing and leakage; cell area at most 12,000 um2, goal ``cell_area_um2`` (below
+  11,600.7 um2; release 1.5's layout 11,277 um2). As in release 1.5: clock insertion at most 350 ps (420 ps
+  on ``cfg_clk``) and skew at most 80 ps at SS, TT and FF; hold at least 0 at every corner and mode,
+  crossings at least 20 ps at FF; at most 3,500 hold buffers; no global-route overflow; static IR at most 3%
+  a rail, about 2.05% on VDD and 2.38% on VSS expected. The clock at the registers on port paths must stay
+  within sign-off's bound of the mean, 5% of the period: 58.8 ps (62.5 ps at 1.25 ns).
+- Recovery checks: ``make check-recovery-faults`` runs ``check-slvt`` and ``check-leakage`` on reports typed
+  in just over the new bars (``tests/cases/recovery_over_1_6_*.txt``), since release 1.4's figures are under
+  them, and fails unless each check fails there; the hold-buffer case on release 1.4's count stays.
+- RTL (commit 73d9a10): in ``rtl/sce_remap_table.sv`` the new entry's count of same-map entries ahead
+  (``alloc_ahead``) is selected by the acknowledge after the sum (``ack_same ? count - 1 : count``) instead
+  of subtracting ``ack_same`` inside the sum: the same value in every cycle, a change of structure because
+  ``remap_ack_map`` arrives late from its port (440 ps budget). No port's cycle behaviour changed.
+- Flow: setup repair on global routes is the stock repair (``global_route_setup_repair_options`` in
+  ``flow/settings.tcl``); placement, the clock tree and the last stage keep the few-cells repair.
+- Records: ``runs/signoff.csv`` loses the 21 rows of release 1.4's ``revelry_sce_eco`` configuration, which
+  no longer exists; release 1.5's rows stay until the release 1.6 record renews them.
+- Documents: the specification, the interface document and the integration notes give the 850 MHz clocks,
+  the budgets derived from them, the copy bandwidth (27.2 GB/s at 850 MHz, 25.6 GB/s at 800 MHz), the memory
+  power at 850 MHz, the reset bounds and the scan budget; release 1.5's layout figures are marked as release
+  1.5's at 800 MHz.
+- Bench figures held exactly: 80 host requests, 99 updates, forward latency 6 cycles, 49 copy lines and 60
+  same-line updates per 100 cycles, 125 ``copy_req`` transfers in 1,000 cycles at N = 3; exempt wait at most
+  941 cycles.
+
+Results: runs/release_1_6.rst
+
 Release 1.5
 -----------
 
