@@ -1,5 +1,6 @@
 # LEAKAGE, AREA AND HOLD-BUFFER TARGETS OF THE FINAL LAYOUT
-# The specification's targets of the speed grade (Power, Vt and area; Hold buffers), each held by
+# The specification's targets at 850 MHz (Timing, power, Vt and area at 850 MHz: Power, Vt and area; Hold
+# buffers), each held by
 # scripts/check_figure.py to the flow's own report of the final layout:
 #   check-slvt          SLVT share of the cells (taps and fillers aside), from the final func summary
 #   check-leakage       leakage at the typical corner, memories included (scripts/leakage_report.tcl)

@@ -35,7 +35,7 @@ min = 0.086
 
 # Power in the workload at TT at most 67.5 mW at 850 MHz: the memories' 51.7 mW, release 1.5's standard cells
 # and wires scaled with the clock (14.83 mW) and 5% for the grade's sizing and leakage (specification, Power,
-# Vt and area at 850 MHz). Cell area at most 12,000 um2 (release 1.5: 11,277).
+# Vt and area). Cell area at most 12,000 um2 (release 1.5: 11,277).
 [[goal]]
 figure = "power_mw"
 max = 67.5
