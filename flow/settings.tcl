@@ -85,6 +85,13 @@ set recovery_slew_limit 160    ;# ps at a downsized cell's output and loads: hal
 set recovery_guard_estimated 20
 set recovery_guard_extracted 5
 set recovery_passes 3          ;# passes of each kind at most
+# LAST STAGE MARGINS ON EXTRACTED WIRES (flow/eco.tcl): the gap between the flow's extraction and sign-off's,
+# end by end on the final layout (make signoff-gap; specification, Last stage margins). On the first routed
+# build at 1.176 ns (commit 4668067), of the ends within 30 ps of the flow's worst setup at SS the flow read at
+# most 3.2 ps more slack than sign-off did, and of those within 10 ps of its worst hold at FF at most 7.0 ps.
+# The last stage repairs setup to the aim plus the setup gap and hold to the hold gap, rounded up.
+set signoff_setup_gap 4         ;# ps over the setup aim
+set signoff_hold_gap 7          ;# ps of hold at FF (release 1.5 kept 5)
 set global_route_overflow_limit 30  ;# tracks over the adjusted capacity from which detailed routing may start;
                                ;# the aim is none, and what is left stands in signoff/pending
 set cfg_delay_buffer BUFx4f_ASAP7_75t_L

@@ -54,3 +54,20 @@ route-picture: $(FLOW_DIR)/8_eco.odb
 	KIT=$(KIT) PICTURE_DEF=$(FLOW_DIR)/final/$(TOP).def PICTURE_PNG=$(REPORT_DIR)/layout_routed_full.png \
 	  $(PICTURE) flow/picture.tcl > $(LOG_DIR)/picture_routed.log 2>&1
 	$(IMAGE_SCALE) $(REPORT_DIR)/layout_routed_full.png -resize 800x -colors 32 $(REPORT_DIR)/layout_routed.png
+
+# The gap between the flow's timing and sign-off's on the final layout, end by end (scripts/signoff_gap.py):
+# setup at SS over the ends within 30 ps of the worst, hold at FF within 10 ps, in func, against the sign-off
+# run in SIGNOFF_GAP_RUN (its timing/func/SS and FF folders). A report, which the last stage's margins in
+# flow/settings.tcl (LAST STAGE MARGINS) are set from; it fails only where a file or figure cannot be read.
+SIGNOFF_GAP_RUN ?= build/signoff/revelry_sce
+.PHONY: signoff-gap
+signoff-gap: $(FLOW_DIR)/8_eco.odb scripts/endpoint_slacks.tcl scripts/signoff_gap.py
+	@status=0; for corner in slow fast; do \
+	  REPORT_STAGE=8_eco REPORT_MODE=func REPORT_CORNERS=$$corner $(PNR) scripts/endpoint_slacks.tcl \
+	    > $(LOG_DIR)/endpoint_slacks_$$corner.log 2>&1 || { tail -5 $(LOG_DIR)/endpoint_slacks_$$corner.log; status=1; }; \
+	done; \
+	$(PYTHON) scripts/signoff_gap.py max $(REPORT_DIR)/8_eco_func_slow_slacks.tsv $(SIGNOFF_GAP_RUN)/timing/func/SS/sta.tsv 0.03 \
+	  || status=1; \
+	$(PYTHON) scripts/signoff_gap.py min $(REPORT_DIR)/8_eco_func_fast_slacks.tsv $(SIGNOFF_GAP_RUN)/timing/func/FF/sta.tsv 0.01 \
+	  || status=1; \
+	exit $$status
