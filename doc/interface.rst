@@ -10,7 +10,10 @@ be written from it alone.
 All transfers are valid/ready unless a port is marked otherwise. A transfer takes place on a rising
 edge of the port's clock when both valid and ready are high. Every valid/ready output comes from a
 two-entry skid buffer, so ready may fall in any cycle and the word on the port is held until it is
-taken. Every input is registered at the first stage inside.
+taken. Every input is registered at the first stage inside, but for ``remap_ack_valid`` and
+``remap_ack_map``, which are compared with the pending-remap table in the cycle that they arrive, so that an
+entry is freed, and its map's younger entries counted down, on the edge that ends that cycle (section Remap
+port); this has been so since release 1.0 (commit 9ff905b).
 
 This document describes release 1.6, which runs ``core_clk`` at 850 MHz and ``cfg_clk`` at 425 MHz
 (release 1.5: 800 and 400 MHz); every port and register behaves cycle for cycle as in release 1.5.

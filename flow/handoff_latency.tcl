@@ -50,6 +50,24 @@ foreach from $clocks {
 }
 close $out
 
+# OUTPUTS REACHED FROM INPUTS WITHOUT A PORT DELAY
+# Such inputs (the reset ports in func) are bound by set_max_delay from the port alone; the composed file
+# writes each bound only to the outputs that the input reaches, so that no bound stands on a pair of ports
+# with no path between them.
+set out [open $work/${mode}_${corner}_reach.tcl w]
+puts $out "# Outputs that each input without a port delay reaches, $mode mode, $corner corner, final layout"
+foreach port [lsort -dictionary [lmap port [all_inputs] {get_full_name $port}]] {
+    if {[llength [get_property [get_ports $port] clock_domains]]} continue
+    set reached {}
+    foreach path [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 100000 \
+                      -endpoint_path_count 1] {
+        set end [get_full_name [$path pin]]
+        if {[string first / $end] < 0} { lappend reached $end }
+    }
+    puts $out [list dict set reach $port [lsort -dictionary -unique $reached]]
+}
+close $out
+
 # Ports and their directions, for the port lists of the composed file
 set out [open $work/ports.tcl w]
 foreach port [lsort -dictionary [lmap port [get_ports *] {get_full_name $port}]] {

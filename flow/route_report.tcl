@@ -41,6 +41,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[string match *_SL [$master getName]]} { incr slvt }
     set area [expr {$area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
 }
-puts $summary [format "%s cells %d slvt_pct %.1f cell_area_um2 %.0f" $mode $cells [expr {100.0 * $slvt / $cells}] $area]
+puts $summary [format "%s cells %d slvt_pct %.2f cell_area_um2 %.0f" $mode $cells [expr {100.0 * $slvt / $cells}] $area]
 close $summary
 report_check_types -max_slew -max_capacitance -max_fanout -violators > ${out}_electrical.rpt

@@ -1,5 +1,5 @@
 # SIGN-OFF
-# Release 1.5 (make signoff): every stage from the committed files to the final GDS, the timing reports of the
+# Release 1.6 (make signoff): every stage from the committed files to the final GDS, the timing reports of the
 # routed stages and the hand-off views, then the whole sign-off run of signoff/revelry_sce.toml and the
 # project's own checks (own-checks) on the final layout and its views.
 # Every part runs even when an earlier one fails, and the target fails if any did.
@@ -36,6 +36,9 @@ own-checks:
 	$(MAKE) check-spares-faults || status=1; \
 	$(MAKE) check-grid-drc || status=1; \
 	$(MAKE) check-floorplan-faults || status=1; \
+	$(MAKE) check-reset-assertion || status=1; \
+	$(MAKE) check-reset-assertion-faults || status=1; \
+	$(MAKE) signoff-gap || status=1; \
 	exit $$status
 
 # The final layout against the floorplan's rules (outline, utilization, memories and their keep-outs, pins,

@@ -15,6 +15,10 @@ EQUIVALENCE_CHECK = sh tools/eqcheck.sh
 # Static timing on a netlist with its SPEF, and on the block's Liberty model: OpenSTA
 STA = sta -no_splash -exit -threads $(THREADS)
 
+# Timing with the flops' clear-to-output arcs on (the reset assertion): OpenROAD's OpenSTA, since laypnr has no
+# switch for them
+RESET_STA = openroad -exit -no_splash -threads $(THREADS)
+
 # Pictures: OpenROAD itself, headless
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
 
