@@ -929,3 +929,114 @@ without a result has its result in ``runs/release_1_5.rst``.
      - low
      - listed
      - ``mk/route.mk``
+
+Release 1.6 speed grade
+-----------------------
+
+The rows below review release 1.6, the 850 MHz speed grade of release 1.5's block: ``core_clk`` at
+1.176 ns and ``cfg_clk`` at 2.352 ns (specification, Timing, power, Vt and area at 850 MHz (release 1.6)).
+G1 to G5 are the plan's own review, answered in the plan before the work. R1 to R6 come from a separate
+reading of the release's RTL and constraint changes against the plan (commits 4a8ec3b to 4668067: the
+limits, the periods, the scan budget, the reset bounds, the targets and their fault cases, the remap table's
+change and the repair on global routes), by a reader who had no part in them, before the routed trial; the
+reader ran timing sessions in laypnr and openroad on copies of the day's global-route database, a Verilator
+build of the bench on a mutant of the changed line, a Yosys equivalence proof of the changed module and the
+hand-off SDC writer on a written constraint file, and no flow or sign-off run. A covering run named without
+a result has its result in ``runs/release_1_6.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Release 1.5's worst path, ``cfg_rst_n`` to ``s_axi_wready`` at +89.6 ps, is bound by the reset
+       ports' ``set_max_delay`` of one ``core_clk`` period with the 1.0 ns output budget; at 1.176 ns it
+       would end at about +15.6 ps, under the 86 ps aim, with every cell on it SLVT.
+     - high
+     - ``cfg_rst_n``, released on ``cfg_clk`` and gating only the AXI4-Lite readies, is bound by one
+       ``cfg_clk`` period (2352 ps); ``core_rst_n`` keeps one ``core_clk`` period (``constraints/resets.sdc``,
+       commit 4a8ec3b); integration notes (Resets), release notes and the views follow
+     - sign-off ``slack`` and ``sdc`` on the reset paths (the bypass, R1); ``make check-reset-assertion``
+   * - G2
+     - The case for one bin quoted the period cuts (74 and 139 ps), not what the paths need: 36 and 45 ps
+       more at 850 MHz from release 1.3's figures; from release 1.5's, registers fall to +21.3 ps at 850 MHz
+       and -43.7 ps at 900 MHz.
+     - low
+     - the argument restated from both releases' figures
+     - the trial's timing by class at placement and global route (``scripts/setup_classes.tcl``)
+   * - G3
+     - Sign-off's settings bound ``scan_*`` in ``func`` to 0.5 ns while the SDC takes 40% of the period,
+       470 ps at 1.176 ns, so ``sdc`` failed in CI's early run.
+     - medium
+     - both say 470 ps (``constraints/ports.sdc``, ``signoff/revelry_sce.common.toml``); chain 15 on
+       ``cfg_clk`` takes the same ps
+     - CI's early run; sign-off ``sdc``
+   * - G4
+     - With leakage at most 3.0 mW, 25% SLVT at 12,000 um2 gives about 3.01 to 3.03 mW, so leakage and not
+       the SLVT share bound the Vt mix.
+     - low
+     - leakage at most 3.05 mW, so that the 25% SLVT share binds first
+     - ``make check-leakage``, ``make check-slvt``, each seen to fail on a report just over its bar
+       (``make check-recovery-faults``)
+   * - G5
+     - Release 1.5's IR target of 1.99% and 2.42% stayed, which the plan's own scaling misses (about 2.05%),
+       and which of release 1.5's targets the checks hold was unclear.
+     - low
+     - the plan lists what is replaced (power, leakage, SLVT, area, IR judged at 3% with about 2.05% and
+       2.38% expected) and what stays (setup aim, hold, crossings, hold buffers, overflow, bench figures)
+     - the record's before-and-after table
+   * - R1
+     - The flow's and sign-off's timers leave every flop's clear-to-output arc out (the OpenSTA default), so
+       from a reset port they time only the synchronizer's test-mode bypass, which synthesis built with a
+       consensus term that conducts with ``test_mode`` at 0; the assertion through the gate flop
+       (``gate_second``, clear to QN, 110 ps) is about 75 ps longer: on the day's global routes
+       ``core_rst_n`` to ``host_req_ready`` read +95.4 ps on the bypass and +20.5 ps through the gate flop.
+       The hand-off models' reset arcs come from the same timer.
+     - high
+     - ``make check-reset-assertion`` (``scripts/reset_assertion_report.tcl``, openroad with the arcs on)
+       times every reset port's path through its gate flop to each ready output of its domain on the final
+       layout and fails under the aim over the bound; seen to fail at a 400 ps aim
+       (``make check-reset-assertion-faults``); both in ``make signoff``; a ``tool:`` row in
+       ``signoff/pending`` says what sign-off leaves out; the integration notes say that the models' reset
+       arcs are the bypass's
+     - ``make check-reset-assertion`` on the release layout
+   * - R2
+     - The remap table's change is proven equal to release 1.5's module, but no bench run allocates an entry
+       in the cycle that an acknowledge of the same map frees one: a mutant that drops the acknowledge from
+       the count (``alloc_ahead = same_count``) passes all 12 runs. The old line had the same gap.
+     - medium
+     - the module's equivalence with release 1.5's as a make target; a hand-made mutant list on the changed
+       lines, with this mutant recorded as a survivor; the bench's gap listed in ``signoff/pending``, since
+       the bench is locked
+     - ``runs/rtl_1_6_mutants.rst``
+   * - R3
+     - The hand-off SDC wrote every latency-free bound to the outputs of both clocks, so it bound
+       ``cfg_rst_n`` to ``host_req_ready`` at 2352 ps less the mean arrival, a pair with no path, which reads
+       like a relaxation.
+     - low
+     - the views' writer records which outputs each input without a port delay reaches
+       (``flow/handoff_latency.tcl``) and writes a bound only to those (``flow/handoff_sdc.tcl``)
+     - ``make views``; ``make check-views``; the views' SDC
+   * - R4
+     - The views, ``runs/signoff.csv`` and two make files' comments were release 1.5's; the reset window
+       after budget is 1352 ps (no uncertainty on a bound from a port alone), not 1312.
+     - low
+     - views and record renewed at the grade; comments and figures corrected
+     - sign-off ``rebuilt`` and ``record`` in the release run
+   * - R5
+     - ``remap_ack_valid`` and ``remap_ack_map`` are not registered at the port, as the interface said of
+       every input: they meet 16 24-bit compares and the count select in their cycle of arrival.
+     - low
+     - the interface names them as the one exception (since release 1.0); the port's cycle behaviour does not
+       change
+     - sign-off ``clocks`` (the port registers' bound)
+   * - R6
+     - The summaries gave the SLVT share to 0.1%, so 25.04% printed 25.0 and passed ``check-slvt``.
+     - low
+     - two decimals; the fault case sits at 25.04%
+     - ``make check-recovery-faults``

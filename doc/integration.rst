@@ -554,7 +554,12 @@ the reset is released (``constraints/resets.sdc``): ``core_rst_n``, released on 
 ``core_clk`` outputs, to one ``core_clk`` period, 1176 ps; ``cfg_rst_n``, released on ``cfg_clk`` and gating
 only the AXI4-Lite readies, which the neighbour samples on ``cfg_clk``, to one ``cfg_clk`` period, 2352 ps
 (release 1.5 bound both to one ``core_clk`` period, 1250 ps). To an output the bound ends at the output's
-budget; the models hold it as an arc from the reset pin to each ready. After ``core_rst_n`` rises,
+budget; the models hold it as an arc from the reset pin to each ready. The timer that writes the models,
+like sign-off's, leaves a flop's clear-to-output arc out (the OpenSTA default), so those arcs are the timing of
+the synchronizer's test-mode bypass, which conducts in function too, and not of the assertion through its gate
+flop, which is about 80 ps longer; ``make check-reset-assertion`` times that path on the final layout with the
+arcs on and holds it to the setup aim over the bound (release 1.6's figures: runs/release_1_6.rst). An
+integrator who times the reset assertion from the models adds that difference. After ``core_rst_n`` rises,
 ``host_req_ready`` and ``upd_req_ready`` rise 260 to 264 ``core_clk`` edges later, once the count banks and
 the copy table are swept. With ``test_mode`` high the reset ports act directly on the logic, and in shift the
 tester drives them between 20% and 40% of the 10 ns cycle (``constraints/shift.sdc``).
