@@ -150,11 +150,15 @@ Each earlier release is rebuilt and signed off from its own release commit, by t
 | 1.2 | 5dd55aa | `git checkout 5dd55aa && make signoff` | release 1.1's layout with the copy interval ECO on it |
 | 1.3 | 855dbd5 | `git checkout 855dbd5 && make signoff` | release 1.3's layout (its own `make signoff`) |
 | 1.4 | 4122d08 | `git checkout 4122d08 && make signoff` | release 1.3's layout with the urgent exempt ECO on it (the ECO stage, `eco/urgent_exempt.patch` applied by `make eco-src`, `signoff/revelry_sce_eco.toml`) |
+| 1.5 | 19c990a | `git checkout 19c990a && make signoff` | release 1.5's layout, the 800 MHz part (core_clk 1.25 ns, cfg_clk 2.5 ns) |
 
-Their own sign-off runs now read `lock` failing on the bench files alone: sign-off's lock holds release 1.4's
-patched bench (`tb/` with the urgent exempt patch applied), which none of their `tb/` folders has (release
-1.4's patched bench lies in `build/eco/src/tb`, not in `tb/`); their locked limits file equals the lock's.
-Their records in `runs/` stand as they were made.
+Release 1.5 remains the 800 MHz part of the block; release 1.6 is its 850 MHz speed grade. Sign-off's lock now
+holds release 1.6's limits file (the periods 1.176 and 2.352 ns and the copy-table memory's IR power of
+0.25 mW over its model) and release 1.5's bench. So release 1.5's own sign-off run reads `lock` failing on the
+limits file alone, since its `tb/` is the locked bench; releases 1.1 to 1.4 read it failing on the limits and
+the bench files, since none of their `tb/` folders holds release 1.5's bench (release 1.4's patched bench lies
+in `build/eco/src/tb`). `signoff lock` in checkouts of 19c990a and 4122d08 beside the lock read 1 of 3 and 3 of
+3 locked files changed. Their records in `runs/` stand as they were made.
 
 ## Tools
 
