@@ -857,7 +857,31 @@ Hold buffers
 ~~~~~~~~~~~~
 
 At most 3,500 hold buffers in the final layout (``make check-hold-buffers``), as in release 1.5, with the
-same repair margins (section Setup aim and recovery, Hold buffers).
+same repair margins on estimated wires (section Setup aim and recovery, Hold buffers); the last stage's hold
+margin follows below.
+
+Last stage margins
+~~~~~~~~~~~~~~~~~~
+
+The last stage (``flow/eco.tcl``) repairs on the flow's extraction of the routed layout, and sign-off times
+the same layout on its own extraction, so an end that the flow holds at its margin may read less in sign-off.
+The gap was measured end by end (``make signoff-gap``: ``scripts/endpoint_slacks.tcl`` writes every end's
+slack from the flow's extraction, one session a corner, and ``scripts/signoff_gap.py`` subtracts sign-off's
+slack of the same end) on the first routed layout at 1.176 ns (commit 4668067, whose last stage kept release
+1.5's 86 ps and 5 ps), over the ends that the flow's margin binds:
+
+- setup at SS, the 1,336 ends within 30 ps of the flow's worst (+86.8 ps): the flow read at most 3.2 ps more
+  than sign-off (99th percentile +2.9 ps, median -12.4 ps: at most ends the flow is the more pessimistic);
+  sign-off's worst setup was +92.6 ps;
+- hold at FF, the 5,280 ends within 10 ps of the flow's worst (+5.1 ps): at most 7.0 ps more (99th percentile
+  +4.0 ps); sign-off's worst hold was +2.2 ps, where the flow read +5.1 ps.
+
+The last stage therefore repairs setup to the aim plus the setup gap, rounded up to whole picoseconds,
+86 + 4 = 90 ps, and keeps the recovery's guard of 5 ps above that (95 ps) for the reroute of the changed nets;
+and it repairs hold at FF to the hold gap, 7 ps (release 1.5: 5 ps), so that an end which the flow holds at
+its margin reads at least 0 in sign-off (``signoff_setup_gap`` and ``signoff_hold_gap`` in
+``flow/settings.tcl``). The gap on the release layout is measured again by ``make signoff`` (release 1.6's
+figures: runs/release_1_6.rst).
 
 Flow and RTL
 ~~~~~~~~~~~~
