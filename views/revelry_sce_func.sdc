@@ -11,7 +11,7 @@ current_design revelry_sce
 
 # CLOCKS, EXCEPTIONS, CASE ANALYSIS AND DERATES
 # As write_sdc gave them from the constraints; clocks are propagated through the built tree.
-create_clock -name core_clk -period 1250.000 [get_ports {core_clk}]
+create_clock -name core_clk -period 1176.000 [get_ports {core_clk}]
 set_clock_uncertainty -setup 40.000 core_clk
 set_clock_uncertainty -hold 10.000 core_clk
 set_propagated_clock [get_clocks {core_clk}]
@@ -20,8 +20,9 @@ set_clock_uncertainty -setup 40.000 cfg_clk
 set_clock_uncertainty -hold 10.000 cfg_clk
 set_propagated_clock [get_clocks {cfg_clk}]
 set_max_delay -ignore_clock_latency\
-    -from [list [get_ports {cfg_rst_n}]\
-           [get_ports {core_rst_n}]] 1250.000
+    -from [get_ports {cfg_rst_n}] 2352.000
+set_max_delay -ignore_clock_latency\
+    -from [get_ports {core_rst_n}] 1176.000
 set_false_path -hold\
     -from [list [get_ports {cfg_rst_n}]\
            [get_ports {core_rst_n}]]
@@ -44,224 +45,215 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y -input_transition_rise 0.000
 # PORT DELAYS
 # Each budget counts from the mean clock arrival at the block's registers. An input's delay is the budget
 # plus that arrival; an output's is the budget less it. Mean arrivals on the final layout (ps):
-#   ss: cfg_clk 260.4 core_clk 289.7
-#   tt: cfg_clk 194.7 core_clk 220.8
-#   ff: cfg_clk 156.2 core_clk 182.4
+#   ss: cfg_clk 266.0 core_clk 289.9
+#   tt: cfg_clk 197.8 core_clk 220.5
+#   ff: cfg_clk 158.1 core_clk 181.5
 switch -- $view_corner {
     ss {
-        # 1000 + 260.4
-        set_input_delay -clock cfg_clk -max 1260.4 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] \
+        # 1000 + 266.0
+        set_input_delay -clock cfg_clk -max 1266.0 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] \
             s_axi_awvalid s_axi_bready s_axi_rready s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid}]
-        # 500 + 260.4
-        set_input_delay -clock cfg_clk -max 760.4 [get_ports {scan_in[15]}]
-        # 0 + 260.4
-        set_input_delay -clock cfg_clk -min 260.4 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] \
+        # 470 + 266.0
+        set_input_delay -clock cfg_clk -max 736.0 [get_ports {scan_in[15]}]
+        # 0 + 266.0
+        set_input_delay -clock cfg_clk -min 266.0 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] \
             s_axi_awvalid s_axi_bready s_axi_rready s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid scan_in[15]}]
-        # 0 + 289.7
-        set_input_delay -clock core_clk 289.7 [get_ports {test_mode}]
-        # 440 + 289.7
-        set_input_delay -clock core_clk -max 729.7 [get_ports {meta_req_ready meta_rsp_rdata[*] meta_rsp_valid \
+        # 0 + 289.9
+        set_input_delay -clock core_clk 289.9 [get_ports {test_mode}]
+        # 440 + 289.9
+        set_input_delay -clock core_clk -max 729.9 [get_ports {meta_req_ready meta_rsp_rdata[*] meta_rsp_valid \
             remap_ack_map[*] remap_ack_valid remap_ready upd_req_map[*] upd_req_op upd_req_page[*] \
             upd_req_valid upd_rsp_ready}]
-        # 500 + 289.7
-        set_input_delay -clock core_clk -max 789.7 [get_ports {host_req_line[*] host_req_map[*] host_req_op \
-            host_req_page[*] host_req_tag[*] host_req_valid scan_en scan_in[0] scan_in[1] scan_in[2] \
+        # 470 + 289.9
+        set_input_delay -clock core_clk -max 759.9 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] \
             scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] \
             scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-        # 625 + 289.7
-        set_input_delay -clock core_clk -max 914.7 [get_ports {copy_done_id[*] copy_done_valid copy_req_ready \
+        # 500 + 289.9
+        set_input_delay -clock core_clk -max 789.9 [get_ports {host_req_line[*] host_req_map[*] host_req_op \
+            host_req_page[*] host_req_tag[*] host_req_valid}]
+        # 625 + 289.9
+        set_input_delay -clock core_clk -max 914.9 [get_ports {copy_done_id[*] copy_done_valid copy_req_ready \
             fwd_ready}]
-        # 0 + 289.7
-        set_input_delay -clock core_clk -min 289.7 [get_ports {copy_done_id[*] copy_done_valid copy_req_ready \
+        # 0 + 289.9
+        set_input_delay -clock core_clk -min 289.9 [get_ports {copy_done_id[*] copy_done_valid copy_req_ready \
             fwd_ready host_req_line[*] host_req_map[*] host_req_op host_req_page[*] host_req_tag[*] \
             host_req_valid meta_req_ready meta_rsp_rdata[*] meta_rsp_valid remap_ack_map[*] remap_ack_valid \
             remap_ready scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] \
             scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] \
             upd_req_map[*] upd_req_op upd_req_page[*] upd_req_valid upd_rsp_ready}]
-        # 1000 - 260.4
-        set_output_delay -clock cfg_clk -max 739.6 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] \
+        # 1000 - 266.0
+        set_output_delay -clock cfg_clk -max 734.0 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] \
             s_axi_bvalid s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid s_axi_wready}]
-        # 500 - 260.4
-        set_output_delay -clock cfg_clk -max 239.6 [get_ports {scan_out[15]}]
-        # 0 - 260.4
-        set_output_delay -clock cfg_clk -min -260.4 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] \
+        # 470 - 266.0
+        set_output_delay -clock cfg_clk -max 204.0 [get_ports {scan_out[15]}]
+        # 0 - 266.0
+        set_output_delay -clock cfg_clk -min -266.0 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] \
             s_axi_bvalid s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid s_axi_wready scan_out[15]}]
-        # 440 - 289.7
-        set_output_delay -clock core_clk -max 150.3 [get_ports {meta_req_addr[*] meta_req_valid \
+        # 440 - 289.9
+        set_output_delay -clock core_clk -max 150.1 [get_ports {meta_req_addr[*] meta_req_valid \
             meta_req_wdata[*] meta_req_write remap_map[*] remap_new_page[*] remap_old_page[*] remap_valid \
             upd_req_ready upd_rsp_count[*] upd_rsp_page[*] upd_rsp_release upd_rsp_status[*] upd_rsp_valid}]
-        # 500 - 289.7
-        set_output_delay -clock core_clk -max 210.3 [get_ports {host_req_ready scan_out[0] scan_out[1] \
-            scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] \
-            scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-        # 625 - 289.7
-        set_output_delay -clock core_clk -max 335.3 [get_ports {copy_req_dst_page[*] copy_req_id[*] \
+        # 470 - 289.9
+        set_output_delay -clock core_clk -max 180.1 [get_ports {scan_out[0] scan_out[1] scan_out[2] \
+            scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] \
+            scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+        # 500 - 289.9
+        set_output_delay -clock core_clk -max 210.1 [get_ports {host_req_ready}]
+        # 625 - 289.9
+        set_output_delay -clock core_clk -max 335.1 [get_ports {copy_req_dst_page[*] copy_req_id[*] \
             copy_req_line[*] copy_req_src_page[*] copy_req_valid fwd_line[*] fwd_op fwd_page[*] fwd_tag[*] \
             fwd_valid}]
-        # 0 - 289.7
-        set_output_delay -clock core_clk -min -289.7 [get_ports {copy_req_dst_page[*] copy_req_id[*] \
+        # 0 - 289.9
+        set_output_delay -clock core_clk -min -289.9 [get_ports {copy_req_dst_page[*] copy_req_id[*] \
             copy_req_line[*] copy_req_src_page[*] copy_req_valid fwd_line[*] fwd_op fwd_page[*] fwd_tag[*] \
             fwd_valid host_req_ready meta_req_addr[*] meta_req_valid meta_req_wdata[*] meta_req_write \
             remap_map[*] remap_new_page[*] remap_old_page[*] remap_valid scan_out[0] scan_out[1] scan_out[2] \
             scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] \
             scan_out[11] scan_out[12] scan_out[13] scan_out[14] upd_req_ready upd_rsp_count[*] upd_rsp_page[*] \
             upd_rsp_release upd_rsp_status[*] upd_rsp_valid}]
-        # 1250 - 260.4
-        set_max_delay -ignore_clock_latency -from [get_ports {cfg_rst_n core_rst_n}] -to [get_ports \
-            {s_axi_arready s_axi_awready s_axi_bresp[*] s_axi_bvalid s_axi_rdata[*] s_axi_rresp[*] \
-            s_axi_rvalid s_axi_wready scan_out[15]}] 989.6
-        # 1250 - 289.7
-        set_max_delay -ignore_clock_latency -from [get_ports {cfg_rst_n core_rst_n}] -to [get_ports \
-            {copy_req_dst_page[*] copy_req_id[*] copy_req_line[*] copy_req_src_page[*] copy_req_valid \
-            fwd_line[*] fwd_op fwd_page[*] fwd_tag[*] fwd_valid host_req_ready meta_req_addr[*] meta_req_valid \
-            meta_req_wdata[*] meta_req_write remap_map[*] remap_new_page[*] remap_old_page[*] remap_valid \
-            scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] \
-            scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] \
-            upd_req_ready upd_rsp_count[*] upd_rsp_page[*] upd_rsp_release upd_rsp_status[*] upd_rsp_valid}] \
-            960.3
+        # 2352 - 266.0
+        set_max_delay -ignore_clock_latency -from [get_ports {cfg_rst_n}] -to [get_ports {s_axi_arready \
+            s_axi_awready s_axi_wready}] 2086.0
+        # 1176 - 289.9
+        set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n}] -to [get_ports {host_req_ready \
+            upd_req_ready}] 886.1
     }
     tt {
-        # 1000 + 194.7
-        set_input_delay -clock cfg_clk -max 1194.7 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] \
+        # 1000 + 197.8
+        set_input_delay -clock cfg_clk -max 1197.8 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] \
             s_axi_awvalid s_axi_bready s_axi_rready s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid}]
-        # 500 + 194.7
-        set_input_delay -clock cfg_clk -max 694.7 [get_ports {scan_in[15]}]
-        # 0 + 194.7
-        set_input_delay -clock cfg_clk -min 194.7 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] \
+        # 470 + 197.8
+        set_input_delay -clock cfg_clk -max 667.8 [get_ports {scan_in[15]}]
+        # 0 + 197.8
+        set_input_delay -clock cfg_clk -min 197.8 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] \
             s_axi_awvalid s_axi_bready s_axi_rready s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid scan_in[15]}]
-        # 0 + 220.8
-        set_input_delay -clock core_clk 220.8 [get_ports {test_mode}]
-        # 440 + 220.8
-        set_input_delay -clock core_clk -max 660.8 [get_ports {meta_req_ready meta_rsp_rdata[*] meta_rsp_valid \
+        # 0 + 220.5
+        set_input_delay -clock core_clk 220.5 [get_ports {test_mode}]
+        # 440 + 220.5
+        set_input_delay -clock core_clk -max 660.5 [get_ports {meta_req_ready meta_rsp_rdata[*] meta_rsp_valid \
             remap_ack_map[*] remap_ack_valid remap_ready upd_req_map[*] upd_req_op upd_req_page[*] \
             upd_req_valid upd_rsp_ready}]
-        # 500 + 220.8
-        set_input_delay -clock core_clk -max 720.8 [get_ports {host_req_line[*] host_req_map[*] host_req_op \
-            host_req_page[*] host_req_tag[*] host_req_valid scan_en scan_in[0] scan_in[1] scan_in[2] \
+        # 470 + 220.5
+        set_input_delay -clock core_clk -max 690.5 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] \
             scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] \
             scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-        # 625 + 220.8
-        set_input_delay -clock core_clk -max 845.8 [get_ports {copy_done_id[*] copy_done_valid copy_req_ready \
+        # 500 + 220.5
+        set_input_delay -clock core_clk -max 720.5 [get_ports {host_req_line[*] host_req_map[*] host_req_op \
+            host_req_page[*] host_req_tag[*] host_req_valid}]
+        # 625 + 220.5
+        set_input_delay -clock core_clk -max 845.5 [get_ports {copy_done_id[*] copy_done_valid copy_req_ready \
             fwd_ready}]
-        # 0 + 220.8
-        set_input_delay -clock core_clk -min 220.8 [get_ports {copy_done_id[*] copy_done_valid copy_req_ready \
+        # 0 + 220.5
+        set_input_delay -clock core_clk -min 220.5 [get_ports {copy_done_id[*] copy_done_valid copy_req_ready \
             fwd_ready host_req_line[*] host_req_map[*] host_req_op host_req_page[*] host_req_tag[*] \
             host_req_valid meta_req_ready meta_rsp_rdata[*] meta_rsp_valid remap_ack_map[*] remap_ack_valid \
             remap_ready scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] \
             scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] \
             upd_req_map[*] upd_req_op upd_req_page[*] upd_req_valid upd_rsp_ready}]
-        # 1000 - 194.7
-        set_output_delay -clock cfg_clk -max 805.3 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] \
+        # 1000 - 197.8
+        set_output_delay -clock cfg_clk -max 802.2 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] \
             s_axi_bvalid s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid s_axi_wready}]
-        # 500 - 194.7
-        set_output_delay -clock cfg_clk -max 305.3 [get_ports {scan_out[15]}]
-        # 0 - 194.7
-        set_output_delay -clock cfg_clk -min -194.7 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] \
+        # 470 - 197.8
+        set_output_delay -clock cfg_clk -max 272.2 [get_ports {scan_out[15]}]
+        # 0 - 197.8
+        set_output_delay -clock cfg_clk -min -197.8 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] \
             s_axi_bvalid s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid s_axi_wready scan_out[15]}]
-        # 440 - 220.8
-        set_output_delay -clock core_clk -max 219.2 [get_ports {meta_req_addr[*] meta_req_valid \
+        # 440 - 220.5
+        set_output_delay -clock core_clk -max 219.5 [get_ports {meta_req_addr[*] meta_req_valid \
             meta_req_wdata[*] meta_req_write remap_map[*] remap_new_page[*] remap_old_page[*] remap_valid \
             upd_req_ready upd_rsp_count[*] upd_rsp_page[*] upd_rsp_release upd_rsp_status[*] upd_rsp_valid}]
-        # 500 - 220.8
-        set_output_delay -clock core_clk -max 279.2 [get_ports {host_req_ready scan_out[0] scan_out[1] \
-            scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] \
-            scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-        # 625 - 220.8
-        set_output_delay -clock core_clk -max 404.2 [get_ports {copy_req_dst_page[*] copy_req_id[*] \
+        # 470 - 220.5
+        set_output_delay -clock core_clk -max 249.5 [get_ports {scan_out[0] scan_out[1] scan_out[2] \
+            scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] \
+            scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+        # 500 - 220.5
+        set_output_delay -clock core_clk -max 279.5 [get_ports {host_req_ready}]
+        # 625 - 220.5
+        set_output_delay -clock core_clk -max 404.5 [get_ports {copy_req_dst_page[*] copy_req_id[*] \
             copy_req_line[*] copy_req_src_page[*] copy_req_valid fwd_line[*] fwd_op fwd_page[*] fwd_tag[*] \
             fwd_valid}]
-        # 0 - 220.8
-        set_output_delay -clock core_clk -min -220.8 [get_ports {copy_req_dst_page[*] copy_req_id[*] \
+        # 0 - 220.5
+        set_output_delay -clock core_clk -min -220.5 [get_ports {copy_req_dst_page[*] copy_req_id[*] \
             copy_req_line[*] copy_req_src_page[*] copy_req_valid fwd_line[*] fwd_op fwd_page[*] fwd_tag[*] \
             fwd_valid host_req_ready meta_req_addr[*] meta_req_valid meta_req_wdata[*] meta_req_write \
             remap_map[*] remap_new_page[*] remap_old_page[*] remap_valid scan_out[0] scan_out[1] scan_out[2] \
             scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] \
             scan_out[11] scan_out[12] scan_out[13] scan_out[14] upd_req_ready upd_rsp_count[*] upd_rsp_page[*] \
             upd_rsp_release upd_rsp_status[*] upd_rsp_valid}]
-        # 1250 - 194.7
-        set_max_delay -ignore_clock_latency -from [get_ports {cfg_rst_n core_rst_n}] -to [get_ports \
-            {s_axi_arready s_axi_awready s_axi_bresp[*] s_axi_bvalid s_axi_rdata[*] s_axi_rresp[*] \
-            s_axi_rvalid s_axi_wready scan_out[15]}] 1055.3
-        # 1250 - 220.8
-        set_max_delay -ignore_clock_latency -from [get_ports {cfg_rst_n core_rst_n}] -to [get_ports \
-            {copy_req_dst_page[*] copy_req_id[*] copy_req_line[*] copy_req_src_page[*] copy_req_valid \
-            fwd_line[*] fwd_op fwd_page[*] fwd_tag[*] fwd_valid host_req_ready meta_req_addr[*] meta_req_valid \
-            meta_req_wdata[*] meta_req_write remap_map[*] remap_new_page[*] remap_old_page[*] remap_valid \
-            scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] \
-            scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] \
-            upd_req_ready upd_rsp_count[*] upd_rsp_page[*] upd_rsp_release upd_rsp_status[*] upd_rsp_valid}] \
-            1029.2
+        # 2352 - 197.8
+        set_max_delay -ignore_clock_latency -from [get_ports {cfg_rst_n}] -to [get_ports {s_axi_arready \
+            s_axi_awready s_axi_wready}] 2154.2
+        # 1176 - 220.5
+        set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n}] -to [get_ports {host_req_ready \
+            upd_req_ready}] 955.5
     }
     ff {
-        # 1000 + 156.2
-        set_input_delay -clock cfg_clk -max 1156.2 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] \
+        # 1000 + 158.1
+        set_input_delay -clock cfg_clk -max 1158.1 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] \
             s_axi_awvalid s_axi_bready s_axi_rready s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid}]
-        # 500 + 156.2
-        set_input_delay -clock cfg_clk -max 656.2 [get_ports {scan_in[15]}]
-        # 0 + 156.2
-        set_input_delay -clock cfg_clk -min 156.2 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] \
+        # 470 + 158.1
+        set_input_delay -clock cfg_clk -max 628.1 [get_ports {scan_in[15]}]
+        # 0 + 158.1
+        set_input_delay -clock cfg_clk -min 158.1 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] \
             s_axi_awvalid s_axi_bready s_axi_rready s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid scan_in[15]}]
-        # 0 + 182.4
-        set_input_delay -clock core_clk 182.4 [get_ports {test_mode}]
-        # 440 + 182.4
-        set_input_delay -clock core_clk -max 622.4 [get_ports {meta_req_ready meta_rsp_rdata[*] meta_rsp_valid \
+        # 0 + 181.5
+        set_input_delay -clock core_clk 181.5 [get_ports {test_mode}]
+        # 440 + 181.5
+        set_input_delay -clock core_clk -max 621.5 [get_ports {meta_req_ready meta_rsp_rdata[*] meta_rsp_valid \
             remap_ack_map[*] remap_ack_valid remap_ready upd_req_map[*] upd_req_op upd_req_page[*] \
             upd_req_valid upd_rsp_ready}]
-        # 500 + 182.4
-        set_input_delay -clock core_clk -max 682.4 [get_ports {host_req_line[*] host_req_map[*] host_req_op \
-            host_req_page[*] host_req_tag[*] host_req_valid scan_en scan_in[0] scan_in[1] scan_in[2] \
+        # 470 + 181.5
+        set_input_delay -clock core_clk -max 651.5 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] \
             scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] \
             scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-        # 625 + 182.4
-        set_input_delay -clock core_clk -max 807.4 [get_ports {copy_done_id[*] copy_done_valid copy_req_ready \
+        # 500 + 181.5
+        set_input_delay -clock core_clk -max 681.5 [get_ports {host_req_line[*] host_req_map[*] host_req_op \
+            host_req_page[*] host_req_tag[*] host_req_valid}]
+        # 625 + 181.5
+        set_input_delay -clock core_clk -max 806.5 [get_ports {copy_done_id[*] copy_done_valid copy_req_ready \
             fwd_ready}]
-        # 0 + 182.4
-        set_input_delay -clock core_clk -min 182.4 [get_ports {copy_done_id[*] copy_done_valid copy_req_ready \
+        # 0 + 181.5
+        set_input_delay -clock core_clk -min 181.5 [get_ports {copy_done_id[*] copy_done_valid copy_req_ready \
             fwd_ready host_req_line[*] host_req_map[*] host_req_op host_req_page[*] host_req_tag[*] \
             host_req_valid meta_req_ready meta_rsp_rdata[*] meta_rsp_valid remap_ack_map[*] remap_ack_valid \
             remap_ready scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] \
             scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] \
             upd_req_map[*] upd_req_op upd_req_page[*] upd_req_valid upd_rsp_ready}]
-        # 1000 - 156.2
-        set_output_delay -clock cfg_clk -max 843.8 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] \
+        # 1000 - 158.1
+        set_output_delay -clock cfg_clk -max 841.9 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] \
             s_axi_bvalid s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid s_axi_wready}]
-        # 500 - 156.2
-        set_output_delay -clock cfg_clk -max 343.8 [get_ports {scan_out[15]}]
-        # 0 - 156.2
-        set_output_delay -clock cfg_clk -min -156.2 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] \
+        # 470 - 158.1
+        set_output_delay -clock cfg_clk -max 311.9 [get_ports {scan_out[15]}]
+        # 0 - 158.1
+        set_output_delay -clock cfg_clk -min -158.1 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] \
             s_axi_bvalid s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid s_axi_wready scan_out[15]}]
-        # 440 - 182.4
-        set_output_delay -clock core_clk -max 257.6 [get_ports {meta_req_addr[*] meta_req_valid \
+        # 440 - 181.5
+        set_output_delay -clock core_clk -max 258.5 [get_ports {meta_req_addr[*] meta_req_valid \
             meta_req_wdata[*] meta_req_write remap_map[*] remap_new_page[*] remap_old_page[*] remap_valid \
             upd_req_ready upd_rsp_count[*] upd_rsp_page[*] upd_rsp_release upd_rsp_status[*] upd_rsp_valid}]
-        # 500 - 182.4
-        set_output_delay -clock core_clk -max 317.6 [get_ports {host_req_ready scan_out[0] scan_out[1] \
-            scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] \
-            scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-        # 625 - 182.4
-        set_output_delay -clock core_clk -max 442.6 [get_ports {copy_req_dst_page[*] copy_req_id[*] \
+        # 470 - 181.5
+        set_output_delay -clock core_clk -max 288.5 [get_ports {scan_out[0] scan_out[1] scan_out[2] \
+            scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] \
+            scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+        # 500 - 181.5
+        set_output_delay -clock core_clk -max 318.5 [get_ports {host_req_ready}]
+        # 625 - 181.5
+        set_output_delay -clock core_clk -max 443.5 [get_ports {copy_req_dst_page[*] copy_req_id[*] \
             copy_req_line[*] copy_req_src_page[*] copy_req_valid fwd_line[*] fwd_op fwd_page[*] fwd_tag[*] \
             fwd_valid}]
-        # 0 - 182.4
-        set_output_delay -clock core_clk -min -182.4 [get_ports {copy_req_dst_page[*] copy_req_id[*] \
+        # 0 - 181.5
+        set_output_delay -clock core_clk -min -181.5 [get_ports {copy_req_dst_page[*] copy_req_id[*] \
             copy_req_line[*] copy_req_src_page[*] copy_req_valid fwd_line[*] fwd_op fwd_page[*] fwd_tag[*] \
             fwd_valid host_req_ready meta_req_addr[*] meta_req_valid meta_req_wdata[*] meta_req_write \
             remap_map[*] remap_new_page[*] remap_old_page[*] remap_valid scan_out[0] scan_out[1] scan_out[2] \
             scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] \
             scan_out[11] scan_out[12] scan_out[13] scan_out[14] upd_req_ready upd_rsp_count[*] upd_rsp_page[*] \
             upd_rsp_release upd_rsp_status[*] upd_rsp_valid}]
-        # 1250 - 156.2
-        set_max_delay -ignore_clock_latency -from [get_ports {cfg_rst_n core_rst_n}] -to [get_ports \
-            {s_axi_arready s_axi_awready s_axi_bresp[*] s_axi_bvalid s_axi_rdata[*] s_axi_rresp[*] \
-            s_axi_rvalid s_axi_wready scan_out[15]}] 1093.8
-        # 1250 - 182.4
-        set_max_delay -ignore_clock_latency -from [get_ports {cfg_rst_n core_rst_n}] -to [get_ports \
-            {copy_req_dst_page[*] copy_req_id[*] copy_req_line[*] copy_req_src_page[*] copy_req_valid \
-            fwd_line[*] fwd_op fwd_page[*] fwd_tag[*] fwd_valid host_req_ready meta_req_addr[*] meta_req_valid \
-            meta_req_wdata[*] meta_req_write remap_map[*] remap_new_page[*] remap_old_page[*] remap_valid \
-            scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] \
-            scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] \
-            upd_req_ready upd_rsp_count[*] upd_rsp_page[*] upd_rsp_release upd_rsp_status[*] upd_rsp_valid}] \
-            1067.6
+        # 2352 - 158.1
+        set_max_delay -ignore_clock_latency -from [get_ports {cfg_rst_n}] -to [get_ports {s_axi_arready \
+            s_axi_awready s_axi_wready}] 2193.9
+        # 1176 - 181.5
+        set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n}] -to [get_ports {host_req_ready \
+            upd_req_ready}] 994.5
     }
 }
