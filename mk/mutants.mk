@@ -28,3 +28,22 @@ exempt-mutants:
 	  MUTANT_DIR=build/mutants/exempt MUTANT_RTL=rtl MUTANT_DESIGN=design.json \
 	  MUTANT_FIRST_RUN="$(EXEMPT_MUTANT_FIRST_RUN)" MUTANT_LABEL=exempt-mutants \
 	  bash tests/mutants/interval_mutants.sh $(EXEMPT_MUTANTS)
+
+# HAND-MADE MUTANTS OF THE REMAP TABLE'S COUNT AHEAD (RELEASE 1.6, COMMIT 73D9A10)
+# The same script on rtl/, with design.json's design and bench files and runs: each mutant of
+# tests/cases/remap_ahead_mutants.txt in a scratch copy of rtl/ under build/mutants/remap, run with
+# REMAP_MUTANT_FIRST_RUN (+test=break, the run of the remap cases R1, S1, S3 and S5) and every run of
+# design.json's bench until one fails; the unmutated copy must pass them all. The table is
+# build/mutants/remap/table.txt. REMAP_MUTANTS names a selection; MUTANT_RUNS in the environment replaces the
+# runs.
+REMAP_MUTANT_JOBS ?= 4
+REMAP_MUTANTS ?=
+REMAP_MUTANT_FIRST_RUN ?= +test=break
+
+.PHONY: remap-mutants
+
+remap-mutants:
+	SIM2="$(SIM2)" MUTANT_JOBS=$(REMAP_MUTANT_JOBS) MUTANT_LIST=tests/cases/remap_ahead_mutants.txt \
+	  MUTANT_DIR=build/mutants/remap MUTANT_RTL=rtl MUTANT_DESIGN=design.json \
+	  MUTANT_FIRST_RUN="$(REMAP_MUTANT_FIRST_RUN)" MUTANT_LABEL=remap-mutants \
+	  bash tests/mutants/interval_mutants.sh $(REMAP_MUTANTS)
