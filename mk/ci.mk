@@ -6,7 +6,7 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-signoff
 
-ci: ci-signoff check-recovery-faults ci-flow early
+ci: ci-signoff check-recovery-faults remap-equivalence ci-flow early
 
 ci-signoff:
 	$(SIGNOFF) run signoff/revelry_sce.toml --only $(CI_CHECKS) -j 4
