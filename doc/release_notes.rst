@@ -47,6 +47,24 @@ Changes since 1.5
   ``remap_ack_map`` arrives late from its port (440 ps budget). No port's cycle behaviour changed.
 - Flow: setup repair on global routes is the stock repair (``global_route_setup_repair_options`` in
   ``flow/settings.tcl``); placement, the clock tree and the last stage keep the few-cells repair.
+- Last stage margins (``flow/eco.tcl``, ``flow/settings.tcl``): the last stage repairs setup to the aim plus
+  the measured gap between the flow's extraction and sign-off's, 86 + 4 = 90 ps, and hold at FF to 7 ps
+  (5 ps), from the gap measured end by end on the first routed layout at 1.176 ns (``make signoff-gap``;
+  specification, Last stage margins).
+- Reset assertion: sign-off's timer and the flow's leave a flop's clear-to-output arc out, so they time the
+  reset ports through the synchronizers' test-mode bypass only; ``make check-reset-assertion`` (openroad with
+  the arcs on) times each reset port's assertion through its gate flop to every ready output on the final
+  layout and holds it to the setup aim over its bound; ``signoff/pending`` carries the tool row. The
+  hand-off models' reset arcs are the bypass's (integration notes, Resets).
+- Hand-off views: rebuilt at 850 MHz (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode); a
+  reset port's bound is written only to the outputs that it reaches. No pin moved: the LEF is release 1.5's.
+- Interface: ``remap_ack_valid`` and ``remap_ack_map`` are named as the one input that is compared in its
+  cycle of arrival rather than registered first (so since release 1.0; no behaviour changed).
+- Checks: ``make remap-equivalence`` (in CI) proves the remap table equal to release 1.5's cycle by cycle;
+  ``make remap-mutants`` runs the hand-made mutants of its changed lines (``runs/rtl_1_6_mutants.rst``); the
+  flow's summaries give the SLVT share to 0.01%.
+- Bench (locked, unchanged): its gap at the remap table, found by those mutants, is listed in
+  ``signoff/pending``.
 - Records: ``runs/signoff.csv`` loses the 21 rows of release 1.4's ``revelry_sce_eco`` configuration, which
   no longer exists; release 1.5's rows stay until the release 1.6 record renews them.
 - Documents: the specification, the interface document and the integration notes give the 850 MHz clocks,
