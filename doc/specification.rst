@@ -1397,6 +1397,20 @@ survivor is ``sce_meta_arb.sv:58``, above. The control survivors, which no case 
 Known limitations
 -----------------
 
+- Release 1.6's global route ends 3 tracks over the adjusted capacity after the recovery stage (4 after the
+  repair on global routes), at single gcells in the bank row channel (x 102.0 um) and on the copy-table
+  channel's VSS rail stack column (x 239.4 um); three attempts moved or added to it, and detailed routing is
+  clean (``signoff/pending``; ``runs/release_1_6.rst``, Global route).
+- Sign-off's timer and the flow's leave a flop's clear-to-output arc out, so they time the reset ports'
+  bound (``constraints/resets.sdc``) on the synchronizers' test-mode bypass only; ``make
+  check-reset-assertion`` times the assertion through the gate flops with the arcs on and stands in
+  (``signoff/pending``, the tool row). The hand-off models' reset arcs are the bypass's, about 80 ps short.
+- The locked bench never fills the pending-remap table after an acknowledge of another map lands in an
+  allocation's cycle, so two hand-made mutants of the remap table's count survive (``signoff/pending``;
+  ``runs/rtl_1_6_mutants.rst``).
+- The last stage's hold margin of 7 ps covers the gap to sign-off measured on the first routed layout at
+  1.176 ns; on the release layout one end read 8.0 ps more in the flow than in sign-off, at +14.0 ps in the
+  flow, above the margin (Last stage margins).
 - The setup aim of releases 1.5 and 1.6 (Setup aim and recovery) prices each spare stage at the load its
   release 1.4 counterpart drove (up to 20.1 um) and each um of wire at its own RC delay: 86 ps. Priced at a
   full 25 um of load on each stage by the kit's SS table, an inverter stage comes to about 49 ps and the aim

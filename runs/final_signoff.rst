@@ -1,6 +1,57 @@
 Sign-off of the release layouts
 ===============================
 
+Release 1.6
+-----------
+
+Release 1.6 is the 850 MHz speed grade, signed off with the main configuration (``signoff/revelry_sce.toml``)
+at ``core_clk`` 1.176 ns and ``cfg_clk`` 2.352 ns. Its runs and figures against release 1.5 are in
+``runs/release_1_6.rst``. The record run, from a clean clone of commit f9595b3 (``make signoff
+SIGNOFF_FLAGS=--record SIGNOFF_CORES=8 THREADS=8 ROUTE_THREADS=8``, 2026-12-26 from 23:07), gave these
+verdicts, times left out:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      6 of 6 items passed
+   PASS  design       14 of 14 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  equiv        6 of 6 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed
+   PASS  crossings    4 of 4 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        45 of 45 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  macros       15 of 15 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  power        4 of 4 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  sdc          21 of 21 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        23 of 23 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS revelry_sce: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The figures it wrote to ``runs/signoff.csv``: setup slack 0.097721 ns, hold slack 0.003636 ns, power
+66.5413 mW, cell area 11,332.7 um2, 60,987 synthesized cells, 7 exceptions (26 excepted endpoints), max delays
+3.528 ns in all (1.176 + 2.352), wire length 880,414 um.
+
 Release 1.5
 -----------
 

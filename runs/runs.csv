@@ -54,3 +54,11 @@ release_1_5,6_1_global,func,75.6,0.0,-1.2,0,not routed,,,release commit 19c990a;
 release_1_5,6_2_recover,func,75.4,0.0,-0.8,0,not routed,,,recovery stage: 3321 cells to LVT and 4595 one size down; SLVT 7.0% to 2.4%; incremental route 0 tracks over; flow's report
 release_1_5,8_eco,func,84.5,0.0,4.8,,0,29088,72644,extracted; flow's reports; SLVT 1.9%; 1843 hold buffers; sign-off +89.6 ps setup SS and +2.5 ps hold FF; crossings' hold at FF 29.5 and 30.2 ps in the views
 release_1_5,8_eco,shift,4755.2,0.0,4.8,,0,29088,72644,extracted
+trial_1_6,4_place,func,45.9,0.0,,,not routed,,,release 1.5's RTL and flow at 1.176 ns (commit 4a8ec3b; placement rebuilt at 4 threads); ideal clocks; 97 ends under the 86 ps aim (scripts/setup_classes.tcl)
+trial_1_6,6_1_global,func,20.8,0.0,,77,not routed,,,few-cells repair on global routes; 471 ends under the aim; worst remap_ack_map to the remap table's ahead counts; flow.sdc read +25.3
+try_1_6_area_price,6_1_global,func,21.7,0.0,,29,not routed,,,set_opt_config -area_per_period 10 in every repair stage; 540 ends under the aim; not kept
+try_1_6_stock_gr,6_1_global,func,53.0,0.0,,3,not routed,,,stock repair on global routes on the trial's tree; 40 ends under the aim all remap_ack_map to ahead; 11170 cells resized; SLVT 18.5%
+release_1_6,6_1_global,func,86.9,0.0,0.6,4,not routed,,,stock repair on global routes with the remap table's RTL change; 0 ends under the aim (func); flow.sdc figures
+release_1_6,6_2_recover,func,82.7,0.0,4.8,3,not routed,,,recovery: SLVT 16.5% to 3.2%; incremental route 3 tracks over; flow's report
+release_1_6,8_eco,func,90.0,0.0,7.0,,0,,72628,extracted; last stage margins 90 and 7 ps; SLVT 2.49%; 2256 hold buffers; sign-off +97.7 ps setup SS and +3.6 ps hold FF; crossings 27.9 and 40.8 ps at FF
+release_1_6,8_eco,shift,4593.6,0.0,7.0,,0,,72628,extracted

@@ -4,89 +4,103 @@ Revelry-SCE is the snapshot clone engine of a CXL memory-semantic SSD controller
 counts of 4 KB pages shared by cloned virtual machines, breaks a shared page on its first write by taking a
 fresh page from a prefetched free-page list, copies the old page into the new one in the background, and
 redirects reads of lines not yet copied to the old page. It sits between the CXL.mem transaction layer (west)
-and the DRAM cache (east), as one flat block, `revelry_sce`, on ASAP7 at 800 MHz, with 21 SRAM macros
+and the DRAM cache (east), as one flat block, `revelry_sce`, on ASAP7 at 850 MHz, with 21 SRAM macros
 (16 x fakeram_256x64 for the count banks, 4 x fakeram7_64x256 for the copy table, 1 x fakeram7_256x32 for the
 free-page list) and no 256x128 macro.
 
-This is version **1.5** (release notes in `doc/release_notes.rst`; earlier releases and their commits under
-Earlier releases, below). Release 1.5 is the next all-layer build after the metal-only release 1.4: the urgent
-exempt change (`CONTROL[2]`, `doc/interface.rst`, Urgent exempt) is folded into `rtl/` and `tb/`, equal line
-for line to release 1.4's patched copy, and the power and area that release 1.3 spent are taken back at their
-causes (`doc/specification.rst`, Setup aim and recovery (release 1.5)): a setup aim measured from release
-1.4's spare-cell change (86 ps at SS, in place of an unmeasured 100 ps), setup repair that changes only the
-cells of failing paths, a recovery stage that takes SLVT cells back to LVT and cells one size down wherever
-the aim holds, and hold repair that pads only the ends under its margin, with no margin on estimated wires.
-The count-bank memories' halos are narrowed past the M9 strap inside them, so that the rails beside them keep
-that strap (Power grid). Function, ports and pins, memories, clocks, modes, the outline, the grid rules and
-the locked limits are release 1.4's; the bench is release 1.4's, held by sign-off's lock. The run record is
-`runs/release_1_5.rst`.
+This is version **1.6** (release notes in `doc/release_notes.rst`; earlier releases and their commits under
+Earlier releases, below). Release 1.6 is the next speed grade of release 1.5's block: `core_clk` at 850 MHz
+(1.176 ns), the 1:4 clock of a DDR5-6800 controller, and `cfg_clk` at 425 MHz (2.352 ns); scan shift stays at
+100 MHz. Function, ports and pins, memories, modes, the outline, the grid rules and the port budgets in ps are
+release 1.5's, and the bench is release 1.5's, locked. What changed (`doc/specification.rst`, Timing, power, Vt
+and area at 850 MHz (release 1.6)): the locked limits (the periods and the copy-table memory's IR power);
+`cfg_rst_n` bound by one `cfg_clk` period, since it is released on `cfg_clk` and gates only `cfg_clk`
+outputs; the scan ports' budget at 470 ps; the stock setup repair on global routes, after which the recovery
+stage takes SLVT cells back to LVT; one RTL change, in the remap table, where the late `remap_ack_map` now
+selects between two counts after the sum instead of entering it (same value every cycle, proved); the last
+stage's margins set from the measured gap between the flow's timing and sign-off's; the grade's targets (SLVT
+at most 25%, leakage at most 3.05 mW, power at most 67.5 mW, cell area at most 12,000 um2); a project check
+of the reset assertion through the synchronizers' gate flops, which sign-off's timer leaves out; and the
+hand-off views at the grade. No macro or pin moved. The run record is `runs/release_1_6.rst`.
 
 ![The final layout](runs/layout_routed.png)
 
-The final layout of release 1.5 (`make route-picture`, drawn from a working build whose final DEF equals the
-release build's byte for byte, `runs/release_1_5.rst`), north up, with the memories, the routed wires and
-the pins on the edges; the IR maps of the release build are `runs/ir_map_1_5_VDD.png` and
-`runs/ir_map_1_5_VSS.png`.
+The final layout of release 1.6 (`make route-picture`, drawn from a working build whose final DEF equals the
+release build's byte for byte, `runs/release_1_6.rst`), north up, with the memories, the routed wires and
+the pins on the edges; the IR maps of that layout are `runs/ir_map_1_6_VDD.png` and `runs/ir_map_1_6_VSS.png`.
 
 ## Targets and results
 
-Release 1.5 is **signed off: SIGNOFF PASS** (`signoff/revelry_sce.toml`). From a clean clone of the release
-commit 19c990a beside the lock (empty `build/`), `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=10 THREADS=8
-ROUTE_THREADS=8` (2026-12-26, 17:36 to 18:42) built every stage from the committed files, the routed stages'
-timing, the views, ran the whole sign-off run (**SIGNOFF PASS, 29 checks passed**, `lock` 3 of 3, `goals` 23 of
-23; `record` not applicable, as it wrote `runs/signoff.csv`) and every project check (`make own-checks`), all
-passing. `signoff run signoff/revelry_sce.toml -j 10 --release` on that build, from a clone of the record commit 4de2e60 (18:42 to 19:22): **SIGNOFF PASS, 30 checks passed**, `lock` 3 of 3 and `record` 23 of 23 items passed (`runs/release_1_5.rst`). Commits after 19c990a change documents, records, the test lists of the hand-made
-mutants and `make sim`'s run list, none of which a flow stage or the sign-off run reads. No project item is
-pending: the global route fits. The memories have typical-only views, so their timing and power are estimates
-with a 10% derate.
+Release 1.6 is **signed off: SIGNOFF PASS** (`signoff/revelry_sce.toml`). From a clean clone of the release
+commit f9595b3 beside the lock (empty `build/`, empty `HOME`), `make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_CORES=8 THREADS=8 ROUTE_THREADS=8` (2026-12-26 23:07 to 2026-12-27 00:37, 90 minutes beside other runs) built every stage from the committed
+files, the routed stages' timing and the views, ran the whole sign-off run (**SIGNOFF PASS, 29 checks
+passed**, `lock` 3 of 3, `rebuilt` 6 of 6, `goals` 23 of 23; `record` not applicable, as it wrote
+`runs/signoff.csv`) and every project check (`make own-checks`): all passed, make exit 0. `signoff run
+signoff/revelry_sce.toml -j 8 --release` on that build, from a clone of the record commit: run after the record commit; its verdict is given where this record is next revised. CI
+(`.ci/run`, empty `HOME`, clean clone of f9595b3): running at the record commit; its result is given where this record is next revised. Commits after f9595b3 change documents and records
+only (`runs/`, `README.md`, `doc/`) and add a project row to `signoff/pending`, which no sign-off check
+judges; no flow stage reads any of them.
+Two project items stay pending (`signoff/pending`): the global route 3 tracks over, and the locked bench's
+gap at the remap table; a third row says what sign-off's timer leaves out at the reset ports (a `tool:` row;
+`make check-reset-assertion` stands in). The memories have typical-only views, so their timing and power are
+estimates with a 10% derate.
 
-Every figure below is from the release build of commit 19c990a ("sign-off": its sign-off runs; "make
-signoff": the project's own checks in the same clean-clone run; "flow": the flow's reports of the final
-layout). The release 1.4 column is that release's (commit 4122d08, `runs/release_1_4.rst`), release 1.2's
-where a target names it (commit 5dd55aa). The run record is `runs/release_1_5.rst`.
+Every figure below is from the release build of commit f9595b3 ("sign-off": its sign-off run; "make signoff":
+the project's own checks in the same clean-clone run; "flow": the flow's reports of the final layout). The
+release 1.5 column is that release's (commit 19c990a, `runs/release_1_5.rst`), at 800 MHz.
 
-| target | specification | release 1.5 (measured) | release 1.4 | release 1.2 | run | state |
-|---|---|---|---|---|---|---|
-| RTL | the released ECO folded in | `rtl/` and `tb/` equal release 1.4's patched copy (empty `diff -r`); `tb/` equals the locked bench | patch on 1.3's RTL | - | sign-off `lock`; the record | met |
-| core_clk / cfg_clk | 800 MHz / 400 MHz | periods 1.25 / 2.5 ns in `func`, 10 ns in `shift` | same | same | sign-off | met |
-| setup aim | two spare stages and 4 x 25 um of wire at release 1.4's measured delays | 86 ps (2 x 38.1 + 100 x 0.0948 = 85.7) | 100 ps, not measured | 0 | specification | met |
-| setup, func (5% OCV, 40 ps) | >= the aim, 86 ps (goal `setup_slack_ns`) | +89.6 ps SS (outputs; registers +95.3), +130.0 TT (+276.3), +151.3 FF (+370.9) | +115.4 SS (+123.9), +147.8 TT (+298.9), +165.3 FF (+392.1) | +103.1 (+88.2) SS | sign-off | met |
-| hold, func (10 ps) | >= 0 | +16.5 ps SS, +9.1 TT, +2.5 FF | +27.5, +16.0, +9.5 | +28.7, +16.8, +9.6 | sign-off | met |
-| setup / hold, shift | >= 0 | +4799.3 / +16.5 ps SS, +4860.9 / +2.5 FF | +4821.7 / +27.5, +4872.5 / +9.5 | - | sign-off | met |
-| SLVT share | <= 5% of cells | 1.9% (1,403 cells) | 14.6% | 1.5% | `make check-slvt` | met |
-| leakage at TT | <= 2.87 mW, memories 2.71 | 2.8165 mW (flow; standard cells 0.110); sign-off 2.83 | 2.918 (flow), 2.95 (sign-off) | 2.83 | `make check-leakage`, sign-off | met |
-| power at TT, workload | <= 63.0 mW (goal `power_mw`) | 62.74 mW | 63.17 | 62.92 | sign-off | met |
-| cell area | < 11,600.7 um2 (goal `cell_area_um2`) | 11,277 um2 | 11,600.7 | - | sign-off | met |
-| hold buffers | <= 3,500 final | 1,843 (scan 300, memory 67, other 1,476); 1,464 after the tree | 4,698 (1,495, 74, 3,129); 3,258 after the tree | 4,783 | `make check-hold-buffers`, `make hold-report` | met |
-| `cfg_clk` 20 ps early or late at the pins | crossings' hold at FF >= 20 ps | core to cfg 29.5 ps, cfg to core 30.2 ps | 45.5 / 30.4 | 22.7 / 42.0 | `make check-crossings` | met |
-| clock insertion, core_clk | <= 350 ps at every corner | 267.4-334.4 ps SS, 202.7-254.6 TT, 166.2-210.2 FF | 275.7-338.8, 206.4-257.8, 166.9-213.0 | - | `make route-clock-report` | met |
-| clock insertion, cfg_clk | <= 420 ps | 276.5-285.2 ps SS, 207.1-212.7 TT, 165.6-170.3 FF | 304.7-308.3, 228.4-231.4, 183.1-186.3 | - | same | met |
-| clock skew | <= 80 ps | core_clk 67.1 ps SS, 51.9 TT, 44.0 FF; cfg_clk 8.8, 5.6, 4.7 | 63.1, 51.4, 46.1; 3.6, 3.0, 3.2 | - | same | met |
-| static IR drop, fed at the bumps | <= 3% per rail; release 1.5: no worse than 1.2's 1.99% / 2.42% | 1.91% VDD (13.4 mV, at a copy-table memory), 2.21% VSS (15.4 mV, at the north edge, x 162.8 um) | 2.02% / 2.46% | 1.99% / 2.42% | sign-off `ir` | met |
-| global-route overflow | none over the adjusted capacity | 0 tracks (repair on global routes and the recovery stage's incremental route); detailed route 0 violations | 3 (pending) | 7 | `make global-route`, `make recover` | met |
-| cells | about 61,000 synthesized | 60,843 synthesized, 72,644 final with 1,260 spares in 70 groups; utilization 55.5% | 60,843 / 75,521, 1,224 spares in 68 groups | 61,028 / 73,982 | sign-off, `make check-final` | as planned |
-| bench goals | unchanged; exempt wait <= 941 cycles | interval 125, host 80, update 99, forward latency 6, copy 49, same-line 60; exempt wait 744 | same | same (no exempt) | sign-off (goals) | met |
-| memories | 21, no 256x128 | 16 + 4 + 1 in both netlists | same | same | `scripts/check_memory_release.sh` | met |
-| DRC, LVS, routing | clean | DRC 3 of 3, LVS 7 of 7, routing 6 of 6 | same | same | sign-off | met |
-| gate-level simulation, equivalence | every run; final = synthesized = RTL | gatesim 24 of 24; equiv 6 of 6, rtl 6 of 6 | same | - | sign-off | met |
-| coverage, mutants | >= 90% lines and branches; 26 of 30, 14 of 20 | 99.1% / 98.7%; sign-off's 30 of 30 and 15 of 20; hand-made: urgent exempt 19 of 22 killed, copy interval 30 of 34 (`runs/rtl_1_5_mutants.rst`, `runs/rtl_1_5_interval_mutants.rst`) | 99.1% / 98.7%; 30 of 30, 15 of 20 | - | sign-off, `make exempt-mutants`, `make interval-mutants` | met |
-| scan flush | every chain of the final netlist | 16 of 16; the cut-chain copy fails on its chain alone | same | - | `make scan-flush` | met |
-| hand-off views | LEF and models match the layout | LEF passes (835 signal pins unchanged; supply shapes changed at the narrowed halos); models at most 0.3 ps optimistic | LEF equal to 1.3's | - | `make check-views`, `make check-pins` | met |
-| spares | release 1.3's groups, mix and rules, whole | 70 groups, 1,260 cells, table renewed; check passes, fault cases fail | 1,224, 18 used | - | `make check-spares` | met |
+| target | specification | release 1.6 (measured) | release 1.5 (800 MHz) | run | state |
+|---|---|---|---|---|---|
+| core_clk / cfg_clk | 850 MHz / 425 MHz | periods 1.176 / 2.352 ns in `func`, 10 ns in `shift` | 1.25 / 2.5 ns | sign-off | met |
+| RTL | changed only at a cone that cannot reach the aim otherwise | one change, `rtl/sce_remap_table.sv` (73d9a10), proved equal to 1.5's cycle by cycle (`make remap-equivalence`); bench figures unchanged | 1.4's ECO folded in | the record | met |
+| setup, func (5% OCV, 40 ps) | >= the aim, 86 ps at SS (goal `setup_slack_ns`) | +97.7 ps SS (registers; outputs +131.9), +247.6 TT (+257.4), +316.1 FF (+328.5) | +95.3 (+89.6), +276.3 (+130.0), +370.9 (+151.3) | sign-off | met |
+| hold, func (10 ps) | >= 0 | +15.2 ps SS, +11.3 TT, +3.6 FF | +16.5, +9.1, +2.5 | sign-off | met |
+| setup / hold, shift | >= 0 | +4642.2 / +15.2 ps SS, +4791.1 / +3.6 FF | +4799.3 / +16.5, +4860.9 / +2.5 | sign-off | met |
+| reset assertion through the gate flops | the bound (1176 / 2352 ps) with the aim to spare | `core_rst_n` to `host_req_ready` +161.1 ps, `upd_req_ready` +275.4; `cfg_rst_n` to the readies +956.8 to +960.8 (SS) | not measured | `make check-reset-assertion` | met |
+| SLVT share | <= 25% of cells | 2.49% | 1.9% (target 5%) | `make check-slvt` | met |
+| leakage at TT | <= 3.05 mW, memories 2.71 | 2.8226 mW (flow; standard cells 0.116); sign-off 2.83 | 2.8165; 2.83 (target 2.87) | `make check-leakage`, sign-off | met |
+| power at TT, workload | <= 67.5 mW (goal `power_mw`) | 66.54 mW | 62.74 (target 63.0) | sign-off | met |
+| cell area | <= 12,000 um2 (goal `cell_area_um2`) | 11,333 um2 | 11,277 | sign-off | met |
+| hold buffers | <= 3,500 final | 2,256 (scan 464, memory 154, other 1,638); 1,611 after the tree | 1,843 (300, 67, 1,476); 1,464 | `make check-hold-buffers`, `make hold-report` | met |
+| `cfg_clk` 20 ps early or late at the pins | crossings' hold at FF >= 20 ps | core to cfg 27.9 ps, cfg to core 40.8 ps | 29.5 / 30.2 | `make check-crossings` | met |
+| clock insertion, core_clk | <= 350 ps at every corner | 274.9-331.6 ps SS, 210.3-253.2 TT, 170.7-210.4 FF | 267.4-334.4, 202.7-254.6, 166.2-210.2 | `make route-clock-report` | met |
+| clock insertion, cfg_clk | <= 420 ps | 282.6-287.7 ps SS, 210.1-213.7 TT, 167.6-170.7 FF | 276.5-285.2, 207.1-212.7, 165.6-170.3 | same | met |
+| clock skew | <= 80 ps | core_clk 56.7 ps SS, 42.9 TT, 39.7 FF; cfg_clk 5.1, 3.6, 3.1 | 67.1, 51.9, 44.0; 8.8, 5.6, 4.7 | same | met |
+| port registers' clock | within 5% of the period of the mean (58.8 ps) | 16.8 ps on core_clk, 1.6 ps on cfg_clk (SS) | within 62.5 ps | sign-off `clocks` | met |
+| static IR drop, fed at the bumps | <= 3% per rail; about 2.05% / 2.38% expected | 2.08% VDD (14.6 mV, north edge at x 67.9 um), 2.22% VSS (15.5 mV); VDD 0.03 points over the expectation, its cause in the record | 1.91% / 2.21% | sign-off `ir` | met (VDD over the expectation, named) |
+| global-route overflow | none over the adjusted capacity | 3 tracks after the recovery stage (4 after the repair on global routes); three attempts; detailed route 0 violations | 0 | `make global-route`, `make recover` | pending |
+| cells | about 61,000 synthesized | 60,987 synthesized, 72,628 final with 1,260 spares in 70 groups; utilization 55.6% | 60,843 / 72,644 | sign-off, `make check-final` | as planned |
+| bench goals | unchanged; exempt wait <= 941 cycles | interval 125, host 80, update 99, forward latency 6, copy 49, same-line 60; exempt wait 744 | same | sign-off (goals) | met |
+| memories | 21, no 256x128 | 16 + 4 + 1 in both netlists | same | `scripts/check_memory_release.sh` | met |
+| DRC, LVS, routing | clean | DRC 3 of 3, LVS 7 of 7, routing 6 of 6 | same | sign-off | met |
+| gate-level simulation, equivalence | every run; final = synthesized = RTL | gatesim 24 of 24; equiv 6 of 6, rtl 6 of 6 | same | sign-off | met |
+| coverage, mutants | >= 90% lines and branches; 26 of 30, 14 of 20 | 99.1% / 98.7%; sign-off's 30 of 30 and 15 of 20; hand-made on the changed lines: 3 of 10 killed, 2 survivors a bench gap (pending), 5 argued unobservable (`runs/rtl_1_6_mutants.rst`) | 99.1% / 98.7%; 30 of 30, 15 of 20 | sign-off, `make remap-mutants` | met; bench gap pending |
+| scan flush | every chain of the final netlist | 16 of 16; the cut-chain copy fails on its chain alone | same | `make scan-flush` | met |
+| hand-off views | at the grade; LEF and models match the layout | rebuilt at 1.176 ns; LEF unchanged (835 pins); models at most 0.3 ps optimistic | 1.5's | `make check-views`, `make check-pins`, `make check-model-period` | met |
+| spares | release 1.5's groups, mix and rules, whole | 70 groups, 1,260 cells, table renewed; check passes, fault cases fail | same | `make check-spares` | met |
 
-Closed in release 1.5: the RTL patch (folded), the global route's pending row (0 tracks), the IR figure
-above release 1.2's, the SLVT share and leakage that a flat 100 ps aim cost, and the hold buffers at 10 ps on
-estimated wires. Open, with their reasons (`runs/release_1_5.rst`, `doc/design_review.rst` R1 to R9,
-`doc/specification.rst` Known limitations):
+Closed in release 1.6: the speed grade at the 86 ps aim with SLVT at 2.49%, the reset bounds (G1), the scan
+budget (G3), the grade's targets, the last stage's margins set from a measured gap, the placement stage's
+comment on hold (it now says that the stage's setup repair pads 97 hold buffers, which neither option tried
+stops), release 1.4's rows left in `runs/signoff.csv`, and the review rows G1 to G5 and R1 to R6
+(`doc/design_review.rst`). Open, with their reasons (`runs/release_1_6.rst`, `signoff/pending`):
 
-- the setup aim prices each spare stage at the load that release 1.4's stages drove; at a full 25 um of load
-  it would be about 105 to 115 ps (R4);
-- no flow stage fails when setup ends under the aim; the sign-off goal on `setup_slack_ns` holds it (R1), and
-  the recovery's slew check does not read maximum capacitance (R3);
-- hold on estimated wires aims at 0 ps, so the last stage adds about 240 hold buffers to the routed layout
-  (R7); the clock skew between leaf clusters was measured (`make hold-skew-report`) and not changed;
-- the bench is release 1.4's, locked for this release, with its listed weaknesses (the exempt window judged
-  from the ports as a superset; `window_urgent_valid` killed only by a check that did not run).
+- the global route ends 3 tracks over the adjusted capacity at single gcells (the bank row channel at
+  x 102.0 um and the copy-table channel's VSS stack column at x 239.4 um); three attempts moved it or made it
+  worse; detailed routing is clean;
+- sign-off's timer leaves the clear-to-output arcs out, so it checks the reset ports' bound on the test bypass
+  only (`tool:` row); `make check-reset-assertion` stands in, and the hand-off models' reset arcs are the
+  bypass's, about 80 ps short of the assertion through the gate flops (integration notes, Resets);
+- the locked bench never fills the remap table after an acknowledge of another map in an allocation's cycle,
+  so two hand-made mutants of the changed lines survive (pending row);
+- on the release layout the flow read FF hold up to 8.0 ps more than sign-off at one end held at +14.0 ps
+  (margin 7 ps); sign-off's worst FF hold is +3.6 ps;
+- VDD's IR drop, 2.08%, is 0.03 points over the expectation of 2.05% (the worst point moved to the north
+  edge; its rise was not traced past the rails that feed it);
+- release 1.5's open items stand: the aim prices each spare stage at release 1.4's loads (R4 of 1.5), no flow
+  stage fails on setup under the aim (the goal holds it), the recovery does not read maximum capacitance,
+  and the leaf clusters' skew was not reworked.
 
 ## Building and testing
 
@@ -95,8 +109,7 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's source checks (lock, design, bench, coverage, mutants), the recovery checks'
-fault cases, the flow through
-placement with its own checks (memory release, the router's check of the power grid alone, unconstrained
+fault cases, the remap table's equivalence proof against release 1.5, the flow through placement with its own checks (memory release, the router's check of the power grid alone, unconstrained
 endpoints, unmatched constraints, macros, supplies, floorplan and scan rules), the equivalence proof of the
 placed netlist against the RTL, and the early sign-off run on the placed layout.
 
@@ -125,13 +138,17 @@ placed netlist against the RTL, and the early sign-off run on the placed layout.
 | `make hold-report` | hold buffers by endpoint class after the tree and on the final layout |
 | `make hold-skew-report` | for every end that hold buffers pad, the clock skew and data delay of its worst hold path at FF (`REPORT_STAGE`, default the final layout); `hold-skew-faults` shows it failing where there is nothing to read |
 | `make leakage-report` | leakage of the final layout at TT by group and Vt (`scripts/leakage_report.tcl`) |
-| `make check-slvt`, `make check-leakage`, `make check-hold-buffers` | the recovery targets on the final layout: SLVT at most 5% of cells, leakage at TT at most 2.87 mW, at most 3,500 hold buffers (`make check-recovery` runs all three); `make check-recovery-faults` shows each failing on release 1.4's figures |
+| `make check-slvt`, `make check-leakage`, `make check-hold-buffers` | the grade's targets on the final layout: SLVT at most 25% of cells, leakage at TT at most 3.05 mW, at most 3,500 hold buffers (`make check-recovery` runs all three); `make check-recovery-faults` shows each failing on a report over its bar (`tests/cases/recovery_over_1_6_*.txt`, release 1.4's hold-buffer count) |
+| `make check-reset-assertion` | each reset port's assertion through its synchronizer's gate flop to every ready output of its domain on the final layout at SS, with the clear-to-output arcs on (openroad; sign-off's timer leaves them out), held to the setup aim over the bound; `check-reset-assertion-faults` shows it failing at a 400 ps aim |
+| `make signoff-gap` | the gap between the flow's extraction and sign-off's, end by end, for setup at SS and hold at FF (`SIGNOFF_GAP_RUN` names the sign-off run), from which the last stage's margins are set |
+| `make remap-equivalence` | the remap table proved equal to release 1.5's (19c990a) cycle by cycle with Yosys, and the same proof failing on a copy with one line changed |
+| `make remap-mutants` | the 10 hand-made mutants of the remap table's changed lines against the bench, `+test=break` first (`tests/cases/remap_ahead_mutants.txt`) |
 | `make spare-table` | the spare cell table `doc/spare_table.csv` from the placed layout |
 | `make check-spares` | the final layout and database against the spare table and mix; `check-spares-faults` shows it failing on a cut spare input and on a spare flop behind a clock gate |
 | `make spare-report` | each unit's farthest cell from a spare group, and a picture of the groups |
 | `make ir-map` | the flow's own static IR analysis of the grid, fed at the bumps (IR_STAGE=4_place, 5_cts or final; IR_POWER names a sign-off run's instance power) |
 | `make route-picture`, `make grid-picture`, `make unit-picture` | pictures of the final layout, of the M8 and M9 grid over the northwest bank, and of the cells by unit |
-| `make signoff` | release 1.5: the flow from the committed files to the final GDS, the routed stages' timing, the hand-off views, a whole `signoff run` of `signoff/revelry_sce.toml`, and the project's own checks (`make own-checks`: clock report, views, pins, crossings, model period, memory release, scan flush, four-state, final layout, hold buffers, the recovery targets and their fault cases, spares, grid DRC, floorplan faults) |
+| `make signoff` | release 1.6: the flow from the committed files to the final GDS, the routed stages' timing, the hand-off views, a whole `signoff run` of `signoff/revelry_sce.toml`, and the project's own checks (`make own-checks`: clock report, views, pins, crossings, model period, memory release, scan flush, four-state, final layout, hold buffers, the recovery targets and their fault cases, spares, grid DRC, floorplan faults, the reset assertion and its fault run, the gap to sign-off) |
 
 Earlier releases are built from their release commits (Earlier releases, below).
 
