@@ -388,7 +388,8 @@ the port's clock at that corner, counted from the clock's edge at its port, the 
 
 A is the constraints' own measure (``mean_clock_arrival``): the mean over the registers of each clock,
 macros and clock gates left out, midway between the early and the late arrival, with the constraints'
-BUFx4 driving the clock ports. It is the same in both modes:
+BUFx4 driving the clock ports. It is the same in both modes (release 1.6's final layout, from the release
+build's ``make views`` log, ``handoff latency``):
 
 .. list-table::
    :header-rows: 1
@@ -400,26 +401,26 @@ BUFx4 driving the clock ports. It is the same in both modes:
      - ``host_req_*`` input ``-max``
      - ``fwd_*`` output ``-max``
    * - SS
-     - 294.0 ps
-     - 283.2 ps
-     - 794.0 ps
-     - 331.0 ps
+     - 289.9 ps
+     - 266.0 ps
+     - 789.9 ps
+     - 335.1 ps
    * - TT
-     - 222.1 ps
-     - 212.2 ps
-     - 722.1 ps
-     - 402.9 ps
+     - 220.5 ps
+     - 197.8 ps
+     - 720.5 ps
+     - 404.5 ps
    * - FF
-     - 182.1 ps
-     - 170.6 ps
-     - 682.1 ps
-     - 442.9 ps
+     - 181.5 ps
+     - 158.1 ps
+     - 681.5 ps
+     - 443.5 ps
 
 The sign-off constraints count the same budgets from one register, the one nearest the mean
 (``at_mean_arrival``, ``-reference_pin``), at that register's late arrival for an input's latest change
 and its early arrival for its earliest, and credit an output the clock path it shares with that register.
-At SS that register of ``core_clk`` arrives 269.3 ps early and 318.8 ps late, against the mean of 294.0,
-and that of ``cfg_clk`` 261.3 and 305.0 against 283.2. These files count from the mean itself, so an
+At SS that register of ``core_clk`` arrives 264.5 ps early and 315.4 ps late, against the mean of 289.9,
+and that of ``cfg_clk`` 245.8 and 286.3 against 266.0 (release 1.6). These files count from the mean itself, so an
 input's setup and hold here are about 25 ps easier at SS than under the sign-off constraints; outputs
 differ by what the shared clock path earns there. Sign-off judges the block with its own constraints; the
 hand-off files state the budgets for the chip, which must meet them from the mean arrival.
