@@ -248,7 +248,9 @@ RTL and constraint changes
 - Checks: SLVT at most 25%, leakage at most 3.05 mW, goals ``power_mw`` at most 67.5 mW and ``cell_area_um2``
   at most 12,000 um2 (commit 1d40d89), each own check seen to fail on a report just over its bar
   (``make check-recovery-faults``, with the SLVT share to 0.01%); ``make check-reset-assertion`` with its fault
-  run (dba518f, R1).
+  run (dba518f, R1). The clock check's limits (350 ps, 420 ps on ``cfg_clk``, 80 ps of skew) are release
+  1.5's, unchanged; it was seen failing on a real layout at 360.2 ps (``runs/clock_gates.rst``). Setup, power
+  and area are held by sign-off's goals and IR by its ``ir`` check, which the project does not test.
 
 Mutants
 -------
