@@ -52,6 +52,10 @@ The figures it wrote to ``runs/signoff.csv``: setup slack 0.097721 ns, hold slac
 66.5413 mW, cell area 11,332.7 um2, 60,987 synthesized cells, 7 exceptions (26 excepted endpoints), max delays
 3.528 ns in all (1.176 + 2.352), wire length 880,414 um.
 
+``signoff run signoff/revelry_sce.toml -j 8 --release`` on that build, from a clone of the record commit
+d6de22a (2026-12-27, 00:40 to 01:46): the same verdicts, with ``record`` 23 of 23 items passed, and
+**SIGNOFF PASS revelry_sce: 30 passed; not applicable: frozen, antenna, levels, faults**.
+
 Release 1.5
 -----------
 

@@ -18,8 +18,8 @@ minutes, beside other runs), the routed stages' timing reports and the hand-off 
 run of ``signoff/revelry_sce.toml`` (**SIGNOFF PASS, 29 checks passed**, ``lock`` 3 of 3, ``rebuilt`` 6 of 6, ``goals`` 23 of 23;
 ``frozen``, ``antenna``, ``levels`` and ``faults`` not applicable, ``record`` not applicable as it wrote
 ``runs/signoff.csv``) and every project check of ``make own-checks`` (all passed; make exit 0).
-``signoff run signoff/revelry_sce.toml -j 8 --release`` on that build, from a clone of the record commit:
-run after the record commit; its verdict is given where this record is next revised.
+``signoff run signoff/revelry_sce.toml -j 8 --release`` on that build, from a clone of the record commit d6de22a:
+**SIGNOFF PASS, 30 checks passed**, ``lock`` 3 of 3 and ``record`` 23 of 23 items passed (00:40 to 01:46, 66 minutes, beside CI).
 
 The final DEF and netlist of the release build equal, byte for byte, those of the working build whose whole
 sign-off run and project checks were read before the release commit (sha256 of the DEF a46df447...990f, of
@@ -29,7 +29,7 @@ passed the other 28 checks.
 
 CI: ``.ci/run`` with an empty ``HOME`` on a clean clone of commit f9595b3 beside the lock (``make ci``: the
 source checks with mutants, the recovery checks' fault cases, the remap table's equivalence proof, the flow
-through placement with its checks and the netlist's equivalence proof, and the early run): running at the record commit; its result is given where this record is next revised.
+through placement with its checks and the netlist's equivalence proof, and the early run): ended with status 0 in 49 minutes (00:20 to 01:09, beside the release runs).
 
 Before and after
 ----------------

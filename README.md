@@ -37,8 +37,8 @@ SIGNOFF_CORES=8 THREADS=8 ROUTE_THREADS=8` (2026-12-26 23:07 to 2026-12-27 00:37
 files, the routed stages' timing and the views, ran the whole sign-off run (**SIGNOFF PASS, 29 checks
 passed**, `lock` 3 of 3, `rebuilt` 6 of 6, `goals` 23 of 23; `record` not applicable, as it wrote
 `runs/signoff.csv`) and every project check (`make own-checks`): all passed, make exit 0. `signoff run
-signoff/revelry_sce.toml -j 8 --release` on that build, from a clone of the record commit: run after the record commit; its verdict is given where this record is next revised. CI
-(`.ci/run`, empty `HOME`, clean clone of f9595b3): running at the record commit; its result is given where this record is next revised. Commits after f9595b3 change documents and records
+signoff/revelry_sce.toml -j 8 --release` on that build, from a clone of the record commit d6de22a: **SIGNOFF PASS, 30 checks passed**, `lock` 3 of 3 and `record` 23 of 23 items passed (00:40 to 01:46, 66 minutes, beside CI). CI
+(`.ci/run`, empty `HOME`, clean clone of f9595b3): ended with status 0 in 49 minutes (00:20 to 01:09, beside the release runs). Commits after f9595b3 change documents and records
 only (`runs/`, `README.md`, `doc/`) and add a project row to `signoff/pending`, which no sign-off check
 judges; no flow stage reads any of them.
 Two project items stay pending (`signoff/pending`): the global route 3 tracks over, and the locked bench's
