@@ -29,7 +29,9 @@ passed the other 28 checks.
 
 CI: ``.ci/run`` with an empty ``HOME`` on a clean clone of commit f9595b3 beside the lock (``make ci``: the
 source checks with mutants, the recovery checks' fault cases, the remap table's equivalence proof, the flow
-through placement with its checks and the netlist's equivalence proof, and the early run): ended with status 0 in 49 minutes (00:20 to 01:09, beside the release runs).
+through placement with its checks and the netlist's equivalence proof, and the early run): ended with status 0 in 49 minutes (00:20 to 01:09, beside the release runs). The same on a clean clone of commit 4ab7460
+(the release commit with the record, the README and documents) ended with status 0 in 49 minutes (01:12 to
+02:01).
 
 Before and after
 ----------------
