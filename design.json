@@ -69,7 +69,7 @@
       "+test=reset_both +seed=5 +verilator+rand+reset+2",
       "+test=registers",
       "+test=corners",
-      "+test=reset_window+cancel_deadlock"
+      "+test=reset_window+cancel_deadlock+ack_cycle+held_line+sweep_inputs+check_miss"
     ]
   },
   "spec": "doc/specification.rst",

@@ -4939,6 +4939,34 @@ module revelry_sce_tb;
              ivl_transfers, ivl_win_cycles, ivl_win_issues, ivl_exact, ivl_bounded, ivl_exempt);
   endtask
 
+  // REQUEST IN THE CYCLE OF ITS MAP'S REMAP_ACK
+  // Interface, Where requests meet, remap_ack and a request of that map: a request accepted in the same cycle
+  // as the ack, or earlier, is still redirected.
+  task automatic test_ack_cycle();
+    fail("ack_cycle: not written");
+  endtask
+
+  // LINE HELD FOR THE COPY INTERVAL WHILE ITS COPY IS CANCELLED
+  // Interface, Where requests meet, delete of a destination during its copy, and Normal operation: no line
+  // of a copy issues after its cancel, and a copy retires only when all 64 lines are copied or written.
+  task automatic test_held_line();
+    fail("held_line: not written");
+  endtask
+
+  // COPY_DONE AND META_RSP DURING THE SWEEP AFTER A CORE RESET
+  // Interface, Resets, core_rst_n: copy_done, meta_rsp and remap_ack that arrive during the reset or the
+  // sweep are ignored.
+  task automatic test_sweep_inputs();
+    fail("sweep_inputs: not written");
+  endtask
+
+  // HOST WRITE WHOSE COUNT CHECK MISSES WHILE UPDATES OF A CONFLICTING PAGE GO ON
+  // Interface, Forward port: every accepted host request leaves on the forward port exactly once; a missed
+  // check is served by its own fill.
+  task automatic test_check_miss();
+    fail("check_miss: not written");
+  endtask
+
   task automatic run_test();
     cycle_limit = 400000;
     if (test_name == "xcheck") begin
@@ -4983,10 +5011,26 @@ module revelry_sce_tb;
           test_exempt();
         end
       end
-      "reset_window+cancel_deadlock": begin
+      "ack_cycle":    test_ack_cycle();
+      "held_line":    test_held_line();
+      "sweep_inputs": test_sweep_inputs();
+      "check_miss":   test_check_miss();
+      // The four directed runs of rules at the ports share the run of the two directed runs before them, each
+      // after a power-on reset
+      "reset_window+cancel_deadlock", "reset_window+cancel_deadlock+ack_cycle+held_line+sweep_inputs+check_miss": begin
         test_cancel_deadlock();
         power_on_reset();
         test_reset_window();
+        if (test_name != "reset_window+cancel_deadlock") begin
+          power_on_reset();
+          test_ack_cycle();
+          power_on_reset();
+          test_held_line();
+          power_on_reset();
+          test_sweep_inputs();
+          power_on_reset();
+          test_check_miss();
+        end
       end
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
