@@ -95,7 +95,7 @@ Host request port (core_clk, west)
    * - ``host_req_tag``
      - in
      - 12
-     - returned on ``fwd_tag``
+     - any value, repeats allowed; returned on ``fwd_tag``
    * - ``host_req_map``
      - in
      - 24
@@ -129,7 +129,9 @@ Forward port (core_clk, east)
      - 6, 12
      - as accepted
 
-Every accepted host request leaves on the forward port exactly once, in acceptance order.
+Every accepted host request leaves on the forward port exactly once, in acceptance order. With no bank
+conflict or miss and ``fwd_ready`` high, a request transfers at the sixth ``core_clk`` edge after the edge
+that accepts it.
 
 Copy port (core_clk, east)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -291,7 +293,7 @@ AXI4-Lite (cfg_clk, south)
 
 ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*`` and ``s_axi_r*`` form a standard AXI4-Lite
 slave with a 12-bit address and 32-bit data, without ``prot``. Every mapped access answers OKAY and
-every unmapped one SLVERR (reads of an unmapped address return 0).
+every unmapped one SLVERR (reads of an unmapped address return 0). Address bits 1:0 are ignored.
 
 Registers
 ---------
@@ -319,11 +321,13 @@ whatever the strobes.
    * - 0x008
      - ``STATUS``
      - RO
-     - [0] sweep busy, [1] push busy, [2] core in reset, [16:8] free-list entries (0 to 256)
+     - [0] sweep busy, [1] push busy, [2] core in reset, from the third ``core_clk`` edge after
+       ``core_rst_n`` falls to the fifth after it rises, [16:8] free-list entries (0 to 256)
    * - 0x00C
      - ``FREE_PUSH``
      - WO
-     - [27:0] page appended to the free-page list; ``s_axi_wready`` stays low while a push is busy
+     - [27:0] page appended to the free-page list; ``s_axi_wready`` stays low while a push is busy;
+       reads 0
    * - 0x010
      - ``CONTROL``
      - RW
@@ -334,7 +338,8 @@ whatever the strobes.
    * - 0x014
      - ``ERROR``
      - RW1C
-     - [0] valid (0), [3:1] code (0); the first error is kept until a 1 is written to bit 0
+     - [0] valid (0), [3:1] code (0); the first error is kept until a 1 is written to bit 0, which clears
+       ``ERROR`` and ``ERROR_PAGE`` to 0
    * - 0x018
      - ``ERROR_PAGE``
      - RO
@@ -366,9 +371,13 @@ whatever the strobes.
    * - 0x038
      - ``HOST_STALLS``
      - RO
-     - cycles with ``host_req_valid`` high and ``host_req_ready`` low, outside a core reset (0)
+     - cycles with ``host_req_valid`` high and ``host_req_ready`` low, outside a core reset, the sweep after
+       a core reset included (0)
 
 The counters live in the core domain and are read through the bridge. A cfg reset does not clear them.
+A read returns the value at the ``cfg_clk`` edge at which ``s_axi_rvalid`` rises, which counts events up
+to two ``core_clk`` edges before it. A counters clear counts the events from the first ``core_clk`` edge
+after the one at which ``s_axi_bvalid`` rises and clears the earlier ones.
 
 .. list-table:: Error codes
    :header-rows: 1
@@ -381,7 +390,8 @@ The counters live in the core domain and are read through the bridge. A cfg rese
    * - 2
      - count underflow (decrement at 0)
    * - 3
-     - a free page popped for a break already has a copy entry; the page goes to the tail and is not used
+     - a free page popped for a break already has a copy entry; the page is dropped from the list and not
+       used
    * - 4
      - free-list overflow: a push to a full list (256 entries) is dropped
 
@@ -401,10 +411,12 @@ line transfers at the earliest in the cycle after its issue. So:
   50 / (N + 1) lines per 100 cycles; in the 1,000 cycles that start with a transfer (that one counted) at
   most 125 transfers at N = 3.
 - With N above 0, two transfers are exactly 2 x (N + 1) cycles apart whenever a line is waiting and
-  ``copy_req_ready`` is high through the gap, after back-pressure too. The exception is a line held for
-  the interval that can no longer issue when the interval ends: a host write wrote or excludes its line, or
-  its copy is cancelled. It is then dropped, and the next line is offered two cycles later, which adds two
-  cycles to the gap. Copy pause drops a held line at once.
+  ``copy_req_ready`` is high through the gap, after back-pressure too. A line is waiting when, in the
+  cycle before the interval ends, a copier has its copy loaded, no line outstanding (a ``copy_done``
+  clears it at the ``core_clk`` edge after the one that samples it) and a line neither copied, issued nor
+  written. The exception is a line held for the interval that can no longer issue when the interval ends:
+  a host write wrote or excludes its line, or its copy is cancelled. It is then dropped, and the next line
+  is offered two cycles later, which adds two cycles to the gap. Copy pause drops a held line at once.
 - N = 0 gates and holds nothing, and the block is then release 1.1 exactly: for the same inputs every port
   shows the same sequence as release 1.1, with transfers 2 cycles apart in steady state and 2 or 3 after
   back-pressure.
@@ -462,9 +474,10 @@ then writes the N it wants, 0 for the rate of release 1.1.
      - Copy pause wins: while it is set no line is offered or issued, whatever N is, as in release 1.1.
        A line that was in the port register when the pause was set still transfers, and the interval
        counts from that transfer. A line held for the interval is dropped when the pause is set. The count
-       keeps running during the pause. When the pause is cleared the first line issues at the first offer
-       if 2N + 1 cycles have passed since the last transfer, else it is held and issues in the cycle in
-       which they have.
+       keeps running during the pause. When the pause is cleared the first line issues at the first
+       offer; the first offer is in the cycle after the one in which the core side holds the pause
+       cleared. The line issues then if 2N + 1 cycles have passed since the last transfer, else it is held
+       and issues in the cycle in which they have.
    * - ``core_rst_n`` alone, in mid-copy
      - The copiers, the port register and the interval count are reset: the line in the port register is
        lost, and no interval is pending. ``CONTROL`` keeps N and copy pause. The core side holds them
@@ -675,12 +688,13 @@ Normal operation
 ----------------
 
 A host read goes to the page that it names, unless that page is the destination of a copy in flight and
-its line is not yet copied, in which case it goes to the source page. A host write first checks the
-count of its page. At a count of one it goes to the page. Above one it breaks the page. The break takes
+its line is not yet copied, in which case it goes to the source page. A host write first checks the count
+of its page. At a count of one or zero it goes to the page. Above one it breaks the page. The break takes
 a page N from the free-page list, installs a copy entry from the old page S to N with the written line
 already marked, sets the count of N to 1, forwards the write to N and sends ``remap`` (map, S, N). The
-count of S is not decremented at the break. It is decremented when the copy of S into N retires, so no
-source is reused while it is being copied, and a zero that this decrement reaches gives a release.
+count of S is not decremented at the break. It is decremented when the copy of S into N retires; its
+place among updates of S in flight then is free. As the count is held until then, no source is reused
+while it is being copied, and a zero that this decrement reaches gives a release.
 
 Until ``remap_ack`` arrives for that map, every host request and every update with that map and the old
 page S is redirected to N as if it had named N, with no second break. A write to a line of N that is not
@@ -704,7 +718,8 @@ Where requests meet
    * - host write and an update on one page
      - A write accepted in an earlier cycle is decided first: its count check sees the count before
        the update. Pages are compared before and after the pending-remap match of both. For a write
-       and an update accepted in the same cycle the order is free.
+       and an update accepted in the same cycle the order is free. An update accepted in an earlier
+       cycle than the write: order free until the update's response has transferred.
    * - host request and an update of one map
      - The update waits until every host request of that map (read or write, any page) accepted in an
        earlier cycle has been decided. Same cycle: order free.
@@ -725,8 +740,9 @@ Where requests meet
      - Never produced by a mapping unit that keeps its obligations (integration notes). The block makes
        the write wait until the ack.
    * - read and the copy of one line
-     - Before ``copy_done`` for that line (issued or not) the read goes to the source page; from the
-       cycle after ``copy_done`` it goes to the destination. Both hold the same data.
+     - A read forwarded before ``copy_done`` for that line (issued or not) goes to the source page, and
+       one accepted from the cycle after ``copy_done`` goes to the destination. A read accepted before
+       ``copy_done`` and forwarded after it may go to either page. Both hold the same data.
    * - write and the copy of one line
      - Line not issued: the write marks it and goes to the destination, and the line is never copied.
        Line issued and not done: the write waits for ``copy_done`` and then goes to the destination.
@@ -737,15 +753,19 @@ Where requests meet
      - Each gets its own destination and copy. The source keeps its count until both retire, and the
        decrement that reaches zero gives exactly one release.
    * - delete of a destination during its copy
-     - The count reaching zero cancels the copy: no new line is issued, the outstanding one completes,
-       the entry retires, the source is decremented, and only then is the destination released (after
-       the zero response of the delete).
+     - The count reaching zero cancels the copy when its zero event reaches the copy sequencer, which
+       may be some cycles after the zero response; lines issued until then are copied. Then no new line
+       is issued, the outstanding one completes, the entry retires, the source's decrement is issued,
+       and the destination is released (after the zero response of the delete). The decrement may be
+       applied after an update of the source accepted after the release. If it takes the source to zero,
+       the two releases come in either order.
    * - delete of a map with requests in flight
      - Reads of that map accepted before the delete leave on the forward port ahead of any reuse of its
        page. They may target a page that is released afterwards.
    * - push and pop of the free-page list
      - A push appends at the tail and a break pops the head. Every pushed page is popped at most once.
-       A push and a pop in one cycle both complete. A page pushed into an empty list becomes usable
+       A push and a pop in one cycle both complete. A push to a list that holds 256 pages is dropped,
+       even in a cycle in which a break pops the head. A page pushed into an empty list becomes usable
        after its pre-check against the copy table; that delay is not specified, and a testbench waits for
        the break.
    * - free list empty, or four heads in a row unusable
@@ -792,5 +812,8 @@ Resets
 After ``core_rst_n`` rises, ``host_req_ready`` and ``upd_req_ready`` rise in the same cycle, no earlier
 than 260 and no later than 264 ``core_clk`` rising edges later, and ``STATUS[0]`` reads 0 from then on.
 The first request may be offered in that cycle. Every count then reads 0 until the metadata store
-returns a fill. After ``cfg_rst_n`` rises, the AXI4-Lite readies rise within 4 ``cfg_clk`` edges. With
-``test_mode`` high both resets act directly on the logic, without the synchronizer delay.
+returns a fill. After ``cfg_rst_n`` rises, ``s_axi_awready`` and ``s_axi_arready`` rise at the fifth
+``cfg_clk`` edge, and ``s_axi_wready`` at the ``cfg_clk`` edge after a write address is taken. With
+``test_mode`` high both resets act directly on the logic, without the synchronizer delay: the core readies
+rise 256 to 260 ``core_clk`` edges, and ``s_axi_awready`` and ``s_axi_arready`` at the first ``cfg_clk``
+edge, after release.

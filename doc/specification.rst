@@ -191,9 +191,10 @@ accepting edge E0.
    * - E5
      - forward skid buffer: ``fwd_valid``
 
-The forward latency is 5 cycles, one inside the 6-cycle bound. The E3 path is the SRAM's 218 ps clock to
-output, 240 ps with the 10% derate of a typical-only model, then the 4-way compare of 28 bits and a 64:1
-bit select, inside 1176 - 40 = 1136 ps less 5% OCV (release 1.5: 1250 - 40 = 1210 ps).
+``fwd_valid`` rises at E5 and the request transfers at E6, 6 cycles after acceptance, the bound. The E3
+path is the SRAM's 218 ps clock to output, 240 ps with the 10% derate of a typical-only model, then the
+4-way compare of 28 bits and a 64:1 bit select, inside 1176 - 40 = 1136 ps less 5% OCV (release 1.5:
+1250 - 40 = 1210 ps).
 
 Count bank, cycle by cycle (the count-bank model checks exactly this):
 
@@ -322,8 +323,8 @@ These rules are what the models check. The RTL implements each one.
    request with that map.
 #. A breaking write's entry becomes eligible for a copier only after the write has transferred on the
    forward port.
-#. A cancelled entry that no copier owns retires once eligible, then the source is decremented and the
-   destination released.
+#. A cancelled entry that no copier owns retires once eligible, then the source's decrement is issued and
+   the destination released.
 
 Rule 11 is wider than a compare of translated pages, which lets a delete pass a write of its own map
 (design review, row M1).
