@@ -4,7 +4,12 @@
 # SIM_RUNS set names other runs instead (plusargs joined by commas, without their '+'). make sim fails when the
 # description gives no runs. And the four-state run of the same bench, whose simulator command SIM4 is defined
 # in tools/.
-SIM_DIR := build/tb
+# SIM_OPT=-O0 compiles the bench's C++ without optimization, in build/tb_fast: about a minute to build
+# instead of about twenty (one large file dominates), and runs about seven times slower; sign-off builds it
+# optimized
+SIM_OPT ?=
+SIM_OPT_FLAGS = $(if $(SIM_OPT),-MAKEFLAGS "OPT_FAST=$(SIM_OPT) OPT_SLOW=$(SIM_OPT) OPT_GLOBAL=$(SIM_OPT)")
+SIM_DIR := build/tb$(if $(SIM_OPT),_fast)
 SIM_TOP := revelry_sce_tb
 SIM_BENCH := tb/sce_tb_model_pkg.sv tb/revelry_sce_tb.sv
 SIM_DESIGN = $(sort $(wildcard models/*.sv)) $(filter-out rtl/revelry_sce.sv,$(sort $(wildcard rtl/*.sv))) rtl/revelry_sce.sv
@@ -29,7 +34,7 @@ endef
 $(SIM_BINARY): $(SIM_BENCH) $(SIM_DESIGN)
 	@mkdir -p $(SIM_DIR)
 	$(SIM2) -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j $(SIM_THREADS) \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j $(SIM_THREADS) $(SIM_OPT_FLAGS) \
 	  --top-module $(SIM_TOP) --Mdir $(SIM_DIR)/obj $(SIM_DESIGN) $(SIM_BENCH) > $(SIM_DIR)/build.log 2>&1 \
 	  || { grep -m 5 '%Error' $(SIM_DIR)/build.log; exit 1; }
 
