@@ -4949,8 +4949,236 @@ module revelry_sce_tb;
   // LINE HELD FOR THE COPY INTERVAL WHILE ITS COPY IS CANCELLED
   // Interface, Where requests meet, delete of a destination during its copy, and Normal operation: no line
   // of a copy issues after its cancel, and a copy retires only when all 64 lines are copied or written.
+  // At an interval N above 0, eight copies run on the eight copiers and a ninth waits for a copier. The copy
+  // port is held with a line of copier j in its register, so that the line picked next, that of copier
+  // k after j in the round robin, is held for the interval. While it is held, copier k's copy ends: its
+  // destination is deleted (the zero response, the cancel, the release), or the host writes its remaining
+  // lines. Copier k then takes the ninth copy, and the port is let go. No copy_req may name the ended
+  // copy's destination after its end, and every line of the ninth copy must then be copied or written.
+  // Each way runs with urgent exempt clear and set.
+  localparam int HELD_CANCEL = 0;
+  localparam int HELD_WRITES = 1;
+  localparam int HELD_CASES  = 4;
+
+  // CONTROL with N and urgent exempt, copy pause off, read back
+  task automatic held_control(int n, bit exempt);
+    reg_write(REG_CONTROL, {24'd0, 4'(n), 1'b0, exempt, 2'b00});
+    reg_expect(REG_CONTROL, 32'h0000_00FF, {24'd0, 4'(n), 1'b0, exempt, 2'b00}, "held line: CONTROL");
+    model.exempt_cfg = exempt;
+    model.exempt_core = exempt;
+  endtask
+
+  // Every copier has issued a line of one of the active copies into pages
+  function automatic bit held_copiers_busy(int unsigned pages[$]);
+    for (int id = 0; id < COPIERS; id++) begin
+      bit found;
+      found = 1'b0;
+      foreach (pages[i]) begin
+        if (model.copier_destination[id] == pages[i] && copy_destination_active(pages[i])) begin
+          found = 1'b1;
+        end
+      end
+      if (!found) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit held_copies_active(int unsigned pages[$]);
+    foreach (pages[i]) begin
+      if (copy_destination_active(pages[i])) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic held_case(string name, int mode, int n, bit exempt);
+    int writers[$];
+    int unsigned pages[$];
+    int unsigned held_page;
+    int unsigned held_source;
+    int unsigned next_page;
+    int next_writer;
+    int victim;
+    int j;
+    int k;
+    int waited;
+    longint ended;
+    string how;
+    held_control(n, exempt);
+    for (int i = 0; i <= COPIERS; i++) begin
+      int a;
+      int b;
+      make_pair(a, b);
+      writers.push_back(a);
+    end
+    foreach (writers[i]) begin
+      host_op(1'b1, writers[i], 63);
+      wait_remap_of(writers[i], 3000);
+      pages.push_back(model.map_page[writers[i]]);
+    end
+    foreach (writers[i]) begin
+      wait_acks(writers[i], 3000);
+    end
+    waited = 0;
+    while (!held_copiers_busy(pages)) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > 3000) begin
+        fail($sformatf("held line %s: the eight copiers did not each issue a line of the case's copies within 3000 cycles", name));
+        finish_run();
+      end
+    end
+    // the copy without a copier
+    next_page = 0;
+    next_writer = -1;
+    foreach (pages[i]) begin
+      bit owned;
+      owned = 1'b0;
+      for (int id = 0; id < COPIERS; id++) begin
+        if (model.copier_destination[id] == pages[i]) begin
+          owned = 1'b1;
+        end
+      end
+      if (!owned) begin
+        next_page = pages[i];
+        next_writer = writers[i];
+      end
+    end
+    if (next_writer < 0 || (model.copy_done_lines[next_page] | model.copy_issued_lines[next_page]) != '0) begin
+      fail($sformatf("held line %s: no copy of the case waits for a copier", name));
+      finish_run();
+    end
+
+    // a line of copier j waits in the port register, and copier k's line is picked after it
+    hold_low[PORT_COPY] = 1'b1;
+    waited = 0;
+    while (!(copy_req_valid === 1'b1 && copy_req_ready === 1'b0)) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > 200) begin
+        fail($sformatf("held line %s: no copy request waits at the held port within 200 cycles", name));
+        finish_run();
+      end
+    end
+    j = copy_req_id;
+    k = (j + 1) % COPIERS;
+    held_page = model.copier_destination[k];
+    held_source = model.copy_source[held_page];
+    victim = -1;
+    foreach (writers[i]) begin
+      if (model.map_page[writers[i]] == held_page) begin
+        victim = writers[i];
+      end
+    end
+    if (victim < 0 || model.copier_busy[k]) begin
+      fail($sformatf("held line %s: copier %0d has a line outstanding or no copy of the case", name, k));
+      finish_run();
+    end
+    wait_cycles(4);
+    $display("case held line, %s, N = %0d, urgent exempt %0d, at cycle %0d: copier %0d's line in the held port, copier %0d's copy 0x%07h -> 0x%07h ends, copy 0x%07h -> 0x%07h waits",
+             name, n, exempt, cycle, j, k, held_source, held_page, model.copy_source[next_page], next_page);
+
+    // copier k's copy ends while its line is held; the copier retires it and loads the waiting copy
+    if (mode == HELD_CANCEL) begin
+      delete_op(victim);
+      wait_released(held_page, 3000);
+    end else begin
+      for (int line = 0; line < LINES; line++) begin
+        if (!model.copy_done_lines[held_page][line] && !model.host_written[held_page][line]) begin
+          host_op(1'b1, victim, line);
+        end
+      end
+      waited = 0;
+      while (!model.copy_complete[held_page]) begin
+        wait_cycles(1);
+        waited++;
+        if (waited > 3000) begin
+          fail($sformatf("held line %s: the host writes to page 0x%07h did not complete its copy within 3000 cycles", name, held_page));
+          finish_run();
+        end
+      end
+    end
+    ended = cycle;
+    how = mode == HELD_CANCEL ? "its destination released" : "all its lines written";
+    wait_cycles(100);
+
+    // the port let go: j's line transfers, and the interval runs from it
+    hold_low[PORT_COPY] = 1'b0;
+    for (int i = 0; i < 4 * (n + 1) + 8; i++) begin
+      if (copy_req_valid === 1'b1 && copy_req_ready === 1'b1 && copy_req_dst_page == held_page) begin
+        fail($sformatf("held line %s: copy_req of line %0d from 0x%07h to 0x%07h, id %0d, transfers in cycle %0d, after the end of that copy (%s in cycle %0d), with copier %0d free since for the waiting copy to 0x%07h",
+                       name, copy_req_line, copy_req_src_page, copy_req_dst_page, copy_req_id, cycle + 1, how, ended,
+                       k, next_page));
+      end
+      wait_cycles(1);
+    end
+
+    // the copies finish at N = 0; each must have every line copied or written
+    held_control(0, exempt);
+    waited = 0;
+    while (held_copies_active(pages) && waited < 4000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    foreach (pages[i]) begin
+      if (copy_destination_active(pages[i])) begin
+        bit [63:0] missing;
+        logic [31:0] finished;
+        missing = ~(model.copy_done_lines[pages[i]] | model.copy_issued_lines[pages[i]] | model.host_written[pages[i]]);
+        fail($sformatf("held line %s: the copy from 0x%07h to 0x%07h still lacks lines 0x%016h 4000 cycles after N = 0, with no line of it in flight",
+                       name, model.copy_source[pages[i]], pages[i], missing));
+        reg_read(REG_COUNTERS + 4 * COUNTER_COPIES_DONE, finished);
+        if (finished != model.copies_finished) begin
+          fail($sformatf("held line %s: COPIES_DONE reads %0d, %0d copies finished or cancelled at the ports: a copy retired with lines neither copied nor written",
+                         name, finished, model.copies_finished));
+        end
+        // the lines read back, then written, so that the copy ends at the ports too
+        for (int line = 0; line < LINES; line++) begin
+          if (missing[line]) begin
+            host_op(1'b0, writers[i], line);
+          end
+        end
+        wait_traffic(3000);
+        for (int line = 0; line < LINES; line++) begin
+          if (missing[line]) begin
+            host_op(1'b1, writers[i], line);
+          end
+        end
+        wait_traffic(3000);
+      end
+    end
+    read_map(next_writer);
+    if (mode == HELD_WRITES) begin
+      read_map(victim);
+    end
+    wait_traffic(8000);
+    drain(20000);
+  endtask
+
+  string held_names[HELD_CASES];
+  int    held_modes[HELD_CASES];
+  int    held_ns[HELD_CASES];
+  bit    held_exempt[HELD_CASES];
+
   task automatic test_held_line();
-    fail("held_line: not written");
+    world_directed(60);
+    set_backpressure(0);
+    set_copy_delay(1, 3);
+    push_pages(40);
+    held_names = '{"cancel", "cancel", "host writes", "host writes"};
+    held_modes = '{HELD_CANCEL, HELD_CANCEL, HELD_WRITES, HELD_WRITES};
+    held_ns = '{8, 1, 15, 8};
+    held_exempt = '{1'b0, 1'b1, 1'b0, 1'b1};
+    for (int i = 0; i < HELD_CASES; i++) begin
+      held_case(held_names[i], held_modes[i], held_ns[i], held_exempt[i]);
+    end
+    held_control(0, 1'b0);
+    read_back(40);
+    drain(20000);
+    check_counters("held line");
   endtask
 
   // COPY_DONE AND META_RSP DURING THE SWEEP AFTER A CORE RESET

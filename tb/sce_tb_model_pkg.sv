@@ -562,6 +562,18 @@ package sce_tb_model_pkg;
         fail($sformatf("copier %0d issued line %0d of page 0x%07h with line %0d of 0x%07h still outstanding",
                        id, line, destination, copier_line[id], copier_destination[id]));
       end
+      // A copy into a page is cancelled and retires before the page's release, so no line may name a page
+      // released and not yet taken again. The line is kept as the copier's outstanding one, so that its
+      // copy_done counts for no copy.
+      if (get_state(destination) == PAGE_RELEASED || get_state(destination) == PAGE_POOL) begin
+        fail($sformatf("copier %0d issued line %0d of page 0x%07h from 0x%07h after the release of that page: no copy into it is active",
+                       id, line, destination, source));
+        copier_busy[id] = 1'b1;
+        copier_destination[id] = destination;
+        copier_line[id] = line;
+        copier_token[id] = read_memory(source, line);
+        return;
+      end
       if (get_state(destination) != PAGE_USED || host_written[destination] == '0) begin
         fail($sformatf("copy request to page 0x%07h line %0d before its breaking write was forwarded", destination, line));
       end
