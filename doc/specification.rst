@@ -396,21 +396,27 @@ only every other cycle, the gate could then open in a cycle with no candidate, a
 2(N + 1) + 1 cycles after the last one with a line waiting and ``copy_req_ready`` high through the whole gap
 (design review, E5). So with N above 0 a candidate picked while the gate is shut is held: ``cand_valid``
 stays high, and the candidate is checked in every cycle, as every candidate is, so that it issues in the
-cycle in which the gate opens:
+cycle in which the gate opens. A held candidate is also checked against the copy it was picked from:
+``cand_left`` is set at the end of a cycle of the hold in which its copier no longer copies (it retires,
+decrements, releases, is free or loads) or is cancelled, and a candidate with it set does not issue, even if
+its copier has loaded another copy by then:
 
 .. code-block:: text
 
-   interval_hold = cand_valid & ~interval_open
-   cand_valid   <= (~cand_valid | interval_hold) & pick_any & ~copy_pause
+   interval_hold  = cand_valid & ~interval_open
+   cand_valid    <= (~cand_valid | interval_hold) & pick_any & ~copy_pause
+   cand_copy_live = (state[cand_id] == COPY) & ~cancel[cand_id]
+   cand_left     <= interval_hold & (cand_left | ~cand_copy_live)
 
 After a transfer in cycle t the port register is empty, a candidate stands at t + 1 or t + 2 and is held,
 and it issues at t + 2N + 1 and transfers at t + 2(N + 1), whether or not the request before waited on
 ``copy_req_ready``. With N above 0, transfers are therefore exactly 2 x (N + 1) cycles apart whenever a line
 is waiting and the port is ready. The exception is a held candidate that can no longer issue when the gate
 opens: its line excluded by a host write in E3 or E4 in that cycle, written by a host write while it was
-held, or its copier cancelled. It is dropped in that cycle, and the next candidate stands two cycles later,
-which adds two cycles to the gap. Copy pause drops a held candidate at once, as it drops any candidate. A candidate excluded in the cycle in which it would issue lengthens the gap as in
-release 1.1. With N = 0 the gate is always open, nothing is held, and release 1.1's spacing stands: 2
+held, or its copy cancelled or ended while it was held. It is dropped in that cycle, and the next
+candidate stands two cycles later, which adds two cycles to the gap. Copy pause drops a held candidate at
+once, as it drops any candidate. A candidate excluded in the cycle in which it would issue lengthens the gap
+as in release 1.1. With N = 0 the gate is always open, nothing is held, and release 1.1's spacing stands: 2
 cycles in steady state, 2 or 3 after back-pressure. At N = 3 a line waiting gives one transfer every 8
 cycles, 125 in the 1,000 cycles from a transfer (that one counted). The bench's interval run asserts the
 spacing on every transfer, both ways: never closer than 2(N + 1), and, with N above 0, exactly 2(N + 1)

@@ -329,6 +329,8 @@ module sce_copy_seq #(
   logic [27:0]     pick_src;
   logic [27:0]     pick_dst;
   logic            cand_copier_ok;
+  logic            cand_copy_live;
+  logic            cand_left;
   logic            excluded;
   logic            issue_ok;
   logic            issue_now;
@@ -424,9 +426,11 @@ module sce_copy_seq #(
 
   always_comb begin
     cand_copier_ok = 1'b0;
+    cand_copy_live = 1'b0;
     for (int c = 0; c < NUM_COPIERS; c++) begin
       if (cand_id == ID_W'(c)) begin
         cand_copier_ok = (state[c] == COPIER_COPY) & ~outstanding[c] & ~cancel[c] & ~bitmap[c][cand_line];
+        cand_copy_live = (state[c] == COPIER_COPY) & ~cancel[c];
       end
     end
   end
@@ -467,11 +471,21 @@ module sce_copy_seq #(
   // Candidates are picked every other cycle, and the interval may end in either cycle of the two. A candidate
   // picked while the interval is shut is kept, and checked in every cycle as every candidate is, so that it
   // issues in the cycle the interval ends: with a line waiting and the port ready, transfers are then exactly
-  // 2 x (N + 1) cycles apart. A kept candidate that can no longer issue when the interval ends (its copier
-  // cancelled, or its line excluded by a host write) is dropped then, and the next one is picked.
+  // 2 x (N + 1) cycles apart. A kept candidate that can no longer issue when the interval ends (its copy
+  // cancelled or ended, its line written, or excluded by a host write) is dropped then, and the next one is
+  // picked.
   assign interval_hold = cand_valid & ~interval_open;
 
-  assign issue_ok  = cand_copier_ok & ~copy_pause & interval_open & ~excluded & ~copy_req_valid;
+  // A kept candidate is also checked against the copy it was picked from: cand_left is set at the end of a
+  // cycle of the hold in which the candidate's copier is out of COPY or cancelled, and stays set while the
+  // candidate is kept. A candidate with cand_left set does not issue, even if its copier has loaded another
+  // copy by then. cand_left is set only in a cycle of the hold, so it is low in the first cycle of every
+  // candidate and needs no reset.
+  always_ff @(posedge clk) begin
+    cand_left <= interval_hold & (cand_left | ~cand_copy_live);
+  end
+
+  assign issue_ok  = cand_copier_ok & ~cand_left & ~copy_pause & interval_open & ~excluded & ~copy_req_valid;
   assign issue_now = cand_valid & issue_ok & req_ready;
 
   always_ff @(posedge clk) begin
