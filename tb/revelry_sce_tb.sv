@@ -4955,9 +4955,192 @@ module revelry_sce_tb;
 
   // COPY_DONE AND META_RSP DURING THE SWEEP AFTER A CORE RESET
   // Interface, Resets, core_rst_n: copy_done, meta_rsp and remap_ack that arrive during the reset or the
-  // sweep are ignored.
+  // sweep are ignored. Before the reset two copies have a line each outstanding on copy_req with their remaps
+  // not acknowledged, and three count-line fills (two host write checks and a clone) are outstanding on
+  // meta_req, which the store answers 60 cycles after a request. core_rst_n falls, and the DRAM cache, the
+  // store and the mapping unit answer those requests anyway: one of each port while core_rst_n is low, the
+  // rest during the sweep (one meta_rsp 60 cycles after the assertion, and one of each port a few cycles before
+  // the readies rise). The acks name maps that break after the sweep, as a mapping unit that reuses its
+  // handles would. After the sweep, with the store restored, COPY_LINES reads 0; then host writes of four pages
+  // of stored count 2 in four count lines and a clone in a fifth, each a miss, must each be served by its own
+  // fill: every write breaks, a read of each writer behind its write is redirected, the sharers keep their
+  // data, the clone's count is 2, and the counters count only what the ports took after the sweep.
+  localparam int SWEEP_LATE = SWEEP_CYCLES - 16;
+
   task automatic test_sweep_inputs();
-    fail("sweep_inputs: not written");
+    int a[2];
+    int b[2];
+    int filler[3];
+    int writer[4];
+    int sharer[4];
+    int cloned;
+    int clone;
+    int unsigned page[5];
+    longint reset_cycle;
+    int waited;
+    logic [31:0] value;
+    meta_item_t stale_meta[$];
+    done_item_t stale_done[$];
+    ack_item_t stale_acks[$];
+    $display("case copy_done, meta_rsp and remap_ack during the reset and the sweep at cycle %0d", cycle);
+    generate_mode = 0;
+    world_directed(16);
+    set_backpressure(0);
+    set_copy_delay(1, 8);
+    meta_delay_low = 2;
+    meta_delay_high = 12;
+    push_pages(4);
+    make_pair(a[0], b[0]);
+    make_pair(a[1], b[1]);
+    wait_traffic(3000);
+
+    // two breaks whose copies each have a line outstanding, their remaps not acknowledged
+    acks_allowed = 0;
+    set_copy_delay(400, 400);
+    host_op(1'b1, a[0], 0);
+    host_op(1'b1, a[1], 0);
+    waited = 0;
+    while (!(copies_out.size() == 2 && acks.size() == 2) && waited < 3000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (copies_out.size() != 2 || acks.size() != 2) begin
+      fail($sformatf("sweep_inputs: %0d copy lines and %0d remaps outstanding before the reset, expected 2 and 2",
+                     copies_out.size(), acks.size()));
+      finish_run();
+    end
+
+    // three fills outstanding: host write checks of two count lines and a clone in a third
+    meta_delay_low = 60;
+    meta_delay_high = 60;
+    for (int i = 0; i < 3; i++) begin
+      filler[i] = fresh_map();
+    end
+    host_op(1'b1, filler[0], 5);
+    host_op(1'b1, filler[1], 5);
+    void'(clone_op(filler[2]));
+    waited = 0;
+    while (meta_out.size() < 3 && waited < 200) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (meta_out.size() != 3 || copies_out.size() != 2) begin
+      fail($sformatf("sweep_inputs: %0d fills and %0d copy lines outstanding before the reset, expected 3 and 2",
+                     meta_out.size(), copies_out.size()));
+      finish_run();
+    end
+
+    // the reset; the world restarts on a restored store, and the old requests are answered all the same
+    assert_core_reset();
+    reset_cycle = core_reset_edge_cycle;
+    stale_meta = meta_out;
+    stale_done = copies_out;
+    stale_acks = acks;
+    core_reset_world();
+    acks_allowed = -1;
+    world_directed(8);
+    for (int k = 0; k < 5; k++) begin
+      // count line epoch_base / 8 + 0x400 + k: bank k, index 0x80, the page at position k of its line
+      page[k] = epoch_base() + 32'h0000_2000 + k * 8 + k;
+      world_page(page[k], k < 4 ? 2 : 1);
+    end
+    for (int k = 0; k < 4; k++) begin
+      writer[k] = world_map(page[k]);
+      sharer[k] = world_map(page[k]);
+    end
+    cloned = world_map(page[4]);
+    stale_acks[0].map = writer[0];
+    stale_acks[1].map = writer[1];
+    // while core_rst_n is low, after the synchronous reset has reached the logic
+    stale_meta[0].due = reset_cycle + 4;
+    stale_done[0].due = reset_cycle + 5;
+    stale_acks[0].due = reset_cycle + 6;
+    // during the sweep, 60 cycles after the assertion
+    stale_meta[1].due = reset_cycle + 60;
+    meta_out.push_back(stale_meta[0]);
+    meta_out.push_back(stale_meta[1]);
+    copies_out.push_back(stale_done[0]);
+    acks.push_back(stale_acks[0]);
+    remaps_unacked = 1;
+    repeat (RESET_CYCLES) @(negedge core_clk);
+    release_core_reset();
+    // during the sweep, a few cycles before the readies rise
+    stale_meta[2].due = core_release_cycle + SWEEP_LATE;
+    stale_done[1].due = core_release_cycle + SWEEP_LATE + 2;
+    stale_acks[1].due = core_release_cycle + SWEEP_LATE + 4;
+    meta_out.push_back(stale_meta[2]);
+    copies_out.push_back(stale_done[1]);
+    acks.push_back(stale_acks[1]);
+    remaps_unacked++;
+    wait_ready(SWEEP_CYCLES + 600);
+    if (meta_out.size() != 0 || copies_out.size() != 0 || acks.size() != 0) begin
+      fail($sformatf("sweep_inputs: %0d meta_rsp, %0d copy_done and %0d remap_ack of the old requests not given before the readies rose",
+                     meta_out.size(), copies_out.size(), acks.size()));
+    end
+
+    // nothing taken since the sweep: no copy line counted
+    reg_read(REG_COUNTERS + 4 * COUNTER_COPY_LINES, value);
+    if (value != 0) begin
+      fail($sformatf("sweep_inputs: COPY_LINES reads %0d after the sweep, before any copy_req: copy_done messages of the reset or the sweep were counted",
+                     value));
+    end
+    check_counters("sweep_inputs, after the sweep");
+
+    // each write misses and breaks on its own fill; a read behind it takes the pending remap
+    set_copy_delay(1, 8);
+    push_pages(8);
+    for (int k = 0; k < 4; k++) begin
+      host_op(1'b1, writer[k], 0);
+      host_op(1'b0, writer[k], 0);
+    end
+    clone = clone_op(cloned);
+    waited = 0;
+    while (!traffic_idle() && waited < 1500) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (!traffic_idle()) begin
+      foreach (model.host_accepted[i]) begin
+        string kind;
+        kind = "read";
+        if (model.host_accepted[i].write) begin
+          kind = "write";
+        end
+        fail($sformatf("sweep_inputs: host %s of map %0d to page 0x%07h (count line 0x%07h), accepted in cycle %0d, not forwarded 1500 cycles later: its fill was not answered with its own line",
+                       kind, model.host_accepted[i].map, model.host_accepted[i].page, model.host_accepted[i].page >> 3,
+                       model.host_accepted[i].accept_cycle));
+      end
+      foreach (model.update_accepted[i]) begin
+        fail($sformatf("sweep_inputs: update of map %0d on page 0x%07h (count line 0x%07h), accepted in cycle %0d, not answered 1500 cycles later: its fill was not answered with its own line",
+                       model.update_accepted[i].map, model.update_accepted[i].page, model.update_accepted[i].page >> 3,
+                       model.update_accepted[i].accept_cycle));
+      end
+      finish_run();
+    end
+    waited = 0;
+    while (waited < 200 && (model.map_page[writer[0]] == page[0] || model.map_page[writer[1]] == page[1]
+                            || model.map_page[writer[2]] == page[2] || model.map_page[writer[3]] == page[3])) begin
+      wait_cycles(1);
+      waited++;
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (model.map_page[writer[k]] == page[k]) begin
+        fail($sformatf("sweep_inputs: write of map %0d to page 0x%07h, stored count 2, did not break: its check took another line's fill",
+                       writer[k], page[k]));
+      end
+    end
+    if (model.get_map_state(clone) != MAP_LIVE) begin
+      fail($sformatf("sweep_inputs: clone of page 0x%07h not answered", page[4]));
+    end
+    for (int k = 0; k < 4; k++) begin
+      read_map(sharer[k]);
+    end
+    read_map(clone);
+    wait_traffic(3000);
+    drain(20000);
+    check_counters("sweep_inputs");
+    meta_delay_low = 2;
+    meta_delay_high = 12;
   endtask
 
   // HOST WRITE WHOSE COUNT CHECK MISSES WHILE UPDATES OF A CONFLICTING PAGE GO ON
