@@ -130,7 +130,8 @@ module revelry_sce #(
   logic arready;
 
   // The asynchronous reset gates only the ready outputs; inside, requests are held off by the sweeps, which
-  // restart with the synchronous reset, so no D input sees the asynchronous assertion.
+  // restart with the synchronous reset, so no D input sees the asynchronous assertion. Until the sweeps end,
+  // copy_done and meta_rsp are dropped at their input registers.
   assign sweeps_done         = count_sweep_done & copy_sweep_done;
   assign core_open           = core_gate_n & sweeps_done;
   assign host_req_ready      = intake_ready & core_open;

@@ -59,6 +59,7 @@ module sce_copy_seq #(
   output logic [4:0]  copy_req_id,
   input  logic        copy_done_valid,
   input  logic [4:0]  copy_done_id,
+  input  logic        sweeps_done,         // both clearing sweeps done
 
   // DEFERRED SOURCE DECREMENT
   output logic        deci_req,
@@ -145,6 +146,8 @@ module sce_copy_seq #(
   end
 
   // COPY DONE INPUT REGISTER
+  // A copy_done is taken only when both clearing sweeps are done, so one that arrives during the sweep, for a line
+  // lost with the reset, is neither applied nor counted.
   logic          done_valid;
   logic [ID_W-1:0] done_id;
 
@@ -152,7 +155,7 @@ module sce_copy_seq #(
     if (rst) begin
       done_valid <= 1'b0;
     end else begin
-      done_valid <= copy_done_valid;
+      done_valid <= copy_done_valid & sweeps_done;
     end
   end
 

@@ -248,7 +248,8 @@ module sce_count_side (
     .meta_req_addr  (meta_req_addr),
     .meta_req_wdata (meta_req_wdata),
     .meta_rsp_valid (meta_rsp_valid),
-    .meta_rsp_rdata (meta_rsp_rdata)
+    .meta_rsp_rdata (meta_rsp_rdata),
+    .sweep_done     (count_sweep_done)
   );
 
   // RESPONSE PORT AND ZERO EVENTS

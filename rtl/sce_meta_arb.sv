@@ -22,8 +22,11 @@ module sce_meta_arb (
   output logic [127:0]     meta_req_wdata,
   input  logic             meta_rsp_valid,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [127:0]     meta_rsp_rdata       // bits 127:112 are zero in every count line
+  input  logic [127:0]     meta_rsp_rdata,      // bits 127:112 are zero in every count line
   /* verilator lint_on UNUSEDSIGNAL */
+
+  // SWEEP
+  input  logic             sweep_done           // count banks' clearing sweep done
 );
 
   // ROUND-ROBIN GRANT
@@ -95,6 +98,8 @@ module sce_meta_arb (
   end
 
   // RESPONSE REGISTER
+  // A response is taken only when the count banks' sweep, the longer of the two clearing sweeps, is done, so one
+  // that arrives during the sweep, for a fill lost with the reset, is dropped.
   logic         rsp_valid;
   logic [111:0] rsp_counts;
 
@@ -102,7 +107,7 @@ module sce_meta_arb (
     if (rst) begin
       rsp_valid <= 1'b0;
     end else begin
-      rsp_valid <= meta_rsp_valid;
+      rsp_valid <= meta_rsp_valid & sweep_done;
     end
   end
 
