@@ -629,8 +629,9 @@ The other 4 are margin.
 After every release of ``core_rst_n`` the count banks sweep their 256 lines and the copy table its 64
 sets, in parallel, with ``host_req_ready`` and ``upd_req_ready`` low. Ready rises 260 to 264 cycles after
 release. From ``rst`` until the sweeps end, ``copy_done`` and ``meta_rsp`` are dropped at their input
-registers in the copy sequencer and the metadata arbiter, and a ``remap_ack`` finds the pending-remap table
-empty; what the three bring in the two edges before ``rst`` is cleared by it. So all three are ignored.
+registers in the copy sequencer and the metadata arbiter, and ``remap_ack_valid`` is gated before the
+pending-remap table (which is empty then); what the three bring in the two edges before ``rst`` is cleared
+by it. So all three are ignored.
 
 .. list-table::
    :header-rows: 1

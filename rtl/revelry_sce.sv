@@ -125,21 +125,23 @@ module revelry_sce #(
   logic intake_ready;
   logic upd_intake_ready;
   logic upd_req_gated_valid;
+  logic remap_ack_gated_valid;
   logic awready;
   logic wready;
   logic arready;
 
   // The asynchronous reset gates only the ready outputs; inside, requests are held off by the sweeps, which
   // restart with the synchronous reset, so no D input sees the asynchronous assertion. Until the sweeps end,
-  // copy_done and meta_rsp are dropped at their input registers.
-  assign sweeps_done         = count_sweep_done & copy_sweep_done;
-  assign core_open           = core_gate_n & sweeps_done;
-  assign host_req_ready      = intake_ready & core_open;
-  assign upd_req_gated_valid = upd_req_valid & sweeps_done;
-  assign upd_req_ready       = upd_intake_ready & core_open;
-  assign s_axi_awready       = awready & cfg_gate_n;
-  assign s_axi_wready        = wready & cfg_gate_n;
-  assign s_axi_arready       = arready & cfg_gate_n;
+  // copy_done and meta_rsp are dropped at their input registers and remap_ack before the pending-remap table.
+  assign sweeps_done           = count_sweep_done & copy_sweep_done;
+  assign core_open             = core_gate_n & sweeps_done;
+  assign host_req_ready        = intake_ready & core_open;
+  assign upd_req_gated_valid   = upd_req_valid & sweeps_done;
+  assign upd_req_ready         = upd_intake_ready & core_open;
+  assign remap_ack_gated_valid = remap_ack_valid & sweeps_done;
+  assign s_axi_awready         = awready & cfg_gate_n;
+  assign s_axi_wready          = wready & cfg_gate_n;
+  assign s_axi_arready         = arready & cfg_gate_n;
 
   // HOST SIDE NETS
   logic [23:0]       match_map;
@@ -322,11 +324,12 @@ module revelry_sce #(
 
   // BREAK UNIT, FREE-PAGE LIST AND PENDING REMAPS
   sce_break u_break (
-    .clk       (core_clk),
-    .rst       (core_rst),
-    .err_valid (host_err_valid),
-    .err_code  (host_err_code),
-    .err_page  (host_err_page),
+    .clk             (core_clk),
+    .rst             (core_rst),
+    .remap_ack_valid (remap_ack_gated_valid),
+    .err_valid       (host_err_valid),
+    .err_code        (host_err_code),
+    .err_page        (host_err_page),
     .*
   );
 
