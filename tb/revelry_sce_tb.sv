@@ -4961,10 +4961,257 @@ module revelry_sce_tb;
   endtask
 
   // HOST WRITE WHOSE COUNT CHECK MISSES WHILE UPDATES OF A CONFLICTING PAGE GO ON
-  // Interface, Forward port: every accepted host request leaves on the forward port exactly once; a missed
-  // check is served by its own fill.
+  // Interface, Forward port: every accepted host request leaves on the forward port exactly once; a missed check is
+  // served by its own fill. In each count bank, four times (the write offered 0 to 3 cycles after its translation,
+  // on four line indexes), page P (count 2, maps A and B), page Q (four maps) and a free page N lie on one line
+  // index with three tags. Q's maps send a stream of clones and of deletes of those clones, one update every 3
+  // cycles (banks 0 to 3) or 5 (banks 4 to 7), while A writes P with reads of B and A behind it: the write breaks P
+  // into N, whose SET1 misses beside the stream. B is then deleted, so that the copy's retirement takes P to zero (a
+  // release) by a decrement in the same line index, and A writes N in place at count 1. Then four pages of one line
+  // index get random traffic: writes and reads of two pages' maps, clones and deletes of the other two's, with the
+  // breaks taking free pages of that line index. A host request that waits more than CM_LIMIT cycles for the forward
+  // port while the updates go on fails the case, and so does a release that does not come.
+  localparam int CM_INDEX = 11;
+  localparam int CM_LIMIT = 2000;
+
+  int     cm_maps[$];
+  int     cm_clones[$];
+  int     cm_next_map = 0;
+  int     cm_gap = 3;
+  bit     cm_stream_on = 1'b0;
+  longint cm_stream_due = 0;
+  string  cm_case = "";
+  longint cm_oldest_accept = -1;
+  int     cm_oldest_updates = 0;
+  int     cm_wait_max = 0;
+
+  function automatic int unsigned cm_page(int bank, int index, int tag, int position);
+    return epoch_base() + 32'h0000_4000 * tag + (index << 6) + (bank << 3) + position;
+  endfunction
+
+  // One update of the stream every cm_gap cycles: the delete of the oldest clone once it is live and another
+  // clone exists, else a clone of the next map, with at most four clones at once
+  function automatic void cm_stream_step();
+    if (!cm_stream_on || cycle < cm_stream_due || update_intents.size() > 0 || update_window.size() > 1) begin
+      return;
+    end
+    if (cm_clones.size() >= 2 && map_can_delete(cm_clones[0])) begin
+      delete_op(cm_clones.pop_front());
+    end else if (cm_clones.size() < 4) begin
+      cm_clones.push_back(clone_op(cm_maps[cm_next_map]));
+      cm_next_map = (cm_next_map + 1) % cm_maps.size();
+    end
+    cm_stream_due = cycle + cm_gap;
+  endfunction
+
+  // Cycles of a case: the stream goes on, and the oldest host request not yet forwarded must not wait more
+  // than CM_LIMIT cycles
+  task automatic cm_cycles(int cycles);
+    repeat (cycles) begin
+      wait_cycles(1);
+      cm_stream_step();
+      if (model.host_accepted.size() > 0 && model.host_accepted[0].accept_cycle != cm_oldest_accept) begin
+        cm_oldest_accept = model.host_accepted[0].accept_cycle;
+        cm_oldest_updates = model.update_ops;
+      end
+      if (model.host_accepted.size() > 0 && cycle - model.host_accepted[0].accept_cycle > cm_wait_max) begin
+        cm_wait_max = int'(cycle - model.host_accepted[0].accept_cycle);
+      end
+      if (model.host_accepted.size() > 0 && cycle - model.host_accepted[0].accept_cycle > CM_LIMIT) begin
+        host_record_t oldest;
+        int fills_own;
+        int fills_other;
+        oldest = model.host_accepted[0];
+        fills_own = 0;
+        fills_other = 0;
+        foreach (meta_log[i]) begin
+          if (!meta_log[i].write && meta_log[i].cycle >= oldest.accept_cycle) begin
+            if (meta_log[i].line == (oldest.page >> 3)) begin
+              fills_own++;
+            end else begin
+              fills_other++;
+            end
+          end
+        end
+        fail($sformatf("%s: the %s of map %0d to page 0x%07h line %0d (count bank %0d, line index %0d), accepted at cycle %0d, is not forwarded after %0d cycles, while the update port accepted %0d updates and the metadata port took %0d fills of its count line and %0d of others; every accepted host request leaves on the forward port",
+                       cm_case, oldest.write ? "write" : "read", oldest.map, oldest.page, oldest.line,
+                       (oldest.page >> 3) & 7, (oldest.page >> 6) & 255, oldest.accept_cycle,
+                       cycle - oldest.accept_cycle, model.update_ops - cm_oldest_updates, fills_own, fills_other));
+        finish_run();
+      end
+    end
+  endtask
+
+  function automatic int cm_fills();
+    int fills;
+    fills = 0;
+    foreach (meta_log[i]) begin
+      fills += !meta_log[i].write;
+    end
+    return fills;
+  endfunction
+
+  // Cycles until every host request of the case is forwarded
+  task automatic cm_forwarded();
+    while (host_intents.size() > 0 || host_window.size() > 0 || model.host_accepted.size() > 0) begin
+      cm_cycles(1);
+    end
+  endtask
+
+  // The stream stops and its clones are deleted
+  task automatic cm_stream_end();
+    int waited;
+    cm_stream_on = 1'b0;
+    waited = 0;
+    while (cm_clones.size() > 0) begin
+      if (map_can_delete(cm_clones[0])) begin
+        delete_op(cm_clones.pop_front());
+      end
+      cm_cycles(1);
+      waited++;
+      if (waited > 3000) begin
+        fail($sformatf("%s: the clones of the stream were not answered within 3000 cycles", cm_case));
+        finish_run();
+      end
+    end
+    wait_traffic(3000);
+  endtask
+
+  task automatic cm_directed(int bank, int offset);
+    int unsigned q_page;
+    int unsigned p_page;
+    int unsigned n_page;
+    int a;
+    int b;
+    int waited;
+    int updates;
+    int updates_start;
+    cm_case = $sformatf("check miss, bank %0d, offset %0d, stream gap %0d", bank, offset, cm_gap);
+    $display("case %s at cycle %0d", cm_case, cycle);
+    cm_wait_max = 0;
+    q_page = cm_page(bank, CM_INDEX + offset, 0, 1);
+    p_page = cm_page(bank, CM_INDEX + offset, 1, 2);
+    n_page = cm_page(bank, CM_INDEX + offset, 2, 3);
+    world_page(q_page, 4);
+    cm_maps.delete();
+    for (int i = 0; i < 4; i++) begin
+      cm_maps.push_back(world_map(q_page));
+    end
+    world_page(p_page, 2);
+    a = world_map(p_page);
+    b = world_map(p_page);
+    push_page(n_page);
+    meta_log.delete();
+    cm_clones.delete();
+    cm_stream_on = 1'b1;
+    cm_stream_due = cycle;
+    cm_cycles(60);
+    updates_start = model.update_ops;
+    updates = updates_start;
+    host_op(1'b1, a, 9, offset);
+    host_op(1'b0, b, 9);
+    host_op(1'b0, a, 9);
+    cm_forwarded();
+    if (!model.owned_by(n_page, a) || model.update_ops == updates) begin
+      fail($sformatf("%s: the write of map %0d to page 0x%07h at count 2 did not break it into the free page 0x%07h, or no update was accepted meanwhile (%0d)",
+                     cm_case, a, p_page, n_page, model.update_ops - updates));
+    end
+    delete_op(b);
+    waited = 0;
+    while (model.get_state(p_page) == PAGE_USED) begin
+      cm_cycles(1);
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("%s: page 0x%07h, at zero once map %0d was deleted and the copy into 0x%07h retired, got no release within 4000 cycles",
+                       cm_case, p_page, b, n_page));
+        finish_run();
+      end
+    end
+    updates = model.update_ops;
+    host_op(1'b1, a, 10, offset);
+    host_op(1'b0, a, 9);
+    cm_forwarded();
+    if (model.update_ops == updates) begin
+      fail($sformatf("%s: no update was accepted while the write of map %0d to page 0x%07h at count 1 waited", cm_case, a, n_page));
+    end
+    $display("%s: %0d updates accepted and %0d count-line fills from the stream's start to the last forward; the longest wait for the forward port %0d cycles",
+             cm_case, model.update_ops - updates_start, cm_fills(), cm_wait_max);
+    cm_stream_end();
+    read_map(a);
+    wait_traffic(3000);
+  endtask
+
+  // Random traffic on four pages of one line index: each page has two maps; two pages' maps write and read,
+  // the other two's are cloned and their clones deleted; the breaks take free pages of the same line index
+  task automatic cm_random(int bank);
+    int host_start;
+    int updates_start;
+    int breaks_start;
+    cm_case = $sformatf("check miss, random traffic on four pages of bank %0d", bank);
+    $display("case %s at cycle %0d", cm_case, cycle);
+    cm_wait_max = 0;
+    host_start = model.host_ops;
+    updates_start = model.update_ops;
+    breaks_start = model.breaks;
+    host_maps.delete();
+    update_maps.delete();
+    break_targets.delete();
+    for (int tag = 0; tag < 4; tag++) begin
+      int unsigned page;
+      page = cm_page(bank, CM_INDEX + 4, tag, tag);
+      world_page(page, 2);
+      for (int i = 0; i < 2; i++) begin
+        if (tag < 2) begin
+          host_maps.push_back(world_map(page));
+        end else begin
+          update_maps.push_back(world_map(page));
+        end
+      end
+    end
+    for (int tag = 4; tag < 8; tag++) begin
+      push_page(cm_page(bank, CM_INDEX + 4, tag, 4));
+      push_page(cm_page(bank, CM_INDEX + 4, tag, 5));
+    end
+    meta_log.delete();
+    write_percent = 40;
+    host_percent = 50;
+    update_percent = 60;
+    break_interval = 0;
+    generate_mode = 2;
+    cm_cycles(4000);
+    generate_mode = 0;
+    cm_forwarded();
+    $display("%s: %0d host requests, %0d updates, %0d breaks and %0d count-line fills; the longest wait for the forward port %0d cycles",
+             cm_case, model.host_ops - host_start, model.update_ops - updates_start, model.breaks - breaks_start,
+             cm_fills(), cm_wait_max);
+    wait_traffic(5000);
+  endtask
+
   task automatic test_check_miss();
-    fail("check_miss: not written");
+    set_backpressure(0);
+    set_copy_delay(2, 10);
+    meta_delay_low = 2;
+    meta_delay_high = 12;
+    ack_delay_low = 0;
+    ack_delay_high = 6;
+    pusher_enabled = 1'b1;
+    push_back_released = 1'b0;
+    meta_log_on = 1'b1;
+    for (int bank = 0; bank < 8; bank++) begin
+      cm_gap = bank < 4 ? 3 : 5;
+      for (int offset = 0; offset < 4; offset++) begin
+        cm_directed(bank, offset);
+      end
+    end
+    set_backpressure(10);
+    push_back_released = 1'b1;
+    cm_random(5);
+    meta_log_on = 1'b0;
+    meta_log.delete();
+    drain(20000);
+    read_back(40);
+    drain(20000);
+    check_counters("check_miss");
   endtask
 
   task automatic run_test();
