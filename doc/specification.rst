@@ -195,13 +195,14 @@ The forward latency is 5 cycles, one inside the 6-cycle bound. The E3 path is th
 output, 240 ps with the 10% derate of a typical-only model, then the 4-way compare of 28 bits and a 64:1
 bit select, inside 1176 - 40 = 1136 ps less 5% OCV (release 1.5: 1250 - 40 = 1210 ps).
 
-Count bank, cycle by cycle (the count-bank model checks exactly this):
+Count bank, cycle by cycle (the count-bank model checks this, with a missed check retried in the bank as an
+update is):
 
-- Issue (cycle t). The head operation (a retried miss first, internal operations ahead of checks and
-  updates) needs no SRAM read if its line is in the read stage or the modify register. If its line is in
-  the write buffer it takes the buffer's copy into the read-stage register in this cycle, because the
-  buffer may be written and freed in the same cycle. Otherwise it reads the SRAM, and only if the port is
-  free.
+- Issue (cycle t). The head operation (a retried miss first but for a check that goes first as under
+  Miss, internal operations ahead of checks and updates) needs no SRAM read if its line is in the read
+  stage or the modify register. If its line is in the write buffer it takes the buffer's copy into the
+  read-stage register in this cycle, because the buffer may be written and freed in the same cycle.
+  Otherwise it reads the SRAM, and only if the port is free.
 - Modify (cycle t+1). The newest copy is the modify register's if it holds the line, else the write
   buffer's, else the copy taken at issue. The 14-bit count is selected, changed and merged back, and the
   line goes to the modify register.
@@ -210,7 +211,10 @@ Count bank, cycle by cycle (the count-bank model checks exactly this):
 - With no new line arriving, the buffer writes its line in an idle slot and is freed.
 - Miss. Issue stops. A dirty victim is written back, from the buffer if it holds the victim line, else
   from the SRAM; the fill is requested; the fill response, which has no ready, is held until the port is
-  free and written clean; the missed operation then issues first.
+  free and written clean; a missed update or internal operation then issues first. A missed host check is
+  answered as a miss and retried from E3. If an operation's miss replaces a check's fill before any check
+  hits, the next check that misses goes first after its own fill: until a check is granted, checks go
+  ahead of replayed operations on that line index.
 
 Budgets
 ~~~~~~~

@@ -141,6 +141,10 @@ module sce_count_bank #(
   logic [1:0]   miss_op;
   logic [3:0]   miss_seq;
 
+  logic         chk_filled;                       // the last fill was a check's, and no check has hit since
+  logic         chk_lost;                         // an operation's miss replaced a check's fill before a hit
+  logic         chk_first;                        // checks go first on the index of the last fill
+
   // MEMORIES
   logic         sram_ce;
   logic         sram_we;
@@ -375,7 +379,8 @@ module sce_count_bank #(
   assign evict_now = r_fire & ~r_in_c & ~r_in_w & w_valid & w_pending;
 
   // ISSUE SELECTION
-  // Order: replayed operations, internal operation, host check, update.
+  // Order: replayed operations, internal operation, host check, update. While chk_first holds, a check goes ahead
+  // of a replayed operation on the index of the last fill.
   logic         blocked;
   logic         replay_any;
   logic         replay_busy;
@@ -383,6 +388,7 @@ module sce_count_bank #(
   logic         deci_busy;
   logic         int_issuable;
   logic         chk_take;
+  logic         cand_first;
   logic         cand_valid;
   logic         cand_replay;
   logic         cand_int;
@@ -413,7 +419,7 @@ module sce_count_bank #(
   assign deci_busy = (s_valid & ~s_check & (s_op == OP_DECI)) | (r_valid & (r_op == OP_DECI));
 
   assign int_issuable = int_slot_valid & ~((int_slot_op == OP_DECI) & (zero_valid | deci_busy));
-  assign chk_grant    = ~blocked & ~replay_any & ~int_issuable & ~evict_now;
+  assign chk_grant    = ~blocked & ~evict_now & ~int_issuable & (~replay_any | (chk_first & cand_first));
   assign chk_take     = chk_req & chk_grant;
 
   always_comb begin
@@ -424,7 +430,7 @@ module sce_count_bank #(
     cand_page   = head_data[27:0];
     cand_seq    = head_data[31:28];
     if (replay_any) begin
-      cand_valid  = ~replay_busy;
+      cand_valid  = ~replay_busy & ~chk_take;
       cand_replay = 1'b1;
       cand_op     = replay_op[replay_select];
       cand_page   = replay_page[replay_select];
@@ -440,6 +446,7 @@ module sce_count_bank #(
   end
 
   assign cand_index    = cand_page[13:6];
+  assign cand_first    = (cand_index == miss_page[13:6]);
   assign cand_resident = (after_s_c_valid & (cand_index == after_s_c_index))
                        | (after_s_w_valid & (cand_index == after_s_w_index));
   assign cand_hazard   = evict_now | (s_evicts & (cand_index == after_r_w_index));
@@ -684,6 +691,40 @@ module sce_count_bank #(
           end
         end
       endcase
+    end
+  end
+
+  // LOST FILLS OF CHECKS
+  // A check that misses is answered as a miss and retried from E3; it is not replayed here. When an operation's
+  // miss replaces the line filled for a check before any check hits, the next check that misses sets chk_first:
+  // after its fill, until a check is granted, checks go ahead of replayed operations on the fill's index, so that
+  // the retried check reads its own line. A miss of an operation clears chk_first, and that operation's replay
+  // goes first.
+  logic chk_served;
+
+  assign chk_served = s_check_eval & check_hit & ~squash;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chk_filled <= 1'b0;
+      chk_lost   <= 1'b0;
+      chk_first  <= 1'b0;
+    end else if ((miss_state == MISS_IDLE) & op_miss) begin
+      chk_filled <= 1'b0;
+      chk_lost   <= (chk_lost | chk_filled) & ~chk_served;
+      chk_first  <= 1'b0;
+    end else if ((miss_state == MISS_IDLE) & check_miss) begin
+      chk_filled <= 1'b1;
+      chk_lost   <= 1'b0;
+      chk_first  <= chk_lost;
+    end else begin
+      if (chk_served) begin
+        chk_filled <= 1'b0;
+        chk_lost   <= 1'b0;
+      end
+      if (chk_take) begin
+        chk_first <= 1'b0;
+      end
     end
   end
 
