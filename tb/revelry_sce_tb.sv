@@ -189,6 +189,8 @@ module revelry_sce_tb;
   int     ack_delay_low = 0;
   int     ack_delay_high = 6;
   int     acks_allowed = -1;
+  // Map whose remap_ack goes out in the cycle in which its last request with the old page is driven (ack_beside)
+  int     ack_beside_map = -1;
   int     release_push_delay = 20;
   bit     push_back_released = 1'b1;
   // Copy completions held back: all of them, except those of the destinations released one by one
@@ -1395,16 +1397,19 @@ module revelry_sce_tb;
       upd_req_map <= random_word();
     end
 
-    // remap acknowledgements: only when no request of the window still carries the old page, and while
-    // acks_allowed (acknowledgements still to send, or -1 for no limit) permits
+    // remap acknowledgements: only when no request of the window still carries the old page, or in the cycle in
+    // which the last such request is driven (ack_beside), and while acks_allowed (acknowledgements still to send,
+    // or -1 for no limit) permits; the model learns the edge that samples the ack
     remap_ack_valid <= 1'b0;
     foreach (acks[i]) begin
-      if (acks_allowed != 0 && acks[i].due <= cycle && !window_holds(acks[i].map, acks[i].old_page)) begin
+      if (acks_allowed != 0 && acks[i].due <= cycle
+          && (!window_holds(acks[i].map, acks[i].old_page) || ack_beside(acks[i].map, acks[i].old_page))) begin
         if (acks_allowed > 0) begin
           acks_allowed--;
         end
         remap_ack_valid <= 1'b1;
         remap_ack_map <= acks[i].map[23:0];
+        model.remap_acked(acks[i].map, cycle + 1);
         if (acks_sent.exists(acks[i].map)) begin
           acks_sent[acks[i].map] = acks_sent[acks[i].map] + 1;
         end else begin
@@ -4941,9 +4946,175 @@ module revelry_sce_tb;
 
   // REQUEST IN THE CYCLE OF ITS MAP'S REMAP_ACK
   // Interface, Where requests meet, remap_ack and a request of that map: a request accepted in the same cycle
-  // as the ack, or earlier, is still redirected.
+  // as the ack, or earlier, is still redirected. In each case map m shares page S with map b, and m's write of
+  // line 5 breaks S into N. A request of m translated with S before the remap waits upstream until the remap
+  // (m, S, N) has transferred, then transfers on its port in the cycle in which remap_ack of m is high: a read
+  // of line 5 and a write of line 9 on the host port, a clone increment through m on the update port. Each must
+  // be redirected to N: the read leaves on the forward port to N and returns the line that m wrote, the write
+  // leaves to N with no second remap of m, and the increment answers N with count 2. The run checks at the ports
+  // that the ack and the transfer share their cycle.
+  localparam int ACK_READ  = 0;
+  localparam int ACK_WRITE = 1;
+  localparam int ACK_CLONE = 2;
+  localparam int ACK_HOLD  = 1000;
+
+  // The mapping unit may send a remap_ack in the cycle in which the last request of the map translated with the
+  // old page transfers. For ack_beside_map it sends the ack in the cycle in which every such request of the
+  // window is driven at the head of its port's queue; the port's ready decides whether the request transfers in
+  // that cycle, which the run checks.
+  function automatic bit ack_beside(int map, int unsigned old_page);
+    int holders;
+    int driven;
+    if (map != ack_beside_map) begin
+      return 1'b0;
+    end
+    holders = 0;
+    driven = 0;
+    foreach (host_window[i]) begin
+      if (host_window[i].map == map && host_window[i].page == old_page) begin
+        holders++;
+      end
+    end
+    foreach (update_window[i]) begin
+      if (update_window[i].map == map && update_window[i].page == old_page) begin
+        holders++;
+      end
+    end
+    if (drive_host_valid && host_window[0].map == map && host_window[0].page == old_page) begin
+      driven++;
+    end
+    if (drive_update_valid && update_window[0].map == map && update_window[0].page == old_page) begin
+      driven++;
+    end
+    return holders > 0 && driven == holders;
+  endfunction
+
+  task automatic ack_cycle_case(int kind);
+    string       name;
+    int          m;
+    int          b;
+    int          clone;
+    int unsigned old_page;
+    int unsigned new_page;
+    int unsigned answer_page;
+    int          answer_count;
+    logic [11:0] tag;
+    bit          acked;
+    bit          answered;
+    int          waited;
+    int          after;
+    name = kind == ACK_READ ? "read" : (kind == ACK_WRITE ? "write" : "clone increment");
+    $display("case %s of a map in the cycle of its remap_ack at cycle %0d", name, cycle);
+    make_pair(m, b);
+    old_page = model.map_page[m];
+    clone = -1;
+    ack_beside_map = m;
+    host_op(1'b1, m, 5);
+    if (kind == ACK_CLONE) begin
+      clone = clone_op(m, ACK_HOLD);
+    end else begin
+      host_op(kind == ACK_WRITE, m, kind == ACK_WRITE ? 9 : 5, ACK_HOLD);
+    end
+    wait_remap_of(m, ACK_HOLD / 2);
+    new_page = model.map_page[m];
+    if (kind == ACK_CLONE ? (update_window.size() != 1 || update_window[0].map != m || update_window[0].page != old_page)
+                          : (host_window.size() != 1 || host_window[0].map != m || host_window[0].page != old_page)) begin
+      fail($sformatf("ack_cycle %s: the request of map %0d translated with page 0x%07h is not waiting upstream when the remap to 0x%07h has transferred",
+                     name, m, old_page, new_page));
+      finish_run();
+    end
+
+    // the request is offered from the next cycle on, and the ack goes out in the cycle in which it is offered
+    if (kind == ACK_CLONE) begin
+      update_window[0].gap = 0;
+      update_gap_left = 0;
+    end else begin
+      host_window[0].gap = 0;
+      host_gap_left = 0;
+    end
+    acked = 1'b0;
+    answered = 1'b0;
+    answer_page = 0;
+    answer_count = -1;
+    tag = '0;
+    waited = 0;
+    after = 0;
+    // the answer, and 100 cycles after it in which no second remap of m may transfer
+    while (after < 100) begin
+      wait_cycles(1);
+      waited++;
+      if (answered) begin
+        after++;
+      end
+      if (waited > 2000) begin
+        fail($sformatf("ack_cycle %s: %s within 2000 cycles of the offer of the request of map %0d", name,
+                       acked ? "no answer to the request" : "no remap_ack", m));
+        finish_run();
+      end
+      if (remap_valid === 1'b1 && remap_ready === 1'b1 && remap_map == m[23:0]) begin
+        fail($sformatf("ack_cycle %s: a second remap of map %0d (0x%07h -> 0x%07h) after its remap to 0x%07h was acknowledged",
+                       name, m, remap_old_page, remap_new_page, new_page));
+      end
+      if (!acked && remap_ack_valid === 1'b1 && remap_ack_map == m[23:0]) begin
+        bit together;
+        acked = 1'b1;
+        if (kind == ACK_CLONE) begin
+          together = upd_req_valid === 1'b1 && upd_req_ready === 1'b1 && upd_req_op === 1'b0
+                     && upd_req_map == m[23:0] && upd_req_page == old_page[27:0];
+        end else begin
+          together = host_req_valid === 1'b1 && host_req_ready === 1'b1 && host_req_op === (kind == ACK_WRITE)
+                     && host_req_map == m[23:0] && host_req_page == old_page[27:0];
+        end
+        if (!together) begin
+          fail($sformatf("ack_cycle %s: remap_ack of map %0d came without the transfer of its request with page 0x%07h in the same cycle",
+                         name, m, old_page));
+        end
+        tag = host_req_tag;
+      end
+      if (acked && !answered && kind != ACK_CLONE && fwd_valid === 1'b1 && fwd_ready === 1'b1 && fwd_tag == tag) begin
+        answered = 1'b1;
+        answer_page = fwd_page;
+      end
+      if (acked && !answered && kind == ACK_CLONE && upd_rsp_valid === 1'b1 && upd_rsp_ready === 1'b1
+          && upd_rsp_release === 1'b0) begin
+        answered = 1'b1;
+        answer_page = upd_rsp_page;
+        answer_count = upd_rsp_count;
+      end
+    end
+    ack_beside_map = -1;
+    if (kind == ACK_CLONE && (answer_page != new_page || answer_count != 2)) begin
+      fail($sformatf("ack_cycle %s: the increment through map %0d accepted in the cycle of the map's remap_ack was answered with page 0x%07h count %0d, expected the remap's new page 0x%07h with count 2 (old page 0x%07h)",
+                     name, m, answer_page, answer_count, new_page, old_page));
+    end
+    if (kind != ACK_CLONE && answer_page != new_page) begin
+      fail($sformatf("ack_cycle %s: the %s of map %0d accepted in the cycle of the map's remap_ack was forwarded to page 0x%07h, expected the remap's new page 0x%07h (old page 0x%07h)",
+                     name, name, m, answer_page, new_page, old_page));
+    end
+    wait_traffic(5000);
+    read_map(m);
+    read_map(b);
+    if (clone >= 0) begin
+      read_map(clone);
+    end
+    wait_traffic(5000);
+  endtask
+
   task automatic test_ack_cycle();
-    fail("ack_cycle: not written");
+    world_directed(8);
+    set_backpressure(0);
+    set_copy_delay(20, 30);
+    ack_delay_low = 0;
+    ack_delay_high = 0;
+    push_pages(8);
+    for (int kind = ACK_READ; kind <= ACK_CLONE; kind++) begin
+      ack_cycle_case(kind);
+    end
+    ack_delay_low = 0;
+    ack_delay_high = 6;
+    set_copy_delay(1, 8);
+    drain(20000);
+    check_counters("ack_cycle");
   endtask
 
   // LINE HELD FOR THE COPY INTERVAL WHILE ITS COPY IS CANCELLED

@@ -47,6 +47,14 @@ package sce_tb_model_pkg;
     longint      accept_cycle;
   } update_record_t;
 
+  // A remap transferred on the remap port, with the edge at which the block samples its remap_ack (-1 before the
+  // mapping unit sends it)
+  typedef struct {
+    int          map;
+    int unsigned old_page;
+    longint      ack_edge;
+  } remap_record_t;
+
   function automatic longint line_key(int unsigned page, int line);
     return (longint'(page) << 6) | longint'(line);
   endfunction
@@ -116,6 +124,8 @@ package sce_tb_model_pkg;
     // ordered traffic
     host_record_t   host_accepted[$];
     update_record_t update_accepted[$];
+    // remaps in transfer order whose ack the block has not sampled before the current edge
+    remap_record_t  remaps_unacked[$];
 
     // counters seen at the ports since the last counter clear
     int          host_ops;
@@ -187,6 +197,7 @@ package sce_tb_model_pkg;
       end
       host_accepted.delete();
       update_accepted.delete();
+      remaps_unacked.delete();
       clear_counters();
     endfunction
 
@@ -371,7 +382,8 @@ package sce_tb_model_pkg;
         record.page_stamp = page_stamp[page];
       end
       record.sole = 1'b0;
-      record.expect_redirect = has_pending_page(map) && map_page.exists(map) && map_page[map] == page;
+      record.expect_redirect = (has_pending_page(map) && map_page.exists(map) && map_page[map] == page)
+                               || remap_unacked(map, page);
       if (write) begin
         record.token = fresh_token();
         logical[line_key(map, line)] = record.token;
@@ -445,10 +457,15 @@ package sce_tb_model_pkg;
     // REMAP PORT
 
     function void remap(int map, int unsigned old_page, int unsigned new_page);
+      remap_record_t record;
       if (!map_page.exists(map)) begin
         fail($sformatf("remap of unknown map %0d (0x%07h -> 0x%07h)", map, old_page, new_page));
         return;
       end
+      record.map = map;
+      record.old_page = old_page;
+      record.ack_edge = -1;
+      remaps_unacked.push_back(record);
       if (map_state.exists(map) && map_state[map] == MAP_DEAD && get_state(new_page) != PAGE_USED) begin
         // the map was deleted and its new page already released
         map_page[map] = new_page;
@@ -471,6 +488,35 @@ package sce_tb_model_pkg;
       end else begin
         open_copy(new_page, old_page);
       end
+    endfunction
+
+    // The mapping unit sends remap_ack for the oldest remap of the map not yet acknowledged; the block samples it
+    // at ack_edge. Remaps whose ack was sampled before the current edge are dropped.
+    function void remap_acked(int map, longint ack_edge);
+      for (int i = remaps_unacked.size() - 1; i >= 0; i--) begin
+        if (remaps_unacked[i].ack_edge >= 0 && remaps_unacked[i].ack_edge < cycle) begin
+          remaps_unacked.delete(i);
+        end
+      end
+      foreach (remaps_unacked[i]) begin
+        if (remaps_unacked[i].map == map && remaps_unacked[i].ack_edge < 0) begin
+          remaps_unacked[i].ack_edge = ack_edge;
+          return;
+        end
+      end
+    endfunction
+
+    // Interface, Where requests meet, remap_ack and a request of that map: a request accepted in the same cycle as
+    // the ack, or earlier, is still redirected. A request of the map with the old page of a remap is redirected when
+    // it is accepted after the remap's transfer and no later than the edge that samples the remap's ack.
+    function bit remap_unacked(int map, int unsigned page);
+      foreach (remaps_unacked[i]) begin
+        if (remaps_unacked[i].map == map && remaps_unacked[i].old_page == page
+            && (remaps_unacked[i].ack_edge < 0 || cycle <= remaps_unacked[i].ack_edge)) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
     endfunction
 
     // COPIES
@@ -622,7 +668,8 @@ package sce_tb_model_pkg;
       record.new_map = new_map;
       record.page = page;
       record.accept_cycle = cycle;
-      record.expect_redirect = has_pending_page(map) && map_page.exists(map) && map_page[map] == page;
+      record.expect_redirect = (has_pending_page(map) && map_page.exists(map) && map_page[map] == page)
+                               || remap_unacked(map, page);
       update_accepted.push_back(record);
       if (updates_in_flight.exists(page)) begin
         updates_in_flight[page]++;
