@@ -12,8 +12,8 @@ edge of the port's clock when both valid and ready are high. Every valid/ready o
 two-entry skid buffer, so ready may fall in any cycle and the word on the port is held until it is
 taken. Every input is registered at the first stage inside, but for ``remap_ack_valid`` and
 ``remap_ack_map``, which are compared with the pending-remap table in the cycle that they arrive, so that an
-entry is freed, and its map's younger entries counted down, on the edge that ends that cycle (section Remap
-port); this has been so since release 1.0 (commit 9ff905b).
+entry is marked acknowledged, and its map's younger entries counted down, on the edge that ends that cycle
+(section Remap port); this has been so since release 1.0 (commit 9ff905b).
 
 This document describes release 1.6, which runs ``core_clk`` at 850 MHz and ``cfg_clk`` at 425 MHz
 (release 1.5: 800 and 400 MHz); every port and register behaves cycle for cycle as in release 1.5.
@@ -720,7 +720,8 @@ Where requests meet
        write breaks again.
    * - ``remap_ack`` and a request of that map
      - A request accepted in the same cycle as the ack, or earlier, is still redirected. The entry is
-       freed once no request of that map waits in the host or update input register.
+       freed at the end of the first cycle after the ack in which no request of that map waits in the host
+       or update input register.
    * - a second break of one map before its ack
      - Never produced by a mapping unit that keeps its obligations (integration notes). The block makes
        the write wait until the ack.

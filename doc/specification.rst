@@ -318,8 +318,9 @@ These rules are what the models check. The RTL implements each one.
    any page) is in the input register or E1 to E4, while an undecided host write of its page (any map)
    is there, comparing pages before and after both matches, and while its map has a break in progress
    or a matched remap not yet transferred.
-#. An acknowledged pending-remap entry is freed only in a cycle in which neither input register holds a
-   request with that map.
+#. An acknowledged pending-remap entry is freed at the end of a cycle after the acknowledge's in which
+   neither input register holds a request with that map; a request accepted in the acknowledge's cycle is
+   in an input register from the next cycle.
 #. A breaking write's entry becomes eligible for a copier only after the write has transferred on the
    forward port.
 #. A cancelled entry that no copier owns retires once eligible, then the source is decremented and the

@@ -37,8 +37,8 @@ module sce_remap_table (
   logic [23:0] map      [ENTRIES];
   logic [27:0] old_page [ENTRIES];
   logic [27:0] new_page [ENTRIES];
-  logic [3:0]  ahead    [ENTRIES];      // older entries of the same map still valid
-  logic        acked    [ENTRIES];      // acknowledged, kept while an input register holds its map
+  logic [3:0]  ahead    [ENTRIES];      // older entries of the same map not yet acknowledged
+  logic        acked    [ENTRIES];      // acknowledged; freed at a later edge at which no input register holds its map
 
   logic [ENTRIES-1:0] ack_match;
   logic [ENTRIES-1:0] ack_free;
@@ -54,7 +54,7 @@ module sce_remap_table (
 
   // ACKNOWLEDGE
   // A map can have several entries when its new page breaks again before the first remap is
-  // acknowledged; acknowledges arrive in remap order, so each frees the oldest entry of its map.
+  // acknowledged; acknowledges arrive in remap order, so each marks the oldest entry of its map.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       ack_match[i] = ack_valid & valid[i] & (map[i] == ack_map);
@@ -82,8 +82,8 @@ module sce_remap_table (
   assign ack_same = ack_valid & (ack_map == alloc_map) & (|ack_free);
   assign full     = ~(|free_slot);
 
-  // The new entry counts the valid entries of its map ahead of it, less the one that an acknowledge of
-  // the same map frees in this cycle. The acknowledge comes from a port late in the cycle, so it selects
+  // The new entry counts the unacknowledged entries of its map ahead of it, less the one that an acknowledge
+  // of the same map marks in this cycle. The acknowledge comes from a port late in the cycle, so it selects
   // between the two counts after the sum instead of entering it.
   always_comb begin
     same_count = 4'd0;
@@ -95,8 +95,9 @@ module sce_remap_table (
   assign same_count_less = same_count - 4'd1;
   assign alloc_ahead     = ack_same ? same_count_less : same_count;
 
-  // An acknowledged entry is freed only in a cycle in which no input register holds a request or
-  // update of its map, because one accepted before the acknowledge may still carry the old page.
+  // An acknowledged entry is freed at the end of a later cycle in which no input register holds a request
+  // or update of its map, because one accepted up to the acknowledge's cycle may still carry the old page,
+  // and one accepted in that cycle enters its input register only at the edge that ends it.
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
       if (rst) begin
@@ -105,7 +106,7 @@ module sce_remap_table (
       end else if (alloc_valid & (alloc_slot == 4'(i))) begin
         valid[i] <= 1'b1;
         acked[i] <= 1'b0;
-      end else if ((ack_free[i] | acked[i]) & ~held[i]) begin
+      end else if (acked[i] & ~held[i]) begin
         valid[i] <= 1'b0;
         acked[i] <= 1'b0;
       end else if (ack_free[i]) begin
