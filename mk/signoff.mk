@@ -1,5 +1,5 @@
 # SIGN-OFF
-# Release 1.6 (make signoff): every stage from the committed files to the final GDS, the timing reports of the
+# make signoff: every stage from the committed files to the final GDS, the timing reports of the
 # routed stages and the hand-off views, then the whole sign-off run of signoff/revelry_sce.toml and the
 # project's own checks (own-checks) on the final layout and its views.
 # Every part runs even when an earlier one fails, and the target fails if any did.

@@ -1,6 +1,6 @@
-# Revelry-SCE release 1.6: the DDR5-6800 speed grade (core_clk 850 MHz, cfg_clk 425 MHz) of release 1.5's
-# block, the RTL with the urgent exempt change (CONTROL[2]) beside the copy interval (CONTROL[7:4]) and the
-# spare cells. The locked limits, the shared settings, the files
+# Revelry-SCE release 1.7: release 1.6's 850 MHz speed grade (core_clk 850 MHz, cfg_clk 425 MHz) with four
+# faults at the ports mended in the RTL, the RTL with the urgent exempt change (CONTROL[2]) beside the copy
+# interval (CONTROL[7:4]) and the spare cells. The locked limits, the shared settings, the files
 # of the flow's final layout, the bench goals of releases 1.2 and 1.4 and the committed hand-off views.
 include = ["signoff/revelry_sce.limits.toml", "signoff/revelry_sce.common.toml"]
 design = "design.json"
