@@ -15,8 +15,8 @@ taken. Every input is registered at the first stage inside, but for ``remap_ack_
 entry is marked acknowledged, and its map's younger entries counted down, on the edge that ends that cycle
 (section Remap port); this has been so since release 1.0 (commit 9ff905b).
 
-This document describes release 1.6, which runs ``core_clk`` at 850 MHz and ``cfg_clk`` at 425 MHz
-(release 1.5: 800 and 400 MHz); every port and register behaves cycle for cycle as in release 1.5.
+This document describes release 1.7, which runs ``core_clk`` at 850 MHz and ``cfg_clk`` at 425 MHz
+(release 1.5: 800 and 400 MHz); what changed at the ports since release 1.6 is in the release notes.
 
 Ports
 -----

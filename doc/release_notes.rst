@@ -1,6 +1,57 @@
 Revelry-SCE release notes
 =========================
 
+Release 1.7
+-----------
+
+Version 1.7 of ``revelry_sce`` is release 1.6's 850 MHz block (``core_clk`` 1.176 ns, ``cfg_clk`` 2.352 ns,
+scan shift 10 ns) with four faults at the ports mended in the RTL, laid out anew from the RTL by release 1.6's
+flow and signed off again. Ports, pins, memories, modes, the outline, the grid, the constraints and the
+targets are release 1.6's; the bench figures are held exactly (forward latency 6, host 80 and update 99 per
+100 cycles, copy 49, same-line 60, interval 125, exempt wait at most 941). The run record is
+``runs/release_1_7.rst``.
+
+Changes since 1.6
+~~~~~~~~~~~~~~~~~
+
+- A request accepted in the cycle of its map's ``remap_ack`` is redirected (interface, Where requests meet,
+  ``remap_ack`` and a request of that map). ``sce_remap_table`` frees an acknowledged entry at the end of a
+  later cycle in which no input register holds its map, never at the edge that ends the acknowledge's
+  cycle, at which a request or update of that cycle only enters its input register. An entry is therefore
+  allocatable one cycle later after its acknowledge, which shows only when the table is full and a break
+  waits. The acknowledge no longer reaches ``valid``.
+- A line held for the copy interval does not issue for a copy that its copier has left (interface, Where
+  requests meet, delete of a destination during its copy; Normal operation). ``sce_copy_seq`` keeps one
+  flop, ``cand_left``, set in a cycle of the hold in which the candidate's copier is out of ``COPY`` or
+  cancelled; a candidate with it set is dropped when the interval ends, as a cancelled or written line
+  already was.
+- ``copy_done``, ``meta_rsp`` and ``remap_ack`` that arrive during the sweep after a core reset are ignored
+  (interface, Resets): ``copy_done_valid`` and ``meta_rsp_valid`` are gated with the end of the sweeps before
+  their input registers in ``sce_copy_seq`` and ``sce_meta_arb``, and ``remap_ack_valid`` before the
+  pending-remap table.
+- A host write whose count check misses is served while updates of a page on the same count line index go
+  on (interface, Forward port). In ``sce_count_bank``, when an operation's miss replaces the line filled for
+  a check before a check hits, the next check that misses goes ahead of replayed operations on that line
+  index after its own fill, until a check is granted (three flops a bank); a missed update or internal
+  operation still issues first after its own fill, and a replay waits at most one check a lost fill.
+- Bench: four directed runs, ``ack_cycle``, ``held_line``, ``sweep_inputs`` and ``check_miss``, each of which
+  fails on release 1.6's RTL and passes on release 1.7's, share the sign-off run of the cancelled-copy and
+  reset-window cases (``+test=reset_window+cancel_deadlock+ack_cycle+held_line+sweep_inputs+check_miss``);
+  the bench's model expects a redirect up to the edge that samples a map's acknowledge and names a copy
+  request to a released page as such. No earlier run, check or figure changed. The bench is no longer a
+  locked file.
+- Interface and specification: the readies after ``cfg_rst_n`` and in ``test_mode``, the cancel of a copy on
+  a delete of its destination, error code 3, the forward timing, address bits 1:0, ``host_req_tag``, the
+  ``STATUS``, ``FREE_PUSH``, ``ERROR`` and ``HOST_STALLS`` rows, the counters' read and clear, the count of
+  zero at a write, the copy interval's waiting line and the first offer after a pause, and three rows of
+  Where requests meet.
+- Layout: a new run of release 1.6's flow from the mended RTL (no flow script, constraint or target changed);
+  no macro or pin moved.
+- Checks: ``make remap-equivalence`` proves release 1.6's remap table equal to release 1.5's and runs at
+  release 1.6's commit, f9595b3; CI leaves it out, since release 1.7's table frees an entry one edge later.
+  ``make sim SIM_OPT=-O0`` builds the bench without C++ optimization for quick runs.
+
+
 Release 1.6
 -----------
 

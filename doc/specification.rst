@@ -1290,17 +1290,40 @@ are the ``case`` lines it prints; figures are its ``FIGURE`` lines.
        host checks at offsets 0 to 12 beside write-buffer writes and a miss, in every count bank; the
        write-backs and fills of all eight banks at the metadata port at once
      - rules 2, 11, 13; the count bank cycle by cycle; see Mutants
-   * - ``+test=reset_window+cancel_deadlock``, second part (alone: ``+test=reset_window``)
+   * - ``+test=reset_window+cancel_deadlock+ack_cycle+held_line+sweep_inputs+check_miss``, second part
+       (alone: ``+test=reset_window``)
      - ``cfg_rst_n`` falling in the middle of each interval between clock edges (28 instants half a
        ``core_clk`` period apart) over the 7 ``cfg_clk`` cycles of a ``FREE_PUSH`` and an ``ID`` read
        held across it, the refused write retried and its page taken by a break; ``core_rst_n`` falling
        at 8 such instants with both request ports holding a request
      - R8, S6
-   * - ``+test=reset_window+cancel_deadlock``, first part (alone: ``+test=cancel_deadlock``)
+   * - the same run, first part (alone: ``+test=cancel_deadlock``)
      - a copy cancelled while zero events queue in front of the zero-event unit and source decrements
        of one count bank fill its internal slot and the internal-operation register; once with two of
        the events from the update port, once with four bank events behind a held response port
      - R6, rule 14
+   * - ``+test=reset_window+cancel_deadlock+ack_cycle+held_line+sweep_inputs+check_miss``, third part
+       (alone: ``+test=ack_cycle``)
+     - a read of the written line, a write of another line and a clone increment of a map, each
+       transferring on its port in the cycle of that map's ``remap_ack``, with the request translated
+       with the old page: each is redirected to the new page, with no second break
+     - interface, Where requests meet, ``remap_ack`` and a request of that map
+   * - the same run, fourth part (alone: ``+test=held_line``)
+     - a line picked and held for the copy interval while its copy ends, by a delete of the destination
+       (cancel) or by host writes of every line left, and its copier loads a waiting copy within the
+       interval; at N = 8, 1 and 15, with ``CONTROL[2]`` set and clear: no ``copy_req`` of the ended copy
+       after its end, every copy's lines copied or written before it retires, ``COPIES_DONE``
+     - interface, Where requests meet, delete of a destination during its copy; Normal operation
+   * - the same run, fifth part (alone: ``+test=sweep_inputs``)
+     - ``copy_done``, ``meta_rsp`` and ``remap_ack`` for requests of before a core reset, arriving during
+       the reset and the sweep; after the sweep each fill is answered with its own line, ``COPY_LINES``
+       counts only what was taken after the sweep
+     - interface, Resets, ``core_rst_n``
+   * - the same run, sixth part (alone: ``+test=check_miss``)
+     - in each count bank, a host write whose count check misses while clones and deletes of a page on
+       the same count line index and another tag go on, then a random phase on four pages of one index:
+       every host request forwarded within 2,000 cycles
+     - interface, Forward port
    * - ``+test=xcheck``
      - four-state simulator: control outputs free of X from the fourth ``cfg_clk`` cycle of the power-on
        reset, through the sweep and traffic
@@ -1325,9 +1348,11 @@ with their workload checks and drain limits unchanged, and adds ``+test=interval
 twelve runs at most, the interval run follows the full-set run in one sign-off run,
 ``+test=full_set+interval`` (the full-set cases, a power-on reset, then the interval cases).
 
-The reset-window and cancelled-copy cases run as one sign-off run, ``+test=reset_window+cancel_deadlock``,
-since the bench has twelve runs at most: the cancelled-copy cases, a power-on reset, then the reset-window
-cases. ``+test=cancel_deadlock`` and ``+test=reset_window`` run each part alone.
+The reset-window and cancelled-copy cases and the four runs of release 1.7 run as one sign-off run,
+``+test=reset_window+cancel_deadlock+ack_cycle+held_line+sweep_inputs+check_miss``, since the bench has
+twelve runs at most: the cancelled-copy cases, then the reset-window cases, then ``ack_cycle``,
+``held_line``, ``sweep_inputs`` and ``check_miss``, each after a power-on reset. Each part also runs alone
+(``+test=cancel_deadlock`` and so on); ``+test=reset_window+cancel_deadlock`` runs the first two.
 
 Outside the bench: ``tests/unit/run_sram_models.sh`` tests each memory model's read, write and
 read-during-write (R11). R9 needs the netlist, since the clock gates exist only there; the equivalence
