@@ -45,215 +45,215 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y -input_transition_rise 0.000
 # PORT DELAYS
 # Each budget counts from the mean clock arrival at the block's registers. An input's delay is the budget
 # plus that arrival; an output's is the budget less it. Mean arrivals on the final layout (ps):
-#   ss: cfg_clk 266.0 core_clk 289.9
-#   tt: cfg_clk 197.8 core_clk 220.5
-#   ff: cfg_clk 158.1 core_clk 181.5
+#   ss: cfg_clk 283.1 core_clk 288.6
+#   tt: cfg_clk 212.5 core_clk 219.1
+#   ff: cfg_clk 171.0 core_clk 180.1
 switch -- $view_corner {
     ss {
-        # 1000 + 266.0
-        set_input_delay -clock cfg_clk -max 1266.0 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] \
+        # 1000 + 283.1
+        set_input_delay -clock cfg_clk -max 1283.1 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] \
             s_axi_awvalid s_axi_bready s_axi_rready s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid}]
-        # 470 + 266.0
-        set_input_delay -clock cfg_clk -max 736.0 [get_ports {scan_in[15]}]
-        # 0 + 266.0
-        set_input_delay -clock cfg_clk -min 266.0 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] \
+        # 470 + 283.1
+        set_input_delay -clock cfg_clk -max 753.1 [get_ports {scan_in[15]}]
+        # 0 + 283.1
+        set_input_delay -clock cfg_clk -min 283.1 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] \
             s_axi_awvalid s_axi_bready s_axi_rready s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid scan_in[15]}]
-        # 0 + 289.9
-        set_input_delay -clock core_clk 289.9 [get_ports {test_mode}]
-        # 440 + 289.9
-        set_input_delay -clock core_clk -max 729.9 [get_ports {meta_req_ready meta_rsp_rdata[*] meta_rsp_valid \
+        # 0 + 288.6
+        set_input_delay -clock core_clk 288.6 [get_ports {test_mode}]
+        # 440 + 288.6
+        set_input_delay -clock core_clk -max 728.6 [get_ports {meta_req_ready meta_rsp_rdata[*] meta_rsp_valid \
             remap_ack_map[*] remap_ack_valid remap_ready upd_req_map[*] upd_req_op upd_req_page[*] \
             upd_req_valid upd_rsp_ready}]
-        # 470 + 289.9
-        set_input_delay -clock core_clk -max 759.9 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] \
+        # 470 + 288.6
+        set_input_delay -clock core_clk -max 758.6 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] \
             scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] \
             scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-        # 500 + 289.9
-        set_input_delay -clock core_clk -max 789.9 [get_ports {host_req_line[*] host_req_map[*] host_req_op \
+        # 500 + 288.6
+        set_input_delay -clock core_clk -max 788.6 [get_ports {host_req_line[*] host_req_map[*] host_req_op \
             host_req_page[*] host_req_tag[*] host_req_valid}]
-        # 625 + 289.9
-        set_input_delay -clock core_clk -max 914.9 [get_ports {copy_done_id[*] copy_done_valid copy_req_ready \
+        # 625 + 288.6
+        set_input_delay -clock core_clk -max 913.6 [get_ports {copy_done_id[*] copy_done_valid copy_req_ready \
             fwd_ready}]
-        # 0 + 289.9
-        set_input_delay -clock core_clk -min 289.9 [get_ports {copy_done_id[*] copy_done_valid copy_req_ready \
+        # 0 + 288.6
+        set_input_delay -clock core_clk -min 288.6 [get_ports {copy_done_id[*] copy_done_valid copy_req_ready \
             fwd_ready host_req_line[*] host_req_map[*] host_req_op host_req_page[*] host_req_tag[*] \
             host_req_valid meta_req_ready meta_rsp_rdata[*] meta_rsp_valid remap_ack_map[*] remap_ack_valid \
             remap_ready scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] \
             scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] \
             upd_req_map[*] upd_req_op upd_req_page[*] upd_req_valid upd_rsp_ready}]
-        # 1000 - 266.0
-        set_output_delay -clock cfg_clk -max 734.0 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] \
+        # 1000 - 283.1
+        set_output_delay -clock cfg_clk -max 716.9 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] \
             s_axi_bvalid s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid s_axi_wready}]
-        # 470 - 266.0
-        set_output_delay -clock cfg_clk -max 204.0 [get_ports {scan_out[15]}]
-        # 0 - 266.0
-        set_output_delay -clock cfg_clk -min -266.0 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] \
+        # 470 - 283.1
+        set_output_delay -clock cfg_clk -max 186.9 [get_ports {scan_out[15]}]
+        # 0 - 283.1
+        set_output_delay -clock cfg_clk -min -283.1 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] \
             s_axi_bvalid s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid s_axi_wready scan_out[15]}]
-        # 440 - 289.9
-        set_output_delay -clock core_clk -max 150.1 [get_ports {meta_req_addr[*] meta_req_valid \
+        # 440 - 288.6
+        set_output_delay -clock core_clk -max 151.4 [get_ports {meta_req_addr[*] meta_req_valid \
             meta_req_wdata[*] meta_req_write remap_map[*] remap_new_page[*] remap_old_page[*] remap_valid \
             upd_req_ready upd_rsp_count[*] upd_rsp_page[*] upd_rsp_release upd_rsp_status[*] upd_rsp_valid}]
-        # 470 - 289.9
-        set_output_delay -clock core_clk -max 180.1 [get_ports {scan_out[0] scan_out[1] scan_out[2] \
+        # 470 - 288.6
+        set_output_delay -clock core_clk -max 181.4 [get_ports {scan_out[0] scan_out[1] scan_out[2] \
             scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] \
             scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-        # 500 - 289.9
-        set_output_delay -clock core_clk -max 210.1 [get_ports {host_req_ready}]
-        # 625 - 289.9
-        set_output_delay -clock core_clk -max 335.1 [get_ports {copy_req_dst_page[*] copy_req_id[*] \
+        # 500 - 288.6
+        set_output_delay -clock core_clk -max 211.4 [get_ports {host_req_ready}]
+        # 625 - 288.6
+        set_output_delay -clock core_clk -max 336.4 [get_ports {copy_req_dst_page[*] copy_req_id[*] \
             copy_req_line[*] copy_req_src_page[*] copy_req_valid fwd_line[*] fwd_op fwd_page[*] fwd_tag[*] \
             fwd_valid}]
-        # 0 - 289.9
-        set_output_delay -clock core_clk -min -289.9 [get_ports {copy_req_dst_page[*] copy_req_id[*] \
+        # 0 - 288.6
+        set_output_delay -clock core_clk -min -288.6 [get_ports {copy_req_dst_page[*] copy_req_id[*] \
             copy_req_line[*] copy_req_src_page[*] copy_req_valid fwd_line[*] fwd_op fwd_page[*] fwd_tag[*] \
             fwd_valid host_req_ready meta_req_addr[*] meta_req_valid meta_req_wdata[*] meta_req_write \
             remap_map[*] remap_new_page[*] remap_old_page[*] remap_valid scan_out[0] scan_out[1] scan_out[2] \
             scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] \
             scan_out[11] scan_out[12] scan_out[13] scan_out[14] upd_req_ready upd_rsp_count[*] upd_rsp_page[*] \
             upd_rsp_release upd_rsp_status[*] upd_rsp_valid}]
-        # 2352 - 266.0
+        # 2352 - 283.1
         set_max_delay -ignore_clock_latency -from [get_ports {cfg_rst_n}] -to [get_ports {s_axi_arready \
-            s_axi_awready s_axi_wready}] 2086.0
-        # 1176 - 289.9
+            s_axi_awready s_axi_wready}] 2068.9
+        # 1176 - 288.6
         set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n}] -to [get_ports {host_req_ready \
-            upd_req_ready}] 886.1
+            upd_req_ready}] 887.4
     }
     tt {
-        # 1000 + 197.8
-        set_input_delay -clock cfg_clk -max 1197.8 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] \
+        # 1000 + 212.5
+        set_input_delay -clock cfg_clk -max 1212.5 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] \
             s_axi_awvalid s_axi_bready s_axi_rready s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid}]
-        # 470 + 197.8
-        set_input_delay -clock cfg_clk -max 667.8 [get_ports {scan_in[15]}]
-        # 0 + 197.8
-        set_input_delay -clock cfg_clk -min 197.8 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] \
+        # 470 + 212.5
+        set_input_delay -clock cfg_clk -max 682.5 [get_ports {scan_in[15]}]
+        # 0 + 212.5
+        set_input_delay -clock cfg_clk -min 212.5 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] \
             s_axi_awvalid s_axi_bready s_axi_rready s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid scan_in[15]}]
-        # 0 + 220.5
-        set_input_delay -clock core_clk 220.5 [get_ports {test_mode}]
-        # 440 + 220.5
-        set_input_delay -clock core_clk -max 660.5 [get_ports {meta_req_ready meta_rsp_rdata[*] meta_rsp_valid \
+        # 0 + 219.1
+        set_input_delay -clock core_clk 219.1 [get_ports {test_mode}]
+        # 440 + 219.1
+        set_input_delay -clock core_clk -max 659.1 [get_ports {meta_req_ready meta_rsp_rdata[*] meta_rsp_valid \
             remap_ack_map[*] remap_ack_valid remap_ready upd_req_map[*] upd_req_op upd_req_page[*] \
             upd_req_valid upd_rsp_ready}]
-        # 470 + 220.5
-        set_input_delay -clock core_clk -max 690.5 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] \
+        # 470 + 219.1
+        set_input_delay -clock core_clk -max 689.1 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] \
             scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] \
             scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-        # 500 + 220.5
-        set_input_delay -clock core_clk -max 720.5 [get_ports {host_req_line[*] host_req_map[*] host_req_op \
+        # 500 + 219.1
+        set_input_delay -clock core_clk -max 719.1 [get_ports {host_req_line[*] host_req_map[*] host_req_op \
             host_req_page[*] host_req_tag[*] host_req_valid}]
-        # 625 + 220.5
-        set_input_delay -clock core_clk -max 845.5 [get_ports {copy_done_id[*] copy_done_valid copy_req_ready \
+        # 625 + 219.1
+        set_input_delay -clock core_clk -max 844.1 [get_ports {copy_done_id[*] copy_done_valid copy_req_ready \
             fwd_ready}]
-        # 0 + 220.5
-        set_input_delay -clock core_clk -min 220.5 [get_ports {copy_done_id[*] copy_done_valid copy_req_ready \
+        # 0 + 219.1
+        set_input_delay -clock core_clk -min 219.1 [get_ports {copy_done_id[*] copy_done_valid copy_req_ready \
             fwd_ready host_req_line[*] host_req_map[*] host_req_op host_req_page[*] host_req_tag[*] \
             host_req_valid meta_req_ready meta_rsp_rdata[*] meta_rsp_valid remap_ack_map[*] remap_ack_valid \
             remap_ready scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] \
             scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] \
             upd_req_map[*] upd_req_op upd_req_page[*] upd_req_valid upd_rsp_ready}]
-        # 1000 - 197.8
-        set_output_delay -clock cfg_clk -max 802.2 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] \
+        # 1000 - 212.5
+        set_output_delay -clock cfg_clk -max 787.5 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] \
             s_axi_bvalid s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid s_axi_wready}]
-        # 470 - 197.8
-        set_output_delay -clock cfg_clk -max 272.2 [get_ports {scan_out[15]}]
-        # 0 - 197.8
-        set_output_delay -clock cfg_clk -min -197.8 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] \
+        # 470 - 212.5
+        set_output_delay -clock cfg_clk -max 257.5 [get_ports {scan_out[15]}]
+        # 0 - 212.5
+        set_output_delay -clock cfg_clk -min -212.5 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] \
             s_axi_bvalid s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid s_axi_wready scan_out[15]}]
-        # 440 - 220.5
-        set_output_delay -clock core_clk -max 219.5 [get_ports {meta_req_addr[*] meta_req_valid \
+        # 440 - 219.1
+        set_output_delay -clock core_clk -max 220.9 [get_ports {meta_req_addr[*] meta_req_valid \
             meta_req_wdata[*] meta_req_write remap_map[*] remap_new_page[*] remap_old_page[*] remap_valid \
             upd_req_ready upd_rsp_count[*] upd_rsp_page[*] upd_rsp_release upd_rsp_status[*] upd_rsp_valid}]
-        # 470 - 220.5
-        set_output_delay -clock core_clk -max 249.5 [get_ports {scan_out[0] scan_out[1] scan_out[2] \
+        # 470 - 219.1
+        set_output_delay -clock core_clk -max 250.9 [get_ports {scan_out[0] scan_out[1] scan_out[2] \
             scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] \
             scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-        # 500 - 220.5
-        set_output_delay -clock core_clk -max 279.5 [get_ports {host_req_ready}]
-        # 625 - 220.5
-        set_output_delay -clock core_clk -max 404.5 [get_ports {copy_req_dst_page[*] copy_req_id[*] \
+        # 500 - 219.1
+        set_output_delay -clock core_clk -max 280.9 [get_ports {host_req_ready}]
+        # 625 - 219.1
+        set_output_delay -clock core_clk -max 405.9 [get_ports {copy_req_dst_page[*] copy_req_id[*] \
             copy_req_line[*] copy_req_src_page[*] copy_req_valid fwd_line[*] fwd_op fwd_page[*] fwd_tag[*] \
             fwd_valid}]
-        # 0 - 220.5
-        set_output_delay -clock core_clk -min -220.5 [get_ports {copy_req_dst_page[*] copy_req_id[*] \
+        # 0 - 219.1
+        set_output_delay -clock core_clk -min -219.1 [get_ports {copy_req_dst_page[*] copy_req_id[*] \
             copy_req_line[*] copy_req_src_page[*] copy_req_valid fwd_line[*] fwd_op fwd_page[*] fwd_tag[*] \
             fwd_valid host_req_ready meta_req_addr[*] meta_req_valid meta_req_wdata[*] meta_req_write \
             remap_map[*] remap_new_page[*] remap_old_page[*] remap_valid scan_out[0] scan_out[1] scan_out[2] \
             scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] \
             scan_out[11] scan_out[12] scan_out[13] scan_out[14] upd_req_ready upd_rsp_count[*] upd_rsp_page[*] \
             upd_rsp_release upd_rsp_status[*] upd_rsp_valid}]
-        # 2352 - 197.8
+        # 2352 - 212.5
         set_max_delay -ignore_clock_latency -from [get_ports {cfg_rst_n}] -to [get_ports {s_axi_arready \
-            s_axi_awready s_axi_wready}] 2154.2
-        # 1176 - 220.5
+            s_axi_awready s_axi_wready}] 2139.5
+        # 1176 - 219.1
         set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n}] -to [get_ports {host_req_ready \
-            upd_req_ready}] 955.5
+            upd_req_ready}] 956.9
     }
     ff {
-        # 1000 + 158.1
-        set_input_delay -clock cfg_clk -max 1158.1 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] \
+        # 1000 + 171.0
+        set_input_delay -clock cfg_clk -max 1171.0 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] \
             s_axi_awvalid s_axi_bready s_axi_rready s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid}]
-        # 470 + 158.1
-        set_input_delay -clock cfg_clk -max 628.1 [get_ports {scan_in[15]}]
-        # 0 + 158.1
-        set_input_delay -clock cfg_clk -min 158.1 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] \
+        # 470 + 171.0
+        set_input_delay -clock cfg_clk -max 641.0 [get_ports {scan_in[15]}]
+        # 0 + 171.0
+        set_input_delay -clock cfg_clk -min 171.0 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] \
             s_axi_awvalid s_axi_bready s_axi_rready s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid scan_in[15]}]
-        # 0 + 181.5
-        set_input_delay -clock core_clk 181.5 [get_ports {test_mode}]
-        # 440 + 181.5
-        set_input_delay -clock core_clk -max 621.5 [get_ports {meta_req_ready meta_rsp_rdata[*] meta_rsp_valid \
+        # 0 + 180.1
+        set_input_delay -clock core_clk 180.1 [get_ports {test_mode}]
+        # 440 + 180.1
+        set_input_delay -clock core_clk -max 620.1 [get_ports {meta_req_ready meta_rsp_rdata[*] meta_rsp_valid \
             remap_ack_map[*] remap_ack_valid remap_ready upd_req_map[*] upd_req_op upd_req_page[*] \
             upd_req_valid upd_rsp_ready}]
-        # 470 + 181.5
-        set_input_delay -clock core_clk -max 651.5 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] \
+        # 470 + 180.1
+        set_input_delay -clock core_clk -max 650.1 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] \
             scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] \
             scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-        # 500 + 181.5
-        set_input_delay -clock core_clk -max 681.5 [get_ports {host_req_line[*] host_req_map[*] host_req_op \
+        # 500 + 180.1
+        set_input_delay -clock core_clk -max 680.1 [get_ports {host_req_line[*] host_req_map[*] host_req_op \
             host_req_page[*] host_req_tag[*] host_req_valid}]
-        # 625 + 181.5
-        set_input_delay -clock core_clk -max 806.5 [get_ports {copy_done_id[*] copy_done_valid copy_req_ready \
+        # 625 + 180.1
+        set_input_delay -clock core_clk -max 805.1 [get_ports {copy_done_id[*] copy_done_valid copy_req_ready \
             fwd_ready}]
-        # 0 + 181.5
-        set_input_delay -clock core_clk -min 181.5 [get_ports {copy_done_id[*] copy_done_valid copy_req_ready \
+        # 0 + 180.1
+        set_input_delay -clock core_clk -min 180.1 [get_ports {copy_done_id[*] copy_done_valid copy_req_ready \
             fwd_ready host_req_line[*] host_req_map[*] host_req_op host_req_page[*] host_req_tag[*] \
             host_req_valid meta_req_ready meta_rsp_rdata[*] meta_rsp_valid remap_ack_map[*] remap_ack_valid \
             remap_ready scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] \
             scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] \
             upd_req_map[*] upd_req_op upd_req_page[*] upd_req_valid upd_rsp_ready}]
-        # 1000 - 158.1
-        set_output_delay -clock cfg_clk -max 841.9 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] \
+        # 1000 - 171.0
+        set_output_delay -clock cfg_clk -max 829.0 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] \
             s_axi_bvalid s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid s_axi_wready}]
-        # 470 - 158.1
-        set_output_delay -clock cfg_clk -max 311.9 [get_ports {scan_out[15]}]
-        # 0 - 158.1
-        set_output_delay -clock cfg_clk -min -158.1 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] \
+        # 470 - 171.0
+        set_output_delay -clock cfg_clk -max 299.0 [get_ports {scan_out[15]}]
+        # 0 - 171.0
+        set_output_delay -clock cfg_clk -min -171.0 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] \
             s_axi_bvalid s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid s_axi_wready scan_out[15]}]
-        # 440 - 181.5
-        set_output_delay -clock core_clk -max 258.5 [get_ports {meta_req_addr[*] meta_req_valid \
+        # 440 - 180.1
+        set_output_delay -clock core_clk -max 259.9 [get_ports {meta_req_addr[*] meta_req_valid \
             meta_req_wdata[*] meta_req_write remap_map[*] remap_new_page[*] remap_old_page[*] remap_valid \
             upd_req_ready upd_rsp_count[*] upd_rsp_page[*] upd_rsp_release upd_rsp_status[*] upd_rsp_valid}]
-        # 470 - 181.5
-        set_output_delay -clock core_clk -max 288.5 [get_ports {scan_out[0] scan_out[1] scan_out[2] \
+        # 470 - 180.1
+        set_output_delay -clock core_clk -max 289.9 [get_ports {scan_out[0] scan_out[1] scan_out[2] \
             scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] \
             scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-        # 500 - 181.5
-        set_output_delay -clock core_clk -max 318.5 [get_ports {host_req_ready}]
-        # 625 - 181.5
-        set_output_delay -clock core_clk -max 443.5 [get_ports {copy_req_dst_page[*] copy_req_id[*] \
+        # 500 - 180.1
+        set_output_delay -clock core_clk -max 319.9 [get_ports {host_req_ready}]
+        # 625 - 180.1
+        set_output_delay -clock core_clk -max 444.9 [get_ports {copy_req_dst_page[*] copy_req_id[*] \
             copy_req_line[*] copy_req_src_page[*] copy_req_valid fwd_line[*] fwd_op fwd_page[*] fwd_tag[*] \
             fwd_valid}]
-        # 0 - 181.5
-        set_output_delay -clock core_clk -min -181.5 [get_ports {copy_req_dst_page[*] copy_req_id[*] \
+        # 0 - 180.1
+        set_output_delay -clock core_clk -min -180.1 [get_ports {copy_req_dst_page[*] copy_req_id[*] \
             copy_req_line[*] copy_req_src_page[*] copy_req_valid fwd_line[*] fwd_op fwd_page[*] fwd_tag[*] \
             fwd_valid host_req_ready meta_req_addr[*] meta_req_valid meta_req_wdata[*] meta_req_write \
             remap_map[*] remap_new_page[*] remap_old_page[*] remap_valid scan_out[0] scan_out[1] scan_out[2] \
             scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] \
             scan_out[11] scan_out[12] scan_out[13] scan_out[14] upd_req_ready upd_rsp_count[*] upd_rsp_page[*] \
             upd_rsp_release upd_rsp_status[*] upd_rsp_valid}]
-        # 2352 - 158.1
+        # 2352 - 171.0
         set_max_delay -ignore_clock_latency -from [get_ports {cfg_rst_n}] -to [get_ports {s_axi_arready \
-            s_axi_awready s_axi_wready}] 2193.9
-        # 1176 - 181.5
+            s_axi_awready s_axi_wready}] 2181.0
+        # 1176 - 180.1
         set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n}] -to [get_ports {host_req_ready \
-            upd_req_ready}] 994.5
+            upd_req_ready}] 995.9
     }
 }

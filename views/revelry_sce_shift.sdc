@@ -38,70 +38,70 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y -input_transition_rise 0.000
 # PORT DELAYS
 # Each budget counts from the mean clock arrival at the block's registers. An input's delay is the budget
 # plus that arrival; an output's is the budget less it. Mean arrivals on the final layout (ps):
-#   ss: cfg_clk 266.0 core_clk 289.9
-#   tt: cfg_clk 197.8 core_clk 220.5
-#   ff: cfg_clk 158.1 core_clk 181.5
+#   ss: cfg_clk 283.1 core_clk 288.6
+#   tt: cfg_clk 212.5 core_clk 219.1
+#   ff: cfg_clk 171.0 core_clk 180.1
 switch -- $view_corner {
     ss {
-        # 1000 + 266.0
-        set_input_delay -clock cfg_clk -max 1266.0 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] \
+        # 1000 + 283.1
+        set_input_delay -clock cfg_clk -max 1283.1 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] \
             s_axi_awvalid s_axi_bready s_axi_rready s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid}]
-        # 4000 + 266.0
-        set_input_delay -clock cfg_clk -max 4266.0 [get_ports {cfg_rst_n scan_in[15]}]
-        # 0 + 266.0
-        set_input_delay -clock cfg_clk -min 266.0 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] \
+        # 4000 + 283.1
+        set_input_delay -clock cfg_clk -max 4283.1 [get_ports {cfg_rst_n scan_in[15]}]
+        # 0 + 283.1
+        set_input_delay -clock cfg_clk -min 283.1 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] \
             s_axi_awvalid s_axi_bready s_axi_rready s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid scan_in[15]}]
-        # 2000 + 266.0
-        set_input_delay -clock cfg_clk -min 2266.0 [get_ports {cfg_rst_n}]
-        # 0 + 289.9
-        set_input_delay -clock core_clk 289.9 [get_ports {test_mode}]
-        # 4000 + 289.9
-        set_input_delay -clock core_clk -max 4289.9 [get_ports {core_rst_n scan_en scan_in[0] scan_in[1] \
+        # 2000 + 283.1
+        set_input_delay -clock cfg_clk -min 2283.1 [get_ports {cfg_rst_n}]
+        # 0 + 288.6
+        set_input_delay -clock core_clk 288.6 [get_ports {test_mode}]
+        # 4000 + 288.6
+        set_input_delay -clock core_clk -max 4288.6 [get_ports {core_rst_n scan_en scan_in[0] scan_in[1] \
             scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] \
             scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-        # 440 + 289.9
-        set_input_delay -clock core_clk -max 729.9 [get_ports {meta_req_ready meta_rsp_rdata[*] meta_rsp_valid \
+        # 440 + 288.6
+        set_input_delay -clock core_clk -max 728.6 [get_ports {meta_req_ready meta_rsp_rdata[*] meta_rsp_valid \
             remap_ack_map[*] remap_ack_valid remap_ready upd_req_map[*] upd_req_op upd_req_page[*] \
             upd_req_valid upd_rsp_ready}]
-        # 500 + 289.9
-        set_input_delay -clock core_clk -max 789.9 [get_ports {host_req_line[*] host_req_map[*] host_req_op \
+        # 500 + 288.6
+        set_input_delay -clock core_clk -max 788.6 [get_ports {host_req_line[*] host_req_map[*] host_req_op \
             host_req_page[*] host_req_tag[*] host_req_valid}]
-        # 625 + 289.9
-        set_input_delay -clock core_clk -max 914.9 [get_ports {copy_done_id[*] copy_done_valid copy_req_ready \
+        # 625 + 288.6
+        set_input_delay -clock core_clk -max 913.6 [get_ports {copy_done_id[*] copy_done_valid copy_req_ready \
             fwd_ready}]
-        # 0 + 289.9
-        set_input_delay -clock core_clk -min 289.9 [get_ports {copy_done_id[*] copy_done_valid copy_req_ready \
+        # 0 + 288.6
+        set_input_delay -clock core_clk -min 288.6 [get_ports {copy_done_id[*] copy_done_valid copy_req_ready \
             fwd_ready host_req_line[*] host_req_map[*] host_req_op host_req_page[*] host_req_tag[*] \
             host_req_valid meta_req_ready meta_rsp_rdata[*] meta_rsp_valid remap_ack_map[*] remap_ack_valid \
             remap_ready scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] \
             scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] \
             upd_req_map[*] upd_req_op upd_req_page[*] upd_req_valid upd_rsp_ready}]
-        # 2000 + 289.9
-        set_input_delay -clock core_clk -min 2289.9 [get_ports {core_rst_n}]
-        # 1000 - 266.0
-        set_output_delay -clock cfg_clk -max 734.0 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] \
+        # 2000 + 288.6
+        set_input_delay -clock core_clk -min 2288.6 [get_ports {core_rst_n}]
+        # 1000 - 283.1
+        set_output_delay -clock cfg_clk -max 716.9 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] \
             s_axi_bvalid s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid s_axi_wready}]
-        # 4000 - 266.0
-        set_output_delay -clock cfg_clk -max 3734.0 [get_ports {scan_out[15]}]
-        # 0 - 266.0
-        set_output_delay -clock cfg_clk -min -266.0 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] \
+        # 4000 - 283.1
+        set_output_delay -clock cfg_clk -max 3716.9 [get_ports {scan_out[15]}]
+        # 0 - 283.1
+        set_output_delay -clock cfg_clk -min -283.1 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] \
             s_axi_bvalid s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid s_axi_wready scan_out[15]}]
-        # 4000 - 289.9
-        set_output_delay -clock core_clk -max 3710.1 [get_ports {scan_out[0] scan_out[1] scan_out[2] \
+        # 4000 - 288.6
+        set_output_delay -clock core_clk -max 3711.4 [get_ports {scan_out[0] scan_out[1] scan_out[2] \
             scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] \
             scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-        # 440 - 289.9
-        set_output_delay -clock core_clk -max 150.1 [get_ports {meta_req_addr[*] meta_req_valid \
+        # 440 - 288.6
+        set_output_delay -clock core_clk -max 151.4 [get_ports {meta_req_addr[*] meta_req_valid \
             meta_req_wdata[*] meta_req_write remap_map[*] remap_new_page[*] remap_old_page[*] remap_valid \
             upd_req_ready upd_rsp_count[*] upd_rsp_page[*] upd_rsp_release upd_rsp_status[*] upd_rsp_valid}]
-        # 500 - 289.9
-        set_output_delay -clock core_clk -max 210.1 [get_ports {host_req_ready}]
-        # 625 - 289.9
-        set_output_delay -clock core_clk -max 335.1 [get_ports {copy_req_dst_page[*] copy_req_id[*] \
+        # 500 - 288.6
+        set_output_delay -clock core_clk -max 211.4 [get_ports {host_req_ready}]
+        # 625 - 288.6
+        set_output_delay -clock core_clk -max 336.4 [get_ports {copy_req_dst_page[*] copy_req_id[*] \
             copy_req_line[*] copy_req_src_page[*] copy_req_valid fwd_line[*] fwd_op fwd_page[*] fwd_tag[*] \
             fwd_valid}]
-        # 0 - 289.9
-        set_output_delay -clock core_clk -min -289.9 [get_ports {copy_req_dst_page[*] copy_req_id[*] \
+        # 0 - 288.6
+        set_output_delay -clock core_clk -min -288.6 [get_ports {copy_req_dst_page[*] copy_req_id[*] \
             copy_req_line[*] copy_req_src_page[*] copy_req_valid fwd_line[*] fwd_op fwd_page[*] fwd_tag[*] \
             fwd_valid host_req_ready meta_req_addr[*] meta_req_valid meta_req_wdata[*] meta_req_write \
             remap_map[*] remap_new_page[*] remap_old_page[*] remap_valid scan_out[0] scan_out[1] scan_out[2] \
@@ -110,65 +110,65 @@ switch -- $view_corner {
             upd_rsp_release upd_rsp_status[*] upd_rsp_valid}]
     }
     tt {
-        # 1000 + 197.8
-        set_input_delay -clock cfg_clk -max 1197.8 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] \
+        # 1000 + 212.5
+        set_input_delay -clock cfg_clk -max 1212.5 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] \
             s_axi_awvalid s_axi_bready s_axi_rready s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid}]
-        # 4000 + 197.8
-        set_input_delay -clock cfg_clk -max 4197.8 [get_ports {cfg_rst_n scan_in[15]}]
-        # 0 + 197.8
-        set_input_delay -clock cfg_clk -min 197.8 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] \
+        # 4000 + 212.5
+        set_input_delay -clock cfg_clk -max 4212.5 [get_ports {cfg_rst_n scan_in[15]}]
+        # 0 + 212.5
+        set_input_delay -clock cfg_clk -min 212.5 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] \
             s_axi_awvalid s_axi_bready s_axi_rready s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid scan_in[15]}]
-        # 2000 + 197.8
-        set_input_delay -clock cfg_clk -min 2197.8 [get_ports {cfg_rst_n}]
-        # 0 + 220.5
-        set_input_delay -clock core_clk 220.5 [get_ports {test_mode}]
-        # 4000 + 220.5
-        set_input_delay -clock core_clk -max 4220.5 [get_ports {core_rst_n scan_en scan_in[0] scan_in[1] \
+        # 2000 + 212.5
+        set_input_delay -clock cfg_clk -min 2212.5 [get_ports {cfg_rst_n}]
+        # 0 + 219.1
+        set_input_delay -clock core_clk 219.1 [get_ports {test_mode}]
+        # 4000 + 219.1
+        set_input_delay -clock core_clk -max 4219.1 [get_ports {core_rst_n scan_en scan_in[0] scan_in[1] \
             scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] \
             scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-        # 440 + 220.5
-        set_input_delay -clock core_clk -max 660.5 [get_ports {meta_req_ready meta_rsp_rdata[*] meta_rsp_valid \
+        # 440 + 219.1
+        set_input_delay -clock core_clk -max 659.1 [get_ports {meta_req_ready meta_rsp_rdata[*] meta_rsp_valid \
             remap_ack_map[*] remap_ack_valid remap_ready upd_req_map[*] upd_req_op upd_req_page[*] \
             upd_req_valid upd_rsp_ready}]
-        # 500 + 220.5
-        set_input_delay -clock core_clk -max 720.5 [get_ports {host_req_line[*] host_req_map[*] host_req_op \
+        # 500 + 219.1
+        set_input_delay -clock core_clk -max 719.1 [get_ports {host_req_line[*] host_req_map[*] host_req_op \
             host_req_page[*] host_req_tag[*] host_req_valid}]
-        # 625 + 220.5
-        set_input_delay -clock core_clk -max 845.5 [get_ports {copy_done_id[*] copy_done_valid copy_req_ready \
+        # 625 + 219.1
+        set_input_delay -clock core_clk -max 844.1 [get_ports {copy_done_id[*] copy_done_valid copy_req_ready \
             fwd_ready}]
-        # 0 + 220.5
-        set_input_delay -clock core_clk -min 220.5 [get_ports {copy_done_id[*] copy_done_valid copy_req_ready \
+        # 0 + 219.1
+        set_input_delay -clock core_clk -min 219.1 [get_ports {copy_done_id[*] copy_done_valid copy_req_ready \
             fwd_ready host_req_line[*] host_req_map[*] host_req_op host_req_page[*] host_req_tag[*] \
             host_req_valid meta_req_ready meta_rsp_rdata[*] meta_rsp_valid remap_ack_map[*] remap_ack_valid \
             remap_ready scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] \
             scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] \
             upd_req_map[*] upd_req_op upd_req_page[*] upd_req_valid upd_rsp_ready}]
-        # 2000 + 220.5
-        set_input_delay -clock core_clk -min 2220.5 [get_ports {core_rst_n}]
-        # 1000 - 197.8
-        set_output_delay -clock cfg_clk -max 802.2 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] \
+        # 2000 + 219.1
+        set_input_delay -clock core_clk -min 2219.1 [get_ports {core_rst_n}]
+        # 1000 - 212.5
+        set_output_delay -clock cfg_clk -max 787.5 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] \
             s_axi_bvalid s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid s_axi_wready}]
-        # 4000 - 197.8
-        set_output_delay -clock cfg_clk -max 3802.2 [get_ports {scan_out[15]}]
-        # 0 - 197.8
-        set_output_delay -clock cfg_clk -min -197.8 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] \
+        # 4000 - 212.5
+        set_output_delay -clock cfg_clk -max 3787.5 [get_ports {scan_out[15]}]
+        # 0 - 212.5
+        set_output_delay -clock cfg_clk -min -212.5 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] \
             s_axi_bvalid s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid s_axi_wready scan_out[15]}]
-        # 4000 - 220.5
-        set_output_delay -clock core_clk -max 3779.5 [get_ports {scan_out[0] scan_out[1] scan_out[2] \
+        # 4000 - 219.1
+        set_output_delay -clock core_clk -max 3780.9 [get_ports {scan_out[0] scan_out[1] scan_out[2] \
             scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] \
             scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-        # 440 - 220.5
-        set_output_delay -clock core_clk -max 219.5 [get_ports {meta_req_addr[*] meta_req_valid \
+        # 440 - 219.1
+        set_output_delay -clock core_clk -max 220.9 [get_ports {meta_req_addr[*] meta_req_valid \
             meta_req_wdata[*] meta_req_write remap_map[*] remap_new_page[*] remap_old_page[*] remap_valid \
             upd_req_ready upd_rsp_count[*] upd_rsp_page[*] upd_rsp_release upd_rsp_status[*] upd_rsp_valid}]
-        # 500 - 220.5
-        set_output_delay -clock core_clk -max 279.5 [get_ports {host_req_ready}]
-        # 625 - 220.5
-        set_output_delay -clock core_clk -max 404.5 [get_ports {copy_req_dst_page[*] copy_req_id[*] \
+        # 500 - 219.1
+        set_output_delay -clock core_clk -max 280.9 [get_ports {host_req_ready}]
+        # 625 - 219.1
+        set_output_delay -clock core_clk -max 405.9 [get_ports {copy_req_dst_page[*] copy_req_id[*] \
             copy_req_line[*] copy_req_src_page[*] copy_req_valid fwd_line[*] fwd_op fwd_page[*] fwd_tag[*] \
             fwd_valid}]
-        # 0 - 220.5
-        set_output_delay -clock core_clk -min -220.5 [get_ports {copy_req_dst_page[*] copy_req_id[*] \
+        # 0 - 219.1
+        set_output_delay -clock core_clk -min -219.1 [get_ports {copy_req_dst_page[*] copy_req_id[*] \
             copy_req_line[*] copy_req_src_page[*] copy_req_valid fwd_line[*] fwd_op fwd_page[*] fwd_tag[*] \
             fwd_valid host_req_ready meta_req_addr[*] meta_req_valid meta_req_wdata[*] meta_req_write \
             remap_map[*] remap_new_page[*] remap_old_page[*] remap_valid scan_out[0] scan_out[1] scan_out[2] \
@@ -177,65 +177,65 @@ switch -- $view_corner {
             upd_rsp_release upd_rsp_status[*] upd_rsp_valid}]
     }
     ff {
-        # 1000 + 158.1
-        set_input_delay -clock cfg_clk -max 1158.1 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] \
+        # 1000 + 171.0
+        set_input_delay -clock cfg_clk -max 1171.0 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] \
             s_axi_awvalid s_axi_bready s_axi_rready s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid}]
-        # 4000 + 158.1
-        set_input_delay -clock cfg_clk -max 4158.1 [get_ports {cfg_rst_n scan_in[15]}]
-        # 0 + 158.1
-        set_input_delay -clock cfg_clk -min 158.1 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] \
+        # 4000 + 171.0
+        set_input_delay -clock cfg_clk -max 4171.0 [get_ports {cfg_rst_n scan_in[15]}]
+        # 0 + 171.0
+        set_input_delay -clock cfg_clk -min 171.0 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] \
             s_axi_awvalid s_axi_bready s_axi_rready s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid scan_in[15]}]
-        # 2000 + 158.1
-        set_input_delay -clock cfg_clk -min 2158.1 [get_ports {cfg_rst_n}]
-        # 0 + 181.5
-        set_input_delay -clock core_clk 181.5 [get_ports {test_mode}]
-        # 4000 + 181.5
-        set_input_delay -clock core_clk -max 4181.5 [get_ports {core_rst_n scan_en scan_in[0] scan_in[1] \
+        # 2000 + 171.0
+        set_input_delay -clock cfg_clk -min 2171.0 [get_ports {cfg_rst_n}]
+        # 0 + 180.1
+        set_input_delay -clock core_clk 180.1 [get_ports {test_mode}]
+        # 4000 + 180.1
+        set_input_delay -clock core_clk -max 4180.1 [get_ports {core_rst_n scan_en scan_in[0] scan_in[1] \
             scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] \
             scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-        # 440 + 181.5
-        set_input_delay -clock core_clk -max 621.5 [get_ports {meta_req_ready meta_rsp_rdata[*] meta_rsp_valid \
+        # 440 + 180.1
+        set_input_delay -clock core_clk -max 620.1 [get_ports {meta_req_ready meta_rsp_rdata[*] meta_rsp_valid \
             remap_ack_map[*] remap_ack_valid remap_ready upd_req_map[*] upd_req_op upd_req_page[*] \
             upd_req_valid upd_rsp_ready}]
-        # 500 + 181.5
-        set_input_delay -clock core_clk -max 681.5 [get_ports {host_req_line[*] host_req_map[*] host_req_op \
+        # 500 + 180.1
+        set_input_delay -clock core_clk -max 680.1 [get_ports {host_req_line[*] host_req_map[*] host_req_op \
             host_req_page[*] host_req_tag[*] host_req_valid}]
-        # 625 + 181.5
-        set_input_delay -clock core_clk -max 806.5 [get_ports {copy_done_id[*] copy_done_valid copy_req_ready \
+        # 625 + 180.1
+        set_input_delay -clock core_clk -max 805.1 [get_ports {copy_done_id[*] copy_done_valid copy_req_ready \
             fwd_ready}]
-        # 0 + 181.5
-        set_input_delay -clock core_clk -min 181.5 [get_ports {copy_done_id[*] copy_done_valid copy_req_ready \
+        # 0 + 180.1
+        set_input_delay -clock core_clk -min 180.1 [get_ports {copy_done_id[*] copy_done_valid copy_req_ready \
             fwd_ready host_req_line[*] host_req_map[*] host_req_op host_req_page[*] host_req_tag[*] \
             host_req_valid meta_req_ready meta_rsp_rdata[*] meta_rsp_valid remap_ack_map[*] remap_ack_valid \
             remap_ready scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] \
             scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] \
             upd_req_map[*] upd_req_op upd_req_page[*] upd_req_valid upd_rsp_ready}]
-        # 2000 + 181.5
-        set_input_delay -clock core_clk -min 2181.5 [get_ports {core_rst_n}]
-        # 1000 - 158.1
-        set_output_delay -clock cfg_clk -max 841.9 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] \
+        # 2000 + 180.1
+        set_input_delay -clock core_clk -min 2180.1 [get_ports {core_rst_n}]
+        # 1000 - 171.0
+        set_output_delay -clock cfg_clk -max 829.0 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] \
             s_axi_bvalid s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid s_axi_wready}]
-        # 4000 - 158.1
-        set_output_delay -clock cfg_clk -max 3841.9 [get_ports {scan_out[15]}]
-        # 0 - 158.1
-        set_output_delay -clock cfg_clk -min -158.1 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] \
+        # 4000 - 171.0
+        set_output_delay -clock cfg_clk -max 3829.0 [get_ports {scan_out[15]}]
+        # 0 - 171.0
+        set_output_delay -clock cfg_clk -min -171.0 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] \
             s_axi_bvalid s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid s_axi_wready scan_out[15]}]
-        # 4000 - 181.5
-        set_output_delay -clock core_clk -max 3818.5 [get_ports {scan_out[0] scan_out[1] scan_out[2] \
+        # 4000 - 180.1
+        set_output_delay -clock core_clk -max 3819.9 [get_ports {scan_out[0] scan_out[1] scan_out[2] \
             scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] \
             scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-        # 440 - 181.5
-        set_output_delay -clock core_clk -max 258.5 [get_ports {meta_req_addr[*] meta_req_valid \
+        # 440 - 180.1
+        set_output_delay -clock core_clk -max 259.9 [get_ports {meta_req_addr[*] meta_req_valid \
             meta_req_wdata[*] meta_req_write remap_map[*] remap_new_page[*] remap_old_page[*] remap_valid \
             upd_req_ready upd_rsp_count[*] upd_rsp_page[*] upd_rsp_release upd_rsp_status[*] upd_rsp_valid}]
-        # 500 - 181.5
-        set_output_delay -clock core_clk -max 318.5 [get_ports {host_req_ready}]
-        # 625 - 181.5
-        set_output_delay -clock core_clk -max 443.5 [get_ports {copy_req_dst_page[*] copy_req_id[*] \
+        # 500 - 180.1
+        set_output_delay -clock core_clk -max 319.9 [get_ports {host_req_ready}]
+        # 625 - 180.1
+        set_output_delay -clock core_clk -max 444.9 [get_ports {copy_req_dst_page[*] copy_req_id[*] \
             copy_req_line[*] copy_req_src_page[*] copy_req_valid fwd_line[*] fwd_op fwd_page[*] fwd_tag[*] \
             fwd_valid}]
-        # 0 - 181.5
-        set_output_delay -clock core_clk -min -181.5 [get_ports {copy_req_dst_page[*] copy_req_id[*] \
+        # 0 - 180.1
+        set_output_delay -clock core_clk -min -180.1 [get_ports {copy_req_dst_page[*] copy_req_id[*] \
             copy_req_line[*] copy_req_src_page[*] copy_req_valid fwd_line[*] fwd_op fwd_page[*] fwd_tag[*] \
             fwd_valid host_req_ready meta_req_addr[*] meta_req_valid meta_req_wdata[*] meta_req_write \
             remap_map[*] remap_new_page[*] remap_old_page[*] remap_valid scan_out[0] scan_out[1] scan_out[2] \
