@@ -11,6 +11,19 @@ caaf88b on the RTL frozen at commit 8577caa, and unmarked figures come from it a
 with commit 73f6729 or 34161d3 come from earlier layouts of the same design: that of commit 73f6729, with the
 views that the scripts of commit 806df37 wrote then, and the release 1.0 layout, the flow of commit 34161d3.
 
+Release 1.7
+-----------
+
+Release 1.7 is release 1.6's block with four faults at the ports mended (release notes, Release 1.7), laid
+out anew; clocks, ports, pins, budgets and resets are release 1.6's. What changes for the chip: a request
+accepted in the cycle of its map's ``remap_ack`` is redirected; ``copy_done``, ``meta_rsp`` and
+``remap_ack`` during the reset and the sweep after it are ignored, as the interface states (an answer
+that arrives after the sweep to a request of before the reset is still taken, so the DRAM cache and the
+store answer such requests before the sweep ends or not at all); a held copy line never issues after its copy ends;
+a host write whose count check misses is forwarded while updates of a page on its count line go on. The
+hand-off views are rebuilt from the new layout (the LEF is unchanged); the layout's figures: release 1.7's
+figures, runs/release_1_7.rst.
+
 Release 1.6
 -----------
 
@@ -388,7 +401,7 @@ the port's clock at that corner, counted from the clock's edge at its port, the 
 
 A is the constraints' own measure (``mean_clock_arrival``): the mean over the registers of each clock,
 macros and clock gates left out, midway between the early and the late arrival, with the constraints'
-BUFx4 driving the clock ports. It is the same in both modes (release 1.6's final layout, from the release
+BUFx4 driving the clock ports. It is the same in both modes (release 1.7's final layout, from the release
 build's ``make views`` log, ``handoff latency``):
 
 .. list-table::
@@ -401,26 +414,26 @@ build's ``make views`` log, ``handoff latency``):
      - ``host_req_*`` input ``-max``
      - ``fwd_*`` output ``-max``
    * - SS
-     - 289.9 ps
-     - 266.0 ps
-     - 789.9 ps
-     - 335.1 ps
+     - 288.6 ps
+     - 283.1 ps
+     - 788.6 ps
+     - 336.4 ps
    * - TT
-     - 220.5 ps
-     - 197.8 ps
-     - 720.5 ps
-     - 404.5 ps
+     - 219.1 ps
+     - 212.5 ps
+     - 719.1 ps
+     - 405.9 ps
    * - FF
-     - 181.5 ps
-     - 158.1 ps
-     - 681.5 ps
-     - 443.5 ps
+     - 180.1 ps
+     - 171.0 ps
+     - 680.1 ps
+     - 444.9 ps
 
 The sign-off constraints count the same budgets from one register, the one nearest the mean
 (``at_mean_arrival``, ``-reference_pin``), at that register's late arrival for an input's latest change
 and its early arrival for its earliest, and credit an output the clock path it shares with that register.
-At SS that register of ``core_clk`` arrives 264.5 ps early and 315.4 ps late, against the mean of 289.9,
-and that of ``cfg_clk`` 245.8 and 286.3 against 266.0 (release 1.6). These files count from the mean itself, so an
+At SS that register of ``core_clk`` arrives 265.8 ps early and 311.4 ps late, against the mean of 288.6,
+and that of ``cfg_clk`` 262.1 and 304.7 against 283.1 (release 1.7). These files count from the mean itself, so an
 input's setup and hold here are about 25 ps easier at SS than under the sign-off constraints; outputs
 differ by what the shared clock path earns there. Sign-off judges the block with its own constraints; the
 hand-off files state the budgets for the chip, which must meet them from the mean arrival.
@@ -488,7 +501,7 @@ registers, the limit is 80 ps, and an offset between the pins adds directly to t
 themselves leave more. ``cfg_clk`` late by d takes d from the hold of the paths from ``core_clk`` to
 ``cfg_clk`` and from the setup of those from ``cfg_clk`` to ``core_clk``; early by d takes it from the
 other two. Their worst slack on the final layout, uncertainty included (``make views``, func mode; release
-1.1's layout at 800 MHz; release 1.6's figures: runs/release_1_6.rst):
+1.1's layout at 800 MHz; release 1.7's figures: runs/release_1_7.rst):
 
 .. list-table::
    :header-rows: 1
@@ -559,7 +572,7 @@ budget; the models hold it as an arc from the reset pin to each ready. The timer
 like sign-off's, leaves a flop's clear-to-output arc out (the OpenSTA default), so those arcs are the timing of
 the synchronizer's test-mode bypass, which conducts in function too, and not of the assertion through its gate
 flop, which is about 80 ps longer; ``make check-reset-assertion`` times that path on the final layout with the
-arcs on and holds it to the setup aim over the bound (release 1.6's figures: runs/release_1_6.rst). An
+arcs on and holds it to the setup aim over the bound (release 1.7's figures: runs/release_1_7.rst). An
 integrator who times the reset assertion from the models adds that difference. After ``core_rst_n`` rises,
 ``host_req_ready`` and ``upd_req_ready`` rise 260 to 264 ``core_clk`` edges later, once the count banks and
 the copy table are swept. With ``test_mode`` high the reset ports act directly on the logic, and in shift the
@@ -588,7 +601,7 @@ drop outside it. The memories' power in that analysis is what each memory's own 
 2.665 mW for each ``fakeram7_64x256``, 51.7 mW for the 21, at or above the specification's estimates scaled
 to 850 MHz, 1.91, 1.06 and 2.66 mW (release 1.5, at 800 MHz: 2.28 and 2.50 mW a memory, 0.22 mW of
 ``macro_mw``). The block's power in the workload at TT is held to at most 67.5 mW; release 1.5 drew 62.74 mW
-in the analysis at 800 MHz. Release 1.6's figures: runs/release_1_6.rst.
+in the analysis at 800 MHz. Release 1.7's figures: runs/release_1_7.rst.
 
 Feed points assumed. Sign-off feeds each net at the bumps planned for the chip, listed below: 20 bumps a net
 on a 50 um grid, VSS 25 um east of VDD, each bump a 16 um pad that feeds every M9 strap of its net under it
@@ -600,7 +613,7 @@ the free-list memory) at 800 MHz in the release sign-off run (``runs/final_signo
 ``runs/ir_closure.rst``), and the release 1.5 layout, also at 800 MHz, 1.91% and 2.21%
 (``runs/release_1_5.rst``); release 1.0, with M9 straps alone, dropped 15.0% and 13.1% at the memory power of
 its time. At 850 MHz about 2.05% and 2.38% are expected from release 1.5's figures scaled by the power,
-67.5 mW over 62.74 mW; release 1.6's figures: runs/release_1_6.rst. The chip's grid must reach every bump's
+67.5 mW over 62.74 mW; release 1.7's figures: runs/release_1_7.rst. The chip's grid must reach every bump's
 pad as planned: a pad that feeds fewer straps, or a bump left out, moves the drop.
 
 .. list-table::
