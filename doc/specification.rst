@@ -12,13 +12,14 @@ page and a line within it, and does four things:
 - copies the old page into the new one in the background, one 64-byte line at a time;
 - redirects reads of lines that are not yet copied to the old page.
 
-This is the specification of version 1.6 (release notes in ``release_notes.rst``). Version 1.2 added the
+This is the specification of version 1.7 (release notes in ``release_notes.rst``). Version 1.2 added the
 copy interval, ``CONTROL[7:4]`` (section Copy interval), and version 1.4 urgent exempt, ``CONTROL[2]``
 (section Urgent exempt), both first as changes of a routed layout; version 1.5 is a new all-layer build with
 both in the RTL and the power and area of version 1.3 taken back (section Setup aim and recovery). Version
 1.6 is the next speed grade of version 1.5: ``core_clk`` at 850 MHz instead of 800 MHz and ``cfg_clk`` at
 425 MHz instead of 400 MHz, with the same function and ports (section Timing, power, Vt and area at 850 MHz
-(release 1.6)).
+(release 1.6)). Version 1.7 is version 1.6 with four faults at the ports mended in the RTL and laid out anew
+(release notes, Release 1.7).
 
 The block is one flat level, ``revelry_sce``, on ASAP7 at 850 MHz (release 1.5: 800 MHz), with 21 SRAM
 macros. The planned size, corrected after the first synthesis, is what the design is with ``NUM_COPIERS`` at
@@ -1437,20 +1438,25 @@ survivor is ``sce_meta_arb.sv:58``, above. The control survivors, which no case 
 Known limitations
 -----------------
 
-- Release 1.6's global route ends 3 tracks over the adjusted capacity after the recovery stage (4 after the
-  repair on global routes), at single gcells in the bank row channel (x 102.0 um) and on the copy-table
-  channel's VSS rail stack column (x 239.4 um); three attempts moved or added to it, and detailed routing is
-  clean (``signoff/pending``; ``runs/release_1_6.rst``, Global route).
+- Release 1.7's global route ends 1 track over the adjusted capacity after the recovery stage (7 after the
+  repair on global routes), at one gcell edge of the copy-table channel (x 242.8 um, y 38.8 um); detailed
+  routing is clean (``signoff/pending``; ``runs/release_1_7.rst``, Global route; release 1.6's three
+  attempts: ``runs/release_1_6.rst``).
 - Sign-off's timer and the flow's leave a flop's clear-to-output arc out, so they time the reset ports'
   bound (``constraints/resets.sdc``) on the synchronizers' test-mode bypass only; ``make
   check-reset-assertion`` times the assertion through the gate flops with the arcs on and stands in
   (``signoff/pending``, the tool row). The hand-off models' reset arcs are the bypass's, about 80 ps short.
-- The locked bench never fills the pending-remap table after an acknowledge of another map lands in an
+- The bench never fills the pending-remap table after an acknowledge of another map lands in an
   allocation's cycle, so two hand-made mutants of the remap table's count survive (``signoff/pending``;
   ``runs/rtl_1_6_mutants.rst``).
+- The Murphi models (``make model``) were not updated for release 1.7's four mends and were not run for it:
+  the count bank's model retries a missed check in the bank as it does an update, and the protocol model
+  interleaves single events, so it has no request in the cycle of its map's acknowledge.
+- A missed host check can lose its first fill once to an operation's miss on its count line index; it is
+  then served by its own second fill, ahead of replays on that index (count bank, Miss).
 - The last stage's hold margin of 7 ps covers the gap to sign-off measured on the first routed layout at
-  1.176 ns; on the release layout one end read 8.0 ps more in the flow than in sign-off, at +14.0 ps in the
-  flow, above the margin (Last stage margins).
+  1.176 ns; on release 1.7's layout the flow read FF hold at most 5.0 ps over sign-off over the ends within
+  10 ps of sign-off's worst (Last stage margins; ``runs/release_1_7.rst``).
 - The setup aim of releases 1.5 and 1.6 (Setup aim and recovery) prices each spare stage at the load its
   release 1.4 counterpart drove (up to 20.1 um) and each um of wire at its own RC delay: 86 ps. Priced at a
   full 25 um of load on each stage by the kit's SS table, an inverter stage comes to about 49 ps and the aim
@@ -1463,11 +1469,11 @@ Known limitations
   (``runs/hold_1_5.rst``).
 - Release 1.4's urgent exempt, now in the RTL: the bench judges the exempt window from the ports, as a
   superset of the interface's window; the window also opens when the free list has spent its tries with no
-  break waiting (``runs/release_1_4.rst``). The bench is locked for releases 1.5 and 1.6, so the bench
-  changes that would judge ``window_urgent_valid`` by a port check wait for a later release.
+  break waiting (``runs/release_1_4.rst``). No run of the bench judges ``window_urgent_valid`` by a port
+  check yet.
 - Static IR drop fed at the planned bumps is figured from the memories' typical views and the limits file's
   ``macro_mw``; a bump left out, or a pad that feeds fewer straps, moves the figure (release 1.5's at
-  800 MHz: ``runs/release_1_5.rst``; release 1.6's figures: runs/release_1_6.rst).
+  800 MHz: ``runs/release_1_5.rst``; release 1.7's figures: runs/release_1_7.rst).
 - Release 1.5's global route at 800 MHz fits (0 tracks over the adjusted capacity) because the recovery stage
   routes only the nets of the cells it changed; routed again whole after recovery, the design came out 2 to 5
   tracks over at single gcells (``runs/release_1_5.rst``, Global route).

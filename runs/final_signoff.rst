@@ -1,6 +1,57 @@
 Sign-off of the release layouts
 ===============================
 
+Release 1.7
+-----------
+
+Release 1.7 is release 1.6's block with four faults at the ports mended, laid out anew, signed off with the
+main configuration (``signoff/revelry_sce.toml``) at ``core_clk`` 1.176 ns and ``cfg_clk`` 2.352 ns. Its runs
+and figures against release 1.6 are in ``runs/release_1_7.rst``. The record run, from a clean clone of commit
+aa5f08d (``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8 THREADS=8 ROUTE_THREADS=8``, 2026-12-27 from
+13:37), gave these verdicts, times left out:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed
+   PASS  rebuilt      6 of 6 items passed
+   PASS  design       14 of 14 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  equiv        6 of 6 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  crossings    4 of 4 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  macros       15 of 15 items passed
+   PASS  power        4 of 4 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  slack        45 of 45 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          21 of 21 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        23 of 23 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS revelry_sce: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Figures of that run (its ``report.json``): setup SS +94.2 ps, TT +264.1, FF +345.2; hold SS +21.4, TT +10.8,
+FF +4.2; power 66.84 mW; cell area 11,427 um2; IR 2.16% (VSS; VDD 2.07%); coverage 99.15% of lines, 98.67%
+of branches; mutants 100% and 75% of the control set; port skew 14.9 ps; bench figures as release 1.6's.
+
 Release 1.6
 -----------
 
